@@ -1,0 +1,202 @@
+==========================================
+Wear-DEC header and payload decoder: interface
+==========================================
+
+1. Ports
+========
+
+Every output is driven by a register at its pin, and every input reaches a
+register at its pin through at most a few gates. The ports are given in the
+following table. Directions are seen from the block.
+
+=====================  =====  ======  =================  ========================================
+Port                   Dir    Width   Clock              Function
+=====================  =====  ======  =================  ========================================
+``clk``                in     1       -                  core clock, 115.2 MHz
+``rst_n``              in     1       -                  core reset, active low
+``sym_valid``          in     1       clk                a beat is offered
+``sym_ready``          out    1       clk                a beat is taken (registered)
+``sym_start``          in     1       clk                the beat is PHR beat 0
+``sym_soft0``          in     6       clk                soft value of coded bit c0
+``sym_soft1``          in     6       clk                soft value of coded bit c1
+``cfg_valid``          out    1       clk                PHR result loaded, one cycle
+``cfg_rate``           out    2       clk                rate field
+``cfg_code``           out    1       clk                code field, 1 for K=7
+``cfg_length``         out    10      clk                length field, octets
+``cfg_error``          out    1       clk                PHR uncorrectable or illegal
+``m_axis_tvalid``      out    1       clk                stream beat valid
+``m_axis_tready``      in     1       clk                MAC takes the beat
+``m_axis_tdata``       out    32      clk                four octets, octet 0 in 7:0
+``m_axis_tkeep``       out    4       clk                octet lanes in use
+``m_axis_tlast``       out    1       clk                last beat of a frame
+``m_axis_tuser``       out    2       clk                last beat: {RS failure, FCS passed}
+``s_axil_aclk``        in     1       -                  register clock, 57.6 MHz
+``s_axil_aresetn``     in     1       -                  register reset, active low
+``s_axil_awvalid``     in     1       s_axil_aclk        write address valid
+``s_axil_awready``     out    1       s_axil_aclk        write address ready
+``s_axil_awaddr``      in     8       s_axil_aclk        write byte address
+``s_axil_awprot``      in     3       s_axil_aclk        ignored
+``s_axil_wvalid``      in     1       s_axil_aclk        write data valid
+``s_axil_wready``      out    1       s_axil_aclk        write data ready
+``s_axil_wdata``       in     32      s_axil_aclk        write data
+``s_axil_wstrb``       in     4       s_axil_aclk        byte strobes
+``s_axil_bvalid``      out    1       s_axil_aclk        write response valid
+``s_axil_bready``      in     1       s_axil_aclk        write response ready
+``s_axil_bresp``       out    2       s_axil_aclk        always OKAY
+``s_axil_arvalid``     in     1       s_axil_aclk        read address valid
+``s_axil_arready``     out    1       s_axil_aclk        read address ready
+``s_axil_araddr``      in     8       s_axil_aclk        read byte address
+``s_axil_arprot``      in     3       s_axil_aclk        ignored
+``s_axil_rvalid``      out    1       s_axil_aclk        read data valid
+``s_axil_rready``      in     1       s_axil_aclk        read data ready
+``s_axil_rdata``       out    32      s_axil_aclk        read data
+``s_axil_rresp``       out    2       s_axil_aclk        always OKAY
+``s_axil_irq``         out    1       s_axil_aclk        interrupt, active high
+``tck``                in     1       -                  test clock, 20 MHz
+``trst_n``             in     1       -                  TAP reset, active low
+``tms``                in     1       tck                test mode select
+``tdi``                in     1       tck                test data in
+``tdo``                out    1       tck (falling)      test data out, 0 when not shifting
+``test_mode``          in     1       static             selects tck for every scan flop
+``scan_en``            in     1       tck                scan shift enable
+``scan_in``            in     16      tck                scan chain inputs
+``scan_out``           out    16      tck                scan chain outputs
+=====================  =====  ======  =================  ========================================
+
+The ``scan_out`` ports read 0 in the RTL, and the chains are stitched by the
+layout flow.
+
+2. Soft-symbol input and reconfiguration output
+===============================================
+
+A beat is taken on a rising edge of ``clk`` with ``sym_valid`` and
+``sym_ready`` high. ``sym_ready`` may fall at any time, and the demodulator
+holds its beat until it is taken. The packet format and the beat count are
+given in sections 2 and 3.1 of ``doc/plan.rst``. ``cfg_valid`` is high for one
+cycle per packet, at most 7 cycles after PHR beat 20 was taken. The demodulator
+switches to the rate and code of ``cfg_rate`` and ``cfg_code`` for the next
+beat it sends, or stops the packet when ``cfg_error`` is high.
+
+3. AXI4-Stream master
+=====================
+
+The stream follows the AXI4-Stream protocol with the fields of section 3.6
+of ``doc/plan.rst``. A frame is a run of beats ending with ``m_axis_tlast``.
+There is no gap requirement, and ``m_axis_tvalid`` may be low between beats
+of one frame.
+
+4. AXI4-Lite registers
+======================
+
+The register file answers every address with OKAY. A read of an unlisted
+address returns 0, and a write to it has no effect. Writes honour
+``s_axil_wstrb``. The write address and data channels are taken together: the
+slave raises ``awready`` and ``wready`` in the same cycle once both valids
+are high and no write response is pending. One read and one write may be in
+progress at once. A write and a read of the same register in one cycle
+return the value from before the write. The registers are given in the
+following table.
+
+=======  ===============  ======  ============  ==============================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  ==============================================
+0x00     ``ID``           RO      0x57440001    block identifier and version
+0x04     ``CTRL``         RW      0x00001000    15:8 THRESHOLD, 0 DROP_FAILED
+0x08     ``STATUS``       RO      0             0 busy (a frame in the decoder), 1 BIST
+                                                requested or running
+0x0C     ``IRQ_STATUS``   RW1C    0             0 FRAME_DONE, 1 FCS_FAIL, 2 PHR_ERROR,
+                                                3 RS_FAIL
+0x10     ``IRQ_ENABLE``   RW      0             same bits as IRQ_STATUS
+0x14     ``FRAMES``       RO      0             15:0 frames done (left or dropped)
+0x18     ``FCS_FAILS``    RO      0             15:0 frames whose FCS failed
+0x1C     ``PHR_ERRORS``   RO      0             15:0 PHRs with ``cfg_error``
+0x20     ``RS_FAILS``     RO      0             15:0 codewords that failed to decode
+0x24     ``LAST_PHR``     RO      0             16 error, 12:3 length, 2 code, 1:0 rate
+0x28     ``COUNT_CLEAR``  WO      -             writing 1 to bit 0 clears the four counters
+=======  ===============  ======  ============  ==============================================
+
+The counters wrap at 65,535, live in the core and are cleared by a core reset
+and by ``COUNT_CLEAR``. A count that coincides with a clear is lost.
+``IRQ_STATUS`` bits are set by core events and cleared by writing 1. When an
+event and a clearing write meet in one cycle, the bit stays set. ``s_axil_irq``
+is the registered OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``.
+
+A write to ``CTRL`` during a frame takes effect from the next frame start.
+The reset value of ``CTRL.THRESHOLD`` is 16.
+
+5. TAP
+======
+
+The TAP follows IEEE Std 1149.1 with a 4-bit instruction register, which
+captures 0001b. The instructions are given in the following table. Every
+code not listed selects BYPASS. On Test-Logic-Reset the instruction is
+IDCODE.
+
+======  ===============  ======  ================================================
+Code    Instruction      Bits    Data register
+======  ===============  ======  ================================================
+0001b   IDCODE           32      0x15744001
+1000b   BIST_CTRL        16      BIST controls, read and write
+1001b   BIST_STATUS      16      BIST status, read only
+1010b   BIST_SELECT      4       memory index for BIST_RESULT, read and write
+1011b   BIST_RESULT      82      result of the selected memory, read only
+1111b   BYPASS           1       captures 0
+======  ===============  ======  ================================================
+
+Data registers shift least significant bit first. A register that is read
+only captures its value on Capture-DR and ignores what is shifted in. A
+register that is written takes the shifted value on Update-DR.
+
+The fields of BIST_CTRL are given in the following table. Capture-DR loads
+the current settings with START and STOP read as 0.
+
+======  ==============  ====================================================
+Bits    Field           Meaning
+======  ==============  ====================================================
+1:0     ALGORITHMS      bit 0 March C-, bit 1 checkerboard
+11:2    MEMORIES        bit 2+i selects memory i (table below)
+12      GO_NO_GO        end at the first failure
+13      START           1 on Update-DR requests a BIST
+14      STOP            1 on Update-DR aborts a BIST
+15      reserved        0
+======  ==============  ====================================================
+
+The memory index runs as given in the following table.
+
+=====  ======  =====  ======  =====  ======  =====  ======  =====  ======
+Index  Memory  Index  Memory  Index  Memory  Index  Memory  Index  Memory
+=====  ======  =====  ======  =====  ======  =====  ======  =====  ======
+0      SB0     2      SV0     4      SV2     6      CW0     8      FB0
+1      SB1     3      SV1     5      SV3     7      CW1     9      FB1
+=====  ======  =====  ======  =====  ======  =====  ======  =====  ======
+
+The fields of BIST_STATUS are given in the following table.
+
+======  ==============  ====================================================
+Bits    Field           Meaning
+======  ==============  ====================================================
+0       REQUESTED       a start waits for the decoder to drain
+1       RUNNING         the BIST runs
+2       DONE            the last BIST has ended
+3       FAIL            the last BIST found a failure
+4       ABORTED         the last BIST was stopped or reset
+14:5    FAILED          bit 5+i: memory i failed
+15      reserved        0
+======  ==============  ====================================================
+
+The fields of BIST_RESULT for the memory that BIST_SELECT names are given in
+the following table. They hold the first failure of the last BIST and are 0
+for a memory without failure. An index above 9 reads 0.
+
+======  ==============  ====================================================
+Bits    Field           Meaning
+======  ==============  ====================================================
+8:0     ADDRESS         address of the first failing read
+9       PORT            0 port A, 1 port B
+73:10   DATA            data read there, zero-extended
+81:74   COUNT           failing reads, saturating at 255
+======  ==============  ====================================================
+
+A START while a BIST is requested or running is ignored. STOP with no BIST
+running has no effect. DONE, FAIL, ABORTED, FAILED and the results are
+cleared when a new BIST starts, and by a core reset.

@@ -1,0 +1,699 @@
+=====================================================
+Wear-DEC header and payload decoder: specification
+=====================================================
+
+1. Design
+=========
+
+Wear-DEC decodes the PHR and the payload of an 802.15.4z HRP UWB receiver.
+Soft values arrive from the demodulator on the west edge. The PHR is decoded
+within 7 cycles and its rate, code and length are returned to the
+demodulator. The payload is Viterbi decoded, Reed-Solomon decoded, checked
+against its FCS and streamed to the MAC on the east edge.
+
+The block is built in IHP SG13G2 at 115.2 MHz as one flat level named
+``weardec`` with ten SRAM macros. A hierarchy is not used, because the block
+lays out in minutes as one level and a split would divide the 2% IR budget
+between levels. The flat-timing script of a hierarchy therefore has nothing to
+do here.
+
+Ports and registers are specified in ``doc/interface.rst``. This document
+defines the data formats, the function of each unit, the clocks, resets and
+modes, and derives the floorplan, power grid and timing budgets.
+
+2. Data formats
+===============
+
+2.1 Soft values and beats
+-------------------------
+
+A soft value is a 6-bit two's complement number ``v`` from -32 to +31. A
+positive value says that the coded bit is more likely 0, and its magnitude is
+the confidence. The distance of ``v`` to a coded bit ``c`` is
+
+.. math::
+
+   d(v, 0) = 31 - v, \qquad d(v, 1) = v + 32
+
+so both distances lie in 0 to 63 and add up to 63.
+
+A beat is one transfer on the soft-symbol input. It carries ``sym_soft0``
+for the first coded bit ``c0`` and ``sym_soft1`` for the second coded bit
+``c1`` of one trellis step of the rate-1/2 code.
+
+2.2 Convolutional codes
+-----------------------
+
+Both codes are rate 1/2 and start from the zero state. The encoder register
+for input bit ``u(t)`` is the K-bit word ``r = (u(t), u(t-1), ..., u(t-K+1))``
+with ``u(t)`` in bit K-1. Each coded bit is the parity of ``r`` masked with
+its generator, as given in the following table (octal, most significant bit on
+``u(t)``).
+
+======  ===  =====  =====  =============================
+Code    K    g0     g1     Use
+======  ===  =====  =====  =============================
+K=3     3    2      5      PHR, and payload when code=0
+K=7     7    133    171    payload when code=1
+======  ===  =====  =====  =============================
+
+The codes are those of IEEE Std 802.15.4-2020, HRP UWB PHY, convolutional
+encoding (the K=3 code) and its 802.15.4z amendment (the K=7 code).
+
+The trellis state before step ``t`` is ``s = (u(t-1), ..., u(t-K+1))`` with
+``u(t-1)`` in bit K-2. After the step the state is
+``s' = (u(t) << (K-2)) | (s >> 1)``.
+
+2.3 PHR
+-------
+
+The PHR is 19 bits ``h0`` to ``h18``, sent ``h0`` first and followed by two
+zero tail bits, so it takes exactly 21 beats of the K=3 code. The fields are
+given in the following table.
+
+=========  ===========  ==============================================
+Bits       Field        Meaning
+=========  ===========  ==============================================
+h1:h0      rate         0: 0.85, 1: 6.81, 2: 27.24 Mb/s, 3: illegal
+h2         code         0: K=3 payload, 1: K=7 payload
+h12:h3     length       payload octets, 1 to 1023; 0 is illegal
+h17:h13    check        Hamming check bits c4:c0
+h18        parity       even parity over h0 to h17
+=========  ===========  ==============================================
+
+The lower bit of each field is sent first. Each information bit ``hj``
+(j = 0 to 12) has a 5-bit column, the j-th of the 5-bit numbers with at least
+two ones in increasing order: 3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18.
+Check bit ``ck`` is the XOR of the information bits whose column has bit k
+set. Check bit ``ck`` has the column ``1 << k``.
+
+On reception the syndrome ``S`` is the received check bits XOR the check bits
+recomputed from the received information bits, and ``P`` is the XOR of all
+19 received bits. The outcome is given in the following table.
+
+======  ===========================  ====================================
+P       S                            Outcome
+======  ===========================  ====================================
+0       0                            no error
+1       0                            h18 in error, fields unchanged
+1       ``1 << k``                   ck in error, fields unchanged
+1       column of ``hj``             ``hj`` is inverted
+1       any other value              uncorrectable
+0       not 0                        uncorrectable (double error)
+======  ===========================  ====================================
+
+``cfg_error`` is set when the PHR is uncorrectable, when the corrected rate is
+3 or when the corrected length is 0. The other ``cfg_*`` fields then carry the
+received values without correction.
+
+2.4 Payload and Reed-Solomon code
+---------------------------------
+
+A payload of ``N`` octets (1 to 1023) is the bit sequence ``b(8k+i)`` = bit
+``i`` of octet ``k``, least significant bit first. The last two octets hold
+the FCS (section 2.5).
+
+The payload is cut into ``ncw = ceil(8N / 330)`` blocks of 330 bits. The last
+block holds ``r = 8N - 330 (ncw - 1)`` bits, 1 to 330. It is completed to 330
+bits by ``z = 330 - r`` zero bits put in front of it. Each 330-bit block is
+read as 55 symbols of 6 bits, the first bit of each symbol being its most
+significant bit, and the first symbol of the block being data symbol ``D54``.
+
+The RS(63,55) code over GF(64) uses the primitive polynomial
+``x^6 + x + 1`` with ``alpha = 000010b`` and the generator
+``g(x) = (x - alpha)(x - alpha^2) ... (x - alpha^8)``. A codeword is
+
+.. math::
+
+   C(x) = D(x)\,x^8 + \left(D(x)\,x^8 \bmod g(x)\right)
+
+so symbol ``D_i`` stands at position ``i + 8`` and parity symbol ``P_i`` at
+position ``i``. Positions are sent from the highest to position 0, each symbol
+most significant bit first.
+
+In the last codeword the symbols that hold only prepended zeros are not sent.
+Of the symbol that holds the first real bit, only its ``r mod 6`` low bits are
+sent, or all 6 when ``r mod 6`` is 0. The codeword then has
+``n = 55 - floor(z/6) + 8`` sent symbols at positions ``n-1`` to 0 and
+``r + 48`` sent bits. Positions ``n`` to 62 are known zeros: they are never
+erased and a correction there is a decoding failure. Every other codeword has
+``n = 63`` and 378 bits.
+
+The coded payload is the concatenation of the ``ncw`` codewords, followed by
+K-1 zero tail bits. Each bit is one step of the payload code, so the payload
+takes ``T = 8N + 48 ncw + K - 1`` beats. For ``N = 1023`` and K=7 that is 25
+codewords and 9,390 beats.
+
+2.5 FCS
+-------
+
+The FCS is the 16-bit CRC of IEEE Std 802.15.4-2020, MAC frame format, FCS
+field: generator ``x^16 + x^12 + x^5 + 1``, remainder register cleared to 0,
+bits taken in the order sent (each octet least significant bit first), no
+final inversion. The remainder is sent in the last two octets, its low octet
+first, and the CRC over the whole payload is then 0. A payload passes when
+``N`` is at least 2 and the CRC over all ``N`` octets is 0. A payload of one
+octet always fails.
+
+3. Units
+========
+
+The decoder has the units given in the following table. Each is one or more
+modules in files of their own. SRAMs, clock gates, clock multiplexers and
+synchronizers stand behind wrappers.
+
+==================  ==================  ====================================  ===========
+Unit                Module              Function                              Memories
+==================  ==================  ====================================  ===========
+Input stage         ``weardec_input``   valid/ready link, PHR routing,        SB0, SB1
+                                        soft-beat FIFO
+Header path         ``weardec_header``  K=3 register-exchange Viterbi,        none
+                                        SECDED, reconfiguration output
+Payload Viterbi     ``weardec_viterbi`` branch metrics, ACS array, survivor   SV0 to SV3
+                                        rotation, traceback, erasures
+RS decoder          ``weardec_rs``      RS(63,55) errors and erasures         CW0, CW1
+Output stage        ``weardec_output``  octet packing, FCS, frame buffers,    FB0, FB1
+                                        AXI4-Stream master
+Registers           ``weardec_regs``    AXI4-Lite slave, configuration,       none
+                                        status, counters, interrupt
+Memory BIST         ``weardec_mbist``   controller, one collar per memory     all ten
+TAP                 ``weardec_tap``     IEEE 1149.1 controller and data       none
+                                        registers
+==================  ==================  ====================================  ===========
+
+3.1 Input stage
+---------------
+
+A beat is taken on a rising edge of ``clk`` where ``sym_valid`` and
+``sym_ready`` are both high. ``sym_ready`` comes from a register, so the
+input stage holds a two-entry skid buffer behind the input register.
+
+The input stage has three states. In ``idle`` it takes beats and drops them
+until a beat with ``sym_start`` high, which is PHR beat 0. The 21 PHR beats
+go to the header path. The beats after them are payload beats and are written
+to the soft-beat FIFO. Once the header path has returned the PHR, the input
+stage knows ``T`` (section 2.4) and counts the payload beats. After beat
+``T-1`` it returns to ``idle``. ``sym_start`` is ignored outside ``idle``. When
+the PHR has ``cfg_error`` set, the payload beats are taken and dropped up to
+the next beat with ``sym_start``, and no frame enters the FIFO.
+
+The FIFO holds the frame descriptor (code and length) ahead of the frame's
+payload beats. Payload beats that arrive before the header result are written
+behind a reserved descriptor word, which is filled in when the result
+arrives. The Viterbi reads the FIFO only up to the first unfilled descriptor.
+
+``sym_ready`` is low while the FIFO has fewer than 4 free words, during a core
+reset, and while a memory BIST is requested or running (section 3.8).
+
+3.2 Header path
+---------------
+
+The header path decodes the 21 PHR beats with a four-state Viterbi whose
+survivors are kept by register exchange over all 21 steps. Branch metrics,
+path metrics and the compare rule are those of section 3.3, with K=3. The
+decoded bits are the register of state 0 after step 20, because the tail
+terminates the trellis there. The SECDED check of section 2.3 follows, and
+the result is loaded into the reconfiguration output register.
+
+``cfg_valid`` is high for one cycle when the register is loaded. ``cfg_rate``,
+``cfg_code``, ``cfg_length`` and ``cfg_error`` hold their values until the
+next load.
+
+The header deadline is measured at the ports. Cycle 0 is the rising edge on
+which PHR beat 20 is taken into the input register. The header latency is the
+number of rising edges after it up to and including the one that loads
+``cfg_valid``. It is at most 7. The planned pipeline is branch metric, ACS and
+exchange, survivor select, syndrome, correction, field check and output
+register.
+
+3.3 Payload Viterbi
+-------------------
+
+Branch metrics
+   For the transition from ``p`` to ``s'`` the encoder register is
+   ``r = (s' << 1) | b`` with ``p = ((s' << 1) & M) | b`` and
+   ``M = 2^(K-1) - 1``. The branch metric is
+   ``d(v0, c0(r)) + d(v1, c1(r))``, 0 to 126.
+
+ACS
+   Path metrics are 12-bit and wrap modulo 4096. For state ``s'`` the two
+   candidates are ``m_b = pm(p_b) + bm(p_b, s')`` for ``b`` = 0 and 1. Let
+   ``diff`` be ``m_0 - m_1`` modulo 4096, read as a signed 12-bit number. The
+   decision is ``d(s') = 1`` when ``diff > 0``, else 0, the new metric is
+   ``m_d``, and the margin is ``min(|diff|, 255)``.
+
+Start
+   At payload step 0 state 0 has metric 0 and every other state 512.
+
+Valid states
+   With K=7 all 64 states are valid. With K=3 only states 0 to 3 are valid.
+   The ACS units of states 4 to 63 are clock gated and keep stale metrics.
+
+Best state
+   After each step the best state is the lowest-numbered valid state whose
+   metric is not greater than that of any other valid state, comparing two
+   metrics by the sign of their 12-bit difference. A stale metric never takes
+   part: each input of the minimum tree carries a valid bit, and a valid input
+   always wins over an invalid one. The margin of step ``t`` is the margin of
+   the best state at that step.
+
+The ACS array has ``ACS_UNITS`` units, 32 to 64. With 64 it takes one step per
+cycle, and with 32 each unit serves two states on alternate cycles. The
+results are equal for both settings.
+
+Survivors and traceback
+   The decisions of step ``t`` form the 64-bit word ``D(t)``, bit ``s'``
+   holding ``d(s')`` (bits 4 to 63 are 0 with K=3). The steps of a payload
+   are grouped in blocks of 256 from step 0, the last block being shorter. A
+   traceback through block ``k`` from state ``x`` after its last step runs
+   down over its steps ``t``: it emits ``u(t)`` = bit K-2 of ``x`` and
+   continues with ``x = ((x << 1) & M) | D(t)[x]``.
+
+   The last block is traced from state 0, because the tail terminates the
+   trellis. Every other block ``k`` is traced from the state that a merge
+   traceback through block ``k+1``, started from state 0 after the last step
+   of block ``k+1``, ends in. Bits ``u(t)`` for ``t >= 8N + 48 ncw`` are the
+   tail and are dropped.
+
+   The four single-port survivor banks SV0 to SV3 turn in rotation. In each
+   block period one bank is written, one is read by the merge pointer, one
+   waits, and one is read by the decode pointer. The latency is three block
+   periods. Decoded bits come out in reverse order and are written to the
+   codeword ring at reversed addresses.
+
+Erasures
+   The margin of step ``t`` belongs to bit ``t - (K-1)``, because the compare
+   at step ``t`` decides the bit leaving the encoder. The margin of a sent
+   symbol is the least margin of its sent bits. A symbol is a candidate when
+   its margin is below the erasure threshold (``CTRL.THRESHOLD``, sampled at
+   the frame's first payload step). Each codeword erases the up to 8
+   candidates with the lowest margins. Between equal margins the symbol sent
+   first wins. A codeword's list closes K-1 steps after its last bit, and the
+   tail closes the last one.
+
+3.4 Codeword ring
+-----------------
+
+CW0 and CW1 form one ring of eight codeword slots, four in each memory. Slot
+``j`` lies in CW(``j`` div 4) at word addresses ``64 (j mod 4)`` to
+``64 (j mod 4) + 62``. The word for position ``p`` holds the received symbol
+in bits 5:0 and the erasure flag in bit 6. The bits of the first sent symbol
+of a short codeword that were not sent read 0.
+
+The Viterbi takes the next slot in ring order when a codeword's first step
+enters the ACS array, and stalls the soft-beat FIFO while no slot is free.
+The RS decoder frees a slot after its last read of it. Slots are used and
+freed in order.
+
+3.5 RS decoder
+--------------
+
+The RS decoder reads a slot twice: once to compute the syndromes
+``S_i = R(alpha^i)``, i = 1 to 8, and once to correct and send the data
+symbols. In between it forms the erasure locator from the flags, solves the
+key equation with the erasures (Berlekamp-Massey, initialized with the
+erasure locator), finds the roots by a Chien search and the values by the
+Forney formula.
+
+The outcome is defined as follows. Let ``f`` be the number of erasures. If a
+codeword ``C`` exists that is 0 at every position from ``n`` to 62 and that
+differs from the received word at ``e`` positions outside the erasures with
+``2e + f <= 8``, it is unique, and its data symbols are sent. Otherwise the
+codeword is a decoding failure and the received data symbols are sent
+unchanged. The decoder detects failure when the degree of the error locator
+exceeds ``(8 - f) / 2``, when the number of distinct roots at positions 0 to
+``n - 1`` differs from the degree of the errata locator, or when a root lies
+at a position from ``n`` to 62.
+
+Only data symbols are sent on: positions ``n-1`` down to 8, the first one with
+its sent bits only.
+
+3.6 Output stage
+----------------
+
+The output stage packs the data bits into octets, computes the FCS and writes
+each frame into a frame buffer (FB0 or FB1, one frame each, in turn). When
+the frame's last octet is written its verdict is known, and the frame is
+streamed from the buffer. Octet ``k`` of a frame is carried on
+``m_axis_tdata`` bits ``8 (k mod 4) + 7`` to ``8 (k mod 4)``. Every beat but
+the last has ``m_axis_tkeep`` = 1111b. The last beat has ``m_axis_tlast``
+high, ``m_axis_tkeep`` set on its low lanes that hold octets, and
+``m_axis_tuser`` = {RS failure in any codeword, FCS passed}. ``m_axis_tuser``
+is 0 on every other beat.
+
+When ``CTRL.DROP_FAILED`` is 1 (sampled at the frame's first octet), a frame
+whose FCS fails is not streamed. Frames leave in the order of their packets.
+A packet whose PHR has ``cfg_error`` set gives no frame.
+
+The stream outputs come from registers. ``m_axis_tready`` enables those
+registers in the same cycle, so a beat is never repeated or lost when
+``m_axis_tready`` changes. Once ``m_axis_tvalid`` is high it stays high, with
+every stream output unchanged, until the beat is taken.
+
+3.7 Registers
+-------------
+
+The register file is an AXI4-Lite slave on ``s_axil_aclk`` (map in
+``doc/interface.rst``). Configuration is sampled by the core at each frame
+start. Status events of the core (frame done, FCS failure, PHR error, RS
+failure) set sticky bits of ``IRQ_STATUS``, and ``s_axil_irq`` is the OR of
+the enabled sticky bits.
+
+3.8 Memory BIST
+---------------
+
+The memory BIST follows the self-test model of the AM62L PBIST register
+analysis (sections 3.2 to 3.4 and 4.1): an algorithm mask and a memory
+select mask, a start and a stop control, a go/no-go mode that stops at the
+first failure, and for each memory the first failing address, the failing
+data and a fail count. The controls and results are data registers of the TAP
+(``doc/interface.rst``). The test runs on ``clk`` at speed through the BIST
+ports of the macros.
+
+The algorithms are given in the following table. ``0`` and ``1`` are all-zero
+and all-one words, and ``cb(a)`` is the word whose bit ``i`` is 1 when
+``i + a`` is odd. Up counts addresses from 0 to the memory's depth minus one.
+
+==============  =====================================================
+Algorithm       Elements
+==============  =====================================================
+March C-        up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+Checkerboard    up(w cb); up(r cb); up(w ~cb); up(r ~cb)
+==============  =====================================================
+
+In a two-port memory every write goes through port A. The reads of the last
+March C- element and the reads of the checkerboard go through port B, all
+other reads through port A. March C- runs before the checkerboard when both
+are selected. All selected memories run in step, one operation a cycle, each
+skipping addresses beyond its depth.
+
+A read fails when any bit differs from the expected word. For each memory the
+first failure's address, port and read data are captured, and a fail count
+saturates at 255. In go/no-go mode the test ends after the first failure in
+any memory.
+
+A BIST start while the decoder holds a frame would overwrite its data. A start
+therefore stops the input stage from taking a new packet (``sym_ready`` goes
+low when the input stage is idle) and the BIST is granted only when every
+unit is idle and every frame has left on the stream, or after a core reset.
+``sym_ready`` stays low until the BIST has ended. Each macro's ``BIST_EN``
+changes only in a cycle where its ``MEN`` and ``BIST_MEN`` are low. After a
+BIST the memories hold test patterns. The FIFO, ring and frame buffers are
+empty, so no test pattern reaches the stream.
+
+A start while a BIST is requested or running is ignored. A stop or a TAP reset
+ends a BIST at once, sets ``aborted``, and returns the macros to functional
+mode. A core reset also ends it.
+
+3.9 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, the
+BYPASS and IDCODE registers and the BIST data registers
+(``doc/interface.rst``). There is no boundary-scan register, which is the
+chip's. ``trst_n`` resets the TAP controller's flip-flops directly, so the
+controller follows ``tms`` from the first rising ``tck`` edge after release.
+The tester holds ``tms`` high while it releases ``trst_n``, so that the
+controller stays in Test-Logic-Reset whatever the release timing.
+
+4. Memories
+===========
+
+The ten memories are the kit's macros, each in a wrapper that ties ``A_DLY``
+and ``B_DLY`` to 1 and connects the BIST ports to the collar. The Liberty
+views time DOUT from CLK only, so each port's CLK and BIST_CLK are driven by
+one leaf net behind one clock gate, enabled when the port's ``MEN`` or
+``BIST_MEN`` is high. The memories are given in the following table.
+
+==========  ==================================  ===============  =========================
+Name        Macro                               Size (um)        Use
+==========  ==================================  ===============  =========================
+SB0, SB1    RM_IHPSG13_2P_512x32_c2_bm_bist     685.5 x 219.8    soft-beat FIFO, 1024 words
+SV0 to SV3  RM_IHPSG13_1P_256x64_c2_bm_bist     784.5 x 118.8    survivor decisions
+CW0, CW1    RM_IHPSG13_2P_256x32_c2_bm_bist     702.8 x 137.0    codeword ring, 8 slots
+FB0, FB1    RM_IHPSG13_2P_512x16_c2_bm_bist     402.6 x 219.8    frame buffers, 1024 octets
+==========  ==================================  ===============  =========================
+
+The macro area is 1.044 mm2. The macros' clock-to-output at the slow corner
+is 5.2 ns (256 words) to 6.6 ns (512x32) of the 8.68 ns period, so every read
+port drives a register placed at the macro's pins with no logic in between.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The block has three clocks, given in the following table.
+
+===============  ===============  ==========  ====================================
+Clock            Port             Period      Domain
+===============  ===============  ==========  ====================================
+``clk``          ``clk``          8.68 ns     decoder, memory BIST, all SRAMs
+``s_axil_aclk``  ``s_axil_aclk``  17.36 ns    AXI4-Lite slave and register file
+``tck``          ``tck``          50 ns       TAP, and every scan flop in test
+===============  ===============  ==========  ====================================
+
+``s_axil_aclk`` is made by the chip from the source of ``clk`` by dividing by
+two, so its rising edges coincide with every other rising edge of ``clk``.
+Paths between the two are timed as synchronous. The core does not know which
+``clk`` edge is also an ``s_axil_aclk`` edge, so no single-cycle pulse
+crosses. Events from ``clk`` cross as sticky levels that an acknowledgement
+clears, and commands from ``s_axil_aclk`` cross as toggles that ``clk``
+edge-detects. ``tck`` is asynchronous. Its crossings use two-flop
+synchronizers, and multi-bit values cross only while held stable by a
+synchronized flag.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset: ``rst_n``, ``s_axil_aresetn`` and
+``trst_n``. ``rst_n`` and ``s_axil_aresetn`` are synchronized to their own
+clocks on both edges, so a reset takes and leaves effect on a clock edge and
+never changes a register of the other synchronous domain inside its setup
+window. ``trst_n`` acts on the TAP directly. In ``test_mode`` the reset
+synchronizers are bypassed. The outcome of each reset alone is given in the
+following table.
+
+==================  =============================================  ==============================================
+Reset               During reset                                   After release
+==================  =============================================  ==============================================
+``rst_n``           ``sym_ready``, ``cfg_valid`` and               The frame in progress is lost. The stream
+                    ``m_axis_tvalid`` low, other ``cfg_*`` and     stays idle until the first beat of a new
+                    ``m_axis_*`` outputs 0. Pipelines, FIFOs,      frame. Registers keep their values. A BIST
+                    counters and the BIST are cleared.             that was running has ended.
+``s_axil_aresetn``  ``s_axil_awready``, ``wready``, ``arready``,   Registers hold their defaults. The core goes
+                    ``bvalid``, ``rvalid`` and ``s_axil_irq``      on, and samples the defaults at the next frame
+                    low. Events from the core are not recorded.    start. No command reaches the core.
+``trst_n``          TAP in Test-Logic-Reset, IDCODE selected,      A running BIST has ended with ``aborted``
+                    ``tdo`` low. A running BIST is aborted.        set. BIST results stay readable.
+==================  =============================================  ==============================================
+
+No port accepts a transfer while the logic behind it is in reset. The toggle
+detectors of the command crossings are reloaded from the toggle, with the
+command blocked, while either of the two synchronous resets is active, so a
+reset of one side alone never makes a command. The AXI4-Stream link shares
+``rst_n`` with the MAC's receiver, so a frame cut by a core reset is dropped
+on both sides and never joined to the next one.
+
+5.3 Modes
+---------
+
+The four timing modes are set by ``test_mode``, ``scan_en`` and the BIST
+enable, as given in the following table. The test clock multiplexers select
+``tck`` whenever ``test_mode`` is 1, so their select never changes while the
+clocks run. Scan capture is a stuck-at capture on ``tck``, and the at-speed
+test of the block is the memory BIST.
+
+================  ===========  =========  ==============================================
+Mode              test_mode    scan_en    Clocks
+================  ===========  =========  ==============================================
+``func``          0            0          ``clk``, ``s_axil_aclk``, ``tck``
+``scan_shift``    1            1          ``tck`` through the test multiplexers
+``scan_capture``  1            0          ``tck`` through the test multiplexers
+``mbist``         0            0          ``clk`` at speed with BIST enable, ``tck``
+================  ===========  =========  ==============================================
+
+6. Unit interfaces
+==================
+
+All units but the registers and the TAP run on ``clk`` with the synchronized
+core reset. Every unit has a ``scan_en`` input for the test enable of its
+clock gates and an ``idle`` output used by the BIST grant. The signals
+between units are given in the following tables. A stream is a valid/ready
+pair with a transfer on a rising edge where both are high.
+
+The input stage sends the PHR beats to the header path and gets the result
+back.
+
+=================  ========  ===============================================
+Signal             Width     Meaning
+=================  ========  ===============================================
+``phr_valid``      1         a PHR beat, one cycle (no back-pressure)
+``phr_soft0/1``    6 each    its soft values
+``phr_last``       1         beat 20
+``hdr_valid``      1         result, one cycle, as ``cfg_valid`` is loaded
+``hdr_code``       1         code field
+``hdr_length``     10        length field
+``hdr_error``      1         ``cfg_error``
+=================  ========  ===============================================
+
+The input stage gives the Viterbi the soft-beat stream ``sb_*``.
+
+=================  ========  ===============================================
+Signal             Width     Meaning
+=================  ========  ===============================================
+``sb_valid``       1         stream valid
+``sb_ready``       1         stream ready
+``sb_desc``        1         the word is a frame descriptor
+``sb_data``        12        beat: soft1 in 11:6, soft0 in 5:0; descriptor:
+                             code in 10, length in 9:0
+``sb_last``        1         last payload beat of the frame
+=================  ========  ===============================================
+
+The Viterbi writes the codeword ring through port A of CW0 and CW1 and tells
+the RS decoder of each complete codeword. The RS decoder reads port B.
+
+=================  ========  ===============================================
+Signal             Width     Meaning
+=================  ========  ===============================================
+``cw_done``        1         one cycle: the next slot in ring order is
+                             complete, bits and flags
+``cw_nsym``        6         ``n``, sent symbols of the codeword
+``cw_firstbits``   3         sent bits of its first symbol, 1 to 6
+``cw_last``        1         last codeword of the frame
+``cw_release``     1         one cycle, from the RS decoder: the oldest slot
+                             is free
+=================  ========  ===============================================
+
+The RS decoder sends the data symbols to the output stage as the stream
+``dq_*``.
+
+=================  ========  ===============================================
+Signal             Width     Meaning
+=================  ========  ===============================================
+``dq_valid``       1         stream valid
+``dq_ready``       1         stream ready
+``dq_symbol``      6         symbol, its sent bits in the low ``dq_nbits``
+                             bits, first sent bit the highest of them
+``dq_nbits``       3         1 to 6
+``dq_fail``        1         this codeword is a decoding failure
+``dq_last``        1         last data symbol of the frame
+=================  ========  ===============================================
+
+The core and the register file exchange configuration and events.
+
+======================  ========  ===========================================
+Signal                  Width     Meaning
+======================  ========  ===========================================
+``cfg_threshold``       8         ``CTRL.THRESHOLD``, s_axil_aclk domain
+``cfg_drop_failed``     1         ``CTRL.DROP_FAILED``, s_axil_aclk domain
+``ev_frame_done``       1         one clk cycle per frame that left or was
+                                  dropped
+``ev_fcs_fail``         1         one clk cycle per frame whose FCS failed
+``ev_phr_error``        1         one clk cycle per PHR with ``cfg_error``
+``ev_rs_fail``          1         one clk cycle per failed codeword
+======================  ========  ===========================================
+
+7. Size and outline
+===================
+
+The first synthesis counts the cells, and ``ACS_UNITS`` is then set between
+32 and 64 to come nearest 31,000 placed instances. Utilization is the area of
+the synthesized cells and the macros over the core area, 52% at the
+floorplan, before scan, clock tree and repair add their area. The die is 3:2
+east-west to north-south, with 15 um margins east and west and 10 um north and
+south for the pins. The outline is derived from the synthesized area in
+section 7.1 and frozen with the RTL.
+
+7.1 Derived outline
+-------------------
+
+The first synthesis figures and the outline derived from them are recorded
+here when they are made.
+
+8. Floorplan
+============
+
+The macros stand in four rows that face two logic channels running west to
+east, as given in the following table. Row 1 lies on the north edge with its
+pins facing south (R0). Row 2 faces north (MX) into channel N, back to back
+with row 3, which faces south (R0) into channel S. Row 4 lies on the south
+edge with its pins facing north (MX).
+
+=====  ============  ====================
+Row    Orientation   West to east
+=====  ============  ====================
+1      R0            SV0, SV1
+2      MX            SV2, SV3
+3      R0            SB0, CW0, FB0
+4      MX            SB1, CW1, FB1
+=====  ============  ====================
+
+Channel N holds the payload Viterbi, with all four survivor banks' pins along
+its edges and the ACS array at its centre. Channel S holds, from west to east,
+the input stage and header path at the west pins, the soft-beat FIFO ports,
+the RS decoder under CW0 and CW1, and the output stage under FB0 and FB1 at
+the east pins. A 40 um gap through rows 2 and 3 carries the soft values north
+and the decoded bits south. The north-east corner, clear of row 1, holds the
+registers under their pins. The TAP sits in the south-east corner beside the
+test pins, where row 4 leaves the south edge free. The header path never
+leaves the west end of channel S, so the reconfiguration word returns to the
+west edge without crossing a memory. Macro halos are 40 um on pin edges and
+10 um between backs.
+
+9. Power grid and IR drop
+=========================
+
+The grid uses the Metal1 rails, Metal5, TopMetal1 and TopMetal2, and no
+Metal2 to Metal4 straps. TopMetal1 straps run north to south over the whole
+core and reach the rails through via stacks. TopMetal2 straps run east to
+west and tie the TopMetal1 straps together. A wide TopMetal2 strap pair runs
+along each of the north and south edges, and the block's only supply pins are
+six per rail on TopMetal2, three on each of these edges. Metal5 straps cross
+each SRAM's Metal4 supply pins.
+
+The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the power-virus
+power. Static drop scales with current, so the bar at the simulated power is
+2% / 1.25 = 1.6% (19.2 mV). The budget is 12 mV from the taps to the farthest
+strap, 4 mV in via stacks and rails, and 3.2 mV of margin.
+
+10. Clock tree
+==============
+
+The ``clk`` pin is on the west edge at channel S. The test clock multiplexer
+sits at the pin, and a trunk runs to the die centre and branches into both
+channels. Leaf fanout is at most 8 (the library's limit), the skew target is
+0.3 ns against the 0.6 ns limit, and the insertion delay is about 1.5 ns. The
+ACS array's leaf buffers are spread over the array. The ``s_axil_aclk`` tree
+is balanced to the ``clk`` tree's insertion at the crossing registers within
+0.15 ns.
+
+11. Test
+========
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement into 16 chains. The chain length is set from the flop count
+of the first synthesis. The ``s_axil_aclk`` domain has chains of its own. The
+TAP's flops are left out of the chains, as the controller of the test. In
+``test_mode`` the reset synchronizers are bypassed and every scan flop is
+clocked by ``tck``. No chain ends on a synchronizer's first stage.
+
+12. Timing budgets
+==================
+
+The tightest paths are planned as given in the following table, at the slow
+corner with 5% OCV and 0.26 ns setup uncertainty.
+
+=========================  ========================================================
+Path                       Budget
+=========================  ========================================================
+SRAM read to register      8.68 - 0.26 - 1.05 x 6.6 - setup leaves about 1.2 ns
+                           of wire and skew
+ACS loop                   (8.68 - 0.26 - 0.32 setup - 0.3 skew) / 1.05 - 0.49
+                           clock-to-output leaves 6.9 ns for adder, comparator,
+                           select and shuffle-exchange wiring
+West input to register     8.68 - 3.5 - 0.26 leaves 4.9 ns
+East and west outputs      8.68 - 3.9 - 0.26 leaves 4.5 ns from register to pin
+Header deadline            7 cycles (section 3.2)
+=========================  ========================================================
