@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Wear-DEC header and payload decoder: interface
-==========================================
+==============================================
 
 1. Ports
 ========

@@ -162,24 +162,24 @@ The decoder has the units given in the following table. Each is one or more
 modules in files of their own. SRAMs, clock gates, clock multiplexers and
 synchronizers stand behind wrappers.
 
-==================  ==================  ====================================  ===========
-Unit                Module              Function                              Memories
-==================  ==================  ====================================  ===========
-Input stage         ``weardec_input``   valid/ready link, PHR routing,        SB0, SB1
-                                        soft-beat FIFO
-Header path         ``weardec_header``  K=3 register-exchange Viterbi,        none
-                                        SECDED, reconfiguration output
-Payload Viterbi     ``weardec_viterbi`` branch metrics, ACS array, survivor   SV0 to SV3
-                                        rotation, traceback, erasures
-RS decoder          ``weardec_rs``      RS(63,55) errors and erasures         CW0, CW1
-Output stage        ``weardec_output``  octet packing, FCS, frame buffers,    FB0, FB1
-                                        AXI4-Stream master
-Registers           ``weardec_regs``    AXI4-Lite slave, configuration,       none
-                                        status, counters, interrupt
-Memory BIST         ``weardec_mbist``   controller, one collar per memory     all ten
-TAP                 ``weardec_tap``     IEEE 1149.1 controller and data       none
-                                        registers
-==================  ==================  ====================================  ===========
+==================  ====================  ====================================  ===========
+Unit                Module                Function                              Memories
+==================  ====================  ====================================  ===========
+Input stage         ``weardec_input``     valid/ready link, PHR routing,        SB0, SB1
+                                          soft-beat FIFO
+Header path         ``weardec_header``    K=3 register-exchange Viterbi,        none
+                                          SECDED, reconfiguration output
+Payload Viterbi     ``weardec_viterbi``   branch metrics, ACS array, survivor   SV0 to SV3
+                                          rotation, traceback, erasures
+RS decoder          ``weardec_rs``        RS(63,55) errors and erasures         CW0, CW1
+Output stage        ``weardec_output``    octet packing, FCS, frame buffers,    FB0, FB1
+                                          AXI4-Stream master
+Registers           ``weardec_regs``      AXI4-Lite slave, configuration,       none
+                                          status, counters, interrupt
+Memory BIST         ``weardec_mbist``     controller, one collar per memory     all ten
+TAP                 ``weardec_tap``       IEEE 1149.1 controller and data       none
+                                          registers
+==================  ====================  ====================================  ===========
 
 3.1 Input stage
 ---------------
