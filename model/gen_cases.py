@@ -93,7 +93,126 @@ def case_k3_frames():
     return case
 
 
-CASES = [case_short, case_k7_frames, case_k3_frames]
+WEAK = (0, -1)
+FAINT = (1, -2)
+
+
+def faults(codeword, positions, patterns, weak=None):
+    return [SymbolFault(codeword, p, v, weak) for p, v in zip(positions, patterns)]
+
+
+def case_rs_errors():
+    case = Case("rs_errors", threshold=40)
+    rng = Rng(401)
+    patterns = (0x2A, 0x15, 0x3F, 0x07, 0x31, 0x0B, 0x26, 0x19, 0x34, 0x0E)
+
+    # four weak symbols, erased only at bit t-(K-1)
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 100),
+                    faults=faults(1, (58, 47, 33, 20), patterns, WEAK)))
+
+    # four errors, and two in the shortened codeword's first symbols
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 100),
+                    faults=faults(0, (61, 40, 22, 3), patterns)
+                    + faults(2, (31, 29), patterns[4:])))
+
+    # five errors, then three errors with two erasures
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 100),
+                    faults=faults(0, (60, 45, 30, 15, 2), patterns)
+                    + faults(1, (55, 40, 25), patterns[5:])
+                    + faults(1, (50, 10), patterns[8:], WEAK)))
+
+    # eight erasures, then nine tied candidates
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 100),
+                    faults=faults(0, (62, 55, 48, 41, 34, 27, 20, 13), patterns, WEAK)
+                    + faults(1, (60, 54, 48, 42, 36, 30, 24, 18, 12), patterns, WEAK)))
+
+    # ten candidates, the eight weakest erased; four are faint but right
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 100),
+                    faults=faults(1, (59, 49, 39, 29, 19, 9), patterns, WEAK)
+                    + faults(1, (62, 54, 44, 34), (0, 0, 0, 0), FAINT)))
+
+    # K=3: five weak symbols, four errors, six errors
+    case.add(packet(RATE_27M, K3, frame_octets(rng, 120),
+                    faults=faults(0, (58, 47, 33, 20, 9), patterns, WEAK)
+                    + faults(1, (50, 37, 21, 6), patterns[3:])
+                    + faults(2, (40, 35, 30, 25, 20, 15), patterns[2:])))
+    return case
+
+
+def case_phr():
+    case = Case("phr")
+    rng = Rng(501)
+    junk = 16
+
+    # corrected single errors: data, check, parity and code bits
+    case.add(packet(RATE_850K, K3, frame_octets(rng, 2), phr_flips=(5,)))
+    case.add(packet(RATE_6M8, K7, frame_octets(rng, 5), phr_flips=(15,)))
+    case.add(packet(RATE_850K, K3, frame_octets(rng, 3), phr_flips=(18,)))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 7), phr_flips=(2,)))
+    case.add(packet(RATE_6M8, K3, frame_octets(rng, 4), phr_flips=(0,)))
+
+    # detected double errors
+    case.add(packet(RATE_27M, K7, [], phr_flips=(1, 10), phr_length=40) + filler(junk, rng))
+    case.add(packet(RATE_27M, K3, [], phr_flips=(7, 18), phr_length=12) + filler(junk, rng))
+
+    # illegal fields
+    case.add(packet(3, K7, [], phr_length=10) + filler(junk, rng))
+    case.add(packet(RATE_6M8, K3, [], phr_length=0) + filler(junk, rng))
+    case.add(packet(3, K3, [], phr_flips=(0,), phr_length=5) + filler(junk, rng))
+
+    # every length bit set, double error in the check bits
+    case.add(packet(RATE_27M, K7, [], phr_flips=(13, 16), phr_length=1023) + filler(junk, rng))
+
+    # clean frame after the errors
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 9)))
+    return case
+
+
+def case_mixed():
+    case = Case("mixed", threshold=24)
+    rng = Rng(601)
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 60), Channel(31, 6.0, seed=6011)))
+    weak = [SymbolFault(c, p, 0x15, WEAK)
+            for c in range(5) for p in (58, 50, 42, 34, 26, 18)]
+    case.add(packet(RATE_27M, K3, frame_octets(rng, 200), Channel(14, 3.0, seed=6012),
+                    faults=weak))
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure")
+    rng = Rng(701)
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 150)))
+    case.add(packet(RATE_6M8, K3, frame_octets(rng, 200), Channel(16, 11.0, seed=3035)))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 60), Channel(14, 12.0, seed=7011)))
+    case.add(packet(RATE_27M, K3, frame_octets(rng, 90)))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 130, good_fcs=False)))
+    return case
+
+
+def case_drop_failed():
+    case = Case("drop_failed", drop_failed=1)
+    rng = Rng(801)
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 30)))
+    case.add(packet(RATE_27M, K3, frame_octets(rng, 25, good_fcs=False)))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 1)))
+    case.add(packet(RATE_27M, K3, frame_octets(rng, 40)))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 50),
+                    faults=faults(0, (60, 45, 30, 15, 2), (0x2A, 0x15, 0x3F, 0x07, 0x31))))
+    case.add(packet(RATE_27M, K7, frame_octets(rng, 6)))
+    return case
+
+
+def case_workload():
+    case = Case("workload", threshold=255)
+    rng = Rng(901)
+    for _ in range(4):
+        case.add(packet(RATE_27M, K7, frame_octets(rng, 1023), random_values=rng))
+    return case
+
+
+CASES = [case_short, case_k7_frames, case_k3_frames, case_rs_errors, case_phr,
+         case_mixed, case_backpressure, case_drop_failed, case_workload]
 
 
 # -----------------------------------------------------------------------------
