@@ -27,9 +27,13 @@ result() {
 # -----------------------------------------------------------------------------
 # Units and their benches
 # -----------------------------------------------------------------------------
-units="weardec_header"
+units="weardec_header weardec_input"
 declare -A bench_sources
 bench_sources[header]="$rtl/weardec_header.v"
+bench_sources[input]="$rtl/weardec_input.v $rtl/weardec_input_skid.v $rtl/weardec_input_length.v \
+    $rtl/weardec_input_fifo.v $rtl/weardec_header.v $rtl/weardec_sram_2p_512x32.v \
+    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # -----------------------------------------------------------------------------
 # Lint
@@ -72,8 +76,9 @@ run_bench() {
 }
 
 python3 "$here/header_cases.py" "$build" "$seed" || failed=$((failed + 1))
+python3 "$here/input_cases.py" "$build" "$seed" || failed=$((failed + 1))
 
-for name in header; do
+for name in header input; do
     if build_bench $name "" ""; then
         run_bench $name
         status=$?
