@@ -1,0 +1,93 @@
+# =============================================================================
+# config.mk : layout flow settings for weardec
+# =============================================================================
+# Included by the flow's Makefile. WEARDEC_ROOT and WEARDEC_BUILD come from
+# the project's Makefile.
+
+export DESIGN_NAME     = weardec
+export DESIGN_NICKNAME = weardec
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME       = $(WEARDEC_BUILD)/flow
+export NUM_CORES      ?= 8
+
+# =============================================================================
+# Views
+# =============================================================================
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   = RM_IHPSG13_2P_512x32_c2_bm_bist \
+           RM_IHPSG13_1P_256x64_c2_bm_bist \
+           RM_IHPSG13_2P_256x32_c2_bm_bist \
+           RM_IHPSG13_2P_512x16_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# =============================================================================
+# Netlist and constraints
+# =============================================================================
+
+export SYNTH_NETLIST_FILES = $(WEARDEC_BUILD)/synth/weardec.v
+export SDC_FILE            = $(WEARDEC_ROOT)/constraints/weardec_flow.sdc
+export WEARDEC_SDC         = $(WEARDEC_ROOT)/constraints/weardec_flow.sdc
+export REMOVE_ABC_BUFFERS  = 1
+export SKIP_REPORT_METRICS = 1
+export DONT_USE_CELLS     += sg13g2_dlygate4sd1_1
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Die 3:2, core inset 15 um east and west, 10 um north and south; the
+# outline comes from the synthesized area (outline.mk).
+include $(WEARDEC_BUILD)/flow/outline.mk
+
+export MAKE_TRACKS         = $(WEARDEC_ROOT)/flow/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(WEARDEC_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS      = $(WEARDEC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(WEARDEC_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(WEARDEC_ROOT)/flow/keepout.tcl
+export PDN_TCL             = $(WEARDEC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(WEARDEC_ROOT)/flow/supply_pins.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS           = 16
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(WEARDEC_ROOT)/flow/fastroute.tcl
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

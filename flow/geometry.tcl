@@ -1,0 +1,72 @@
+# =============================================================================
+# geometry.tcl : macro rows and channels from the core box
+# =============================================================================
+# Sets ::fp (a dict, microns) for the macro, pin and keep-out scripts.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Macro sizes
+set sv_width  784.48
+set sv_height 118.78
+set sb_width  685.49
+set sb_height 219.77
+set cw_width  702.83
+set cw_height 136.97
+set fb_width  402.61
+set fb_height 219.77
+
+# Spacing
+set halo      40.0
+set back      10.0
+set side      10.0
+set gap       40.0
+set row_pitch 3.78
+set x_pitch   0.48
+
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc ::snap_down {value origin pitch} {
+    expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+# Vertical stack, south to north: row 4, channel S, row 3, back gap, row 2,
+# channel N, row 1. Channel S is the taller (400:340), since it holds the
+# input stage, header path, RS decoder, output stage and BIST controller.
+set stack [expr {$sv_height + $sv_height + $back + $sb_height + $sb_height}]
+set free [expr {$core_y1 - $core_y0 - $stack}]
+set channel_n [expr {$free * 340.0 / 740.0}]
+
+set row4_y $core_y0
+set row1_y [snap_down [expr {$core_y1 - $sv_height}] $core_y0 $row_pitch]
+set row2_y [snap_down [expr {$row1_y - $channel_n - $sv_height}] $core_y0 $row_pitch]
+set row3_top [expr {$row2_y - $back}]
+
+# Horizontal: the gap through rows 2 and 3 follows SV2, and SB0 ends at it.
+set gap_x0 [expr {$core_x0 + $sv_width}]
+set gap_x1 [snap_down [expr {$gap_x0 + $gap + $x_pitch}] $core_x0 $x_pitch]
+set sb_x [snap_down [expr {$gap_x0 - $sb_width}] $core_x0 $x_pitch]
+set fb_x [snap_down [expr {$gap_x1 + $cw_width + $side + $x_pitch}] $core_x0 $x_pitch]
+set sv1_x [snap_down [expr {$core_x0 + $sv_width + $side + $x_pitch}] $core_x0 $x_pitch]
+
+set ::fp [dict create \
+    core [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    die [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+              [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    halo $halo back $back \
+    row1 [list $row1_y R0] \
+    row2 [list $row2_y MX] \
+    row3_top $row3_top \
+    row4 [list $row4_y MX] \
+    gap [list $gap_x0 $gap_x1] \
+    sb_x $sb_x fb_x $fb_x sv1_x $sv1_x cw_x $gap_x1 \
+    channel_s [list [expr {$row4_y + $sb_height + $halo}] [expr {$row3_top - $sb_height - $halo}]] \
+    channel_n [list [expr {$row2_y + $sv_height + $halo}] [expr {$row1_y - $halo}]] \
+    row1_east [expr {$sv1_x + $sv_width}] \
+    row4_east [expr {$fb_x + $fb_width}] \
+    heights [dict create SV $sv_height SB $sb_height CW $cw_height FB $fb_height]]

@@ -1,0 +1,32 @@
+# =============================================================================
+# keepout.tcl : rows and keep-outs around the SRAMs
+# =============================================================================
+# The SRAM pins all lie on one long edge (south at R0, north at MX). That
+# edge keeps 40 um free of cells for the pin escapes; the other edges keep
+# 10 um, which also separates the back-to-back rows 2 and 3.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(40.0 * $dbu)}]
+set back [expr {round(10.0 * $dbu)}]
+set core [$block getCoreArea]
+
+cut_rows -halo_width_x 10 -halo_width_y 10
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - $back, [$core xMin])}]
+    set x1 [expr {min([$box xMax] + $back, [$core xMax])}]
+    if {[$inst getOrient] eq "R0"} {
+        set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    puts "keepout.tcl: [$inst getName] pin edge keep-out [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
+}

@@ -1,0 +1,17 @@
+# =============================================================================
+# post_cts.tcl : constraints on the built tree, then repair
+# =============================================================================
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree exists and timing is repaired from there.
+
+set ::clock_tree_built 1
+read_sdc $::env(WEARDEC_SDC)
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
