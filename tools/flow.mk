@@ -1,0 +1,80 @@
+# =============================================================================
+# flow.mk : synthesis, layout and equivalence tool calls
+# =============================================================================
+# gatesyn synthesizes, laypnr runs the OpenROAD flow scripts, eqcheck proves
+# the placed netlist against the RTL. Included by the project's Makefile.
+
+SYNTH    = gatesyn
+PNR      = /usr/local/bin/laypnr
+EQCHECK  = eqcheck
+
+FLOW_DIR = $(BUILD)/flow
+RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/weardec/base
+SRAM_LEF = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# The flow's own synthesis is never run: its netlist and SDC are given, and
+# -o keeps make from remaking them.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk WEARDEC_ROOT=$(ROOT) WEARDEC_BUILD=$(BUILD) \
+       OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+       -o $(RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(BUILD)/synth/weardec.v
+
+$(BUILD)/synth/weardec.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/synth
+	cd $(BUILD)/synth && $(SYNTH) $(ROOT)/tools/synth.tcl $(BUILD)/synth \
+	    $(ROOT)/constraints/weardec_flow.sdc $(THREADS) $(RTL_FILES) > synth.log 2>&1 \
+	    || (tail -20 synth.log; exit 1)
+	@grep -E "FLOW-040|^wns|^tns" $(BUILD)/synth/synth.log
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+$(FLOW_DIR)/outline.mk: $(BUILD)/synth/weardec.v $(ROOT)/scripts/outline.py
+	@mkdir -p $(FLOW_DIR)
+	python3 $(ROOT)/scripts/outline.py $< $(CELL_LEF) $(SRAM_LEF) > $@
+	@cat $@
+
+floorplan: $(FLOW_DIR)/floorplan.done
+$(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(FLOW_DIR)/outline.mk $(BUILD)/stamps/floorplan.sha
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(FLOW_DIR)/*.done
+	cp $(BUILD)/synth/weardec.v $(RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/weardec_flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	touch $@
+
+place: $(FLOW_DIR)/place.done
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/floorplan.done $(BUILD)/stamps/place.sha
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) place
+	ODB=$(RESULTS)/3_place.odb DEF=$(FLOW_DIR)/placed.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
+	    > $(FLOW_DIR)/write_def.log 2>&1
+	touch $@
+
+cts: $(FLOW_DIR)/cts.done
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done $(BUILD)/stamps/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+	touch $@
+
+route: $(FLOW_DIR)/route.done
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/cts.done $(BUILD)/stamps/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) route
+	touch $@
+
+final: $(FLOW_DIR)/final.done
+$(FLOW_DIR)/final.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/final.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+	touch $@
