@@ -122,6 +122,11 @@ class PhrTest(unittest.TestCase):
             if rate != 3 and length != 0:
                 yield rate, code, length
 
+    def test_known_words(self):
+        self.assertEqual(phr.encode(2, 1, 1), 0x0800E)
+        self.assertEqual(phr.encode(0, 0, 1023), 0x19FF8)
+        self.assertEqual(phr.encode(1, 0, 2), 0x14011)
+
     def test_clean(self):
         for rate, code, length in self.legal_fields():
             header = phr.decode(phr.encode(rate, code, length))
@@ -248,7 +253,7 @@ class RsTest(unittest.TestCase):
 
     def test_algorithm_checks_match_outcome_rule(self):
         rng = Rng(25)
-        mismatches = {"length": 0, "polynomial": 0}
+        mismatches = {None: 0, "polynomial": 0}
         for trial in range(4000):
             sent = (63, 40, 20, 9)[trial % 4]
             erasures = 4 + rng.below(5)
@@ -258,14 +263,17 @@ class RsTest(unittest.TestCase):
             word = self.codeword(rng, sent)
             received, erased = self.corrupt(rng, word, sent, erasures, errors)
             for rule in mismatches:
-                outcome = rs.decode(received, erased, sent, rule)
+                if rule is None:
+                    outcome = rs.decode(received, erased, sent)
+                else:
+                    outcome = rs.decode(received, erased, sent, rule)
                 if outcome.algorithm_failed != outcome.failed:
                     mismatches[rule] += 1
                 if not outcome.failed:
                     self.assertEqual(rs.syndromes(outcome.word), [0] * rs.PARITY)
                     self.assertFalse(any(outcome.word[sent:]))
                     self.assertLessEqual(2 * outcome.errors + len(erased), rs.PARITY)
-        self.assertEqual(mismatches["length"], 0)
+        self.assertEqual(mismatches[None], 0)
         self.assertGreater(mismatches["polynomial"], 0)
 
     def test_unsent_positions_never_erased(self):
@@ -282,6 +290,9 @@ class ViterbiTest(unittest.TestCase):
     def test_generators(self):
         code = viterbi.CODES[3]
         self.assertEqual(code.encode([1, 0, 0, 0]), [(0, 1), (1, 0), (0, 1), (0, 0)])
+        code = viterbi.CODES[7]
+        self.assertEqual(code.encode([1, 0, 0, 0, 0, 0, 0, 0]),
+                         [(1, 1), (0, 1), (1, 1), (1, 1), (0, 0), (1, 0), (1, 1), (0, 0)])
 
     def test_metric_wrap_and_margin(self):
         code = viterbi.CODES[3]
@@ -349,6 +360,31 @@ class ViterbiTest(unittest.TestCase):
             word = phr.encode(rate, code, length)
             pairs = encoder.phr_pairs(rate, code, length)
             self.assertEqual(phr.from_bits(viterbi.decode_header(pairs)[:19]), word)
+
+    def test_header_is_locally_best(self):
+        # No PHR word within two bit flips of the decoded one, with a zero
+        # tail, is closer to the soft values.
+        rng = Rng(34)
+        code = viterbi.CODES[3]
+        checked = 0
+        for trial in range(12):
+            pairs = Channel(6, 14.0, seed=340 + trial).pairs(
+                code.encode([rng.below(2) for _ in range(19)] + [0, 0]))
+            decoded = viterbi.decode_header(pairs)[:19]
+
+            def cost(bits):
+                return sum(viterbi.distance(s0, c0) + viterbi.distance(s1, c1)
+                           for (s0, s1), (c0, c1) in zip(pairs, code.encode(bits + [0, 0])))
+
+            best = cost(decoded)
+            for a, b in itertools.combinations(range(-1, 19), 2):
+                other = list(decoded)
+                for bit in (a, b):
+                    if bit >= 0:
+                        other[bit] ^= 1
+                self.assertLessEqual(best, cost(other))
+                checked += 1
+        self.assertEqual(checked, 12 * 190)
 
     def test_header_corrects_weak_soft_values(self):
         pairs = encoder.phr_pairs(2, 1, 500)
@@ -446,17 +482,20 @@ class FrameTest(unittest.TestCase):
         rng = Rng(51)
         first = frame_octets(rng, 12)
         second = frame_octets(rng, 9)
+        third = frame_octets(rng, 5)
         payload = packet(1, 0, first)
-        for beat in payload[30:40]:
+        for beat in payload[5:7] + payload[30:40]:
             beat.start = True
         beats = filler(7, rng) + payload
         beats += packet(1, 0, [], phr_length=0) + filler(15, rng)
         beats += packet(1, 1, frame_octets(rng, 30), phr_flips=(2, 9)) + filler(4)
         beats += packet(0, 1, second)
+        beats += packet(2, 1, [], phr_length=1, phr_flips=(4, 5))
+        beats += packet(2, 0, third)
         result = run(beats)
-        self.assertEqual([f.octets for f in result.frames], [first, second])
-        self.assertEqual(len(result.cfg_words), 4)
-        self.assertEqual(result.counters(), [2, 0, 2, 0])
+        self.assertEqual([f.octets for f in result.frames], [first, second, third])
+        self.assertEqual(len(result.cfg_words), 6)
+        self.assertEqual(result.counters(), [3, 0, 3, 0])
 
     def test_drop_failed(self):
         rng = Rng(52)
@@ -530,6 +569,32 @@ class ErasureTest(unittest.TestCase):
             [c.erasures for c in stale.frames[1].codewords],
             [c.erasures for c in good.frames[1].codewords])
         self.assertTrue(stale.frames[1].rs_failed)
+
+
+# -----------------------------------------------------------------------------
+# Committed cases
+# -----------------------------------------------------------------------------
+
+class CaseFilesTest(unittest.TestCase):
+
+    def test_cases_match_generator(self):
+        import tempfile
+        import gen_cases
+        committed = gen_cases.CASES_DIR
+        with tempfile.TemporaryDirectory() as folder:
+            gen_cases.CASES_DIR = folder
+            try:
+                for make in gen_cases.CASES:
+                    gen_cases.write_case(make())
+            finally:
+                gen_cases.CASES_DIR = committed
+            names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
+            self.assertEqual(names, sorted(n for n in os.listdir(committed)
+                                           if n.endswith(".hex")))
+            for name in names:
+                with open(os.path.join(folder, name)) as fresh, \
+                        open(os.path.join(committed, name)) as old:
+                    self.assertTrue(fresh.read() == old.read(), name)
 
 
 if __name__ == "__main__":
