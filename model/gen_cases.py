@@ -24,7 +24,6 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-import encoder
 import weardec_model
 from encoder import Channel, Rng, SymbolFault, filler, frame_octets, packet
 
