@@ -24,7 +24,8 @@ R1    The compare at step t decides the bit       serious   The margin of step t
       to the symbol holding step t erases the               decide its own bits. A list closes K-1 steps    right erasures, K=7 and K=3
       next symbol instead, so four wrong symbols            after its codeword, the tail closing the last.
       give 4 errors and 4 wrong erasures
-      (12 > 8) and the codeword fails.
+      (12 > 8) and the codeword fails or is
+      miscorrected.
 R2    A block of 256 steps holds parts of up to   serious   CW0 and CW1 form one ring of eight codeword     ``workload`` and ``backpressure``,
       three codewords. With even codewords in               slots, freed after the RS decoder's last read.  every frame against the model
       CW0 and odd ones in CW1, codeword 2                   The Viterbi stalls when no slot is free.

@@ -195,7 +195,10 @@ to the soft-beat FIFO. Once the header path has returned the PHR, the input
 stage knows ``T`` (section 2.4) and counts the payload beats. After beat
 ``T-1`` it returns to ``idle``. ``sym_start`` is ignored outside ``idle``. When
 the PHR has ``cfg_error`` set, the payload beats are taken and dropped up to
-the next beat with ``sym_start``, and no frame enters the FIFO.
+the next beat with ``sym_start``, and no frame enters the FIFO. Beats taken
+between PHR beat 20 and the header result belong to the packet whatever their
+``sym_start``, because the demodulator learns of the error only from
+``cfg_error``.
 
 The FIFO holds the frame descriptor (code and length) ahead of the frame's
 payload beats. Payload beats that arrive before the header result are written
@@ -210,7 +213,8 @@ reset, and while a memory BIST is requested or running (section 3.8).
 
 The header path decodes the 21 PHR beats with a four-state Viterbi whose
 survivors are kept by register exchange over all 21 steps. Branch metrics,
-path metrics and the compare rule are those of section 3.3, with K=3. The
+path metrics, the start metrics and the compare rule are those of section
+3.3, with K=3. The
 decoded bits are the register of state 0 after step 20, because the tail
 terminates the trellis there. The SECDED check of section 2.3 follows, and
 the result is loaded into the reconfiguration output register.
@@ -323,7 +327,10 @@ codeword is a decoding failure and the received data symbols are sent
 unchanged. The decoder detects failure when the degree of the error locator
 exceeds ``(8 - f) / 2``, when the number of distinct roots at positions 0 to
 ``n - 1`` differs from the degree of the errata locator, or when a root lies
-at a position from ``n`` to 62.
+at a position from ``n`` to 62. The degree of the error locator here is the
+length of the Berlekamp-Massey register, not the degree of the polynomial,
+whose leading term can cancel: the polynomial degree lets a word that is not
+a codeword pass the other two checks.
 
 Only data symbols are sent on: positions ``n-1`` down to 8, the first one with
 its sent bits only.
@@ -339,7 +346,8 @@ streamed from the buffer. Octet ``k`` of a frame is carried on
 the last has ``m_axis_tkeep`` = 1111b. The last beat has ``m_axis_tlast``
 high, ``m_axis_tkeep`` set on its low lanes that hold octets, and
 ``m_axis_tuser`` = {RS failure in any codeword, FCS passed}. ``m_axis_tuser``
-is 0 on every other beat.
+is 0 on every other beat. The lanes of the last beat whose ``m_axis_tkeep``
+bit is 0 carry no data and their value is not specified.
 
 When ``CTRL.DROP_FAILED`` is 1 (sampled at the frame's first octet), a frame
 whose FCS fails is not streamed. Frames leave in the order of their packets.
