@@ -1,0 +1,147 @@
+#!/bin/bash
+# ============================================================================
+# run.sh : memory BIST and TAP unit bench
+# ============================================================================
+set -u
+
+REPO=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-/var/cache/weardec/unit_mbist}
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+SIMULATOR=${SIMULATOR:-poppy}
+
+failures=0
+mkdir -p "$BUILD"
+
+# ----------------------------------------------------------------------------
+# File lists
+# ----------------------------------------------------------------------------
+{
+    echo "+define+FUNCTIONAL"
+    echo "--timescale 1ns/1ps"
+    for file in weardec_tap weardec_mbist weardec_mbist_collar weardec_sync weardec_clock_gate \
+                weardec_sram_2p_512x32 weardec_sram_1p_256x64 weardec_sram_2p_256x32 weardec_sram_2p_512x16; do
+        echo "$REPO/rtl/$file.v"
+    done
+    echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
+} > "$BUILD/design.f"
+
+{
+    echo "+define+FUNCTIONAL"
+    echo "--timescale 1ns/1ps"
+    for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
+        echo "$KIT/sg13g2_sram/verilog/$macro.v"
+    done
+} > "$BUILD/kit_sram.f"
+
+{
+    echo "--timescale 1ns/1ps"
+    for model in weardec_fault_sram_core RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
+        echo "$REPO/tests/models/$model.sv"
+    done
+} > "$BUILD/model_sram.f"
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+lint() {
+    local top=$1
+    shift
+    if verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN "$REPO/tests/unit/mbist/lint.vlt" \
+           "$@" -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+           -v "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" --top-module "$top" > "$BUILD/lint_$top.log" 2>&1; then
+        echo "PASS lint $top"
+    else
+        echo "FAIL lint $top (see $BUILD/lint_$top.log)"
+        failures=$((failures + 1))
+    fi
+}
+
+lint weardec_tap "$REPO/rtl/weardec_tap.v" "$REPO/rtl/weardec_sync.v"
+lint weardec_mbist "$REPO/rtl/weardec_mbist.v" "$REPO/rtl/weardec_mbist_collar.v" \
+     "$REPO/rtl/weardec_sync.v" "$REPO/rtl/weardec_clock_gate.v"
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# run NAME MEMORIES EXPECT ARGS: MEMORIES is kit or model, EXPECT is pass,
+# or fail for a bad input that the bench must catch.
+run() {
+    local name=$1
+    local memories=$2
+    local expect=$3
+    shift 3
+    local log="$BUILD/run_$name.log"
+    local status=0
+    timeout 600 "$SIMULATOR" sim -f "$BUILD/design.f" -f "$BUILD/${memories}_sram.f" \
+        "$REPO/tests/unit/mbist/tb_mbist.sv" --top tb_mbist "$@" > "$log" 2>&1 || status=$?
+    if [ "$expect" = pass ]; then
+        if [ $status -eq 0 ] && grep -q '^PASS' "$log" && ! grep -q 'ERROR\|FAIL' "$log"; then
+            echo "PASS $name ($(grep '^PASS' "$log" | tail -1))"
+        else
+            echo "FAIL $name, exit $status (see $log)"
+            grep -m 5 'ERROR\|FAIL\|rror' "$log"
+            failures=$((failures + 1))
+        fi
+    else
+        if [ $status -ne 0 ] && grep -q '^ERROR' "$log"; then
+            echo "PASS $name is caught ($(grep -m 1 '^ERROR' "$log"))"
+        else
+            echo "FAIL $name was not caught, exit $status (see $log)"
+            failures=$((failures + 1))
+        fi
+    fi
+    grep '^FIGURE\|^FAULT' "$log"
+}
+
+run tap kit pass +test=tap
+run algorithms kit pass +test=algorithms
+run control kit pass +test=control
+run r8_probe kit fail +test=r8_probe
+
+run model_algorithms model pass +test=algorithms
+run fault_single model pass +test=faults +mbist_fault=sb1:100:7:0
+run fault_column model pass +test=faults +mbist_fault=sv2:all:63:1
+run fault_checkerboard model pass +test=faults +algorithms=2 +mbist_fault=cw1:37:4:1,fb0:0:0:0
+run fault_march model pass +test=faults +algorithms=1 +memories=0C3 +mbist_fault=sv1:255:40:0,cw1:0:0:1
+run fault_go_no_go model pass +test=faults +go_no_go=1 +mbist_fault=cw0:17:3:1,fb1:511:15:0,sv0:255:0:0
+run fault_go_no_go_tail model pass +test=faults +go_no_go=1 +mbist_fault=sb0:3:1:1,sb0:4:2:1,sb0:6:5:1,sb0:9:9:1
+run fault_many model pass +test=faults +mbist_fault=sb0:0:31:1,sb1:511:0:0,sv1:128:32:1,sv3:7:7:0,cw0:255:31:0,fb1:256:8:1
+run fault_trst_results model pass +test=trst_results +mbist_fault=sb0:0:0:1
+run fault_unselected model pass +test=faults +memories=3F0 +mbist_fault=sb0:5:5:1
+run fault_expectation_probe model fail +test=faults +ignore_fault_list +mbist_fault=fb1:300:2:1
+
+# ----------------------------------------------------------------------------
+# Memory model against the kit model
+# ----------------------------------------------------------------------------
+trace() {
+    local name=$1
+    local memories=$2
+    shift 2
+    timeout 600 "$SIMULATOR" sim -f "$BUILD/${memories}_sram.f" "$REPO/tests/unit/mbist/tb_sram_model.sv" \
+        --top tb_sram_model +log="$BUILD/$name.trace" "$@" > "$BUILD/run_$name.log" 2>&1
+}
+
+rm -f "$BUILD"/*.trace
+trace trace_kit kit
+trace trace_model model
+trace trace_fault model +mbist_fault=sb0:3:0:1
+if [ -s "$BUILD/trace_kit.trace" ] && cmp -s "$BUILD/trace_kit.trace" "$BUILD/trace_model.trace"; then
+    echo "PASS memory model equals the kit model ($(wc -l < "$BUILD/trace_kit.trace") cycles)"
+else
+    echo "FAIL memory model differs from the kit model"
+    failures=$((failures + 1))
+fi
+if [ -s "$BUILD/trace_fault.trace" ] && ! cmp -s "$BUILD/trace_kit.trace" "$BUILD/trace_fault.trace"; then
+    echo "PASS trace comparison catches an injected fault"
+else
+    echo "FAIL trace comparison misses an injected fault"
+    failures=$((failures + 1))
+fi
+
+echo "failures: $failures"
+[ $failures -eq 0 ]
