@@ -312,10 +312,16 @@ module tb_viterbi;
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    // The survivor word of a K=3 step has bits 4 to 63 at 0, and a read and
-    // a write never meet on one bank.
+    // Control outputs are never unknown after reset, the survivor word of a
+    // K=3 step has bits 4 to 63 at 0, and a read and a write never meet on
+    // one bank.
     always @(posedge clk) begin
         if (rst_n) begin
+            if ($isunknown({idle, sb_ready, cw_done, sv_men, sv_wen, sv_ren, cw_a_men, cw_a_wen, cw_a_ren})
+                || (cw_done && $isunknown({cw_nsym, cw_firstbits, cw_last}))) begin
+                $display("ERROR unknown control output at cycle %0d", cycle);
+                errors = errors + 1;
+            end
             for (int b = 0; b < 4; b++) begin
                 if (sv_men[b] && sv_wen[b] && sv_ren[b]) begin
                     $display("ERROR bank %0d written and read in one cycle", b);
