@@ -27,12 +27,16 @@ result() {
 # -----------------------------------------------------------------------------
 # Units and their benches
 # -----------------------------------------------------------------------------
-units="weardec_header weardec_input"
+units="weardec_header weardec_input weardec_output"
 declare -A bench_sources
 bench_sources[header]="$rtl/weardec_header.v"
 bench_sources[input]="$rtl/weardec_input.v $rtl/weardec_input_skid.v $rtl/weardec_input_length.v \
     $rtl/weardec_input_fifo.v $rtl/weardec_header.v $rtl/weardec_sram_2p_512x32.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+bench_sources[output]="$rtl/weardec_output.v $rtl/weardec_output_pack.v $rtl/weardec_output_fcs.v \
+    $rtl/weardec_output_stream.v $rtl/weardec_sram_2p_512x16.v \
+    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # -----------------------------------------------------------------------------
@@ -77,13 +81,23 @@ run_bench() {
 
 python3 "$here/header_cases.py" "$build" "$seed" || failed=$((failed + 1))
 python3 "$here/input_cases.py" "$build" "$seed" || failed=$((failed + 1))
+python3 "$here/output_cases.py" "$build" "$seed" || failed=$((failed + 1))
 
-for name in header input; do
+for name in header input output; do
     if build_bench $name "" ""; then
-        run_bench $name
-        status=$?
-        grep "^$name:" "$build/run_$name.log"
-        result "bench $name" $status
+        if [ $name = output ]; then
+            for mode in 0 1 2; do
+                run_bench $name +mode=$mode
+                status=$?
+                grep "^$name:" "$build/run_$name+mode=$mode.log"
+                result "bench $name, drop mode $mode" $status
+            done
+        else
+            run_bench $name
+            status=$?
+            grep "^$name:" "$build/run_$name.log"
+            result "bench $name" $status
+        fi
 
         # the bench must catch a wrong expected value
         run_bench $name +corrupt
