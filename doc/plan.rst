@@ -261,9 +261,10 @@ Best state
    always wins over an invalid one. The margin of step ``t`` is the margin of
    the best state at that step.
 
-The ACS array has ``ACS_UNITS`` units, 32 to 64. With 64 it takes one step per
-cycle, and with 32 each unit serves two states on alternate cycles. The
-results are equal for both settings.
+The ACS array has ``ACS_UNITS`` units, 64 or 32. With 64 it takes one step per
+cycle, and with 32 each unit serves two states on alternate cycles. A count
+between the two would still need two cycles a step, so only these two are
+built. The results are equal for both settings.
 
 Survivors and traceback
    The decisions of step ``t`` form the 64-bit word ``D(t)``, bit ``s'``
@@ -302,7 +303,8 @@ CW0 and CW1 form one ring of eight codeword slots, four in each memory. Slot
 ``j`` lies in CW(``j`` div 4) at word addresses ``64 (j mod 4)`` to
 ``64 (j mod 4) + 62``. The word for position ``p`` holds the received symbol
 in bits 5:0 and the erasure flag in bit 6. The bits of the first sent symbol
-of a short codeword that were not sent read 0.
+of a short codeword that were not sent read 0, and so do the words of its
+positions ``n`` to 62.
 
 The Viterbi takes the next slot in ring order when a codeword's first step
 enters the ACS array, and stalls the soft-beat FIFO while no slot is free.
