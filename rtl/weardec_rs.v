@@ -19,7 +19,9 @@ module weardec_rs (
     output wire [7:0]  cw0_b_addr,
     output wire [31:0] cw0_b_din,
     output wire [31:0] cw0_b_bm,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] cw0_b_dout,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg         cw1_b_men,
     output wire        cw1_b_wen,
@@ -27,7 +29,9 @@ module weardec_rs (
     output wire [7:0]  cw1_b_addr,
     output wire [31:0] cw1_b_din,
     output wire [31:0] cw1_b_bm,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] cw1_b_dout,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire        dq_valid,
     input  wire        dq_ready,

@@ -1,5 +1,3 @@
 `verilator_config
-// only bits 6:0 of a ring word are used
-lint_off -rule UNUSEDSIGNAL -file "*/weardec_rs.v" -match "*cw?_b_dout*"
-// kit cell models
+// kit cell models behind the clock gate wrapper
 lint_off -file "*/sg13g2_stdcell/verilog/*"
