@@ -585,9 +585,11 @@ Signal             Width     Meaning
 ``dq_valid``       1         stream valid
 ``dq_ready``       1         stream ready
 ``dq_symbol``      6         symbol, its sent bits in the low ``dq_nbits``
-                             bits, first sent bit the highest of them
+                             bits, first sent bit the highest of them,
+                             other bits 0
 ``dq_nbits``       3         1 to 6
-``dq_fail``        1         this codeword is a decoding failure
+``dq_fail``        1         this codeword is a decoding failure, on every
+                             data symbol of it
 ``dq_last``        1         last data symbol of the frame
 =================  ========  ===============================================
 
