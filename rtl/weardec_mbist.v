@@ -204,6 +204,7 @@ module weardec_mbist (
     reg  [9:0]  memories_q;
     reg         go_no_go_q;
     reg  [9:0]  memory_enable;
+    reg         reset_held;
 
     wire        grant;
     wire        flush_end;
@@ -434,11 +435,15 @@ module weardec_mbist (
         end
     end
 
-    // BIST_EN has a synchronous clear. A core reset clears BIST_MEN at once
-    // and BIST_EN one cycle later, so BIST_EN never changes right after a
-    // BIST access.
+    // BIST_EN has a delayed synchronous clear. A core reset clears BIST_MEN
+    // at once and BIST_EN two cycles later, so that BIST_EN never changes
+    // within a cycle of a BIST access.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        reset_held <= ~rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n && reset_held) begin
             memory_enable <= 10'd0;
         end else if (grant) begin
             memory_enable <= memories_q;
