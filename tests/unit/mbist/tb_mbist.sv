@@ -554,7 +554,7 @@ module tb_mbist;
     logic traffic_on = 1'b0;
     logic lie_idle = 1'b0;
 
-    assign core_idle = ~traffic_on | lie_idle;
+    assign core_idle = (~traffic_on & ~|func_a_men & ~|func_b_men) | lie_idle;
 
     initial begin
         for (int i = 0; i < MEMORIES; i++) begin
@@ -591,10 +591,12 @@ module tb_mbist;
     // ------------------------------------------------------------------------
     // Pin monitors
     // ------------------------------------------------------------------------
-    // BIST_EN of a port may change only with no access on the edge before,
-    // the first edge with the new value and the edge after (R8).
+    // BIST_EN of a port may change only with no access on the two edges
+    // before it and the two edges after it (R8, with the datasheet's one
+    // cycle on either side).
     logic [1:0] enable_last  [MEMORIES];
     logic [1:0] access_last  [MEMORIES];
+    logic [1:0] access_older [MEMORIES];
     logic [1:0] check_after  [MEMORIES];
     int         quiet_cycles;
     int         writes_a     [MEMORIES];
@@ -612,8 +614,9 @@ module tb_mbist;
     initial begin
         for (int i = 0; i < MEMORIES; i++) begin
             enable_last[i] = 2'b00;
-            access_last[i] = 2'b00;
-            check_after[i] = 2'b00;
+            access_last[i]  = 2'b00;
+            access_older[i] = 2'b00;
+            check_after[i]  = 2'b00;
         end
     end
 
@@ -653,7 +656,7 @@ module tb_mbist;
                     fail($sformatf("%s port %0d: BIST_EN or MEN unknown", MEMORY_NAME[i], p));
                 end
                 if (enable !== enable_last[i][p]) begin
-                    if (access_last[i][p] || access) begin
+                    if (access_older[i][p] || access_last[i][p] || access) begin
                         r8_violations++;
                         fail($sformatf("%s port %0d: BIST_EN changes next to an access", MEMORY_NAME[i], p));
                     end
@@ -671,8 +674,9 @@ module tb_mbist;
                 if (enable && ((p == 0 && func_a_men[i]) || (p == 1 && func_b_men[i]))) begin
                     fail($sformatf("%s port %0d: functional access while BIST_EN is high", MEMORY_NAME[i], p));
                 end
-                enable_last[i][p] = enable;
-                access_last[i][p] = access;
+                enable_last[i][p]  = enable;
+                access_older[i][p] = access_last[i][p];
+                access_last[i][p]  = access;
             end
 
             if (bist_a_en[i]) begin
@@ -927,6 +931,13 @@ module tb_mbist;
     int          expect_reads_a [MEMORIES];
     int          expect_reads_b [MEMORIES];
     int          expect_cycles;
+    int          expect_issued;
+    int          expect_first_fail;
+
+    // Cycles of a BIST beyond its operations: 8 of idle core before the
+    // grant, 3 after BIST_EN rises, 1 to end the sequence, 6 to drain and
+    // 3 after BIST_EN falls.
+    localparam int OVERHEAD_CYCLES = 21;
 
     function automatic logic [63:0] pattern(input int value, input int address, input int width);
         logic [63:0] word;
@@ -1059,6 +1070,8 @@ module tb_mbist;
             end
         end
         expect_cycles = step;
+        expect_issued     = (go_no_go && first_fail >= 0) ? first_fail + GO_NO_GO_TAIL + 1 : step;
+        expect_first_fail = first_fail;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1087,6 +1100,7 @@ module tb_mbist;
         end
         expect_equal({name, ": status"}, 82'(status), 82'({1'b0, failed, 1'b0, any_fail, 1'b1, 1'b0, 1'b0}));
         expect_equal({name, ": busy periods"}, 82'(busy_starts), 82'd1);
+        expect_equal({name, ": busy cycles"}, 82'(busy_cycles), 82'(expect_issued + OVERHEAD_CYCLES));
 
         for (int m = 0; m < MEMORIES; m++) begin
             result_read(m, result);
@@ -1365,11 +1379,25 @@ module tb_mbist;
             status_read(value);
             expect_equal("status while the core is busy", 82'(value), 82'h0001);
         end
+        // Idle gaps of 5 cycles are too short for the grant.
+        for (int i = 0; i < 100; i++) begin
+            @(negedge clk);
+            #1;
+            traffic_on = 1'b0;
+            wait_clocks(5);
+            @(negedge clk);
+            #1;
+            traffic_on = 1'b1;
+            wait_clocks(2);
+        end
+        status_read(value);
+        expect_equal("status after short idle gaps", 82'(value), 82'h0001);
         checks++;
         if (!bist_hold || enabled_cycles[0] != 0) begin
             fail("BIST started or no hold while the core was busy");
         end
         @(negedge clk);
+        #1;
         traffic_on = 1'b0;
         wait_done(200, status);
         expect_equal("status after the idle wait", 82'(status), 82'h0004);
@@ -1426,6 +1454,26 @@ module tb_mbist;
             expect_equal($sformatf("result of %s after core reset", MEMORY_NAME[m]), data, 82'd0);
         end
 
+        // A START during a core reset is dropped, and the controls stay
+        // locked until the core answers again.
+        clear_counts();
+        ctrl_write(2'b01, 10'b0000000100, 1'b0, 1'b0, 1'b0);
+        @(negedge clk);
+        rst_n = 1'b0;
+        ctrl_write(2'b01, 10'b0000000100, 1'b0, 1'b1, 1'b0);
+        ctrl_write(2'b10, 10'h3FF, 1'b1, 1'b0, 1'b0);
+        ctrl_read(value);
+        expect_equal("BIST_CTRL held during core reset", 82'(value), 82'({3'b000, 1'b0, 10'b0000000100, 2'b01}));
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_clocks(200);
+        expect_equal("busy periods after START in core reset", 82'(busy_starts), 82'd0);
+        status_read(value);
+        expect_equal("status after START in core reset", 82'(value), 82'd0);
+        ctrl_write(2'b10, 10'h3FF, 1'b1, 1'b0, 1'b0);
+        ctrl_read(value);
+        expect_equal("BIST_CTRL after core reset", 82'(value), 82'({3'b000, 1'b1, 10'h3FF, 2'b10}));
+
         // An access in the first cycles after each reset
         run_bist("BIST after the resets", 2'b11, 10'h3FF, 1'b0, 1'b1);
     endtask
@@ -1434,6 +1482,9 @@ module tb_mbist;
     // Fault runs
     // ------------------------------------------------------------------------
     task automatic test_faults();
+        logic [9:0]  faulty;
+        logic [15:0] status;
+        logic [81:0] data;
         int algorithms;
         int memories;
         int go_no_go;
@@ -1445,12 +1496,34 @@ module tb_mbist;
         void'($value$plusargs("go_no_go=%d", go_no_go));
         read_fault_list();
         run_bist("fault run", 2'(algorithms), 10'(memories), 1'(go_no_go), go_no_go == 0);
+        faulty = '0;
         for (int m = 0; m < MEMORIES; m++) begin
+            faulty[m] = expect_failed[m];
             if (expect_failed[m]) begin
                 $display("FAULT %s: first fail address %0d port %0d data 0x%0h count %0d",
                          MEMORY_NAME[m], expect_address[m], expect_port[m], expect_data[m], expect_count[m]);
             end
         end
+
+        // While a BIST runs the results read 0, because they are not stable.
+        // The read starts after the first failure and ends before the BIST.
+        if (go_no_go == 0 && faulty != 0 && expect_first_fail + 1500 < expect_cycles) begin
+            ctrl_write(2'(algorithms), 10'(memories), 1'b0, 1'b1, 1'b0);
+            wait_status_bit(1, 20);
+            wait_clocks(expect_first_fail + 50);
+            for (int m = 0; m < MEMORIES; m++) begin
+                if (faulty[m]) begin
+                    result_read(m, data);
+                    expect_equal($sformatf("result of %s while running", MEMORY_NAME[m]), data, 82'd0);
+                    break;
+                end
+            end
+            wait_done(200, status);
+            expect_equal("status after the second fault run", 82'(status[15:5]), 82'(faulty));
+        end
+
+        // A new BIST clears the failures of the last one.
+        run_bist("run without the faulty memories", 2'b11, 10'(memories) & ~faulty, 1'b0, 1'b1);
     endtask
 
     // A TAP reset ends a BIST that has already failed, and its results stay
