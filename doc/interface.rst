@@ -88,8 +88,9 @@ of one frame.
 4. AXI4-Lite registers
 ======================
 
-The register file answers every address with OKAY. A read of an unlisted
-address returns 0, and a write to it has no effect. Writes honour
+The register file answers every address with OKAY. Address bits 1:0 are
+ignored. A read of an unlisted address returns 0, and a write to it has no
+effect. Writes honour
 ``s_axil_wstrb``. The write address and data channels are taken together: the
 slave raises ``awready`` and ``wready`` in the same cycle once both valids
 are high and no write response is pending. One read and one write may be in
@@ -115,11 +116,16 @@ Offset   Name             Access  Reset         Fields
 0x28     ``COUNT_CLEAR``  WO      -             writing 1 to bit 0 clears the four counters
 =======  ===============  ======  ============  ==============================================
 
-The counters wrap at 65,535, live in the core and are cleared by a core reset
-and by ``COUNT_CLEAR``. A count that coincides with a clear is lost.
-``IRQ_STATUS`` bits are set by core events and cleared by writing 1. When an
-event and a clearing write meet in one cycle, the bit stays set. ``s_axil_irq``
-is the registered OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``.
+The counters and ``LAST_PHR`` live in the core. They are cleared by a core
+reset, and the counters also by ``COUNT_CLEAR``, but not by an AXI4-Lite
+reset. The counters wrap at 65,535, and a count that coincides with a clear is
+lost. ``IRQ_STATUS`` bits are set by core events and cleared by writing 1. An
+event is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge
+that takes it, so an event taken two ``clk`` cycles or less before the
+handshake edge of a clearing write leaves its bit set, and an earlier one is
+cleared. Events are not recorded while the synchronized AXI4-Lite reset is
+low. ``s_axil_irq`` is the registered OR of ``IRQ_STATUS`` AND
+``IRQ_ENABLE``.
 
 A write to ``CTRL`` during a frame takes effect from the next frame start.
 The reset value of ``CTRL.THRESHOLD`` is 16.

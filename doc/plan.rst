@@ -491,10 +491,12 @@ Reset               During reset                                   After release
 ``rst_n``           ``sym_ready``, ``cfg_valid`` and               The frame in progress is lost. The stream
                     ``m_axis_tvalid`` low, other ``cfg_*`` and     stays idle until the first beat of a new
                     ``m_axis_*`` outputs 0. Pipelines, FIFOs,      frame. Registers keep their values. A BIST
-                    counters and the BIST are cleared.             that was running has ended.
-``s_axil_aresetn``  ``s_axil_awready``, ``wready``, ``arready``,   Registers hold their defaults. The core goes
-                    ``bvalid``, ``rvalid`` and ``s_axil_irq``      on, and samples the defaults at the next frame
-                    low. Events from the core are not recorded.    start. No command reaches the core.
+                    counters, LAST_PHR and the BIST are cleared.   that was running has ended.
+``s_axil_aresetn``  ``s_axil_awready``, ``wready``, ``arready``,   Registers hold their defaults, while the
+                    ``bvalid``, ``rvalid`` and ``s_axil_irq``      counters and LAST_PHR of the core keep theirs.
+                    low. Events from the core are not recorded.    The core goes on and samples the defaults at
+                                                                   the next frame start. No command reaches the
+                                                                   core.
 ``trst_n``          TAP in Test-Logic-Reset, IDCODE selected,      A running BIST has ended with ``aborted``
                     ``tdo`` low. A running BIST is aborted.        set. BIST results stay readable.
 ==================  =============================================  ==============================================
