@@ -10,7 +10,7 @@ RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 FLOW_FILES = $(ROOT)/flow/config.mk $(sort $(wildcard $(ROOT)/flow/*.tcl))
 
-.PHONY: all synth floorplan place cts route final views ci-flow check-floorplan clean
+.PHONY: all synth floorplan place cts route final views ci-flow check-floorplan check-placed early clean
 all: final
 
 # Content stamps
@@ -30,6 +30,52 @@ STAMP_route     = $(FLOW_FILES)
 STAMP_final     = $(FLOW_FILES)
 
 include $(ROOT)/tools/flow.mk
+
+# =============================================================================
+# Checks of the placed layout
+# =============================================================================
+
+OPENROAD = openroad -exit -no_init
+CHECK_DIR = $(BUILD)/checks
+SDC_MODES = flow func scan_shift scan_capture mbist
+
+# Floorplan and scan targets, and once on a layout with SV0 turned to MX,
+# where the check has to fail.
+check-floorplan: $(FLOW_DIR)/place.done
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(FLOW_DIR)/placed.def NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
+	    $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|check_floorplan" $(CHECK_DIR)/floorplan.log; exit $$status
+	sed -f $(ROOT)/tests/cases/floorplan_bad.sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/floorplan_bad.def
+	! DEF=$(CHECK_DIR)/floorplan_bad.def NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
+	    $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad.log 2>&1
+	grep "^FAIL  macro u_sv0" $(CHECK_DIR)/floorplan_bad.log
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros
+# and unconnected supplies, in every mode
+check-placed: $(FLOW_DIR)/place.done
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(SDC_MODES); do \
+	    DEF=$(FLOW_DIR)/placed.def MODE=$$mode $(OPENROAD) $(ROOT)/scripts/check_placed.tcl \
+	        > $(CHECK_DIR)/placed_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL)|check_placed" $(CHECK_DIR)/placed_$$mode.log; \
+	done; exit $$status
+
+# Sign-off's early run on the placed layout
+early: $(FLOW_DIR)/place.done
+	signoff run signoff/weardec.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-placed
+	$(MAKE) early
+	$(MAKE) eqcheck-place
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/ci

@@ -79,7 +79,7 @@ if {$::sdc_mode eq "scan_shift"} {
 # Memory BIST
 # The BIST enables of the macros are held at 1 while the BIST runs at speed.
 if {$::sdc_mode eq "mbist"} {
-    set bist_enables [get_pins -quiet -hierarchical *_BIST_EN]
+    set bist_enables [get_pins -hierarchical *_BIST_EN]
     set_case_analysis 1 $bist_enables
 }
 
@@ -93,17 +93,18 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set async_inputs [get_ports {rst_n s_axil_aresetn}]
+set async_inputs [get_ports {rst_n s_axil_aresetn trst_n}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$test_modes} {
     # Every pin against tck
     set outside [at_mean_arrival tck]
-    set test_inputs [get_ports {clk rst_n sym_* m_axis_tready s_axil_aclk s_axil_aresetn
-        s_axil_awvalid s_axil_awaddr[*] s_axil_awprot[*] s_axil_wvalid s_axil_wdata[*]
-        s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_arprot[*]
-        s_axil_rready tms tdi trst_n test_mode scan_en scan_in[*]}]
+    set test_inputs [get_ports {clk rst_n sym_valid sym_start sym_soft0[*] sym_soft1[*]
+        m_axis_tready s_axil_aclk s_axil_aresetn s_axil_awvalid s_axil_awaddr[*]
+        s_axil_awprot[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready
+        s_axil_arvalid s_axil_araddr[*] s_axil_arprot[*] s_axil_rready tms tdi trst_n
+        test_mode scan_en scan_in[*]}]
     set_input_delay {*}$outside -max 20.0 $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs
     set_output_delay {*}$outside -max 20.0 [all_outputs]
@@ -139,9 +140,9 @@ if {$test_modes} {
 
     # South edge: TAP and static test pins
     set outside [at_mean_arrival tck]
-    set south_inputs [get_ports {tms tdi trst_n test_mode}]
+    set south_inputs [get_ports {tms tdi test_mode}]
     if {!$::sdc_scan_en_free} {
-        set south_inputs [get_ports {tms tdi trst_n test_mode scan_en}]
+        set south_inputs [get_ports {tms tdi test_mode scan_en}]
     }
     set_input_delay {*}$outside -max 20.0 $south_inputs
     set_input_delay {*}$outside -min 0.0 $south_inputs
@@ -153,6 +154,7 @@ if {$test_modes} {
     # endpoint has a clock. The bound below, not this delay, times the pin.
     set_input_delay 0.0 -clock clk [get_ports rst_n]
     set_input_delay 0.0 -clock s_axil_aclk [get_ports s_axil_aresetn]
+    set_input_delay 0.0 -clock tck [get_ports trst_n]
     set_input_delay 0.0 -clock tck $scan_inputs
     set_output_delay 0.0 -clock tck $scan_outputs
     if {$::sdc_scan_en_free} {
@@ -166,9 +168,11 @@ if {$test_modes} {
 
 if {!$test_modes} {
     # Reset pins
-    # rst_n and s_axil_aresetn are asynchronous and enter only the first stage
-    # of their reset synchronizers. The bound keeps the pin-to-stage delay
-    # inside one clk period, and the synchronizer makes hold meaningless.
+    # rst_n, s_axil_aresetn and trst_n are asynchronous. The first two enter
+    # only the first stage of their reset synchronizers, and trst_n clears the
+    # TAP directly and enters the BIST's synchronizer on clk. The bound keeps
+    # every pin-to-register delay inside one clk period, and hold is left to
+    # the synchronizers and to the tester, which releases trst_n with tms high.
     set_max_delay 8.68 -ignore_clock_latency -from $async_inputs
     set_false_path -hold -from $async_inputs
 

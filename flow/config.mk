@@ -71,8 +71,12 @@ export SCAN_CHAINS           = 16
 # Clock tree
 # =============================================================================
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
+# Leaves of 8 at most (the library's fanout limit) and a bounded skew, since
+# the tree builder otherwise spends skew on timing. No gate in the clock
+# network is copied, and the tree's nets take no non-default rule, which
+# stops repair after the tree.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -max_skew 0.3 -apply_ndr none -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
