@@ -78,3 +78,29 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 	touch $@
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+EQ_DIR   = $(realpath $(BUILD))/eq
+CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: eqcheck-place
+eqcheck-place: $(FLOW_DIR)/place.done
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top weardec $(foreach l,$(CELL_LIB) $(SRAM_LIB),--lib $(l)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQ_DIR)/in/placed.v $(PNR) -exit -no_init \
+	    $(ROOT)/tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIBS@|$(CELL_LIB), $(subst $(space),$(comma) ,$(SRAM_LIB))|' \
+	    -e 's|@THREADS@|$(THREADS)|' $(ROOT)/tools/eqcheck_place.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -15 eqcheck.log; exit $$status
+
+comma := ,
+space := $(empty) $(empty)
