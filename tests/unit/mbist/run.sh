@@ -2,13 +2,18 @@
 # ============================================================================
 # run.sh : memory BIST and TAP unit bench
 # ============================================================================
+# FOUR_STATE_SIM names a command that runs a four-state simulation as
+#   $FOUR_STATE_SIM FILE_LIST TOP PLUSARGS...
+# and exits non-zero on a failure. When it is set, every run is repeated
+# with it.
 set -u
 
 REPO=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-/var/cache/weardec/unit_mbist}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-SIMULATOR=${SIMULATOR:-poppy}
+JOBS=${JOBS:-8}
+FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
 
 failures=0
 mkdir -p "$BUILD"
@@ -17,33 +22,31 @@ mkdir -p "$BUILD"
 # File lists
 # ----------------------------------------------------------------------------
 {
-    echo "+define+FUNCTIONAL"
-    echo "--timescale 1ns/1ps"
     for file in weardec_tap weardec_mbist weardec_mbist_collar weardec_sync weardec_clock_gate \
                 weardec_sram_2p_512x32 weardec_sram_1p_256x64 weardec_sram_2p_256x32 weardec_sram_2p_512x16; do
         echo "$REPO/rtl/$file.v"
     done
-    echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
 } > "$BUILD/design.f"
 
-{
-    echo "+define+FUNCTIONAL"
-    echo "--timescale 1ns/1ps"
-    for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
-                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
-                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
-        echo "$KIT/sg13g2_sram/verilog/$macro.v"
-    done
-} > "$BUILD/kit_sram.f"
+for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+             RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
+    echo "$KIT/sg13g2_sram/verilog/$macro.v"
+done > "$BUILD/kit_sram.f"
 
-{
-    echo "--timescale 1ns/1ps"
-    for model in weardec_fault_sram_core RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
-                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
-        echo "$REPO/tests/models/$model.sv"
-    done
-} > "$BUILD/model_sram.f"
+for model in weardec_fault_sram_core RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
+    echo "$REPO/tests/models/$model.sv"
+done > "$BUILD/model_sram.f"
+
+for memories in kit model; do
+    cat "$BUILD/design.f" "$BUILD/${memories}_sram.f" > "$BUILD/bench_$memories.f"
+    echo "$REPO/tests/unit/mbist/tb_mbist.sv" >> "$BUILD/bench_$memories.f"
+    cp "$BUILD/${memories}_sram.f" "$BUILD/trace_$memories.f"
+    echo "$REPO/tests/unit/mbist/tb_sram_model.sv" >> "$BUILD/trace_$memories.f"
+done
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -66,21 +69,48 @@ lint weardec_mbist "$REPO/rtl/weardec_mbist.v" "$REPO/rtl/weardec_mbist_collar.v
      "$REPO/rtl/weardec_sync.v" "$REPO/rtl/weardec_clock_gate.v"
 
 # ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+# The bench's tasks are inlined at every call, so the C++ is split into
+# small files and compiled without optimization to build in about a minute.
+build() {
+    local name=$1
+    local top=$2
+    rm -rf "$BUILD/obj_$name"
+    verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -DFUNCTIONAL \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
+        --output-split 3000 --output-split-cfuncs 300 \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        --Mdir "$BUILD/obj_$name" --top-module "$top" -f "$BUILD/$name.f" > "$BUILD/build_$name.log" 2>&1
+}
+
+build bench_kit tb_mbist &
+build bench_model tb_mbist &
+build trace_kit tb_sram_model &
+build trace_model tb_sram_model &
+wait
+
+for name in bench_kit bench_model trace_kit trace_model; do
+    if [ -x "$BUILD/obj_$name/Vtb_mbist" ] || [ -x "$BUILD/obj_$name/Vtb_sram_model" ]; then
+        echo "PASS build $name"
+    else
+        echo "FAIL build $name (see $BUILD/build_$name.log)"
+        failures=$((failures + 1))
+    fi
+done
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 # run NAME MEMORIES EXPECT ARGS: MEMORIES is kit or model, EXPECT is pass,
 # or fail for a bad input that the bench must catch.
-run() {
+check() {
     local name=$1
-    local memories=$2
-    local expect=$3
-    shift 3
-    local log="$BUILD/run_$name.log"
-    local status=0
-    timeout 600 "$SIMULATOR" sim -f "$BUILD/design.f" -f "$BUILD/${memories}_sram.f" \
-        "$REPO/tests/unit/mbist/tb_mbist.sv" --top tb_mbist "$@" > "$log" 2>&1 || status=$?
+    local expect=$2
+    local status=$3
+    local log=$4
     if [ "$expect" = pass ]; then
-        if [ $status -eq 0 ] && grep -q '^PASS' "$log" && ! grep -q 'ERROR\|FAIL' "$log"; then
+        if [ "$status" -eq 0 ] && grep -q '^PASS' "$log" && ! grep -q 'ERROR\|FAIL' "$log"; then
             echo "PASS $name ($(grep '^PASS' "$log" | tail -1))"
         else
             echo "FAIL $name, exit $status (see $log)"
@@ -88,15 +118,36 @@ run() {
             failures=$((failures + 1))
         fi
     else
-        if [ $status -ne 0 ] && grep -q '^ERROR' "$log"; then
+        if [ "$status" -ne 0 ] && grep -q '^ERROR' "$log"; then
             echo "PASS $name is caught ($(grep -m 1 '^ERROR' "$log"))"
         else
             echo "FAIL $name was not caught, exit $status (see $log)"
             failures=$((failures + 1))
         fi
     fi
-    grep '^FIGURE\|^FAULT' "$log"
 }
+
+run() {
+    local name=$1
+    local memories=$2
+    local expect=$3
+    shift 3
+    local log="$BUILD/run_$name.log"
+    local status=0
+    timeout 600 "$BUILD/obj_bench_$memories/Vtb_mbist" "$@" > "$log" 2>&1 || status=$?
+    check "$name" "$expect" $status "$log"
+    grep '^FIGURE\|^FAULT' "$log"
+    if [ -n "$FOUR_STATE_SIM" ]; then
+        log="$BUILD/run_${name}_four_state.log"
+        status=0
+        timeout 900 $FOUR_STATE_SIM "$BUILD/bench_$memories.f" tb_mbist "$@" > "$log" 2>&1 || status=$?
+        check "$name in four states" "$expect" $status "$log"
+    fi
+}
+
+if [ -z "$FOUR_STATE_SIM" ]; then
+    echo "NOTE four-state runs skipped: FOUR_STATE_SIM is not set"
+fi
 
 run tap kit pass +test=tap
 run algorithms kit pass +test=algorithms
@@ -118,25 +169,18 @@ run fault_expectation_probe model fail +test=faults +ignore_fault_list +mbist_fa
 # ----------------------------------------------------------------------------
 # Memory model against the kit model
 # ----------------------------------------------------------------------------
-trace() {
-    local name=$1
-    local memories=$2
-    shift 2
-    timeout 600 "$SIMULATOR" sim -f "$BUILD/${memories}_sram.f" "$REPO/tests/unit/mbist/tb_sram_model.sv" \
-        --top tb_sram_model +log="$BUILD/$name.trace" "$@" > "$BUILD/run_$name.log" 2>&1
-}
-
 rm -f "$BUILD"/*.trace
-trace trace_kit kit
-trace trace_model model
-trace trace_fault model +mbist_fault=sb0:3:0:1
-if [ -s "$BUILD/trace_kit.trace" ] && cmp -s "$BUILD/trace_kit.trace" "$BUILD/trace_model.trace"; then
-    echo "PASS memory model equals the kit model ($(wc -l < "$BUILD/trace_kit.trace") cycles)"
+"$BUILD/obj_trace_kit/Vtb_sram_model" +log="$BUILD/kit.trace" > "$BUILD/run_trace_kit.log" 2>&1
+"$BUILD/obj_trace_model/Vtb_sram_model" +log="$BUILD/model.trace" > "$BUILD/run_trace_model.log" 2>&1
+"$BUILD/obj_trace_model/Vtb_sram_model" +log="$BUILD/fault.trace" +mbist_fault=sb0:3:0:1 \
+    > "$BUILD/run_trace_fault.log" 2>&1
+if [ -s "$BUILD/kit.trace" ] && cmp -s "$BUILD/kit.trace" "$BUILD/model.trace"; then
+    echo "PASS memory model equals the kit model ($(wc -l < "$BUILD/kit.trace") cycles)"
 else
     echo "FAIL memory model differs from the kit model"
     failures=$((failures + 1))
 fi
-if [ -s "$BUILD/trace_fault.trace" ] && ! cmp -s "$BUILD/trace_kit.trace" "$BUILD/trace_fault.trace"; then
+if [ -s "$BUILD/fault.trace" ] && ! cmp -s "$BUILD/kit.trace" "$BUILD/fault.trace"; then
     echo "PASS trace comparison catches an injected fault"
 else
     echo "FAIL trace comparison misses an injected fault"
