@@ -2,7 +2,7 @@
 // weardec.v : Wear-DEC PHR and payload decoder top
 // ============================================================================
 module weardec #(
-    parameter ACS_UNITS = 64
+    parameter ACS_UNITS = 32
 ) (
     input  wire        clk,
     input  wire        rst_n,
