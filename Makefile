@@ -8,7 +8,6 @@ THREADS ?= 8
 
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
-FLOW_FILES = $(ROOT)/flow/config.mk $(sort $(wildcard $(ROOT)/flow/*.tcl))
 
 .PHONY: all synth floorplan place cts route final views ci-flow check-floorplan check-placed early clean
 all: final
@@ -23,11 +22,13 @@ $(BUILD)/stamps/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_synth     = $(RTL_FILES) $(SDC_FILES) $(ROOT)/tools/synth.tcl
-STAMP_floorplan = $(FLOW_FILES) $(SDC_FILES) $(ROOT)/scripts/outline.py
-STAMP_place     = $(FLOW_FILES)
-STAMP_cts       = $(FLOW_FILES) $(SDC_FILES)
-STAMP_route     = $(FLOW_FILES)
-STAMP_final     = $(FLOW_FILES)
+STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(ROOT)/scripts/outline.py \
+                  $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
+                  keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
+STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl)
+STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl)
+STAMP_route     = $(ROOT)/flow/fastroute.tcl
+STAMP_final     = $(ROOT)/flow/config.mk
 
 include $(ROOT)/tools/flow.mk
 

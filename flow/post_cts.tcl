@@ -5,6 +5,7 @@
 # read again once the tree exists and timing is repaired from there.
 
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] clock_balance.tcl]
 read_sdc $::env(WEARDEC_SDC)
 estimate_parasitics -placement
 report_clock_skew

@@ -18,4 +18,4 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 2.5 $::env(IMAGE)
+save_image -resolution 3.5 $::env(IMAGE)

@@ -1,7 +1,7 @@
 # =============================================================================
 # report_timing.tcl : placed or routed timing of one mode and corner
 # =============================================================================
-# DEF=placed.def MODE=func CORNER=slow [SPEF=x.spef] openroad -exit scripts/report_timing.tcl
+# DEF=placed.def MODE=func CORNER=slow [TREE=1] [SPEF=x.spef] openroad -exit scripts/report_timing.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,8 +19,8 @@ foreach macro {2P_512x32 1P_256x64 2P_256x32 2P_512x16} {
 }
 read_def $::env(DEF)
 
-# A placed layout has no tree yet, so clocks stay ideal there.
-set ::clock_tree_built [info exists ::env(SPEF)]
+# Clocks stay ideal until the tree is built.
+set ::clock_tree_built [expr {[info exists ::env(TREE)] || [info exists ::env(SPEF)]}]
 read_sdc $root/constraints/weardec_$::env(MODE).sdc
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
