@@ -1226,6 +1226,27 @@ task automatic run_case(input string name, input int drop_override);
     check_last_phr(name);
 endtask
 
+// A THRESHOLD write while a frame is decoded takes effect only at the next
+// frame start, so the last packet of the case, sent alone with THRESHOLD
+// changed to 0 well into its payload, must still match the model.
+task automatic threshold_mid_frame();
+    int last;
+    last = packet_count - 1;
+    if (packet_frame[last] < 0 || packet_payload_beats(last) < 1000) begin
+        fail("the last packet of the case is too short for a write during its payload");
+        return;
+    end
+    count_clear();
+    expect_packets(last, last + 1, 1'b0);
+    source_start(packet_first[last], beat_count);
+    while (phr_packet_q.size() != 0 || source_position < packet_first[last] + PHR_BEATS) @(negedge clk);
+    wait_clk(200);
+    set_ctrl(0, 0);
+    wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+    set_ctrl(meta_threshold, meta_drop);
+    axil_expect(REG_FRAMES, 32'h1, "one frame after the THRESHOLD write");
+endtask
+
 // ============================================================================
 // Run: workload
 // ============================================================================
@@ -1421,11 +1442,20 @@ task automatic core_reset_pass(input int extra_clears);
     source_run = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    wait_clk(RESET_LAG + 1);
-    core_reset_window = 1'b0;
+    fork
+        begin
+            wait_clk(RESET_LAG + 1);
+            core_reset_window = 1'b0;
+        end
+        begin
+            axil_expect(REG_LAST_PHR, 32'h0, "LAST_PHR right after core reset");
+            axil_expect(REG_FRAMES, 32'h0, "FRAMES right after core reset");
+        end
+    join
 
     wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
     check_counters(meta_frames, meta_fcs_fails, meta_phr_errors, meta_rs_fails, "after core reset");
+    check_last_phr("after core reset");
     axil_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE kept through core reset");
     axil_expect(REG_CTRL, CTRL_RESET, "CTRL kept through core reset");
     axil_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
@@ -1462,6 +1492,10 @@ task automatic register_reset_pass(input int extra_clears);
     if (id !== ID_VALUE) begin
         fail($sformatf("read of ID held through the register reset returned %h", id));
     end
+    axil_read(REG_LAST_PHR, id);
+    if (last_cfg_seen && id !== {15'h0, last_cfg[13], 3'h0, last_cfg[12:0]}) begin
+        fail($sformatf("LAST_PHR after register reset %h, the last PHR was %h", id, last_cfg));
+    end
     axil_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after register reset");
     axil_expect(REG_CTRL, CTRL_RESET, "CTRL after register reset");
     axil_write(REG_IRQ_ENABLE, 32'h3, 4'h1);
@@ -1470,6 +1504,7 @@ task automatic register_reset_pass(input int extra_clears);
 
     wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
     check_counters(meta_frames, meta_fcs_fails, meta_phr_errors, meta_rs_fails, "after register reset");
+    check_last_phr("after register reset");
     axil_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
 endtask
 
@@ -1556,6 +1591,12 @@ task automatic regs_access();
         axil_write(read_only[i], 32'hFFFF_FFFF, 4'hF);
     end
     check_reset_values("after writes to read-only registers");
+
+    // address bits 1:0 ignored
+    axil_expect(REG_ID | 8'h3, ID_VALUE, "ID at an unaligned address");
+    axil_write(REG_CTRL | 8'h2, 32'h0000_3300, 4'hF);
+    axil_expect(REG_CTRL, 32'h0000_3300, "CTRL written at an unaligned address");
+    axil_write(REG_CTRL, CTRL_RESET, 4'hF);
 
     // unlisted addresses
     unlisted = '{8'h2C, 8'h30, 8'h40, 8'h80, 8'hF0, 8'hFC};
@@ -2031,6 +2072,23 @@ task automatic run_mbist();
         wait_traffic_done(DRAIN_CYCLES);
     end
 
+    // core reset ends a BIST and clears its status
+    bist_ctrl(bist_word(2'b01, ALL_MEMORIES, 1'b0, 1'b1, 1'b0), captured);
+    wait_clk(1500);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    wait_clk(RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_clk(RESET_LAG + 1);
+    core_reset_window = 1'b0;
+    cfg_held = '0;
+    bist_expect_status(16'h0000, "after a core reset during a BIST");
+    if (packet >= 0) begin
+        send_packet(packet);
+        wait_traffic_done(DRAIN_CYCLES);
+    end
+
     // START while a frame is held at the stream: the BIST waits
     if (packet < 0) begin
         fail("case short has no frame of two beats");
@@ -2081,6 +2139,9 @@ initial begin : frames_runs
     endcase
     if (name != "") begin
         run_case(name, -1);
+        if (name == "mixed") begin
+            threshold_mid_frame();
+        end
         test_done = 1'b1;
     end
 end
