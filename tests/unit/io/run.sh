@@ -76,7 +76,7 @@ build_bench() {
 run_bench() {
     local name=$1
     shift
-    "$build/vl_$name/obj_dir/tb_$name" +folder="$build" +seed="$seed" "$@" > "$build/run_$name$*.log" 2>&1
+    timeout 600 "$build/vl_$name/obj_dir/tb_$name" +folder="$build" +seed="$seed" "$@" > "$build/run_$name$*.log" 2>&1
 }
 
 python3 "$here/header_cases.py" "$build" "$seed" || failed=$((failed + 1))
@@ -101,7 +101,8 @@ for name in header input output; do
 
         # the bench must catch a wrong expected value
         run_bench $name +corrupt
-        [ $? != 0 ]
+        detect=$?
+        [ $detect = 1 ]
         result "bench $name detects a corrupted case" $?
     else
         tail -20 "$build/vl_$name/build.log"

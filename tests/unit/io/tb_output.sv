@@ -127,6 +127,7 @@ module tb_output;
         begin
             $display("ERROR cycle %0d: %0s", cycle, what);
             errors = errors + 1;
+            if (errors >= 20) $fatal(1, "stopped after %0d errors", errors);
         end
     endtask
 
