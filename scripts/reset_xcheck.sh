@@ -9,7 +9,6 @@ set -u
 REPO=$(cd "$(dirname "$0")/.." && pwd)
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-SIMULATOR=${SIMULATOR:-poppy}
 CASES="all rst_n s_axil_aresetn trst_n"
 
 fail() {
@@ -33,7 +32,9 @@ case "$kind" in
         fail "usage: reset_xcheck.sh rtl [RTL_DIR] | netlist NETLIST.v"
         ;;
 esac
-command -v "$SIMULATOR" > /dev/null || fail "simulator $SIMULATOR not found"
+# The simulator command comes from the tool include (SIMULATOR).
+[ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
+command -v ${SIMULATOR%% *} > /dev/null || fail "simulator ${SIMULATOR%% *} not found"
 for file in "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"; do
     [ -f "$file" ] || fail "no cell model $file"
 done
@@ -51,7 +52,7 @@ mkdir -p "$BUILD"
     if [ "$kind" = rtl ]; then
         ls "$source"/*.v
     else
-        echo "-nospecify"
+        echo "+nospecify"
         echo "$source"
     fi
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -72,7 +73,7 @@ failures=0
 for name in $CASES; do
     log=$BUILD/$name.log
     status=0
-    timeout 1800 "$SIMULATOR" sim -f "$BUILD/files.f" --top reset_xcheck_tb "+reset=$name" \
+    timeout 1800 $SIMULATOR -f "$BUILD/files.f" --top reset_xcheck_tb "+reset=$name" \
         > "$log" 2>&1 || status=$?
     if [ $status -eq 0 ] && grep -q "^XCHECK PASS $name\$" "$log" && ! grep -q "XCHECK FAIL\|XCHECK error" "$log"; then
         echo "PASS $label $name ($(grep '^XCHECK case' "$log"))"

@@ -8,7 +8,6 @@ set -u
 REPO=$(cd "$(dirname "$0")/.." && pwd)
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-SIMULATOR=${SIMULATOR:-poppy}
 
 fail() {
     echo "scan_flush: FAIL: $*"
@@ -19,7 +18,9 @@ netlist=${1:-}
 report=${2:-}
 [ -f "$netlist" ] || fail "usage: scan_flush.sh NETLIST.v|LAYOUT.def [CHAIN_REPORT]; no input '$netlist'"
 netlist=$(readlink -f "$netlist")
-command -v "$SIMULATOR" > /dev/null || fail "simulator $SIMULATOR not found"
+# The simulator command comes from the tool include (SIMULATOR).
+[ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
+command -v ${SIMULATOR%% *} > /dev/null || fail "simulator ${SIMULATOR%% *} not found"
 label=$(basename "$netlist" | sed 's/\.[a-z]*$//')
 BUILD=${BUILD:-/var/cache/weardec/checks/scan_flush/$label}
 mkdir -p "$BUILD"
@@ -54,7 +55,7 @@ cat "$BUILD/chains.log"
 {
     echo "+define+FUNCTIONAL"
     echo "--timescale 1ns/1ps"
-    echo "-nospecify"
+    echo "+nospecify"
     echo "+incdir+$BUILD"
     echo "$netlist"
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -70,7 +71,7 @@ cat "$BUILD/chains.log"
 
 log=$BUILD/sim.log
 status=0
-timeout 3600 "$SIMULATOR" sim -f "$BUILD/files.f" --top scan_flush_tb > "$log" 2>&1 || status=$?
+timeout 3600 $SIMULATOR -f "$BUILD/files.f" --top scan_flush_tb > "$log" 2>&1 || status=$?
 grep "^SCAN" "$log" | grep -v "^SCAN chain .*: scan_out" | head -40
 if [ $status -eq 0 ] && grep -q "^SCAN PASS$" "$log" && ! grep -q "^SCAN FAIL\|^SCAN error" "$log"; then
     echo "scan_flush: PASS $(basename "$netlist")"
