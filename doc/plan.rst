@@ -195,10 +195,9 @@ to the soft-beat FIFO. Once the header path has returned the PHR, the input
 stage knows ``T`` (section 2.4) and counts the payload beats. After beat
 ``T-1`` it returns to ``idle``. ``sym_start`` is ignored outside ``idle``. When
 the PHR has ``cfg_error`` set, the payload beats are taken and dropped up to
-the next beat with ``sym_start``, and no frame enters the FIFO. Beats taken
-between PHR beat 20 and the header result belong to the packet whatever their
-``sym_start``, because the demodulator learns of the error only from
-``cfg_error``.
+the next beat with ``sym_start``, and no frame enters the FIFO. A beat with
+``sym_start`` that arrives before the PHR result waits for it. It starts a
+packet when ``cfg_error`` is set, and otherwise it is a payload beat.
 
 The FIFO holds the frame descriptor (code and length) ahead of the frame's
 payload beats. Payload beats that arrive before the header result are written
@@ -406,6 +405,8 @@ A BIST start while the decoder holds a frame would overwrite its data. A start
 therefore stops the input stage from taking a new packet (``sym_ready`` goes
 low when the input stage is idle) and the BIST is granted only when every
 unit is idle and every frame has left on the stream, or after a core reset.
+The input stage's ``idle`` counts for the grant only from the cycle after
+``bist_hold`` rises, because a packet may start in that cycle.
 ``sym_ready`` stays low until the BIST has ended. Each macro's ``BIST_EN``
 changes only in a cycle where its ``MEN`` and ``BIST_MEN`` are low. After a
 BIST the memories hold test patterns. The FIFO, ring and frame buffers are
