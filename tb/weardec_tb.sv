@@ -1247,6 +1247,30 @@ task automatic threshold_mid_frame();
     axil_expect(REG_FRAMES, 32'h1, "one frame after the THRESHOLD write");
 endtask
 
+// Frame 2 of rs_errors is a clean K=7 frame with strong errors only, so the
+// margin of every symbol saturates at 255 and THRESHOLD 255 erases nothing.
+// The model gives the same frame at that threshold. A saturation value below
+// 255 would erase 8 symbols of each codeword and fail the 4 errors of
+// codeword 0.
+task automatic saturated_margins();
+    int packet;
+    packet = -1;
+    for (int p = 0; p < packet_count; p++) begin
+        if (packet_frame[p] == 1) packet = p;
+    end
+    if (packet < 0) begin
+        fail("case rs_errors has no frame 2");
+        return;
+    end
+    set_ctrl(255, meta_drop);
+    count_clear();
+    expect_packets(packet, packet + 1, 1'b0);
+    source_start(packet_first[packet], packet + 1 < packet_count ? packet_first[packet + 1] : beat_count);
+    wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+    check_counters(1, frame_fcs_passed(1) ? 0 : 1, 0, 0, "frame 2 at THRESHOLD 255");
+    set_ctrl(meta_threshold, meta_drop);
+endtask
+
 // ============================================================================
 // Run: workload
 // ============================================================================
@@ -1321,8 +1345,10 @@ task automatic poll_counters(input int frames_limit);
 endtask
 
 task automatic run_backpressure();
-    string drop_case;
-    string names [3];
+    string       drop_case;
+    string       names [3];
+    int          stalled;
+    logic [31:0] status;
 
     source_gap_pct = 30;
     sink_ready_pct = 40;
@@ -1339,6 +1365,28 @@ task automatic run_backpressure();
         poll_counters(meta_frames);
     join
     axil_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
+
+    // The stream held until the input stalls, so that both frame buffers and
+    // every queue behind them fill.
+    sink_ready_pct = 100;
+    source_gap_pct = 0;
+    sink_hold = 1'b1;
+    begin_case("backpressure", meta_drop);
+    expect_packets(0, packet_count, 1'b0);
+    source_start(0, beat_count);
+    stalled = 0;
+    while (!source_done() && stalled < 4000) begin
+        wait_clk(1);
+        stalled = sym_ready === 1'b1 ? 0 : stalled + 1;
+    end
+    axil_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS %h with the stream held, busy must be set", status));
+    $display("stream held: input stalled at beat %0d of %0d", source_position, beat_count);
+    sink_hold = 1'b0;
+    wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+    check_counters(meta_frames, meta_fcs_fails, meta_phr_errors, meta_rs_fails, "stream held");
+    source_gap_pct = 30;
+    source_noise = 1'b1;
 
     // failed frames dropped, as the model drops them and as forced
     sink_ready_pct = 60;
@@ -1377,7 +1425,8 @@ function automatic int stall_frame();
 endfunction
 
 task automatic wait_stalled(input int frame);
-    int waited;
+    int          waited;
+    logic [31:0] status;
     waited = 0;
     sink_stall_frame = frame;
     while (!(sink_hold && m_axis_tvalid === 1'b1)) begin
@@ -1389,6 +1438,10 @@ task automatic wait_stalled(input int frame);
         end
     end
     sink_stall_frame = -1;
+    axil_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+        fail($sformatf("STATUS %h while a frame waits on the stream, busy must be set", status));
+    end
 endtask
 
 task automatic start_short_case(input int extra_clears, input string what);
@@ -1956,6 +2009,7 @@ task automatic run_mbist();
     longint       survivor_cycles;
     int           packet;
     logic [3:0]   unlisted_codes [5];
+    logic [3:0]   other_codes [5];
 
     // IDCODE, BYPASS and the instruction register
     tap_trst_assert();
@@ -1968,6 +2022,7 @@ task automatic run_mbist();
     tap_dr_length(1, 128'h1, out, "BYPASS");
     if (out[0] !== 1'b0) fail("BYPASS captured 1");
     unlisted_codes = '{4'b0000, 4'b0010, 4'b0111, 4'b1100, 4'b1110};
+    other_codes = '{IR_IDCODE, IR_BYPASS, IR_BIST_STATUS, IR_BIST_RESULT, 4'b0101};
     foreach (unlisted_codes[i]) begin
         tap_ir(unlisted_codes[i]);
         tap_dr_length(1, 128'h0, out, $sformatf("instruction %b", unlisted_codes[i]));
@@ -1997,6 +2052,22 @@ task automatic run_mbist();
     end
     wait_clk(64);
     bist_expect_status(16'h0000, "settings written without START");
+
+    // Update-DR of other instructions leaves BIST_CTRL and BIST_SELECT alone
+    tap_ir(IR_BIST_SELECT);
+    tap_dr(4, 128'hA, out);
+    foreach (other_codes[i]) begin
+        tap_ir(other_codes[i]);
+        tap_dr(16, {128{1'b1}}, out);
+    end
+    bist_ctrl(bist_word(2'b10, 10'h2AA, 1'b1, 1'b0, 1'b0), captured);
+    if (captured !== bist_word(2'b10, 10'h2AA, 1'b1, 1'b0, 1'b0)) begin
+        fail($sformatf("BIST_CTRL read %h after other data registers were shifted, written %h",
+                       captured, bist_word(2'b10, 10'h2AA, 1'b1, 1'b0, 1'b0)));
+    end
+    tap_ir(IR_BIST_SELECT);
+    tap_dr(4, 128'h0, out);
+    if (out[3:0] !== 4'hA) fail($sformatf("BIST_SELECT read %h after other data registers were shifted, written A", out[3:0]));
 
     // fault-free runs: algorithm masks change the run length
     bist_run(2'b01, ALL_MEMORIES, 1'b0, march_cycles, "March C-, all memories");
@@ -2107,7 +2178,9 @@ task automatic run_mbist();
             end
         end
         axil_read(REG_STATUS, data);
-        if (data[1] !== 1'b1) fail($sformatf("STATUS %h while a BIST is requested", data));
+        if (data[1:0] !== 2'b11) begin
+            fail($sformatf("STATUS %h while a frame is held and a BIST is requested, busy and BIST must be set", data));
+        end
         sink_hold = 1'b0;
         wait_traffic_done(DRAIN_CYCLES);
         bist_wait_end(status, 2000);
@@ -2141,6 +2214,9 @@ initial begin : frames_runs
         run_case(name, -1);
         if (name == "mixed") begin
             threshold_mid_frame();
+        end
+        if (name == "rs_errors") begin
+            saturated_margins();
         end
         test_done = 1'b1;
     end
