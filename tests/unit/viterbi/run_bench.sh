@@ -8,7 +8,7 @@ set -e
 
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/weardec/unit_viterbi}
+BUILD=${BUILD:-/var/cache/weardec/unit_viterbi2/bench}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MACROS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CASES=${*:-"clean lengths k7_noisy k3_noisy mixed faults workload"}
@@ -16,7 +16,7 @@ mkdir -p "$BUILD"
 
 # build
 for UNITS in 64 32; do
-    verilator --binary --timing -j 8 -O2 -DFUNCTIONAL \
+    verilator --binary --timing -j 4 -O2 -DFUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         --top-module tb_viterbi -GACS_UNITS=$UNITS -Mdir "$BUILD/obj$UNITS" \
         "$HERE/tb_viterbi.sv" \
