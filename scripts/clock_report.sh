@@ -68,7 +68,8 @@ for session in $sessions; do
     fi
     while read -r _ _ _ clock _ count minimum mean maximum skew; do
         if awk -v s="$skew" -v l="$SKEW_LIMIT" 'BEGIN { exit !(s > l) }'; then
-            echo "FAIL $corner $mode $clock: skew $skew ns over $SKEW_LIMIT ns"
+            echo "FAIL $corner $mode $clock: skew $skew ns over $SKEW_LIMIT ns, earliest and latest sinks:"
+            grep "^SINK $corner *$mode *$clock " "$log" | awk '{print "    " $5 " ns " $6}'
             failures=$((failures + 1))
         fi
     done < <(grep "^CLOCK .* all " "$log")

@@ -41,12 +41,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "placement estimate"
 }
 
-# Mode constraints with the tree built. OCV derates are taken off, so the
-# figures are those of the tree alone.
-set ::clock_tree_built 1
-source $root/constraints/weardec_$mode.sdc
-unset_timing_derate
-
 # =============================================================================
 # Sinks
 # =============================================================================
@@ -82,9 +76,12 @@ foreach inst [$block getInsts] {
 # tree's leaves drive 8 at most. Its clocks are then left ideal, and the
 # figures are no measurement.
 set tree [expr {$largest_fanout <= 64}]
-if {!$tree} {
-    unset_propagated_clock [all_clocks]
-}
+
+# Mode constraints, with propagated clocks where a tree exists. OCV
+# derates are taken off, so the figures are those of the tree alone.
+set ::clock_tree_built $tree
+source $root/constraints/weardec_$mode.sdc
+unset_timing_derate
 
 # =============================================================================
 # Arrivals
