@@ -116,7 +116,9 @@ foreach sink $sinks {
     set start [$path start_path]
     set edge [expr {$start eq "NULL" ? 0.0 : [$start arrival]}]
     set clock [get_name [lindex $clocks 0]]
-    set latency [expr {([$path arrival] - $edge) * 1e9}]
+    # An ideal clock arrives at every sink at its edge, whatever the
+    # search through the untreed nets gives.
+    set latency [expr {$tree ? ([$path arrival] - $edge) * 1e9 : 0.0}]
     dict lappend arrivals "$clock $kind" $latency
     dict lappend named $clock [list $latency $name]
 }
