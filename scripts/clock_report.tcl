@@ -90,7 +90,7 @@ unset_timing_derate
 sta::find_timing_cmd 1
 set arrivals [dict create]
 set unclocked 0
-set shared 0
+set several 0
 foreach sink $sinks {
     lassign $sink kind name
     set pin [sta::find_pin $name]
@@ -103,7 +103,7 @@ foreach sink $sinks {
         continue
     }
     if {[llength $clocks] > 1} {
-        incr shared
+        incr several
     }
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -127,7 +127,7 @@ foreach sink $sinks {
 # Report
 # =============================================================================
 
-puts "CLOCKS corner $corner mode $mode tree $tree parasitics \"$parasitics\" sinks [llength $sinks] unclocked $unclocked several_clocks $shared largest_sink_fanout $largest_fanout"
+puts "CLOCKS corner $corner mode $mode tree $tree parasitics \"$parasitics\" sinks [llength $sinks] unclocked $unclocked several_clocks $several largest_sink_fanout $largest_fanout"
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set all {}
     foreach kind {register sram} {
