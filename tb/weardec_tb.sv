@@ -41,16 +41,9 @@ localparam logic [3:0] IR_BYPASS      = 4'b1111;
 
 localparam logic [31:0] IDCODE_VALUE = 32'h1574_4001;
 
-// BIST_CTRL and BIST_STATUS fields
-localparam int BIST_MARCH        = 0;
-localparam int BIST_CHECKERBOARD = 1;
-localparam int BIST_GO_NO_GO     = 12;
-localparam int BIST_START        = 13;
-localparam int BIST_STOP         = 14;
-
+// BIST_STATUS fields
 localparam int BIST_REQUESTED = 0;
 localparam int BIST_RUNNING   = 1;
-localparam int BIST_DONE      = 2;
 localparam int BIST_FAIL      = 3;
 localparam int BIST_ABORTED   = 4;
 
@@ -415,10 +408,6 @@ function automatic bit frame_fcs_passed(input int frame);
     return stream_mem[frame_first[frame] + frame_beats[frame] - 1][37];
 endfunction
 
-function automatic bit frame_rs_failed(input int frame);
-    return stream_mem[frame_first[frame] + frame_beats[frame] - 1][38];
-endfunction
-
 function automatic int packet_payload_beats(input int packet);
     int last;
     last = (packet + 1 < packet_count) ? packet_first[packet + 1] : beat_count;
@@ -438,7 +427,6 @@ bit     source_wait = 1'b0;
 int     source_wait_packet = -1;
 bit     source_ready_seen = 1'b0;
 real    source_first_ns = -1.0;
-longint source_taken = 0;
 bit     source_noise = 1'b0;
 
 int     phr_packet_q [$];
@@ -486,7 +474,6 @@ always @(negedge clk) begin : source
     if (sym_valid && sym_ready) begin
         int packet;
         int offset;
-        source_taken = source_taken + 1;
         packet = packet_of_beat[source_position];
         if (packet >= 0) begin
             offset = source_position - packet_first[packet];
@@ -515,8 +502,6 @@ int          header_count = 0;
 logic [13:0] cfg_held = '0;
 logic [13:0] last_cfg = '0;
 bit          last_cfg_seen = 1'b0;
-longint      last_cfg_edge = 0;
-bit          last_cfg_on_aclk = 1'b0;
 bit          cfg_phase_seen [2];
 bit          core_reset_window = 1'b0;
 
@@ -553,8 +538,6 @@ always @(negedge clk) begin : header_monitor
             cfg_held = seen;
             last_cfg = seen;
             last_cfg_seen = 1'b1;
-            last_cfg_edge = clk_edges;
-            last_cfg_on_aclk = s_axil_aclk;
             if (seen[13]) begin
                 cfg_phase_seen[s_axil_aclk] = 1'b1;
             end
@@ -584,7 +567,6 @@ bit          sink_phase_seen [2];
 logic [38:0] expect_q [$];
 int          expect_frame_q [$];
 int          expect_beat_q [$];
-int          expect_last_case_frame = -1;
 
 task automatic expect_frame(input int frame);
     for (int i = 0; i < frame_beats[frame]; i++) begin
@@ -1798,8 +1780,6 @@ task automatic irq_meets_clear(input int phase);
 endtask
 
 task automatic regs_events();
-    logic [31:0] data;
-
     // counters, IRQ_STATUS and LAST_PHR against a case
     axil_write(REG_IRQ_ENABLE, 32'hF, 4'hF);
     run_case("short", -1);
