@@ -913,12 +913,14 @@ typedef enum int {
     TAP_SCAN_DR,
     TAP_LOGIC_RESET,
     TAP_ENTER_SHIFT_DR,
+    TAP_CAPTURE_DR,
     TAP_RELEASE
 } tap_operation_t;
 
 bit             tap_request = 1'b0;
 tap_operation_t tap_operation;
 int             tap_length;
+int             tap_pause_at = -1;
 logic [127:0]   tap_in;
 logic [127:0]   tap_out;
 real            tap_capture_ns = 0.0;
@@ -949,6 +951,9 @@ initial begin : tap_server
                 TAP_ENTER_SHIFT_DR: begin
                     tms_sequence = '{1'b1, 1'b0, 1'b0};
                 end
+                TAP_CAPTURE_DR: begin
+                    tms_sequence = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+                end
                 TAP_RELEASE: begin
                     // TMS is held high across the release, and the controller
                     // must follow it from the first rising edge after.
@@ -974,8 +979,17 @@ initial begin : tap_server
             if (shift_at >= 0) begin
                 tap_capture_ns = $realtime;
                 for (int i = 0; i < tap_length; i++) begin
-                    tap_step(i == tap_length - 1, tap_in[i], out);
+                    tap_step(i == tap_length - 1 || i == tap_pause_at - 1, tap_in[i], out);
                     tap_out[i] = out;
+
+                    // Exit1, Pause, Pause, Exit2 and back to Shift
+                    if (i == tap_pause_at - 1 && i != tap_length - 1) begin
+                        tms_sequence = '{1'b0, 1'b0, 1'b1, 1'b0};
+                        foreach (tms_sequence[j]) begin
+                            tap_step(tms_sequence[j], 1'b0, out);
+                            if (out !== 1'b0) fail($sformatf("tdo %b in a pause of a shift", out));
+                        end
+                    end
                 end
                 tap_step(1'b1, 1'b0, out);
                 if (out !== 1'b0) fail($sformatf("tdo %b in Exit1", out));
@@ -1353,7 +1367,8 @@ task automatic run_backpressure();
     sink_ready_pct = 100;
     source_gap_pct = 0;
     sink_hold = 1'b1;
-    begin_case("backpressure", meta_drop);
+    load_case("k7_frames");
+    begin_case("k7_frames", meta_drop);
     expect_packets(0, packet_count, 1'b0);
     source_start(0, beat_count);
     stalled = 0;
@@ -2049,6 +2064,22 @@ task automatic run_mbist();
     tap_dr(4, 128'h0, out);
     if (out[3:0] !== 4'hA) fail($sformatf("BIST_SELECT read %h after other data registers were shifted, written A", out[3:0]));
 
+    // shifts with a pause, and a capture without a shift
+    tap_pause_at = 2;
+    tap_ir(IR_IDCODE);
+    tap_pause_at = 13;
+    tap_dr_length(32, 128'h0, out, "IDCODE with a pause");
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read with a pause %h", out[31:0]));
+    tap_pause_at = -1;
+    tap_ir(IR_BIST_CTRL);
+    tap_run(TAP_CAPTURE_DR, 0, '0, out);
+    bist_ctrl(bist_word(2'b10, 10'h2AA, 1'b1, 1'b0, 1'b0), captured);
+    if (captured !== bist_word(2'b10, 10'h2AA, 1'b1, 1'b0, 1'b0)) begin
+        fail($sformatf("BIST_CTRL read %h after a capture without a shift", captured));
+    end
+    wait_clk(64);
+    bist_expect_status(16'h0000, "capture of BIST_CTRL without a shift");
+
     // fault-free runs: algorithm masks change the run length
     bist_run(2'b01, ALL_MEMORIES, 1'b0, march_cycles, "March C-, all memories");
     bist_check_results("March C-");
@@ -2160,6 +2191,19 @@ task automatic run_mbist();
         axil_read(REG_STATUS, data);
         if (data[1:0] !== 2'b11) begin
             fail($sformatf("STATUS %h while a frame is held and a BIST is requested, busy and BIST must be set", data));
+        end
+
+        // STOP of a requested BIST, then START again
+        bist_ctrl(bist_word(2'b01, ALL_MEMORIES, 1'b0, 1'b0, 1'b1), captured);
+        bist_poll(status);
+        if (status[BIST_REQUESTED] !== 1'b0 || status[BIST_RUNNING] !== 1'b0 || status[BIST_ABORTED] !== 1'b1) begin
+            fail($sformatf("STOP of a requested BIST: BIST_STATUS %h, expected ABORTED without REQUESTED", status));
+        end
+        ready_history_clear();
+        bist_ctrl(bist_word(2'b01, ALL_MEMORIES, 1'b0, 1'b1, 1'b0), captured);
+        bist_poll(status);
+        if (status !== 16'h0001) begin
+            fail($sformatf("START again with a frame held: BIST_STATUS %h, expected REQUESTED alone", status));
         end
         sink_hold = 1'b0;
         wait_traffic_done(DRAIN_CYCLES);
