@@ -10,7 +10,7 @@
 // Stuck-at faults are given as parameters or at run time with
 //   +mbist_fault=MEM:ADDR:BIT:VALUE[,MEM:ADDR:BIT:VALUE...]
 // where MEM is the memory name (sb0 ... fb1), matched against the instance
-// path (u_MEM.u_ram), ADDR is a decimal word address or "all", BIT the data
+// path (u_MEM.u_ram, or u_MEM/u_ram and u_MEM_u_ram in a netlist), ADDR is a decimal word address or "all", BIT the data
 // bit and VALUE 0 or 1. A faulty bit reads VALUE whatever was written.
 module weardec_fault_sram_core #(
     parameter int DATA_WIDTH    = 32,
@@ -71,12 +71,17 @@ module weardec_fault_sram_core #(
     // ------------------------------------------------------------------------
     // Fault list from parameters and plusarg
     // ------------------------------------------------------------------------
+    // A netlist may join the two instance names with "/" or "_".
     function automatic bit path_names(input string path, input string name);
+        string separators;
         string key;
-        key = {"u_", name, ".u_ram"};
-        for (int i = 0; i + key.len() <= path.len(); i++) begin
-            if (path.substr(i, i + key.len() - 1) == key) begin
-                return 1'b1;
+        separators = "./_";
+        for (int s = 0; s < separators.len(); s++) begin
+            key = {"u_", name, string'(separators.getc(s)), "u_ram"};
+            for (int i = 0; i + key.len() <= path.len(); i++) begin
+                if (path.substr(i, i + key.len() - 1) == key) begin
+                    return 1'b1;
+                end
             end
         end
         return 1'b0;

@@ -5,7 +5,9 @@
 # FOUR_STATE_SIM names a command that runs a four-state simulation as
 #   $FOUR_STATE_SIM FILE_LIST TOP PLUSARGS...
 # and exits non-zero on a failure. When it is set, every run is repeated
-# with it.
+# with it. NETLIST=1 runs the bench on a generic synthesis of the TAP and
+# the BIST with the kit's cells instead of their RTL. The kit's cell models
+# need a four-state simulator, so those runs go through FOUR_STATE_SIM only.
 set -u
 
 REPO=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,15 +16,50 @@ PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 JOBS=${JOBS:-8}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
+NETLIST=${NETLIST:-0}
 
 failures=0
 mkdir -p "$BUILD"
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+if [ "$NETLIST" = 1 ]; then
+    LIBERTY=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    mkdir -p "$BUILD/netlist"
+    for top in weardec_tap weardec_mbist; do
+        cat > "$BUILD/netlist/$top.ys" <<SCRIPT
+read_liberty -lib $LIBERTY
+read_verilog $REPO/rtl/weardec_tap.v $REPO/rtl/weardec_mbist.v $REPO/rtl/weardec_mbist_collar.v
+read_verilog $REPO/rtl/weardec_sync.v $REPO/rtl/weardec_clock_gate.v
+synth -top $top -flatten
+dfflibmap -liberty $LIBERTY
+abc -liberty $LIBERTY
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+write_verilog -noattr -noexpr $BUILD/netlist/$top.v
+stat -liberty $LIBERTY
+SCRIPT
+        if TMPDIR=/tmp TERM=xterm yosys -q -l "$BUILD/netlist/$top.log" "$BUILD/netlist/$top.ys" > /dev/null 2>&1; then
+            echo "PASS netlist $top"
+        else
+            echo "FAIL netlist $top (see $BUILD/netlist/$top.log)"
+            failures=$((failures + 1))
+        fi
+    done
+    DESIGN_FILES="$BUILD/netlist/weardec_tap.v $BUILD/netlist/weardec_mbist.v"
+else
+    DESIGN_FILES="$REPO/rtl/weardec_tap.v $REPO/rtl/weardec_mbist.v $REPO/rtl/weardec_mbist_collar.v"
+fi
+
+# ----------------------------------------------------------------------------
 # File lists
 # ----------------------------------------------------------------------------
 {
-    for file in weardec_tap weardec_mbist weardec_mbist_collar weardec_sync weardec_clock_gate \
+    for file in $DESIGN_FILES; do
+        echo "$file"
+    done
+    for file in weardec_sync weardec_clock_gate \
                 weardec_sram_2p_512x32 weardec_sram_1p_256x64 weardec_sram_2p_256x32 weardec_sram_2p_512x16; do
         echo "$REPO/rtl/$file.v"
     done
@@ -84,13 +121,20 @@ build() {
         --Mdir "$BUILD/obj_$name" --top-module "$top" -f "$BUILD/$name.f" > "$BUILD/build_$name.log" 2>&1
 }
 
-build bench_kit tb_mbist &
-build bench_model tb_mbist &
-build trace_kit tb_sram_model &
-build trace_model tb_sram_model &
+if [ "$NETLIST" = 1 ]; then
+    builds="trace_kit trace_model"
+else
+    builds="bench_kit bench_model trace_kit trace_model"
+fi
+for name in $builds; do
+    case $name in
+        bench_*) build "$name" tb_mbist & ;;
+        *)       build "$name" tb_sram_model & ;;
+    esac
+done
 wait
 
-for name in bench_kit bench_model trace_kit trace_model; do
+for name in $builds; do
     if [ -x "$BUILD/obj_$name/Vtb_mbist" ] || [ -x "$BUILD/obj_$name/Vtb_sram_model" ]; then
         echo "PASS build $name"
     else
@@ -134,9 +178,14 @@ run() {
     shift 3
     local log="$BUILD/run_$name.log"
     local status=0
-    timeout 600 "$BUILD/obj_bench_$memories/Vtb_mbist" "$@" > "$log" 2>&1 || status=$?
-    check "$name" "$expect" $status "$log"
-    grep '^FIGURE\|^FAULT' "$log"
+    if [ "$NETLIST" != 1 ]; then
+        timeout 600 "$BUILD/obj_bench_$memories/Vtb_mbist" "$@" > "$log" 2>&1 || status=$?
+        check "$name" "$expect" $status "$log"
+        grep '^FIGURE\|^FAULT' "$log"
+    elif [ -z "$FOUR_STATE_SIM" ]; then
+        echo "FAIL $name: a netlist run needs FOUR_STATE_SIM"
+        failures=$((failures + 1))
+    fi
     if [ -n "$FOUR_STATE_SIM" ]; then
         log="$BUILD/run_${name}_four_state.log"
         status=0
