@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views ci-flow check-floorplan check-placed early clean
+.PHONY: all synth floorplan place cts route final views ci-flow check-floorplan check-placed early signoff clean
 all: final
 
 # Content stamps
@@ -65,6 +65,10 @@ check-placed: $(FLOW_DIR)/place.done
 # Sign-off's early run on the placed layout
 early: $(FLOW_DIR)/place.done
 	signoff run signoff/weardec.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# Whole sign-off run on the final layout
+signoff: $(FLOW_DIR)/final.done
+	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec
 
 # =============================================================================
 # Continuous integration

@@ -27,6 +27,8 @@ export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
                          $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # =============================================================================
@@ -36,6 +38,7 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 export SYNTH_NETLIST_FILES = $(WEARDEC_BUILD)/synth/weardec.v
 export SDC_FILE            = $(WEARDEC_ROOT)/constraints/weardec_flow.sdc
 export WEARDEC_SDC         = $(WEARDEC_ROOT)/constraints/weardec_flow.sdc
+export WEARDEC_TEST_SDC    = $(WEARDEC_ROOT)/constraints/weardec_scan_capture.sdc
 export REMOVE_ABC_BUFFERS  = 1
 export SKIP_REPORT_METRICS = 1
 export DONT_USE_CELLS     += sg13g2_dlygate4sd1_1
