@@ -77,7 +77,27 @@ final: $(FLOW_DIR)/final.done
 $(FLOW_DIR)/final.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
+	ODB=$(RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
+	    > $(FLOW_DIR)/write_final_def.log 2>&1
 	touch $@
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# One timing view per corner, each in a session of its own
+VIEWS = $(BUILD)/views
+views: $(FLOW_DIR)/final.done
+	@mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	    ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner OUT=$(VIEWS) \
+	        $(PNR) -exit -no_init $(ROOT)/tools/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/weardec.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/weardec.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/weardec.spef
+	cp $(SDC_FILES) $(VIEWS)/
+	ls -l $(VIEWS)
 
 # =============================================================================
 # Equivalence
