@@ -360,7 +360,7 @@ module weardec_viterbi #(
     reg  [1:0]  beat_bank;
     reg         beat_end;
     reg         branch_valid;
-    reg  [27:0] branch;
+    wire [27:0] branch_next;
     reg  [7:0]  branch_address;
     reg  [1:0]  branch_bank;
     reg         branch_end;
@@ -373,6 +373,12 @@ module weardec_viterbi #(
     assign distance01 = {1'b0, beat_soft[5:0] ^ 6'h20};
     assign distance10 = {1'b0, beat_soft[11:6] ^ 6'h1f};
     assign distance11 = {1'b0, beat_soft[11:6] ^ 6'h20};
+
+    // branch metrics, registered in the array
+    assign branch_next = {distance01 + distance11,
+                          distance01 + distance10,
+                          distance00 + distance11,
+                          distance00 + distance10};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -392,10 +398,6 @@ module weardec_viterbi #(
             beat_end <= block_end;
         end
         if (beat_valid) begin
-            branch <= {distance01 + distance11,
-                       distance01 + distance10,
-                       distance00 + distance11,
-                       distance00 + distance10};
             branch_address <= beat_address;
             branch_bank <= beat_bank;
             branch_end <= beat_end;
@@ -427,7 +429,8 @@ module weardec_viterbi #(
         .k7             (k7),
         .init           (frame_init),
         .step_valid     (branch_valid),
-        .branch         (branch),
+        .branch_load    (beat_valid),
+        .branch_next    (branch_next),
         .metrics        (metrics),
         .margins        (margins),
         .metrics_valid  (metrics_valid),

@@ -10,7 +10,8 @@ module weardec_viterbi_array #(
     input  wire         k7,
     input  wire         init,
     input  wire         step_valid,
-    input  wire [27:0]  branch,
+    input  wire         branch_load,
+    input  wire [27:0]  branch_next,
     output wire [767:0] metrics,
     output wire [511:0] margins,
     output reg          metrics_valid,
@@ -45,6 +46,52 @@ module weardec_viterbi_array #(
     wire clk_low;
     wire clk_high;
 
+    // ------------------------------------------------------------------------
+    // Local copies
+    // ------------------------------------------------------------------------
+    // k7 is constant during a frame and the branch metrics during a step, so
+    // they are copied into registers that each serve few loads, to keep a
+    // wide fanout out of the add-compare-select loop. Copy 16 of k7 serves
+    // the gates and decisions, copies 4s to 4s+3 the K=3 wiring of state s.
+    //
+    // The two branch metrics of a state have complementary labels, 0 and 3
+    // or 1 and 2, so each group of 16 units holds one half copy per pair,
+    // with label 3 or 2 in the upper half. States 0 to 3 read a full copy,
+    // for their K=3 labels. Phase B of the shared array flips both code
+    // bits, so there every copy is swapped in place after phase A. A beat is
+    // taken at most every other cycle at 32 units, so a load never meets a
+    // step.
+    localparam integer GROUPS = ACS_UNITS / 16;
+    localparam         SHARED = (ACS_UNITS != 64);
+
+    reg  [16:0]              k7_copy;
+    reg  [27:0]              branch_full;
+    reg  [28 * GROUPS - 1:0] branch_half;
+    integer                  h;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            k7_copy <= 17'd0;
+        end else begin
+            k7_copy <= {17{k7}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (branch_load) begin
+            branch_full <= branch_next;
+            for (h = 0; h < GROUPS; h = h + 1) begin
+                branch_half[28 * h +: 14] <= {branch_next[21 +: 7], branch_next[0 +: 7]};
+                branch_half[28 * h + 14 +: 14] <= {branch_next[14 +: 7], branch_next[7 +: 7]};
+            end
+        end else if (SHARED && step_valid) begin
+            branch_full <= {branch_full[0 +: 7], branch_full[7 +: 7], branch_full[14 +: 7], branch_full[21 +: 7]};
+            for (h = 0; h < 2 * GROUPS; h = h + 1) begin
+                branch_half[14 * h +: 14] <= {branch_half[14 * h +: 7], branch_half[14 * h + 7 +: 7]};
+            end
+        end
+    end
+
     generate
         if (ACS_UNITS == 64) begin : g_full
 
@@ -65,7 +112,7 @@ module weardec_viterbi_array #(
 
             weardec_clock_gate u_gate_high (
                 .clk       (clk),
-                .enable    (load & k7),
+                .enable    (load & k7_copy[16]),
                 .scan_en   (scan_en),
                 .gated_clk (clk_high)
             );
@@ -91,15 +138,20 @@ module weardec_viterbi_array #(
 
                 // K=3 wiring for states 0 to 3
                 if (s < 4) begin : g_k3
-                    assign metric0 = k7 ? metrics[12 * PRED0 +: 12] : metrics[12 * (PRED0 % 4) +: 12];
-                    assign metric1 = k7 ? metrics[12 * PRED1 +: 12] : metrics[12 * (PRED1 % 4) +: 12];
-                    assign branch0 = k7 ? branch[7 * INDEX0 +: 7] : branch[7 * INDEX0_K3 +: 7];
-                    assign branch1 = k7 ? branch[7 * INDEX1 +: 7] : branch[7 * INDEX1_K3 +: 7];
+                    assign metric0 = k7_copy[4 * s] ? metrics[12 * PRED0 +: 12] : metrics[12 * (PRED0 % 4) +: 12];
+                    assign metric1 = k7_copy[4 * s + 1] ? metrics[12 * PRED1 +: 12] : metrics[12 * (PRED1 % 4) +: 12];
+                    assign branch0 = k7_copy[4 * s + 2] ? branch_full[7 * INDEX0 +: 7] : branch_full[7 * INDEX0_K3 +: 7];
+                    assign branch1 = k7_copy[4 * s + 3] ? branch_full[7 * INDEX1 +: 7] : branch_full[7 * INDEX1_K3 +: 7];
                 end else begin : g_k7
+                    localparam integer HALF = 2 * (s / 16) + ((INDEX0 == 2'd1 || INDEX0 == 2'd2) ? 1 : 0);
+
+                    wire [13:0] branch_pair;
+
+                    assign branch_pair = branch_half[14 * HALF +: 14];
                     assign metric0 = metrics[12 * PRED0 +: 12];
                     assign metric1 = metrics[12 * PRED1 +: 12];
-                    assign branch0 = branch[7 * INDEX0 +: 7];
-                    assign branch1 = branch[7 * INDEX1 +: 7];
+                    assign branch0 = branch_pair[7 * INDEX0[1] +: 7];
+                    assign branch1 = branch_pair[7 * INDEX1[1] +: 7];
                 end
 
                 weardec_viterbi_acs u_acs (
@@ -130,7 +182,7 @@ module weardec_viterbi_array #(
                 // decisions of gated states read 0
                 always @(posedge clk) begin
                     if (step_valid) begin
-                        decisions[s] <= decision_new & (k7 | (s < 4));
+                        decisions[s] <= decision_new & (k7_copy[16] | (s < 4));
                     end
                 end
             end
@@ -161,11 +213,10 @@ module weardec_viterbi_array #(
             reg         decision_high;
             reg  [31:0] decisions;
             wire        load;
-            wire [27:0] branch_use;
+            wire        clk_pair_low;
+            wire        clk_pair_high;
 
             assign load = step_valid | phase_b | init;
-
-            assign branch_use = phase_b ? {branch[6:0], branch[13:7], branch[20:14], branch[27:21]} : branch;
 
             weardec_clock_gate u_gate_low (
                 .clk       (clk),
@@ -176,9 +227,25 @@ module weardec_viterbi_array #(
 
             weardec_clock_gate u_gate_high (
                 .clk       (clk),
-                .enable    (load & k7),
+                .enable    (load & k7_copy[16]),
                 .scan_en   (scan_en),
                 .gated_clk (clk_high)
+            );
+
+            // Registers loaded only in phase B get gates of their own, so
+            // that no hold multiplexer lies in the add-compare-select loop.
+            weardec_clock_gate u_gate_pair_low (
+                .clk       (clk),
+                .enable    (phase_b | init),
+                .scan_en   (scan_en),
+                .gated_clk (clk_pair_low)
+            );
+
+            weardec_clock_gate u_gate_pair_high (
+                .clk       (clk),
+                .enable    ((phase_b | init) & k7_copy[16]),
+                .scan_en   (scan_en),
+                .gated_clk (clk_pair_high)
             );
 
             genvar j;
@@ -204,15 +271,20 @@ module weardec_viterbi_array #(
                 reg  [7:0]  margin_upper;
 
                 if (j < 4) begin : g_k3
-                    assign metric0 = k7 ? metrics[12 * PRED0 +: 12] : metrics[12 * (PRED0 % 4) +: 12];
-                    assign metric1 = k7 ? metrics[12 * PRED1 +: 12] : metrics[12 * (PRED1 % 4) +: 12];
-                    assign branch0 = k7 ? branch_use[7 * INDEX0 +: 7] : branch_use[7 * INDEX0_K3 +: 7];
-                    assign branch1 = k7 ? branch_use[7 * INDEX1 +: 7] : branch_use[7 * INDEX1_K3 +: 7];
+                    assign metric0 = k7_copy[4 * j] ? metrics[12 * PRED0 +: 12] : metrics[12 * (PRED0 % 4) +: 12];
+                    assign metric1 = k7_copy[4 * j + 1] ? metrics[12 * PRED1 +: 12] : metrics[12 * (PRED1 % 4) +: 12];
+                    assign branch0 = k7_copy[4 * j + 2] ? branch_full[7 * INDEX0 +: 7] : branch_full[7 * INDEX0_K3 +: 7];
+                    assign branch1 = k7_copy[4 * j + 3] ? branch_full[7 * INDEX1 +: 7] : branch_full[7 * INDEX1_K3 +: 7];
                 end else begin : g_k7
+                    localparam integer HALF = 2 * (j / 16) + ((INDEX0 == 2'd1 || INDEX0 == 2'd2) ? 1 : 0);
+
+                    wire [13:0] branch_pair;
+
+                    assign branch_pair = branch_half[14 * HALF +: 14];
                     assign metric0 = metrics[12 * PRED0 +: 12];
                     assign metric1 = metrics[12 * PRED1 +: 12];
-                    assign branch0 = branch_use[7 * INDEX0 +: 7];
-                    assign branch1 = branch_use[7 * INDEX1 +: 7];
+                    assign branch0 = branch_pair[7 * INDEX0[1] +: 7];
+                    assign branch1 = branch_pair[7 * INDEX1[1] +: 7];
                 end
 
                 weardec_viterbi_acs u_acs (
@@ -225,41 +297,37 @@ module weardec_viterbi_array #(
                     .margin   (margin_new)
                 );
 
-                // state j: held in phase A, loaded with state j+32 in phase B
+                // State j is computed in phase A and moved to metric_lower at
+                // the end of phase B. metric_held loads on every edge of its
+                // gate, and its phase B value is never read.
                 if (j < 4) begin : g_low
                     always @(posedge clk_low) begin
+                        metric_held <= metric_new;
                         if (step_valid) begin
-                            metric_held <= metric_new;
                             margin_lower <= margin_new;
                         end
-                        if (init) begin
-                            metric_lower <= (j == 0) ? 12'd0 : START_METRIC;
-                        end else if (phase_b) begin
-                            metric_lower <= metric_held;
-                        end
+                    end
+
+                    always @(posedge clk_pair_low) begin
+                        metric_lower <= init ? ((j == 0) ? 12'd0 : START_METRIC) : metric_held;
                     end
                 end else begin : g_high
                     always @(posedge clk_high) begin
+                        metric_held <= metric_new;
                         if (step_valid) begin
-                            metric_held <= metric_new;
                             margin_lower <= margin_new;
                         end
-                        if (init) begin
-                            metric_lower <= START_METRIC;
-                        end else if (phase_b) begin
-                            metric_lower <= metric_held;
-                        end
+                    end
+
+                    always @(posedge clk_pair_high) begin
+                        metric_lower <= init ? START_METRIC : metric_held;
                     end
                 end
 
                 // state j+32
-                always @(posedge clk_high) begin
-                    if (init) begin
-                        metric_upper <= START_METRIC;
-                    end else if (phase_b) begin
-                        metric_upper <= metric_new;
-                        margin_upper <= margin_new;
-                    end
+                always @(posedge clk_pair_high) begin
+                    metric_upper <= init ? START_METRIC : metric_new;
+                    margin_upper <= margin_new;
                 end
 
                 assign metrics[12 * j +: 12] = metric_lower;
@@ -269,7 +337,7 @@ module weardec_viterbi_array #(
 
                 always @(posedge clk) begin
                     if (step_valid | phase_b) begin
-                        decisions[j] <= decision_new & (k7 | ((j < 4) & ~phase_b));
+                        decisions[j] <= decision_new & (k7_copy[16] | ((j < 4) & ~phase_b));
                     end
                 end
             end

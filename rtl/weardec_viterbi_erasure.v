@@ -43,6 +43,11 @@ module weardec_viterbi_erasure (
     wire        codeword_start;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [55:0] packed_list;
+    reg         insert_valid;
+    reg         insert_end;
+    reg         insert_last;
+    reg  [7:0]  insert_margin;
+    reg  [5:0]  insert_position;
 
     // ------------------------------------------------------------------------
     // Bit position
@@ -93,6 +98,34 @@ module weardec_viterbi_erasure (
     end
 
     // ------------------------------------------------------------------------
+    // Insertion stage
+    // ------------------------------------------------------------------------
+    // A candidate is inserted one cycle after its symbol closes, to keep the
+    // symbol margin and the list compares in separate cycles. A list is
+    // therefore closed one cycle later, which the ring's wait on closed
+    // lists and the frame's wait on frame_closed absorb.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            insert_valid <= 1'b0;
+            insert_end <= 1'b0;
+            insert_last <= 1'b0;
+        end else if (clear) begin
+            insert_valid <= 1'b0;
+            insert_end <= 1'b0;
+            insert_last <= 1'b0;
+        end else begin
+            insert_valid <= candidate;
+            insert_end <= advance & codeword_end;
+            insert_last <= last_codeword;
+        end
+    end
+
+    always @(posedge clk) begin
+        insert_margin <= current;
+        insert_position <= position;
+    end
+
+    // ------------------------------------------------------------------------
     // Sorted insertion
     // ------------------------------------------------------------------------
     // Entries stay sorted by margin. A new symbol goes behind every entry of
@@ -100,7 +133,7 @@ module weardec_viterbi_erasure (
     genvar e;
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_compare
-            assign greater[e] = ~entry_valid[e] | (entry_margin[8 * e +: 8] > current);
+            assign greater[e] = ~entry_valid[e] | (entry_margin[8 * e +: 8] > insert_margin);
         end
     endgenerate
 
@@ -109,21 +142,21 @@ module weardec_viterbi_erasure (
             if (e == 0) begin : g_head
                 wire take_new;
 
-                assign take_new = candidate & greater[e];
+                assign take_new = insert_valid & greater[e];
                 assign next_valid[e] = take_new | entry_valid[e];
-                assign next_margin[8 * e +: 8] = take_new ? current : entry_margin[8 * e +: 8];
-                assign next_position[6 * e +: 6] = take_new ? position : entry_position[6 * e +: 6];
+                assign next_margin[8 * e +: 8] = take_new ? insert_margin : entry_margin[8 * e +: 8];
+                assign next_position[6 * e +: 6] = take_new ? insert_position : entry_position[6 * e +: 6];
             end else begin : g_body
                 wire take_new;
                 wire take_previous;
 
-                assign take_new = candidate & greater[e] & ~greater[e - 1];
-                assign take_previous = candidate & greater[e - 1];
+                assign take_new = insert_valid & greater[e] & ~greater[e - 1];
+                assign take_previous = insert_valid & greater[e - 1];
                 assign next_valid[e] = take_new | (take_previous ? entry_valid[e - 1] : entry_valid[e]);
-                assign next_margin[8 * e +: 8] = take_new ? current :
+                assign next_margin[8 * e +: 8] = take_new ? insert_margin :
                                                  take_previous ? entry_margin[8 * (e - 1) +: 8] :
                                                  entry_margin[8 * e +: 8];
-                assign next_position[6 * e +: 6] = take_new ? position :
+                assign next_position[6 * e +: 6] = take_new ? insert_position :
                                                    take_previous ? entry_position[6 * (e - 1) +: 6] :
                                                    entry_position[6 * e +: 6];
             end
@@ -148,10 +181,10 @@ module weardec_viterbi_erasure (
             if (clear) begin
                 entry_valid <= 8'd0;
                 frame_closed <= 1'b0;
-            end else if (advance & codeword_end) begin
+            end else if (insert_end) begin
                 entry_valid <= 8'd0;
                 closed <= closed + 4'd1;
-                frame_closed <= last_codeword;
+                frame_closed <= insert_last;
             end else begin
                 entry_valid <= next_valid;
             end
@@ -161,7 +194,7 @@ module weardec_viterbi_erasure (
     always @(posedge clk) begin
         entry_margin <= next_margin;
         entry_position <= next_position;
-        if (advance & codeword_end) begin
+        if (insert_end) begin
             store[closed[2:0]] <= packed_list;
         end
     end

@@ -11,7 +11,7 @@ ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-/var/cache/weardec/unit_viterbi2/bench}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MACROS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES=${*:-"clean lengths k7_noisy k3_noisy mixed faults workload"}
+CASES=${*:-"clean lengths k7_noisy k3_noisy mixed faults ties workload"}
 mkdir -p "$BUILD"
 
 # build

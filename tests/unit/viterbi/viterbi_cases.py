@@ -38,6 +38,16 @@ def random_values(code, length, threshold):
     return (code, length, None, threshold, (), True)
 
 
+# Beats that favour neither coded bit, in the given (first step, count)
+# windows. Branch metrics of complementary outputs tie there, so path
+# metrics, decisions and best states tie often.
+NEUTRAL_VALUES = ((0, -1), (-1, 0))
+
+
+def neutral(code, length, windows, threshold=64):
+    return (code, length, dict(amplitude=31, sigma=0.0, neutral=windows), threshold, (), False)
+
+
 CASES = {
     "clean": [clean(1, 1), clean(1, 2), clean(1, 20), clean(0, 1), clean(0, 20),
               clean(1, 100), clean(0, 331)],
@@ -54,6 +64,8 @@ CASES = {
                noisy(0, 100, 3, 200, faults=[
                    encoder.SymbolFault(0, 30, 0x21, weak=(3, -3)),
                    encoder.SymbolFault(2, 0, 0x01, weak=(1, -1))])],
+    "ties": [neutral(1, 20, [(0, 1 << 20)]), neutral(0, 20, [(0, 1 << 20)]),
+             neutral(1, 60, [(100, 150)]), neutral(0, 60, [(50, 200)], 255)],
     "workload": [random_values(1, 1023, 255) for _ in range(4)],
 }
 
@@ -64,8 +76,14 @@ def frame_pairs(rng, frame):
     constraint = 7 if code else 3
     if uniform:
         return encoder.payload_pairs(octets, constraint, random_values=rng)
-    chan = encoder.Channel(seed=rng.below(1 << 30), **channel)
-    return encoder.payload_pairs(octets, constraint, chan, faults)
+    settings = dict(channel)
+    windows = settings.pop("neutral", ())
+    chan = encoder.Channel(seed=rng.below(1 << 30), **settings)
+    pairs = encoder.payload_pairs(octets, constraint, chan, faults)
+    for first, count in windows:
+        for step in range(first, min(first + count, len(pairs))):
+            pairs[step] = NEUTRAL_VALUES[step % 2]
+    return pairs
 
 
 FAULTS = {
