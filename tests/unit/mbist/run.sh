@@ -8,6 +8,8 @@
 # with it. NETLIST=1 runs the bench on a generic synthesis of the TAP and
 # the BIST with the kit's cells instead of their RTL. The kit's cell models
 # need a four-state simulator, so those runs go through FOUR_STATE_SIM only.
+# TOP=1 also runs the top-level testbench with the BIST_EN check of
+# r8_bind.sv bound into every memory wrapper of the whole design.
 set -u
 
 REPO=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -17,6 +19,7 @@ KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 JOBS=${JOBS:-8}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
 NETLIST=${NETLIST:-0}
+TOP=${TOP:-0}
 
 failures=0
 mkdir -p "$BUILD"
@@ -234,6 +237,39 @@ if [ -s "$BUILD/fault.trace" ] && ! cmp -s "$BUILD/kit.trace" "$BUILD/fault.trac
 else
     echo "FAIL trace comparison misses an injected fault"
     failures=$((failures + 1))
+fi
+
+# ----------------------------------------------------------------------------
+# BIST_EN check in the whole design
+# ----------------------------------------------------------------------------
+if [ "$TOP" = 1 ]; then
+    design_files=$(python3 -c "import json; print(' '.join(json.load(open('$REPO/design.json'))['files']))")
+    library=""
+    for file in $(cat "$BUILD/kit_sram.f") "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+                "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"; do
+        library="$library -v $file"
+    done
+    rm -rf "$BUILD/obj_top"
+    if (cd "$REPO" && verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+            -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps --top-module weardec_tb -Mdir "$BUILD/obj_top" \
+            tb/weardec_tb.sv $design_files tests/unit/mbist/r8_bind.sv $library -o tb) > "$BUILD/build_top.log" 2>&1; then
+        for test in mbist resets; do
+            log="$BUILD/run_top_$test.log"
+            status=0
+            timeout 600 "$BUILD/obj_top/tb" +test=$test +seed=1 +period_ns=8.68 > "$log" 2>&1 || status=$?
+            if [ $status -eq 0 ] && grep -q 'BENCH PASS' "$log" && ! grep -q 'R8:' "$log"; then
+                changes=$(grep 'R8 monitor' "$log" | awk '{sum += $(NF - 2)} END {print sum}')
+                echo "PASS top-level $test with the BIST_EN check ($changes BIST_EN changes)"
+            else
+                echo "FAIL top-level $test with the BIST_EN check, exit $status (see $log)"
+                grep -m 3 'R8:\|BENCH' "$log"
+                failures=$((failures + 1))
+            fi
+        done
+    else
+        echo "FAIL build of the top-level testbench (see $BUILD/build_top.log)"
+        failures=$((failures + 1))
+    fi
 fi
 
 echo "failures: $failures"
