@@ -426,6 +426,9 @@ int     source_gap_pct = 0;
 bit     source_wait = 1'b0;
 int     source_wait_packet = -1;
 bit     source_ready_seen = 1'b0;
+int     source_skip_from = -1;
+int     source_skip_to = -1;
+int     source_untracked_from = -1;
 real    source_first_ns = -1.0;
 bit     source_noise = 1'b0;
 
@@ -446,6 +449,9 @@ always @(negedge clk) begin : source
     if (sym_valid && source_ready_seen) begin
         sym_valid = 1'b0;
         source_position = source_position + 1;
+        if (source_position == source_skip_from) begin
+            source_position = source_skip_to;
+        end
     end
     if (!source_run) begin
         sym_valid = 1'b0;
@@ -475,12 +481,12 @@ always @(negedge clk) begin : source
         int packet;
         int offset;
         packet = packet_of_beat[source_position];
-        if (packet >= 0) begin
+        if (packet >= 0 && (source_untracked_from < 0 || source_position < source_untracked_from)) begin
             offset = source_position - packet_first[packet];
             if (offset == PHR_BEATS - 1) begin
                 phr_packet_q.push_back(packet);
                 phr_edge_q.push_back(clk_edges + 1);
-                if (packet_error(packet)) begin
+                if (packet_error(packet) && source_skip_from < 0) begin
                     source_wait = 1'b1;
                     source_wait_packet = packet;
                 end
@@ -1265,6 +1271,35 @@ task automatic saturated_margins();
     wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
     check_counters(1, frame_fcs_passed(1) ? 0 : 1, 0, 0, "frame 2 at THRESHOLD 255");
     set_ctrl(meta_threshold, meta_drop);
+endtask
+
+// A packet offered right after PHR beat 20 of a PHR in error has its first
+// beats taken before the header result. Those belong to the failed packet
+// whatever their sym_start, so the rest of that packet, which has no
+// sym_start, is dropped too: no word, no frame.
+task automatic start_after_error();
+    int error;
+    int next;
+    error = -1;
+    for (int p = 0; p + 1 < packet_count; p++) begin
+        if (error < 0 && packet_error(p) && !packet_error(p + 1)) error = p;
+    end
+    if (error < 0) begin
+        fail("case phr has no PHR in error followed by a good one");
+        return;
+    end
+    next = error + 1;
+    count_clear();
+    @(posedge clk);
+    source_skip_from = packet_first[error] + PHR_BEATS;
+    source_skip_to = packet_first[next];
+    source_untracked_from = packet_first[next];
+    source_start(packet_first[error], next + 1 < packet_count ? packet_first[next + 1] : beat_count);
+    wait_traffic_done(DRAIN_CYCLES);
+    source_skip_from = -1;
+    source_skip_to = -1;
+    source_untracked_from = -1;
+    check_counters(0, 0, 1, 0, "packet offered right after a PHR in error");
 endtask
 
 // ============================================================================
@@ -2241,6 +2276,9 @@ initial begin : frames_runs
         end
         if (name == "rs_errors") begin
             saturated_margins();
+        end
+        if (name == "phr") begin
+            start_after_error();
         end
         test_done = 1'b1;
     end
