@@ -203,6 +203,19 @@ Bits    Field           Meaning
 81:74   COUNT           failing reads, saturating at 255
 ======  ==============  ====================================================
 
-A START while a BIST is requested or running is ignored. STOP with no BIST
-running has no effect. DONE, FAIL, ABORTED, FAILED and the results are
-cleared when a new BIST starts, and by a core reset.
+A START while a BIST is requested or running is ignored. While a BIST is
+requested or running, or a START is not yet taken by the core, an Update-DR
+of BIST_CTRL takes only STOP, and a START during a core reset is lost. STOP
+with no BIST requested or running has no effect. STOP of a requested BIST
+cancels it. A START and a STOP in one Update-DR start nothing. A stop or a
+``trst_n`` reset ends a BIST with DONE and ABORTED set. Test-Logic-Reset
+reached through ``tms`` alone selects IDCODE and does not stop a BIST, while
+``trst_n`` also clears BIST_CTRL and BIST_SELECT.
+
+DONE, FAIL, ABORTED, FAILED and the results are cleared when a START is taken
+by the core, and by a core reset. FAIL and FAILED follow the run, and DONE
+rises after them. BIST_RESULT reads 0 while a BIST is requested or running.
+In go/no-go mode the operations already issued behind the failing read still
+complete and are compared, so COUNT can exceed 1 and another memory can record
+a failure. A memory mask of 0 with an algorithm selected still runs the
+address sweep, with no access.

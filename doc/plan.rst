@@ -407,8 +407,10 @@ low when the input stage is idle) and the BIST is granted only when every
 unit is idle and every frame has left on the stream, or after a core reset.
 The input stage's ``idle`` counts for the grant only from the cycle after
 ``bist_hold`` rises, because a packet may start in that cycle.
-``sym_ready`` stays low until the BIST has ended. Each macro's ``BIST_EN``
-changes only in a cycle where its ``MEN`` and ``BIST_MEN`` are low. After a
+``sym_ready`` stays low until the BIST has ended. The macro datasheet
+(Operation Tables) allows no access in the cycle before and the cycle after
+a change of ``BIST_EN``, so each macro's ``BIST_EN`` changes with at least
+two quiet clock edges on each side. After a
 BIST the memories hold test patterns. The FIFO, ring and frame buffers are
 empty, so no test pattern reaches the stream.
 
