@@ -1273,10 +1273,9 @@ task automatic saturated_margins();
     set_ctrl(meta_threshold, meta_drop);
 endtask
 
-// A packet offered right after PHR beat 20 of a PHR in error has its first
-// beats taken before the header result. Those belong to the failed packet
-// whatever their sym_start, so the rest of that packet, which has no
-// sym_start, is dropped too: no word, no frame.
+// A packet offered right after PHR beat 20 of a PHR in error has its start
+// beat taken before the header result. That beat waits for the result and
+// then starts the packet, which decodes as usual.
 task automatic start_after_error();
     int error;
     int next;
@@ -1290,16 +1289,17 @@ task automatic start_after_error();
     end
     next = error + 1;
     count_clear();
+    expect_packets(next, next + 1, 1'b0);
     @(posedge clk);
     source_skip_from = packet_first[error] + PHR_BEATS;
     source_skip_to = packet_first[next];
-    source_untracked_from = packet_first[next];
     source_start(packet_first[error], next + 1 < packet_count ? packet_first[next + 1] : beat_count);
-    wait_traffic_done(DRAIN_CYCLES);
+    wait_traffic_done(beat_count * 2 + DRAIN_CYCLES);
     source_skip_from = -1;
     source_skip_to = -1;
-    source_untracked_from = -1;
-    check_counters(0, 0, 1, 0, "packet offered right after a PHR in error");
+    check_counters(packet_frame[next] >= 0 ? 1 : 0,
+                   packet_frame[next] >= 0 && !frame_fcs_passed(packet_frame[next]) ? 1 : 0,
+                   1, 0, "packet offered right after a PHR in error");
 endtask
 
 // ============================================================================
