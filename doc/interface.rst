@@ -128,7 +128,8 @@ low. ``s_axil_irq`` is the registered OR of ``IRQ_STATUS`` AND
 ``IRQ_ENABLE``.
 
 A write to ``CTRL`` during a frame takes effect from the next frame start.
-The reset value of ``CTRL.THRESHOLD`` is 16.
+The reset value of ``CTRL.THRESHOLD`` is 16. Bits without a field read 0, and
+a read of ``COUNT_CLEAR`` returns 0.
 
 5. TAP
 ======
@@ -219,3 +220,8 @@ In go/no-go mode the operations already issued behind the failing read still
 complete and are compared, so COUNT can exceed 1 and another memory can record
 a failure. A memory mask of 0 with an algorithm selected still runs the
 address sweep, with no access.
+
+The sweep runs to the depth ``D`` of the deepest selected memory, 512 when
+SB0, SB1, FB0 or FB1 is selected and 256 otherwise. A BIST of both algorithms
+takes ``14 D + 21`` cycles from the grant to DONE, March C- alone ``10 D``
+and the checkerboard alone ``4 D`` operation cycles, plus the same overhead.
