@@ -224,4 +224,6 @@ address sweep, with no access.
 The sweep runs to the depth ``D`` of the deepest selected memory, 512 when
 SB0, SB1, FB0 or FB1 is selected and 256 otherwise. A BIST of both algorithms
 takes ``14 D + 21`` cycles of ``clk`` from the grant to the end, March C-
-alone ``10 D + 21`` and the checkerboard alone ``4 D + 21``.
+alone ``10 D + 21`` and the checkerboard alone ``4 D + 21``. Started on an
+idle decoder, a BIST holds ``sym_ready`` low for exactly two cycles more than
+these figures.

@@ -2133,6 +2133,21 @@ task automatic run_mbist();
     if (march_cycles < 5120) begin
         fail($sformatf("March C- on 512 words took %0d cycles, at least 5120 expected", march_cycles));
     end
+
+    // exact lengths at sym_ready from an idle decoder
+    if (march_cycles != 10 * 512 + 23) begin
+        fail($sformatf("March C- held sym_ready low for %0d cycles, expected %0d", march_cycles, 10 * 512 + 23));
+    end
+    if (checker_cycles != 4 * 512 + 23) begin
+        fail($sformatf("checkerboard held sym_ready low for %0d cycles, expected %0d", checker_cycles, 4 * 512 + 23));
+    end
+    if (both_cycles != 14 * 512 + 23) begin
+        fail($sformatf("both algorithms held sym_ready low for %0d cycles, expected %0d", both_cycles, 14 * 512 + 23));
+    end
+    if (survivor_cycles != 10 * 256 + 23) begin
+        fail($sformatf("March C- on the survivor banks held sym_ready low for %0d cycles, expected %0d",
+                       survivor_cycles, 10 * 256 + 23));
+    end
     if (survivor_cycles > march_cycles + 8) begin
         fail($sformatf("March C- on the survivor banks took %0d cycles, longer than on all memories (%0d)",
                        survivor_cycles, march_cycles));
