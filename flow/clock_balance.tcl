@@ -2,12 +2,13 @@
 # clock_balance.tcl : s_axil_aclk tree delayed to clk's insertion
 # =============================================================================
 # The two clocks are timed as synchronous, but the tree builder balances each
-# on its own, and the small s_axil_aclk tree ends about 0.9 ns ahead of the
-# clk tree. Buffers are added at the root of s_axil_aclk, behind its test
-# multiplexer, until the mean register arrivals lie within 0.1 ns.
+# on its own, and the small s_axil_aclk tree ends about 1 ns ahead of the clk
+# tree. Buffers are added between the s_axil_aclk pin and its test
+# multiplexer until the mean register arrivals lie within 0.1 ns. Ahead of
+# the multiplexer they leave tck's way to the same registers unchanged.
 
 source /opt/signoff/sdc.tcl
-set root_pin [get_pins u_aclk_mux.u_cell/X]
+set mux_pin [get_pins u_aclk_mux.u_cell/A0]
 set corner [lindex $::env(CORNERS) 0]
 
 for {set step 0} {$step < 24} {incr step} {
@@ -17,7 +18,6 @@ for {set step 0} {$step < 24} {incr step} {
     if {$gap < 0.1} {
         break
     }
-    set net [get_nets -of_objects $root_pin]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $mux_pin \
         -buffer_name aclk_balance_$step -net_name aclk_balance_$step
 }

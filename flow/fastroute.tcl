@@ -4,8 +4,8 @@
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 is kept light, because crowding it slows detailed routing most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
+# Metal2 is kept lightest, because crowding it slows detailed routing most.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.15

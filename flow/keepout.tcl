@@ -3,7 +3,9 @@
 # =============================================================================
 # The SRAM pins all lie on one long edge (south at R0, north at MX). That
 # edge keeps 40 um free of cells for the pin escapes; the other edges keep
-# 10 um, which also separates the back-to-back rows 2 and 3.
+# 10 um, which also separates the back-to-back rows 2 and 3. The gap through
+# rows 2 and 3 is the only way north and south west of SV3, so it holds no
+# cells and leaves its tracks to the wires.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,3 +32,12 @@ foreach inst [$block getInsts] {
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     puts "keepout.tcl: [$inst getName] pin edge keep-out [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
 }
+
+# Gap through rows 2 and 3
+source [file join [file dirname [info script]] geometry.tcl]
+lassign [dict get $::fp gap] gap_x0 gap_x1
+set gap_y0 [expr {[dict get $::fp row3_top] - [dict get [dict get $::fp heights] SB]}]
+set gap_y1 [expr {[lindex [dict get $::fp row2] 0] + [dict get [dict get $::fp heights] SV]}]
+odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
+    [expr {round($gap_x1 * $dbu)}] [expr {round($gap_y1 * $dbu)}]
+puts "keepout.tcl: gap keep-out $gap_x0 $gap_y0 $gap_x1 $gap_y1"
