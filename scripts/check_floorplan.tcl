@@ -252,7 +252,8 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {![llength $unscanned]}] \
     "[dict size $scan_flops] scan flops, [llength $unscanned] clk or s_axil_aclk flops without scan [lrange $unscanned 0 2]"
 
-# Next cell on a scan path: the SCD pins on NET, through buffers
+# Next cell on a scan path: the SCD pins on NET, through buffers and the
+# inverter pairs that repair puts in
 proc ::scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -261,7 +262,7 @@ proc ::scan_loads {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             set out [lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0]
             lappend found {*}[scan_loads [$out getNet]]
         } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -345,8 +346,9 @@ while {[llength $pending]} {
         }
         incr loads
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm X] getNet]
+        if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            set out [lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0]
+            lappend pending [$out getNet]
         } elseif {[[$iterm getMTerm] getName] in {SCE}} {
             incr enables
         }
@@ -364,21 +366,20 @@ regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> min_layer
 regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> max_layer
 set layer_ok [expr {[info exists min_layer] && [info exists max_layer]
     && $min_layer in {Metal1 Metal2} && $max_layer eq "Metal5"}]
+# Signal wires above Metal5, read from the DEF's regular nets
 set high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
-            incr high
-        }
+set def [open $::env(DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets && [regexp {(ROUTED|NEW) (TopMetal\d)} $line]} {
+        incr high
     }
 }
+close $def
 result routing_layers [expr {$layer_ok && $high == 0}] \
     "flow [expr {[info exists min_layer] ? $min_layer : {unset}}] to [expr {[info exists max_layer] ? $max_layer : {unset}}], $high signal shapes above Metal5"
 
