@@ -92,6 +92,7 @@ module weardec_viterbi #(
     reg  [2:0]  frame_state;
     reg         geometry_started;
     reg  [13:0] step;
+    reg  [13:0] final_step;
     reg  [7:0]  threshold;
     reg         accepted;
     wire        geometry_busy;
@@ -132,7 +133,7 @@ module weardec_viterbi #(
     assign pace = (ACS_UNITS == 64) | ~accepted;
 
     assign block_start = (step[7:0] == 8'd0);
-    assign last_step = (step == total_steps - 14'd1);
+    assign last_step = (step == final_step);
     assign block_end = (step[7:0] == 8'hff) | last_step;
 
     assign sb_ready = (frame_state == FRAME_DESCRIPTOR) |
@@ -145,6 +146,7 @@ module weardec_viterbi #(
             frame_state <= FRAME_DESCRIPTOR;
             geometry_started <= 1'b0;
             step <= 14'd0;
+            final_step <= 14'd0;
             threshold <= 8'd0;
             accepted <= 1'b0;
         end else begin
@@ -165,6 +167,7 @@ module weardec_viterbi #(
                 FRAME_INIT: begin
                     frame_state <= FRAME_RUN;
                     step <= 14'd0;
+                    final_step <= total_steps - 14'd1;
                 end
                 FRAME_RUN: begin
                     if (beat_take) begin

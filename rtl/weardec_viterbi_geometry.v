@@ -18,6 +18,8 @@ module weardec_viterbi_geometry (
 
     // Restoring division, one quotient bit per cycle: 8N-1 by 330 gives
     // ncw-1 and r-1, then r-1 by 6 gives n-9 and the first symbol's bits-1.
+    // The divisor is a register that halves each cycle, from 330 x 16 and
+    // then from 6 x 32, so that no table lies before the subtraction.
     reg  [3:0]  count;
     reg  [9:0]  octets;
     reg  [12:0] remainder;
@@ -28,22 +30,6 @@ module weardec_viterbi_geometry (
     wire        fits;
     wire [13:0] octet_bits;
     wire [13:0] parity_bits;
-
-    always @(*) begin
-        case (count)
-            4'd0:    divisor = 13'd5280;
-            4'd1:    divisor = 13'd2640;
-            4'd2:    divisor = 13'd1320;
-            4'd3:    divisor = 13'd660;
-            4'd4:    divisor = 13'd330;
-            4'd5:    divisor = 13'd192;
-            4'd6:    divisor = 13'd96;
-            4'd7:    divisor = 13'd48;
-            4'd8:    divisor = 13'd24;
-            4'd9:    divisor = 13'd12;
-            default: divisor = 13'd6;
-        endcase
-    end
 
     assign trial = {1'b0, remainder} - {1'b0, divisor};
     assign fits = ~trial[13];
@@ -59,6 +45,7 @@ module weardec_viterbi_geometry (
             count <= 4'd0;
             octets <= 10'd0;
             remainder <= 13'd0;
+            divisor <= 13'd0;
             quotient_block <= 5'd0;
             quotient_symbol <= 6'd0;
             codewords <= 5'd0;
@@ -72,10 +59,12 @@ module weardec_viterbi_geometry (
             count <= 4'd0;
             octets <= length;
             remainder <= {length, 3'b000} - 13'd1;
+            divisor <= 13'd5280;
             quotient_block <= 5'd0;
             quotient_symbol <= 6'd0;
         end else if (busy) begin
             count <= count + 4'd1;
+            divisor <= (count == 4'd4) ? 13'd192 : {1'b0, divisor[12:1]};
             if (count < 4'd11) begin
                 if (fits) begin
                     remainder <= trial[12:0];

@@ -339,6 +339,19 @@ module tb_viterbi;
         end
     end
 
+    // The clock-gated units of states 4 to 63 never move in a K=3 frame.
+    reg [719:0] high_metrics;
+    reg         high_still;
+
+    always @(posedge clk) begin
+        if (rst_n && high_still && dut.metrics[767:48] !== high_metrics) begin
+            $display("ERROR metrics above state 3 changed in a K=3 frame at cycle %0d", cycle);
+            errors = errors + 1;
+        end
+        high_metrics <= dut.metrics[767:48];
+        high_still <= rst_n && !dut.k7 && !dut.u_array.k7_copy[16];
+    end
+
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
