@@ -26,8 +26,8 @@ STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(ROOT)/scripts/outline.py
                   $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
 STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl)
-STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl)
-STAMP_route     = $(ROOT)/flow/fastroute.tcl
+STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
+STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl)
 STAMP_final     = $(ROOT)/flow/config.mk
 
 include $(ROOT)/tools/flow.mk

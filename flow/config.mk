@@ -82,16 +82,17 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -max_skew 0.3 -apply_ndr none -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
 
 # =============================================================================
 # Routing
 # =============================================================================
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL     = $(WEARDEC_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export FASTROUTE_TCL        = $(WEARDEC_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(WEARDEC_ROOT)/flow/modes.tcl
 
 # =============================================================================
 # Finishing

@@ -15,3 +15,11 @@ final-4,2aff310,final,scan_shift,slow,3.10,0.00,0.10,654,0,910047,53064,routed.r
 final-4,2aff310,final,scan_shift,fast,4.03,0.00,0.00,654,0,910047,53064,routed.rst
 final-4,2aff310,final,scan_capture,slow,3.10,0.00,0.10,654,0,910047,53064,routed.rst
 final-4,2aff310,final,scan_capture,fast,4.03,0.00,0.00,654,0,910047,53064,routed.rst
+final-6,e61e908,final,func,slow,0.98,0.00,0.10,4,0,931517,54682,routed.rst
+final-6,e61e908,final,func,fast,3.06,0.00,0.03,4,0,931517,54682,routed.rst
+final-6,e61e908,final,mbist,slow,0.98,0.00,0.10,4,0,931517,54682,routed.rst
+final-6,e61e908,final,mbist,fast,3.06,0.00,0.03,4,0,931517,54682,routed.rst
+final-6,e61e908,final,scan_shift,slow,2.32,0.00,-0.11,4,0,931517,54682,routed.rst
+final-6,e61e908,final,scan_shift,fast,3.57,0.00,0.05,4,0,931517,54682,routed.rst
+final-6,e61e908,final,scan_capture,slow,2.32,0.00,-0.11,4,0,931517,54682,routed.rst
+final-6,e61e908,final,scan_capture,fast,3.57,0.00,0.05,4,0,931517,54682,routed.rst
