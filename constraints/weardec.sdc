@@ -52,6 +52,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Reset clear arcs
+# The synchronized resets of clk and s_axil_aclk clear registers that the other
+# clock samples, so their clear-to-output arcs are timed like data.
+set sta_preset_clear_arcs_enabled 1
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -39,7 +39,8 @@ Clock            Period      Requirement
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous. The
 skew between the two clock pins, as the chip's clock tree delivers them, is
 covered by the inter-clock uncertainty in the block's constraints and must not
-exceed it. The chip-level tree must be balanced to the block's pin latency
+exceed 0.15 ns. The constraints add it to the clock uncertainty between the two
+clocks, which is then 0.41 ns for setup and 0.20 ns for hold. The chip-level tree must be balanced to the block's pin latency
 given in the Liberty views.
 
 3. Resets
