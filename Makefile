@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views ci-flow check-floorplan check-placed early signoff clean
+.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs clean
 all: final
 
 # Content stamps
@@ -68,7 +68,17 @@ early: $(FLOW_DIR)/place.done
 
 # Whole sign-off run on the final layout
 signoff: $(FLOW_DIR)/final.done
-	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec
+	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
+	    status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# The project's own checks on the final layout
+checks: check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs
+
+check-clocks: $(FLOW_DIR)/final.done
+	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+
+check-hold: $(FLOW_DIR)/final.done
+	$(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
 
 # =============================================================================
 # Continuous integration
@@ -81,6 +91,26 @@ ci-flow:
 	$(MAKE) check-placed
 	$(MAKE) early
 	$(MAKE) eqcheck-place
+
+# Model tests, bench runs with mutants and coverage, then the flow through
+# placement with its checks. Each step counts once in the closing line.
+CI_STEPS = ci-model ci-bench ci-flow
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model
+
+ci-bench:
+	signoff run signoff/weardec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/ci

@@ -181,6 +181,13 @@ if {!$test_modes} {
     set_max_delay 8.68 -ignore_clock_latency -from $async_inputs
     set_false_path -hold -from $async_inputs
 
+    # TAP reset to tdo
+    # trst_n clears the tdo register asynchronously, which only forces tdo
+    # low. The tester strobes tdo only in Shift-DR or Shift-IR, at least four
+    # tck edges after it has released trst_n, so the clear arc has no timing
+    # relation to the strobe.
+    set_false_path -from [get_ports trst_n] -to [get_ports tdo]
+
     # Scan pins outside test
     # With scan_en at 0 the scan data pins are never selected, but the flops'
     # timing checks on them remain. The chain ends are bounded like a crossing
