@@ -124,3 +124,23 @@ eqcheck-place: $(FLOW_DIR)/place.done
 
 comma := ,
 space := $(empty) $(empty)
+
+# =============================================================================
+# Project checks that simulate
+# =============================================================================
+
+SIMULATOR = poppy sim
+
+check-reset: $(FLOW_DIR)/final.done
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh rtl
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh netlist $(RESULTS)/6_final.v
+
+check-scan: $(FLOW_DIR)/final.done
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/scan_flush.sh $(RESULTS)/6_final.v
+
+check-mbist: $(FLOW_DIR)/final.done
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/mbist_netlist.sh $(RESULTS)/6_final.v
+
+check-bad-inputs: $(FLOW_DIR)/final.done
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/tests/checks/bad_inputs.sh $(RESULTS)/6_final.v \
+	    $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
