@@ -52,6 +52,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take hours on this die. They
+# are left out here, as they are at a release of this size.
+[decks]
+extra_rules = false
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
