@@ -10,14 +10,14 @@ patience = 2
 # and their paths are timed as synchronous.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-# The layout is read from the flow's folder unless -D layout=DIR names a copy.
+# Results are read from build/ unless -D build=DIR names a copy of them.
 [vars]
-layout = "build/flow"
+build = "build"
 
 [files]
-synth = "build/synth/weardec.v"
-def = "$layout/final.def"
-gds = "$layout/results/ihp-sg13g2/weardec/base/6_final.gds"
+synth = "$build/synth/weardec.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/results/ihp-sg13g2/weardec/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
