@@ -43,6 +43,11 @@ read_rtl -top weardec $rtl_files
 link_design weardec
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Layout estimate
+# Sign-off times every path with 5% late derates, which the tool's own
+# estimate leaves out unless told.
+set_layout_estimate -figures {derate 0.05}
+
 # Build
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/weardec.v
