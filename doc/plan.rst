@@ -626,8 +626,31 @@ section 7.1 and frozen with the RTL.
 7.1 Derived outline
 -------------------
 
-The first synthesis figures and the outline derived from them are recorded
-here when they are made.
+The figures of the synthesis runs that set the size and the outline are
+given in the following table. Logic cells leave out buffers and ties, as the
+size check counts them.
+
+=====================================  ===========  ===========  ==========
+Figure                                 First        ACS 32       Frozen RTL
+=====================================  ===========  ===========  ==========
+RTL commit                             17c57a3      d0718c1      e61e908
+``ACS_UNITS``                          64           32           32
+Logic cells                            43,714       41,412       42,650
+Flip-flops                             7,356        7,711        7,833
+Cell area (um2)                        718,170      707,208      719,859
+=====================================  ===========  ===========  ==========
+
+At 64 units the same RTL gave 44,951 logic cells, so 32 comes nearer the
+planned size and is the setting. The Viterbi's metric registers, margin
+registers and minimum tree stay at both settings, so halving the ACS units
+saves only about 8% of the block. The block is therefore about 37% above the
+planned 31,000 instances, which the locked size limit allows.
+
+The outline is derived from the frozen RTL's synthesis. The core is the
+synthesized area of cells and macros, 1,763,378 um2, over 0.52, which is
+3,391,112 um2. A 3:2 die with the pin margins then measures 2,286.00 x
+1,524.00 um, with the core from (15.36, 11.34) to (2,271.00, 1,514.00) um on
+the site grid.
 
 8. Floorplan
 ============
@@ -691,7 +714,8 @@ is balanced to the ``clk`` tree's insertion at the crossing registers within
 
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement into 16 chains. The chain length is set from the flop count
-of the first synthesis. The ``s_axil_aclk`` domain has chains of its own. The
+of the synthesis: the ``clk`` domain's flops are shared by 15 chains of about
+500, and the ``s_axil_aclk`` domain has one chain of its own (59 flops). The
 TAP's flops are left out of the chains, as the controller of the test. In
 ``test_mode`` the reset synchronizers are bypassed and every scan flop is
 clocked by ``tck``. No chain ends on a synchronizer's first stage.
