@@ -71,10 +71,23 @@ route: $(FLOW_DIR)/route.done
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/cts.done $(BUILD)/stamps/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
+	touch $@
+
+# The ECO reads the router's copy, so that it is redone from the same
+# database whenever its own script changes.
+STAMP_eco = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/,eco.tcl modes.tcl)
+
+eco: $(FLOW_DIR)/eco.done
+$(FLOW_DIR)/eco.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/eco.sha
+	rm -f $(RESULTS)/6_* $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	test -f $(RESULTS)/5_route.odb
+	@grep -E "^eco.tcl|^worst slack|DRT-0199" $(FLOW_DIR)/logs/ihp-sg13g2/weardec/base/5_4_eco.log
 	touch $@
 
 final: $(FLOW_DIR)/final.done
-$(FLOW_DIR)/final.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/final.sha
+$(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 	ODB=$(RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
@@ -109,8 +122,8 @@ EQ_DIR   = $(realpath $(BUILD))/eq
 CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: eqcheck-place
-eqcheck-place: $(FLOW_DIR)/place.done
+.PHONY: equiv-place
+equiv-place: $(FLOW_DIR)/place.done
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top weardec $(foreach l,$(CELL_LIB) $(SRAM_LIB),--lib $(l)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
