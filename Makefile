@@ -90,7 +90,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) early
-	$(MAKE) eqcheck-place
+	$(MAKE) equiv-place
 
 # Model tests, bench runs with mutants and coverage, then the flow through
 # placement with its checks. Each step counts once in the closing line.
