@@ -1,5 +1,9 @@
 # =============================================================================
-# clock_balance.tcl : s_axil_aclk tree delayed to clk's insertion
+# clock_balance.tcl : clock arrivals balanced in functional and test modes
+# =============================================================================
+
+# =============================================================================
+# Functional mode
 # =============================================================================
 # The two clocks are timed as synchronous, but the tree builder balances each
 # on its own, and the small s_axil_aclk tree ends about 1 ns ahead of the clk
@@ -21,3 +25,82 @@ for {set step 0} {$step < 24} {incr step} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $mux_pin \
         -buffer_name aclk_balance_$step -net_name aclk_balance_$step
 }
+
+# =============================================================================
+# Test mode
+# =============================================================================
+# In test, tck reaches the clk and s_axil_aclk registers through the two
+# multiplexers and the TAP registers straight from its pin, by three routes
+# that the tree builder balances only roughly. Each group's mean arrival is
+# brought within 0.1 ns of the latest: an early multiplexer gets buffers
+# ahead of its A1 pin, and a multiplexer later than the TAP has its A1 pin
+# moved one buffer up the tck tree. Neither changes a functional clock.
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] scan_domain.tcl]
+
+set groups [dict create clk {} aclk {} tck {}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_domain $inst]
+    if {[dict exists $groups $domain]} {
+        dict lappend groups $domain [sta::find_pin "[$inst getName]/CLK"]
+    }
+}
+set muxes [dict create clk u_clk_mux.u_cell aclk u_aclk_mux.u_cell]
+
+# Move the A1 pin of MUX to the input net of the buffer that drives it.
+proc ::hang_earlier {mux} {
+    set iterm [[[ord::get_db_block] findInst $mux] findITerm A1]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upstream
+    if {[$net getITermCount] == 1} {
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    return 1
+}
+
+set_mode test
+for {set step 0} {$step < 24} {incr step} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {domain pins} $groups {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        dict set means $domain [expr {$total / [llength $pins]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "clock_balance.tcl: test arrivals clk %.3f s_axil_aclk %.3f TAP %.3f ns" \
+        [dict get $means clk] [dict get $means aclk] [dict get $means tck]]
+    set changed 0
+    foreach domain {clk aclk} {
+        set mean [dict get $means $domain]
+        set mux [dict get $muxes $domain]
+        if {$mean < $latest - 0.1} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux/A1] \
+                -buffer_name tck_${domain}_balance_$step -net_name tck_${domain}_balance_$step
+            set changed 1
+        } elseif {$mean > [dict get $means tck] + 0.1} {
+            if {![hang_earlier $mux]} {
+                error "clock_balance.tcl: $mux/A1 hangs on no buffer of the tck tree"
+            }
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+set_mode func

@@ -70,6 +70,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 
+# Repair keeps 15% clear of the slew and capacitance limits, because
+# sign-off extracts the slow corner with 12% more capacitance than the
+# flow's rules.
+export CAP_MARGIN            = 15
+export SLEW_MARGIN           = 15
+
 # =============================================================================
 # Clock tree
 # =============================================================================

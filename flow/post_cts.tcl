@@ -4,9 +4,9 @@
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree exists and timing is repaired from there.
 
+# clock_balance.tcl leaves the functional and test modes loaded.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] clock_balance.tcl]
-source [file join [file dirname [info script]] modes.tcl]
 
 estimate_parasitics -placement
 report_clock_skew

@@ -129,6 +129,22 @@ foreach domain {clk aclk} {
         if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
             odb::dbNet_destroy $old_net
         }
+        # Port buffers
+        # Port buffering ran before the chains existed, so each scan port
+        # gets its own buffer here unless one already stands at it.
+        set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set in_masters [lmap iterm [$in_net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[lsearch -not -glob $in_masters sg13g2_buf_*] >= 0} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$in_net getName]] \
+                -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+        }
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set out_driver [$out_net getFirstOutput]
+        if {[$out_net getITermCount] != 1 || $out_driver eq "NULL"
+                || ![string match sg13g2_buf_* [[[$out_driver getInst] getMaster] getName]]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports "scan_out\[$chain\]"] \
+                -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
+        }
         lappend report [format "chain %2d %-4s %4d flops" $chain $domain [llength $members]]
         incr chain
     }

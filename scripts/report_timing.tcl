@@ -36,3 +36,6 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+
+# Slew, capacitance and fanout limits
+report_check_types -max_slew -max_capacitance -max_fanout -violators
