@@ -23,3 +23,33 @@ final-6,e61e908,final,scan_shift,slow,2.32,0.00,-0.11,4,0,931517,54682,routed.rs
 final-6,e61e908,final,scan_shift,fast,3.57,0.00,0.05,4,0,931517,54682,routed.rst
 final-6,e61e908,final,scan_capture,slow,2.32,0.00,-0.11,4,0,931517,54682,routed.rst
 final-6,e61e908,final,scan_capture,fast,3.57,0.00,0.05,4,0,931517,54682,routed.rst
+place-7,e61e908,placement,func,slow,-0.44,-1.71,-0.56,,,897749,51295,closure.rst
+place-7,e61e908,placement,mbist,slow,-0.44,-1.71,-0.56,,,897749,51295,closure.rst
+final-7,e61e908,final,func,slow,0.95,0.00,0.12,1,0,932825,55084,closure.rst
+final-7,e61e908,final,func,fast,3.20,0.00,0.07,1,0,932825,55084,closure.rst
+final-7,e61e908,final,mbist,slow,0.95,0.00,0.12,1,0,932825,55084,closure.rst
+final-7,e61e908,final,mbist,fast,3.20,0.00,0.07,1,0,932825,55084,closure.rst
+final-7,e61e908,final,scan_shift,slow,1.52,0.00,0.09,1,0,932825,55084,closure.rst
+final-7,e61e908,final,scan_shift,fast,3.38,0.00,-0.02,1,0,932825,55084,closure.rst
+final-7,e61e908,final,scan_capture,slow,1.52,0.00,0.09,1,0,932825,55084,closure.rst
+final-7,e61e908,final,scan_capture,fast,3.38,0.00,-0.02,1,0,932825,55084,closure.rst
+place-8,e61e908,placement,func,slow,-0.09,-0.27,-0.56,,,892759,51055,closure.rst
+place-8,e61e908,placement,mbist,slow,-0.09,-0.27,-0.56,,,892759,51055,closure.rst
+final-8,e61e908,ECO,func,slow,0.94,0.00,0.19,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,func,fast,3.00,0.00,0.12,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,mbist,slow,0.94,0.00,0.19,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,mbist,fast,3.00,0.00,0.12,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,scan_shift,slow,1.93,0.00,0.19,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,scan_shift,fast,3.57,0.00,0.12,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,scan_capture,slow,1.93,0.00,0.19,1,0,933476,54964,closure.rst
+final-8,e61e908,ECO,scan_capture,fast,3.57,0.00,0.12,1,0,933476,54964,closure.rst
+place-9,e61e908,placement,func,slow,-0.09,-0.27,-0.56,,,892759,51055,closure.rst
+place-9,e61e908,placement,mbist,slow,-0.09,-0.27,-0.56,,,892759,51055,closure.rst
+final-9,e61e908,ECO,func,slow,0.94,0.00,0.23,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,func,fast,3.03,0.00,0.12,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,mbist,slow,0.94,0.00,0.23,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,mbist,fast,3.03,0.00,0.12,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,scan_shift,slow,1.91,0.00,0.23,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,scan_shift,fast,3.56,0.00,0.12,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,scan_capture,slow,1.91,0.00,0.23,1,0,933220,54955,closure.rst
+final-9,e61e908,ECO,scan_capture,fast,3.56,0.00,0.12,1,0,933220,54955,closure.rst
