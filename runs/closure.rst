@@ -77,7 +77,10 @@ The following changes went into the flow:
   track in the gap at (820.8, 763.2) um. The incremental route after repair
   still reports one track over (capacity 17, usage 18, in the gap at
   (813.6, 748.8) um), and the route after timing repair stores no marker.
-  Detailed routing takes 11 s and ends with 0 violations.
+  Detailed routing takes 11 s and ends with 0 violations. Run 10 also
+  lowered the Metal4 reserve from 0.10 to 0.05. That drew more wires into
+  the gap and left six tracks over after repair (tightest area (777.6,
+  907.2) um at the west side of the gap in row 2), so it was taken back.
 
 4. Results
 ==========
