@@ -120,10 +120,23 @@ and macros. Hold buffers take 2.0% of the cell area. Sign-off gives 0.19 ns
 of clock skew, 0.11 ns of port skew and 55 ps of clock slew. The project's
 floorplan, placement, clock, hold buffer and scan flush checks pass on it.
 
-5. Not checked
+5. Checks
+=========
+
+Run 11 rebuilt final-9 from the same inputs, with the same DEF. On it the
+reset X check, the scan flush of all 16 chains and the memory BIST runs on
+the final netlist pass, and the placed netlist is proved equal to the RTL
+with ``scan_en`` and ``test_mode`` at 0. The bad-input run passes five of
+its six cases. Its clock report case turns the first ``clkbuf_leaf_`` cell
+of the DEF into a delay cell, and on this layout that cell is
+``clkbuf_leaf_0__00596_``, which drives the clock gate of ``u_mbist`` and
+the whole ``clk`` tree below the root. Every ``clk`` register then moves
+alike, so the report fails on ``tck`` skew in ``scan_shift`` (1.598 ns
+slow) and not on ``clk`` skew as the case expects.
+
+6. Not checked
 ==============
 
 Only the slack, electrical and clocks steps of sign-off were run on
 final-9. DRC, LVS, antennas, IR drop and the equivalence of the routed
-netlist were not. The four-state reset, memory BIST and bad-input checks
-were not run on this layout.
+netlist were not.
