@@ -701,13 +701,20 @@ strap, 4 mV in via stacks and rails, and 3.2 mV of margin.
 10. Clock tree
 ==============
 
-The ``clk`` pin is on the west edge at channel S. The test clock multiplexer
-sits at the pin, and a trunk runs to the die centre and branches into both
-channels. Leaf fanout is at most 8 (the library's limit), the skew target is
-0.3 ns against the 0.6 ns limit, and the insertion delay is about 1.5 ns. The
-ACS array's leaf buffers are spread over the array. The ``s_axil_aclk`` tree
-is balanced to the ``clk`` tree's insertion at the crossing registers within
-0.15 ns.
+The ``clk`` pin is on the west edge at channel S. The two test clock
+multiplexers are placed in channel S near the die centre, where the tree
+builder starts the trunk that branches into both channels. Leaf fanout is at
+most 8 (the library's limit), the skew target is 0.3 ns against the 0.6 ns
+limit, and the insertion delay is about 2 ns at the slow corner. The ACS
+array's leaf buffers are spread over the array.
+
+The ``s_axil_aclk`` tree is much smaller than the ``clk`` tree, so buffers
+ahead of its multiplexer delay it to the ``clk`` tree's insertion at the
+crossing registers, within 0.15 ns. In test mode ``tck`` reaches the two
+multiplexers and the TAP by different routes, so after the tree is built the
+mean ``tck`` arrivals of the three groups of registers are brought within
+0.1 ns of each other, by buffers ahead of the early multiplexer's test input
+or by moving a late one's test input up the ``tck`` tree.
 
 11. Test
 ========
