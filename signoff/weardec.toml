@@ -104,8 +104,7 @@ reason = "each synchronous reset enters only the first stage of a two-flop synch
 scheme = "reset"
 from = ["trst_n"]
 to = ["u_mbist.u_tap_reset_sync.stage1"]
-modes = ["func", "mbist"]
-reason = "the TAP reset reaches the core clock only through the BIST's two-flop synchronizer, which aborts a running BIST"
+reason = "the TAP reset reaches the core clock only through the BIST's two-flop synchronizer, which aborts a running BIST; in scan capture the same synchronizer runs on tck"
 
 [[crossing]]
 scheme = "other"
@@ -127,12 +126,14 @@ reason = "BIST status levels cross from clk to tck through two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_algorithms", "u_tap.bist_memories", "u_tap.bist_go_no_go"]
+to = ["u_mbist.*"]
 reason = "the TAP holds the BIST controls from a START until the controller echoes it, and the controller samples them on the synchronized START toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.u_*_collar.fail_address", "u_mbist.u_*_collar.fail_count",
         "u_mbist.u_*_collar.fail_data", "u_mbist.u_*_collar.fail_port"]
+to = ["u_tap.*"]
 reason = "BIST results are static while the synchronized busy flag is low, and the TAP captures them only then"
 
 [[crossing]]
