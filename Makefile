@@ -53,7 +53,8 @@ check-floorplan: $(FLOW_DIR)/place.done
 	grep "^FAIL  macro u_sv0" $(CHECK_DIR)/floorplan_bad.log
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros
-# and unconnected supplies, in every mode
+# and unconnected supplies, in every mode, and once on a layout with SV0
+# moved onto SV1, where the check has to fail.
 check-placed: $(FLOW_DIR)/place.done
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(SDC_MODES); do \
@@ -61,6 +62,10 @@ check-placed: $(FLOW_DIR)/place.done
 	        > $(CHECK_DIR)/placed_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL)|check_placed" $(CHECK_DIR)/placed_$$mode.log; \
 	done; exit $$status
+	sed -f $(ROOT)/tests/cases/placed_bad.sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/placed_bad.def
+	! DEF=$(CHECK_DIR)/placed_bad.def MODE=func $(OPENROAD) $(ROOT)/scripts/check_placed.tcl \
+	    > $(CHECK_DIR)/placed_bad.log 2>&1
+	grep "^FAIL  macros_legal .*overlaps" $(CHECK_DIR)/placed_bad.log
 
 # Sign-off's early run on the placed layout
 early: $(FLOW_DIR)/place.done
