@@ -54,3 +54,4 @@ final-9,e61e908,ECO,scan_shift,fast,3.56,0.00,0.12,1,0,933220,54955,closure.rst
 final-9,e61e908,ECO,scan_capture,slow,1.91,0.00,0.23,1,0,933220,54955,closure.rst
 final-9,e61e908,ECO,scan_capture,fast,3.56,0.00,0.12,1,0,933220,54955,closure.rst
 final-10,e61e908,ECO,func+test,slow+fast,0.94,0.00,0.12,6,0,933286,54947,closure.rst
+signoff-3,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.10,0,0,933313,54972,signoff_3.rst
