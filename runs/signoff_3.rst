@@ -64,7 +64,17 @@ Hold buffers         1,807 cells, 2.03% of cell area
 Bad inputs           each of the 6 checks fails on its bad input
 ===================  ==============================================================
 
-3. What this run leaves out
+3. make signoff
+===============
+
+``make signoff`` then ran on the same database in ``build/`` (nothing was
+rebuilt, since no input's content had changed). Its sign-off run gave
+``SIGNOFF PASS weardec: 30 passed``, the record check now comparing the main
+figures with ``runs/signoff.csv`` (21 of 21 items within 2%), and
+``make checks`` passed every check and bad input, so the target ended with
+exit 0.
+
+4. What this run leaves out
 ===========================
 
 The kit's extra DRC rules were not run on final-9 (``[decks] extra_rules``
