@@ -103,3 +103,13 @@ min = 31.2
 [[goal]]
 figure = "bench_max_header_cycles"
 max = 7
+
+# Outline, fixed at RTL freeze: 3:2, 52% utilization of the frozen RTL's
+# synthesized cells and macros (1,763,378 um2 over 0.52 gives a core of
+# 3,391,112 um2), plus 15 um east and west and 10 um north and south for the
+# pins, is 2,286.0 x 1,524.0 um on the site grid. One percent either way
+# covers the grid rounding and holds utilization within half a point of 52%.
+[[goal]]
+figure = "die_area_um2"
+min = 3450000
+max = 3520000
