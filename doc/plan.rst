@@ -615,20 +615,29 @@ Signal                  Width     Meaning
 7. Size and outline
 ===================
 
-The first synthesis counts the cells, and ``ACS_UNITS`` is then set between
-32 and 64 to come nearest 31,000 placed instances. Utilization is the area of
-the synthesized cells and the macros over the core area, 52% at the
-floorplan, before scan, clock tree and repair add their area. The die is 3:2
-east-west to north-south, with 15 um margins east and west and 10 um north and
-south for the pins. The outline is derived from the synthesized area in
-section 7.1 and frozen with the RTL.
+The size is counted in two ways. Logic cells are the standard cells of the
+synthesized netlist other than buffers and ties, as the size check counts
+them, so they include the flip-flops and clock gates. Placed instances are
+the standard cells of the routed layout other than fill cells, with the
+antenna cells and without the macros. The first synthesis counted the cells,
+and ``ACS_UNITS`` was then set between 32 and 64 to come nearest the 31,000
+placed instances first estimated. The frozen RTL (e61e908) gives 42,650 logic
+cells at synthesis and 54,972 placed instances on layout final-9, so the
+planned size is about 55,000 placed instances, 77% above the first estimate.
+The locked size limit, which the size check applies as 93,000 logic cells, is
+met. Section 7.2 gives the placed instances by class.
+
+Utilization is the area of the synthesized cells and the macros over the core
+area, 52% at the floorplan, before scan, clock tree and repair add their
+area. The die is 3:2 east-west to north-south, with 15 um margins east and
+west and 10 um north and south for the pins. The outline is derived from the
+synthesized area in section 7.1 and frozen with the RTL.
 
 7.1 Derived outline
 -------------------
 
 The figures of the synthesis runs that set the size and the outline are
-given in the following table. Logic cells leave out buffers and ties, as the
-size check counts them.
+given in the following table.
 
 =====================================  ===========  ===========  ==========
 Figure                                 First        ACS 32       Frozen RTL
@@ -643,14 +652,104 @@ Cell area (um2)                        718,170      707,208      719,859
 At 64 units the same RTL gave 44,951 logic cells, so 32 comes nearer the
 planned size and is the setting. The Viterbi's metric registers, margin
 registers and minimum tree stay at both settings, so halving the ACS units
-saves only about 8% of the block. The block is therefore about 37% above the
-planned 31,000 instances, which the locked size limit allows.
+saves only about 8% of the block.
 
 The outline is derived from the frozen RTL's synthesis. The core is the
 synthesized area of cells and macros, 1,763,378 um2, over 0.52, which is
 3,391,112 um2. A 3:2 die with the pin margins then measures 2,286.00 x
 1,524.00 um, with the core from (15.36, 11.34) to (2,271.00, 1,514.00) um on
 the site grid.
+
+7.2 Placed instances
+--------------------
+
+The placed instances are classified from the databases that each step of the
+layout flow writes. An instance added between two databases belongs to the
+step that added it. A synthesized logic cell that a repair step changed to
+another cell is counted under the last step that changed it, and flip-flops
+stay in their row at any drive strength (the floorplan swaps 7,685 of them
+for scan flip-flops). Clock tree cells are the added buffers and inverters
+that drive a clock net. Hold buffers are told apart from the other cells that
+the same repair step adds by the name that hold repair gives them. Areas are
+the cells' outlines. ``make size-report`` prints the two tables below for any
+build folder, given as ``BUILD``, with the layout and the commit it was built
+from named by ``SIZE_RUN`` and ``SIZE_FLOW`` (the last commit by default).
+
+The placed instances of layout final-9 (RTL e61e908, flow at commit e51045f)
+fall into the classes given in the following table. Fill cells and the SRAM
+macros are not counted.
+
+=====================================  ============================  =========  ==========
+Class                                  Step                          Instances  Area (um2)
+=====================================  ============================  =========  ==========
+Logic cells                            synthesis                        32,802     304,347
+Flip-flops                             synthesis                         7,833     495,553
+Clock gates                            synthesis                            27         833
+Tie cells                              floorplan                         2,109      15,306
+Port buffers                           global placement                    178       1,468
+Repair before the tree, buffers added  placement repair                  4,273      37,074
+Repair before the tree, cells resized  placement repair                     78         659
+Clock tree buffers and inverters       clock tree                        1,995      29,600
+Repair after the tree, buffers added   clock tree                        2,086      14,557
+Repair after the tree, logic rebuilt   clock tree                          316       3,387
+Repair after the tree, cells resized   clock tree                        1,132       8,838
+Repair after routing, buffers added    global route                        260       2,028
+Repair after routing, cells resized    global route                         59         611
+Hold buffers after the tree            clock tree                        1,368      15,557
+Hold buffers after routing             global route, ECO                   439       3,402
+Antenna cells                          global route, detailed route         17          93
+Placed instances                                                        54,972     933,313
+Fill cells, not counted                                                 98,143   1,061,575
+SRAM macros, not counted                                                    10   1,043,519
+=====================================  ============================  =========  ==========
+
+The steps of the flow added, removed and resized instances of layout final-9
+(RTL e61e908, flow at commit e51045f) as given in the following table, without
+fill cells and macros.
+
+==================  =================  =====  =======  =======  =========  ==========
+Step                Database           Added  Removed  Resized  Instances  Area (um2)
+==================  =================  =====  =======  =======  =========  ==========
+synthesis           1_synth                -        -        -     44,222     720,108
+floorplan           2_floorplan        7,217    1,572    7,685     49,867     869,584
+global placement    3_3_place_gp         179       16        0     50,030     870,999
+placement repair    3_4_place_resized  6,117    5,092      510     51,055     892,759
+detailed placement  3_place                0        0        0     51,055     892,759
+clock tree          4_cts              5,765    2,564    3,776     54,256     926,469
+global route        5_1_grt              673        0      322     54,929     933,021
+detailed route      5_route_routed         7        0        0     54,936     933,059
+ECO                 5_route               36        0        2     54,972     933,313
+finishing           6_final                0        0        0     54,972     933,313
+==================  =================  =====  =======  =======  =========  ==========
+
+The 54,972 placed instances are 12,322 more than the 42,650 logic cells of
+the synthesis, because the layout steps added 13,041 instances and removed
+719 synthesized logic cells. Ties, repair before the tree and the clock tree
+make up nearly two thirds of the additions. Each flip-flop of the library
+has a reset, so the 5,735 flip-flops without one in the RTL have their reset
+pins tied high by 857 ties, and 1,198 more ties hold SRAM inputs (BIST, mask
+and unused port-B pins) at one tie per pin. Placement repair buffered 2,278
+nets. The ``scan_en`` tree holds 1,382 buffers for 7,712 loads and the three
+reset trees hold 583 buffers for 2,103 loads. The 15% slew margin of the
+repair also tightens its fanout limit, so 920 nets of 7 or 8 loads took a
+fanout buffer although the library allows 8. A trial repair of the global
+placement of final-9 counted 1,808 fanout violations with the margin and 793
+without, but inserted 6,095 and 6,352 buffers, so the margin alone does not
+set the count. Repair after the tree removed 162 more instances than it
+added and lowered the cell area by 11,200 um2. The hold buffers lie mostly on
+scan shift paths (828 of 1,807) and before SRAM inputs (343). The nets that
+cross macro rows 2 and 3 carry only 382 of the added buffers.
+
+The ``scan_en`` tree, the port buffers, the hold buffers, the ties on reset
+pins and the repair after the tree are in proportion to their causes. The
+following classes are not, and are open points for area recovery:
+
+- the ties on SRAM pins, 1,198 where about 160 would serve at a fanout of 8;
+- the reset trees, 583 buffers where a tree of fanout 8 needs about 300;
+- the clock tree leaves, 1,616 buffers for 7,880 sinks (4.9 each against the
+  8 allowed);
+- the fanout buffers on nets of 7 or 8 loads, 651 left from placement repair
+  and 243 of the 250 from repair after global routing.
 
 8. Floorplan
 ============
