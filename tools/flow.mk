@@ -113,6 +113,35 @@ views: $(FLOW_DIR)/final.done
 	ls -l $(VIEWS)
 
 # =============================================================================
+# Size report
+# =============================================================================
+
+# Instance lists of the stage databases, from synthesis to the final layout,
+# classified by scripts/size_report.py. BUILD, SIZE_DIR and the run's name
+# can be given on the command line, so that any build folder can be read.
+SIZE_DIR    ?= $(BUILD)/size
+SIZE_STAGES  = 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts \
+               5_1_grt 5_route_routed 5_route 6_final
+SIZE_LISTS   = $(foreach stage,$(SIZE_STAGES),$(SIZE_DIR)/$(stage).tsv)
+SIZE_RUN    ?= $(notdir $(realpath $(BUILD)))
+SIZE_RTL    ?= $(shell git -C $(ROOT) log -1 --format=%h -- rtl)
+SIZE_FLOW   ?= $(shell git -C $(ROOT) rev-parse --short HEAD)
+
+$(SIZE_LISTS): $(SIZE_DIR)/%.tsv: $(RESULTS)/%.odb $(ROOT)/tools/instances.tcl
+	@mkdir -p $(SIZE_DIR)
+	ODB=$< LIST=$@.part $(PNR) -exit -no_init $(ROOT)/tools/instances.tcl > $(SIZE_DIR)/$*.log 2>&1 \
+	    || (tail -5 $(SIZE_DIR)/$*.log; exit 1)
+	mv $@.part $@
+
+.PHONY: size-report
+size-report: $(SIZE_LISTS)
+	python3 $(ROOT)/scripts/size_report.py --liberty $(CELL_LIB) \
+	    --run "$(SIZE_RUN) (RTL $(SIZE_RTL), flow at commit $(SIZE_FLOW))" $(SIZE_LISTS) \
+	    > $(SIZE_DIR)/size.rst.part
+	mv $(SIZE_DIR)/size.rst.part $(SIZE_DIR)/size.rst
+	@cat $(SIZE_DIR)/size.rst
+
+# =============================================================================
 # Equivalence
 # =============================================================================
 
