@@ -718,6 +718,7 @@ localparam int AXIL_TIMEOUT = 2000;
 int          axil_ready_pct = 100;
 longint      axil_write_edge = 0;
 longint      axil_read_edge = 0;
+longint      axil_read_clk_edge = 0;
 
 bit          write_request = 1'b0;
 int          write_completed = 0;
@@ -825,6 +826,7 @@ initial begin : read_server
             while (guard <= AXIL_TIMEOUT) begin
                 if (s_axil_arready === 1'b1) begin
                     axil_read_edge = aclk_edges + 1;
+                    axil_read_clk_edge = clk_edges + 1;
                     @(negedge s_axil_aclk);
                     break;
                 end
@@ -1893,9 +1895,111 @@ task automatic regs_events();
     $display("frames ended on clk phases %b%b", sink_phase_seen[1], sink_phase_seen[0]);
 endtask
 
+// STATUS.busy before a frame streams
+// The frame waits in its frame buffer there, so busy must read 1 on every
+// clk edge from the packet's last beat to the frame's first stream beat.
+localparam int BUSY_WINDOW = 12;
+localparam int READ_LEAD   = 6;
+
+longint stream_first_edge = -1;
+bit     stream_watch = 1'b0;
+
+always @(negedge clk) begin : stream_start_monitor
+    if (stream_watch && stream_first_edge < 0 && m_axis_tvalid === 1'b1) begin
+        stream_first_edge = clk_edges;
+    end
+end
+
+task automatic busy_probe(input int packet, input int shift, input int read_at, output longint latency,
+                          output longint read_offset, output logic busy, output bit judged);
+    longint      start_edge;
+    longint      last_beat_edge;
+    longint      read_edge;
+    logic [31:0] data;
+
+    stream_first_edge = -1;
+    stream_watch = 1'b1;
+    read_edge = -1;
+    data = 'x;
+    expect_packets(packet, packet + 1, 1'b0);
+    @(posedge s_axil_aclk);
+    repeat (shift) @(posedge clk);
+    start_edge = clk_edges;
+    source_start(packet_first[packet], packet + 1 < packet_count ? packet_first[packet + 1] : beat_count);
+    fork
+        begin
+            while (!source_done()) @(negedge clk);
+            last_beat_edge = clk_edges;
+        end
+        begin
+            if (read_at >= 0) begin
+                while (clk_edges < start_edge + read_at) @(negedge clk);
+                axil_read(REG_STATUS, data);
+                read_edge = axil_read_clk_edge;
+            end
+        end
+    join
+    wait_traffic_done(DRAIN_CYCLES);
+    stream_watch = 1'b0;
+
+    latency = stream_first_edge - start_edge;
+    read_offset = read_edge - stream_first_edge;
+    busy = data[0];
+    judged = stream_first_edge >= 0 && read_edge >= 0 && read_edge > last_beat_edge
+             && read_offset >= -BUSY_WINDOW && read_offset <= 0;
+    if (stream_first_edge < 0) begin
+        fail($sformatf("packet %0d: no stream beat seen", packet));
+    end
+endtask
+
+task automatic busy_before_stream();
+    int     packet;
+    longint latency [2];
+    longint unused_offset;
+    longint offset;
+    logic   busy;
+    bit     judged;
+    bit     covered [BUSY_WINDOW + 1];
+    string  missing;
+
+    load_case("short");
+    begin_case("short", 0);
+    packet = first_frame_packet();
+    if (packet < 0) begin
+        fail("case short has no frame of two beats");
+        return;
+    end
+    foreach (covered[i]) covered[i] = 1'b0;
+
+    for (int shift = 0; shift < 2; shift++) begin
+        busy_probe(packet, shift, -1, latency[shift], unused_offset, busy, judged);
+        for (int read_at = int'(latency[shift]) - BUSY_WINDOW - READ_LEAD; read_at <= int'(latency[shift]); read_at += 2) begin
+            longint probe_latency;
+            busy_probe(packet, shift, read_at, probe_latency, offset, busy, judged);
+            if (judged) begin
+                covered[-offset] = 1'b1;
+                if (busy !== 1'b1) begin
+                    fail($sformatf("STATUS.busy %b read %0d cycles before the first stream beat of a frame", busy, -offset));
+                end
+            end
+        end
+    end
+
+    missing = "";
+    foreach (covered[i]) begin
+        if (!covered[i]) missing = {missing, $sformatf(" %0d", i)};
+    end
+    if (missing != "") begin
+        fail($sformatf("STATUS never read at these cycles before the first stream beat:%s", missing));
+    end
+    $display("STATUS.busy read on every cycle of the %0d before a frame streams, latency %0d and %0d cycles",
+             BUSY_WINDOW, latency[0], latency[1]);
+endtask
+
 task automatic run_regs();
     regs_access();
     regs_events();
+    busy_before_stream();
 endtask
 
 // ============================================================================
