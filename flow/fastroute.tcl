@@ -5,8 +5,7 @@
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Metal2 keeps the largest reserve, because crowding it slows detailed
-# routing most. At 0.25 the gap through rows 2 and 3, which every
-# north-south net west of SV3 shares, ended one track over capacity.
+# routing most.
 set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.10

@@ -22,9 +22,14 @@ set fb_height 219.77
 set halo      40.0
 set back      10.0
 set side      10.0
-set gap       40.0
 set row_pitch 3.78
 set x_pitch   0.48
+
+# The gap through rows 2 and 3 is the one way north and south between the
+# west edge and the east end of row 3. At 40 um the global route used 95%
+# of its derated Metal2 and Metal4 tracks and overflowed after repair; at
+# 80 um it keeps more than 10% free after every global route.
+set gap       80.0
 
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -64,6 +69,8 @@ set ::fp [dict create \
     row3_top $row3_top \
     row4 [list $row4_y MX] \
     gap [list $gap_x0 $gap_x1] \
+    slit [list [expr {$gap_x1 + $cw_width}] $fb_x] \
+    band_east [expr {max($gap_x1 + $sv_width, $fb_x + $fb_width)}] \
     sb_x $sb_x fb_x $fb_x sv1_x $sv1_x cw_x $gap_x1 \
     channel_s [list [expr {$row4_y + $sb_height + $halo}] [expr {$row3_top - $sb_height - $halo}]] \
     channel_n [list [expr {$row2_y + $sv_height + $halo}] [expr {$row1_y - $halo}]] \

@@ -119,7 +119,7 @@ foreach {row orient names} $rows {
     }
 }
 
-# Rows 2 and 3 back to back, 10 um apart, with the 40 um gap through both
+# Rows 2 and 3 back to back, 10 um apart, with the 80 um gap through both
 if {[dict size $boxes] == 10} {
     set row2_bottom [[dict get $boxes u_sv2] yMin]
     set ok 1
@@ -129,7 +129,7 @@ if {[dict size $boxes] == 10} {
     result back_to_back $ok "rows 2 and 3 10 um apart"
     set gap_x0 [expr {max([[dict get $boxes u_sv2] xMax], [[dict get $boxes u_sb0] xMax])}]
     set gap_x1 [expr {min([[dict get $boxes u_sv3] xMin], [[dict get $boxes u_cw0] xMin])}]
-    result gap [expr {[um [expr {$gap_x1 - $gap_x0}]] >= 40.0}] \
+    result gap [expr {[um [expr {$gap_x1 - $gap_x0}]] >= 80.0}] \
         [format "%.2f um wide at x = %.2f" [um [expr {$gap_x1 - $gap_x0}]] [um $gap_x0]]
 }
 
