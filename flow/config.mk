@@ -65,6 +65,11 @@ export POST_PDN_TCL        = $(WEARDEC_ROOT)/flow/supply_pins.tcl
 # =============================================================================
 
 export PLACE_DENSITY         = 0.62
+
+# Timing-driven global placement is off. On the release floorplan it raised
+# the setup slack after the tree from 0.81 to 1.05 ns, where 0.8 ns is
+# already spare, but added 460 clock buffers and 7.6 mW, and the flow's
+# VSS drop rose from 0.53% to 1.90%.
 export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/scan_stitch.tcl
@@ -89,6 +94,10 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
+
+# Setup repair keeps no margin. The worst path ends 0.8 ns above zero after
+# the tree without one, and a margin of 0.1 ns moved it by 0.04 ns for 113
+# more repair buffers.
 export SETUP_SLACK_MARGIN     = 0.0
 
 # =============================================================================
