@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs clean
+.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs clean
 all: final
 
 # Content stamps
@@ -75,6 +75,10 @@ early: $(FLOW_DIR)/place.done
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
 	    status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Sign-off with the kit's extra DRC rules, once on the release layout
+signoff-extra: $(FLOW_DIR)/final.done
+	signoff run signoff/weardec_extra.toml --out $(BUILD)/signoff/weardec_extra
 
 # The project's own checks on the final layout
 checks: check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs

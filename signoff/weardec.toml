@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/weardec.limits.toml"
+name = "weardec"
 design = "design.json"
 patience = 2
 
@@ -59,8 +60,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # Decks
 # -----------------------------------------------------------------------------
 
-# The kit's extra DRC rules run on one core and take hours on this die. They
-# are left out here, as they are at a release of this size.
+# The kit's extra DRC rules run on one core for over an hour on this die.
+# Routine runs leave them out, as a release of this size does, and
+# weardec_extra.toml runs them once on the layout to be released.
 [decks]
 extra_rules = false
 
