@@ -97,8 +97,9 @@ while read -r name models plusargs; do
     faults=$(echo "$plusargs" | sed -n 's/.*+mbist_fault=\([^ ]*\).*/\1/p' | tr ',' '\n' | grep -c .)
     taken=$(grep -c "^mbist_fault: .* stuck at" "$log")
     if [ $status -eq 0 ] && grep -q "^MBIST PASS$" "$log" && ! grep -q "^MBIST FAIL\|^MBIST error" "$log" \
-       && [ "$faults" -eq "$taken" ]; then
-        echo "PASS $label $name ($(grep -m 1 '^MBIST done' "$log" | sed 's/^MBIST //'), $taken faults)"
+       && grep -q "^MBIST length [0-9]* cycles" "$log" && [ "$faults" -eq "$taken" ]; then
+        length=$(grep -m 1 '^MBIST length' "$log" | sed 's/^MBIST length \([0-9]*\) cycles.*/\1/')
+        echo "PASS $label $name ($(grep -m 1 '^MBIST done' "$log" | sed 's/^MBIST //'), $length cycles, $taken faults)"
     else
         echo "FAIL $label $name, exit $status, $taken of $faults faults taken (see $log)"
         grep -m 12 "^MBIST error\|rror" "$log" | sed 's/^/    /'

@@ -56,6 +56,12 @@ cp "$REPO"/rtl/*.v "$BUILD/rtl_saturation/"
 sed -i -f "$CASES/mbist_netlist_saturation.sed" "$BUILD/rtl_saturation/weardec_mbist_collar.v"
 RTL_DIR=$BUILD/rtl_saturation expect mbist_netlist "sv2 result" "$REPO/scripts/mbist_netlist.sh" rtl faults_all
 
+# Memory BIST: one drain cycle more than the run length allows
+mkdir -p "$BUILD/rtl_flush"
+cp "$REPO"/rtl/*.v "$BUILD/rtl_flush/"
+sed -i -f "$CASES/mbist_netlist_flush.sed" "$BUILD/rtl_flush/weardec_mbist.v"
+RTL_DIR=$BUILD/rtl_flush expect mbist_netlist_length "MBIST error: length" "$REPO/scripts/mbist_netlist.sh" rtl clean_model
+
 # Clock report: a delay cell in the clk tree
 sed -f "$CASES/clock_report_slow_leaf.sed" "$layout" > "$BUILD/clock_slow_leaf.def"
 expect clock_report "FAIL slow func clk: skew" "$REPO/scripts/clock_report.sh" "$BUILD/clock_slow_leaf.def" $spef
@@ -64,5 +70,5 @@ expect clock_report "FAIL slow func clk: skew" "$REPO/scripts/clock_report.sh" "
 sed -f "$CASES/hold_buffers_excess.sed" "$layout" > "$BUILD/hold_excess.def"
 expect hold_buffers "not under 8.0 %" "$REPO/scripts/hold_buffers.sh" "$BUILD/hold_excess.def"
 
-echo "bad_inputs: $failures of 6 checks did not fail as they must"
+echo "bad_inputs: $failures of 7 checks did not fail as they must"
 [ $failures -eq 0 ]

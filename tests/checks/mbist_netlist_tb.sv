@@ -288,71 +288,136 @@ module mbist_netlist_tb;
     int          expect_port [MEMORIES];
     logic [63:0] expect_data [MEMORIES];
     int          expect_count [MEMORIES];
+    int          expect_operations;
+    int          expect_issued;
 
-    // A read element reads one pattern; port B serves the last March
-    // element and the checkerboard reads of a two-port memory.
-    task automatic expect_read(input int memory, input int address, input int kind, input bit port_b);
-        logic [63:0] wanted;
-        logic [63:0] seen;
-        wanted = pattern(kind, address, WIDTH[memory]);
-        seen = read_back(memory, address, wanted);
-        if (seen == wanted) begin
-            return;
-        end
-        if (!expect_fail[memory]) begin
-            expect_fail[memory]    = 1'b1;
-            expect_address[memory] = address;
-            expect_port[memory]    = port_b && TWO_PORT[memory];
-            expect_data[memory]    = seen;
-        end
-        if (expect_count[memory] < 255) begin
-            expect_count[memory]++;
-        end
-    endtask
+    // Reads still issued and compared after the first failing one of a
+    // go/no-go run
+    localparam int GO_NO_GO_TAIL = 4;
 
+    // Cycles beyond the issued operations: 8 of idle core before the grant,
+    // 3 after BIST_EN rises, 1 to end, 6 to drain, 3 after BIST_EN falls,
+    // and 2 more of sym_ready low around them.
+    localparam int OVERHEAD_CYCLES = 21;
+    localparam int HOLD_CYCLES     = 2;
+
+    typedef struct {
+        bit down;
+        int operations;
+        bit write [2];
+        int kind [2];
+        bit port_b;
+    } element_t;
+
+    // All selected memories step through one operation a cycle over the
+    // depth of the deepest one. A read of port B is a read of port A in a
+    // single-port memory.
     task automatic predict(input logic [1:0] algorithms, input logic [9:0] memories, input logic go_no_go);
-        for (int m = 0; m < MEMORIES; m++) begin
-            expect_fail[m]    = 1'b0;
-            expect_address[m] = 0;
-            expect_port[m]    = 0;
-            expect_data[m]    = '0;
-            expect_count[m]   = 0;
-            if (!memories[m]) begin
-                continue;
-            end
-            if (algorithms[0]) begin
-                for (int a = 0; a < DEPTH[m]; a++) begin
-                    expect_read(m, a, 0, 1'b0);
-                end
-                for (int a = 0; a < DEPTH[m]; a++) begin
-                    expect_read(m, a, 1, 1'b0);
-                end
-                for (int a = DEPTH[m] - 1; a >= 0; a--) begin
-                    expect_read(m, a, 0, 1'b0);
-                end
-                for (int a = DEPTH[m] - 1; a >= 0; a--) begin
-                    expect_read(m, a, 1, 1'b0);
-                end
-                for (int a = 0; a < DEPTH[m]; a++) begin
-                    expect_read(m, a, 0, 1'b1);
-                end
-            end
-            if (algorithms[1]) begin
-                for (int a = 0; a < DEPTH[m]; a++) begin
-                    expect_read(m, a, 2, 1'b1);
-                end
-                for (int a = 0; a < DEPTH[m]; a++) begin
-                    expect_read(m, a, 3, 1'b1);
-                end
-            end
+        element_t elements [$];
+        int       top;
+        int       step;
+        int       first_fail;
+        int       last_step;
 
-            // Go/no-go stops a whole element before the same address fails
-            // again, so the count of a single stuck bit is 1.
-            if (go_no_go && expect_fail[m]) begin
-                expect_count[m] = 1;
+        elements = {};
+        if (algorithms[0]) begin
+            elements.push_back('{down: 0, operations: 1, write: '{1, 0}, kind: '{0, 0}, port_b: 0});
+            elements.push_back('{down: 0, operations: 2, write: '{0, 1}, kind: '{0, 1}, port_b: 0});
+            elements.push_back('{down: 0, operations: 2, write: '{0, 1}, kind: '{1, 0}, port_b: 0});
+            elements.push_back('{down: 1, operations: 2, write: '{0, 1}, kind: '{0, 1}, port_b: 0});
+            elements.push_back('{down: 1, operations: 2, write: '{0, 1}, kind: '{1, 0}, port_b: 0});
+            elements.push_back('{down: 0, operations: 1, write: '{0, 0}, kind: '{0, 0}, port_b: 1});
+        end
+        if (algorithms[1]) begin
+            elements.push_back('{down: 0, operations: 1, write: '{1, 0}, kind: '{2, 0}, port_b: 0});
+            elements.push_back('{down: 0, operations: 1, write: '{0, 0}, kind: '{2, 0}, port_b: 1});
+            elements.push_back('{down: 0, operations: 1, write: '{1, 0}, kind: '{3, 0}, port_b: 0});
+            elements.push_back('{down: 0, operations: 1, write: '{0, 0}, kind: '{3, 0}, port_b: 1});
+        end
+
+        top = 256;
+        for (int m = 0; m < MEMORIES; m++) begin
+            if (memories[m] && DEPTH[m] > top) begin
+                top = DEPTH[m];
             end
         end
+
+        // The first pass finds the failing step that ends a go/no-go run.
+        first_fail = -1;
+        for (int pass = 0; pass < 2; pass++) begin
+            last_step = (go_no_go && first_fail >= 0) ? first_fail + GO_NO_GO_TAIL : 1 << 30;
+            for (int m = 0; m < MEMORIES; m++) begin
+                expect_fail[m]    = 1'b0;
+                expect_address[m] = 0;
+                expect_port[m]    = 0;
+                expect_data[m]    = '0;
+                expect_count[m]   = 0;
+            end
+            step = 0;
+            foreach (elements[k]) begin
+                for (int n = 0; n < top; n++) begin
+                    int address;
+                    address = elements[k].down ? top - 1 - n : n;
+                    for (int o = 0; o < elements[k].operations; o++) begin
+                        if (step <= last_step && !elements[k].write[o]) begin
+                            for (int m = 0; m < MEMORIES; m++) begin
+                                logic [63:0] wanted;
+                                logic [63:0] seen;
+                                if (!memories[m] || address >= DEPTH[m]) begin
+                                    continue;
+                                end
+                                wanted = pattern(elements[k].kind[o], address, WIDTH[m]);
+                                seen   = read_back(m, address, wanted);
+                                if (seen == wanted) begin
+                                    continue;
+                                end
+                                if (first_fail < 0) begin
+                                    first_fail = step;
+                                end
+                                if (!expect_fail[m]) begin
+                                    expect_fail[m]    = 1'b1;
+                                    expect_address[m] = address;
+                                    expect_port[m]    = elements[k].port_b && TWO_PORT[m];
+                                    expect_data[m]    = seen;
+                                end
+                                if (expect_count[m] < 255) begin
+                                    expect_count[m]++;
+                                end
+                            end
+                        end
+                        step++;
+                    end
+                end
+            end
+            if (!go_no_go || first_fail < 0) begin
+                break;
+            end
+        end
+        expect_operations = step;
+        expect_issued     = (go_no_go && first_fail >= 0) ? first_fail + GO_NO_GO_TAIL + 1 : step;
     endtask
+
+    // ------------------------------------------------------------------------
+    // Run length
+    // ------------------------------------------------------------------------
+    // sym_ready is low from the BIST request to its end on an idle decoder.
+    // It is sampled on the falling edge, away from the registers' updates.
+    bit measuring = 1'b0;
+    int low_cycles;
+    int low_periods;
+    bit ready_before;
+
+    always @(negedge clk) begin
+        if (measuring) begin
+            if (!sym_ready) begin
+                low_cycles++;
+                if (ready_before) begin
+                    low_periods++;
+                end
+            end
+            ready_before = sym_ready;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // One BIST
@@ -364,16 +429,21 @@ module mbist_netlist_tb;
         logic [9:0]  failed;
         realtime     started;
         int          polls;
+        int          length;
 
         predict(algorithms, memories, go_no_go);
         failed = '0;
         for (int m = 0; m < MEMORIES; m++) begin
             failed[m] = expect_fail[m];
         end
-        if (go_no_go && $countones(failed) > 1) begin
-            error("a go/no-go run needs its faults in one memory");
-        end
 
+        if (sym_ready !== 1'b1) begin
+            error("sym_ready is not high on the idle decoder before the BIST");
+        end
+        low_cycles   = 0;
+        low_periods  = 0;
+        ready_before = 1'b1;
+        measuring    = 1'b1;
         bist_start(algorithms, memories, go_no_go);
         started = $realtime;
         polls = 0;
@@ -385,17 +455,29 @@ module mbist_netlist_tb;
                 return;
             end
         end while (status[2:0] !== 3'b100);
+        measuring = 1'b0;
         $display("MBIST done after %0.1f us (%0d status reads)", ($realtime - started) / 1000.0, polls);
 
+        length = expect_issued + OVERHEAD_CYCLES + HOLD_CYCLES;
+        $display("MBIST length %0d cycles, expected %0d (%0d of %0d operations issued, %0.2f us at %0.2f ns)",
+                 low_cycles, length, expect_issued, expect_operations, low_cycles * CLK_HALF * 2.0 / 1000.0,
+                 CLK_HALF * 2.0);
+        if (low_periods != 1 || low_cycles != length) begin
+            error($sformatf("length %0d cycles in %0d periods of sym_ready low, %0d cycles in 1 period expected",
+                            low_cycles, low_periods, length));
+        end
+
         wanted = 82'({1'b0, failed, 1'b0, |failed, 3'b100});
+        $display("MBIST status %b, expected %b", status, wanted[15:0]);
         if (status !== wanted[15:0]) begin
             error($sformatf("status %b, %b expected", status, wanted[15:0]));
         end
         for (int m = 0; m < MEMORIES; m++) begin
             bist_result(m, result);
             wanted = {8'(expect_count[m]), expect_data[m], 1'(expect_port[m]), 9'(expect_address[m])};
-            $display("MBIST %s: address %0d port %0d data %h count %0d", MEMORY_NAME[m],
-                     result[8:0], result[9], result[73:10], result[81:74]);
+            $display("MBIST %s: address %0d port %0d data %h count %0d, expected address %0d port %0d data %h count %0d",
+                     MEMORY_NAME[m], result[8:0], result[9], result[73:10], result[81:74],
+                     expect_address[m], expect_port[m], expect_data[m], expect_count[m]);
             if (result !== wanted) begin
                 error($sformatf("%s result: address %0d port %0d data %h count %0d, expected address %0d port %0d data %h count %0d",
                                 MEMORY_NAME[m], result[8:0], result[9], result[73:10], result[81:74],
