@@ -773,13 +773,49 @@ Channel N holds the payload Viterbi, with all four survivor banks' pins along
 its edges and the ACS array at its centre. Channel S holds, from west to east,
 the input stage and header path at the west pins, the soft-beat FIFO ports,
 the RS decoder under CW0 and CW1, and the output stage under FB0 and FB1 at
-the east pins. A 40 um gap through rows 2 and 3 carries the soft values north
-and the decoded bits south. The north-east corner, clear of row 1, holds the
-registers under their pins. The TAP sits in the south-east corner beside the
-test pins, where row 4 leaves the south edge free. The header path never
-leaves the west end of channel S, so the reconfiguration word returns to the
-west edge without crossing a memory. Macro halos are 40 um on pin edges and
-10 um between backs.
+the east pins. An 80 um gap through rows 2 and 3 carries the soft values
+north, the decoded bits south and the BIST controller's links to SV0 to SV3.
+The north-east corner, clear of row 1, holds the registers under their pins.
+The TAP sits in the south-east corner beside the test pins, where row 4 leaves
+the south edge free. The header path never leaves the west end of channel S,
+so the reconfiguration word returns to the west edge without crossing a
+memory. Macro halos are 40 um on pin edges and 10 um between backs.
+
+8.1 Routing through rows 2 and 3
+--------------------------------
+
+The SRAMs block Metal1 to Metal3 and about half of Metal4, so north-south
+wires cross rows 2 and 3 only on Metal2 and Metal4, in the gap or east of
+FB0. The 10 um back gap between rows 2 and 3 and the 10 um slit between CW0
+and FB0 are closed to routing below Metal5. Both are narrower than two
+global-route cells (7.2 um each), and the global route had filled them past
+their capacity at the macros' corners. The gap holds no cells, but its rows
+carry the Metal1 rails, and the supply stacks from the rails to TopMetal1
+take seven tracks on each layer where a TopMetal1 strap crosses it.
+
+The gap's tracks at the height of CW0, and the nets that cross them on the
+release layout, are given in the following table. Capacity is the free
+tracks less the global route's reserve (20% on Metal2, 10% on Metal4).
+Tracks and nets are counted by ``scripts/gap_budget.py`` on layout
+final-11 (flow at commit d60d2de).
+
+=======  ======  ======  ========  ==============  =============  =====
+Layer    Tracks  Supply  Capacity  Global route    Detailed       Use
+                 stacks            nets            route nets
+=======  ======  ======  ========  ==============  =============  =====
+Metal2   167     7       128       111             104            87%
+Metal4   167     7       144       117             124            81%
+Total    334     14      272       228             228            84%
+=======  ======  ======  ========  ==============  =============  =====
+
+The crossing nets belong mostly to the memory BIST and the TAP (about 130,
+between the controller in channel S and the collars of SV0 to SV3) and to
+the payload Viterbi and its input (about 95). At 40 um the gap had 130 tracks
+of capacity for 124 nets, so the global route after each repair ended one
+track over capacity at CW0's corner. At 80 um every global route of the flow
+ends with no overflow, and 16% of the gap's capacity stays free for later
+repair and ECO routes. The wider gap moves SV3, CW0, CW1, FB0 and FB1 40 um
+east and leaves the outline and the macro orientations as they were.
 
 9. Power grid and IR drop
 =========================

@@ -6,9 +6,12 @@
 
 Counts, on each vertical routing layer, the tracks of the gap through rows 2
 and 3, the tracks that supply shapes take, and the nets that cross the gap's
-middle in the routed DEF and in each global-route guide file given.
+middle in the routed DEF and in each global-route guide file given. The
+routed nets through row 3 are then grouped by the units whose named
+registers they reach.
 """
 
+import collections
 import re
 import sys
 
@@ -103,6 +106,58 @@ def read_guides(path):
     return guides
 
 
+def read_connections(path):
+    net_insts = collections.defaultdict(set)
+    inst_nets = collections.defaultdict(set)
+    section = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                section = True
+                continue
+            if not section:
+                continue
+            if words[0] == "END":
+                break
+            if words[0] == "-":
+                net = words[1]
+            for inst, _ in re.findall(r"\(\s*([^\s()*]+)\s+([^\s()]+)\s*\)", line):
+                if inst == "PIN" or re.match(r"^-?\d+$", inst):
+                    continue
+                net_insts[net].add(inst)
+                inst_nets[inst].add(net)
+    return net_insts, inst_nets
+
+
+# Units of a net: the top-level instances of the named registers and macros
+# that it reaches through unnamed cells, at most eight cells deep
+def units_of(net, net_insts, inst_nets):
+    seen = {net}
+    front = [net]
+    units = set()
+    for _ in range(8):
+        following = []
+        for name in front:
+            if len(net_insts[name]) > 40:
+                continue
+            for inst in net_insts[name]:
+                if inst.startswith("u_"):
+                    units.add(inst.split(".")[0])
+                    continue
+                for other in inst_nets[inst]:
+                    if other not in seen:
+                        seen.add(other)
+                        following.append(other)
+        front = following
+        if units:
+            break
+    return tuple(sorted(units)) or ("unnamed",)
+
+
 def box(macros, prefix):
     names = [name for name in macros if name.startswith(prefix)]
     if len(names) != 1:
@@ -166,6 +221,17 @@ def main():
                 print(f"{name:6} {layer:7} {len(tracks):6d} {len(blocked):6d} {free:6d} {derated:7d} "
                       f"{len(nets):6d} {use:5.1f}%")
         print()
+
+    # Units behind the routed nets through row 3
+    (x0, x1), y = cuts["row 3"]
+    crossing = set()
+    for layer in VERTICAL:
+        crossing |= {n for n, wx, lo, hi in wires.get(layer, []) if x0 <= wx <= x1 and lo < y < hi}
+    net_insts, inst_nets = read_connections(sys.argv[1])
+    groups = collections.Counter(units_of(net, net_insts, inst_nets) for net in crossing)
+    print(f"units of the {len(crossing)} routed nets through row 3")
+    for units, count in groups.most_common():
+        print(f"{count:6d}  {' '.join(units)}")
 
 
 if __name__ == "__main__":
