@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs clean
+.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report clean
 all: final
 
 # Content stamps
@@ -88,6 +88,19 @@ check-clocks: $(FLOW_DIR)/final.done
 
 check-hold: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
+
+# =============================================================================
+# IR record
+# =============================================================================
+
+# Tables and drop maps of runs/ir_report.rst from a sign-off run folder that
+# holds the power and ir checks, with the bad inputs of the tables' checks.
+# LAYOUT names the layout that the run read, COMMIT defaults to HEAD.
+SIGNOFF_DIR ?= $(BUILD)/signoff/weardec
+
+ir-report:
+	$(if $(LAYOUT),,$(error LAYOUT is not set))
+	$(ROOT)/scripts/ir_report.sh $(SIGNOFF_DIR) "$(LAYOUT)" $(COMMIT)
 
 # =============================================================================
 # Continuous integration

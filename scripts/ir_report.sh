@@ -1,0 +1,73 @@
+#!/bin/bash
+# ============================================================================
+# ir_report.sh : IR record tables and drop maps
+# ============================================================================
+# Usage: ir_report.sh SIGNOFF_DIR LAYOUT [COMMIT]
+set -u
+
+REPO=$(cd "$(dirname "$0")/.." && pwd)
+CASES=$REPO/tests/cases/checks
+BUILD=${BUILD:-/var/cache/weardec/checks/ir_report}
+
+signoff_dir=${1:-}
+layout=${2:-}
+commit=${3:-$(git -C "$REPO" rev-parse --short HEAD)}
+if [ ! -f "$signoff_dir/report.json" ] || [ -z "$layout" ]; then
+    echo "ir_report: FAIL: usage: ir_report.sh SIGNOFF_DIR LAYOUT [COMMIT]; no $signoff_dir/report.json"
+    exit 1
+fi
+signoff_dir=$(cd "$signoff_dir" && pwd)
+rm -rf "$BUILD"
+mkdir -p "$BUILD"
+
+# ----------------------------------------------------------------------------
+# Maps and tables
+# ----------------------------------------------------------------------------
+status=0
+python3 "$REPO/scripts/ir_map.py" "$signoff_dir" VDD:"$REPO/runs/ir_vdd.png" VSS:"$REPO/runs/ir_vss.png" || status=1
+python3 "$REPO/scripts/ir_report.py" "$signoff_dir" "$REPO/runs/ir_report_tables.rst" \
+    --layout "$layout" --commit "$commit" || status=1
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# bad NAME FOLDER FILE PATTERN: a copy of the run with one file edited by
+# NAME's sed script must fail with PATTERN.
+failures=0
+bad() {
+    local name=$1
+    local folder=$2
+    local file=$3
+    local pattern=$4
+    local copy=$BUILD/$name
+    mkdir -p "$copy/$folder"
+    for entry in "$signoff_dir"/*; do
+        [ "$(basename "$entry")" = "$folder" ] || ln -s "$entry" "$copy/"
+    done
+    for entry in "$signoff_dir/$folder"/*; do
+        [ "$(basename "$entry")" = "$file" ] || ln -s "$entry" "$copy/$folder/"
+    done
+    sed -f "$CASES/ir_report_$name.sed" "$signoff_dir/$folder/$file" > "$copy/$folder/$file"
+    if cmp -s "$signoff_dir/$folder/$file" "$copy/$folder/$file"; then
+        echo "FAIL $name: the sed script changed nothing in $folder/$file"
+        failures=$((failures + 1))
+        return
+    fi
+    local log=$copy.log
+    if python3 "$REPO/scripts/ir_report.py" "$copy" "$copy.rst" --layout bad --commit bad > "$log" 2>&1; then
+        echo "FAIL $name: passed on a bad input (see $log)"
+        failures=$((failures + 1))
+    elif grep -q "$pattern" "$log"; then
+        echo "PASS $name fails as it must: $(grep -m 1 "$pattern" "$log")"
+    else
+        echo "FAIL $name: '$pattern' not seen (see $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+bad current ir VDD.current.csv "FAIL: VDD: Metal1 at .* is over"
+bad idle_sram activity activity.tcl "FAIL: SV0: no enable activity"
+bad drop ir VDD.log "FAIL: VDD: .* is not under 2.0%"
+
+echo "ir_report: $failures of 3 bad inputs did not fail as they must"
+[ $failures -eq 0 ] && [ $status -eq 0 ]
