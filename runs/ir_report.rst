@@ -1,0 +1,233 @@
+==========================================
+IR drop on the power-virus workload
+==========================================
+
+The power and static drop of weardec come from the sign-off command's
+``power`` and ``ir`` checks on layout snap_base, a copy of the routed layout
+that the flow built at commit fb4180f (RTL e61e908). The run was
+``signoff run signoff/weardec.toml --only power,ir -D build=/var/cache/weardec/snap_base``
+at commit 15d1b3d, and it passed both checks (power 5 of 5 items, ir 2 of 2).
+Every table and picture below was written from that run folder by
+``make ir-report SIGNOFF_DIR=DIR LAYOUT=NAME``, which runs
+``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
+into ``runs/ir_report_tables.rst`` and included here, and the run that made
+them is the following.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin run
+   :end-before: .. end run
+
+A new layout is recorded by running the sign-off checks on it and then
+``make ir-report`` with its run folder and name. The figures quoted in the
+text are those of snap_base.
+
+1. Workload
+===========
+
+The activity comes from the bench's ``workload`` run on the final netlist.
+The run offers four back-to-back K=7 frames of 1,023 octets at rate 2
+(27.24 Mb/s) with ``sym_valid`` held high, so a beat is offered in every
+cycle. The soft values are drawn uniformly from -32 to 31, and
+``CTRL.THRESHOLD`` is 255, so every codeword carries the maximum of 8
+erasures. The window starts when the first beat is offered
+(``virus_start_ns``) and ends at the rising edge that takes the last stream
+beat (``virus_end_ns``). The limits file names these two figures, so sign-off
+counts the activity of every pin inside the window only.
+
+The window and the activity at the ports are given in the following table.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin window
+   :end-before: .. end window
+
+The decoder takes one beat in two cycles while ``sym_valid`` is high,
+because 32 ACS units take one trellis step per two cycles. The last row
+reads the erasure count that the key-equation stage loads for each
+codeword. Its bit 3 stays high from the first codeword on and bits 0 to 2
+never rise, so every codeword was decoded with 8 erasures. ``cfg_rate`` is 2
+and ``cfg_code`` is 1 (K=7) for the whole window.
+
+2. SRAM activity
+================
+
+Every one of the ten SRAMs is enabled in the window. The activity of each
+macro is given in the following table. MEN high is the share of the window
+in which the port's enable is high, and edges per cycle counts the rising
+edges of the port's gated clock against ``clk``. ``scripts/ir_report.py``
+fails when a macro has no enable activity.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin macros
+   :end-before: .. end macros
+
+Each survivor bank is enabled in about half the cycles. The two soft-beat
+FIFO memories together are written and read once for each beat taken. The
+frame buffers are the least active, since one 16-bit word holds two decoded
+octets.
+
+3. Power by group
+=================
+
+Sign-off computes the power with OpenROAD on its own export of the final
+netlist, with the parasitics it extracts itself (``typ_1p20V_25C.spef``) and
+an activity for every pin (100% of 195,113 pins annotated). ``[power]`` names
+no corner, so the power is taken at the typical corner, 1.2 V and 25 C, in
+mode ``func``. Sign-off writes the power of each instance
+(``power/instances.tsv``) and its clock and sequential groups
+(``power/clocks.log``), so the split below is taken from those files and no
+separate ``report_power`` was run. The groups add up to the sign-off total.
+
+The power in the window by group is given in the following table.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The groups are formed as follows. The clock tree is sign-off's clock group,
+which holds every instance with an output in a clock network: the tree
+buffers, the 27 clock gates and the clock multiplexers. The ACS array
+registers are those under ``u_viterbi.u_array``. The ACS array logic is every
+combinational cell whose paths all end at one of these registers, found by
+tracing the final netlist back from the registers' data, scan and reset
+inputs. The clock pin power of every register is part of its own group, not
+of the clock tree.
+
+The sign-off run's own groups are given in the following table.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin groups
+   :end-before: .. end groups
+
+4. Static drop
+==============
+
+The IR check solves each rail with ideal sources at the block's six
+TopMetal2 pin shapes (three on the north edge and three on the south), with
+every instance drawing its power from section 3 as a static current and the
+kit's layer resistances. The limits file gives ``ir_drop_pct = 1.6``, which
+sign-off applies at the simulated power. Static drop scales linearly with
+current, so 1.6% at the simulated power is the specification's 2% (24 mV) at
+1.25 times that power. ``scripts/ir_report.py`` also scales the worst drop of
+each rail by 1.25 and fails at 2% of the supply or more.
+
+The drop of each rail is given in the following table. The worst pin is the
+one that sign-off reports, and the ACS array columns cover the pins of the
+cells of section 3's two ACS groups.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+The IR reports of the sign-off run contain these lines:
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin log
+   :end-before: .. end log
+
+Sign-off noted the following on the two checks:
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin notes
+   :end-before: .. end notes
+
+The maps show the drop at every supply pin of VDD and of VSS on one scale.
+Grey boxes are the macros, black bars on the edges are the supply pins, the
+white frame bounds the ACS array registers and the white cross marks the
+worst pin.
+
+.. image:: ir_vdd.png
+   :width: 640
+   :alt: static drop on VDD over the die
+
+.. image:: ir_vss.png
+   :width: 640
+   :alt: static drop on VSS over the die
+
+The worst drop lies at mid height of the die, east of the eastern pair of
+supply pins. That is the point farthest from every pin, because current
+enters only at the north and south edges. The ACS array sits at the same
+place, and its cells draw a quarter of the power, so the mean drop over the
+array is more than a millivolt above the die's mean. On
+snap_base the worst drop is 5.60 mV on VDD and 5.42 mV on VSS, or 7.00 mV
+(0.58%) and 6.78 mV (0.57%) at 1.25 times the power, well under the 24 mV
+limit.
+
+5. Current density
+==================
+
+Sign-off does not judge current density. The kit's technology LEF, as the
+flow reads it, states an average DC limit (``DCCURRENTDENSITY AVERAGE``) for
+every layer: 1 mA/um for Metal1, 2 mA/um for Metal2 to Metal5, 15 and 16
+mA/um for TopMetal1 and TopMetal2, 0.4 for Via1 to Via4, 1.4 for TopVia1 and
+10 for TopVia2. The LEF format gives a routing layer's limit per micron of
+width and a cut layer's per square micron of cut area. The tables judge the
+cut layers in that unit, and give in parentheses the ratio that results
+when the value is read as a limit per cut. The LEF states no temperature.
+
+``scripts/ir_report.py`` matches each resistor of the IR check's current
+file to the layout shape that holds it: the wires and vias of the supply net
+in the DEF, the macros' supply pins and the block pins. A wire segment takes
+the width of the narrowest shape that holds both of its ends, else its
+middle, else one end, because the solver's stubs from a cell's supply pin
+reach a fraction of a micron past the rail. A segment that no shape holds
+takes the narrowest shape of its layer and is counted as unmatched. The
+resistors of each via array are added, and the sum is divided by the area of
+its cuts. The solver places some via nodes on its own grid up to 5 um off
+the cut array, and those resistors are given to the nearest via of the same
+two layers within 10 um. Every figure is compared with the limit at 1.25
+times the current.
+
+The worst segment of each layer on VDD is given in the following table.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin density-vdd
+   :end-before: .. end density-vdd
+
+The same figures for VSS are given in the following table.
+
+.. include:: ir_report_tables.rst
+   :start-after: .. begin density-vss
+   :end-before: .. end density-vss
+
+Every layer is within its limit at 1.25 times the current. The closest is the
+via stack from the Metal1 rails up to Metal5, five cuts of 0.19 um at each
+level, which reaches 86% of the Via1 to Via4 limit on VDD and 90% on VSS on
+snap_base when the limit is read per square micron, and 3% when it is read
+per cut. Its worst stacks stand inside the frame of the ACS array. The
+unmatched Metal1 segments carry less current than the worst matched one and
+are within the limit even at the narrowest width.
+
+6. Bad inputs
+=============
+
+``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
+run folder for each sed script in ``tests/cases/checks``, and each must fail
+with its own message. On snap_base all three failed as they must:
+
+.. code-block:: text
+
+   PASS current fails as it must: ir_report: FAIL: VDD: Metal1 at 2.841 mA/um is over its 1.0 mA/um
+   PASS idle_sram fails as it must: ir_report: FAIL: SV0: no enable activity in the power-virus window
+   PASS drop fails as it must: ir_report: FAIL: VDD: 25.00 mV at 1.25 times the power is not under 2.0%
+
+7. What this run leaves out
+===========================
+
+- The power and the drop are taken at the typical corner (1.2 V, 25 C), the
+  sign-off default, and not at the slow corner of the timing targets. No run
+  at another corner was made.
+- The macros' power and the points where their current enters the grid rest
+  on the kit's Liberty and LEF views of the SRAMs. The drop inside a macro is
+  not computed, so the macro share is an estimate.
+- The activity comes from a simulation without cell delays, so glitch power
+  is left out. The bench was read from the working tree, and the window,
+  cycle count and payload rate of its workload run equal those recorded in
+  ``runs/signoff.csv``.
+- The drop is static. No dynamic or vector-based drop was computed, and the
+  drop of the chip's ring up to the six supply pins is not part of this
+  figure.
+- Current density is checked for the average DC limits of the supply nets
+  only. The LEF gives no RMS or peak limits, and signal nets were not
+  checked.
+- The cut-layer limits are read per square micron of cut area, as the LEF
+  format states them. The kit's own rule document was not consulted.
