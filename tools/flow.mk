@@ -98,19 +98,16 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
 # Hand-off views
 # =============================================================================
 
-# One timing view per corner, each in a session of its own
+# One timing model per corner, each in a session of its own, from the
+# views' functional SDC and the corner's SPEF. The slow session also writes
+# the abstract and both netlists. The project's Makefile builds the rest.
 VIEWS = $(BUILD)/views
-views: $(FLOW_DIR)/final.done
-	@mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	    ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner OUT=$(VIEWS) \
-	        $(PNR) -exit -no_init $(ROOT)/tools/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/weardec.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/weardec.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/weardec.spef
-	cp $(SDC_FILES) $(VIEWS)/
-	ls -l $(VIEWS)
+$(VIEWS)/weardec_%.lib: $(VIEWS)/weardec_func.sdc $(VIEWS)/weardec_%.spef
+	ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$* $(PNR) -exit -no_init $(ROOT)/tools/views.tcl \
+	    > $(VIEWS)/work/views_$*.log 2>&1 || (tail -20 $(VIEWS)/work/views_$*.log; exit 1)
+
+$(VIEWS)/weardec.lef $(VIEWS)/weardec.v $(VIEWS)/weardec_pg.v: $(VIEWS)/weardec_slow.lib
+	test -s $@
 
 # =============================================================================
 # Size report
