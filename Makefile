@@ -90,6 +90,63 @@ check-hold: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+# All views are rebuilt from the final layout, read back in fresh sessions and
+# compared with the sign-off run of the same layout. The read-back must then
+# fail on an abstract with the pin tdo dropped.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/weardec/report.json
+PYTHON_EXE     ?= python3
+VIEW_CORNERS    = slow typ fast
+VIEW_MODES      = func scan_shift scan_capture mbist
+VIEW_FILES      = $(addprefix $(VIEWS)/,weardec.gds weardec.lef weardec.v weardec_pg.v \
+                  $(foreach corner,$(VIEW_CORNERS),weardec_$(corner).lib weardec_$(corner).spef) \
+                  $(foreach mode,$(VIEW_MODES),weardec_$(mode).sdc))
+VIEW_READBACK   = $(VIEWS)/work/block.log \
+                  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/work/timing_$(mode)_$(corner).log))
+READ_VIEWS      = $(PYTHON_EXE) $(ROOT)/scripts/read_views.py --views $(VIEWS) --readback $(VIEWS)/work \
+                  --report $(SIGNOFF_REPORT) --layout $(FLOW_DIR)/final.def \
+                  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+.PHONY: view-files view-readback
+views: $(FLOW_DIR)/final.done
+	@test -f $(SIGNOFF_REPORT) || (echo "views: no sign-off report $(SIGNOFF_REPORT)"; exit 1)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
+	$(MAKE) --no-print-directory -j $(THREADS) view-files
+	@status=0; $(MAKE) --no-print-directory -k -j $(THREADS) view-readback || status=1; \
+	    $(READ_VIEWS) | tee $(VIEWS)/work/read_views.log || status=1; exit $$status
+	sed -f $(ROOT)/tests/cases/views_bad.sed $(VIEWS)/weardec.lef > $(VIEWS)/work/weardec_bad.lef
+	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_bad.lef > $(VIEWS)/work/read_views_bad.log 2>&1
+	grep "^FAIL  lef_pins_netlist .*only in netlist \['tdo'\]" $(VIEWS)/work/read_views_bad.log
+	ls -l $(VIEWS)
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS)/weardec.gds:
+	cp $(RESULTS)/6_final.gds $@
+
+# The sign-off's extraction is repeated at each corner, from the same DEF.
+$(VIEWS)/weardec_%.spef:
+	DEF=$(FLOW_DIR)/final.def CORNER=$* SPEF=$@ $(OPENROAD) $(ROOT)/scripts/extract_parasitics.tcl \
+	    > $(VIEWS)/work/extract_$*.log 2>&1 || (tail -20 $(VIEWS)/work/extract_$*.log; exit 1)
+
+$(VIEWS)/weardec_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/weardec_$(corner).spef)
+	DEF=$(FLOW_DIR)/final.def VIEWS=$(VIEWS) MODE=$* OUT=$@ REFERENCE=$(VIEWS)/work/$*.reference.sdc \
+	    $(OPENROAD) $(ROOT)/scripts/write_view_sdc.tcl > $(VIEWS)/work/sdc_$*.log 2>&1 \
+	    || (grep -E "^FAIL|failed|rror" $(VIEWS)/work/sdc_$*.log; exit 1)
+	@grep "^write_view_sdc" $(VIEWS)/work/sdc_$*.log
+
+view-readback: $(VIEW_READBACK)
+
+$(VIEWS)/work/block.log:
+	VIEWS=$(VIEWS) OUT=$(VIEWS)/work $(OPENROAD) $(ROOT)/scripts/read_views_block.tcl > $@ 2>&1
+
+$(VIEWS)/work/timing_%.log:
+	stem=$*; VIEWS=$(VIEWS) MODE=$${stem%_*} CORNER=$${stem##*_} OUT=$(VIEWS)/work \
+	    $(OPENROAD) $(ROOT)/scripts/read_views_timing.tcl > $@ 2>&1
+
+# =============================================================================
 # IR record
 # =============================================================================
 

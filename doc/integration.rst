@@ -9,18 +9,37 @@ Wear-DEC is delivered as one hard block named ``weardec`` for IHP SG13G2,
 placed and routed flat with its ten SRAM macros. Signal routing uses Metal1
 to Metal5. The supply grid uses Metal5, TopMetal1 and TopMetal2, and the block
 is supplied only through its TopMetal2 pins. The hand-off views are built by
-``make views`` and are given in the following table.
+``make views`` in ``build/views`` and are given in the following table.
 
-============  ==============================================================
-View          Content
-============  ==============================================================
-GDS           routed layout with the macros and fill cells
-LEF           abstract with pins, TopMetal2 supply pins and obstructions
-Liberty       timing views at the slow, typical and fast corners
-Netlist       scan-inserted final netlist
-SPEF          extracted parasitics at each corner
-SDC           constraints for each mode
-============  ==============================================================
+============  ==============================  ==================================================
+View          Files                           Content
+============  ==============================  ==================================================
+GDS           ``weardec.gds``                 routed layout with the macros and fill cells, top
+                                              cell ``weardec``
+LEF           ``weardec.lef``                 abstract with signal pins, TopMetal2 supply pins
+                                              and obstructions on Metal1 to TopMetal2
+Liberty       ``weardec_slow.lib``,           functional mode timing with the clock pins'
+              ``weardec_typ.lib``,            insertion delays, at the slow, typical and fast
+              ``weardec_fast.lib``            corners
+Netlist       ``weardec.v``                   scan-inserted final netlist
+Netlist       ``weardec_pg.v``                the same with VDD, VSS and decap cells, for LVS
+SPEF          ``weardec_slow.spef``,          extracted parasitics at each corner
+              ``weardec_typ.spef``,
+              ``weardec_fast.spef``
+SDC           ``weardec_func.sdc``,           self-contained constraints for each mode, with
+              ``weardec_scan_shift.sdc``,     the propagated clock tree and the reason of each
+              ``weardec_scan_capture.sdc``,   exception
+              ``weardec_mbist.sdc``
+============  ==============================  ==================================================
+
+The Liberty views cover the functional mode only. The scan and memory BIST
+modes are timed from the netlist, the SPEF and their own SDC. The typical
+SPEF is extracted with the flow's OpenRCX rules for the kit, and the slow and
+fast SPEF have 12% more and 12% less wire capacitance at the same resistance,
+as the sign-off extracts them. ``make views``
+needs the report of a sign-off run on the same layout (``SIGNOFF_REPORT``,
+by default that of ``make signoff``), because it reads the views back and
+compares their slack in every mode with it.
 
 2. Clocks
 =========
