@@ -7,7 +7,10 @@ set -u
 
 REPO=$(cd "$(dirname "$0")/.." && pwd)
 CASES=$REPO/tests/cases/checks
-BUILD=${BUILD:-/var/cache/weardec/checks/ir_report}
+
+# The copies go to a folder of their own. BUILD is not used, because make
+# exports its own build folder under that name.
+WORK=${IR_REPORT_WORK:-/var/cache/weardec/checks/ir_report}
 
 signoff_dir=${1:-}
 layout=${2:-}
@@ -17,8 +20,7 @@ if [ ! -f "$signoff_dir/report.json" ] || [ -z "$layout" ]; then
     exit 1
 fi
 signoff_dir=$(cd "$signoff_dir" && pwd)
-rm -rf "$BUILD"
-mkdir -p "$BUILD"
+mkdir -p "$WORK"
 
 # ----------------------------------------------------------------------------
 # Maps and tables
@@ -39,7 +41,8 @@ bad() {
     local folder=$2
     local file=$3
     local pattern=$4
-    local copy=$BUILD/$name
+    local copy=$WORK/$name
+    rm -rf "$copy"
     mkdir -p "$copy/$folder"
     for entry in "$signoff_dir"/*; do
         [ "$(basename "$entry")" = "$folder" ] || ln -s "$entry" "$copy/"
