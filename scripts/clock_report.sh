@@ -19,8 +19,8 @@ spef=${2:-}
 [ -z "$spef" ] || [ -f "$spef" ] || fail "no SPEF '$spef'"
 command -v openroad > /dev/null || fail "openroad not found"
 label=$(basename "$layout" .def)
-BUILD=${BUILD:-/var/cache/weardec/checks/clock_report/$label}
-mkdir -p "$BUILD"
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/clock_report/$label}
+mkdir -p "$WORK"
 
 # ----------------------------------------------------------------------------
 # One session a corner and mode
@@ -32,7 +32,7 @@ for session in $sessions; do
     corner=${session%%:*}
     mode=${session##*:}
     LAYOUT=$layout SPEF=$spef CORNER=$corner MODE=$mode timeout 1800 openroad -exit -no_init \
-        "$REPO/scripts/clock_report.tcl" > "$BUILD/${corner}_$mode.log" 2>&1 &
+        "$REPO/scripts/clock_report.tcl" > "$WORK/${corner}_$mode.log" 2>&1 &
 done
 wait
 
@@ -44,7 +44,7 @@ printf "%-5s %-10s %-12s %-8s %6s %7s %7s %7s %7s\n" corner mode clock sinks cou
 for session in $sessions; do
     corner=${session%%:*}
     mode=${session##*:}
-    log=$BUILD/${corner}_$mode.log
+    log=$WORK/${corner}_$mode.log
     header=$(grep "^CLOCKS " "$log")
     if [ -z "$header" ] || ! grep -q "^CLOCK .* all " "$log" || grep -q "^Error\|ERROR" "$log"; then
         echo "FAIL $corner $mode: no report (see $log)"

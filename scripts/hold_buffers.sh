@@ -16,9 +16,9 @@ fail() {
 layout=${1:-}
 [ -f "$layout" ] || fail "usage: hold_buffers.sh LAYOUT.def; no layout '$layout'"
 command -v openroad > /dev/null || fail "openroad not found"
-BUILD=${BUILD:-/var/cache/weardec/checks/hold_buffers/$(basename "$layout" .def)}
-mkdir -p "$BUILD"
-log=$BUILD/hold_buffers.log
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/hold_buffers/$(basename "$layout" .def)}
+mkdir -p "$WORK"
+log=$WORK/hold_buffers.log
 
 LAYOUT=$layout timeout 1800 openroad -exit -no_init "$REPO/scripts/hold_buffers.tcl" > "$log" 2>&1 \
     || fail "openroad exit $? (see $log)"

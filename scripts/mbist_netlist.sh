@@ -31,8 +31,8 @@ for model in weardec_fault_sram_core RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_
              RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
     [ -f "$REPO/tests/models/$model.sv" ] || fail "no memory model tests/models/$model.sv"
 done
-BUILD=${BUILD:-/var/cache/weardec/checks/mbist_netlist/$label}
-mkdir -p "$BUILD"
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/mbist_netlist/$label}
+mkdir -p "$WORK"
 
 # ----------------------------------------------------------------------------
 # File lists
@@ -49,7 +49,7 @@ mkdir -p "$BUILD"
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$REPO/tests/checks/mbist_netlist_tb.sv"
-} > "$BUILD/design.f"
+} > "$WORK/design.f"
 
 {
     for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -58,14 +58,14 @@ mkdir -p "$BUILD"
         [ -f "$KIT/sg13g2_sram/verilog/$macro.v" ] || fail "no SRAM model $macro"
         echo "-v $KIT/sg13g2_sram/verilog/$macro.v"
     done
-} > "$BUILD/kit.f"
+} > "$WORK/kit.f"
 
 {
     for model in weardec_fault_sram_core RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
         echo "$REPO/tests/models/$model.sv"
     done
-} > "$BUILD/model.f"
+} > "$WORK/model.f"
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -90,9 +90,9 @@ while read -r name models plusargs; do
         continue
     fi
     count=$((count + 1))
-    log=$BUILD/$name.log
+    log=$WORK/$name.log
     status=0
-    timeout 3600 $SIMULATOR -f "$BUILD/design.f" -f "$BUILD/$models.f" --top mbist_netlist_tb $plusargs \
+    timeout 3600 $SIMULATOR -f "$WORK/design.f" -f "$WORK/$models.f" --top mbist_netlist_tb $plusargs \
         > "$log" 2>&1 || status=$?
     faults=$(echo "$plusargs" | sed -n 's/.*+mbist_fault=\([^ ]*\).*/\1/p' | tr ',' '\n' | grep -c .)
     taken=$(grep -c "^mbist_fault: .* stuck at" "$log")

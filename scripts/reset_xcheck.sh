@@ -39,8 +39,8 @@ for file in "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$KIT/sg13g2_stdcell/
     [ -f "$file" ] || fail "no cell model $file"
 done
 
-BUILD=${BUILD:-/var/cache/weardec/checks/reset_xcheck/$label}
-mkdir -p "$BUILD"
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/reset_xcheck/$label}
+mkdir -p "$WORK"
 
 # ----------------------------------------------------------------------------
 # File list
@@ -64,16 +64,16 @@ mkdir -p "$BUILD"
         echo "-v $KIT/sg13g2_sram/verilog/$macro.v"
     done
     echo "$REPO/tests/checks/reset_xcheck_tb.sv"
-} > "$BUILD/files.f"
+} > "$WORK/files.f"
 
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 failures=0
 for name in $CASES; do
-    log=$BUILD/$name.log
+    log=$WORK/$name.log
     status=0
-    timeout 1800 $SIMULATOR -f "$BUILD/files.f" --top reset_xcheck_tb "+reset=$name" \
+    timeout 1800 $SIMULATOR -f "$WORK/files.f" --top reset_xcheck_tb "+reset=$name" \
         > "$log" 2>&1 || status=$?
     if [ $status -eq 0 ] && grep -q "^XCHECK PASS $name\$" "$log" && ! grep -q "XCHECK FAIL\|XCHECK error" "$log"; then
         echo "PASS $label $name ($(grep '^XCHECK case' "$log"))"

@@ -22,16 +22,16 @@ netlist=$(readlink -f "$netlist")
 [ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
 command -v ${SIMULATOR%% *} > /dev/null || fail "simulator ${SIMULATOR%% *} not found"
 label=$(basename "$netlist" | sed 's/\.[a-z]*$//')
-BUILD=${BUILD:-/var/cache/weardec/checks/scan_flush/$label}
-mkdir -p "$BUILD"
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/scan_flush/$label}
+mkdir -p "$WORK"
 
 # A layout is written out as a netlist first.
 case "$netlist" in
     *.def|*.odb)
-        LAYOUT=$netlist NETLIST=$BUILD/$label.v timeout 900 openroad -exit -no_init \
-            "$REPO/scripts/scan_flush.tcl" > "$BUILD/netlist.log" 2>&1 \
-            || fail "netlist from $netlist (see $BUILD/netlist.log)"
-        netlist=$BUILD/$label.v
+        LAYOUT=$netlist NETLIST=$WORK/$label.v timeout 900 openroad -exit -no_init \
+            "$REPO/scripts/scan_flush.tcl" > "$WORK/netlist.log" 2>&1 \
+            || fail "netlist from $netlist (see $WORK/netlist.log)"
+        netlist=$WORK/$label.v
         ;;
 esac
 
@@ -43,10 +43,10 @@ if [ -n "$report" ]; then
     [ -f "$report" ] || fail "no chain report '$report'"
     options="--report $report"
 fi
-python3 "$REPO/scripts/scan_flush.py" "$netlist" "$BUILD/scan_flush_chains.svh" $options \
-    > "$BUILD/chains.log" 2>&1
+python3 "$REPO/scripts/scan_flush.py" "$netlist" "$WORK/scan_flush_chains.svh" $options \
+    > "$WORK/chains.log" 2>&1
 status=$?
-cat "$BUILD/chains.log"
+cat "$WORK/chains.log"
 [ $status -eq 0 ] || fail "chain trace, exit $status"
 
 # ----------------------------------------------------------------------------
@@ -56,7 +56,7 @@ cat "$BUILD/chains.log"
     echo "+define+FUNCTIONAL"
     echo "--timescale 1ns/1ps"
     echo "+nospecify"
-    echo "+incdir+$BUILD"
+    echo "+incdir+$WORK"
     echo "$netlist"
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -67,11 +67,11 @@ cat "$BUILD/chains.log"
         echo "-v $KIT/sg13g2_sram/verilog/$macro.v"
     done
     echo "$REPO/tests/checks/scan_flush_tb.sv"
-} > "$BUILD/files.f"
+} > "$WORK/files.f"
 
-log=$BUILD/sim.log
+log=$WORK/sim.log
 status=0
-timeout 3600 $SIMULATOR -f "$BUILD/files.f" --top scan_flush_tb > "$log" 2>&1 || status=$?
+timeout 3600 $SIMULATOR -f "$WORK/files.f" --top scan_flush_tb > "$log" 2>&1 || status=$?
 grep "^SCAN" "$log" | grep -v "^SCAN chain .*: scan_out" | head -40
 if [ $status -eq 0 ] && grep -q "^SCAN PASS$" "$log" && ! grep -q "^SCAN FAIL\|^SCAN error" "$log"; then
     echo "scan_flush: PASS $(basename "$netlist")"

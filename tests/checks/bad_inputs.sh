@@ -7,7 +7,7 @@ set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
 CASES=$REPO/tests/cases/checks
-BUILD=${BUILD:-/var/cache/weardec/checks/bad_inputs}
+WORK=${CHECK_WORK:-/var/cache/weardec/checks/bad_inputs}
 
 netlist=${1:-}
 layout=${2:-}
@@ -16,8 +16,8 @@ if [ ! -f "$netlist" ] || [ ! -f "$layout" ]; then
     echo "bad_inputs: FAIL: usage: bad_inputs.sh NETLIST.v LAYOUT.def [LAYOUT.spef]"
     exit 1
 fi
-rm -rf "$BUILD"
-mkdir -p "$BUILD"
+rm -rf "$WORK"
+mkdir -p "$WORK"
 
 # expect NAME PATTERN COMMAND...: the command must fail, and its output
 # must show the fault that was put in.
@@ -26,9 +26,9 @@ expect() {
     local name=$1
     local pattern=$2
     shift 2
-    local log=$BUILD/$name.log
+    local log=$WORK/$name.log
     local status=0
-    BUILD=$BUILD/$name "$@" > "$log" 2>&1 || status=$?
+    CHECK_WORK=$WORK/$name "$@" > "$log" 2>&1 || status=$?
     if [ $status -ne 0 ] && grep -q "$pattern" "$log"; then
         echo "PASS $name fails as it must: $(grep -m 1 "$pattern" "$log" | sed 's/^ *//')"
     else
@@ -38,37 +38,37 @@ expect() {
 }
 
 # Reset X check: s_axil_bvalid loses its reset
-mkdir -p "$BUILD/rtl_bvalid"
-cp "$REPO"/rtl/*.v "$BUILD/rtl_bvalid/"
-sed -i -f "$CASES/reset_xcheck_bvalid.sed" "$BUILD/rtl_bvalid/weardec_regs_axil.v"
-expect reset_xcheck "XCHECK unknown s_axil_bvalid" "$REPO/scripts/reset_xcheck.sh" rtl "$BUILD/rtl_bvalid"
+mkdir -p "$WORK/rtl_bvalid"
+cp "$REPO"/rtl/*.v "$WORK/rtl_bvalid/"
+sed -i -f "$CASES/reset_xcheck_bvalid.sed" "$WORK/rtl_bvalid/weardec_regs_axil.v"
+expect reset_xcheck "XCHECK unknown s_axil_bvalid" "$REPO/scripts/reset_xcheck.sh" rtl "$WORK/rtl_bvalid"
 
 # Scan flush: a test enable tied low, a scan input tied low
 for bad in sce_tied scd_tied; do
-    sed -f "$CASES/scan_flush_$bad.sed" "$netlist" > "$BUILD/scan_$bad.v"
+    sed -f "$CASES/scan_flush_$bad.sed" "$netlist" > "$WORK/scan_$bad.v"
 done
-expect scan_flush_sce_tied "flops, [1-9][0-9]* mismatches" "$REPO/scripts/scan_flush.sh" "$BUILD/scan_sce_tied.v"
-expect scan_flush_scd_tied "is broken" "$REPO/scripts/scan_flush.sh" "$BUILD/scan_scd_tied.v"
+expect scan_flush_sce_tied "flops, [1-9][0-9]* mismatches" "$REPO/scripts/scan_flush.sh" "$WORK/scan_sce_tied.v"
+expect scan_flush_scd_tied "is broken" "$REPO/scripts/scan_flush.sh" "$WORK/scan_scd_tied.v"
 
 # Memory BIST: the fail count stops at 254
-mkdir -p "$BUILD/rtl_saturation"
-cp "$REPO"/rtl/*.v "$BUILD/rtl_saturation/"
-sed -i -f "$CASES/mbist_netlist_saturation.sed" "$BUILD/rtl_saturation/weardec_mbist_collar.v"
-RTL_DIR=$BUILD/rtl_saturation expect mbist_netlist "sv2 result" "$REPO/scripts/mbist_netlist.sh" rtl faults_all
+mkdir -p "$WORK/rtl_saturation"
+cp "$REPO"/rtl/*.v "$WORK/rtl_saturation/"
+sed -i -f "$CASES/mbist_netlist_saturation.sed" "$WORK/rtl_saturation/weardec_mbist_collar.v"
+RTL_DIR=$WORK/rtl_saturation expect mbist_netlist "sv2 result" "$REPO/scripts/mbist_netlist.sh" rtl faults_all
 
 # Memory BIST: one drain cycle more than the run length allows
-mkdir -p "$BUILD/rtl_flush"
-cp "$REPO"/rtl/*.v "$BUILD/rtl_flush/"
-sed -i -f "$CASES/mbist_netlist_flush.sed" "$BUILD/rtl_flush/weardec_mbist.v"
-RTL_DIR=$BUILD/rtl_flush expect mbist_netlist_length "MBIST error: length" "$REPO/scripts/mbist_netlist.sh" rtl clean_model
+mkdir -p "$WORK/rtl_flush"
+cp "$REPO"/rtl/*.v "$WORK/rtl_flush/"
+sed -i -f "$CASES/mbist_netlist_flush.sed" "$WORK/rtl_flush/weardec_mbist.v"
+RTL_DIR=$WORK/rtl_flush expect mbist_netlist_length "MBIST error: length" "$REPO/scripts/mbist_netlist.sh" rtl clean_model
 
 # Clock report: a delay cell in the clk tree
-sed -f "$CASES/clock_report_slow_leaf.sed" "$layout" > "$BUILD/clock_slow_leaf.def"
-expect clock_report "FAIL slow func clk: skew" "$REPO/scripts/clock_report.sh" "$BUILD/clock_slow_leaf.def" $spef
+sed -f "$CASES/clock_report_slow_leaf.sed" "$layout" > "$WORK/clock_slow_leaf.def"
+expect clock_report "FAIL slow func clk: skew" "$REPO/scripts/clock_report.sh" "$WORK/clock_slow_leaf.def" $spef
 
 # Hold buffers: logic renamed as hold buffers
-sed -f "$CASES/hold_buffers_excess.sed" "$layout" > "$BUILD/hold_excess.def"
-expect hold_buffers "not under 8.0 %" "$REPO/scripts/hold_buffers.sh" "$BUILD/hold_excess.def"
+sed -f "$CASES/hold_buffers_excess.sed" "$layout" > "$WORK/hold_excess.def"
+expect hold_buffers "not under 8.0 %" "$REPO/scripts/hold_buffers.sh" "$WORK/hold_excess.def"
 
 echo "bad_inputs: $failures of 7 checks did not fail as they must"
 [ $failures -eq 0 ]
