@@ -123,7 +123,8 @@ reason = "BIST start and stop cross from tck to clk as toggles through two-flop 
 scheme = "synchroniser"
 from = ["u_mbist.aborted", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.requested",
         "u_mbist.running", "u_mbist.start_seen", "u_mbist.u_*_collar.failed"]
-reason = "BIST status levels cross from clk to tck through two-flop synchronizers"
+to = ["u_tap.*"]
+reason = "BIST status levels cross from clk to tck through two-flop synchronizers in the TAP; a scan chain that ends on one of these flip-flops reaches scan_out, which the scan_out entry covers"
 
 [[crossing]]
 scheme = "qualified"
