@@ -55,3 +55,8 @@ final-9,e61e908,ECO,scan_capture,slow,1.91,0.00,0.23,1,0,933220,54955,closure.rs
 final-9,e61e908,ECO,scan_capture,fast,3.56,0.00,0.12,1,0,933220,54955,closure.rst
 final-10,e61e908,ECO,func+test,slow+fast,0.94,0.00,0.12,6,0,933286,54947,closure.rst
 signoff-3,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.10,0,0,933313,54972,signoff_3.rst
+final-11a,e61e908,clock tree,func+test,slow,0.82,0.00,0.15,1,,,,gap.rst
+final-11b,e61e908,ECO,func+test,slow+fast,0.86,0.00,0.12,1,0,,,gap.rst
+final-11,e61e908,ECO,func+test,slow+fast,0.81,0.00,0.12,0,0,932567,55080,gap.rst
+trial-gpl-timing,e61e908,ECO,func+test,slow+fast,1.05,0.00,0.11,0,0,,,gap.rst
+trial-setup-margin,e61e908,ECO,func+test,slow+fast,0.85,0.00,0.11,0,0,,,gap.rst
