@@ -622,8 +622,9 @@ the standard cells of the routed layout other than fill cells, with the
 antenna cells and without the macros. The first synthesis counted the cells,
 and ``ACS_UNITS`` was then set between 32 and 64 to come nearest the 31,000
 placed instances first estimated. The frozen RTL (e61e908) gives 42,650 logic
-cells at synthesis and 54,972 placed instances on layout final-9, so the
-planned size is about 55,000 placed instances, 77% above the first estimate.
+cells at synthesis and 55,080 placed instances on the release layout
+final-11, so the planned size is about 55,000 placed instances, 78% above
+the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
@@ -675,36 +676,35 @@ the cells' outlines. ``make size-report`` prints the two tables below for any
 build folder, given as ``BUILD``, with the layout and the commit it was built
 from named by ``SIZE_RUN`` and ``SIZE_FLOW`` (the last commit by default).
 
-The placed instances of layout final-9 (RTL e61e908, flow at commit e51045f)
+The placed instances of layout final-11 (RTL e61e908, flow at commit d60d2de)
 fall into the classes given in the following table. Fill cells and the SRAM
 macros are not counted.
 
 =====================================  ============================  =========  ==========
 Class                                  Step                          Instances  Area (um2)
 =====================================  ============================  =========  ==========
-Logic cells                            synthesis                        32,802     304,347
-Flip-flops                             synthesis                         7,833     495,553
+Logic cells                            synthesis                        33,040     307,220
+Flip-flops                             synthesis                         7,833     495,511
 Clock gates                            synthesis                            27         833
-Tie cells                              floorplan                         2,109      15,306
-Port buffers                           global placement                    178       1,468
-Repair before the tree, buffers added  placement repair                  4,273      37,074
-Repair before the tree, cells resized  placement repair                     78         659
-Clock tree buffers and inverters       clock tree                        1,995      29,600
-Repair after the tree, buffers added   clock tree                        2,086      14,557
-Repair after the tree, logic rebuilt   clock tree                          316       3,387
-Repair after the tree, cells resized   clock tree                        1,132       8,838
-Repair after routing, buffers added    global route                        260       2,028
-Repair after routing, cells resized    global route                         59         611
-Hold buffers after the tree            clock tree                        1,368      15,557
-Hold buffers after routing             global route, ECO                   439       3,402
-Antenna cells                          global route, detailed route         17          93
-Placed instances                                                        54,972     933,313
-Fill cells, not counted                                                 98,143   1,061,575
+Tie cells                              floorplan                         2,111      15,321
+Port buffers                           global placement                    178       1,452
+Repair before the tree, buffers added  placement repair                  4,292      38,028
+Repair before the tree, cells resized  placement repair                    120       1,031
+Clock tree buffers and inverters       clock tree                        2,063      26,757
+Repair after the tree, buffers added   clock tree                        2,049      15,535
+Repair after the tree, cells resized   clock tree                        1,306      10,687
+Repair after routing, buffers added    global route                        273       2,061
+Repair after routing, cells resized    global route                         25         171
+Hold buffers after the tree            clock tree                        1,294      14,297
+Hold buffers after routing             global route, ECO                   459       3,611
+Antenna cells                          global route, detailed route         10          54
+Placed instances                                                        55,080     932,567
+Fill cells, not counted                                                 97,126   1,048,146
 SRAM macros, not counted                                                    10   1,043,519
 =====================================  ============================  =========  ==========
 
-The steps of the flow added, removed and resized instances of layout final-9
-(RTL e61e908, flow at commit e51045f) as given in the following table, without
+The steps of the flow added, removed and resized instances of layout final-11
+(RTL e61e908, flow at commit d60d2de) as given in the following table, without
 fill cells and macros.
 
 ==================  =================  =====  =======  =======  =========  ==========
@@ -713,18 +713,22 @@ Step                Database           Added  Removed  Resized  Instances  Area 
 synthesis           1_synth                -        -        -     44,222     720,108
 floorplan           2_floorplan        7,217    1,572    7,685     49,867     869,584
 global placement    3_3_place_gp         179       16        0     50,030     870,999
-placement repair    3_4_place_resized  6,117    5,092      510     51,055     892,759
-detailed placement  3_place                0        0        0     51,055     892,759
-clock tree          4_cts              5,765    2,564    3,776     54,256     926,469
-global route        5_1_grt              673        0      322     54,929     933,021
-detailed route      5_route_routed         7        0        0     54,936     933,059
-ECO                 5_route               36        0        2     54,972     933,313
-finishing           6_final                0        0        0     54,972     933,313
+placement repair    3_4_place_resized  6,080    5,090      500     51,020     894,020
+detailed placement  3_place                0        0        0     51,020     894,020
+clock tree          4_cts              5,406    2,088    3,853     54,338     926,725
+global route        5_1_grt              709        0      201     55,047     932,342
+detailed route      5_route_routed         5        0        0     55,052     932,369
+ECO                 5_route               28        0        5     55,080     932,567
+finishing           6_final                0        0        0     55,080     932,567
 ==================  =================  =====  =======  =======  =========  ==========
 
-The 54,972 placed instances are 12,322 more than the 42,650 logic cells of
-the synthesis, because the layout steps added 13,041 instances and removed
-719 synthesized logic cells. Ties, repair before the tree and the clock tree
+The causes of the added instances were counted on the databases of layout
+final-9, which differs from final-11 only in the gap through rows 2 and 3.
+Each class of the first table differs between the two layouts by less than
+250 instances, and repair after the tree rebuilt 316 cells on final-9 and
+none on final-11. The 54,972 placed instances of final-9 are 12,322 more than the 42,650 logic cells of the synthesis,
+because the layout steps added 13,041 instances and removed 719 synthesized
+logic cells. Ties, repair before the tree and the clock tree
 make up nearly two thirds of the additions. Each flip-flop of the library
 has a reset, so the 5,735 flip-flops without one in the RTL have their reset
 pins tied high by 857 ties, and 1,198 more ties hold SRAM inputs (BIST, mask
