@@ -68,8 +68,9 @@ R12   A die of 2,166 x 1,451 um is not 3:2, and   minor     Utilization counts t
       puts utilization near 49%.                            with fixed pin margins.
 R13   The locked size of 62,000 cells lets the    minor     No change. Synthesis settings alone move the    Size check, and the cell count in the
       size check pass up to 93,000 cells.                   count by half, so the lock holds twice the      README's targets table
-                                                            planned size. The planned 31,000 is tracked
-                                                            in the README.
+                                                            planned size. The planned size, corrected
+                                                            to about 55,000 placed instances, is in
+                                                            section 7 of the plan and the README.
 ====  ==========================================  ========  ==============================================  ==================================
 
 3. Findings of the second review
