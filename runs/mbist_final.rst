@@ -2,12 +2,12 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of layout snap_base
-(``6_final.v``, built by the flow at commit fb4180f from RTL e61e908) with
+The memory BIST was run on the final netlist of the release layout final-11
+(``6_final.v``, RTL e61e908, flow at commit d60d2de) with
 ``scripts/mbist_netlist.sh``, the script behind ``make check-mbist``, and the
-simulator that ``tools/flow.mk`` names. The testbench and scripts were those
-of commit 2f7b870. All six runs passed. The tables below were written from
-the run logs by
+simulator that ``tools/flow.mk`` names, in a work folder of its own given as
+``CHECK_WORK``. The testbench and scripts were those of commit eac0524. All
+six runs passed. The tables below were written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
 them is the following.
@@ -15,6 +15,24 @@ them is the following.
 .. include:: mbist_final_tables.rst
    :start-after: .. begin run
    :end-before: .. end run
+
+The earlier record ran the same six runs on layout snap_base, whose gap
+through macro rows 2 and 3 was 40 um wide. The two netlists differ, since
+the placement sets their buffers and scan order. The results on both are
+given in the following table.
+
+===============================  ==================  ==================
+Figure                           snap_base           final-11
+===============================  ==================  ==================
+Runs passed                      6 of 6              6 of 6
+Full run, both algorithms        7,191 cycles        7,191 cycles
+Go/no-go run                     574 cycles          574 cycles
+Results equal to prediction      16 of 16            16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC              0x7FEC
+===============================  ==================  ==================
+
+Every length, status and result read through the TAP is the same on both
+netlists, as the function of the BIST does not depend on the layout.
 
 1. Set-up
 =========
@@ -117,25 +135,22 @@ The log of the go/no-go run contains these lines:
 The time to DONE includes the TAP accesses and the status polls at 20 MHz,
 so the cycle count is the measure of a run's length.
 
-6. Changes to the check
-=======================
+6. Bad inputs
+=============
 
-Before this run the bench printed neither the length of a run in cycles nor
-the expected results unless they differed. It now prints both for every run
-and fails on a length that is not the predicted one, and
-``scripts/mbist_netlist.sh`` passes a run only when its length line is
-present. The go/no-go prediction now follows the four reads issued behind
-the first failure instead of setting the count to 1.
-
-The new length check has its own bad input in ``tests/checks/bad_inputs.sh``.
+The check's two bad inputs change the RTL, so they run on the RTL and do not
+depend on the layout. Both were run again with the scripts of commit
+eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
+must. ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
+count at 254, and the run ``faults_all`` then failed with
+``MBIST error: sv2 result: ... count 254, expected ... count 255``.
 ``tests/cases/checks/mbist_netlist_flush.sed`` lengthens the collars' drain
-by one cycle in a copy of the RTL, and the run ``clean_model`` then fails
-with ``MBIST error: length 7192 cycles in 1 periods of sym_ready low, 7191
-cycles in 1 period expected``. The earlier bad input, a fail count that stops
-at 254, still fails on SV2's result. ``tests/checks/bad_inputs.sh`` on the
-same layout reported ``bad_inputs: 0 of 7 checks did not fail as they
-must``. ``scripts/mbist_report.py`` was also seen to fail on a copy of the
-logs with one length raised by a cycle and on a copy with one log removed.
+by one cycle, and the run ``clean_model`` then failed with ``MBIST error:
+length 7192 cycles in 1 periods of sym_ready low, 7191 cycles in 1 period
+expected``. ``scripts/mbist_report.py`` failed, as it must, on a copy of the
+final-11 logs with the checkerboard run's length raised by one cycle
+(``1 runs did not pass``) and on a copy with the log of ``march_masked``
+removed.
 
 7. What this run leaves out
 ===========================
