@@ -3,12 +3,16 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on layout snap_base, a copy of the routed layout
-that the flow built at commit fb4180f (RTL e61e908). The run was
-``signoff run signoff/weardec.toml --only power,ir -D build=/var/cache/weardec/snap_base``
-at commit 15d1b3d, and it passed both checks (power 5 of 5 items, ir 2 of 2).
-Every table and picture below was written from that run folder by
-``make ir-report SIGNOFF_DIR=DIR LAYOUT=NAME``, which runs
+``power`` and ``ir`` checks on the release layout final-11 (RTL e61e908,
+flow at commit d60d2de, with the 80 um gap through macro rows 2 and 3). The
+run was a whole sign-off run with ``--record`` on a copy of final-11's build
+folder, written to the folder ``signoff_record``. It passed both checks
+(power 5 of 5 items, ir 2 of 2). Its verdict was SIGNOFF FAIL, on one item of
+the crossings check, and no check that bears on power or drop failed. With
+the configuration of commit 417ab14, ``signoff run --only crossings`` on the
+same layout passed 14 of 14 items. Every table and picture below was
+written from that run folder by
+``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-11 COMMIT=d60d2de``, which runs
 ``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
 into ``runs/ir_report_tables.rst`` and included here, and the run that made
 them is the following.
@@ -17,9 +21,36 @@ them is the following.
    :start-after: .. begin run
    :end-before: .. end run
 
-A new layout is recorded by running the sign-off checks on it and then
-``make ir-report`` with its run folder and name. The figures quoted in the
-text are those of snap_base.
+``scripts/ir_report.py`` failed on this run. One VDD via stack from the
+Metal1 rails to Metal5 exceeds the technology LEF's average DC current
+density for Via1 to Via4 at 1.25 times the current, when that limit is read
+per square micron of cut area (section 5). The tables and maps were still
+written, and every other figure is within its limit. The script printed the
+following lines:
+
+.. code-block:: text
+
+   ir_report: FAIL: VDD: Via1 at 0.421 mA/um2 is over its 0.4 mA/um2
+   ir_report: FAIL: VDD: Via2 at 0.421 mA/um2 is over its 0.4 mA/um2
+   ir_report: FAIL: VDD: Via3 at 0.421 mA/um2 is over its 0.4 mA/um2
+   ir_report: FAIL: VDD: Via4 at 0.421 mA/um2 is over its 0.4 mA/um2
+   ir_report: 4 failures
+
+The figures of the earlier record on layout snap_base (40 um gap, sign-off
+run ``signoff_ir`` at commit 15d1b3d) and of this one are given in the
+following table.
+
+====================================  =================  =================
+Figure                                snap_base          final-11
+====================================  =================  =================
+Power in the window                   56.58 mW           55.86 mW
+Clock tree                            10.16 mW           9.35 mW
+ACS array, registers and logic        14.71 mW (26.0%)   14.83 mW (26.5%)
+Worst drop VDD / VSS                  5.60 / 5.42 mV     5.21 / 5.98 mV
+At 1.25 times the power, VDD / VSS    0.583% / 0.565%    0.543% / 0.623%
+Worst Via1 to Via4 stack, VDD / VSS   85.8% / 89.8%      105.3% / 88.4%
+``scripts/ir_report.py``              pass               fail (VDD stack)
+====================================  =================  =================
 
 1. Workload
 ===========
@@ -70,7 +101,7 @@ octets.
 
 Sign-off computes the power with OpenROAD on its own export of the final
 netlist, with the parasitics it extracts itself (``typ_1p20V_25C.spef``) and
-an activity for every pin (100% of 195,113 pins annotated). ``[power]`` names
+an activity for every pin (100% of 195,296 pins annotated). ``[power]`` names
 no corner, so the power is taken at the typical corner, 1.2 V and 25 C, in
 mode ``func``. Sign-off writes the power of each instance
 (``power/instances.tsv``) and its clock and sequential groups
@@ -143,14 +174,19 @@ worst pin.
    :width: 640
    :alt: static drop on VSS over the die
 
-The worst drop lies at mid height of the die, east of the eastern pair of
-supply pins. That is the point farthest from every pin, because current
+The worst VDD drop lies at mid height of the die, east of the eastern pair
+of supply pins. That is the point farthest from every pin, because current
 enters only at the north and south edges. The ACS array sits at the same
 place, and its cells draw a quarter of the power, so the mean drop over the
-array is more than a millivolt above the die's mean. On
-snap_base the worst drop is 5.60 mV on VDD and 5.42 mV on VSS, or 7.00 mV
-(0.58%) and 6.78 mV (0.57%) at 1.25 times the power, well under the 24 mV
-limit.
+array is more than a millivolt above the die's mean. The worst VSS drop lies
+in the lowest row of channel N east of SV3, directly above FB0's 10 um back
+keep-out (y 896 um). Along that row the drop rises from 5.3 mV at the east
+edge to 5.98 mV at SV3's east end (x 1,665 um), about 1.5 mV above the rows
+just north of it, which shows as a narrow strip on the map. On snap_base the
+VSS drop peaked in the ACS array like VDD's. The strip's cause was not
+analysed further. On final-11 the worst drop is 5.21 mV on VDD and 5.98 mV
+on VSS, or 6.51 mV (0.543%) and 7.47 mV (0.623%) at 1.25 times the power,
+well under the 24 mV limit.
 
 5. Current density
 ==================
@@ -189,20 +225,28 @@ The same figures for VSS are given in the following table.
    :start-after: .. begin density-vss
    :end-before: .. end density-vss
 
-Every layer is within its limit at 1.25 times the current. The closest is the
-via stack from the Metal1 rails up to Metal5, five cuts of 0.19 um at each
-level, which reaches 86% of the Via1 to Via4 limit on VDD and 90% on VSS on
-snap_base when the limit is read per square micron, and 3% when it is read
-per cut. Its worst stacks stand inside the frame of the ACS array. The
-unmatched Metal1 segments carry less current than the worst matched one and
-are within the limit even at the narrowest width.
+Every layer but the VDD via stacks from the Metal1 rails to Metal5 is within
+its limit at 1.25 times the current. These stacks have five cuts of 0.19 um
+at each level. Of the 3,966 VDD stacks, the one at (1654.4, 1149.1) um,
+inside the frame of the ACS array, carries 0.0608 mA, which is 84% of the
+Via1 to Via4 limit at the simulated power and 105.3% at 1.25 times it, when
+the limit is read per square micron of cut. Read per cut, it is 3.8%. The
+next stack on the same row, at (1730.0, 1149.1) um, reaches 86.2%, and no
+VSS stack exceeds 88.4%. On snap_base the worst stacks reached 85.8% on VDD
+and 90% on VSS. The unmatched Metal1 segments carry less current than the
+worst matched one and are within the limit even at the narrowest width.
+
+The miss rests on one stack and on the reading of the cut-layer limit, and
+it is open. More cuts in the rail stacks over the ACS array, which the grid
+script sets, would clear it, and a via rule of the kit given per cut would
+settle it. Neither was tried for this record. The drop is not affected.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On snap_base all three failed as they must:
+with its own message. On final-11 all three failed as they must:
 
 .. code-block:: text
 
@@ -220,9 +264,8 @@ with its own message. On snap_base all three failed as they must:
   on the kit's Liberty and LEF views of the SRAMs. The drop inside a macro is
   not computed, so the macro share is an estimate.
 - The activity comes from a simulation without cell delays, so glitch power
-  is left out. The bench was read from the working tree, and the window,
-  cycle count and payload rate of its workload run equal those recorded in
-  ``runs/signoff.csv``.
+  is left out. The workload's cycle count and payload rate (76,605 cycles,
+  56.49 M steps/s) are those that the same run recorded.
 - The drop is static. No dynamic or vector-based drop was computed, and the
   drop of the chip's ring up to the six supply pins is not part of this
   figure.
@@ -230,4 +273,10 @@ with its own message. On snap_base all three failed as they must:
   only. The LEF gives no RMS or peak limits, and signal nets were not
   checked.
 - The cut-layer limits are read per square micron of cut area, as the LEF
-  format states them. The kit's own rule document was not consulted.
+  format states them. The kit's layout rule document was not read, because
+  no tool on this machine extracts its text, so the per-cut reading is not
+  confirmed either way.
+- The drop assumes that the chip reaches all six pin shapes of each rail.
+  The VSS pins lie behind VDD's edge straps on both edges
+  (``doc/integration.rst`` section 5), and a connection elsewhere on the
+  straps was not modelled.
