@@ -6,42 +6,112 @@ Wear-DEC header and payload decoder: integration
 ========
 
 Wear-DEC is delivered as one hard block named ``weardec`` for IHP SG13G2,
-placed and routed flat with its ten SRAM macros. Signal routing uses Metal1
-to Metal5. The supply grid uses Metal5, TopMetal1 and TopMetal2, and the block
-is supplied only through its TopMetal2 pins. The hand-off views are built by
-``make views`` in ``build/views`` and are given in the following table.
+placed and routed flat with its ten SRAM macros. The outline is 2,286.0 x
+1,524.0 um with its origin at (0, 0). Signals are routed on Metal2 to Metal5,
+and Metal1 holds only the cells and their rails. The supply grid uses the
+Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
+through its TopMetal2 pins.
 
-============  ==============================  ==================================================
-View          Files                           Content
-============  ==============================  ==================================================
-GDS           ``weardec.gds``                 routed layout with the macros and fill cells, top
-                                              cell ``weardec``
-LEF           ``weardec.lef``                 abstract with signal pins, TopMetal2 supply pins
-                                              and obstructions on Metal1 to TopMetal2
-Liberty       ``weardec_slow.lib``,           functional mode timing with the clock pins'
-              ``weardec_typ.lib``,            insertion delays, at the slow, typical and fast
-              ``weardec_fast.lib``            corners
-Netlist       ``weardec.v``                   scan-inserted final netlist
-Netlist       ``weardec_pg.v``                the same with VDD, VSS and decap cells, for LVS
-SPEF          ``weardec_slow.spef``,          extracted parasitics at each corner
+The release layout is final-11 (RTL e61e908, flow at commit d60d2de). Unless
+a figure names another source, it comes from the whole sign-off run
+``signoff_record`` on that layout or from the views built from it. That run
+passed every check it ran but one item of the crossings check, where a scan
+chain ends on a BIST status flag that the configuration of the time did not
+cover. With the configuration of commit 417ab14, ``signoff run --only
+crossings`` on final-11 passed 14 of 14 items (run ``signoff_crossings``). A
+whole sign-off run on final-11 with that configuration is still to pass
+(section 8).
+
+The hand-off views are built by ``make views`` in ``build/views``. The target
+copies the GDS of the flow's finishing step (``make final``), extracts the
+SPEF, writes the SDC and then the timing models, the abstract and the
+netlists, as given in the following table.
+
+============  ==============================  ===================================  ==========================================
+View          Files                           Written by                           Content
+============  ==============================  ===================================  ==========================================
+GDS           ``weardec.gds``                 copy of the flow's ``6_final.gds``   routed layout with the macros and fill
+                                                                                   cells, top cell ``weardec``
+LEF           ``weardec.lef``                 ``tools/views.tcl``, slow session    abstract with signal pins, TopMetal2
+                                                                                   supply pins and obstructions on Metal1
+                                                                                   to TopMetal2
+Liberty       ``weardec_slow.lib``,           ``tools/views.tcl``, one session a   functional mode timing with the clock
+              ``weardec_typ.lib``,            corner                               pins' insertion delays, at the slow,
+              ``weardec_fast.lib``                                                 typical and fast corners
+Netlist       ``weardec.v``                   ``tools/views.tcl``, slow session    scan-inserted final netlist
+Netlist       ``weardec_pg.v``                ``tools/views.tcl``, slow session    the same with the VDD and VSS ports and
+                                                                                   connections, for LVS
+SPEF          ``weardec_slow.spef``,          ``scripts/extract_parasitics.tcl``   extracted parasitics at each corner
               ``weardec_typ.spef``,
               ``weardec_fast.spef``
-SDC           ``weardec_func.sdc``,           self-contained constraints for each mode, with
-              ``weardec_scan_shift.sdc``,     the propagated clock tree and the reason of each
-              ``weardec_scan_capture.sdc``,   exception
+SDC           ``weardec_func.sdc``,           ``scripts/write_view_sdc.tcl``       self-contained constraints for each
+              ``weardec_scan_shift.sdc``,                                          mode, with the propagated clock tree and
+              ``weardec_scan_capture.sdc``,                                        the reason of each exception
               ``weardec_mbist.sdc``
-============  ==============================  ==================================================
+============  ==============================  ===================================  ==========================================
 
 The Liberty views cover the functional mode only. The scan and memory BIST
 modes are timed from the netlist, the SPEF and their own SDC. The typical
 SPEF is extracted with the flow's OpenRCX rules for the kit, and the slow and
 fast SPEF have 12% more and 12% less wire capacitance at the same resistance,
-as the sign-off extracts them. ``make views``
-needs the report of a sign-off run on the same layout (``SIGNOFF_REPORT``,
-by default that of ``make signoff``), because it reads the views back and
-compares their slack in every mode with it.
+as the sign-off extracts them. ``make views`` needs the report of a sign-off
+run on the same layout (``SIGNOFF_REPORT``, by default that of
+``make signoff``), because it reads every view back in fresh sessions and
+compares the slack of each mode and corner with the report.
 
-2. Clocks
+On final-11, ``make views`` was run on a copy of the build folder
+(``views_release``) against ``signoff_record``. Every view was read back, the
+slack of all four modes at all three corners lay within 1 ps of the sign-off
+run's, and the read-back failed as it must on an abstract with ``tdo``
+removed.
+
+2. Pins
+=======
+
+The block has 219 signal pins and the two supply pins. Every signal pin lies
+on the outline, with a 0.72 x 0.20 um shape whose long side points into the
+block. The pins of each edge are spread evenly over one span, in the order of
+``flow/pins.tcl``, as given in the following table. The counts and spans
+were read from the PINS section of final-11's DEF, and the LEF holds every
+pin with its exact shape.
+
+=====  =====  ===  ===  =======  =====================  ==========
+Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
+=====  =====  ===  ===  =======  =====================  ==========
+West   32     16   16   Metal3   y 286.02 to 611.52     10.50
+East   41     1    40   Metal3   y 280.56 to 616.56     8.40
+North  107    65   42   Metal2   x 1634.88 to 2245.44   5.76
+South  39     22   17   Metal2   x 2022.72 to 2259.84   6.24
+=====  =====  ===  ===  =======  =====================  ==========
+
+The west edge runs from the south with ``sym_valid`` first and holds ``clk``
+at y 443.52 um and ``rst_n`` at y 454.02 um. The north edge starts with
+``s_axil_aclk`` at x 1634.88 um, and the south edge with ``tck`` at
+x 2022.72 um.
+
+The ports of each edge and their budgets from ``constraints/weardec.sdc`` are
+given in the following table. A budget is the input or output delay outside
+the block that the block accepts at its pins, counted from the mean clock
+arrival at the block's port registers.
+
+=====  =====================================================  ===============  ==========
+Edge   Ports                                                  Clock            Budget
+=====  =====================================================  ===============  ==========
+West   soft-symbol input, reconfiguration output, ``clk``,    ``clk``          3.5 ns
+       ``rst_n``
+East   AXI4-Stream master                                     ``clk``          3.9 ns
+North  AXI4-Lite slave, ``s_axil_aclk``, ``s_axil_aresetn``   ``s_axil_aclk``  8.7 ns
+South  ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,        ``tck``          20 ns
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  =====================================================  ===============  ==========
+
+The Liberty views carry the resulting pin timing, so the chip times the
+block's pins from its Liberty view and its own clock latency. The resets,
+``scan_in`` and ``scan_out`` are bounded to one ``clk`` period outside test
+mode. In both scan modes every pin is timed against ``tck`` with 20 ns of
+delay outside the block.
+
+3. Clocks
 =========
 
 The chip must supply the clocks given in the following table.
@@ -55,43 +125,277 @@ Clock            Period      Requirement
 ``tck``          50 ns       asynchronous test clock, also the scan clock
 ===============  ==========  ==============================================
 
-The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous. The
-skew between the two clock pins, as the chip's clock tree delivers them, is
-covered by the inter-clock uncertainty in the block's constraints and must not
-exceed 0.15 ns. The constraints add it to the clock uncertainty between the two
-clocks, which is then 0.41 ns for setup and 0.20 ns for hold. The chip-level tree must be balanced to the block's pin latency
-given in the Liberty views.
+The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
+clock, and the jitter of the chip's sources must fit in these. The
+insertion delay from each clock pin to the block's registers is given in the
+following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the Liberty views of final-11 at a rising input edge of zero
+transition. The last column is the sign-off run's mean arrival at the port
+registers (``signoff_record``), which counts from the SDC's driving cell.
 
-3. Resets
+===============  ======  ==========  ==========  ====================
+Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
+===============  ======  ==========  ==========  ====================
+``clk``          slow    1.858       2.150       2.132
+``clk``          typ     1.187       1.383       1.359
+``clk``          fast    0.811       0.945       0.919
+``s_axil_aclk``  slow    2.045       2.066       2.107
+``s_axil_aclk``  typ     1.294       1.317       1.337
+``s_axil_aclk``  fast    0.877       0.899       0.906
+``tck``          slow    2.104       2.137       2.171
+``tck``          typ     1.332       1.359       1.375
+``tck``          fast    0.906       0.931       0.934
+===============  ======  ==========  ==========  ====================
+
+The delays grow with the transition at the pin, by about 0.09 ns at the slow
+corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
+falling edge of ``tck``, has arcs of its own, 2.103 to 2.109 ns at the slow
+corner. In both scan modes ``tck`` reaches every scan flop through the test
+clock multiplexers, with a mean arrival of 2.281 ns at the slow corner,
+1.439 ns at the typical and 0.972 ns at the fast one (``signoff_record``).
+
+The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
+The chip must balance its tree to each pin's latency in the Liberty views and
+deliver the two pins with a skew of at most 0.15 ns. That skew is added in
+the block's constraints to the uncertainty between the two clocks, which is
+then 0.41 ns for setup and 0.20 ns for hold. The difference between the two
+clocks' trees inside the block is part of the block's own timing and needs no
+allowance. ``tck`` has no phase relation to the other two.
+
+4. Resets
 =========
 
-``rst_n``, ``s_axil_aresetn`` and ``trst_n`` are active low and may be
-asserted at any time. ``rst_n`` and ``s_axil_aresetn`` must stay low for at
-least three cycles of their own clocks, with the clock running, because both
-are synchronized on assertion and on release. ``trst_n`` acts on the TAP at
-once. The tester must hold ``tms`` high while it releases ``trst_n``.
+Each clock domain has its own active-low reset, as given in the following
+table with the outcome of each reset alone (``doc/plan.rst`` section 5.2).
+A reset may be asserted at any time, and no port accepts a transfer while the
+logic behind it is in reset.
+
+==================  ===============  ============================================  ============================================
+Reset               Clock            During reset                                  After release
+==================  ===============  ============================================  ============================================
+``rst_n``           ``clk``          ``sym_ready``, ``cfg_valid`` and              the frame in progress is lost, registers
+                                     ``m_axis_tvalid`` low, other ``cfg_*`` and    keep their values, a running BIST has ended
+                                     ``m_axis_*`` outputs 0, pipelines, FIFOs,
+                                     counters, LAST_PHR and the BIST cleared
+``s_axil_aresetn``  ``s_axil_aclk``  AXI4-Lite ready and valid outputs and         registers at their defaults, counters and
+                                     ``s_axil_irq`` low, core events not recorded  LAST_PHR of the core kept, no command made
+``trst_n``          ``tck``          TAP in Test-Logic-Reset with IDCODE,          BIST aborted with ``aborted`` set, results
+                                     ``tdo`` low, a running BIST aborted           still readable
+==================  ===============  ============================================  ============================================
+
+``rst_n`` and ``s_axil_aresetn`` pass two-flop synchronizers on both edges,
+so the reset inside the block follows the pin two rising edges of its own
+clock later. Each must be held low for at least three cycles of its own
+clock, with that clock running, so that the ports behind it are quiet before
+release. ``trst_n`` acts on the TAP at once, and the tester must hold ``tms``
+high while it releases ``trst_n``.
 
 The AXI4-Stream link shares ``rst_n`` with the MAC's receiver. A frame cut by
 a core reset is then dropped by both sides and never joined to the next one.
 
-4. Supply
+In ``test_mode`` the two synchronizers are bypassed, and ``rst_n`` and
+``s_axil_aresetn`` reach their flip-flops directly (section 7).
+
+5. Supply
 =========
 
-Each rail (VDD and VSS) has six pins on TopMetal2, three on the north edge and
-three on the south edge. The chip's TopMetal2 ring must reach all twelve. The
-static IR drop inside the block is budgeted at 1.6% of 1.2 V at the simulated
-power-virus power, which is 2% at 1.25 times that power. The chip-level drop
-from the pads to the ring adds to it.
+Each rail has six pins on TopMetal2, three on the north edge and three on the
+south edge, on the block's 10 um wide edge straps. Every pin is 30 x 10 um.
+The pins of final-11's DEF are given in the following table, with the centre
+of each pin along the edge and its extent across it.
 
-5. Test
+====  =====  ==============================  ==================
+Rail  Edge   Pin centres, x (um)             y (um)
+====  =====  ==============================  ==================
+VDD   north  381.12, 1142.88, 1905.12        1496.00 to 1506.00
+VSS   north  381.12, 1142.88, 1905.12        1484.00 to 1494.00
+VSS   south  381.12, 1142.88, 1905.12        19.34 to 29.34
+VDD   south  381.12, 1142.88, 1905.12        7.34 to 17.34
+====  =====  ==============================  ==================
+
+On both edges the VDD strap lies outside the VSS strap, so every VSS pin lies
+behind VDD's strap, which runs from x 65.66 to 2260.26 um. The chip's ring
+cannot reach a VSS pin on TopMetal2 without crossing VDD, and the abstract
+obstructs TopMetal1 below. On TopMetal2, VSS is open from outside only at
+the two ends of each VSS strap (x 27.86 and 2222.46 um), along the strap's
+own height. These ends are no pins, the abstract obstructs them too, and the
+drop analysis below does not feed VSS there. The VSS connection has to be
+agreed before the chip's ring is drawn.
+
+The power of the block is given in the following table, at the typical
+corner (1.2 V, 25 C). The workload is the power-virus window of the bench
+(``runs/ir_report.rst``), from the sign-off run ``signoff_record``. The idle
+block was measured on the final-11 views with
+``VIEWS=build/views openroad -exit scripts/idle_power.tcl``, with the three
+clocks running, every other input static and the resets released. That analysis is vectorless, so it passes each clock through its
+clock gate as if the gate were open, which makes the idle figure an upper
+bound.
+
+======================  ==========  ===========  ===========  ==========  ===========
+Case                    Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
+                                    (mW)         (mW)                     rail (mA)
+======================  ==========  ===========  ===========  ==========  ===========
+Workload                55.86       9.35         24.20        11.71       46.5
+Idle, clocks only       23.31       7.10         16.20        0.002       19.4
+======================  ==========  ===========  ===========  ==========  ===========
+
+The idle block draws 15.54 mW at the slow corner and 28.42 mW at the fast
+corner by the same script. Its SRAMs draw only leakage, because their enables
+are low. The workload was not analysed at corners other than the typical one.
+
+The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
+workload power, for the whole path from the pads to the cells. The block's
+own drop, with ideal sources at its twelve pin shapes, and the share that
+remains for the chip's ring and pads are given in the following table
+(``signoff_record``, ``runs/ir_report.rst``). Static drop scales with
+current, and the drops of the block and of the chip add.
+
+====  ===============  =================  ==============================
+Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
+====  ===============  =================  ==============================
+VDD   5.21 mV          6.51 mV (0.543%)   17.49 mV (1.457%)
+VSS   5.98 mV          7.47 mV (0.623%)   16.53 mV (1.377%)
+====  ===============  =================  ==============================
+
+The chip's drop from the pads to the six pins of each rail must therefore
+stay under 17.49 mV on VDD and 16.53 mV on VSS with the block drawing 1.25
+times its workload current (58.2 mA per rail).
+
+6. Routing over the block and keep-out
+======================================
+
+The block uses every metal layer. Its signals take Metal2 to Metal5, its
+grid takes the Metal1 rails, Metal5 straps over the SRAMs' supply pins and
+TopMetal1 and TopMetal2 straps over the whole core, and its supply pins lie
+on TopMetal2. The abstract obstructs Metal1 to TopMetal2 over the whole
+outline, so the chip can route no wire over the block.
+
+The block needs no keep-out outside its outline. Its cells lie inside the
+core, which runs from (15.36, 11.34) to (2270.88, 1512.00) um, and every
+shape of the block lies inside the outline. The chip must leave routing room
+on Metal3 in front of the west and east pin spans and on Metal2 in front of
+the north and south spans (section 2), and room on TopMetal2 for its ring
+to reach the supply pins (section 5). The width of the chip's own halo
+around the block is the chip's choice, and no chip-level placement was made.
+
+7. Test
 =======
 
-In ``test_mode`` every scan flop is clocked by ``tck`` through the test clock
-multiplexers, and the reset synchronizers are bypassed, so ``rst_n`` and
-``s_axil_aresetn`` act directly. ``test_mode`` must be static while clocks
-run. The block has 16 scan chains from ``scan_in`` to ``scan_out``. The TAP's
-own flip-flops are not in a chain.
+7.1 Scan
+--------
 
-The memory BIST is run through the TAP (``doc/interface.rst`` section 5). It
-waits until the decoder has no frame, so the MAC must take every frame on the
-stream, or the core must be reset, before a BIST can start.
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
+without inversion. The chains of final-11, traced through its final netlist
+by ``scripts/scan_flush.sh`` (a flush through every chain, which passed on
+every chain), are given in the following table.
+
+=======  =======================================  ==========  ==================
+Chains   Ports                                    Flip-flops  Domain in function
+=======  =======================================  ==========  ==================
+0 to 13  ``scan_in[0:13]``, ``scan_out[0:13]``    509 each    ``clk``
+14       ``scan_in[14]``, ``scan_out[14]``        500         ``clk``
+15       ``scan_in[15]``, ``scan_out[15]``        59          ``s_axil_aclk``
+=======  =======================================  ==========  ==================
+
+The chains hold all 7,685 scan flip-flops. The TAP's own flip-flops are not in
+a chain, and no chain ends on a synchronizer's first stage
+(``scripts/check_floorplan.tcl`` on final-11's placed layout). The rules for
+the test pins are the following:
+
+- ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
+  scan flop through the test clock multiplexers and bypasses the reset
+  synchronizers. At 0 the block is in function or memory BIST.
+- ``scan_en`` is 1 to shift and 0 to capture. It also drives the test enable
+  of every clock gate. It must be 0 whenever ``test_mode`` is 0, because the
+  block is timed in function and BIST with ``scan_en`` at 0.
+- Scan capture is a stuck-at capture on ``tck``. The at-speed test of the
+  block is the memory BIST.
+- ``rst_n`` and ``s_axil_aresetn`` act directly in ``test_mode`` and must be
+  held high while the chains shift. ``trst_n`` may stay low, since the TAP is
+  not in a chain.
+- In both scan modes every pin is timed against ``tck`` (50 ns) with 20 ns
+  of delay outside the block.
+
+7.2 TAP
+-------
+
+The TAP follows IEEE Std 1149.1 with a 4-bit instruction register, which
+captures 0001b, and has no boundary-scan register. Its instructions are given
+in the following table (``doc/interface.rst`` section 5). Every code not
+listed selects BYPASS, and Test-Logic-Reset selects IDCODE. Data registers
+shift least significant bit first, and ``tdo`` changes on the falling edge of
+``tck`` and reads 0 when not shifting.
+
+======  ===============  ======  ================================================
+Code    Instruction      Bits    Data register
+======  ===============  ======  ================================================
+0001b   IDCODE           32      0x15744001
+1000b   BIST_CTRL        16      algorithms, memory mask, go/no-go, start, stop
+1001b   BIST_STATUS      16      requested, running, done, fail, aborted, failed
+                                 memories
+1010b   BIST_SELECT      4       memory index for BIST_RESULT
+1011b   BIST_RESULT      82      address, port, data and fail count of the first
+                                 failure of the selected memory
+1111b   BYPASS           1       captures 0
+======  ===============  ======  ================================================
+
+7.3 Memory BIST
+---------------
+
+The memory BIST runs at ``clk`` speed, so ``clk`` must run, and it is driven
+through the TAP alone with ``test_mode`` at 0. A test is run and read in
+these steps:
+
+1. Move the TAP to Run-Test/Idle and read IDCODE.
+2. Write BIST_CTRL with the algorithms (March C-, checkerboard or both), the
+   memory mask, GO_NO_GO and START.
+3. Poll BIST_STATUS until DONE is set. FAIL and the FAILED bits give the
+   verdict.
+4. For each memory of interest, write its index to BIST_SELECT and read
+   BIST_RESULT.
+
+The BIST is granted only when the decoder holds no frame, so the MAC must
+take every frame on the stream, or the core must be reset, before a BIST can
+start. Once a start is requested, ``sym_ready`` goes low as soon as the
+input stage is idle and stays low until the BIST ends. A test of both
+algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
+is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
+With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
+final-11's final netlist with faults in every memory, and every result read
+through the TAP equalled its prediction (``runs/mbist_final.rst``). A core
+reset or ``trst_n`` ends a running BIST.
+
+8. Not checked
+==============
+
+The following points were not checked, each for the reason given:
+
+- No whole sign-off run with the current configuration has yet passed on
+  final-11. ``signoff_record`` failed one crossings item, which passed alone
+  with the configuration of commit 417ab14.
+- Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
+  netlist in this project. Block LVS passed in ``signoff_record`` on the GDS
+  against the sign-off's own netlist, with the SRAMs as black boxes, and the
+  read-back only compares the pins of ``weardec_pg.v`` with the LEF.
+- The Liberty model's arcs were not compared with flat timing, because no
+  chip netlist exists to time flat. The read-back times the netlist, SPEF and
+  SDC views, not the model. The model leaves out exceptions written with
+  ``-through`` or ``-to``, so the paths from ``trst_n`` to ``tdo`` and into
+  ``scan_out`` are modelled tighter than the constraints time them.
+- The abstract obstructs TopMetal2 over the whole block, the supply pins
+  included. Whether the chip's router connects the ring to pins under that
+  obstruction was not tried, and the VSS pins lie behind the VDD straps
+  (section 5).
+- Density rules were not checked. The sign-off DRC leaves them out, and the
+  kit's density check was not run on the block.
+- The kit's extra DRC rules had not finished on final-11 when this was
+  written.
+- Drop is static only. The specification's limit is a static one, and no
+  dynamic or vector-based drop was computed.
+- The IR record's current density check fails on one VDD via stack in the
+  ACS array, at 105.3% of the technology LEF's Via1 to Via4 limit at 1.25
+  times the workload current when read per square micron of cut, and 3.8%
+  when read per cut (``runs/ir_report.rst``). It is open.
+- The idle power is vectorless, with every clock gate taken as open. No
+  simulation of an idle block was made.
+- Power and drop were computed at the typical corner only.
