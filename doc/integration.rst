@@ -17,10 +17,9 @@ a figure names another source, it comes from the whole sign-off run
 ``signoff_record`` on that layout or from the views built from it. That run
 passed every check it ran but one item of the crossings check, where a scan
 chain ends on a BIST status flag that the configuration of the time did not
-cover. With the configuration of commit 417ab14, ``signoff run --only
-crossings`` on final-11 passed 14 of 14 items (run ``signoff_crossings``). A
-whole sign-off run on final-11 with that configuration is still to pass
-(section 8).
+cover. With the configuration of commit 417ab14 the whole run ``weardec_4``
+on final-11 gave SIGNOFF PASS with 29 checks, and every figure it recorded
+equals that of ``signoff_record``.
 
 The hand-off views are built by ``make views`` in ``build/views``. The target
 copies the GDS of the flow's finishing step (``make final``), extracts the
@@ -370,9 +369,6 @@ reset or ``trst_n`` ends a running BIST.
 
 The following points were not checked, each for the reason given:
 
-- No whole sign-off run with the current configuration has yet passed on
-  final-11. ``signoff_record`` failed one crossings item, which passed alone
-  with the configuration of commit 417ab14.
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
   netlist in this project. Block LVS passed in ``signoff_record`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the

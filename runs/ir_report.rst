@@ -9,8 +9,8 @@ run was a whole sign-off run with ``--record`` on a copy of final-11's build
 folder, written to the folder ``signoff_record``. It passed both checks
 (power 5 of 5 items, ir 2 of 2). Its verdict was SIGNOFF FAIL, on one item of
 the crossings check, and no check that bears on power or drop failed. With
-the configuration of commit 417ab14, ``signoff run --only crossings`` on the
-same layout passed 14 of 14 items. Every table and picture below was
+the configuration of commit 417ab14, the whole run ``weardec_4`` on the same
+layout gave SIGNOFF PASS, with the same power and drop figures. Every table and picture below was
 written from that run folder by
 ``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-11 COMMIT=d60d2de``, which runs
 ``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
