@@ -20,7 +20,12 @@ set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 # No straps on Metal2 to Metal4, which are left to signal routing.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# TopMetal1 straps are 3.2 um wide, so that the via stack from each rail
+# holds seven cuts on every via layer. At 2.2 um (five cuts) the stack under
+# the busiest rails of the ACS array carried 105% of the LEF's Via1 to Via4
+# current limit, read per square micron of cut, at 1.25 times the
+# power-virus current.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
