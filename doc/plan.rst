@@ -795,29 +795,29 @@ and FB0 are closed to routing below Metal5. Both are narrower than two
 global-route cells (7.2 um each), and the global route had filled them past
 their capacity at the macros' corners. The gap holds no cells, but its rows
 carry the Metal1 rails, and the supply stacks from the rails to TopMetal1
-take seven tracks on each layer where a TopMetal1 strap crosses it.
+take eight tracks on each layer where a TopMetal1 strap crosses it.
 
 The gap's tracks at the height of CW0, and the nets that cross them on the
 release layout, are given in the following table. Capacity is the free
 tracks less the global route's reserve (20% on Metal2, 10% on Metal4).
 Tracks and nets are counted by ``scripts/gap_budget.py`` on layout
-final-11 (flow at commit d60d2de).
+final-12 (flow at commit 1e5e09d).
 
 =======  ======  ======  ========  ==============  =============  =====
 Layer    Tracks  Supply  Capacity  Global route    Detailed       Use
                  stacks            nets            route nets
 =======  ======  ======  ========  ==============  =============  =====
-Metal2   167     7       128       111             104            87%
-Metal4   167     7       144       117             124            81%
-Total    334     14      272       228             228            84%
+Metal2   167     8       127       109             94             86%
+Metal4   167     8       143       112             127            78%
+Total    334     16      270       221             221            82%
 =======  ======  ======  ========  ==============  =============  =====
 
 The crossing nets belong mostly to the memory BIST and the TAP (about 130,
 between the controller in channel S and the collars of SV0 to SV3) and to
-the payload Viterbi and its input (about 95). At 40 um the gap had 130 tracks
+the payload Viterbi and its input (about 85). At 40 um the gap had 130 tracks
 of capacity for 124 nets, so the global route after each repair ended one
 track over capacity at CW0's corner. At 80 um every global route of the flow
-ends with no overflow, and 16% of the gap's capacity stays free for later
+ends with no overflow, and 18% of the gap's capacity stays free for later
 repair and ECO routes. The wider gap moves SV3, CW0, CW1, FB0 and FB1 40 um
 east and leaves the outline and the macro orientations as they were.
 
@@ -825,12 +825,19 @@ east and leaves the outline and the macro orientations as they were.
 =========================
 
 The grid uses the Metal1 rails, Metal5, TopMetal1 and TopMetal2, and no
-Metal2 to Metal4 straps. TopMetal1 straps run north to south over the whole
-core and reach the rails through via stacks. TopMetal2 straps run east to
-west and tie the TopMetal1 straps together. A wide TopMetal2 strap pair runs
-along each of the north and south edges, and the block's only supply pins are
-six per rail on TopMetal2, three on each of these edges. Metal5 straps cross
-each SRAM's Metal4 supply pins.
+Metal2 to Metal4 straps. TopMetal1 straps, 3.2 um wide at a pitch of 75.6 um
+per rail, run north to south over the whole core and reach the rails through
+via stacks of eight cuts on each via layer. TopMetal2 straps run east to west
+and tie the TopMetal1 straps together. A wide TopMetal2 strap pair runs along
+each of the north and south edges, VDD outside VSS. Metal5 straps cross each
+SRAM's Metal4 supply pins.
+
+The block's only supply pins are six per rail on TopMetal2, three on each
+edge, and they alternate along the edge: VDD at 1/12, 5/12 and 9/12 of the
+width and VSS at 3/12, 7/12 and 11/12. Each pin is 30 um wide and runs from
+its strap to the die edge. VDD's strap is opened 50 um wide in front of each
+VSS pin, so the chip's TopMetal2 ring reaches every pin from outside the
+block without crossing the other rail.
 
 The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the power-virus
 power. Static drop scales with current, so the bar at the simulated power is

@@ -208,8 +208,10 @@ def main():
                 for shape_layer, a, b, width in special:
                     if not re.match(rf"via:via({number}_|\d_{number}_)", shape_layer):
                         continue
-                    if abs(a[1] - y) <= 2000 and x0 - 2000 < a[0] < x1 + 2000:
-                        blocked.update(t for t in tracks if abs(t - a[0]) <= 1500)
+                    # Cut array width from the via's name (viaA_B_WIDTH_HEIGHT_...)
+                    half = int(shape_layer.split("_")[2]) // 2 + 300
+                    if abs(a[1] - y) <= 2000 and x0 - half < a[0] < x1 + half:
+                        blocked.update(t for t in tracks if abs(t - a[0]) <= half)
                 free = len(tracks) - len(blocked)
                 derated = int(free * (1.0 - ADJUSTMENT[layer]))
                 if guides is None:
