@@ -2,12 +2,14 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout final-11
-(``6_final.v``, RTL e61e908, flow at commit d60d2de) with
+The memory BIST was run on the final netlist of the release layout final-12
+(``6_final.v``, RTL e61e908, flow at commit 1e5e09d, with 3.2 um TopMetal1
+straps and the supply pins at the die edge) with
 ``scripts/mbist_netlist.sh``, the script behind ``make check-mbist``, and the
 simulator that ``tools/flow.mk`` names, in a work folder of its own given as
-``CHECK_WORK``. The testbench and scripts were those of commit eac0524. All
-six runs passed. The tables below were written from the run logs by
+``CHECK_WORK``. The testbench and scripts were those of commit eac0524, which
+later commits left unchanged. All six runs passed. The tables below were
+written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
 them is the following.
@@ -16,14 +18,14 @@ them is the following.
    :start-after: .. begin run
    :end-before: .. end run
 
-The earlier record ran the same six runs on layout snap_base, whose gap
-through macro rows 2 and 3 was 40 um wide. The two netlists differ, since
-the placement sets their buffers and scan order. The results on both are
-given in the following table.
+The earlier record ran the same six runs on layout final-11. The two
+netlists differ in their buffers and sizing, which each layout sets, as the
+instance counts show. The results on both are given in the following table.
 
 ===============================  ==================  ==================
-Figure                           snap_base           final-11
+Figure                           final-11            final-12
 ===============================  ==================  ==================
+Instances in ``6_final.v``       55,080              55,636
 Runs passed                      6 of 6              6 of 6
 Full run, both algorithms        7,191 cycles        7,191 cycles
 Go/no-go run                     574 cycles          574 cycles
@@ -148,9 +150,9 @@ count at 254, and the run ``faults_all`` then failed with
 by one cycle, and the run ``clean_model`` then failed with ``MBIST error:
 length 7192 cycles in 1 periods of sym_ready low, 7191 cycles in 1 period
 expected``. ``scripts/mbist_report.py`` failed, as it must, on a copy of the
-final-11 logs with the checkerboard run's length raised by one cycle
+final-12 logs with the checkerboard run's length raised by one cycle
 (``1 runs did not pass``) and on a copy with the log of ``march_masked``
-removed.
+removed (``no log of run march_masked``).
 
 7. What this run leaves out
 ===========================
