@@ -10,7 +10,9 @@ gap is the only way north and south between the west edge and the east end
 of row 3, so every later repair or ECO route lands there. The runs below
 were made with ``make final`` from RTL e61e908. Figures marked flow are the
 layout flow's own estimates after the ECO stage. Sign-off figures come from
-whole runs ``weardec_3`` (final-9) and ``weardec_4`` (final-11).
+whole runs ``weardec_3`` (final-9) and ``weardec_4`` (final-11). The
+released layout final-12 adds the grid change of ``runs/grid.rst`` to
+final-11.
 
 1. Count
 ========
@@ -23,18 +25,24 @@ crossed a macro in either layout.
 
 .. code-block:: text
 
-   final-9, 40 um
+   final-9, 40 um (guides of the first global route)
    cut    layer   tracks supply   free derated routed    use
-   row 3  Metal2      83      7     76      60     57  95.0%
-   row 3  Metal4      83      7     76      68     63  92.6%
+   row 3  Metal2      83      6     77      61     57  93.4%
+   row 3  Metal4      83      6     77      69     63  91.3%
 
    final-11, 80 um
    row 3  Metal2     167      7    160     128    111  86.7%
    row 3  Metal4     167      7    160     144    117  81.2%
 
+   final-12, 80 um, 3.2 um TopMetal1 straps
+   row 3  Metal2     167      8    159     127    109  85.8%
+   row 3  Metal4     167      8    159     143    112  78.3%
+
 At 40 um the 124 crossing nets needed 138 tracks of capacity to keep 10%
 free, and the gap had 130. Removing the supply stacks would have added 12,
-which left no reserve, so the gap was widened. Of the 228 nets that cross
+which left no reserve, so the gap was widened. The final-11 figures were
+counted before the script read each stack's width from its via, and take
+one track less per stack. Of the 228 nets that cross
 the 80 um gap, about 130 belong to the memory BIST controller and the TAP
 (the links to the collars of SV0 to SV3) and about 95 to the payload
 Viterbi and its input. The wider gap draws nets that took the east end of
