@@ -3,16 +3,15 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout final-11 (RTL e61e908,
-flow at commit d60d2de, with the 80 um gap through macro rows 2 and 3). The
-run was a whole sign-off run with ``--record`` on a copy of final-11's build
-folder, written to the folder ``signoff_record``. It passed both checks
-(power 5 of 5 items, ir 2 of 2). Its verdict was SIGNOFF FAIL, on one item of
-the crossings check, and no check that bears on power or drop failed. With
-the configuration of commit 417ab14, the whole run ``weardec_4`` on the same
-layout gave SIGNOFF PASS, with the same power and drop figures. Every table and picture below was
-written from that run folder by
-``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-11 COMMIT=d60d2de``, which runs
+``power`` and ``ir`` checks on the release layout final-12 (RTL e61e908,
+flow at commit 1e5e09d). Its grid has 3.2 um TopMetal1 straps, so the via
+stack from each rail holds eight cuts on every via layer, and its supply pins
+alternate along the north and south edges and reach the die edge. The run
+was a whole sign-off run with ``--record`` on a copy of final-12's build
+folder, written to the folder ``weardec_5``. It gave SIGNOFF PASS with 29
+checks, among them power (5 of 5 items) and ir (2 of 2). Every table and
+picture below was written from that run folder by
+``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-12 COMMIT=1e5e09d``, which runs
 ``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
 into ``runs/ir_report_tables.rst`` and included here, and the run that made
 them is the following.
@@ -21,35 +20,27 @@ them is the following.
    :start-after: .. begin run
    :end-before: .. end run
 
-``scripts/ir_report.py`` failed on this run. One VDD via stack from the
-Metal1 rails to Metal5 exceeds the technology LEF's average DC current
-density for Via1 to Via4 at 1.25 times the current, when that limit is read
-per square micron of cut area (section 5). The tables and maps were still
-written, and every other figure is within its limit. The script printed the
-following lines:
+``scripts/ir_report.py`` passed on this run. On final-11 it had failed on
+one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
+carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
+current, read per square micron of cut. With eight cuts instead of five, the
+busiest stack of final-12 carries 65.7% of that limit (section 5).
 
-.. code-block:: text
-
-   ir_report: FAIL: VDD: Via1 at 0.421 mA/um2 is over its 0.4 mA/um2
-   ir_report: FAIL: VDD: Via2 at 0.421 mA/um2 is over its 0.4 mA/um2
-   ir_report: FAIL: VDD: Via3 at 0.421 mA/um2 is over its 0.4 mA/um2
-   ir_report: FAIL: VDD: Via4 at 0.421 mA/um2 is over its 0.4 mA/um2
-   ir_report: 4 failures
-
-The figures of the earlier record on layout snap_base (40 um gap, sign-off
-run ``signoff_ir`` at commit 15d1b3d) and of this one are given in the
+The figures of the earlier record on layout final-11 (flow at commit
+d60d2de, sign-off run ``signoff_record``) and of this one are given in the
 following table.
 
 ====================================  =================  =================
-Figure                                snap_base          final-11
+Figure                                final-11           final-12
 ====================================  =================  =================
-Power in the window                   56.58 mW           55.86 mW
-Clock tree                            10.16 mW           9.35 mW
-ACS array, registers and logic        14.71 mW (26.0%)   14.83 mW (26.5%)
-Worst drop VDD / VSS                  5.60 / 5.42 mV     5.21 / 5.98 mV
-At 1.25 times the power, VDD / VSS    0.583% / 0.565%    0.543% / 0.623%
-Worst Via1 to Via4 stack, VDD / VSS   85.8% / 89.8%      105.3% / 88.4%
-``scripts/ir_report.py``              pass               fail (VDD stack)
+Power in the window                   55.86 mW           56.22 mW
+Clock tree                            9.35 mW            9.75 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%
+Cuts per via layer in a rail stack    5                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%
+``scripts/ir_report.py``              fail (VDD stack)   pass
 ====================================  =================  =================
 
 1. Workload
@@ -101,7 +92,7 @@ octets.
 
 Sign-off computes the power with OpenROAD on its own export of the final
 netlist, with the parasitics it extracts itself (``typ_1p20V_25C.spef``) and
-an activity for every pin (100% of 195,296 pins annotated). ``[power]`` names
+an activity for every pin (100% of 196,453 pins annotated). ``[power]`` names
 no corner, so the power is taken at the typical corner, 1.2 V and 25 C, in
 mode ``func``. Sign-off writes the power of each instance
 (``power/instances.tsv``) and its clock and sequential groups
@@ -123,6 +114,11 @@ tracing the final netlist back from the registers' data, scan and reset
 inputs. The clock pin power of every register is part of its own group, not
 of the clock tree.
 
+The clock tree of final-12 has 65 fewer instances than that of final-11 but
+draws 0.40 mW more, because it holds more of the larger buffers (994
+``sg13g2_buf_4`` against 365, by the cells of sign-off's clock group). The
+other groups are within 0.1 mW of final-11's.
+
 The sign-off run's own groups are given in the following table.
 
 .. include:: ir_report_tables.rst
@@ -133,13 +129,24 @@ The sign-off run's own groups are given in the following table.
 ==============
 
 The IR check solves each rail with ideal sources at the block's six
-TopMetal2 pin shapes (three on the north edge and three on the south), with
-every instance drawing its power from section 3 as a static current and the
-kit's layer resistances. The limits file gives ``ir_drop_pct = 1.6``, which
-sign-off applies at the simulated power. Static drop scales linearly with
-current, so 1.6% at the simulated power is the specification's 2% (24 mV) at
-1.25 times that power. ``scripts/ir_report.py`` also scales the worst drop of
-each rail by 1.25 and fails at 2% of the supply or more.
+TopMetal2 pin shapes, with every instance drawing its power from section 3 as
+a static current and the kit's layer resistances. The pins alternate along
+each edge and run from their rail's edge strap to the die edge, as given in
+the following table (from the PINS section of final-12's DEF). Every pin is
+30 um wide.
+
+====  ==============================  ==================  ==================
+Rail  Pin centres, x (um)             South, y (um)       North, y (um)
+====  ==============================  ==================  ==================
+VDD   190.56, 952.80, 1714.56         0.00 to 17.34       1496.00 to 1524.00
+VSS   571.68, 1333.44, 2095.68        0.00 to 29.34       1484.00 to 1524.00
+====  ==============================  ==================  ==================
+
+The limits file gives ``ir_drop_pct = 1.6``, which sign-off applies at the
+simulated power. Static drop scales linearly with current, so 1.6% at the
+simulated power is the specification's 2% (24 mV) at 1.25 times that power.
+``scripts/ir_report.py`` also scales the worst drop of each rail by 1.25 and
+fails at 2% of the supply or more.
 
 The drop of each rail is given in the following table. The worst pin is the
 one that sign-off reports, and the ACS array columns cover the pins of the
@@ -174,19 +181,26 @@ worst pin.
    :width: 640
    :alt: static drop on VSS over the die
 
-The worst VDD drop lies at mid height of the die, east of the eastern pair
-of supply pins. That is the point farthest from every pin, because current
-enters only at the north and south edges. The ACS array sits at the same
-place, and its cells draw a quarter of the power, so the mean drop over the
-array is more than a millivolt above the die's mean. The worst VSS drop lies
-in the lowest row of channel N east of SV3, directly above FB0's 10 um back
-keep-out (y 896 um). Along that row the drop rises from 5.3 mV at the east
-edge to 5.98 mV at SV3's east end (x 1,665 um), about 1.5 mV above the rows
-just north of it, which shows as a narrow strip on the map. On snap_base the
-VSS drop peaked in the ACS array like VDD's. The strip's cause was not
-analysed further. On final-11 the worst drop is 5.21 mV on VDD and 5.98 mV
-on VSS, or 6.51 mV (0.543%) and 7.47 mV (0.623%) at 1.25 times the power,
-well under the 24 mV limit.
+The worst VDD drop lies at (2163.8, 907.4) um, east of the easternmost VDD
+pins (x 1714.56 um) and just above mid height. That is the region farthest
+from every VDD pin, because current enters only at the north and south
+edges. The ACS array sits at the same place, and its cells draw a quarter of
+the power, so the mean drop over the array (3.78 mV) is more than a
+millivolt above the die's mean (2.70 mV). The worst VSS drop lies, as on
+final-11, in the lowest row of channel N east of SV3, directly above FB0's
+10 um back keep-out (y 895.9 um). Along that row the drop rises from 4.17 mV
+at the east edge to 4.84 mV at its west end (x 1,677 um), next to SV3's east
+end, where the row just north of it stays at 3.66 mV. That shows as a narrow
+strip on the map.
+The strip's cause was not analysed further. Sign-off names a clock buffer of
+that row as the worst pin, and ``scripts/ir_map.py`` marks a filler cell at
+the row's west end, because the row's pins from x 1,677 to 1,845 um share the
+same 4.841 mV.
+
+With TopMetal1 straps 45% wider than on final-11 and the pins moved, the
+worst drop fell by 11% on VDD and by 19% on VSS. On final-12 the worst drop is 4.63 mV on
+VDD and 4.84 mV on VSS, or 5.79 mV (0.482%) and 6.05 mV (0.504%) at 1.25
+times the power, well under the 24 mV limit.
 
 5. Current density
 ==================
@@ -225,28 +239,25 @@ The same figures for VSS are given in the following table.
    :start-after: .. begin density-vss
    :end-before: .. end density-vss
 
-Every layer but the VDD via stacks from the Metal1 rails to Metal5 is within
-its limit at 1.25 times the current. These stacks have five cuts of 0.19 um
-at each level. Of the 3,966 VDD stacks, the one at (1654.4, 1149.1) um,
-inside the frame of the ACS array, carries 0.0608 mA, which is 84% of the
-Via1 to Via4 limit at the simulated power and 105.3% at 1.25 times it, when
-the limit is read per square micron of cut. Read per cut, it is 3.8%. The
-next stack on the same row, at (1730.0, 1149.1) um, reaches 86.2%, and no
-VSS stack exceeds 88.4%. On snap_base the worst stacks reached 85.8% on VDD
-and 90% on VSS. The unmatched Metal1 segments carry less current than the
-worst matched one and are within the limit even at the narrowest width.
-
-The miss rests on one stack and on the reading of the cut-layer limit, and
-it is open. More cuts in the rail stacks over the ACS array, which the grid
-script sets, would clear it, and a via rule of the kit given per cut would
-settle it. Neither was tried for this record. The drop is not affected.
+Every layer is within its limit at 1.25 times the current. The rail stacks
+from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
+cut), against five on final-11. The busiest VDD stack, at
+(1654.4, 1171.8) um inside the frame of the ACS array, carries 0.0607 mA,
+which is 65.7% of the Via1 to Via4 limit at 1.25 times the current when the
+limit is read per square micron of cut, and 2.4% when read per cut. The
+busiest VSS stack, at (1692.2, 1175.6) um, reaches 56.6%. The current of
+the busiest stack is about that of final-11's busiest (0.0608 mA), so the
+larger cut area alone brought the figure down, by about 5 / 8. Read from the same matched
+currents, none of the 3,966 VDD and 3,938 VSS rail stacks exceeds 90% of
+the limit. The unmatched Metal1 segments carry less current than the worst
+matched one and are within the limit even at the narrowest width.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On final-11 all three failed as they must:
+with its own message. On final-12 all three failed as they must:
 
 .. code-block:: text
 
@@ -276,7 +287,10 @@ with its own message. On final-11 all three failed as they must:
   format states them. The kit's layout rule document was not read, because
   no tool on this machine extracts its text, so the per-cut reading is not
   confirmed either way.
-- The drop assumes that the chip reaches all six pin shapes of each rail.
-  The VSS pins lie behind VDD's edge straps on both edges
-  (``doc/integration.rst`` section 5), and a connection elsewhere on the
-  straps was not modelled.
+- The drop assumes that the chip's ring feeds all six pin shapes of each
+  rail as ideal sources. The ring, the pads and the resistance between them
+  and the pins are the chip's and are not modelled.
+- The per-stack counts of section 5 were read from the generator's matched
+  via currents by a one-off reading that is not part of
+  ``scripts/ir_report.py``. The worst stack of each layer is the
+  generator's own.
