@@ -12,14 +12,10 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is final-11 (RTL e61e908, flow at commit d60d2de). Unless
+The release layout is final-12 (RTL e61e908, flow at commit 1e5e09d). Unless
 a figure names another source, it comes from the whole sign-off run
-``signoff_record`` on that layout or from the views built from it. That run
-passed every check it ran but one item of the crossings check, where a scan
-chain ends on a BIST status flag that the configuration of the time did not
-cover. With the configuration of commit 417ab14 the whole run ``weardec_4``
-on final-11 gave SIGNOFF PASS with 29 checks, and every figure it recorded
-equals that of ``signoff_record``.
+``weardec_5`` on that layout, which gave SIGNOFF PASS with 29 checks, or from
+the views built from it.
 
 The hand-off views are built by ``make views`` in ``build/views``. The target
 copies the GDS of the flow's finishing step (``make final``), extracts the
@@ -58,11 +54,11 @@ run on the same layout (``SIGNOFF_REPORT``, by default that of
 ``make signoff``), because it reads every view back in fresh sessions and
 compares the slack of each mode and corner with the report.
 
-On final-11, ``make views`` was run on a copy of the build folder
-(``views_release``) against ``signoff_record``. Every view was read back, the
+On final-12, ``make views`` was run on a copy of the build folder
+(``views_release2``) against ``weardec_5``. Every view was read back, the
 slack of all four modes at all three corners lay within 1 ps of the sign-off
-run's, and the read-back failed as it must on an abstract with ``tdo``
-removed.
+run's (setup 0.755 ns and hold 0.098 ns at worst), and the read-back failed
+as it must on an abstract with ``tdo`` removed.
 
 2. Pins
 =======
@@ -71,7 +67,7 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-11's DEF, and the LEF holds every
+were read from the PINS section of final-12's DEF, and the LEF holds every
 pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
@@ -128,30 +124,30 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of final-11 at a rising input edge of zero
+arcs of the Liberty views of final-12 at a rising input edge of zero
 transition. The last column is the sign-off run's mean arrival at the port
-registers (``signoff_record``), which counts from the SDC's driving cell.
+registers (``weardec_5``), which counts from the SDC's driving cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    1.858       2.150       2.132
-``clk``          typ     1.187       1.383       1.359
-``clk``          fast    0.811       0.945       0.919
-``s_axil_aclk``  slow    2.045       2.066       2.107
-``s_axil_aclk``  typ     1.294       1.317       1.337
-``s_axil_aclk``  fast    0.877       0.899       0.906
-``tck``          slow    2.104       2.137       2.171
-``tck``          typ     1.332       1.359       1.375
-``tck``          fast    0.906       0.931       0.934
+``clk``          slow    2.013       2.399       2.388
+``clk``          typ     1.292       1.521       1.510
+``clk``          fast    0.861       1.029       1.007
+``s_axil_aclk``  slow    2.228       2.240       2.313
+``s_axil_aclk``  typ     1.412       1.428       1.466
+``s_axil_aclk``  fast    0.959       0.977       0.994
+``tck``          slow    2.443       2.472       2.520
+``tck``          typ     1.568       1.580       1.611
+``tck``          fast    1.066       1.078       1.096
 ===============  ======  ==========  ==========  ====================
 
 The delays grow with the transition at the pin, by about 0.09 ns at the slow
 corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
-falling edge of ``tck``, has arcs of its own, 2.103 to 2.109 ns at the slow
+falling edge of ``tck``, has arcs of its own, 2.422 to 2.516 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the test
-clock multiplexers, with a mean arrival of 2.281 ns at the slow corner,
-1.439 ns at the typical and 0.972 ns at the fast one (``signoff_record``).
+clock multiplexers, with a mean arrival of 2.546 ns at the slow corner,
+1.602 ns at the typical and 1.071 ns at the fast one (``weardec_5``).
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -199,46 +195,47 @@ In ``test_mode`` the two synchronizers are bypassed, and ``rst_n`` and
 =========
 
 Each rail has six pins on TopMetal2, three on the north edge and three on the
-south edge, on the block's 10 um wide edge straps. Every pin is 30 x 10 um.
-The pins of final-11's DEF are given in the following table, with the centre
-of each pin along the edge and its extent across it.
+south edge, and the pins of the two rails alternate along each edge: VDD at
+1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
+is 30 um wide and runs from its rail's edge strap to the die edge. The pins
+of final-12's DEF are given in the following table, with the centre of each
+pin along the edge and its extent across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
 ====  =====  ==============================  ==================
-VDD   north  381.12, 1142.88, 1905.12        1496.00 to 1506.00
-VSS   north  381.12, 1142.88, 1905.12        1484.00 to 1494.00
-VSS   south  381.12, 1142.88, 1905.12        19.34 to 29.34
-VDD   south  381.12, 1142.88, 1905.12        7.34 to 17.34
+VDD   north  190.56, 952.80, 1714.56         1496.00 to 1524.00
+VSS   north  571.68, 1333.44, 2095.68        1484.00 to 1524.00
+VSS   south  571.68, 1333.44, 2095.68        0.00 to 29.34
+VDD   south  190.56, 952.80, 1714.56         0.00 to 17.34
 ====  =====  ==============================  ==================
 
-On both edges the VDD strap lies outside the VSS strap, so every VSS pin lies
-behind VDD's strap, which runs from x 65.66 to 2260.26 um. The chip's ring
-cannot reach a VSS pin on TopMetal2 without crossing VDD, and the abstract
-obstructs TopMetal1 below. On TopMetal2, VSS is open from outside only at
-the two ends of each VSS strap (x 27.86 and 2222.46 um), along the strap's
-own height. These ends are no pins, the abstract obstructs them too, and the
-drop analysis below does not feed VSS there. The VSS connection has to be
-agreed before the chip's ring is drawn.
+The block's 10 um wide edge straps run along both edges, VDD outside VSS.
+VDD's outer strap is opened 50 um wide in front of each VSS pin, so the VSS
+pin passes through the opening with 10 um of space to VDD on either side.
+Every pin thus meets the outline, and the chip connects each one with a
+TopMetal2 wire that ends on the pin at the block's edge, without crossing the
+other rail inside the block. The pins are the block's only supply
+connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``signoff_record``. The idle
-block was measured on the final-11 views with
+(``runs/ir_report.rst``), from the sign-off run ``weardec_5``. The idle
+block was measured on the final-12 views with
 ``VIEWS=build/views openroad -exit scripts/idle_power.tcl``, with the three
-clocks running, every other input static and the resets released. That analysis is vectorless, so it passes each clock through its
-clock gate as if the gate were open, which makes the idle figure an upper
-bound.
+clocks running, every other input static and the resets released. That
+analysis is vectorless, so it passes each clock through its clock gate as if
+the gate were open, which makes the idle figure an upper bound.
 
 ======================  ==========  ===========  ===========  ==========  ===========
 Case                    Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                     (mW)         (mW)                     rail (mA)
 ======================  ==========  ===========  ===========  ==========  ===========
-Workload                55.86       9.35         24.20        11.71       46.5
-Idle, clocks only       23.31       7.10         16.20        0.002       19.4
+Workload                56.22       9.75         24.28        11.71       46.9
+Idle, clocks only       23.79       7.52         16.26        0.002       19.8
 ======================  ==========  ===========  ===========  ==========  ===========
 
-The idle block draws 15.54 mW at the slow corner and 28.42 mW at the fast
+The idle block draws 15.95 mW at the slow corner and 28.98 mW at the fast
 corner by the same script. Its SRAMs draw only leakage, because their enables
 are low. The workload was not analysed at corners other than the typical one.
 
@@ -246,19 +243,24 @@ The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``signoff_record``, ``runs/ir_report.rst``). Static drop scales with
+(``weardec_5``, ``runs/ir_report.rst``). Static drop scales with
 current, and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   5.21 mV          6.51 mV (0.543%)   17.49 mV (1.457%)
-VSS   5.98 mV          7.47 mV (0.623%)   16.53 mV (1.377%)
+VDD   4.63 mV          5.79 mV (0.482%)   18.21 mV (1.518%)
+VSS   4.84 mV          6.05 mV (0.504%)   17.95 mV (1.496%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 17.49 mV on VDD and 16.53 mV on VSS with the block drawing 1.25
-times its workload current (58.2 mA per rail).
+stay under 18.21 mV on VDD and 17.95 mV on VSS with the block drawing 1.25
+times its workload current (58.6 mA per rail).
+
+At 1.25 times the workload current every supply layer of the block stays
+within the technology LEF's average DC current limits. The via stacks from
+the Metal1 rails to Metal5 come closest, at 65.7% of the Via1 to Via4 limit
+read per square micron of cut (``runs/ir_report.rst``).
 
 6. Routing over the block and keep-out
 ======================================
@@ -284,7 +286,7 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of final-11, traced through its final netlist
+without inversion. The chains of final-12, traced through its final netlist
 by ``scripts/scan_flush.sh`` (a flush through every chain, which passed on
 every chain), are given in the following table.
 
@@ -298,7 +300,7 @@ Chains   Ports                                    Flip-flops  Domain in function
 
 The chains hold all 7,685 scan flip-flops. The TAP's own flip-flops are not in
 a chain, and no chain ends on a synchronizer's first stage
-(``scripts/check_floorplan.tcl`` on final-11's placed layout). The rules for
+(``scripts/check_floorplan.tcl`` on final-12's placed layout). The rules for
 the test pins are the following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
@@ -360,7 +362,7 @@ input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
 With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-final-11's final netlist with faults in every memory, and every result read
+final-12's final netlist with faults in every memory, and every result read
 through the TAP equalled its prediction (``runs/mbist_final.rst``). A core
 reset or ``trst_n`` ends a running BIST.
 
@@ -370,7 +372,7 @@ reset or ``trst_n`` ends a running BIST.
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``signoff_record`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_5`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty model's arcs were not compared with flat timing, because no
@@ -379,19 +381,16 @@ The following points were not checked, each for the reason given:
   ``-through`` or ``-to``, so the paths from ``trst_n`` to ``tdo`` and into
   ``scan_out`` are modelled tighter than the constraints time them.
 - The abstract obstructs TopMetal2 over the whole block, the supply pins
-  included. Whether the chip's router connects the ring to pins under that
-  obstruction was not tried, and the VSS pins lie behind the VDD straps
-  (section 5).
+  included. Whether the chip's router connects its wires to pins under that
+  obstruction was not tried.
 - Density rules were not checked. The sign-off DRC leaves them out, and the
   kit's density check was not run on the block.
-- The kit's extra DRC rules had not finished on final-11 when this was
-  written.
+- The kit's extra DRC rules had not finished on final-12 when this was
+  written. Neither of the two runs with them on final-11 reached the DRC
+  result.
 - Drop is static only. The specification's limit is a static one, and no
-  dynamic or vector-based drop was computed.
-- The IR record's current density check fails on one VDD via stack in the
-  ACS array, at 105.3% of the technology LEF's Via1 to Via4 limit at 1.25
-  times the workload current when read per square micron of cut, and 3.8%
-  when read per cut (``runs/ir_report.rst``). It is open.
+  dynamic or vector-based drop was computed. The chip's ring and pads are
+  not part of the block's drop.
 - The idle power is vectorless, with every clock gate taken as open. No
   simulation of an idle block was made.
 - Power and drop were computed at the typical corner only.
