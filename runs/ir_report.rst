@@ -191,16 +191,15 @@ final-11, in the lowest row of channel N east of SV3, directly above FB0's
 10 um back keep-out (y 895.9 um). Along that row the drop rises from 4.17 mV
 at the east edge to 4.84 mV at its west end (x 1,677 um), next to SV3's east
 end, where the row just north of it stays at 3.66 mV. That shows as a narrow
-strip on the map.
-The strip's cause was not analysed further. Sign-off names a clock buffer of
-that row as the worst pin, and ``scripts/ir_map.py`` marks a filler cell at
-the row's west end, because the row's pins from x 1,677 to 1,845 um share the
-same 4.841 mV.
+strip on the map. The strip's cause was not analysed further. Sign-off names
+a clock buffer of that row as the worst pin, and ``scripts/ir_map.py`` marks
+a filler cell at the row's west end, because the row's pins from x 1,677 to
+1,845 um share the same 4.841 mV.
 
 With TopMetal1 straps 45% wider than on final-11 and the pins moved, the
-worst drop fell by 11% on VDD and by 19% on VSS. On final-12 the worst drop is 4.63 mV on
-VDD and 4.84 mV on VSS, or 5.79 mV (0.482%) and 6.05 mV (0.504%) at 1.25
-times the power, well under the 24 mV limit.
+worst drop fell by 11% on VDD and by 19% on VSS. On final-12 the worst drop
+is 4.63 mV on VDD and 4.84 mV on VSS, or 5.79 mV (0.482%) and 6.05 mV
+(0.504%) at 1.25 times the power, well under the 24 mV limit.
 
 5. Current density
 ==================
@@ -241,16 +240,16 @@ The same figures for VSS are given in the following table.
 
 Every layer is within its limit at 1.25 times the current. The rail stacks
 from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
-cut), against five on final-11. The busiest VDD stack, at
-(1654.4, 1171.8) um inside the frame of the ACS array, carries 0.0607 mA,
-which is 65.7% of the Via1 to Via4 limit at 1.25 times the current when the
-limit is read per square micron of cut, and 2.4% when read per cut. The
-busiest VSS stack, at (1692.2, 1175.6) um, reaches 56.6%. The current of
-the busiest stack is about that of final-11's busiest (0.0608 mA), so the
-larger cut area alone brought the figure down, by about 5 / 8. Read from the same matched
-currents, none of the 3,966 VDD and 3,938 VSS rail stacks exceeds 90% of
-the limit. The unmatched Metal1 segments carry less current than the worst
-matched one and are within the limit even at the narrowest width.
+cut), against five on final-11. The busiest VDD stack, at (1654.4, 1171.8)
+um inside the frame of the ACS array, carries 0.0607 mA, which is 65.7% of
+the Via1 to Via4 limit at 1.25 times the current when the limit is read per
+square micron of cut, and 2.4% when read per cut. The busiest VSS stack, at
+(1692.2, 1175.6) um, reaches 56.6%. The current of the busiest stack is
+about that of final-11's busiest (0.0608 mA), so the larger cut area alone
+brought the figure down, by about 5 / 8. These are the busiest of 3,966 VDD
+and 3,938 VSS rail stacks. The unmatched Metal1 segments carry less current
+than the worst matched one and are within the limit even at the narrowest
+width.
 
 6. Bad inputs
 =============
@@ -290,7 +289,6 @@ with its own message. On final-12 all three failed as they must:
 - The drop assumes that the chip's ring feeds all six pin shapes of each
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
-- The per-stack counts of section 5 were read from the generator's matched
-  via currents by a one-off reading that is not part of
-  ``scripts/ir_report.py``. The worst stack of each layer is the
-  generator's own.
+- The stack counts of section 5 were read from the generator's matched via
+  currents by a one-off reading that is not part of ``scripts/ir_report.py``.
+  The worst stack of each layer is the generator's own.
