@@ -21,7 +21,7 @@ set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # TopMetal1 straps are 3.2 um wide, so that the via stack from each rail
-# holds seven cuts on every via layer. At 2.2 um (five cuts) the stack under
+# holds eight cuts on every via layer. At 2.2 um (five cuts) the stack under
 # the busiest rails of the ACS array carried 105% of the LEF's Via1 to Via4
 # current limit, read per square micron of cut, at 1.25 times the
 # power-virus current.
