@@ -84,7 +84,8 @@ Bad inputs           each of the 7 checks fails on its bad input
 
 The kit's extra DRC rules are left out of this run (``[decks] extra_rules``
 is false, as at a release of this size). They ran once on final-12 with
-``signoff/weardec_extra.toml`` (section 4). Density rules were not run,
+``signoff/weardec_extra.toml`` and found no marker
+(``runs/release_1.rst``). Density rules were not run,
 because the layout carries no metal fill. Power and drop are taken at the
 typical corner on the simulated workload, with the kit's Liberty views of
 the SRAMs, so the SRAM share of the power is an estimate.
