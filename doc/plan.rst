@@ -756,8 +756,9 @@ following classes are not, and are open points for area recovery:
   8 allowed);
 - the fanout buffers on nets of 7 or 8 loads, 651 left from placement repair
   and 243 of the 250 from repair after global routing;
-- on final-12, the 947 buffers of repair after global routing, whose cause
-  was not counted.
+- on final-12, 721 of the 947 buffers of repair after global routing, which
+  its timing repair inserted with no setup violation found, on paths that
+  met (226 more came from slew and fanout repair).
 
 8. Floorplan
 ============
