@@ -58,7 +58,9 @@ On final-12, ``make views`` was run on a copy of the build folder
 (``views_release2``) against ``weardec_5``. Every view was read back, the
 slack of all four modes at all three corners lay within 1 ps of the sign-off
 run's (setup 0.755 ns and hold 0.098 ns at worst), and the read-back failed
-as it must on an abstract with ``tdo`` removed.
+as it must on an abstract with ``tdo`` removed. The kit's DRC deck with its
+extra rules (862 rules) found no marker on the GDS of final-12 (run
+``weardec_extra_2``), and LVS passed in ``weardec_5``.
 
 2. Pins
 =======
@@ -385,9 +387,6 @@ The following points were not checked, each for the reason given:
   obstruction was not tried.
 - Density rules were not checked. The sign-off DRC leaves them out, and the
   kit's density check was not run on the block.
-- The kit's extra DRC rules had not finished on final-12 when this was
-  written. Neither of the two runs with them on final-11 reached the DRC
-  result.
 - Drop is static only. The specification's limit is a static one, and no
   dynamic or vector-based drop was computed. The chip's ring and pads are
   not part of the block's drop.
