@@ -38,9 +38,14 @@ $(BUILD)/synth/weardec.v: $(BUILD)/stamps/synth.sha
 # Layout
 # =============================================================================
 
-$(FLOW_DIR)/outline.mk: $(BUILD)/synth/weardec.v $(ROOT)/scripts/outline.py
+# The outline is kept when its content does not change, so that a new
+# checkout or an unchanged netlist does not redo the floorplan.
+STAMP_outline = $(ROOT)/scripts/outline.py
+
+$(FLOW_DIR)/outline.mk: $(BUILD)/synth/weardec.v $(BUILD)/stamps/outline.sha
 	@mkdir -p $(FLOW_DIR)
-	python3 $(ROOT)/scripts/outline.py $< $(CELL_LEF) $(SRAM_LEF) > $@
+	python3 $(ROOT)/scripts/outline.py $< $(CELL_LEF) $(SRAM_LEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@cat $@
 
 floorplan: $(FLOW_DIR)/floorplan.done
@@ -100,13 +105,14 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
 
 # One timing model per corner, each in a session of its own, from the
 # views' functional SDC and the corner's SPEF. The slow session also writes
-# the abstract and both netlists. The project's Makefile builds the rest.
+# the abstract, obstructed over the whole block, and both netlists. The
+# project's Makefile opens the abstract around its pins and builds the rest.
 VIEWS = $(BUILD)/views
 $(VIEWS)/weardec_%.lib: $(VIEWS)/weardec_func.sdc $(VIEWS)/weardec_%.spef
 	ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$* $(PNR) -exit -no_init $(ROOT)/tools/views.tcl \
 	    > $(VIEWS)/work/views_$*.log 2>&1 || (tail -20 $(VIEWS)/work/views_$*.log; exit 1)
 
-$(VIEWS)/weardec.lef $(VIEWS)/weardec.v $(VIEWS)/weardec_pg.v: $(VIEWS)/weardec_slow.lib
+$(VIEWS)/work/weardec_full.lef $(VIEWS)/weardec.v $(VIEWS)/weardec_pg.v: $(VIEWS)/weardec_slow.lib
 	test -s $@
 
 # =============================================================================

@@ -26,9 +26,9 @@ write_timing_model -library_name weardec_$corner -cell_name weardec $views/weard
 
 # Abstract and netlists, once
 if {$corner eq "slow"} {
-    # Every layer that holds a shape, TopMetal2 with the supply pins
-    # included, is obstructed over the whole block.
-    write_abstract_lef -bloat_occupied_layers $views/weardec.lef
+    # Every layer that holds a shape is obstructed over the whole block,
+    # pins included. The openings around the pins are cut afterwards.
+    write_abstract_lef -bloat_occupied_layers $views/work/weardec_full.lef
 
     # The timing netlist keeps every cell with a signal pin, antenna diodes
     # too, so that it matches the SPEF. The LVS copy adds the supply ports and
