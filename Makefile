@@ -71,10 +71,12 @@ check-placed: $(FLOW_DIR)/place.done
 early: $(FLOW_DIR)/place.done
 	signoff run signoff/weardec.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off run on the final layout
+# Whole sign-off run on the final layout. The layout's digest is kept beside
+# the report, so that the views are compared only with a run of the same layout.
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
-	    status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Sign-off with the kit's extra DRC rules, once on the release layout
 signoff-extra: $(FLOW_DIR)/final.done
@@ -95,9 +97,11 @@ check-hold: $(FLOW_DIR)/final.done
 
 # All views are rebuilt from the final layout, read back in fresh sessions and
 # compared with the sign-off run of the same layout. The read-back must then
-# fail on an abstract with the pin tdo dropped.
+# fail on an abstract with the pin tdo dropped, and on the abstract as the
+# router writes it, with every pin under an obstruction.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/weardec/report.json
 PYTHON_EXE     ?= python3
+TECH_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VIEW_CORNERS    = slow typ fast
 VIEW_MODES      = func scan_shift scan_capture mbist
 VIEW_FILES      = $(addprefix $(VIEWS)/,weardec.gds weardec.lef weardec.v weardec_pg.v \
@@ -107,7 +111,7 @@ VIEW_READBACK   = $(VIEWS)/work/block.log \
                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/work/timing_$(mode)_$(corner).log))
 READ_VIEWS      = $(PYTHON_EXE) $(ROOT)/scripts/read_views.py --views $(VIEWS) --readback $(VIEWS)/work \
                   --report $(SIGNOFF_REPORT) --layout $(FLOW_DIR)/final.def \
-                  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+                  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --tech-lef $(TECH_LEF)
 
 .PHONY: view-files view-readback
 views: $(FLOW_DIR)/final.done
@@ -119,12 +123,17 @@ views: $(FLOW_DIR)/final.done
 	sed -f $(ROOT)/tests/cases/views_bad.sed $(VIEWS)/weardec.lef > $(VIEWS)/work/weardec_bad.lef
 	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_bad.lef > $(VIEWS)/work/read_views_bad.log 2>&1
 	grep "^FAIL  lef_pins_netlist .*only in netlist \['tdo'\]" $(VIEWS)/work/read_views_bad.log
+	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_full.lef > $(VIEWS)/work/read_views_full.log 2>&1
+	grep "^FAIL  lef_pin_access .* 231 under or within spacing" $(VIEWS)/work/read_views_full.log
 	ls -l $(VIEWS)
 
 view-files: $(VIEW_FILES)
 
 $(VIEWS)/weardec.gds:
 	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/weardec.lef: $(VIEWS)/work/weardec_full.lef
+	$(PYTHON_EXE) $(ROOT)/scripts/abstract_pins.py --tech $(TECH_LEF) --lef $< --out $@
 
 # The sign-off's extraction is repeated at each corner, from the same DEF.
 $(VIEWS)/weardec_%.spef:

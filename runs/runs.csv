@@ -60,6 +60,6 @@ final-11b,e61e908,ECO,func+test,slow+fast,0.86,0.00,0.12,1,0,,,gap.rst
 final-11,e61e908,ECO,func+test,slow+fast,0.81,0.00,0.12,0,0,932567,55080,gap.rst
 trial-gpl-timing,e61e908,ECO,func+test,slow+fast,1.05,0.00,0.11,0,0,,,gap.rst
 trial-setup-margin,e61e908,ECO,func+test,slow+fast,0.85,0.00,0.11,0,0,,,gap.rst
-signoff-4,e61e908,sign-off,all,slow+typ+fast,0.83,0.00,0.10,0,0,932567,55080,signoff_4.rst
+signoff-4,e61e908,sign-off,all,slow+typ+fast,0.83,0.00,0.10,0,0,932567,55080,gap.rst
 final-12,e61e908,ECO,func+test,slow+fast,0.88,0.00,0.11,0,0,937234,55634,grid.rst
 signoff-5,e61e908,sign-off,all,slow+typ+fast,0.76,0.00,0.10,0,0,937234,55634,signoff_5.rst

@@ -3,9 +3,10 @@
 # read_views.py : hand-off views against each other and sign-off
 # =============================================================================
 # $PYTHON_EXE scripts/read_views.py --views DIR --readback DIR --report report.json
-#     --layout final.def --layer-map sg13g2.map [--lef other.lef]
+#     --layout final.def --layer-map sg13g2.map --tech-lef sg13g2_tech.lef [--lef other.lef]
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -69,7 +70,7 @@ def read_lef(path):
                 origin = (float(words[1]), float(words[2]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": None, "layers": set()}
+                pins[pin] = {"direction": None, "use": None, "layers": set(), "shapes": []}
             elif words[0] == "END" and pin is not None and words[1:] == [pin]:
                 pin = None
             elif words[0] == "OBS":
@@ -88,7 +89,36 @@ def read_lef(path):
             elif words[0] == "RECT" and in_obs:
                 values = [float(value) for value in words[1:5]]
                 obstructions.setdefault(layer, []).append(values)
+            elif words[0] == "RECT" and pin:
+                pins[pin]["shapes"].append((layer, [float(value) for value in words[1:5]]))
+            elif words[0] in ("POLYGON", "PATH") and (pin or in_obs):
+                raise ValueError(f"{path} line {number}: {words[0]} not read")
     return size, origin, pins, obstructions
+
+
+# Widest spacing of each layer, from its SPACING rules and spacing table
+def read_spacing(path):
+    spacing = {}
+    layer = None
+    rows = None
+    with open(path) as source:
+        for line in source:
+            words = line.replace(";", " ; ").split()
+            if line.startswith("LAYER "):
+                layer = words[1]
+            elif line.startswith("END ") and words[1:2] == [layer]:
+                layer = None
+            elif layer and words[:1] == ["SPACING"]:
+                spacing[layer] = max(spacing.get(layer, 0.0), float(words[1]))
+            elif layer and words[:1] == ["SPACINGTABLE"]:
+                rows = []
+            elif layer and rows is not None and words:
+                if words[0] == "WIDTH":
+                    rows += [float(word) for word in words[2:] if word != ";"]
+                if ";" in words:
+                    spacing[layer] = max([spacing.get(layer, 0.0)] + rows)
+                    rows = None
+    return spacing
 
 
 def read_verilog_ports(path):
@@ -149,6 +179,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef")
     args = parser.parse_args()
     views = args.views
@@ -185,6 +216,31 @@ def main():
                  and all(pin["layers"] == {"TopMetal2"} for pin in supplies.values()))
     result("lef_supply_pins", supply_ok,
            ", ".join(f"{name} {pin['use']} on {' '.join(sorted(pin['layers']))}" for name, pin in supplies.items()))
+
+    # No pin shape under, or nearer than its layer's spacing to, an
+    # obstruction of its own layer
+    spacing = read_spacing(args.tech_lef)
+    cover = {}
+    for layer, boxes in obstructions.items():
+        cover[layer] = kdb.Region()
+        for box in boxes:
+            cover[layer].insert(kdb.DBox(*box).to_itype(0.001))
+    notches = {}
+    blocked = []
+    shapes = 0
+    for name, pin in sorted(pins.items()):
+        for layer, box in pin["shapes"]:
+            shapes += 1
+            if layer not in spacing:
+                blocked.append(f"{name} {layer} no spacing rule")
+                continue
+            grown = kdb.DBox(*box).enlarged(spacing[layer], spacing[layer]).to_itype(0.001)
+            notches.setdefault(layer, kdb.Region()).insert(grown)
+            if not (kdb.Region(grown) & cover.get(layer, kdb.Region())).is_empty():
+                blocked.append(f"{name} {layer}")
+    result("lef_pin_access", shapes > 0 and not blocked,
+           f"{shapes} pin shapes on {' '.join(sorted(notches))}; {len(blocked)} under or within spacing "
+           f"of an obstruction {blocked[:4]}")
 
     # Abstract against the OpenROAD reading of the LEF and the Liberty
     block = os.path.join(args.readback, "block.txt")
@@ -234,22 +290,21 @@ def main():
         empty = sorted(name for name in placed if layout.cell(name).bbox().empty())
         result("gds_cells", bool(placed) and not empty, f"{len(placed)} cells placed, empty {empty[:4]}")
 
-        # Every metal layer that holds a shape is obstructed over that shape's extent.
+        # Every metal layer that holds a shape is obstructed over the whole
+        # block, but for the openings around the pins of that layer.
         uncovered = []
         used = []
+        whole = kdb.Region(kdb.DBox(0, 0, size[0], size[1]).to_itype(0.001)) if size else kdb.Region()
         for name, (number, datatype) in read_layer_map(args.layer_map).items():
             index = layout.find_layer(number, datatype)
             if index is None or top.dbbox_per_layer(index).empty():
                 continue
             used.append(name)
-            extent = kdb.Region(top.bbox_per_layer(index))
-            cover = kdb.Region()
-            for left, bottom, right, upper in obstructions.get(name, []):
-                cover.insert(kdb.DBox(left, bottom, right, upper).to_itype(layout.dbu))
-            if not (extent - cover).is_empty():
+            if whole.is_empty() or not (whole - cover.get(name, kdb.Region())
+                                        - notches.get(name, kdb.Region())).is_empty():
                 uncovered.append(name)
         result("lef_obstructions", bool(used) and not uncovered,
-               f"layers used {' '.join(used)}; not obstructed {' '.join(uncovered)}")
+               f"layers used {' '.join(used)}; not obstructed outside the pin openings {' '.join(uncovered)}")
 
     # Self-contained constraints, each exception under a comment
     for mode in MODES:
@@ -293,13 +348,18 @@ def main():
     if not os.path.isfile(args.report):
         result("signoff_report", False, f"{args.report} is missing")
         return
-    if os.path.getmtime(args.report) < os.path.getmtime(args.layout):
-        result("signoff_report", False, f"{args.report} is older than {args.layout}")
+    # The run must have read this layout, by the digest written beside its report.
+    digest_path = os.path.join(os.path.dirname(args.report), "final.def.sha256")
+    with open(args.layout, "rb") as source:
+        digest = hashlib.sha256(source.read()).hexdigest()
+    recorded = open(digest_path).read().split()[:1] if os.path.isfile(digest_path) else []
+    if recorded != [digest]:
+        result("signoff_report", False, f"{digest_path} {recorded} does not match {args.layout} {digest[:12]}")
         return
     with open(args.report) as source:
         figures = json.load(source).get("figures", {})
     period = figures.get("period_ns")
-    result("signoff_report", period is not None, f"{args.report}, period {period} ns")
+    result("signoff_report", period is not None, f"{args.report} on layout {digest[:12]}, period {period} ns")
     if period is None:
         return
     bound = AGREEMENT * period
