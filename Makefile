@@ -132,8 +132,9 @@ view-files: $(VIEW_FILES)
 $(VIEWS)/weardec.gds:
 	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/weardec.lef: $(VIEWS)/work/weardec_full.lef
-	$(PYTHON_EXE) $(ROOT)/scripts/abstract_pins.py --tech $(TECH_LEF) --lef $< --out $@
+$(VIEWS)/weardec.lef: $(VIEWS)/work/weardec_full.lef $(VIEWS)/weardec.gds
+	$(PYTHON_EXE) $(ROOT)/scripts/abstract_pins.py --tech $(TECH_LEF) --lef $< --gds $(VIEWS)/weardec.gds \
+	    --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --out $@
 
 # The sign-off's extraction is repeated at each corner, from the same DEF.
 $(VIEWS)/weardec_%.spef:

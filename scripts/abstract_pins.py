@@ -2,7 +2,8 @@
 # =============================================================================
 # abstract_pins.py : open the abstract's obstructions around its pins
 # =============================================================================
-# $PYTHON_EXE scripts/abstract_pins.py --tech sg13g2_tech.lef --lef full.lef --out weardec.lef
+# $PYTHON_EXE scripts/abstract_pins.py --tech sg13g2_tech.lef --lef full.lef
+#     --gds weardec.gds --layer-map sg13g2.map --out weardec.lef
 
 import argparse
 import re
@@ -43,6 +44,17 @@ def layer_spacing(path):
     return {name: value for name, value in spacing.items() if value > 0}
 
 
+# GDS layer of each routing layer's drawn metal
+def net_layers(path):
+    layers = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if len(words) == 4 and not words[0].startswith("#") and "NET" in words[1].split(","):
+                layers[words[0]] = (int(words[2]), int(words[3]))
+    return layers
+
+
 def rect(words):
     return kdb.Box(*(round(float(value) * DBU) for value in words[1:5]))
 
@@ -51,8 +63,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--layer-map", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    if layout.dbu * DBU != 1.0:
+        sys.exit(f"abstract_pins: GDS unit {layout.dbu} um, LEF unit {1 / DBU} um")
+    gds_layers = net_layers(args.layer_map)
 
     spacing = layer_spacing(args.tech)
     with open(args.lef) as source:
@@ -92,13 +113,22 @@ def main():
 
     # Each pin shape, grown by its layer's largest spacing, is cut out of
     # that layer's obstruction, so a router can reach it across the edge.
+    # Metal of other nets that the block's router left inside an opening
+    # stays obstructed as it is drawn.
     text = ["  OBS\n"]
     for name, region in obstructions.items():
         notches = kdb.Region()
+        hidden = kdb.Region()
         grow = round(spacing.get(name, 0.0) * DBU)
         for box in pins.get(name, []):
-            notches.insert(box.enlarged(grow, grow))
-        opened = (region - notches).merged()
+            opening = box.enlarged(grow, grow)
+            notches.insert(opening)
+            index = layout.find_layer(*gds_layers[name])
+            metal = kdb.Region(top.begin_shapes_rec_touching(index, opening)).merged() & kdb.Region(opening)
+            hidden += metal - metal.interacting(kdb.Region(box))
+        opened = ((region - notches) + hidden).merged()
+        if not hidden.is_empty():
+            print(f"abstract_pins: {name:10} other metal kept in {hidden.merged().count()} openings")
         text.append(f"    LAYER {name} ;\n")
         first = len(text)
         for polygon in opened.each():
@@ -106,7 +136,7 @@ def main():
                 box = piece.bbox()
                 if kdb.Polygon(box) != kdb.Polygon(piece):
                     sys.exit(f"abstract_pins: {name} piece {piece} is not a rectangle")
-                text.append("     RECT  " + " ".join(f"{value / DBU:g}" for value in
+                text.append("     RECT  " + " ".join(f"{value / DBU:.3f}".rstrip("0").rstrip(".") for value in
                                                      (box.left, box.bottom, box.right, box.top)) + " ;\n")
         print(f"abstract_pins: {name:10} {len(pins.get(name, [])):4} pin shapes, "
               f"spacing {grow / DBU:g} um, {len(text) - first} rectangles")

@@ -96,11 +96,12 @@ def read_lef(path):
     return size, origin, pins, obstructions
 
 
-# Widest spacing of each layer, from its SPACING rules and spacing table
+# Spacing of each layer by the wider shape's width, taking the longest
+# parallel run, from its SPACING rules and spacing table
 def read_spacing(path):
     spacing = {}
     layer = None
-    rows = None
+    table = None
     with open(path) as source:
         for line in source:
             words = line.replace(";", " ; ").split()
@@ -109,16 +110,21 @@ def read_spacing(path):
             elif line.startswith("END ") and words[1:2] == [layer]:
                 layer = None
             elif layer and words[:1] == ["SPACING"]:
-                spacing[layer] = max(spacing.get(layer, 0.0), float(words[1]))
+                spacing.setdefault(layer, []).append((0.0, float(words[1])))
             elif layer and words[:1] == ["SPACINGTABLE"]:
-                rows = []
-            elif layer and rows is not None and words:
+                table = []
+            elif layer and table is not None and words:
                 if words[0] == "WIDTH":
-                    rows += [float(word) for word in words[2:] if word != ";"]
+                    values = [float(word) for word in words[1:] if word != ";"]
+                    table.append((values[0], max(values[1:])))
                 if ";" in words:
-                    spacing[layer] = max([spacing.get(layer, 0.0)] + rows)
-                    rows = None
+                    spacing.setdefault(layer, []).extend(table)
+                    table = None
     return spacing
+
+
+def spacing_for(rules, width):
+    return max(value for lower, value in rules if width >= lower - 1e-9)
 
 
 def read_verilog_ports(path):
@@ -217,30 +223,12 @@ def main():
     result("lef_supply_pins", supply_ok,
            ", ".join(f"{name} {pin['use']} on {' '.join(sorted(pin['layers']))}" for name, pin in supplies.items()))
 
-    # No pin shape under, or nearer than its layer's spacing to, an
-    # obstruction of its own layer
     spacing = read_spacing(args.tech_lef)
     cover = {}
     for layer, boxes in obstructions.items():
         cover[layer] = kdb.Region()
         for box in boxes:
             cover[layer].insert(kdb.DBox(*box).to_itype(0.001))
-    notches = {}
-    blocked = []
-    shapes = 0
-    for name, pin in sorted(pins.items()):
-        for layer, box in pin["shapes"]:
-            shapes += 1
-            if layer not in spacing:
-                blocked.append(f"{name} {layer} no spacing rule")
-                continue
-            grown = kdb.DBox(*box).enlarged(spacing[layer], spacing[layer]).to_itype(0.001)
-            notches.setdefault(layer, kdb.Region()).insert(grown)
-            if not (kdb.Region(grown) & cover.get(layer, kdb.Region())).is_empty():
-                blocked.append(f"{name} {layer}")
-    result("lef_pin_access", shapes > 0 and not blocked,
-           f"{shapes} pin shapes on {' '.join(sorted(notches))}; {len(blocked)} under or within spacing "
-           f"of an obstruction {blocked[:4]}")
 
     # Abstract against the OpenROAD reading of the LEF and the Liberty
     block = os.path.join(args.readback, "block.txt")
@@ -290,12 +278,53 @@ def main():
         empty = sorted(name for name in placed if layout.cell(name).bbox().empty())
         result("gds_cells", bool(placed) and not empty, f"{len(placed)} cells placed, empty {empty[:4]}")
 
+        # Pins against the obstructions of their own layer. Within the
+        # layer's widest spacing of a pin, the abstract may obstruct only
+        # metal of other nets that is drawn there, and that at the spacing
+        # its width asks, and every such shape must be obstructed.
+        layer_map = read_layer_map(args.layer_map)
+        blocked = []
+        hidden = []
+        notches = {}
+        shapes = 0
+        for name, pin in sorted(pins.items()):
+            for layer, box in pin["shapes"]:
+                shapes += 1
+                if layer not in spacing or layer not in layer_map:
+                    blocked.append(f"{name} {layer} no rule")
+                    continue
+                widest = spacing_for(spacing[layer], float("inf"))
+                pin_box = kdb.DBox(*box).to_itype(layout.dbu)
+                opening = kdb.DBox(*box).enlarged(widest, widest).to_itype(layout.dbu)
+                notches.setdefault(layer, kdb.Region()).insert(opening)
+                index = layout.find_layer(*layer_map[layer])
+                metal = kdb.Region(top.begin_shapes_rec_touching(index, opening)).merged() & kdb.Region(opening)
+                other = metal - metal.interacting(kdb.Region(pin_box))
+                near = cover.get(layer, kdb.Region()) & kdb.Region(opening)
+                if not (near - other).is_empty():
+                    blocked.append(f"{name} {layer}")
+                else:
+                    for polygon in near.merged().each():
+                        edge = polygon.bbox()
+                        width = min(edge.width(), edge.height()) * layout.dbu
+                        gap_x = max(0, edge.left - pin_box.right, pin_box.left - edge.right)
+                        gap_y = max(0, edge.bottom - pin_box.top, pin_box.bottom - edge.top)
+                        if (gap_x ** 2 + gap_y ** 2) ** 0.5 * layout.dbu < spacing_for(spacing[layer], width) - 1e-6:
+                            blocked.append(f"{name} {layer} {width:.2f} um shape too near")
+                if not (other - cover.get(layer, kdb.Region())).is_empty():
+                    hidden.append(f"{name} {layer}")
+        result("lef_pin_access", shapes > 0 and not blocked,
+               f"{shapes} pin shapes on {' '.join(sorted(notches))}; {len(blocked)} under or within spacing "
+               f"of an obstruction {blocked[:4]}")
+        result("lef_pin_openings", shapes > 0 and not hidden,
+               f"{shapes} openings; other metal of the GDS left unobstructed in {len(hidden)} {hidden[:4]}")
+
         # Every metal layer that holds a shape is obstructed over the whole
         # block, but for the openings around the pins of that layer.
         uncovered = []
         used = []
         whole = kdb.Region(kdb.DBox(0, 0, size[0], size[1]).to_itype(0.001)) if size else kdb.Region()
-        for name, (number, datatype) in read_layer_map(args.layer_map).items():
+        for name, (number, datatype) in layer_map.items():
             index = layout.find_layer(number, datatype)
             if index is None or top.dbbox_per_layer(index).empty():
                 continue
@@ -305,6 +334,8 @@ def main():
                 uncovered.append(name)
         result("lef_obstructions", bool(used) and not uncovered,
                f"layers used {' '.join(used)}; not obstructed outside the pin openings {' '.join(uncovered)}")
+    else:
+        result("lef_pin_access", False, "no single top cell in the GDS to search")
 
     # Self-contained constraints, each exception under a comment
     for mode in MODES:
