@@ -115,6 +115,23 @@ $(VIEWS)/weardec_%.lib: $(VIEWS)/weardec_func.sdc $(VIEWS)/weardec_%.spef
 $(VIEWS)/work/weardec_full.lef $(VIEWS)/weardec.v $(VIEWS)/weardec_pg.v: $(VIEWS)/weardec_slow.lib
 	test -s $@
 
+# Pin access of the abstract: the block in a larger top, a TopMetal2 ring
+# joined to its supply pins and one wire to each signal pin, in one router
+# session that fails on an open pin or a wire inside an obstruction.
+PIN_ACCESS     = $(BUILD)/pin_access
+PIN_ACCESS_LEF ?= $(VIEWS)/weardec.lef
+
+.PHONY: pin-access
+pin-access: $(PIN_ACCESS)/pin_access.def
+
+$(PIN_ACCESS)/pin_access.def: $(PIN_ACCESS_LEF) $(addprefix $(ROOT)/scripts/,pin_access.tcl pin_access_count.tcl pin_access_netlist.py)
+	@mkdir -p $(PIN_ACCESS)
+	python3 $(ROOT)/scripts/pin_access_netlist.py $(PIN_ACCESS_LEF) > $(PIN_ACCESS)/pin_access_top.v
+	LEF=$(PIN_ACCESS_LEF) NETLIST=$(PIN_ACCESS)/pin_access_top.v OUT=$(PIN_ACCESS) THREADS=6 \
+	    $(PNR) -exit $(ROOT)/scripts/pin_access.tcl > $(PIN_ACCESS)/pin_access.log 2>&1 \
+	    || (rm -f $@; tail -20 $(PIN_ACCESS)/pin_access.log; exit 1)
+	@grep -E "^pin_access: (supply|signal) pins|^pin_access: (top|pin) shapes" $(PIN_ACCESS)/pin_access.log
+
 # =============================================================================
 # Size report
 # =============================================================================
