@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report clean
+.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report clean
 all: final
 
 # Content stamps
@@ -119,12 +119,14 @@ views: $(FLOW_DIR)/final.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
 	$(MAKE) --no-print-directory -j $(THREADS) view-files
 	@status=0; $(MAKE) --no-print-directory -k -j $(THREADS) view-readback || status=1; \
-	    $(READ_VIEWS) | tee $(VIEWS)/work/read_views.log || status=1; exit $$status
+	    $(READ_VIEWS) > $(VIEWS)/work/read_views.log 2>&1 || status=1; \
+	    cat $(VIEWS)/work/read_views.log; exit $$status
 	sed -f $(ROOT)/tests/cases/views_bad.sed $(VIEWS)/weardec.lef > $(VIEWS)/work/weardec_bad.lef
 	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_bad.lef > $(VIEWS)/work/read_views_bad.log 2>&1
 	grep "^FAIL  lef_pins_netlist .*only in netlist \['tdo'\]" $(VIEWS)/work/read_views_bad.log
 	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_full.lef > $(VIEWS)/work/read_views_full.log 2>&1
 	grep "^FAIL  lef_pin_access .* 231 under or within spacing" $(VIEWS)/work/read_views_full.log
+	$(MAKE) --no-print-directory view-model-check
 	ls -l $(VIEWS)
 
 view-files: $(VIEW_FILES)
@@ -155,6 +157,56 @@ $(VIEWS)/work/block.log:
 $(VIEWS)/work/timing_%.log:
 	stem=$*; VIEWS=$(VIEWS) MODE=$${stem%_*} CORNER=$${stem##*_} OUT=$(VIEWS)/work \
 	    $(OPENROAD) $(ROOT)/scripts/read_views_timing.tcl > $@ 2>&1
+
+# Timing models against flat timing
+# Each corner's model is compared arc by arc with flat timing of the views,
+# as constrained and without the exceptions that the model generator leaves
+# out. The comparison must then fail on a slow model whose setup arc of
+# m_axis_tready is scaled by 1.5.
+MODEL_DIR     = $(VIEWS)/work/model
+MODEL_ARCS    = $(foreach corner,$(VIEW_CORNERS),$(foreach side,flat open model,$(MODEL_DIR)/$(side)_$(corner).txt))
+MODEL_SESSION = VIEWS=$(VIEWS) $(OPENROAD) $(ROOT)/scripts/model_arcs.tcl
+MODEL_COMPARE = $(PYTHON_EXE) $(ROOT)/scripts/model_compare.py --views $(VIEWS) --arcs $(MODEL_DIR)
+
+.PHONY: view-models view-model-check
+view-models: $(MODEL_ARCS)
+
+$(MODEL_DIR)/flat_%.txt:
+	@mkdir -p $(MODEL_DIR)
+	CORNER=$* SIDE=flat OUT=$@ $(MODEL_SESSION) > $(MODEL_DIR)/flat_$*.log 2>&1
+
+$(MODEL_DIR)/open_%.txt:
+	@mkdir -p $(MODEL_DIR)
+	CORNER=$* SIDE=flat EXCEPTIONS=from OUT=$@ $(MODEL_SESSION) > $(MODEL_DIR)/open_$*.log 2>&1
+
+$(MODEL_DIR)/model_%.txt:
+	@mkdir -p $(MODEL_DIR)
+	CORNER=$* SIDE=model OUT=$@ $(MODEL_SESSION) > $(MODEL_DIR)/model_$*.log 2>&1
+
+view-model-check:
+	@mkdir -p $(MODEL_DIR)
+	@status=0; $(MAKE) --no-print-directory -k -j $(THREADS) view-models || status=1; \
+	    $(MODEL_COMPARE) --out $(MODEL_DIR)/model_arcs.rst > $(MODEL_DIR)/compare.log 2>&1 || status=1; \
+	    cat $(MODEL_DIR)/compare.log; exit $$status
+	awk -f $(ROOT)/tests/cases/model_bad.awk $(VIEWS)/weardec_slow.lib > $(MODEL_DIR)/weardec_slow_bad.lib
+	CORNER=slow SIDE=model LIB=$(MODEL_DIR)/weardec_slow_bad.lib OUT=$(MODEL_DIR)/model_slow_bad.txt \
+	    $(MODEL_SESSION) > $(MODEL_DIR)/model_slow_bad.log 2>&1
+	! $(MODEL_COMPARE) --out $(MODEL_DIR)/model_arcs_bad.rst --model-arcs slow=$(MODEL_DIR)/model_slow_bad.txt \
+	    --model-lib slow=$(MODEL_DIR)/weardec_slow_bad.lib > $(MODEL_DIR)/compare_bad.log 2>&1
+	grep "^FAIL  arc slow m_axis_tready setup clk rise " $(MODEL_DIR)/compare_bad.log
+
+# Kit's DRC deck on the pin access top merged with the block's GDS, without
+# density (no fill) and without the off-grid rule, which flags text labels
+# inside the kit's SRAM cells (runs/pin_access.rst)
+pin-access-drc: $(PIN_ACCESS)/pin_access.def
+	$(PYTHON_EXE) $(ROOT)/scripts/pin_access_gds.py --def $< --tech-lef $(TECH_LEF) \
+	    --lef $(PIN_ACCESS_LEF) --block-gds $(VIEWS)/weardec.gds \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --out $(PIN_ACCESS)/pin_access_top.gds
+	rm -rf $(PIN_ACCESS)/drc
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	    --path=$(PIN_ACCESS)/pin_access_top.gds --topcell=weardec_top --run_dir=$(PIN_ACCESS)/drc \
+	    --mp=6 --density_thr=1 --disable_extra_rules --no_density --no_offgrid > $(PIN_ACCESS)/drc.log 2>&1; \
+	    status=$$?; tail -5 $(PIN_ACCESS)/drc.log; exit $$status
 
 # =============================================================================
 # IR record
@@ -202,4 +254,4 @@ ci-bench:
 	signoff run signoff/weardec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci
