@@ -27,9 +27,9 @@ View          Files                           Written by                        
 ============  ==============================  ===================================  ==========================================
 GDS           ``weardec.gds``                 copy of the flow's ``6_final.gds``   routed layout with the macros and fill
                                                                                    cells, top cell ``weardec``
-LEF           ``weardec.lef``                 ``tools/views.tcl``, slow session    abstract with signal pins, TopMetal2
-                                                                                   supply pins and obstructions on Metal1
-                                                                                   to TopMetal2
+LEF           ``weardec.lef``                 ``tools/views.tcl``, slow session,   abstract with signal pins, TopMetal2
+                                              ``scripts/abstract_pins.py``         supply pins and obstructions on Metal1
+                                                                                   to TopMetal2, opened around each pin
 Liberty       ``weardec_slow.lib``,           ``tools/views.tcl``, one session a   functional mode timing with the clock
               ``weardec_typ.lib``,            corner                               pins' insertion delays, at the slow,
               ``weardec_fast.lib``                                                 typical and fast corners
@@ -107,6 +107,45 @@ block's pins from its Liberty view and its own clock latency. The resets,
 ``scan_in`` and ``scan_out`` are bounded to one ``clk`` period outside test
 mode. In both scan modes every pin is timed against ``tck`` with 20 ns of
 delay outside the block.
+
+``make views`` compares every arc of each corner's Liberty view with flat
+timing of the timing netlist, the corner's SPEF and the functional SDC, at
+the SDC's driving cell and 0.02 pF load (``runs/model_check.rst``). The
+setup, hold, recovery and removal arcs of the inputs and the clock-to-output
+arcs are given per port and clock edge. The worst difference of the model
+from flat timing is given in the following table, in ns, against a bound of
+0.17 ns (2% of the ``clk`` period).
+
+======  ======  ======  ======  ======  ==========================================
+Corner  West    East    North   Test    Largest arc
+======  ======  ======  ======  ======  ==========================================
+slow    +0.012  +0.009  +0.105  +0.070  ``s_axil_wdata[9]`` setup
+typ     +0.003  +0.002  +0.072  +0.059  ``s_axil_wdata[9]`` setup
+fast    +0.003  +0.002  +0.045  +0.043  ``s_axil_wdata[9]`` setup
+======  ======  ======  ======  ======  ==========================================
+
+No port other than the test pins lies on the south edge. The largest
+differences come from inputs with long wires to their first gate, whose
+wire the model holds as pin capacitance. The model's delay arcs carry no
+derating while its checks include the block's, so the chip must apply the
+block's 5% derating (0.95 early, 1.05 late) to the block's cell delays and
+none to its checks, as OpenSTA's ``set_timing_derate`` does by default.
+
+The model generator leaves out exceptions written with ``-to`` or
+``-through``. The arcs that this affects are given in the following table
+for the slow corner, and the chip must carry these exceptions itself.
+
+=====================  ==============================================  ==========================================
+Arcs                   Exception left out                              Model at the slow corner
+=====================  ==============================================  ==========================================
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.54 to 8.49 ns,
+                                                                       where the block bounds it from the
+                                                                       launching clock pin (1.04 to 5.96 ns)
+``scan_out[*]``, min   ``set_false_path -hold``                        3.20 to 4.93 ns, where the block has no
+                                                                       hold check
+``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.55 ns (min 2.31 ns),
+                                                                       where the block has no path
+=====================  ==============================================  ==========================================
 
 3. Clocks
 =========
@@ -273,6 +312,18 @@ TopMetal1 and TopMetal2 straps over the whole core, and its supply pins lie
 on TopMetal2. The abstract obstructs Metal1 to TopMetal2 over the whole
 outline, so the chip can route no wire over the block.
 
+Each pin shape lies in an opening of its own layer's obstruction, so that
+the chip's router can reach it across the edge. The opening is the pin grown
+by the layer's widest spacing in the technology LEF, which is 0.60 um on
+Metal2 and Metal3 and 2.00 um on TopMetal2. On final-12 three Metal2 pins
+(``s_axil_rdata[18]``, ``s_axil_wstrb[1]`` and ``scan_out[6]``) have a wire
+of another net 0.27 to 0.28 um beside them, inside the opening. That wire is
+kept in the obstruction as drawn, so the chip's wire must end on the pin
+from outside the block and keep the layer's spacing to it. The read-back of
+``make views`` checks every pin shape against the obstructions and the GDS
+(``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``) and fails
+on the abstract as the router writes it, with every pin covered.
+
 The block needs no keep-out outside its outline. Its cells lie inside the
 core, which runs from (15.36, 11.34) to (2270.88, 1512.00) um, and every
 shape of the block lies inside the outline. The chip must leave routing room
@@ -377,14 +428,19 @@ The following points were not checked, each for the reason given:
   netlist in this project. Block LVS passed in ``weardec_5`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
-- The Liberty model's arcs were not compared with flat timing, because no
-  chip netlist exists to time flat. The read-back times the netlist, SPEF and
-  SDC views, not the model. The model leaves out exceptions written with
-  ``-through`` or ``-to``, so the paths from ``trst_n`` to ``tdo`` and into
-  ``scan_out`` are modelled tighter than the constraints time them.
-- The abstract obstructs TopMetal2 over the whole block, the supply pins
-  included. Whether the chip's router connects its wires to pins under that
-  obstruction was not tried.
+- The Liberty models' minimum period, pulse widths and clock tree path
+  tables were not compared with flat timing, only their port arcs
+  (section 2). The scan and memory BIST modes have no model.
+- Pin access was tried once, in a top with no wiring of its own near the
+  block and an example TopMetal2 ring (``runs/pin_access.rst``). All 12
+  supply pins and 219 signal pins were connected without a DRC marker of
+  the drawn shapes, but the router's grid commands could not draw the
+  stubs from the ring to the supply pins, which were drawn as special wires.
+  The drop across the ring and stubs was not analysed.
+- The kit's DRC deck, run directly on the block's GDS, reports 4,096
+  ``metal1_pin_Offgrid`` markers on text labels inside the kit's SRAM cells,
+  which the sign-off DRC does not report. No shape of the block's own is
+  concerned, and the labels were left as the kit draws them.
 - Density rules were not checked. The sign-off DRC leaves them out, and the
   kit's density check was not run on the block.
 - Drop is static only. The specification's limit is a static one, and no
