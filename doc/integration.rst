@@ -52,13 +52,19 @@ fast SPEF have 12% more and 12% less wire capacitance at the same resistance,
 as the sign-off extracts them. ``make views`` needs the report of a sign-off
 run on the same layout (``SIGNOFF_REPORT``, by default that of
 ``make signoff``), because it reads every view back in fresh sessions and
-compares the slack of each mode and corner with the report.
+compares the slack of each mode and corner with the report. The run is
+matched to the layout by the digest of ``final.def`` that ``make signoff``
+writes beside the report.
 
 On final-12, ``make views`` was run on a copy of the build folder
 (``views_release2``) against ``weardec_5``. Every view was read back, the
 slack of all four modes at all three corners lay within 1 ps of the sign-off
 run's (setup 0.755 ns and hold 0.098 ns at worst), and the read-back failed
-as it must on an abstract with ``tdo`` removed. The kit's DRC deck with its
+as it must on an abstract with ``tdo`` removed. Release 1.0.1 rebuilt the
+views with ``make views`` at commit 6e26a75 on the same layout, with the
+abstract opened around its pins, and its read-back also passed the pin
+checks of section 6 and the model comparison of section 2, each of which
+failed on its bad input. The kit's DRC deck with its
 extra rules (862 rules) found no marker on the GDS of final-12 (run
 ``weardec_extra_2``), and LVS passed in ``weardec_5``.
 
