@@ -34,7 +34,8 @@ for {set step 0} {$step < 24} {incr step} {
 # that the tree builder balances only roughly. Each group's mean arrival is
 # brought within 0.1 ns of the latest: an early multiplexer gets buffers
 # ahead of its A1 pin, and a multiplexer later than the TAP has its A1 pin
-# moved one buffer up the tck tree. Neither changes a functional clock.
+# moved one buffer up the tck tree, or the TAP's side of the tree delayed
+# once the pin is at the root. None changes a functional clock of the core.
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] scan_domain.tcl]
 
@@ -70,6 +71,25 @@ proc ::hang_earlier {mux} {
     return 1
 }
 
+# A multiplexer already at the root of the tck tree: the rest of its net,
+# the TAP's side, gets a buffer instead.
+proc ::delay_tap {mux step} {
+    set net [[[[ord::get_db_block] findInst $mux] findITerm A1] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && $name ni {u_clk_mux.u_cell u_aclk_mux.u_cell}} {
+            lappend loads [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -buffer_name tck_tap_balance_$step -net_name tck_tap_balance_$step
+    return 1
+}
+
 set_mode test
 for {set step 0} {$step < 24} {incr step} {
     estimate_parasitics -placement
@@ -93,7 +113,7 @@ for {set step 0} {$step < 24} {incr step} {
                 -buffer_name tck_${domain}_balance_$step -net_name tck_${domain}_balance_$step
             set changed 1
         } elseif {$mean > [dict get $means tck] + 0.1} {
-            if {![hang_earlier $mux]} {
+            if {![hang_earlier $mux] && ![delay_tap $mux $step]} {
                 error "clock_balance.tcl: $mux/A1 hangs on no buffer of the tck tree"
             }
             set changed 1

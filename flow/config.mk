@@ -75,6 +75,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 
+# Shared ties on SRAM pins and planned reset trees go in ahead of repair,
+# and repair keeps to the nets that break a limit.
+export PRE_RESIZE_TCL        = $(WEARDEC_ROOT)/flow/pre_resize.tcl
+export POST_RESIZE_TCL       = $(WEARDEC_ROOT)/flow/post_resize.tcl
+
 # Repair keeps 15% clear of the slew and capacitance limits, because
 # sign-off extracts the slow corner with 12% more capacitance than the
 # flow's rules.
@@ -86,14 +91,20 @@ export SLEW_MARGIN           = 15
 # =============================================================================
 
 # Leaves of 8 at most (the library's fanout limit) and a bounded skew, since
-# the tree builder otherwise spends skew on timing. No gate in the clock
-# network is copied, and the tree's nets take no non-default rule, which
-# stops repair after the tree.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                  -max_skew 0.3 -apply_ndr none -no_gate_clones
+# the tree builder otherwise spends skew on timing. The leaves fill up to 8
+# only with a span of 150 um and a slew of 0.15 ns at the slow corner: with
+# 60 um and the libraries' own 84 ps they drove 4.9 sinks each, on larger
+# cells. The sign-off limit on clock slew is 150 ps at the typical corner.
+# No gate in the clock network is copied, and the tree's nets take no
+# non-default rule, which stops repair after the tree.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
+                  -max_skew 0.3 -max_slew 0.15 -apply_ndr none -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.15
+# Hold repair before routing keeps 0.08 ns. The ECO on the extracted layout
+# repairs hold again to 0.05 ns, so this margin only has to cover the spread
+# of the estimates. At 0.15 ns the flow added 365 more hold buffers.
+export HOLD_SLACK_MARGIN      = 0.08
 
 # Setup repair keeps no margin. The worst path ends 0.8 ns above zero after
 # the tree without one, and a margin of 0.1 ns moved it by 0.04 ns for 113
@@ -106,6 +117,10 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
+
+# Repair on global routes runs from post_grt.tcl, in place of the flow's.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(WEARDEC_ROOT)/flow/post_grt.tcl
 export FASTROUTE_TCL        = $(WEARDEC_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(WEARDEC_ROOT)/flow/modes.tcl
 

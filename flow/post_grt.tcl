@@ -1,0 +1,29 @@
+# =============================================================================
+# post_grt.tcl : repair on global routes
+# =============================================================================
+# The flow's own repair at this step sizes every cell for slack and area and
+# buffers paths that already meet. Here design repair keeps to the nets that
+# break a limit, and setup repair changes only the cells of failing paths.
+
+source [file join [file dirname [info script]] repair_scope.tcl]
+
+# Design repair
+estimate_parasitics -global_routing
+note_repair_scope
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint
+drop_unneeded_buffers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Timing repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -few_cells -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
