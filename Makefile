@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report clean
+.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report power-groups idle-power clean
 all: final
 
 # Content stamps
@@ -25,9 +25,10 @@ STAMP_synth     = $(RTL_FILES) $(SDC_FILES) $(ROOT)/tools/synth.tcl
 STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(ROOT)/scripts/outline.py \
                   $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
-STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl)
+STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
+                  ties.tcl reset_tree.tcl repair_scope.tcl)
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
-STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl)
+STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl)
 STAMP_final     = $(ROOT)/flow/config.mk
 
 include $(ROOT)/tools/flow.mk
@@ -220,6 +221,50 @@ SIGNOFF_DIR ?= $(BUILD)/signoff/weardec
 ir-report:
 	$(if $(LAYOUT),,$(error LAYOUT is not set))
 	$(ROOT)/scripts/ir_report.sh $(SIGNOFF_DIR) "$(LAYOUT)" $(COMMIT)
+
+# =============================================================================
+# Power records
+# =============================================================================
+
+# Workload power of a sign-off run folder by group (SRAMs, clock network,
+# ACS array, rest), which must add up to the run's report. The script must
+# then fail on the run's instance table without its switching column, and
+# on a report whose total power is changed.
+POWER_DIR    = $(BUILD)/power
+POWER_GROUPS = python3 $(ROOT)/scripts/power_groups.py --groups $(POWER_DIR)/groups.tsv
+
+power-groups:
+	@test -f $(SIGNOFF_DIR)/report.json || (echo "power-groups: no sign-off report in $(SIGNOFF_DIR)"; exit 1)
+	@mkdir -p $(POWER_DIR)
+	ODB=$(SIGNOFF_DIR)/layout/final.odb GROUP_LIST=$(POWER_DIR)/groups.tsv \
+	    $(OPENROAD) -threads $(THREADS) $(ROOT)/scripts/power_groups.tcl > $(POWER_DIR)/groups.log 2>&1 \
+	    || (tail -5 $(POWER_DIR)/groups.log; exit 1)
+	@grep "^power_groups:" $(POWER_DIR)/groups.log
+	$(POWER_GROUPS) --instances $(SIGNOFF_DIR)/power/instances.tsv --report $(SIGNOFF_DIR)/report.json \
+	    --run "sign-off run $(notdir $(SIGNOFF_DIR)), workload, typ_1p20V_25C" \
+	    > $(POWER_DIR)/power_groups.rst; status=$$?; cat $(POWER_DIR)/power_groups.rst; exit $$status
+	awk -f $(ROOT)/tests/cases/power_groups_bad.awk $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_DIR)/instances_bad.tsv
+	! $(POWER_GROUPS) --instances $(POWER_DIR)/instances_bad.tsv --report $(SIGNOFF_DIR)/report.json \
+	    > $(POWER_DIR)/column_bad.log 2>&1
+	grep "^power_groups: FAIL: .* no column switching_w" $(POWER_DIR)/column_bad.log
+	sed -f $(ROOT)/tests/cases/power_groups_bad.sed $(SIGNOFF_DIR)/report.json > $(POWER_DIR)/report_bad.json
+	! $(POWER_GROUPS) --instances $(SIGNOFF_DIR)/power/instances.tsv --report $(POWER_DIR)/report_bad.json \
+	    > $(POWER_DIR)/report_bad.log 2>&1
+	grep "^power_groups: FAIL: total adds to" $(POWER_DIR)/report_bad.log
+
+# Idle power of a sign-off run's netlist from a simulation with the clocks
+# running, the resets released and every other input quiet, with the run's
+# typical SPEF, and once with s_axil_aresetn held, where it must fail.
+IDLE_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+IDLE_SPEF    ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+IDLE_WORK    ?= $(BUILD)/idle_power
+
+idle-power:
+	@mkdir -p $(IDLE_WORK)
+	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/idle_power.sh $(IDLE_NETLIST) $(IDLE_SPEF) $(IDLE_WORK)/idle
+	! IDLE_CASE=$(ROOT)/tests/cases/idle_power_bad.args SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/idle_power.sh \
+	    $(IDLE_NETLIST) $(IDLE_SPEF) $(IDLE_WORK)/bad > $(IDLE_WORK)/bad.log 2>&1
+	grep "^idle_power: s_axil_aresetn .* FAIL$$" $(IDLE_WORK)/bad.log
 
 # =============================================================================
 # Continuous integration
