@@ -21,6 +21,26 @@ def = "$build/flow/final.def"
 gds = "$build/flow/results/ihp-sg13g2/weardec/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Release 1.1 goals
+# -----------------------------------------------------------------------------
+
+# Area and power recovery on the frozen RTL: placed instances without fill
+# and macros, the clock network's power and the total power on the
+# workload at the typical corner, against release 1.0's 55,634 instances,
+# 9.75 mW and 56.22 mW.
+[[goal]]
+figure = "placed_cells"
+max = 52500
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.8
+
+[[goal]]
+figure = "power_mw"
+max = 56.22
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
