@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report power-groups idle-power clean
+.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
 all: final
 
 # Content stamps
@@ -221,6 +221,25 @@ SIGNOFF_DIR ?= $(BUILD)/signoff/weardec
 ir-report:
 	$(if $(LAYOUT),,$(error LAYOUT is not set))
 	$(ROOT)/scripts/ir_report.sh $(SIGNOFF_DIR) "$(LAYOUT)" $(COMMIT)
+
+# =============================================================================
+# Recovery record
+# =============================================================================
+
+# Ties on SRAM pins, reset trees, clock leaves and repair buffers on nets
+# within the fanout limit, from the stage lists of make size-report, and
+# once on a final list cut short of its input column, where it must fail.
+recovery-report: $(SIZE_LISTS)
+	python3 $(ROOT)/scripts/recovery_report.py --liberty $(CELL_LIB) \
+	    --run "$(SIZE_RUN) (RTL $(SIZE_RTL), flow at commit $(SIZE_FLOW))" $(SIZE_LISTS) \
+	    > $(SIZE_DIR)/recovery.rst.part
+	mv $(SIZE_DIR)/recovery.rst.part $(SIZE_DIR)/recovery.rst
+	@cat $(SIZE_DIR)/recovery.rst
+	@mkdir -p $(SIZE_DIR)/bad
+	cut -f 1-8 $(SIZE_DIR)/6_final.tsv > $(SIZE_DIR)/bad/6_final.tsv
+	! python3 $(ROOT)/scripts/recovery_report.py --liberty $(CELL_LIB) --run bad \
+	    $(filter-out %/6_final.tsv,$(SIZE_LISTS)) $(SIZE_DIR)/bad/6_final.tsv > $(SIZE_DIR)/bad/recovery.log
+	grep "^recovery_report: FAIL: .*6_final.tsv: not an instance list" $(SIZE_DIR)/bad/recovery.log
 
 # =============================================================================
 # Power records
