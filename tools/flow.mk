@@ -13,6 +13,11 @@ RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/weardec/base
 SRAM_LEF = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# laypnr's setup repair on global routes otherwise sizes every cell for
+# slack and area, on paths that meet too; -few_cells keeps it to the cells
+# of failing paths (flow/post_grt.tcl).
+export GRT_SETUP_REPAIR_ARGS = -few_cells
+
 # The flow's own synthesis is never run: its netlist and SDC are given, and
 # -o keeps make from remaking them.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
