@@ -3,7 +3,8 @@
 # =============================================================================
 # The flow's own repair at this step sizes every cell for slack and area and
 # buffers paths that already meet. Here design repair keeps to the nets that
-# break a limit, and setup repair changes only the cells of failing paths.
+# break a limit, and setup repair changes only the cells of failing paths,
+# with the arguments for that which GRT_SETUP_REPAIR_ARGS gives.
 
 source [file join [file dirname [info script]] repair_scope.tcl]
 
@@ -18,7 +19,8 @@ global_route -end_incremental
 
 # Timing repair
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -few_cells -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(GRT_SETUP_REPAIR_ARGS) \
+    -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
