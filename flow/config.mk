@@ -103,7 +103,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 # Hold repair before routing keeps 0.08 ns. The ECO on the extracted layout
 # repairs hold again to 0.05 ns, so this margin only has to cover the spread
-# of the estimates. At 0.15 ns the flow added 365 more hold buffers.
+# of the estimates. At 0.15 ns the layout held 365 more cells, with 550
+# more hold buffers before routing and 182 fewer in the ECO.
 export HOLD_SLACK_MARGIN      = 0.08
 
 # Setup repair keeps no margin. The worst path ends 0.8 ns above zero after
