@@ -622,9 +622,9 @@ the standard cells of the routed layout other than fill cells, with the
 antenna cells and without the macros. The first synthesis counted the cells,
 and ``ACS_UNITS`` was then set between 32 and 64 to come nearest the 31,000
 placed instances first estimated. The frozen RTL (e61e908) gives 42,650 logic
-cells at synthesis and 55,634 placed instances on the release layout
-final-12, so the planned size is about 55,000 placed instances, 79% above
-the first estimate.
+cells at synthesis and 52,148 placed instances on layout final-13 of
+release 1.1 (55,634 on final-12 of release 1.0), so the planned size is
+about 52,000 placed instances, 68% above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
@@ -676,36 +676,36 @@ the cells' outlines. ``make size-report`` prints the two tables below for any
 build folder, given as ``BUILD``, with the layout and the commit it was built
 from named by ``SIZE_RUN`` and ``SIZE_FLOW`` (the last commit by default).
 
-The placed instances of layout final-12 (RTL e61e908, flow at commit 1e5e09d)
+The placed instances of layout final-13 (RTL e61e908, flow at commit 9dd1841)
 fall into the classes given in the following table. Fill cells and the SRAM
 macros are not counted.
 
 =====================================  ============================  =========  ==========
 Class                                  Step                          Instances  Area (um2)
 =====================================  ============================  =========  ==========
-Logic cells                            synthesis                        32,778     304,357
-Flip-flops                             synthesis                         7,833     495,560
+Logic cells                            synthesis                        32,840     304,503
+Flip-flops                             synthesis                         7,833     495,509
 Clock gates                            synthesis                            27         833
-Tie cells                              floorplan                         2,111      15,321
-Port buffers                           global placement                    178       1,493
-Repair before the tree, buffers added  placement repair                  3,992      35,072
-Repair before the tree, cells resized  placement repair                     68         568
-Clock tree buffers and inverters       clock tree                        1,998      29,243
-Repair after the tree, buffers added   clock tree                        2,361      16,326
-Repair after the tree, logic rebuilt   clock tree                          283       2,881
-Repair after the tree, cells resized   clock tree                        1,115       8,555
-Repair after routing, buffers added    global route                        947       7,472
-Repair after routing, cells resized    global route                        199       1,568
-Hold buffers after the tree            clock tree                        1,351      15,040
-Hold buffers after routing             global route, ECO                   385       2,903
-Antenna cells                          global route, detailed route          8          44
-Placed instances                                                        55,634     937,234
-Fill cells, not counted                                                 97,019   1,043,480
+Tie cells                              floorplan                         1,089       7,904
+Port buffers                           global placement                    178       1,415
+Repair before the tree, buffers added  placement repair                  3,344      28,588
+Repair before the tree, cells resized  placement repair                     83         655
+Clock tree buffers and inverters       clock tree                        1,347      18,057
+Repair after the tree, buffers added   clock tree                        2,919      20,358
+Repair after the tree, logic rebuilt   clock tree                          387       3,955
+Repair after the tree, cells resized   clock tree                          978       7,443
+Repair after routing, buffers added    global route, ECO                     7          73
+Repair after routing, cells resized    global route                         10          58
+Hold buffers after the tree            clock tree                          593       7,796
+Hold buffers after routing             global route, ECO                   496       4,026
+Antenna cells                          global route, detailed route         17          93
+Placed instances                                                        52,148     901,265
+Fill cells, not counted                                                 98,518   1,079,448
 SRAM macros, not counted                                                    10   1,043,519
 =====================================  ============================  =========  ==========
 
-The steps of the flow added, removed and resized instances of layout final-12
-(RTL e61e908, flow at commit 1e5e09d) as given in the following table, without
+The steps of the flow added, removed and resized instances of layout final-13
+(RTL e61e908, flow at commit 9dd1841) as given in the following table, without
 fill cells and macros.
 
 ==================  =================  =====  =======  =======  =========  ==========
@@ -714,51 +714,38 @@ Step                Database           Added  Removed  Resized  Instances  Area 
 synthesis           1_synth                -        -        -     44,222     720,108
 floorplan           2_floorplan        7,217    1,572    7,685     49,867     869,584
 global placement    3_3_place_gp         179       16        0     50,030     870,999
-placement repair    3_4_place_resized  6,080    5,090      500     51,020     894,020
-detailed placement  3_place                0        0        0     51,020     894,020
-clock tree          4_cts              5,993    2,719    3,802     54,294     926,953
-global route        5_1_grt            1,316        0      657     55,610     937,069
-detailed route      5_route_routed         5        0        0     55,615     937,096
-ECO                 5_route               19        0        4     55,634     937,234
-finishing           6_final                0        0        0     55,634     937,234
+placement repair    3_4_place_resized  4,907    6,112      459     48,825     875,738
+detailed placement  3_place                0        0        0     48,825     875,738
+clock tree          4_cts              5,246    2,443    3,223     51,628     897,223
+global route        5_1_grt              273        0       80     51,901     899,358
+detailed route      5_route_routed        12        0        0     51,913     899,423
+ECO                 5_route              235        0       42     52,148     901,265
+finishing           6_final                0        0        0     52,148     901,265
 ==================  =================  =====  =======  =======  =========  ==========
 
-The causes of the added instances were counted on the databases of layout
-final-9, which differs from final-12 in the gap through rows 2 and 3 and in
-the TopMetal1 straps. Each class of the first table differs between the two
-layouts by less than 300 instances, but for the buffers of repair after
-routing, 947 on final-12 against 260 on final-9. The 54,972 placed instances
-of final-9 are 12,322 more than the 42,650 logic cells of the synthesis,
-because the layout steps added 13,041 instances and removed 719 synthesized
-logic cells. Ties, repair before the tree and the clock tree make up nearly
-two thirds of the additions. Each flip-flop of the library has a reset, so the
-5,735 flip-flops without one in the RTL have their reset pins tied high by 857
-ties, and 1,198 more ties hold SRAM inputs (BIST, mask and unused port-B pins)
-at one tie per pin. Placement repair buffered 2,278 nets. The ``scan_en`` tree
-holds 1,382 buffers for 7,712 loads and the three reset trees hold 583 buffers
-for 2,103 loads. The 15% slew margin of the repair also tightens its fanout
-limit, so 920 nets of 7 or 8 loads took a fanout buffer although the library
-allows 8. A trial repair of the global placement of final-9 counted 1,808
-fanout violations with the margin and 793 without, but inserted 6,095 and
-6,352 buffers, so the margin alone does not set the count. Repair after the
-tree removed 162 more instances than it added and lowered the cell area by
-11,200 um2. The hold buffers lie mostly on scan shift paths (828 of 1,807) and
-before SRAM inputs (343). The nets that cross macro rows 2 and 3 carry only
-382 of the added buffers.
+The planned reset trees (301 buffers) and the shared ties on SRAM pins go in
+at placement repair and are counted with its buffers and with the tie cells.
+Release 1.0's layout final-12 held 55,634 placed instances. On it, the ties
+on SRAM pins (one for each of 1,198 pins), the reset trees (618 buffers for
+2,103 loads), the clock tree leaves (4.9 sinks each), the buffers that
+placement repair and repair on global routes put on nets of 8 loads or fewer
+(543 and 325) and the 721 buffers that repair on global routes added with no
+path failing were out of proportion to their causes. Final-13 fixes each at
+its cause, as ``runs/recovery.rst`` records with the runs that decided it:
 
-The ``scan_en`` tree, the port buffers, the hold buffers, the ties on reset
-pins and the repair after the tree are in proportion to their causes. The
-following classes are not, and are open points for area recovery:
+- 176 ties serve the 1,198 SRAM pins, in runs of up to 8 pins within 80 um;
+- the reset trees are planned at a fanout of 8 and hold 465 buffers, of
+  which setup repair after the tree added 237 for paths through the reset
+  nets;
+- the clock tree leaves drive 7.2 sinks each (1,093 leaves);
+- 86 buffers of placement repair stand on nets of 8 loads or fewer, most of
+  them on nets that broke a slew or capacitance limit, and none of repair
+  on global routes;
+- repair on global routes adds no setup buffer on paths that meet.
 
-- the ties on SRAM pins, 1,198 where about 160 would serve at a fanout of 8;
-- the reset trees, 583 buffers where a tree of fanout 8 needs about 300;
-- the clock tree leaves, 1,616 buffers for 7,880 sinks (4.9 each against the
-  8 allowed);
-- the fanout buffers on nets of 7 or 8 loads, 651 left from placement repair
-  and 243 of the 250 from repair after global routing;
-- on final-12, 721 of the 947 buffers of repair after global routing, which
-  its timing repair inserted with no setup violation found, on paths that
-  met (226 more came from slew and fanout repair).
+The ``scan_en`` tree, the port buffers, the ties on flip-flop reset pins,
+the repair after the tree and the hold buffers remain in proportion to their
+causes.
 
 8. Floorplan
 ============

@@ -63,3 +63,10 @@ trial-setup-margin,e61e908,ECO,func+test,slow+fast,0.85,0.00,0.11,0,0,,,gap.rst
 signoff-4,e61e908,sign-off,all,slow+typ+fast,0.83,0.00,0.10,0,0,932567,55080,gap.rst
 final-12,e61e908,ECO,func+test,slow+fast,0.88,0.00,0.11,0,0,937234,55634,grid.rst
 signoff-5,e61e908,sign-off,all,slow+typ+fast,0.76,0.00,0.10,0,0,937234,55634,signoff_5.rst
+e2,e61e908,ECO,func+test,slow+fast,0.94,0.00,0.12,0,0,915310,54036,recovery.rst
+e3,e61e908,ECO,func+test,slow+fast,0.89,0.00,0.12,0,0,916227,53745,recovery.rst
+fD,e61e908,ECO,func+test,slow+fast,0.87,0.00,0.08,0,0,912157,53439,recovery.rst
+fB,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.12,0,0,905050,52513,recovery.rst
+g1,e61e908,ECO,func+test,slow+fast,0.86,0.00,0.08,0,0,907677,52917,recovery.rst
+final-13,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,901265,52148,recovery.rst
+signoff-6,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,901265,52148,recovery.rst
