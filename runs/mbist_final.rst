@@ -2,9 +2,8 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout final-12
-(``6_final.v``, RTL e61e908, flow at commit 1e5e09d, with 3.2 um TopMetal1
-straps and the supply pins at the die edge) with
+The memory BIST was run on the final netlist of the release layout final-13
+of release 1.1 (``6_final.v``, RTL e61e908, flow at commit 9dd1841) with
 ``scripts/mbist_netlist.sh``, the script behind ``make check-mbist``, and the
 simulator that ``tools/flow.mk`` names, in a work folder of its own given as
 ``CHECK_WORK``. The testbench and scripts were those of commit eac0524, which
@@ -18,23 +17,26 @@ them is the following.
    :start-after: .. begin run
    :end-before: .. end run
 
-The earlier record ran the same six runs on layout final-11. The two
-netlists differ in their buffers and sizing, which each layout sets, as the
-instance counts show. The results on both are given in the following table.
+The earlier records ran the same six runs on layouts final-11 and final-12.
+The netlists differ in their ties, buffers and sizing, which each layout
+sets, as the instance counts show. The results on all three are given in
+the following table.
 
-===============================  ==================  ==================
-Figure                           final-11            final-12
-===============================  ==================  ==================
-Instances in ``6_final.v``       55,080              55,636
-Runs passed                      6 of 6              6 of 6
-Full run, both algorithms        7,191 cycles        7,191 cycles
-Go/no-go run                     574 cycles          574 cycles
-Results equal to prediction      16 of 16            16 of 16
-BIST_STATUS of ``faults_all``    0x7FEC              0x7FEC
-===============================  ==================  ==================
+===============================  ==============  ==============  ==============
+Figure                           final-11        final-12        final-13
+===============================  ==============  ==============  ==============
+Instances in ``6_final.v``       55,080          55,636          52,141
+Runs passed                      6 of 6          6 of 6          6 of 6
+Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles
+Go/no-go run                     574 cycles      574 cycles      574 cycles
+Results equal to prediction      16 of 16        16 of 16        16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC
+===============================  ==============  ==============  ==============
 
-Every length, status and result read through the TAP is the same on both
-netlists, as the function of the BIST does not depend on the layout.
+Every length, status and result read through the TAP is the same on the
+three netlists, as the function of the BIST does not depend on the layout.
+On final-13 the SRAMs' constant BIST and mask pins share tie cells, up to
+8 pins a tie, and the runs read the same results.
 
 1. Set-up
 =========
@@ -143,6 +145,7 @@ so the cycle count is the measure of a run's length.
 The check's two bad inputs change the RTL, so they run on the RTL and do not
 depend on the layout. Both were run again with the scripts of commit
 eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
+must. On final-13, ``make checks`` ran them again, and both failed as they
 must. ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
 count at 254, and the run ``faults_all`` then failed with
 ``MBIST error: sv2 result: ... count 254, expected ... count 255``.
