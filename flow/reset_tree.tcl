@@ -97,3 +97,6 @@ foreach net $reset_nets {
     }
     puts "reset_tree.tcl: [$net getName] $loads loads, $buffers buffers in $level levels"
 }
+
+# Supplies of the new buffers
+global_connect
