@@ -5,16 +5,16 @@ weardec,bench_header_cycles,4
 weardec,bench_payload_msteps_per_s,56.487
 weardec,bench_virus_end_ns,667462
 weardec,bench_virus_start_ns,2534.56
-weardec,cell_area_um2,901265
+weardec,cell_area_um2,901421
 weardec,core_area_um2,3.38477e+06
 weardec,die_area_um2,3.48386e+06
 weardec,excepted_endpoints,1938
 weardec,exceptions,15
-weardec,hold_slack_ns,0.070873
+weardec,hold_slack_ns,0.07085
 weardec,max_delays_ns,8.68
 weardec,period_ns,8.68
-weardec,power_mw,53.7626
-weardec,setup_slack_ns,0.90061
+weardec,power_mw,53.7619
+weardec,setup_slack_ns,0.898162
 weardec,synth_cells,44222
 weardec,timed_endpoints,75934
-weardec,wire_length_um,3.1021e+06
+weardec,wire_length_um,3.10186e+06
