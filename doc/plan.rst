@@ -622,7 +622,7 @@ the standard cells of the routed layout other than fill cells, with the
 antenna cells and without the macros. The first synthesis counted the cells,
 and ``ACS_UNITS`` was then set between 32 and 64 to come nearest the 31,000
 placed instances first estimated. The frozen RTL (e61e908) gives 42,650 logic
-cells at synthesis and 52,148 placed instances on layout final-13 of
+cells at synthesis and 52,173 placed instances on layout final-14 of
 release 1.1 (55,634 on final-12 of release 1.0), so the planned size is
 about 52,000 placed instances, 68% above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
@@ -676,36 +676,36 @@ the cells' outlines. ``make size-report`` prints the two tables below for any
 build folder, given as ``BUILD``, with the layout and the commit it was built
 from named by ``SIZE_RUN`` and ``SIZE_FLOW`` (the last commit by default).
 
-The placed instances of layout final-13 (RTL e61e908, flow at commit 9dd1841)
+The placed instances of layout final-14 (RTL e61e908, flow at commit f3f1a11)
 fall into the classes given in the following table. Fill cells and the SRAM
 macros are not counted.
 
 =====================================  ============================  =========  ==========
 Class                                  Step                          Instances  Area (um2)
 =====================================  ============================  =========  ==========
-Logic cells                            synthesis                        32,840     304,503
+Logic cells                            synthesis                        32,839     304,496
 Flip-flops                             synthesis                         7,833     495,509
 Clock gates                            synthesis                            27         833
 Tie cells                              floorplan                         1,089       7,904
-Port buffers                           global placement                    178       1,415
-Repair before the tree, buffers added  placement repair                  3,344      28,588
+Port buffers                           global placement                    178       1,417
+Repair before the tree, buffers added  placement repair                  3,344      28,559
 Repair before the tree, cells resized  placement repair                     83         655
 Clock tree buffers and inverters       clock tree                        1,347      18,057
-Repair after the tree, buffers added   clock tree                        2,919      20,358
+Repair after the tree, buffers added   clock tree                        2,919      20,354
 Repair after the tree, logic rebuilt   clock tree                          387       3,955
-Repair after the tree, cells resized   clock tree                          978       7,443
+Repair after the tree, cells resized   clock tree                          976       7,419
 Repair after routing, buffers added    global route, ECO                     7          73
-Repair after routing, cells resized    global route                         10          58
-Hold buffers after the tree            clock tree                          593       7,796
-Hold buffers after routing             global route, ECO                   496       4,026
-Antenna cells                          global route, detailed route         17          93
-Placed instances                                                        52,148     901,265
-Fill cells, not counted                                                 98,518   1,079,448
+Repair after routing, cells resized    global route                         13          82
+Hold buffers after the tree            clock tree                          593       7,791
+Hold buffers after routing             global route, ECO                   527       4,258
+Antenna cells                          global route, detailed route         11          60
+Placed instances                                                        52,173     901,421
+Fill cells, not counted                                                 98,530   1,079,292
 SRAM macros, not counted                                                    10   1,043,519
 =====================================  ============================  =========  ==========
 
-The steps of the flow added, removed and resized instances of layout final-13
-(RTL e61e908, flow at commit 9dd1841) as given in the following table, without
+The steps of the flow added, removed and resized instances of layout final-14
+(RTL e61e908, flow at commit f3f1a11) as given in the following table, without
 fill cells and macros.
 
 ==================  =================  =====  =======  =======  =========  ==========
@@ -717,10 +717,10 @@ global placement    3_3_place_gp         179       16        0     50,030     87
 placement repair    3_4_place_resized  4,907    6,112      459     48,825     875,738
 detailed placement  3_place                0        0        0     48,825     875,738
 clock tree          4_cts              5,246    2,443    3,223     51,628     897,223
-global route        5_1_grt              273        0       80     51,901     899,358
-detailed route      5_route_routed        12        0        0     51,913     899,423
-ECO                 5_route              235        0       42     52,148     901,265
-finishing           6_final                0        0        0     52,148     901,265
+global route        5_1_grt              311        0       85     51,939     899,625
+detailed route      5_route_routed         7        0        0     51,946     899,663
+ECO                 5_route              227        0       38     52,173     901,421
+finishing           6_final                0        0        0     52,173     901,421
 ==================  =================  =====  =======  =======  =========  ==========
 
 The planned reset trees (301 buffers) and the shared ties on SRAM pins go in
@@ -730,7 +730,7 @@ on SRAM pins (one for each of 1,198 pins), the reset trees (618 buffers for
 2,103 loads), the clock tree leaves (4.9 sinks each), the buffers that
 placement repair and repair on global routes put on nets of 8 loads or fewer
 (543 and 325) and the 721 buffers that repair on global routes added with no
-path failing were out of proportion to their causes. Final-13 fixes each at
+path failing were out of proportion to their causes. Final-14 fixes each at
 its cause, as ``runs/recovery.rst`` records with the runs that decided it:
 
 - 176 ties serve the 1,198 SRAM pins, in runs of up to 8 pins within 80 um;

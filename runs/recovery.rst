@@ -2,13 +2,18 @@
 Area and power recovery, release 1.1
 =====================================
 
-Layout final-13 is the frozen RTL e61e908 laid out again with the flow at
-commit 9dd1841, on the die, macro places, pins and supply taps of release
+Layout final-14 is the frozen RTL e61e908 laid out again with the flow at
+commit f3f1a11, on the die, macro places, pins and supply taps of release
 1.0 (final-12, flow at commit 1e5e09d). It gives back the cells that the
 flow had added out of proportion to their causes (``doc/plan.rst`` section
 7.2) and keeps the timing, drop and test margins of release 1.0. The whole
-sign-off run ``weardec_6`` on final-13 gave ``SIGNOFF PASS``. Every figure
-below names the run or the layout that gave it. Power figures rest on the
+sign-off run ``weardec_7`` on final-14 gave ``SIGNOFF PASS``. Final-13 (flow
+at commit 9dd1841, sign-off run ``weardec_6``, also a pass) was the same
+layout but for the supply pins of the new reset tree buffers, which it left
+unconnected until the ECO connected them. The placed-layout check found them
+open, and connecting them at placement changed the layout after global
+routing by 25 instances. Every figure below names the run or the layout that
+gave it. Power figures rest on the
 kit's typical Liberty views of the SRAMs and are estimates in that sense.
 
 1. Baseline
@@ -85,7 +90,7 @@ has 8 loads or fewer and no SRAM pin. The two layouts are compared in the
 following table.
 
 ===================================================  ==========  ==========  ===========
-Class                                                final-12    final-13    Loads
+Class                                                final-12    final-14    Loads
 ===================================================  ==========  ==========  ===========
 Ties on SRAM pins                                    1,198       176         1,198 pins
 Reset tree of ``rst_n`` (``_01167_``)                568         419         1,894
@@ -98,7 +103,7 @@ Buffers on nets of 8 loads or fewer, global route    325         0
 Buffers from repair on global routes but hold        947         2
 ===================================================  ==========  ==========  ===========
 
-The placed instances of final-13 by class and by step are in section 7.2 of
+The placed instances of final-14 by class and by step are in section 7.2 of
 the plan.
 
 3. Fixes
@@ -141,7 +146,7 @@ not traced. With the leaf buffers and nets of the trees set dont_touch
 (trial ``g1``), the layout held 52,917 placed instances against 52,148, and
 hold repair after the tree added 732 buffers against 550, so the planned
 tree was left open to repair. Sign-off times recovery and removal with
-setup and hold, and its slack check passed in every mode (``weardec_6``).
+setup and hold, and its slack check passed in every mode (``weardec_7``).
 
 3.3 Clock tree leaves
 ---------------------
@@ -154,7 +159,7 @@ the tree on the same placement and are given in the following table. The
 clock power there is an estimate of the tree alone at the typical corner,
 from placement wires and clock toggles only, and serves to compare the runs.
 The ``c_`` runs built the tree on the placement of run e1, and release 1.0
-and final-13 on their own.
+and final-14 on their own.
 
 ================  ===========  ============  =============  ===================
 Run               Span (um)    Slew (ns)     Leaf buffers   Clock power (mW)
@@ -165,13 +170,13 @@ c_d150            150          libraries'    1,143          7.06
 c_d100s           100          0.12          1,139          6.23
 c_d150s12         150          0.12          1,342          5.89
 c_d100s15         100          0.15          1,175          5.21
-final-13          150          0.15          1,062          5.61
+final-13, 14      150          0.15          1,062          5.61
 ================  ===========  ============  =============  ===================
 
 A wider span alone gave fewer leaves on larger cells and no power, while a
 slower slew let the leaves use smaller cells. The sign-off limit on clock
-slew is 150 ps at the typical corner, and final-13 has 94 ps there
-(``weardec_6``). Two of the first trees with a slew of 0.15 ns (run e1 and
+slew is 150 ps at the typical corner, and final-14 has 94 ps there
+(``weardec_7``). Two of the first trees with a slew of 0.15 ns (run e1 and
 a span of 150 um on its placement) stopped the test clock balance. There
 the ``tck`` tree reached the TAP 0.27 to 0.40 ns before the registers behind
 the test multiplexers, whose A1 pins already hung at its root.
@@ -195,9 +200,9 @@ than 8 loads, slew or capacitance within the 15% margins of their limits
 (with the capacitance limit of the smallest cells, 0.3 pF, for every
 driver), or a pin on an SRAM. After repair it removes the new buffers that
 hang on any other net, so the fanout limit stays at 8 whatever the slew
-margin. That removed 1,134 buffers after placement repair and 282 after
-design repair on global routes, where every buffer of that step stood on a
-net that met its limits. Of the 86 buffers still counted on nets of 8 loads
+margin. On final-14 that removed 1,134 buffers after placement repair and
+284 after design repair on global routes, where every buffer of that step
+stood on a net that met its limits. Of the 86 buffers still counted on nets of 8 loads
 or fewer, 59 stand on nets that broke a limit with the margins, 12 on nets
 of more than 8 loads that setup repair after the tree split, 2 on nets with
 an SRAM pin, and 13 on nets that later repair renamed or rebuilt.
@@ -209,7 +214,7 @@ The flow's repair on global routes sized every cell for slack and area and
 added 721 buffers on final-12 although no path failed. ``flow/post_grt.tcl``
 replaces it. Design repair keeps to the scope above, setup repair changes
 only the cells of failing paths with the setup margin of 0.0 ns and its
-reason in ``flow/config.mk``, and hold repair follows. On final-13 it found
+reason in ``flow/config.mk``, and hold repair follows. On final-14 it found
 no setup violation and added no setup buffer. The 2 buffers that remain
 from this step repair slew on two nets.
 
@@ -219,10 +224,10 @@ from this step repair slew on two nets.
 Hold repair before routing kept 0.15 ns. The ECO on the extracted layout
 (``flow/eco.tcl``) repairs hold again to 0.05 ns, so the earlier margin only
 has to cover the spread of the estimates. At 0.08 ns (trial ``fC``, which
-became final-13) hold repair before routing added 859 buffers against
-1,409 at 0.15 ns (trial ``fB``), and the ECO 230 against 48, so the layout
-holds 365 fewer instances. Hold at sign-off is 0.071 ns at the fast corner,
-against 0.098 ns on final-12.
+became final-13) hold repair before routing added 859 buffers against 1,409
+at 0.15 ns (trial ``fB``), and the ECO 230 against 48, so the layout holds
+365 fewer instances. Hold at sign-off is 0.071 ns at the fast corner on
+final-14, against 0.098 ns on final-12.
 
 4. Runs
 =======
@@ -243,6 +248,7 @@ e3         ties 80 um dont_touch, scan_en planned as well,      53,745      0.89
 fD         as e3, hold margin 0.08 ns                           53,439      0.87    0.08    rejected
 fB         as e3 without the scan_en tree                       52,513      0.92    0.12    kept
 fC         as fB, hold margin 0.08 ns                           52,148      0.92    0.08    final-13
+final-14   as fC, reset tree supplies connected at placement    52,173      0.92    0.08    release
 g1         as fC, leaves of the reset trees dont_touch          52,917      0.86    0.08    rejected
 =========  ===================================================  ==========  ======  ======  ==========
 
@@ -258,33 +264,36 @@ of failing paths (trial k_fc, on a placement of e2's flow with ties of
 ==========
 
 The targets of release 1.1 against release 1.0 are given in the following
-table, from the sign-off runs ``weardec_5`` and ``weardec_6`` and the
-project's checks on the two layouts. The first three stand as goals in
-``signoff/weardec.toml``, which sign-off judged (goals, 7 of 7 passed).
+table, from the sign-off runs ``weardec_5``, ``weardec_6`` and ``weardec_7``
+and the project's checks on the three layouts. The first three stand as
+goals in ``signoff/weardec.toml``, which sign-off judged (goals, 7 of 7
+passed in ``weardec_6`` and ``weardec_7``).
 
-=====================================  ==================  ==========  ==========  ======
-Figure                                 Target              final-12    final-13    Source
-=====================================  ==================  ==========  ==========  ======
-Placed instances                       at most 52,500      55,634      52,148      sign-off
-Clock network power, workload, typ     at most 8.8 mW      9.75 mW     7.88 mW     sign-off
-Total power, workload, typ             at most 56.22 mW    56.22 mW    53.76 mW    sign-off
-Setup slack, slow, every mode          at least 0.60 ns    0.755 ns    0.901 ns    sign-off
-Hold slack, fast, every mode           at least 0          0.098 ns    0.071 ns    sign-off
-Skew, ``clk`` at all sinks, slow       at most 0.6 ns      0.390 ns    0.275 ns    own check
-``s_axil_aclk`` minus ``clk``, slow    within 0.1 ns       -0.045 ns   -0.055 ns   own check
-Hold buffers of cell area              under 8%            1.92%       1.31%       own check
-Static drop, VDD / VSS, workload       1.6%                0.39/0.40%  0.38/0.42%  sign-off
-Global route overflow                  none                0           0           flow
-DRC, LVS, antennas                     clean               clean       clean       sign-off
-Cell area                                                  937,234     901,265     sign-off
-Clock slew, typ                        at most 150 ps      55 ps       94 ps       sign-off
-Idle power, simulated, typ                                 22.41 mW    20.90 mW    own check
-=====================================  ==================  ==========  ==========  ======
+=====================================  ================  ==========  ==========  ==========  =========
+Figure                                 Target            final-12    final-13    final-14    Source
+=====================================  ================  ==========  ==========  ==========  =========
+Placed instances                       at most 52,500    55,634      52,148      52,173      sign-off
+Clock network power, workload, typ     at most 8.8 mW    9.75 mW     7.88 mW     7.89 mW     sign-off
+Total power, workload, typ             at most 56.22 mW  56.22 mW    53.76 mW    53.76 mW    sign-off
+Setup slack, slow, every mode          at least 0.60 ns  0.755 ns    0.901 ns    0.898 ns    sign-off
+Hold slack, fast, every mode           at least 0        0.098 ns    0.071 ns    0.071 ns    sign-off
+Skew, ``clk`` at all sinks, slow       at most 0.6 ns    0.390 ns    0.275 ns    0.276 ns    own check
+``s_axil_aclk`` minus ``clk``, slow    within 0.1 ns     -0.045 ns   -0.055 ns   -0.051 ns   own check
+Hold buffers of cell area              under 8%          1.92%       1.31%       1.34%       own check
+Static drop, VDD, workload             1.6%              0.386%      0.383%      0.383%      sign-off
+Static drop, VSS, workload             1.6%              0.403%      0.418%      0.418%      sign-off
+Global route overflow                  none              0           0           0           flow
+DRC, LVS, antennas                     clean             clean       clean       clean       sign-off
+Cell area (um2)                                          937,234     901,265     901,421     sign-off
+Clock slew, typ                        at most 150 ps    55 ps       94 ps       94 ps       sign-off
+Idle power, simulated, typ                               22.41 mW    20.90 mW    20.90 mW    own check
+=====================================  ================  ==========  ==========  ==========  =========
 
-The power comes down by 2.46 mW, 1.87 mW of it on the clock network. Its
-internal power fell from 4.66 to 3.11 mW with the smaller leaf cells, while
-its switching power fell less, from 5.09 to 4.78 mW, since the register
-clock pins stay. The ACS array draws 14.55 mW against 14.83 mW.
+On final-14 the power comes down by 2.46 mW, 1.87 mW of it on the clock
+network. The clock network's internal power fell from 4.66 to 3.11 mW with
+the smaller leaf cells, while its switching power fell less, from 5.10 to
+4.78 mW, since the register clock pins stay. The ACS array draws 14.55 mW
+against 14.83 mW.
 
 6. Not done or not checked
 ==========================

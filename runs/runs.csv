@@ -70,3 +70,5 @@ fB,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.12,0,0,905050,52513,recovery.rst
 g1,e61e908,ECO,func+test,slow+fast,0.86,0.00,0.08,0,0,907677,52917,recovery.rst
 final-13,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,901265,52148,recovery.rst
 signoff-6,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,901265,52148,recovery.rst
+final-14,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,901421,52173,recovery.rst
+signoff-7,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,901421,52173,recovery.rst
