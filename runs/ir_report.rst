@@ -3,15 +3,15 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout final-13 of release 1.1
-(RTL e61e908, flow at commit 9dd1841). Its grid has 3.2 um TopMetal1 straps,
+``power`` and ``ir`` checks on the release layout final-14 of release 1.1
+(RTL e61e908, flow at commit f3f1a11). Its grid has 3.2 um TopMetal1 straps,
 so the via stack from each rail holds eight cuts on every via layer, and its
 supply pins alternate along the north and south edges and reach the die
 edge, as on final-12 of release 1.0. The run was a whole sign-off run with
-``--record`` on a copy of final-13's build folder, written to the folder
-``weardec_6``. It gave SIGNOFF PASS with 29 checks, among them power (5 of 5
+``--record`` on a copy of final-14's build folder, written to the folder
+``weardec_7``. It gave SIGNOFF PASS with 29 checks, among them power (5 of 5
 items) and ir (2 of 2). Every table and picture below was written from that
-run folder by ``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-13``, which runs
+run folder by ``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-14``, which runs
 ``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
 into ``runs/ir_report_tables.rst`` and included here, and the run that made
 them is the following.
@@ -24,22 +24,23 @@ them is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of final-13 carries 58.5% of that limit (section 5).
+busiest stack of final-14 carries 58.6% of that limit (section 5).
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
 sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``)
-and final-13 are given in the following table.
+and final-14 (release 1.1, run ``weardec_7``) are given in the following
+table.
 
 ====================================  =================  =================  =================
-Figure                                final-11           final-12           final-13
+Figure                                final-11           final-12           final-14
 ====================================  =================  =================  =================
 Power in the window                   55.86 mW           56.22 mW           53.76 mW
-Clock tree                            9.35 mW            9.75 mW            7.88 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW
 ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.60 / 5.02 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.479% / 0.523%
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%
 Cuts per via layer in a rail stack    5                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.4% / 58.5%
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%
 ``scripts/ir_report.py``              fail (VDD stack)   pass               pass
 ====================================  =================  =================  =================
 
@@ -114,10 +115,10 @@ tracing the final netlist back from the registers' data, scan and reset
 inputs. The clock pin power of every register is part of its own group, not
 of the clock tree.
 
-The clock tree of final-13 has 1,376 instances against 2,027 on final-12
+The clock tree of final-14 has 1,376 instances against 2,027 on final-12
 and draws 1.87 mW less, because its leaves drive 7.2 sinks each instead of
 4.9 on smaller cells (``runs/recovery.rst``). The ACS array logic lost 467
-cells and 0.26 mW to the changes of repair, and the other groups are within
+cells and 0.27 mW to the changes of repair, and the other groups are within
 0.3 mW of final-12's.
 
 The sign-off run's own groups are given in the following table.
@@ -133,7 +134,7 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
-the following table (from the PINS section of final-13's DEF). Every pin is
+the following table (from the PINS section of final-14's DEF). Every pin is
 30 um wide.
 
 ====  ==============================  ==================  ==================
@@ -194,10 +195,10 @@ map. The strip's cause was not analysed further. Sign-off names a register
 of that row as the worst pin, and ``scripts/ir_map.py`` marks a filler cell
 of the same row with the same drop.
 
-On final-13 the worst drop is 4.60 mV on VDD and 5.02 mV on VSS, or
-5.75 mV (0.479%) and 6.28 mV (0.523%) at 1.25 times the power, well under
-the 24 mV limit. Against final-12, VDD's worst drop fell by 0.7% and VSS's
-rose by 3.7% in the strip, with 4.4% less power in all. The rise in the strip
+On final-14 the worst drop is 4.59 mV on VDD and 5.01 mV on VSS, or
+5.74 mV (0.478%) and 6.26 mV (0.522%) at 1.25 times the power, well under
+the 24 mV limit. Against final-12, VDD's worst drop fell by 0.9% and VSS's
+rose by 3.5% in the strip, with 4.4% less power in all. The rise in the strip
 was not analysed further.
 
 5. Current density
@@ -240,10 +241,10 @@ The same figures for VSS are given in the following table.
 Every layer is within its limit at 1.25 times the current. The rail stacks
 from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
 cut), against five on final-11. The busiest VSS stack, at (1767.8, 1175.6)
-um inside the frame of the ACS array, carries 0.0541 mA, which is 58.5% of
+um inside the frame of the ACS array, carries 0.0542 mA, which is 58.6% of
 the Via1 to Via4 limit at 1.25 times the current when the limit is read per
 square micron of cut, and 2.1% when read per cut. The busiest VDD stack, at
-(1578.8, 1186.9) um, reaches 54.4%. On final-12 the busiest stack carried
+(1578.8, 1186.9) um, reaches 54.8%. On final-12 the busiest stack carried
 0.0607 mA (65.7%). The unmatched Metal1 segments carry less current than the
 worst matched one and are within the limit even at the narrowest width.
 
@@ -252,7 +253,7 @@ worst matched one and are within the limit even at the narrowest width.
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On final-13 all three failed as they must:
+with its own message. On final-14 all three failed as they must:
 
 .. code-block:: text
 
@@ -286,4 +287,4 @@ with its own message. On final-13 all three failed as they must:
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-13.
+  not counted again on final-14.
