@@ -2,8 +2,8 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout final-13
-of release 1.1 (``6_final.v``, RTL e61e908, flow at commit 9dd1841) with
+The memory BIST was run on the final netlist of the release layout final-14
+of release 1.1 (``6_final.v``, RTL e61e908, flow at commit f3f1a11) with
 ``scripts/mbist_netlist.sh``, the script behind ``make check-mbist``, and the
 simulator that ``tools/flow.mk`` names, in a work folder of its own given as
 ``CHECK_WORK``. The testbench and scripts were those of commit eac0524, which
@@ -23,9 +23,9 @@ sets, as the instance counts show. The results on all three are given in
 the following table.
 
 ===============================  ==============  ==============  ==============
-Figure                           final-11        final-12        final-13
+Figure                           final-11        final-12        final-14
 ===============================  ==============  ==============  ==============
-Instances in ``6_final.v``       55,080          55,636          52,141
+Instances in ``6_final.v``       55,080          55,636          52,172
 Runs passed                      6 of 6          6 of 6          6 of 6
 Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles
 Go/no-go run                     574 cycles      574 cycles      574 cycles
@@ -35,8 +35,9 @@ BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC
 
 Every length, status and result read through the TAP is the same on the
 three netlists, as the function of the BIST does not depend on the layout.
-On final-13 the SRAMs' constant BIST and mask pins share tie cells, up to
-8 pins a tie, and the runs read the same results.
+On final-14 the SRAMs' constant BIST and mask pins share tie cells, up to
+8 pins a tie, and the runs read the same results. The same six runs also
+passed on the final netlist of final-13.
 
 1. Set-up
 =========
@@ -145,7 +146,7 @@ so the cycle count is the measure of a run's length.
 The check's two bad inputs change the RTL, so they run on the RTL and do not
 depend on the layout. Both were run again with the scripts of commit
 eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
-must. On final-13, ``make checks`` ran them again, and both failed as they
+must. On final-14, ``make checks`` ran them again, and both failed as they
 must. ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
 count at 254, and the run ``faults_all`` then failed with
 ``MBIST error: sv2 result: ... count 254, expected ... count 255``.
