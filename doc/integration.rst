@@ -12,10 +12,11 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is final-12 (RTL e61e908, flow at commit 1e5e09d). Unless
-a figure names another source, it comes from the whole sign-off run
-``weardec_5`` on that layout, which gave SIGNOFF PASS with 29 checks, or from
-the views built from it.
+The release layout is final-14 of release 1.1 (RTL e61e908, flow at commit
+f3f1a11). Unless a figure names another source, it comes from the whole
+sign-off run ``weardec_7`` on that layout, which gave SIGNOFF PASS with 29
+checks, or from the views built from it. Release 1.0's layout final-12 has
+the same outline, pins and supply pins.
 
 The hand-off views are built by ``make views`` in ``build/views``. The target
 copies the GDS of the flow's finishing step (``make final``), extracts the
@@ -56,17 +57,15 @@ compares the slack of each mode and corner with the report. The run is
 matched to the layout by the digest of ``final.def`` that ``make signoff``
 writes beside the report.
 
-On final-12, ``make views`` was run on a copy of the build folder
-(``views_release2``) against ``weardec_5``. Every view was read back, the
-slack of all four modes at all three corners lay within 1 ps of the sign-off
-run's (setup 0.755 ns and hold 0.098 ns at worst), and the read-back failed
-as it must on an abstract with ``tdo`` removed. Release 1.0.1 rebuilt the
-views with ``make views`` at commit 6e26a75 on the same layout, with the
-abstract opened around its pins, and its read-back also passed the pin
-checks of section 6 and the model comparison of section 2, each of which
-failed on its bad input. The kit's DRC deck with its
-extra rules (862 rules) found no marker on the GDS of final-12 (run
-``weardec_extra_2``), and LVS passed in ``weardec_5``.
+On final-14, ``make views`` was run at commit 408d51d against ``weardec_7``
+(views ``views14``). Every view was read back, the slack of all four modes
+at all three corners lay within 1 ps of the sign-off run's (setup 0.898 ns
+and hold 0.071 ns at worst), and the read-back passed the pin checks of
+section 6 and the model comparison of section 2. Each of these failed as it
+must on its bad input, an abstract with ``tdo`` removed, the fully
+obstructed abstract and a model with a scaled setup arc. LVS passed in
+``weardec_7``. The kit's DRC deck with its extra rules ran on the GDS of
+final-14 in run ``weardec_extra_4`` (``runs/release_1_1.rst``).
 
 2. Pins
 =======
@@ -75,8 +74,8 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-12's DEF, and the LEF holds every
-pin with its exact shape.
+were read from the PINS section of final-14's DEF, which equals final-12's,
+and the LEF holds every pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -125,9 +124,9 @@ from flat timing is given in the following table, in ns, against a bound of
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.012  +0.009  +0.105  +0.070  ``s_axil_wdata[9]`` setup
-typ     +0.003  +0.002  +0.072  +0.059  ``s_axil_wdata[9]`` setup
-fast    +0.003  +0.002  +0.045  +0.043  ``s_axil_wdata[9]`` setup
+slow    +0.009  +0.033  +0.080  +0.084  ``scan_in[12]`` setup
+typ     +0.003  +0.020  +0.057  +0.067  ``scan_in[12]`` setup
+fast    +0.003  +0.015  +0.039  +0.047  ``scan_in[12]`` setup
 ======  ======  ======  ======  ======  ==========================================
 
 No port other than the test pins lies on the south edge. The largest
@@ -144,12 +143,12 @@ for the slow corner, and the chip must carry these exceptions itself.
 =====================  ==============================================  ==========================================
 Arcs                   Exception left out                              Model at the slow corner
 =====================  ==============================================  ==========================================
-``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.54 to 8.49 ns,
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.10 to 7.30 ns,
                                                                        where the block bounds it from the
-                                                                       launching clock pin (1.04 to 5.96 ns)
-``scan_out[*]``, min   ``set_false_path -hold``                        3.20 to 4.93 ns, where the block has no
+                                                                       launching clock pin (0.90 to 5.11 ns)
+``scan_out[*]``, min   ``set_false_path -hold``                        2.80 to 4.47 ns, where the block has no
                                                                        hold check
-``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.55 ns (min 2.31 ns),
+``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.56 ns (min 2.32 ns),
                                                                        where the block has no path
 =====================  ==============================================  ==========================================
 
@@ -171,30 +170,30 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of final-12 at a rising input edge of zero
+arcs of the Liberty views of final-14 at a rising input edge of zero
 transition. The last column is the sign-off run's mean arrival at the port
-registers (``weardec_5``), which counts from the SDC's driving cell.
+registers (``weardec_7``), which counts from the SDC's driving cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    2.013       2.399       2.388
-``clk``          typ     1.292       1.521       1.510
-``clk``          fast    0.861       1.029       1.007
-``s_axil_aclk``  slow    2.228       2.240       2.313
-``s_axil_aclk``  typ     1.412       1.428       1.466
-``s_axil_aclk``  fast    0.959       0.977       0.994
-``tck``          slow    2.443       2.472       2.520
-``tck``          typ     1.568       1.580       1.611
-``tck``          fast    1.066       1.078       1.096
+``clk``          slow    1.839       2.119       2.085
+``clk``          typ     1.161       1.353       1.329
+``clk``          fast    0.779       0.925       0.900
+``s_axil_aclk``  slow    1.958       1.974       2.038
+``s_axil_aclk``  typ     1.241       1.258       1.290
+``s_axil_aclk``  fast    0.839       0.855       0.869
+``tck``          slow    2.146       2.177       2.198
+``tck``          typ     1.328       1.351       1.358
+``tck``          fast    0.874       0.897       0.894
 ===============  ======  ==========  ==========  ====================
 
 The delays grow with the transition at the pin, by about 0.09 ns at the slow
 corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
-falling edge of ``tck``, has arcs of its own, 2.422 to 2.516 ns at the slow
+falling edge of ``tck``, has arcs of its own, 2.166 to 2.213 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the test
-clock multiplexers, with a mean arrival of 2.546 ns at the slow corner,
-1.602 ns at the typical and 1.071 ns at the fast one (``weardec_5``).
+clock multiplexers, with a mean arrival of 2.256 ns at the slow corner,
+1.421 ns at the typical and 0.958 ns at the fast one (``weardec_7``).
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -245,7 +244,7 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of final-12's DEF are given in the following table, with the centre of each
+of final-14's DEF are given in the following table, with the centre of each
 pin along the edge and its extent across it.
 
 ====  =====  ==============================  ==================
@@ -267,37 +266,44 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_5``. The idle
-block was measured on the final-12 views with
-``VIEWS=build/views openroad -exit scripts/idle_power.tcl``, with the three
-clocks running, every other input static and the resets released. That
-analysis is vectorless, so it passes each clock through its clock gate as if
-the gate were open, which makes the idle figure an upper bound.
+(``runs/ir_report.rst``), from the sign-off run ``weardec_7``. The idle block
+was simulated at gate level on the run's netlist with ``make idle-power``,
+with the three clocks running, every reset released, no frame, the BIST
+idle and every other input static, over 20 us after 2 us of settling, and
+its activity read by the same power analysis (``runs/recovery.rst``). The
+vectorless figure of the views (``VIEWS=build/views openroad -exit
+scripts/idle_power.tcl``) is given beside it. That analysis holds every
+input low but the resets, ``m_axis_tready`` too, which the simulation holds
+high. It leaves the output stream's read gate open and the other 26 clock
+gates closed, so 241 more registers toggle than in the simulation, and it is
+no bound for an idle block with its clock gates open.
 
 ======================  ==========  ===========  ===========  ==========  ===========
 Case                    Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                     (mW)         (mW)                     rail (mA)
 ======================  ==========  ===========  ===========  ==========  ===========
-Workload                56.22       9.75         24.28        11.71       46.9
-Idle, clocks only       23.79       7.52         16.26        0.002       19.8
+Workload                53.76       7.89         24.11        11.71       44.8
+Idle, simulated         20.90       5.68         15.21        0.002       17.4
+Idle, vectorless        22.10       6.03         16.06        0.002       18.4
 ======================  ==========  ===========  ===========  ==========  ===========
 
-The idle block draws 15.95 mW at the slow corner and 28.98 mW at the fast
-corner by the same script. Its SRAMs draw only leakage, because their enables
-are low. The workload was not analysed at corners other than the typical one.
+The vectorless idle analysis gives 14.55 mW at the slow corner and
+27.08 mW at the fast corner (views of final-14). The SRAMs draw only leakage when idle, because
+their enables are low. Neither the workload nor the simulated idle block was
+analysed at corners other than the typical one.
 
 The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_5``, ``runs/ir_report.rst``). Static drop scales with
+(``weardec_7``, ``runs/ir_report.rst``). Static drop scales with
 current, and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.63 mV          5.79 mV (0.482%)   18.21 mV (1.518%)
-VSS   4.84 mV          6.05 mV (0.504%)   17.95 mV (1.496%)
+VDD   4.59 mV          5.74 mV (0.478%)   18.26 mV (1.522%)
+VSS   5.01 mV          6.26 mV (0.522%)   17.74 mV (1.478%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
@@ -321,9 +327,9 @@ outline, so the chip can route no wire over the block.
 Each pin shape lies in an opening of its own layer's obstruction, so that
 the chip's router can reach it across the edge. The opening is the pin grown
 by the layer's widest spacing in the technology LEF, which is 0.60 um on
-Metal2 and Metal3 and 2.00 um on TopMetal2. On final-12 three Metal2 pins
-(``s_axil_rdata[18]``, ``s_axil_wstrb[1]`` and ``scan_out[6]``) have a wire
-of another net 0.27 to 0.28 um beside them, inside the opening. That wire is
+Metal2 and Metal3 and 2.00 um on TopMetal2. On final-14 three Metal2 pins
+(``s_axil_wdata[1]``, ``scan_out[11]`` and ``scan_out[14]``) have a wire of
+another net 0.28 to 0.40 um beside them, inside the opening. That wire is
 kept in the obstruction as drawn, so the chip's wire must end on the pin
 from outside the block and keep the layer's spacing to it. The read-back of
 ``make views`` checks every pin shape against the obstructions and the GDS
@@ -345,7 +351,7 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of final-12, traced through its final netlist
+without inversion. The chains of final-14, traced through its final netlist
 by ``scripts/scan_flush.sh`` (a flush through every chain, which passed on
 every chain), are given in the following table.
 
@@ -359,7 +365,7 @@ Chains   Ports                                    Flip-flops  Domain in function
 
 The chains hold all 7,685 scan flip-flops. The TAP's own flip-flops are not in
 a chain, and no chain ends on a synchronizer's first stage
-(``scripts/check_floorplan.tcl`` on final-12's placed layout). The rules for
+(``scripts/check_floorplan.tcl`` on final-14's placed layout). The rules for
 the test pins are the following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
@@ -421,7 +427,7 @@ input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
 With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-final-12's final netlist with faults in every memory, and every result read
+final-14's final netlist with faults in every memory, and every result read
 through the TAP equalled its prediction (``runs/mbist_final.rst``). A core
 reset or ``trst_n`` ends a running BIST.
 
@@ -431,7 +437,7 @@ reset or ``trst_n`` ends a running BIST.
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_5`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_7`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path
@@ -452,6 +458,6 @@ The following points were not checked, each for the reason given:
 - Drop is static only. The specification's limit is a static one, and no
   dynamic or vector-based drop was computed. The chip's ring and pads are
   not part of the block's drop.
-- The idle power is vectorless, with every clock gate taken as open. No
-  simulation of an idle block was made.
+- The idle block was simulated over one window of 20 us in one state (no
+  frame, BIST idle). Its slow and fast figures are vectorless.
 - Power and drop were computed at the typical corner only.
