@@ -13,8 +13,8 @@ layout but for the supply pins of the new reset tree buffers, which it left
 unconnected until the ECO connected them. The placed-layout check found them
 open, and connecting them at placement changed the layout after global
 routing by 25 instances. Every figure below names the run or the layout that
-gave it. Power figures rest on the
-kit's typical Liberty views of the SRAMs and are estimates in that sense.
+gave it. Power figures rest on the kit's typical Liberty views of the SRAMs
+and are estimates in that sense.
 
 1. Baseline
 ===========
@@ -113,14 +113,14 @@ the plan.
 ---------------------
 
 The floorplan gives each constant input a tie cell of its own, and repair
-merges those of neighbouring flip-flops but never those on SRAM pins, so
+merges those of neighbouring flip-flops but not those on SRAM pins, so
 the 1,198 BIST, bit-mask and unused port-B pins held 1,198 ties.
 ``flow/ties.tcl`` runs before placement repair. It groups each macro's
 constant pins of one level along the pin edge into runs of up to 8 pins
 within 80 um and keeps the middle tie of each run. Repair then gave each of
 those pins its own tie again, every one of them at spans of 10, 20 and
-40 um alike, so the shared ties and their nets are set dont_touch. Spans of 40, 80
-and 150 um gave 234, 176 and 160 ties. The 80 um span keeps every pin within
+40 um alike, so the shared ties and their nets are set dont_touch. Spans of
+40, 80 and 150 um gave 234, 176 and 160 ties. The 80 um span keeps every pin within
 about 40 um of wire of its tie, for 16 more ties than the longest span.
 
 3.2 Reset trees
@@ -138,11 +138,16 @@ The final trees hold 465 buffers. Of the 271 planned buffers of ``rst_n``,
 154 are left, and placement repair added 29 repeaters on the long wires of
 the upper levels, whose nets broke a slew or capacitance limit with the
 margins. Setup repair after the tree then rebuilt part of the tree with 236
-buffers, as it had added 227 on final-12. The reset nets carry timed paths,
-recovery at each flip-flop and, through the flip-flops' reset-to-output
-arcs, crossings into the TAP's registers under the 8.68 ns limit from
-``clk`` to ``tck``. The path that repair took for each rebuilt branch was
-not traced. With the leaf buffers and nets of the trees set dont_touch
+buffers, as it had added 227 on final-12. The reset nets carry timed
+paths. Before that repair, on final-14's placement with the tree built
+(``flow/post_cts.tcl`` with a report of the paths through the planned
+buffers added), 708 of the 754 endpoints that failed setup were reached
+from the reset synchronizer ``u_rst_sync.stage2`` through the reset tree
+and a flip-flop's reset-to-output arc. The worst, -4.94 ns, runs through
+``u_viterbi.step[5]``, whose output changes 5.25 ns after the clock edge on
+this path, into ``u_viterbi.info_data_top[1][0]``. Repair meets these paths
+partly by rebuilding the tree. No exception takes them out, because none
+was proved. With the leaf buffers and nets of the trees set dont_touch
 (trial ``g1``), the layout held 52,917 placed instances against 52,148, and
 hold repair after the tree added 732 buffers against 550, so the planned
 tree was left open to repair. Sign-off times recovery and removal with
@@ -154,8 +159,8 @@ setup and hold, and its slack check passed in every mode (``weardec_7``).
 The tree builder filled its leaves up to the library's fanout limit of 8
 only when both the cluster span and the slew allowed it. With a span of
 60 um and the libraries' own slew aim of 84 ps, the leaves drove 4.9 sinks
-each, and their cells were larger. The runs that set the new values built
-the tree on the same placement and are given in the following table. The
+each, and their cells were larger. The runs that set the new values are
+given in the following table. The
 clock power there is an estimate of the tree alone at the typical corner,
 from placement wires and clock toggles only, and serves to compare the runs.
 The ``c_`` runs built the tree on the placement of run e1, and release 1.0
@@ -188,9 +193,9 @@ instead.
 
 Placement repair buffered 65 to 85% of the nets of 7 or 8 loads whose slew
 at the driver exceeded 0.3 ns, although the limit is 2.51 ns, and at most
-3% of the nets of 6 loads with a slew of 0.3 to 0.6 ns. Trials on the global placement of final-12
-showed 959 nets of 7 or 8 loads buffered with the 15% slew margin and 963
-without it, and neither a fanout limit set in the constraints nor the
+3% of the nets of 6 loads with a slew of 0.3 to 0.6 ns. Trials on the
+global placement of final-12 showed 959 nets of 7 or 8 loads buffered with
+the 15% slew margin and 963 without it, and neither a fanout limit set in the constraints nor the
 capacitance margin changed the count. The slew margin did raise the
 repair's own count of fanout violations from 793 to 1,797, but that count
 did not decide which nets it buffered.
@@ -202,10 +207,10 @@ driver), or a pin on an SRAM. After repair it removes the new buffers that
 hang on any other net, so the fanout limit stays at 8 whatever the slew
 margin. On final-14 that removed 1,134 buffers after placement repair and
 284 after design repair on global routes, where every buffer of that step
-stood on a net that met its limits. Of the 86 buffers still counted on nets of 8 loads
-or fewer, 59 stand on nets that broke a limit with the margins, 12 on nets
-of more than 8 loads that setup repair after the tree split, 2 on nets with
-an SRAM pin, and 13 on nets that later repair renamed or rebuilt.
+stood on a net that met its limits. Of the 86 buffers still counted on nets
+of 8 loads or fewer, 59 stand on nets that broke a limit with the margins,
+12 on nets of more than 8 loads that setup repair after the tree split, 2 on
+nets with an SRAM pin, and 13 on nets that later repair renamed or rebuilt.
 
 3.5 Repair after global routing
 -------------------------------
@@ -257,8 +262,9 @@ A planned tree on ``scan_en`` (1,103 buffers for 7,712 loads) cost about
 1,343 buffers against 2,358 with the tree that repair builds. ``scan_en``
 keeps the repair's tree. Setup repair after the tree limited to the cells
 of failing paths (trial k_fc, on a placement of e2's flow with ties of
-80 um) left it 4.6 ns short, so that step keeps its full repair. The run e1, a span of 60 um with a slew of 0.15 ns, gave
-1,615 leaves and stopped at the test clock balance.
+80 um) left it 4.6 ns short, so that step keeps its full repair. The run
+e1, a span of 60 um with a slew of 0.15 ns, gave 1,615 leaves and stopped at
+the test clock balance.
 
 5. Targets
 ==========
@@ -298,13 +304,18 @@ against 14.83 mW.
 6. Not done or not checked
 ==========================
 
+- Paths from the reset synchronizer through the flip-flops'
+  reset-to-output arcs make up most of the setup misses before repair
+  after the tree (708 of 754 endpoints) and shape that repair. Whether the
+  registers they reach may hold any value during reset, which would allow
+  an exception, was not proved.
 - The cause of the buffering of nets of 7 or 8 loads inside placement
   repair was found by its effect alone. The scope removes its buffers
   after the fact, on the repair's own estimate of the wires.
 - The scope's capacitance check takes 0.3 pF for every driver and keeps
   some buffers that a larger driver would not need.
-- Noise on the shared tie nets and on the reset trees was not analysed;
-  sign-off has no such check.
+- Noise on the shared tie nets and on the reset trees was not analysed,
+  and sign-off has no such check.
 - The trials ran on one placement each. The ``c_`` runs used 4 threads,
   and the effect of the thread count on the results was not measured.
 - The idle power was simulated at the typical corner only. The slow and
