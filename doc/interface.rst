@@ -118,9 +118,26 @@ Offset   Name             Access  Reset         Fields
 
 The counters and ``LAST_PHR`` live in the core. They are cleared by a core
 reset, and the counters also by ``COUNT_CLEAR``, but not by an AXI4-Lite
-reset. The counters wrap at 65,535, and a count that coincides with a clear is
-lost. ``IRQ_STATUS`` bits are set by core events and cleared by writing 1. An
-event is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge
+reset. A count that coincides with a clear is lost, so the counter reads 0
+after it. The behaviour at 65,535 depends on the release, as given in the
+following table.
+
+===============  ===================  ===================================
+Counter          Releases up to 1.1   Release 1.2
+===============  ===================  ===================================
+``FRAMES``       wraps to 0           wraps to 0
+``FCS_FAILS``    wraps to 0           stops at 65,535 until a core reset
+                                      or a ``COUNT_CLEAR`` write
+``PHR_ERRORS``   wraps to 0           stops at 65,535, as ``FCS_FAILS``
+``RS_FAILS``     wraps to 0           stops at 65,535, as ``FCS_FAILS``
+===============  ===================  ===================================
+
+``FRAMES`` wraps because firmware takes the difference of two reads. An error
+counter that stops at 65,535 holds that value through further events, and an
+event together with a clear at 65,535 leaves it at 0.
+
+``IRQ_STATUS`` bits are set by core events and cleared by writing 1. An event
+is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge
 that takes it, so an event taken two ``clk`` cycles or less before the
 handshake edge of a clearing write leaves its bit set, and an earlier one is
 cleared. Events are not recorded while the synchronized AXI4-Lite reset is
