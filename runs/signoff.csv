@@ -18,3 +18,24 @@ weardec,setup_slack_ns,0.898162
 weardec,synth_cells,44222
 weardec,timed_endpoints,75934
 weardec,wire_length_um,3.10186e+06
+weardec_eco1,bench_bist_march_cycles,5143
+weardec_eco1,bench_cycles,76605
+weardec_eco1,bench_header_cycles,4
+weardec_eco1,bench_payload_msteps_per_s,56.487
+weardec_eco1,bench_phr_error_cycles,25
+weardec_eco1,bench_saturation_cycles,1.64019e+06
+weardec_eco1,bench_virus_end_ns,667462
+weardec_eco1,bench_virus_start_ns,2534.56
+weardec_eco1,cell_area_um2,902007
+weardec_eco1,core_area_um2,3.38477e+06
+weardec_eco1,die_area_um2,3.48386e+06
+weardec_eco1,excepted_endpoints,1938
+weardec_eco1,exceptions,15
+weardec_eco1,hold_slack_ns,0.070851
+weardec_eco1,max_delays_ns,8.68
+weardec_eco1,period_ns,8.68
+weardec_eco1,power_mw,53.7652
+weardec_eco1,setup_slack_ns,0.898162
+weardec_eco1,synth_cells,44376
+weardec_eco1,timed_endpoints,75934
+weardec_eco1,wire_length_um,3.10709e+06
