@@ -194,7 +194,7 @@ diff -ruN a/scripts/counters_netlist.sh b/scripts/counters_netlist.sh
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -32,9 +32,10 @@
+@@ -32,9 +32,11 @@
  before the rising edge of ``tck``. ``test_mode``, ``scan_en`` and
  ``scan_in`` are held at 0.
  
@@ -202,13 +202,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -ten runs of ``design.json`` take about 5 s of simulation together on the RTL
 -(5.2 s in the bench check of the sign-off command).
 +A watchdog ends a run with ``BENCH FAIL`` after 400,000 ``clk`` cycles, or
-+after 4,000,000 in the run ``saturation``. The eleven runs of ``design.json``
-+take about 5 s of simulation together on the RTL (4.4 s in the bench check of
-+the sign-off command on the release 1.2 RTL).
++after 4,000,000 in the run ``saturation``. The twelve runs of release 1.2's
++design file ``eco/design_eco1.json`` take 19.1 s of simulation together in
++the bench check of the sign-off command on the release 1.2 RTL, 9.4 s of it
++in run ``saturation``.
  
  2. Checks in every run
  ======================
-@@ -125,6 +126,14 @@
+@@ -125,6 +127,13 @@
                          Then ``STATUS`` read on every ``clk`` edge of the
                          12 cycles before a frame's first stream beat.
  ``mbist``               The TAP and the memory BIST, section 4.             S2, S6, R8 (function)
@@ -218,8 +219,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                        clear, and a ``COUNT_CLEAR`` write swept across a
 +                        PHR error on both ``clk`` phases (section 3.3).
 +``saturation``          65,538 PHR errors, a frame and ``COUNT_CLEAR``      error counter limit
-+                        with ``PHR_ERRORS`` at 65,535 (section 3.3). Not
-+                        listed in ``design.json``.
++                        with ``PHR_ERRORS`` at 65,535 (section 3.3).
  ======================  ==================================================  ==========================
  
  3.1 Resets
@@ -254,10 +254,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +run fails at the latest at the check after the three extra errors
 +(``PHR_ERRORS`` 2).
 +
-+The run takes 1,640,186 ``clk`` cycles. It is kept out of ``design.json``
-+because the bench check, the gate-level check and the mutant check of the
-+sign-off command repeat every listed run. Its simulation time is given in the
-+following table.
++The run takes 1,640,186 ``clk`` cycles. It is listed in release 1.2's
++design file, so the sign-off command runs it on the RTL, on the synthesis
++netlist and on the ECO layout's netlist, and in its mutant check. Its
++simulation time is given in the following table.
 +
 +=========================  ==============================================  =======  ======
 +Design                     Simulator                                       Time     Result
@@ -284,7 +284,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ===========================  ===========  ====================================================
  
  6. Limits
-@@ -241,7 +297,15 @@
+@@ -241,7 +297,14 @@
  The bench does not reach the following, and other checks or nothing cover
  them.
  
@@ -293,8 +293,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  not taken to their limit, because 65,535 frames take far longer than any
 +  run. The unit bench of the register file covers them with the core events
 +  driven directly.
-+- ``PHR_ERRORS`` reaches its limit only in run ``saturation``, which the
-+  sign-off command does not run.
++- ``PHR_ERRORS`` reaches its limit only in run ``saturation``.
 +- At 65,535 an event that meets a ``COUNT_CLEAR`` and an event before it both
 +  leave 0, so the ports cannot show the rule for an event and a clear in one
 +  cycle at the limit. The unit bench of the register file checks it.
