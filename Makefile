@@ -143,8 +143,8 @@ eco-report: $(ECO)/final.done
 	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_slow.log 2>&1
 	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=func CORNER=fast PREFIX=eco1_ \
 	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_fast.log 2>&1
-	DEF=$(ECO)/final.def PREFIX=eco1_ IMAGE=$(ECO_REPORT)/eco_1.png QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) $(ROOT)/scripts/eco_image.tcl > $(ECO_REPORT)/image.log 2>&1
+	$(PYTHON_EXE) $(ROOT)/scripts/eco_picture.py --def $(ECO)/final.def --prefix eco1_ --out $(ECO_REPORT)/eco_1.png \
+	    --lef $(CELL_LEF) $(foreach l,$(SRAM_LEF),--lef $(l)) > $(ECO_REPORT)/picture.log 2>&1
 	@cat $(ECO_REPORT)/mask_layers.txt
 	@grep -h "worst slack" $(ECO_REPORT)/paths_slow.log $(ECO_REPORT)/paths_fast.log
 

@@ -50,9 +50,10 @@ foreach name $eco_old_nets {
 }
 
 # Placement of the new cells
-# Each new cell starts at the centre of the cells that drive its inputs and
-# of the loads of its output, and only new cells move in legalization.
-foreach pass {1 2} {
+# Each new cell starts at the centre of the loads of its output, so that the
+# patch stands beside the registers it feeds and the nets that reach it from
+# afar already end there. Only new cells move in legalization.
+foreach pass {1 2 3 4 5 6 7 8} {
     foreach inst $eco_added {
         set x 0
         set y 0
@@ -64,7 +65,7 @@ foreach pass {1 2} {
             }
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {$neighbour eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+                if {$neighbour eq $inst || ![$iterm isOutputSignal] || [$other isOutputSignal]} {
                     continue
                 }
                 if {$pass == 1 && [lsearch -exact $eco_added $neighbour] >= 0} {

@@ -399,7 +399,7 @@ class Patcher:
         # Points of substitution: nets read inside the private cone, or by a
         # changed register's D pin.
         points = defaultdict(list)
-        for gate in private:
+        for gate in sorted(private):
             for pin, net in old.gates[gate][1].items():
                 if net not in CONSTANTS:
                     points[net].append((gate, pin))
