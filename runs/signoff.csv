@@ -31,11 +31,11 @@ weardec_eco1,core_area_um2,3.38477e+06
 weardec_eco1,die_area_um2,3.48386e+06
 weardec_eco1,excepted_endpoints,1938
 weardec_eco1,exceptions,15
-weardec_eco1,hold_slack_ns,0.070851
+weardec_eco1,hold_slack_ns,0.07085
 weardec_eco1,max_delays_ns,8.68
 weardec_eco1,period_ns,8.68
-weardec_eco1,power_mw,53.7652
+weardec_eco1,power_mw,53.7632
 weardec_eco1,setup_slack_ns,0.898162
 weardec_eco1,synth_cells,44376
 weardec_eco1,timed_endpoints,75934
-weardec_eco1,wire_length_um,3.10709e+06
+weardec_eco1,wire_length_um,3.10461e+06
