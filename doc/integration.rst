@@ -12,16 +12,24 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is final-14 of release 1.1 (RTL e61e908, flow at commit
-f3f1a11). Unless a figure names another source, it comes from the whole
-sign-off run ``weardec_7`` on that layout, which gave SIGNOFF PASS with 29
-checks, or from the views built from it. Release 1.0's layout final-12 has
-the same outline, pins and supply pins.
+The release layout is eco1-c of release 1.2, built as an ECO on final-14 of
+release 1.1 (RTL e61e908, flow at commit f3f1a11). The ECO applies
+``eco/release_1_2.patch``, in which the error counters stop at 65,535
+(``doc/interface.rst`` section 4), as 62 added cells and 2 removed gates
+beside the counters, and keeps final-14's outline, pins, grid, clock tree and
+the placement of every other cell (``runs/eco_1.rst``). Unless a figure names
+another source, it comes from the whole sign-off run ``weardec_eco1_3`` on
+eco1-c, which gave SIGNOFF PASS with 31 checks, among them the check of the
+layout frozen against final-14, or from the views run ``views_eco1c`` built
+from it. Release 1.0's layout final-12 and release 1.1's final-14 have the
+same outline, pins and supply pins.
 
-The hand-off views are built by ``make views`` in ``build/views``. The target
-copies the GDS of the flow's finishing step (``make final``), extracts the
-SPEF, writes the SDC and then the timing models, the abstract and the
-netlists, as given in the following table.
+The hand-off views are built by ``make views`` in ``build/views``, and those
+of the ECO layout by ``make eco-views`` in ``build/eco/views``. The target
+copies the GDS of the flow's finishing step (``make final``, or ``make
+eco-final`` for the ECO), extracts the SPEF, writes the SDC and then the
+timing models, the abstract and the netlists, as given in the following
+table.
 
 ============  ==============================  ===================================  ==========================================
 View          Files                           Written by                           Content
@@ -55,17 +63,19 @@ run on the same layout (``SIGNOFF_REPORT``, by default that of
 ``make signoff``), because it reads every view back in fresh sessions and
 compares the slack of each mode and corner with the report. The run is
 matched to the layout by the digest of ``final.def`` that ``make signoff``
-writes beside the report.
+(``make eco-signoff`` for the ECO) writes beside the report.
 
-On final-14, ``make views`` was run at commit 408d51d against ``weardec_7``
-(views ``views14``). Every view was read back, the slack of all four modes
-at all three corners lay within 1 ps of the sign-off run's (setup 0.898 ns
-and hold 0.071 ns at worst), and the read-back passed the pin checks of
-section 6 and the model comparison of section 2. Each of these failed as it
-must on its bad input, an abstract with ``tdo`` removed, the fully
-obstructed abstract and a model with a scaled setup arc. LVS passed in
-``weardec_7``. The kit's DRC deck with its extra rules ran on the GDS of
-final-14 in run ``weardec_extra_4`` (``runs/release_1_1.rst``).
+On eco1-c, ``make eco-views`` was run at commit d5f6f9d against the release
+run ``weardec_eco1_release`` (views ``views_eco1c``, 6 minutes 23 seconds on
+6 threads). Every view was built from eco1-c and read back, the slack of all
+four modes at all three corners lay within 1 ps of the sign-off run's (setup
+0.898 ns and hold 0.071 ns at worst), and the read-back passed the pin checks
+of section 6 and the model comparison of section 2. Each of these failed as
+it must on its bad input, an abstract with ``tdo`` removed, the fully
+obstructed abstract and a model with a scaled setup arc. The abstract equals
+that of final-14's views ``views14``. LVS passed in ``weardec_eco1_3`` and
+``weardec_eco1_release``. The kit's DRC deck with its extra rules ran on the
+GDS of eco1-c in run ``weardec_eco1_extra`` (``runs/eco_1.rst`` section 5).
 
 2. Pins
 =======
@@ -74,8 +84,8 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-14's DEF, which equals final-12's,
-and the LEF holds every pin with its exact shape.
+were read from the PINS section of eco1-c's DEF, which equals those of
+final-14 and final-12, and the LEF holds every pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -115,11 +125,11 @@ delay outside the block.
 
 ``make views`` compares every arc of each corner's Liberty view with flat
 timing of the timing netlist, the corner's SPEF and the functional SDC, at
-the SDC's driving cell and 0.02 pF load (``runs/model_check.rst``). The
-setup, hold, recovery and removal arcs of the inputs and the clock-to-output
-arcs are given per port and clock edge. The worst difference of the model
-from flat timing is given in the following table, in ns, against a bound of
-0.17 ns (2% of the ``clk`` period).
+the SDC's driving cell and 0.02 pF load (``runs/model_check.rst``,
+``views_eco1c``). The setup, hold, recovery and removal arcs of the inputs
+and the clock-to-output arcs are given per port and clock edge. The worst
+difference of the model from flat timing is given in the following table, in
+ns, against a bound of 0.17 ns (2% of the ``clk`` period).
 
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
@@ -143,7 +153,7 @@ for the slow corner, and the chip must carry these exceptions itself.
 =====================  ==============================================  ==========================================
 Arcs                   Exception left out                              Model at the slow corner
 =====================  ==============================================  ==========================================
-``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.10 to 7.30 ns,
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.10 to 7.31 ns,
                                                                        where the block bounds it from the
                                                                        launching clock pin (0.90 to 5.11 ns)
 ``scan_out[*]``, min   ``set_false_path -hold``                        2.80 to 4.47 ns, where the block has no
@@ -170,19 +180,20 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of final-14 at a rising input edge of zero
-transition. The last column is the sign-off run's mean arrival at the port
-registers (``weardec_7``), which counts from the SDC's driving cell.
+arcs of the Liberty views of eco1-c (``views_eco1c``) at a rising input
+edge of zero transition. The last column is the sign-off run's mean arrival
+at the port registers (``weardec_eco1_3``), which counts from the SDC's
+driving cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    1.839       2.119       2.085
+``clk``          slow    1.839       2.120       2.085
 ``clk``          typ     1.161       1.353       1.329
 ``clk``          fast    0.779       0.925       0.900
 ``s_axil_aclk``  slow    1.958       1.974       2.038
 ``s_axil_aclk``  typ     1.241       1.258       1.290
-``s_axil_aclk``  fast    0.839       0.855       0.869
+``s_axil_aclk``  fast    0.839       0.854       0.869
 ``tck``          slow    2.146       2.177       2.198
 ``tck``          typ     1.328       1.351       1.358
 ``tck``          fast    0.874       0.897       0.894
@@ -193,7 +204,7 @@ corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
 falling edge of ``tck``, has arcs of its own, 2.166 to 2.213 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the test
 clock multiplexers, with a mean arrival of 2.256 ns at the slow corner,
-1.421 ns at the typical and 0.958 ns at the fast one (``weardec_7``).
+1.421 ns at the typical and 0.958 ns at the fast one (``weardec_eco1_3``).
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -244,8 +255,8 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of final-14's DEF are given in the following table, with the centre of each
-pin along the edge and its extent across it.
+of eco1-c's DEF, which equal final-14's, are given in the following table,
+with the centre of each pin along the edge and its extent across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
@@ -266,29 +277,32 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_7``. The idle block
-was simulated at gate level on the run's netlist with ``make idle-power``,
-with the three clocks running, every reset released, no frame, the BIST
-idle and every other input static, over 20 us after 2 us of settling, and
-its activity read by the same power analysis (``runs/recovery.rst``). The
-vectorless figure of the views (``VIEWS=build/views openroad -exit
-scripts/idle_power.tcl``) is given beside it. That analysis holds every
-input low but the resets, ``m_axis_tready`` too, which the simulation holds
-high. It leaves the output stream's read gate open and the other 26 clock
-gates closed, so 241 more registers toggle than in the simulation, and it is
-no bound for an idle block with its clock gates open.
+(``runs/ir_report.rst``), from the sign-off run ``weardec_eco1_3``. The idle
+block was simulated at gate level on the run's netlist with ``make
+idle-power``, with the three clocks running, every reset released, no frame,
+the BIST idle and every other input static, over 20 us after 2 us of
+settling, and its activity read by the same power analysis
+(``runs/recovery.rst``). The vectorless figure of the views
+(``VIEWS=DIR openroad -exit scripts/idle_power.tcl`` on ``views_eco1c``) is
+given beside it. That analysis holds every input low but the resets,
+``m_axis_tready`` too, which the simulation holds high. It leaves the output
+stream's read gate open and the other 26 clock gates closed, so on final-14
+241 more registers toggled than in the simulation, and it is no bound for an
+idle block with its clock gates open. The ECO adds no register or clock
+gate.
 
 ======================  ==========  ===========  ===========  ==========  ===========
 Case                    Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                     (mW)         (mW)                     rail (mA)
 ======================  ==========  ===========  ===========  ==========  ===========
 Workload                53.76       7.89         24.11        11.71       44.8
-Idle, simulated         20.90       5.68         15.21        0.002       17.4
-Idle, vectorless        22.10       6.03         16.06        0.002       18.4
+Idle, simulated         20.90       5.69         15.21        0.002       17.4
+Idle, vectorless        22.10       6.04         16.06        0.002       18.4
 ======================  ==========  ===========  ===========  ==========  ===========
 
 The vectorless idle analysis gives 14.55 mW at the slow corner and
-27.08 mW at the fast corner (views of final-14). The SRAMs draw only leakage when idle, because
+27.09 mW at the fast corner (``views_eco1c``). The SRAMs draw only leakage
+when idle, because
 their enables are low. Neither the workload nor the simulated idle block was
 analysed at corners other than the typical one.
 
@@ -296,7 +310,7 @@ The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_7``, ``runs/ir_report.rst``). Static drop scales with
+(``weardec_eco1_3``, ``runs/ir_report.rst``). Static drop scales with
 current, and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
@@ -307,12 +321,12 @@ VSS   5.01 mV          6.26 mV (0.522%)   17.74 mV (1.478%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 18.21 mV on VDD and 17.95 mV on VSS with the block drawing 1.25
-times its workload current (58.6 mA per rail).
+stay under 18.26 mV on VDD and 17.74 mV on VSS with the block drawing 1.25
+times its workload current (56.0 mA per rail).
 
 At 1.25 times the workload current every supply layer of the block stays
 within the technology LEF's average DC current limits. The via stacks from
-the Metal1 rails to Metal5 come closest, at 65.7% of the Via1 to Via4 limit
+the Metal1 rails to Metal5 come closest, at 58.6% of the Via1 to Via4 limit
 read per square micron of cut (``runs/ir_report.rst``).
 
 6. Routing over the block and keep-out
@@ -327,14 +341,14 @@ outline, so the chip can route no wire over the block.
 Each pin shape lies in an opening of its own layer's obstruction, so that
 the chip's router can reach it across the edge. The opening is the pin grown
 by the layer's widest spacing in the technology LEF, which is 0.60 um on
-Metal2 and Metal3 and 2.00 um on TopMetal2. On final-14 three Metal2 pins
-(``s_axil_wdata[1]``, ``scan_out[11]`` and ``scan_out[14]``) have a wire of
-another net 0.28 to 0.40 um beside them, inside the opening. That wire is
-kept in the obstruction as drawn, so the chip's wire must end on the pin
-from outside the block and keep the layer's spacing to it. The read-back of
-``make views`` checks every pin shape against the obstructions and the GDS
-(``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``) and fails
-on the abstract as the router writes it, with every pin covered.
+Metal2 and Metal3 and 2.00 um on TopMetal2. On eco1-c, as on final-14, three
+Metal2 pins (``s_axil_wdata[1]``, ``scan_out[11]`` and ``scan_out[14]``)
+have a wire of another net 0.28 to 0.40 um beside them, inside the opening.
+That wire is kept in the obstruction as drawn, so the chip's wire must end
+on the pin from outside the block and keep the layer's spacing to it. The
+read-back of ``make views`` checks every pin shape against the obstructions
+and the GDS (``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``)
+and fails on the abstract as the router writes it, with every pin covered.
 
 The block needs no keep-out outside its outline. Its cells lie inside the
 core, which runs from (15.36, 11.34) to (2270.88, 1512.00) um, and every
@@ -351,9 +365,10 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of final-14, traced through its final netlist
-by ``scripts/scan_flush.sh`` (a flush through every chain, which passed on
-every chain), are given in the following table.
+without inversion. The chains of eco1-c, traced through its final netlist
+by ``scripts/scan_flush.sh`` in ``make eco-checks`` (a flush through every
+chain, which passed on every chain), are given in the following table. Their
+lengths are those of final-14.
 
 =======  =======================================  ==========  ==================
 Chains   Ports                                    Flip-flops  Domain in function
@@ -365,7 +380,8 @@ Chains   Ports                                    Flip-flops  Domain in function
 
 The chains hold all 7,685 scan flip-flops. The TAP's own flip-flops are not in
 a chain, and no chain ends on a synchronizer's first stage
-(``scripts/check_floorplan.tcl`` on final-14's placed layout). The rules for
+(``scripts/check_floorplan.tcl`` on final-14's placed layout, whose scan
+flip-flops the ECO keeps). The rules for
 the test pins are the following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
@@ -427,7 +443,7 @@ input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
 With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-final-14's final netlist with faults in every memory, and every result read
+eco1-c's final netlist with faults in every memory, and every result read
 through the TAP equalled its prediction (``runs/mbist_final.rst``). A core
 reset or ``trst_n`` ends a running BIST.
 
@@ -437,7 +453,7 @@ reset or ``trst_n`` ends a running BIST.
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_7`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_eco1_3`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path

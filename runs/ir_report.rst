@@ -3,18 +3,22 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout final-14 of release 1.1
-(RTL e61e908, flow at commit f3f1a11). Its grid has 3.2 um TopMetal1 straps,
-so the via stack from each rail holds eight cuts on every via layer, and its
-supply pins alternate along the north and south edges and reach the die
-edge, as on final-12 of release 1.0. The run was a whole sign-off run with
-``--record`` on a copy of final-14's build folder, written to the folder
-``weardec_7``. It gave SIGNOFF PASS with 29 checks, among them power (5 of 5
-items) and ir (2 of 2). Every table and picture below was written from that
-run folder by ``make ir-report SIGNOFF_DIR=DIR LAYOUT=final-14``, which runs
-``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
-into ``runs/ir_report_tables.rst`` and included here, and the run that made
-them is the following.
+``power`` and ``ir`` checks on the release layout eco1-c of release 1.2.
+Eco1-c is a functional ECO on final-14 of release 1.1 (RTL e61e908 with
+``eco/release_1_2.patch``), which adds 62 cells and removes 2 beside the
+error counters and leaves the special wiring, and with it the grid,
+unchanged (``runs/eco_1.rst``). The grid therefore is final-14's. It has
+3.2 um TopMetal1 straps, so the via stack from each rail holds eight cuts
+on every via layer, and its supply pins alternate along the north and south
+edges and reach the die edge, as on final-12 of release 1.0. The run was the
+whole sign-off run ``weardec_eco1_3`` (``signoff run
+signoff/weardec_eco1.toml --record``). It gave SIGNOFF PASS with 31 checks, among
+them power (5 of 5 items) and ir (2 of 2). Every table and picture below was
+written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
+LAYOUT=eco1-c``, which runs ``scripts/ir_map.py`` and
+``scripts/ir_report.py``. The tables are generated into
+``runs/ir_report_tables.rst`` and included here, and the run that made them
+is the following.
 
 .. include:: ir_report_tables.rst
    :start-after: .. begin run
@@ -24,25 +28,30 @@ them is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of final-14 carries 58.6% of that limit (section 5).
+busiest stack of eco1-c carries 58.6% of that limit (section 5), as on
+final-14.
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
-sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``)
-and final-14 (release 1.1, run ``weardec_7``) are given in the following
-table.
+sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``),
+final-14 (release 1.1, run ``weardec_7``) and eco1-c (release 1.2, run
+``weardec_eco1_3``) are given in the following table.
 
-====================================  =================  =================  =================
-Figure                                final-11           final-12           final-14
-====================================  =================  =================  =================
-Power in the window                   55.86 mW           56.22 mW           53.76 mW
-Clock tree                            9.35 mW            9.75 mW            7.89 mW
-ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%
-Cuts per via layer in a rail stack    5                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%
-``scripts/ir_report.py``              fail (VDD stack)   pass               pass
-====================================  =================  =================  =================
+====================================  =================  =================  =================  =================
+Figure                                final-11           final-12           final-14           eco1-c
+====================================  =================  =================  =================  =================
+Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%
+Cuts per via layer in a rail stack    5                  8                  8                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%
+``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass
+====================================  =================  =================  =================  =================
+
+Every figure of eco1-c equals final-14's at the precision shown. The
+patch's 62 cells, which feed only the three error counters, draw 7.5 nW
+together in the window (``power/instances.tsv`` of ``weardec_eco1_3``).
 
 1. Workload
 ===========
@@ -119,7 +128,10 @@ The clock tree of final-14 has 1,376 instances against 2,027 on final-12
 and draws 1.87 mW less, because its leaves drive 7.2 sinks each instead of
 4.9 on smaller cells (``runs/recovery.rst``). The ACS array logic lost 467
 cells and 0.27 mW to the changes of repair, and the other groups are within
-0.3 mW of final-12's.
+0.3 mW of final-12's. Eco1-c keeps final-14's clock tree and ACS array. Its
+rest of the logic holds 40,436 instances against 40,376 on final-14, the 62
+patch cells less the 2 removed gates, and its fill holds 65 fewer cells,
+because the patch cells took their place.
 
 The sign-off run's own groups are given in the following table.
 
@@ -134,8 +146,8 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
-the following table (from the PINS section of final-14's DEF). Every pin is
-30 um wide.
+the following table (from the PINS section of eco1-c's DEF, which equals
+final-14's). Every pin is 30 um wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -195,11 +207,12 @@ map. The strip's cause was not analysed further. Sign-off names a register
 of that row as the worst pin, and ``scripts/ir_map.py`` marks a filler cell
 of the same row with the same drop.
 
-On final-14 the worst drop is 4.59 mV on VDD and 5.01 mV on VSS, or
+On eco1-c the worst drop is 4.59 mV on VDD and 5.01 mV on VSS, or
 5.74 mV (0.478%) and 6.26 mV (0.522%) at 1.25 times the power, well under
-the 24 mV limit. Against final-12, VDD's worst drop fell by 0.9% and VSS's
-rose by 3.5% in the strip, with 4.4% less power in all. The rise in the strip
-was not analysed further.
+the 24 mV limit. The worst pins, the means and the ACS array figures are
+those of final-14. On final-14, against final-12, VDD's worst drop fell by
+0.9% and VSS's rose by 3.5% in the strip, with 4.4% less power in all. The
+rise in the strip was not analysed further.
 
 5. Current density
 ==================
@@ -244,16 +257,18 @@ cut), against five on final-11. The busiest VSS stack, at (1767.8, 1175.6)
 um inside the frame of the ACS array, carries 0.0542 mA, which is 58.6% of
 the Via1 to Via4 limit at 1.25 times the current when the limit is read per
 square micron of cut, and 2.1% when read per cut. The busiest VDD stack, at
-(1578.8, 1186.9) um, reaches 54.8%. On final-12 the busiest stack carried
-0.0607 mA (65.7%). The unmatched Metal1 segments carry less current than the
-worst matched one and are within the limit even at the narrowest width.
+(1578.8, 1186.9) um, reaches 54.8%. Both stacks and figures are final-14's.
+On final-12 the busiest stack carried 0.0607 mA (65.7%). The unmatched
+Metal1 segments carry less current than the worst matched one and are
+within the limit even at the narrowest width. Eco1-c has one more unmatched
+Metal1 segment on each rail than final-14 (241 and 1,244).
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On final-14 all three failed as they must:
+with its own message. On eco1-c all three failed as they must:
 
 .. code-block:: text
 
@@ -287,4 +302,4 @@ with its own message. On final-14 all three failed as they must:
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-14.
+  not counted again on final-14 or eco1-c.
