@@ -72,3 +72,9 @@ final-13,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,901265,52148,recover
 signoff-6,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,901265,52148,recovery.rst
 final-14,e61e908,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,901421,52173,recovery.rst
 signoff-7,e61e908,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,901421,52173,recovery.rst
+eco1-a,69c62e2,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,902007,52233,eco_1.rst
+signoff-eco1-1,69c62e2,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,902007,52233,eco_1.rst
+eco1-b,69c62e2,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,902007,52233,eco_1.rst
+signoff-eco1-2,69c62e2,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,902007,52233,eco_1.rst
+eco1-c,69c62e2,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,902007,52233,eco_1.rst
+signoff-eco1-3,69c62e2,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,902007,52233,eco_1.rst
