@@ -43,18 +43,8 @@ $(BUILD)/synth/weardec.v: $(BUILD)/stamps/synth.sha
 # Layout
 # =============================================================================
 
-# The outline is kept when its content does not change, so that a new
-# checkout or an unchanged netlist does not redo the floorplan.
-STAMP_outline = $(ROOT)/scripts/outline.py
-
-$(FLOW_DIR)/outline.mk: $(BUILD)/synth/weardec.v $(BUILD)/stamps/outline.sha
-	@mkdir -p $(FLOW_DIR)
-	python3 $(ROOT)/scripts/outline.py $< $(CELL_LEF) $(SRAM_LEF) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@cat $@
-
 floorplan: $(FLOW_DIR)/floorplan.done
-$(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(FLOW_DIR)/outline.mk $(BUILD)/stamps/floorplan.sha
+$(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	rm -f $(FLOW_DIR)/*.done
@@ -209,65 +199,27 @@ check-mbist: $(FLOW_DIR)/final.done
 	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/mbist_netlist.sh $(RESULTS)/6_final.v
 
 check-bad-inputs: $(FLOW_DIR)/final.done
-	SIMULATOR="$(SIMULATOR)" $(ROOT)/tests/checks/bad_inputs.sh $(RESULTS)/6_final.v \
+	CELL_LEF="$(CELL_LEF)" SIMULATOR="$(SIMULATOR)" $(ROOT)/tests/checks/bad_inputs.sh $(RESULTS)/6_final.v \
 	    $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
 
 # =============================================================================
-# Release 1.2 ECO
+# Equivalence of the final layout
 # =============================================================================
 
-# gatesyn synthesizes the patched RTL with the release's script. laypnr runs
-# flow/eco_1.tcl on a copy of the signed-off database in the flow variant
-# eco1, then the flow's own report and GDS steps in that variant.
-ECO_VARIANT = eco1
-ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/weardec/$(ECO_VARIANT)
-ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/weardec/$(ECO_VARIANT)
-STAMP_eco_stage = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/,eco_1.tcl modes.tcl) \
-                  $(ECO)/patch/patch.tcl
+# eqcheck proves the final layout's netlist equal to the RTL, as equiv-place
+# does for the placed layout, with the synthesis run's stages as hints.
+EQ_FINAL_DIR = $(realpath $(BUILD))/eq_final
 
-# The stage is redone when the patch's content changes, not its date.
-$(BUILD)/stamps/eco_stage.sha: $(ECO)/patch/patch.done
-
-$(ECO)/synth/weardec.v: $(ECO_SRC)/applied $(ROOT)/tools/synth.tcl $(SDC_FILES)
-	@mkdir -p $(ECO)/synth
-	cd $(ECO)/synth && $(SYNTH) $(ROOT)/tools/synth.tcl $(ECO)/synth \
-	    $(ROOT)/constraints/weardec_flow.sdc $(THREADS) $$(ls $(ECO_SRC)/rtl/*.v | sort) > synth.log 2>&1 \
-	    || (tail -20 synth.log; exit 1)
-	@grep -E "FLOW-040|^wns|^tns" $(ECO)/synth/synth.log
-
-eco-final: $(ECO)/final.done
-$(ECO)/final.done: $(BUILD)/stamps/eco_stage.sha
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_DIR)/reports/ihp-sg13g2/weardec/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH_TCL=$(ECO)/patch/patch.tcl \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco_1.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	@grep -E "^eco_1.tcl: [^p]|^worst slack|DRT-0199" $(ECO_LOGS)/6_0_eco.log
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds > $(ECO)/finish.log 2>&1 \
-	    || (tail -20 $(ECO)/finish.log; exit 1)
-	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO)/final.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
-	    > $(ECO)/write_final_def.log 2>&1
-	touch $@
-
-# eqcheck proves the ECO layout's netlist equal to the patched RTL, as
-# equiv-place does for the placed layout, with the patched synthesis run's
-# stages as hints.
-ECO_EQ_DIR = $(realpath $(BUILD))/eco/eq
-
-.PHONY: equiv-eco
-equiv-eco: $(ECO)/final.done
-	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+.PHONY: equiv-final
+equiv-final: $(FLOW_DIR)/final.done
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
 	$(SYNTH) ref --top weardec $(foreach l,$(CELL_LIB) $(SRAM_LIB),--lib $(l)) --remove-port scan_out \
-	    -o $(ECO_EQ_DIR)/in/ref.v $$(ls $(ECO_SRC)/rtl/*.v | sort) > $(ECO_EQ_DIR)/ref.log 2>&1 \
-	    || (tail -20 $(ECO_EQ_DIR)/ref.log; exit 1)
-	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQ_DIR)/in/placed.v $(PNR) -exit -no_init \
-	    $(ROOT)/tools/eq_netlist.tcl > $(ECO_EQ_DIR)/netlist.log 2>&1
-	cp -r $(ECO)/synth/stages $(ECO_EQ_DIR)/in/stages
+	    -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQ_FINAL_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1)
+	ODB=$(RESULTS)/6_final.odb NETLIST=$(EQ_FINAL_DIR)/in/placed.v $(PNR) -exit -no_init \
+	    $(ROOT)/tools/eq_netlist.tcl > $(EQ_FINAL_DIR)/netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQ_FINAL_DIR)/in/stages
 	sed -e 's|@LIBS@|$(CELL_LIB), $(subst $(space),$(comma) ,$(SRAM_LIB))|' \
-	    -e 's|@THREADS@|$(THREADS)|' $(ROOT)/tools/eqcheck_place.yaml > $(ECO_EQ_DIR)/job.yaml
-	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    -e 's|@THREADS@|$(THREADS)|' $(ROOT)/tools/eqcheck_place.yaml > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -15 eqcheck.log; exit $$status
