@@ -7,12 +7,10 @@ BUILD   := $(ROOT)/build
 THREADS ?= 8
 
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
-ECO       := $(BUILD)/eco
-ECO_SRC   := $(ECO)/src
 CHECK_RTL ?= $(ROOT)/rtl
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
+.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
 all: final
 
 # Content stamps
@@ -37,116 +35,34 @@ STAMP_final     = $(ROOT)/flow/config.mk
 include $(ROOT)/tools/flow.mk
 
 # =============================================================================
-# Release 1.2 ECO
+# Counters
 # =============================================================================
 
-# The release 1.2 change stands as a patch to the RTL, model and benches. It
-# is applied to a copy in the build folder, so that the tree still builds
-# release 1.1's layout, and the ECO stage patches that layout.
-ECO_PATCH    = $(ROOT)/eco/release_1_2.patch
-ECO_TREES    = rtl model tb tests
-ECO_LIBS     = $(CELL_LIB) $(SRAM_LIB)
-STAMP_eco_src = $(ECO_PATCH) $(shell find $(addprefix $(ROOT)/,$(ECO_TREES)) -type f | sort)
+# The register block's unit bench, which each unit-bench fault must make
+# fail, then the testbench's saturation run on the final netlist, which the
+# RTL with PHR_ERRORS wrapping must fail.
+COUNTER_FAULTS = counters_wrap counters_clear
 
-.PHONY: eco-src eco-patch eco-final eco-signoff eco-checks check-counters check-eco-sim ci-eco eco-report
-eco-src: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(BUILD)/stamps/eco_src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(addprefix $(ROOT)/,$(ECO_TREES)) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-# Points of substitution, cells and rewired pins, from the signed-off
-# layout's netlist and the new synthesis netlist.
-STAMP_eco_patch = $(ROOT)/scripts/eco_patch.py
-
-eco-patch: $(ECO)/patch/patch.done
-$(ECO)/patch/patch.done: $(ECO)/synth/weardec.v $(FLOW_DIR)/final.done $(BUILD)/stamps/eco_patch.sha
-	@mkdir -p $(ECO)/patch
-	python3 $(ROOT)/scripts/eco_patch.py $(foreach l,$(ECO_LIBS),--liberty $(l)) \
-	    --old $(RESULTS)/6_final.v --new $(ECO)/synth/weardec.v --hold scan_en=0 --hold test_mode=0 \
-	    --prefix eco1_ --tcl $(ECO)/patch/patch.tcl.part --report $(ECO)/patch/patch.rst \
-	    > $(ECO)/patch/patch.log 2>&1 || (tail -20 $(ECO)/patch/patch.log; exit 1)
-	@head -9 $(ECO)/patch/patch.rst
-	@if cmp -s $(ECO)/patch/patch.tcl.part $(ECO)/patch/patch.tcl; then rm $(ECO)/patch/patch.tcl.part; \
-	    else mv $(ECO)/patch/patch.tcl.part $(ECO)/patch/patch.tcl; fi
-	touch $@
-
-# Every register of the ECO layout's netlist takes the next state that the
-# patched RTL's netlist gives it, on random words, and release 1.1's netlist
-# must fail the same comparison.
-ECO_COMPARE = python3 $(ROOT)/scripts/eco_patch.py $(foreach l,$(ECO_LIBS),--liberty $(l)) \
-              --new $(ECO)/synth/weardec.v --hold scan_en=0 --hold test_mode=0
-
-.PHONY: check-eco-sim
-check-eco-sim: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	$(ECO_COMPARE) --check $(ECO_RESULTS)/6_final.v > $(ECO)/checks/sim.log 2>&1; \
-	    status=$$?; cat $(ECO)/checks/sim.log; exit $$status
-	! $(ECO_COMPARE) --check $(RESULTS)/6_final.v > $(ECO)/checks/sim_bad.log 2>&1
-	grep "^FAIL  eco_patch: 48 of" $(ECO)/checks/sim_bad.log
-
-# The project's own checks on the ECO layout: the release's checks on its
-# netlist and layout with the patched RTL's reset check, the register
-# comparison, the equivalence proof and the counter benches.
-eco-checks: $(ECO)/final.done
-	@status=0; \
-	$(MAKE) --no-print-directory checks RESULTS=$(ECO_RESULTS) CHECK_RTL=$(ECO_SRC)/rtl || status=1; \
-	$(MAKE) --no-print-directory check-eco-sim || status=1; \
-	$(MAKE) --no-print-directory equiv-eco || status=1; \
-	$(MAKE) --no-print-directory check-counters || status=1; \
-	exit $$status
-
-# Counter benches of release 1.2: the register block's unit bench on the
-# patched RTL, which each fault in eco/faults must make fail, and the
-# testbench's saturation run on the ECO netlist, which release 1.1's netlist
-# must fail.
-ECO_FAULTS = $(sort $(wildcard $(ROOT)/eco/faults/*.patch))
-
-check-counters: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/regs
-	@for fault in $(ECO_FAULTS); do \
-	    name=$$(basename $$fault .patch); rm -rf $(ECO)/checks/$$name; mkdir -p $(ECO)/checks/$$name; \
-	    cp -r $(ECO_SRC)/rtl $(ECO)/checks/$$name/; \
-	    patch -s -p1 -d $(ECO)/checks/$$name < $$fault || exit 1; \
-	    if RTL=$(ECO)/checks/$$name/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/$$name/build \
-	        > $(ECO)/checks/$$name.log 2>&1; then echo "FAIL  fault $$name passes the unit bench"; exit 1; \
+.PHONY: check-counters
+check-counters: $(FLOW_DIR)/final.done
+	@mkdir -p $(CHECK_DIR)/counters
+	bash $(ROOT)/tests/unit/regs/run.sh $(CHECK_DIR)/counters/regs
+	@for name in $(COUNTER_FAULTS); do \
+	    rm -rf $(CHECK_DIR)/counters/$$name && mkdir -p $(CHECK_DIR)/counters/$$name; \
+	    cp -r $(ROOT)/rtl $(CHECK_DIR)/counters/$$name/; \
+	    patch -s -p1 -d $(CHECK_DIR)/counters/$$name < $(ROOT)/tests/faults/$$name.patch || exit 1; \
+	    if RTL=$(CHECK_DIR)/counters/$$name/rtl bash $(ROOT)/tests/unit/regs/run.sh $(CHECK_DIR)/counters/$$name/build \
+	        > $(CHECK_DIR)/counters/$$name.log 2>&1; then echo "FAIL  fault $$name passes the unit bench"; exit 1; \
 	    else echo "PASS  fault $$name fails the unit bench"; fi; \
 	done
-	SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation bash $(ECO_SRC)/scripts/counters_netlist.sh \
-	    $(ECO_RESULTS)/6_final.v
-	! SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation_1_1 bash $(ECO_SRC)/scripts/counters_netlist.sh \
-	    $(RESULTS)/6_final.v > $(ECO)/checks/saturation_1_1.log 2>&1
-	grep "FAIL" $(ECO)/checks/saturation_1_1.log | head -3
-
-# Hand-off views of the ECO layout, read back and compared with its own
-# sign-off run
-ECO_SIGNOFF ?= $(BUILD)/signoff/weardec_eco1
-
-.PHONY: eco-views
-eco-views: $(ECO)/final.done
-	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO)/final.def \
-	    VIEWS=$(ECO)/views SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json
-
-# Figures of the ECO record: the layers whose drawing differs from the start,
-# the worst paths through the patch cells with the ECO sign-off run's
-# parasitics, and a picture of the patch.
-ECO_REPORT = $(ECO)/report
-
-.PHONY: eco-report
-eco-report: $(ECO)/final.done
-	@mkdir -p $(ECO_REPORT)
-	python3 $(ROOT)/scripts/mask_layers.py --tech-lef $(TECH_LEF) $(FLOW_DIR)/final.def $(ECO)/final.def \
-	    > $(ECO_REPORT)/mask_layers.txt
-	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MODE=func CORNER=slow PREFIX=eco1_ \
-	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_slow.log 2>&1
-	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=func CORNER=fast PREFIX=eco1_ \
-	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_fast.log 2>&1
-	$(PYTHON_EXE) $(ROOT)/scripts/eco_picture.py --def $(ECO)/final.def --prefix eco1_ --out $(ECO_REPORT)/eco_1.png \
-	    --lef $(CELL_LEF) $(foreach l,$(SRAM_LEF),--lef $(l)) > $(ECO_REPORT)/picture.log 2>&1
-	@cat $(ECO_REPORT)/mask_layers.txt
-	@grep -h "worst slack" $(ECO_REPORT)/paths_slow.log $(ECO_REPORT)/paths_fast.log
+	SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(CHECK_DIR)/counters/saturation bash $(ROOT)/scripts/counters_netlist.sh \
+	    $(RESULTS)/6_final.v
+	rm -rf $(CHECK_DIR)/counters/wrap_phr && mkdir -p $(CHECK_DIR)/counters/wrap_phr
+	cp -r $(ROOT)/rtl $(CHECK_DIR)/counters/wrap_phr/
+	patch -s -p1 -d $(CHECK_DIR)/counters/wrap_phr < $(ROOT)/tests/faults/counters_wrap_phr.patch
+	! RTL_DIR=$(CHECK_DIR)/counters/wrap_phr/rtl SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(CHECK_DIR)/counters/wrap_phr/run \
+	    bash $(ROOT)/scripts/counters_netlist.sh rtl > $(CHECK_DIR)/counters/wrap_phr.log 2>&1
+	grep "FAIL" $(CHECK_DIR)/counters/wrap_phr.log | head -3
 
 # =============================================================================
 # Checks of the placed layout
@@ -192,21 +108,14 @@ early: $(FLOW_DIR)/place.done
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
 	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
-	    $(MAKE) --no-print-directory checks || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
-
-# Sign-off of the release 1.2 ECO layout, then the project's own checks on it
-eco-signoff: $(ECO)/final.done
-	signoff run signoff/weardec_eco1.toml --out $(BUILD)/signoff/weardec_eco1; \
-	    status=$$?; sha256sum $(ECO)/final.def > $(BUILD)/signoff/weardec_eco1/final.def.sha256; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Sign-off with the kit's extra DRC rules, once on the release layout
 signoff-extra: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec_extra.toml --out $(BUILD)/signoff/weardec_extra
 
 # The project's own checks on the final layout
-checks: check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs
+checks: check-reset check-scan check-mbist check-clocks check-hold check-counters equiv-final check-bad-inputs
 
 check-clocks: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
@@ -420,9 +329,10 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) equiv-place
 
-# Model tests, bench runs with mutants and coverage, then the flow through
-# placement with its checks. Each step counts once in the closing line.
-CI_STEPS = ci-model ci-bench ci-eco ci-flow
+# Model tests, bench runs with mutants and coverage, the register block's
+# unit bench, then the flow through placement with its checks. Each step
+# counts once in the closing line.
+CI_STEPS = ci-model ci-bench ci-units ci-flow
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -440,13 +350,9 @@ ci-model:
 ci-bench:
 	signoff run signoff/weardec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-# Release 1.2 on the patched RTL: its model tests, the ECO configuration's
-# bench, and the register block's unit bench.
-ci-eco:
-	$(MAKE) eco-src
-	python3 -m unittest discover -s $(ECO_SRC)/model
-	signoff run signoff/weardec_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
-	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(BUILD)/ci/regs_eco
+# Unit bench of the register block, with the counter saturation tests
+ci-units:
+	bash $(ROOT)/tests/unit/regs/run.sh $(BUILD)/ci/regs
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci

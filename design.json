@@ -98,7 +98,9 @@
       "+test=backpressure +seed=1",
       "+test=resets",
       "+test=regs",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=counters",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

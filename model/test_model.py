@@ -510,6 +510,25 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(kept.counters(), dropped.counters())
         self.assertEqual(dropped.counters(), [4, 2, 0, 0])
 
+    def test_counter_limits(self):
+        result = weardec_model.Result()
+        for events, frames, errors in ((65534, 65534, 65534), (65535, 65535, 65535),
+                                       (65536, 0, 65535), (65541, 5, 65535)):
+            result.frames_done = events
+            result.fcs_fails = events
+            result.phr_errors = events
+            result.rs_fails = events
+            self.assertEqual(result.counters(), [frames, errors, errors, errors], events)
+
+    def test_phr_errors_stop_at_limit(self):
+        rng = Rng(54)
+        error = packet(2, 1, [], phr_length=1, phr_flips=(4, 5))
+        beats = error * 65537 + packet(2, 0, frame_octets(rng, 6))
+        result = run(beats)
+        self.assertEqual(len(result.cfg_words), 65538)
+        self.assertEqual(result.phr_errors, 65537)
+        self.assertEqual(result.counters(), [1, 0, 65535, 0])
+
     def test_truncated_packet_rejected(self):
         beats = packet(2, 1, frame_octets(Rng(53), 10))
         with self.assertRaises(ValueError):

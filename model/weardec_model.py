@@ -8,7 +8,7 @@ import phr
 import rs
 import viterbi
 
-COUNTER_MASK = 0xFFFF
+COUNTER_MAX = 0xFFFF
 MAX_ERASURES = 8
 
 
@@ -64,8 +64,10 @@ class Result:
         self.rs_fails = 0
 
     def counters(self):
-        return [self.frames_done & COUNTER_MASK, self.fcs_fails & COUNTER_MASK,
-                self.phr_errors & COUNTER_MASK, self.rs_fails & COUNTER_MASK]
+        """Register values after the events since a core reset. FRAMES
+        wraps and the error counters stop at 65,535."""
+        errors = [self.fcs_fails, self.phr_errors, self.rs_fails]
+        return [self.frames_done % (COUNTER_MAX + 1)] + [min(count, COUNTER_MAX) for count in errors]
 
 
 # -----------------------------------------------------------------------------

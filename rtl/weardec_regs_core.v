@@ -43,6 +43,12 @@ module weardec_regs_core (
     wire event_ack = (ack_toggle ^ ack_seen) & both_run;
 
     // Event counters
+    // FRAMES wraps, since firmware takes the difference of two reads. The
+    // three error counters stop at 65,535 until a core reset or a clear.
+    wire fcs_count = ev_fcs_fail & ~&fcs_fails;
+    wire phr_count = ev_phr_error & ~&phr_errors;
+    wire rs_count = ev_rs_fail & ~&rs_fails;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frames <= 16'd0;
@@ -56,9 +62,9 @@ module weardec_regs_core (
             rs_fails <= 16'd0;
         end else begin
             frames <= frames + {15'd0, ev_frame_done};
-            fcs_fails <= fcs_fails + {15'd0, ev_fcs_fail};
-            phr_errors <= phr_errors + {15'd0, ev_phr_error};
-            rs_fails <= rs_fails + {15'd0, ev_rs_fail};
+            fcs_fails <= fcs_fails + {15'd0, fcs_count};
+            phr_errors <= phr_errors + {15'd0, phr_count};
+            rs_fails <= rs_fails + {15'd0, rs_count};
         end
     end
 

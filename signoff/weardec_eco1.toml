@@ -205,17 +205,17 @@ reason = "scan_out carries the last flip-flop of each chain, which only the test
 # 65,536 frames through the ports take too long.
 [[fault]]
 name = "phr_errors_wrap"
-build = "patch -p1 -d build/eco/src < eco/faults/counters_wrap_phr.patch"
+build = "patch -p1 -d build/eco/src < tests/faults/counters_wrap_phr.patch"
 fails = "bench"
 
 [[fault]]
 name = "fcs_fails_wrap"
-build = "patch -p1 -d build/eco/src < eco/faults/counters_wrap.patch"
+build = "patch -p1 -d build/eco/src < tests/faults/counters_wrap.patch"
 command = "RTL=build/eco/src/rtl bash build/eco/src/tests/unit/regs/run.sh build/eco/fault_fcs"
 says = "expected 0x0000ffff"
 
 [[fault]]
 name = "clear_at_limit"
-build = "patch -p1 -d build/eco/src < eco/faults/counters_clear.patch"
+build = "patch -p1 -d build/eco/src < tests/faults/counters_clear.patch"
 command = "RTL=build/eco/src/rtl bash build/eco/src/tests/unit/regs/run.sh build/eco/fault_clear"
 says = "expected 0x00000000"

@@ -434,6 +434,7 @@ bit     source_noise = 1'b0;
 
 int     phr_packet_q [$];
 longint phr_edge_q [$];
+longint phr_taken = 0;
 
 task automatic source_start(input int first, input int last);
     @(posedge clk);
@@ -486,6 +487,7 @@ always @(negedge clk) begin : source
             if (offset == PHR_BEATS - 1) begin
                 phr_packet_q.push_back(packet);
                 phr_edge_q.push_back(clk_edges + 1);
+                phr_taken = phr_taken + 1;
                 if (packet_error(packet) && source_skip_from < 0) begin
                     source_wait = 1'b1;
                     source_wait_packet = packet;
@@ -2003,6 +2005,236 @@ task automatic run_regs();
 endtask
 
 // ============================================================================
+// Runs: counters and saturation
+// ============================================================================
+
+localparam int COUNTER_MAX = 65535;
+
+// PHR errors back to back. The error PHR is offered again from its start
+// beat right after each beat 20, so every start beat waits in the input
+// stage for the header result, as in start_after_error. The loop is opened
+// two cycles after the last PHR but one is taken, when the source has made
+// its last jump.
+task automatic send_error_burst(input int count, output real cycles_per_error);
+    longint first_taken;
+    longint first_edge;
+    int     first;
+
+    cycles_per_error = 0.0;
+    if (error_packet < 0 || count < 1) return;
+    first = packet_first[error_packet];
+    first_taken = phr_taken;
+    source_skip_from = count > 1 ? first + PHR_BEATS : -1;
+    source_skip_to = first;
+    source_start(first, first + PHR_BEATS);
+    wait (phr_taken > first_taken);
+    first_edge = clk_edges;
+    if (count > 1) begin
+        wait (phr_taken >= first_taken + count - 1);
+        wait_clk(2);
+        source_skip_from = -1;
+        wait (phr_taken >= first_taken + count);
+        cycles_per_error = real'(clk_edges - first_edge) / real'(count - 1);
+    end
+    wait_traffic_done(count * 64 + DRAIN_CYCLES);
+    source_skip_to = -1;
+    if (phr_taken != first_taken + count) begin
+        fail($sformatf("error burst: %0d PHRs taken, %0d sent", phr_taken - first_taken, count));
+    end
+endtask
+
+// PHR_ERRORS read while a burst runs. A read never falls below the one
+// before it and never exceeds the PHRs taken so far, counted from base.
+task automatic poll_error_count(input longint base_taken, input int start_value, output int reads);
+    logic [31:0] data;
+    longint      previous;
+    longint      taken;
+    previous = start_value;
+    reads = 0;
+    while (!poll_stop) begin
+        axil_read(REG_PHR_ERRORS, data);
+        taken = longint'(start_value) + phr_taken - base_taken;
+        if (taken > COUNTER_MAX) taken = COUNTER_MAX;
+        if (longint'(data) < previous || longint'(data) > taken) begin
+            fail($sformatf("PHR_ERRORS read %0d after %0d, %0d PHR errors sent", data, previous, taken));
+        end
+        previous = data;
+        reads++;
+        wait_aclk(50 + random_below(200));
+    end
+endtask
+
+task automatic error_burst_polled(input int count, input int start_value, output real cycles_per_error);
+    longint base_taken;
+    int     reads;
+    base_taken = phr_taken;
+    poll_stop = 1'b0;
+    fork
+        begin
+            send_error_burst(count, cycles_per_error);
+            poll_stop = 1'b1;
+        end
+        poll_error_count(base_taken, start_value, reads);
+    join
+    if (count > 1) begin
+        $display("%0d PHR errors in a burst, %0.2f cycles each, PHR_ERRORS read %0d times", count, cycles_per_error, reads);
+    end
+endtask
+
+// Cases run one after the other without a clear add up in every counter.
+task automatic counts_add_up(input int phr_errors_before);
+    int frames;
+    int fcs_fails;
+    int phr_errors;
+    int rs_fails;
+    string names [2];
+    names = '{"phr", "drop_failed"};
+    frames = 0;
+    fcs_fails = 0;
+    phr_errors = phr_errors_before;
+    rs_fails = 0;
+    foreach (names[i]) begin
+        load_case(names[i]);
+        set_ctrl(meta_threshold, meta_drop);
+        for (int s = 0; s < stream_count; s++) begin
+            expect_q.push_back(stream_mem[s][38:0]);
+        end
+        for (int f = 0; f < frame_first.size(); f++) begin
+            for (int b = 0; b < frame_beats[f]; b++) begin
+                expect_frame_q.push_back(f);
+                expect_beat_q.push_back(b);
+            end
+        end
+        source_start(0, beat_count);
+        wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+        frames += meta_frames;
+        fcs_fails += meta_fcs_fails;
+        phr_errors += meta_phr_errors;
+        rs_fails += meta_rs_fails;
+        check_counters(frames, fcs_fails, phr_errors, rs_fails, {"counts added up to case ", names[i]});
+    end
+    axil_write(REG_CTRL, CTRL_RESET, 4'hF);
+endtask
+
+// A COUNT_CLEAR write swept over one PHR error. An early clear leaves the
+// count at 1 and a late one at 0, and a clear that meets the count loses it,
+// so PHR_ERRORS must read 1 up to some edge of the write and 0 from there on.
+task automatic clear_meets_error(input int phase);
+    logic [31:0] data;
+    longint      start_edge;
+    longint      access_edge;
+    int          last_one;
+    int          first_zero;
+    bit          zero_seen;
+
+    last_one = -1;
+    first_zero = -1;
+    zero_seen = 1'b0;
+    for (int offset = 1; offset <= 32; offset++) begin
+        count_clear();
+        fork
+            send_error_phr(phase);
+            begin
+                @(posedge s_axil_aclk);
+                start_edge = aclk_edges;
+                while (aclk_edges < start_edge + longint'(offset) - 1) @(posedge s_axil_aclk);
+                axil_write(REG_COUNT_CLEAR, 32'h1, 4'hF);
+                access_edge = axil_write_edge - start_edge;
+            end
+        join
+        wait_traffic_done(2000);
+        wait_clk(16);
+        axil_read(REG_PHR_ERRORS, data);
+        if (data === 32'h1 && !zero_seen) begin
+            last_one = int'(access_edge);
+        end else if (data === 32'h0) begin
+            if (!zero_seen) first_zero = int'(access_edge);
+            zero_seen = 1'b1;
+        end else begin
+            fail($sformatf("COUNT_CLEAR at edge %0d of a PHR error: PHR_ERRORS read %0d, %s", access_edge, data,
+                           zero_seen ? "expected 0 after a clear that lost the count" : "expected 0 or 1"));
+        end
+    end
+    if (last_one < 0 || first_zero < 0) begin
+        fail($sformatf("COUNT_CLEAR swept over a PHR error on phase %0d: last edge counting %0d, first edge losing %0d, both needed",
+                       phase, last_one, first_zero));
+    end
+    $display("COUNT_CLEAR against a PHR error on phase %0d: counted with the write at edge %0d, lost from edge %0d",
+             phase, last_one, first_zero);
+endtask
+
+task automatic run_counters();
+    real cycles;
+
+    find_error_packet();
+    count_clear();
+    axil_write(REG_IRQ_STATUS, 32'hF, 4'hF);
+
+    // a burst of PHR errors and a second one on top
+    error_burst_polled(300, 0, cycles);
+    $display("FIGURE phr_error_cycles %0.2f", cycles);
+    check_counters(0, 0, 300, 0, "after 300 PHR errors");
+    axil_expect(REG_IRQ_STATUS, 32'(1 << IRQ_PHR_ERROR), "after 300 PHR errors");
+    axil_expect(REG_LAST_PHR, {15'h0, cfg_mem[error_packet][13], 3'h0, cfg_mem[error_packet][12:0]},
+                "LAST_PHR after 300 PHR errors");
+    error_burst_polled(5, 300, cycles);
+    check_counters(0, 0, 305, 0, "after 305 PHR errors");
+
+    // cases on top of the burst, then a clear of all four
+    counts_add_up(305);
+    count_clear();
+    check_counters(0, 0, 0, 0, "COUNT_CLEAR after the cases");
+
+    // a clear that meets a count, on both clk phases
+    find_error_packet();
+    clear_meets_error(0);
+    clear_meets_error(1);
+endtask
+
+// PHR_ERRORS driven to 65,535 through the ports, then held by further
+// events and by a frame, and cleared by COUNT_CLEAR.
+task automatic run_saturation();
+    real    cycles;
+    longint start_edge;
+    int     frame_packet;
+    int     fcs_fails;
+
+    start_edge = clk_edges;
+    find_error_packet();
+    count_clear();
+    axil_write(REG_IRQ_STATUS, 32'hF, 4'hF);
+
+    error_burst_polled(COUNTER_MAX - 1, 0, cycles);
+    check_counters(0, 0, COUNTER_MAX - 1, 0, "one below the limit");
+    error_burst_polled(1, COUNTER_MAX - 1, cycles);
+    check_counters(0, 0, COUNTER_MAX, 0, "at the limit");
+
+    // further errors and a good frame
+    error_burst_polled(3, COUNTER_MAX, cycles);
+    check_counters(0, 0, COUNTER_MAX, 0, "three PHR errors past the limit");
+    load_case("short");
+    frame_packet = first_frame_packet();
+    if (frame_packet < 0) begin
+        fail("case short has no frame of two beats");
+        return;
+    end
+    fcs_fails = frame_fcs_passed(packet_frame[frame_packet]) ? 0 : 1;
+    send_packet(frame_packet);
+    wait_traffic_done(DRAIN_CYCLES);
+    check_counters(1, fcs_fails, COUNTER_MAX, 0, "a frame with PHR_ERRORS at the limit");
+    axil_expect(REG_IRQ_STATUS, 32'(1 << IRQ_PHR_ERROR) | 32'(1 << IRQ_FRAME_DONE) | 32'(fcs_fails << IRQ_FCS_FAIL),
+                "at the limit");
+
+    // COUNT_CLEAR from the limit, and counting again
+    count_clear();
+    check_counters(0, 0, 0, 0, "COUNT_CLEAR at the limit");
+    find_error_packet();
+    error_burst_polled(1, 0, cycles);
+    check_counters(0, 0, 1, 0, "one PHR error after the clear");
+    $display("FIGURE saturation_cycles %0d", clk_edges - start_edge);
+endtask
+
+// ============================================================================
 // Run: memory BIST
 // ============================================================================
 
@@ -2372,6 +2604,8 @@ endtask
 // Main
 // ============================================================================
 
+localparam int SATURATION_WATCHDOG = 4000000;
+
 int watchdog_cycles = 400000;
 bit test_go = 1'b0;
 bit test_done = 1'b0;
@@ -2443,10 +2677,26 @@ initial begin : mbist_run
     end
 end
 
+initial begin : counters_run
+    while (!test_go) @(negedge clk);
+    if (test_name == "counters") begin
+        run_counters();
+        test_done = 1'b1;
+    end
+end
+
+initial begin : saturation_run
+    while (!test_go) @(negedge clk);
+    if (test_name == "saturation") begin
+        run_saturation();
+        test_done = 1'b1;
+    end
+end
+
 initial begin : unknown_run
     while (!test_go) @(negedge clk);
     if (!(test_name inside {"frames_k7", "frames_k3", "rs_errors", "phr", "mixed", "workload", "backpressure",
-                            "resets", "regs", "mbist"})) begin
+                            "resets", "regs", "mbist", "counters", "saturation"})) begin
         fail($sformatf("unknown test '%s'", test_name));
         test_done = 1'b1;
     end
@@ -2497,7 +2747,11 @@ end
 
 // The run has a bound of simulated time, so a hang ends as a failure.
 initial begin : watchdog
+    string run_name;
     #1;
+    if ($value$plusargs("test=%s", run_name) && run_name == "saturation") begin
+        watchdog_cycles = SATURATION_WATCHDOG;
+    end
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     #(real'(watchdog_cycles) * period_ns);
     fail($sformatf("watchdog: %0d cycles passed", watchdog_cycles));

@@ -682,6 +682,126 @@ module tb_regs;
         axi_write(IRQ_STATUS, 32'hF, 4'hF);
     endtask
 
+    // Error counters stop at 65,535 and FRAMES wraps. The three error
+    // counters reach the limit at different times, so each one is seen
+    // holding while the others still count.
+    task automatic test_saturation;
+        $display("test saturation");
+        count_clear();
+        pulse_events(4'b1111, 65533);
+        aclk_cycles(3);
+        check_counters(65533, 65533, 65533, 65533);
+
+        // FRAMES to 65,535 and over
+        pulse_events(4'b0001, 2);
+        aclk_cycles(3);
+        check_counters(65535, 65533, 65533, 65533);
+        pulse_events(4'b0001, 1);
+        aclk_cycles(3);
+        check_counters(0, 65533, 65533, 65533);
+
+        // error counters to the limit one by one
+        pulse_events(4'b0010, 2);
+        aclk_cycles(3);
+        check_counters(0, 65535, 65533, 65533);
+        pulse_events(4'b1111, 1);
+        aclk_cycles(3);
+        check_counters(1, 65535, 65534, 65534);
+        pulse_events(4'b0100, 1);
+        aclk_cycles(3);
+        check_counters(1, 65535, 65535, 65534);
+        pulse_events(4'b1111, 1);
+        aclk_cycles(3);
+        check_counters(2, 65535, 65535, 65535);
+
+        // held through further events, together and alone
+        pulse_events(4'b1111, 1000);
+        aclk_cycles(3);
+        check_counters(1002, 65535, 65535, 65535);
+        for (int bit_index = 1; bit_index < 4; bit_index++) begin
+            pulse_events(4'b1 << bit_index, 3);
+            clk_cycles(1);
+        end
+        aclk_cycles(3);
+        check_counters(1002, 65535, 65535, 65535);
+
+        // COUNT_CLEAR at the limit, then counting again
+        count_clear();
+        check_counters(0, 0, 0, 0);
+        pulse_events(4'b1110, 1);
+        aclk_cycles(3);
+        check_counters(0, 1, 1, 1);
+        count_clear();
+
+        test_clear_at_limit();
+        axi_write(IRQ_STATUS, 32'hF, 4'hF);
+    endtask
+
+    // COUNT_CLEAR crosses as a toggle that clk edge-detects, so the clear
+    // acts on the first clk edge after the toggle changes. The toggle is
+    // sampled at the falling edge, where it is stable.
+    realtime clear_edge_time = 0;
+    reg      clear_toggle_last = 1'b0;
+
+    always @(negedge clk) begin
+        if (dut.clear_toggle !== clear_toggle_last) clear_edge_time = $realtime + CLK_HALF;
+        clear_toggle_last = dut.clear_toggle;
+    end
+
+    function automatic realtime next_clk_edge(input realtime when);
+        real edges = $floor((when - CLK_HALF) / (2.0 * CLK_HALF) + 0.01);
+        return CLK_HALF + (edges + 1.0) * 2.0 * CLK_HALF;
+    endfunction
+
+    // Events on all four counters on the clk edge before, on and after the
+    // clear edge, with the error counters at 65,535. Only an event after the
+    // clear is kept.
+    task automatic test_clear_at_limit;
+        realtime start;
+        realtime clear_edge;
+        int      lead;
+        bit      covered [3];
+        $display("test clear_at_limit");
+
+        // clk edges from the start of a clearing write to its clear edge
+        count_clear();
+        start = $realtime;
+        axi_write(COUNT_CLEAR, 32'h1, 4'hF);
+        clear_edge = clear_edge_time;
+        lead = $rtoi((clear_edge - next_clk_edge(start)) / (2.0 * CLK_HALF) + 0.5);
+        aclk_cycles(2);
+
+        foreach (covered[i]) covered[i] = 1'b0;
+        for (int target = -1; target <= 1; target++) begin
+            int k;
+            int kept;
+            pulse_events(4'b1110, 65535);
+            aclk_cycles(3);
+            check_counters(0, 65535, 65535, 65535);
+            fork
+                axi_write(COUNT_CLEAR, 32'h1, 4'hF);
+                begin
+                    clk_cycles(lead + target);
+                    pulse_events(4'b1111, 1);
+                end
+            join
+            aclk_cycles(3);
+            clear_edge = clear_edge_time;
+            k = $rtoi((last_event[1] - clear_edge) / (2.0 * CLK_HALF) + (last_event[1] >= clear_edge ? 0.01 : -0.01));
+            if (k != target) begin
+                fail($sformatf("event placed %0d clk edges from the clear, measured %0d", target, k));
+            end else begin
+                covered[target + 1] = 1'b1;
+            end
+            kept = k > 0 ? 1 : 0;
+            check_counters(kept, kept, kept, kept);
+            count_clear();
+        end
+        if (!(covered[0] && covered[1] && covered[2])) begin
+            fail($sformatf("events before, on and after the clear edge seen: %b%b%b", covered[0], covered[1], covered[2]));
+        end
+    endtask
+
     // Toggle values at each reset assertion, both must be seen
     bit [1:0] commands_at_reset [2];
     bit [1:0] acks_at_reset [2];
@@ -823,6 +943,7 @@ module tb_regs;
         if (only == "all" || only == "backpressure") test_backpressure();
         if (only == "all" || only == "read_during_write") test_read_during_write();
         if (only == "all" || only == "count_clear") test_count_clear();
+        if (only == "all" || only == "saturation") test_saturation();
         if (only == "all" || only == "resets") test_resets();
         aclk_cycles(4);
         if (errors == 0) $display("PASS tb_regs phase %0d", phase);
