@@ -27,7 +27,7 @@ STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(ROOT)/scripts/outline.py
                   $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
 STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
-                  ties.tcl reset_tree.tcl repair_scope.tcl)
+                  ties.tcl reset_tree.tcl repair_scope.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
 STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl)
 STAMP_final     = $(ROOT)/flow/config.mk
@@ -35,7 +35,7 @@ STAMP_final     = $(ROOT)/flow/config.mk
 include $(ROOT)/tools/flow.mk
 
 # =============================================================================
-# Counters
+# Counters and spare cells
 # =============================================================================
 
 # The register block's unit bench, which each unit-bench fault must make
@@ -43,7 +43,7 @@ include $(ROOT)/tools/flow.mk
 # RTL with PHR_ERRORS wrapping must fail.
 COUNTER_FAULTS = counters_wrap counters_clear
 
-.PHONY: check-counters
+.PHONY: check-counters check-spares
 check-counters: $(FLOW_DIR)/final.done
 	@mkdir -p $(CHECK_DIR)/counters
 	bash $(ROOT)/tests/unit/regs/run.sh $(CHECK_DIR)/counters/regs
@@ -63,6 +63,19 @@ check-counters: $(FLOW_DIR)/final.done
 	! RTL_DIR=$(CHECK_DIR)/counters/wrap_phr/rtl SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(CHECK_DIR)/counters/wrap_phr/run \
 	    bash $(ROOT)/scripts/counters_netlist.sh rtl > $(CHECK_DIR)/counters/wrap_phr.log 2>&1
 	grep "FAIL" $(CHECK_DIR)/counters/wrap_phr.log | head -3
+
+# Spare cells of the final layout: kits, ties and reach of every flop, and
+# the picture of their clusters
+check-spares: $(FLOW_DIR)/final.done
+	@mkdir -p $(BUILD)/spares
+	python3 $(ROOT)/scripts/spare_check.py $(FLOW_DIR)/final.def --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt --report $(BUILD)/spares/spare_check.rst
+
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/final.done
+	@mkdir -p $(BUILD)/spares
+	$(PYTHON_EXE) $(ROOT)/scripts/spare_picture.py $(RESULTS)/6_final.gds $(FLOW_DIR)/final.def \
+	    $(BUILD)/spares/spares.png
 
 # =============================================================================
 # Checks of the placed layout
@@ -115,7 +128,8 @@ signoff-extra: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec_extra.toml --out $(BUILD)/signoff/weardec_extra
 
 # The project's own checks on the final layout
-checks: check-reset check-scan check-mbist check-clocks check-hold check-counters equiv-final check-bad-inputs
+checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares equiv-final \
+        check-bad-inputs
 
 check-clocks: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef

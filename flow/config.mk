@@ -72,7 +72,9 @@ export PLACE_DENSITY         = 0.62
 # VSS drop rose from 0.53% to 1.90%.
 export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/scan_stitch.tcl
+# Spare cell clusters are created after global placement and ahead of the
+# scan chains, so that the spare flops are stitched like the rest.
+export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/post_place.tcl
 export SCAN_CHAINS           = 16
 
 # Shared ties on SRAM pins and planned reset trees go in ahead of repair,

@@ -8,6 +8,13 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Spare flops are fixed once the tree holds them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_dff_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper -setup

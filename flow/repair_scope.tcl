@@ -9,13 +9,32 @@
 # slew limits. After the repair, the buffers that hang on any other net are
 # removed again, so that net is as it met every limit before.
 
+# Cell library's transition limit, the smallest that it gives
+proc ::library_max_transition {} {
+    set limits {}
+    foreach path $::env(LIB_FILES) {
+        if {![string match sg13g2_stdcell_* [file tail $path]]} {
+            continue
+        }
+        set channel [open $path]
+        foreach {line value} [regexp -all -inline -line {^\s*(?:default_)?max_transition\s*:\s*([0-9.]+)} [read $channel]] {
+            lappend limits $value
+        }
+        close $channel
+    }
+    if {![llength $limits]} {
+        error "repair_scope.tcl: no max_transition in the cell library of LIB_FILES"
+    }
+    tcl::mathfunc::min {*}$limits
+}
+
 proc ::note_repair_scope {} {
     set block [ord::get_db_block]
     set slew_keep [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
     set cap_keep [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
 
     # Limits less the margins, read back to the libraries' own after
-    set_max_transition [expr {2.5074 * $slew_keep}] [current_design]
+    set_max_transition [expr {[library_max_transition] * $slew_keep}] [current_design]
     set_max_capacitance [expr {0.3 * $cap_keep}] [current_design]
     set file [file join $::env(REPORTS_DIR) repair_scope.rpt]
     sta::redirect_file_begin $file
@@ -66,7 +85,8 @@ proc ::drop_unneeded_buffers {} {
     set names {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::repair_before $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[dict exists $::repair_before $name] || [$inst isDoNotTouch]
+                || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             continue
         }
 

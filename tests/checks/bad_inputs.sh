@@ -70,5 +70,32 @@ expect clock_report "FAIL slow func clk: skew" "$REPO/scripts/clock_report.sh" "
 sed -f "$CASES/hold_buffers_excess.sed" "$layout" > "$WORK/hold_excess.def"
 expect hold_buffers "not under 8.0 %" "$REPO/scripts/hold_buffers.sh" "$WORK/hold_excess.def"
 
-echo "bad_inputs: $failures of 7 checks did not fail as they must"
+# Spare cells: the cluster that alone covers the most flops dropped. The
+# site list lies beside a results DEF, or in the results of a flow folder.
+spare_sites=${SPARE_SITES:-$(dirname "$layout")/spare_sites.txt}
+if [ -z "${SPARE_SITES:-}" ] && [ ! -f "$spare_sites" ]; then
+    spare_sites=$(dirname "$layout")/results/ihp-sg13g2/weardec/base/spare_sites.txt
+fi
+cell_lef=${CELL_LEF:-${FLOW_HOME:-}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef}
+spare_check() {
+    python3 "$REPO/scripts/spare_check.py" "$@" --lef "$cell_lef" --sites "$spare_sites"
+}
+cluster=$(spare_check "$layout" --pick-sole 2> "$WORK/spare_pick.log")
+python3 "$REPO/scripts/spare_drop.py" "$layout" "$cluster" "$WORK/spare_dropped.def" >> "$WORK/spare_pick.log" 2>&1
+expect spare_check "farther than 250 um from a full spare cluster" spare_check "$WORK/spare_dropped.def"
+
+# Reset paths: one core register moved onto the s_axil_aclk reset
+python3 - "$netlist" "$WORK/reset_paths_bad.v" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+net = re.search(r"u_arst_sync\.u_bypass\s*\([^;]*?\.X\(([^)]*)\)", text).group(1).strip()
+start = text.index("\\u_regs.u_core.frames[0]$_DFF_PN0_")
+end = text.index(");", start)
+cell = re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(" + net + ")", text[start:end])
+open(sys.argv[2], "w").write(text[:start] + cell + text[end:])
+EOF
+expect reset_paths "clk registers with another reset" python3 "$REPO/scripts/reset_paths.py" "$WORK/reset_paths_bad.v"
+
+echo "bad_inputs: $failures of 8 checks did not fail as they must"
 [ $failures -eq 0 ]

@@ -1,0 +1,729 @@
+#!/usr/bin/env python3
+# =============================================================================
+# spare_check.py : spare cell clusters and their reach in a layout
+# =============================================================================
+"""Usage: spare_check.py LAYOUT.def --lef CELL.lef [--lef ...] --sites spare_sites.txt
+                      [--report OUT.rst] [--pick-sole]
+
+Exits 1 on any fault or on a file or line it can't read. With --pick-sole it
+prints only the cluster that is the sole cover of the most flops.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+import textwrap
+import time
+
+# Kit: type -> master, cells per kit, inputs tied low, inputs tied high
+KIT = {
+    "nand2": ("sg13g2_nand2_2",       1, ("A", "B"),          ()),
+    "nor2":  ("sg13g2_nor2_2",        1, ("A", "B"),          ()),
+    "inv":   ("sg13g2_inv_2",         1, ("A",),              ()),
+    "aoi21": ("sg13g2_a21oi_2",       1, ("A1", "A2", "B1"),  ()),
+    "oai21": ("sg13g2_o21ai_1",       1, ("A1", "A2", "B1"),  ()),
+    "mux2":  ("sg13g2_mux2_2",        1, ("A0", "A1", "S"),   ()),
+    "xnor2": ("sg13g2_xnor2_1",       1, ("A", "B"),          ()),
+    "buf":   ("sg13g2_buf_4",         1, ("A",),              ()),
+    "dly":   ("sg13g2_dlygate4sd3_1", 1, ("A",),              ()),
+    "dff":   ("sg13g2_sdfrbpq_1",     1, ("D",),              ("RESET_B",)),
+}
+TIES = {
+    "tielo": ("sg13g2_tielo", "L_LO"),
+    "tiehi": ("sg13g2_tiehi", "L_HI"),
+}
+UNITS = ("regs", "header", "output", "mbist", "tap")
+UNIT_KITS = 2
+SCAN_PINS = ("CLK", "SCE", "SCD")
+
+REACH_UM = 250.0
+HISTOGRAM_UM = (100.0, 150.0, 200.0, 250.0)
+TIE_FANOUT = 8
+TOTAL_RANGE = (400, 700)
+WORST_LISTED = 5
+
+FLOP_MASTER = "sg13g2_*df*"
+BUFFER_MASTER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SPARE_NAME = re.compile(r"spare_(c\d+|%s)_(%s)_(\d+)$" % ("|".join(UNITS), "|".join(list(KIT) + list(TIES))))
+TOKEN = re.compile(r"(?:\\.|[^\s\\])+")
+ESCAPE = re.compile(r"\\(.)")
+
+
+class InputError(Exception):
+    pass
+
+
+def plain(name):
+    return ESCAPE.sub(r"\1", name) if "\\" in name else name
+
+
+def read_lines(path):
+    try:
+        with open(path, encoding="latin-1") as source:
+            yield from enumerate(source, start=1)
+    except OSError as error:
+        raise InputError(f"can't read {path}: {error.strerror}")
+
+
+# =============================================================================
+# Cell library
+# =============================================================================
+
+def read_lef(paths):
+    """Masters: name -> (width, height, {pin: direction})."""
+    masters = {}
+    for path in paths:
+        macro = None
+        pin = None
+        found = 0
+        for number, line in read_lines(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = words[1]
+                masters[macro] = [None, None, {}]
+                found += 1
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE":
+                if len(words) != 5 or words[2] != "BY" or words[4] != ";":
+                    raise InputError(f"{path}:{number}: can't parse SIZE of {macro}")
+                try:
+                    masters[macro][0:2] = float(words[1]), float(words[3])
+                except ValueError:
+                    raise InputError(f"{path}:{number}: can't parse SIZE of {macro}")
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                masters[macro][2][pin] = None
+            elif words[0] == "DIRECTION" and pin is not None:
+                if len(words) < 3:
+                    raise InputError(f"{path}:{number}: can't parse DIRECTION of {macro} {pin}")
+                masters[macro][2][pin] = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) == 2 and words[1] == macro:
+                if masters[macro][0] is None:
+                    raise InputError(f"{path}:{number}: macro {macro} has no SIZE")
+                macro = None
+        if not found:
+            raise InputError(f"{path}: no MACRO")
+        if macro is not None:
+            raise InputError(f"{path}: macro {macro} has no END")
+    return {name: (width, height, pins) for name, (width, height, pins) in masters.items()}
+
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+class Layout:
+    """Components, port directions and net connections of one DEF."""
+
+    def __init__(self, path, read_nets=True):
+        self.path = path
+        self.units = None
+        self.components = {}
+        self.ports = {}
+        self.connections = {}
+        self.pin_net = {}
+        self.read(read_nets)
+
+    def fail(self, number, message):
+        raise InputError(f"{self.path}:{number}: {message}")
+
+    def read(self, read_nets):
+        section = None
+        declared = {}
+        statement = []
+        start = 0
+        state = "between"
+        net = None
+        seen = set()
+        for number, line in read_lines(self.path):
+
+            # Routing and net properties are skipped up to the end of the net
+            if state == "rest":
+                if ";" not in line:
+                    continue
+                state = "between"
+                line = line.split(";", 1)[1]
+                if not line.strip():
+                    continue
+
+            if section is None:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    if len(words) != 3 or words[2] != ";" or not words[1].isdigit():
+                        self.fail(number, f"can't parse {words[0]} header")
+                    if words[0] in seen:
+                        self.fail(number, f"second {words[0]} section")
+                    section = words[0]
+                    seen.add(section)
+                    declared[section] = int(words[1])
+                    if section == "NETS" and not read_nets:
+                        section = None
+                        break
+                elif words[0] == "UNITS":
+                    if len(words) != 5 or words[1:3] != ["DISTANCE", "MICRONS"] or not words[3].isdigit():
+                        self.fail(number, "can't parse UNITS")
+                    self.units = int(words[3])
+                continue
+
+            tokens = TOKEN.findall(line)
+            if not tokens:
+                continue
+            if tokens[0] == "END" and not statement and state == "between":
+                if tokens[1:] != [section] or len(tokens) != 2:
+                    self.fail(number, f"can't parse end of {section}")
+                counted = {"COMPONENTS": len(self.components), "PINS": len(self.ports),
+                           "NETS": len(self.connections)}[section]
+                if counted != declared[section]:
+                    self.fail(number, f"{counted} {section.lower()} read, {declared[section]} declared")
+                section = None
+                continue
+
+            if section == "NETS":
+                state, net = self.net_tokens(tokens, state, net, number)
+                continue
+
+            # Components and ports are whole statements up to ';'
+            if not statement:
+                start = number
+            for token in tokens:
+                if token == ";":
+                    if section == "COMPONENTS":
+                        self.component(statement, start)
+                    else:
+                        self.port(statement, start)
+                    statement = []
+                else:
+                    statement.append(token)
+
+        if self.units is None:
+            raise InputError(f"{self.path}: no UNITS DISTANCE MICRONS")
+        if section is not None or statement:
+            raise InputError(f"{self.path}: {section} section has no end")
+        needed = ("COMPONENTS", "NETS") if read_nets else ("COMPONENTS",)
+        for name in needed:
+            if name not in seen:
+                raise InputError(f"{self.path}: no {name} section")
+
+    def component(self, tokens, number):
+        if len(tokens) < 3 or tokens[0] != "-":
+            self.fail(number, "can't parse component")
+        name = plain(tokens[1])
+        master = tokens[2]
+        placement = None
+        index = 3
+        while index < len(tokens):
+            key = tokens[index + 1] if tokens[index] == "+" and index + 1 < len(tokens) else None
+            if key in ("PLACED", "FIXED", "COVER"):
+                fields = tokens[index + 2:index + 7]
+                if (len(fields) != 5 or fields[0] != "(" or fields[3] != ")" or fields[4] not in ORIENTS
+                        or not re.fullmatch(r"-?\d+", fields[1]) or not re.fullmatch(r"-?\d+", fields[2])):
+                    self.fail(number, f"can't parse placement of {name}")
+                placement = (int(fields[1]), int(fields[2]), fields[4])
+                index += 7
+            elif key == "UNPLACED":
+                index += 2
+            elif key in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT") and index + 2 < len(tokens):
+                index += 3
+            elif key in ("HALO", "ROUTEHALO", "PROPERTY", "GENERATE"):
+                index += 2
+                while index < len(tokens) and tokens[index] != "+":
+                    index += 1
+            else:
+                self.fail(number, f"can't parse component {name} at '{' '.join(tokens[index:index + 2])}'")
+        if name in self.components:
+            self.fail(number, f"component {name} given twice")
+        self.components[name] = (master, placement)
+
+    def port(self, tokens, number):
+        if len(tokens) < 2 or tokens[0] != "-":
+            self.fail(number, "can't parse pin")
+        name = plain(tokens[1])
+        for index in range(2, len(tokens) - 2):
+            if tokens[index] == "+" and tokens[index + 1] == "DIRECTION":
+                self.ports[name] = tokens[index + 2]
+                return
+        self.fail(number, f"pin {name} has no DIRECTION")
+
+    def net_tokens(self, tokens, state, net, number):
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if state == "between":
+                if token != "-" or index + 1 >= len(tokens):
+                    self.fail(number, "can't parse net")
+                net = plain(tokens[index + 1])
+                if net in self.connections:
+                    self.fail(number, f"net {net} given twice")
+                self.connections[net] = []
+                state = "connections"
+                index += 2
+            elif state == "connections":
+                if token == "(":
+                    if tokens[index + 3:index + 4] == [")"]:
+                        end = index + 3
+                    elif tokens[index + 3:index + 6] == ["+", "SYNTHESIZED", ")"]:
+                        end = index + 5
+                    else:
+                        self.fail(number, f"can't parse connection of net {net}")
+                    owner = tokens[index + 1]
+                    pin = plain(tokens[index + 2])
+                    if owner == "PIN":
+                        owner = None
+                    else:
+                        owner = plain(owner)
+                        if owner not in self.components:
+                            self.fail(number, f"net {net} connects unknown component {owner}")
+                    if (owner, pin) in self.pin_net:
+                        self.fail(number, f"{owner or 'PIN'} {pin} is on nets {self.pin_net[(owner, pin)]} and {net}")
+                    self.connections[net].append((owner, pin))
+                    self.pin_net[(owner, pin)] = net
+                    index = end + 1
+                elif token == "+":
+                    state = "rest"
+                    index += 1
+                elif token == ";":
+                    state = "between"
+                    index += 1
+                else:
+                    self.fail(number, f"can't parse net {net} at '{token}'")
+            else:
+                if token == ";":
+                    state = "between"
+                index += 1
+        return state, net
+
+
+# =============================================================================
+# Site list
+# =============================================================================
+
+def required_kits(cluster):
+    return UNIT_KITS if cluster in UNITS else 1
+
+
+def read_sites(path):
+    sites = {}
+    for number, line in read_lines(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or not re.fullmatch(r"c\d+|%s" % "|".join(UNITS), words[0]):
+            raise InputError(f"{path}:{number}: can't parse site '{line.strip()}'")
+        try:
+            kits, x, y = int(words[1]), float(words[2]), float(words[3])
+        except ValueError:
+            raise InputError(f"{path}:{number}: can't parse site '{line.strip()}'")
+        if words[0] in sites:
+            raise InputError(f"{path}:{number}: cluster {words[0]} given twice")
+        if kits != required_kits(words[0]):
+            raise InputError(f"{path}:{number}: cluster {words[0]} with {kits} kits, "
+                             f"{required_kits(words[0])} required")
+        sites[words[0]] = (kits, x, y)
+    if not sites:
+        raise InputError(f"{path}: no site")
+    return sites
+
+
+# =============================================================================
+# Geometry and connectivity
+# =============================================================================
+
+def footprint(layout, masters, name):
+    master, placement = layout.components[name]
+    if master not in masters:
+        raise InputError(f"master {master} of {name} is in no LEF given")
+    if placement is None:
+        return None
+    x, y, orient = placement
+    width, height = masters[master][0:2]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    units = layout.units
+    return (x / units + width / 2, y / units + height / 2, x / units, y / units,
+            x / units + width, y / units + height)
+
+
+def direction(layout, masters, owner, pin):
+    if owner is None:
+        return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(layout.ports.get(pin), "INOUT")
+    master = layout.components[owner][0]
+    if master not in masters:
+        return None
+    return masters[master][2].get(pin)
+
+
+def drivers(layout, masters, net):
+    found = []
+    for owner, pin in layout.connections[net]:
+        kind = direction(layout, masters, owner, pin)
+        if kind is not None and kind.startswith(("OUTPUT", "INOUT")):
+            found.append((owner, pin))
+    return found
+
+
+def output_pins(masters, master):
+    return [pin for pin, kind in masters[master][2].items() if kind and kind.startswith("OUTPUT")]
+
+
+def drives_logic(layout, masters, name, pin):
+    """True when the pin reaches, through buffers, more than scan inputs and scan_out ports."""
+    pending = [(name, pin)]
+    visited = set()
+    while pending:
+        owner, output = pending.pop()
+        net = layout.pin_net.get((owner, output))
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for load, load_pin in layout.connections[net]:
+            if (load, load_pin) == (owner, output):
+                continue
+            if load is None:
+                if not load_pin.startswith("scan_out"):
+                    return True
+                continue
+            master = layout.components[load][0]
+            if load_pin == "SCD" and fnmatch.fnmatchcase(master, FLOP_MASTER):
+                continue
+            if BUFFER_MASTER.match(master) and master in masters:
+                pending.extend((load, next_pin) for next_pin in output_pins(masters, master))
+                continue
+            return True
+    return False
+
+
+# =============================================================================
+# Tables
+# =============================================================================
+
+def table(header, rows):
+    cells = [[str(value) for value in row] for row in [header] + rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(value.ljust(width) for value, width in zip(cells[0], widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def um(value):
+    return f"{value:.1f}"
+
+
+def cluster_order(cluster):
+    return (0, int(cluster[1:]), "") if cluster[0] == "c" and cluster[1:].isdigit() else (1, 0, cluster)
+
+
+# =============================================================================
+# Check
+# =============================================================================
+
+class Faults:
+    def __init__(self):
+        self.groups = {}
+
+    def add(self, group, item):
+        self.groups.setdefault(group, []).append(item)
+
+    def lines(self):
+        for group, items in self.groups.items():
+            if len(items) == 1:
+                yield f"FAIL {group}: {items[0]}"
+            else:
+                shown = ", ".join(items[:8]) + (", ..." if len(items) > 8 else "")
+                yield f"FAIL {group} ({len(items)}): {shown}"
+
+
+def check(layout, masters, sites):
+    faults = Faults()
+
+    # Spare cells by cluster and type
+    members = {}
+    spares = {}
+    for name, (master, placement) in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            faults.add("spare names not of the form spare_<cluster>_<type>_<n>", name)
+            continue
+        cluster, kind, index = match.group(1), match.group(2), int(match.group(3))
+        expected = KIT[kind][0] if kind in KIT else TIES[kind][0]
+        if master != expected:
+            faults.add("spares of the wrong master", f"{name} is {master}, not {expected}")
+            continue
+        if placement is None:
+            faults.add("spares not placed", name)
+            continue
+        spares[name] = (cluster, kind, index, footprint(layout, masters, name))
+        members.setdefault(cluster, {}).setdefault(kind, []).append(name)
+
+    for cluster, kinds in members.items():
+        for kind, names in kinds.items():
+            numbers = sorted(spares[name][2] for name in names)
+            if numbers != list(range(len(numbers))):
+                faults.add("spare names not numbered from 0", f"{cluster} {kind} {numbers}")
+
+    # Clusters against the site list and kits
+    for cluster in sorted(set(sites) - set(members), key=cluster_order):
+        faults.add("clusters of the site list missing from the DEF", cluster)
+    for cluster in sorted(set(members) - set(sites), key=cluster_order):
+        faults.add("clusters in the DEF missing from the site list", cluster)
+    for cluster, kinds in sorted(members.items(), key=lambda item: cluster_order(item[0])):
+        kits = required_kits(cluster)
+        for kind, (master, per_kit, low, high) in KIT.items():
+            held = len(kinds.get(kind, []))
+            if held < kits * per_kit:
+                faults.add("clusters short of their kits", f"{cluster} {kind} {held} of {kits * per_kit}")
+
+    total = len(spares)
+    ties = sum(1 for record in spares.values() if record[1] in TIES)
+    if not TOTAL_RANGE[0] <= total <= TOTAL_RANGE[1]:
+        faults.add(f"spare total outside {TOTAL_RANGE[0]} to {TOTAL_RANGE[1]}", f"{total} cells with ties")
+
+    # Ties and tied inputs
+    for name, (cluster, kind, index, position) in spares.items():
+        if kind not in TIES:
+            continue
+        net = layout.pin_net.get((name, TIES[kind][1]))
+        if net is None:
+            continue
+        loads = [(owner, pin) for owner, pin in layout.connections[net] if (owner, pin) != (name, TIES[kind][1])]
+        if len(loads) > TIE_FANOUT:
+            faults.add(f"ties driving more than {TIE_FANOUT} pins", f"{name} ({len(loads)})")
+        for owner, pin in loads:
+            if owner not in spares or spares[owner][0] != cluster:
+                faults.add("ties driving pins outside their own spares", f"{name} to {owner or 'PIN'}/{pin}")
+
+    used = set()
+    for name, (cluster, kind, index, position) in spares.items():
+        if kind in TIES:
+            continue
+        master, per_kit, low, high = KIT[kind]
+        for pins, tie in ((low, "tielo"), (high, "tiehi")):
+            for pin in pins:
+                net = layout.pin_net.get((name, pin))
+                if net is None:
+                    faults.add("spare inputs not tied by their own cluster", f"{name}/{pin} unconnected")
+                    continue
+                sources = drivers(layout, masters, net)
+                if len(sources) != 1 or not (sources[0][0] in spares and spares[sources[0][0]][1] == tie
+                                             and spares[sources[0][0]][0] == cluster):
+                    shown = " ".join(f"{owner or 'PIN'}/{output}" for owner, output in sources) or "nothing"
+                    faults.add("spare inputs not tied by their own cluster",
+                               f"{name}/{pin} on {net} driven by {shown}")
+        if kind == "dff":
+            for pin in SCAN_PINS:
+                net = layout.pin_net.get((name, pin))
+                if net is None or not [source for source in drivers(layout, masters, net) if source[0] != name]:
+                    faults.add("spare flop pins unconnected", f"{name}/{pin}")
+        if any(drives_logic(layout, masters, name, pin) for pin in output_pins(masters, master)):
+            used.add(name)
+
+    # Full clusters of unused spares
+    full = {}
+    for cluster, kinds in members.items():
+        types = []
+        for kind in KIT:
+            points = [spares[name][3][0:2] for name in kinds.get(kind, []) if name not in used]
+            if not points:
+                break
+            types.append(points)
+        else:
+            full[cluster] = types
+
+    # Flop distances
+    flops = []
+    for name, (master, placement) in layout.components.items():
+        if name.startswith("spare_") or not fnmatch.fnmatchcase(master, FLOP_MASTER):
+            continue
+        position = footprint(layout, masters, name)
+        if position is None:
+            faults.add("flops not placed", name)
+            continue
+        x, y = position[0:2]
+        reach = {}
+        for cluster, types in full.items():
+            reach[cluster] = max(min(abs(x - px) + abs(y - py) for px, py in points) for points in types)
+        nearest = min(reach, key=reach.get) if reach else None
+        flops.append((reach[nearest] if nearest else float("inf"), name, nearest,
+                      [cluster for cluster, distance in reach.items() if distance <= REACH_UM]))
+    flops.sort(reverse=True)
+    far = [record for record in flops if record[0] > REACH_UM]
+    if far:
+        worst = [f"{name} {um(distance)} um to {cluster}" if cluster else name
+                 for distance, name, cluster, covering in far[:WORST_LISTED]]
+        message = f"{len(far)} of {len(flops)} flops farther than {REACH_UM:.0f} um from a full spare cluster"
+        if not full:
+            message += " (no cluster holds every type)"
+        faults.add("flops out of reach", message + ", worst " + ", ".join(worst))
+    if not flops:
+        faults.add("flops", "no flop matches " + FLOP_MASTER)
+
+    sole = {cluster: 0 for cluster in members}
+    for distance, name, nearest, covering in flops:
+        if len(covering) == 1:
+            sole[covering[0]] += 1
+
+    return {"members": members, "spares": spares, "used": used, "full": full, "flops": flops,
+            "sole": sole, "total": total, "ties": ties, "faults": faults}
+
+
+# =============================================================================
+# Figures
+# =============================================================================
+
+def figures(result, sites, layout_path, quote=str):
+    members = result["members"]
+    spares = result["spares"]
+    clusters = sorted(set(members) | set(sites), key=cluster_order)
+    kinds = list(KIT) + list(TIES)
+    parts = []
+
+    rows = []
+    for cluster in clusters:
+        counts = [len(members.get(cluster, {}).get(kind, [])) for kind in kinds]
+        used = sum(1 for name in result["used"] if spares[name][0] == cluster)
+        rows.append([cluster, required_kits(cluster)] + counts + [sum(counts), used])
+    column_totals = [sum(row[column] for row in rows) for column in range(2, len(kinds) + 4)]
+    rows.append(["total", sum(row[1] for row in rows)] + column_totals)
+    parts.append(("The spare cells of each cluster are counted by type below, with the cells whose "
+                  "output drives logic counted as used.",
+                  table(["cluster", "kits"] + kinds + ["cells", "used"], rows)))
+
+    flops = result["flops"]
+    summary = [["spare cells with ties", result["total"]],
+               ["spare cells without ties", result["total"] - result["ties"]],
+               ["clusters", len(members)],
+               ["used spares", ", ".join(quote(name) for name in sorted(result["used"]))
+                if 0 < len(result["used"]) <= 4 else len(result["used"])],
+               ["full clusters of unused spares", len(result["full"])],
+               ["flops", len(flops)]]
+    if flops and flops[0][2]:
+        distance, name, cluster, covering = flops[0]
+        summary += [["worst distance (um)", um(distance)], ["worst flop", quote(name)],
+                    ["its nearest cluster", cluster]]
+    parts.append((f"The main figures of {quote(layout_path)} are the following.", table(["figure", "value"], summary)))
+
+    rows = []
+    lower = None
+    cumulative = 0
+    for upper in HISTOGRAM_UM + (None,):
+        count = sum(1 for record in flops if (lower is None or record[0] > lower)
+                    and (upper is None or record[0] <= upper))
+        cumulative += count
+        if lower is None:
+            label = f"within {upper:.0f}"
+        elif upper is None:
+            label = f"over {lower:.0f}"
+        else:
+            label = f"{lower:.0f} to {upper:.0f}"
+        share = f"{100.0 * cumulative / len(flops):.1f}" if flops and upper is not None else ""
+        rows.append([label, count, share])
+        lower = upper
+    parts.append(("Flops are counted by their distance to the nearest full cluster (Manhattan, "
+                  "cell centre to cell centre).",
+                  table(["distance (um)", "flops", "cumulative (%)"], rows)))
+
+    rows = []
+    for cluster in clusters:
+        planned = sites.get(cluster)
+        names = [name for kind in members.get(cluster, {}).values() for name in kind]
+        if names:
+            boxes = [spares[name][3] for name in names]
+            middle_x = sum(box[0] for box in boxes) / len(boxes)
+            middle_y = sum(box[1] for box in boxes) / len(boxes)
+            box = (min(b[2] for b in boxes), min(b[3] for b in boxes), max(b[4] for b in boxes),
+                   max(b[5] for b in boxes))
+            placed = [um(middle_x), um(middle_y), " ".join(um(value) for value in box)]
+            offset = um(abs(middle_x - planned[1]) + abs(middle_y - planned[2])) if planned else "-"
+        else:
+            placed = ["-", "-", "-"]
+            offset = "-"
+        planned_xy = [um(planned[1]), um(planned[2])] if planned else ["-", "-"]
+        rows.append([cluster] + planned_xy + placed + [offset, result["sole"].get(cluster, 0)])
+    parts.append(("Each cluster's planned centre, the centre and bounding box of its cells (um), and "
+                  f"the flops for which it is the only full cluster within {REACH_UM:.0f} um are listed "
+                  "below.",
+                  table(["cluster", "plan x", "plan y", "x", "y", "box x0 y0 x1 y1", "offset", "sole cover"],
+                        rows)))
+    return parts
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("layout")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--sites", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--pick-sole", action="store_true")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    try:
+        masters = read_lef(arguments.lef)
+        sites = read_sites(arguments.sites)
+        layout = Layout(arguments.layout)
+        result = check(layout, masters, sites)
+    except InputError as error:
+        print(f"spare_check: FAIL {error}", file=sys.stderr if arguments.pick_sole else sys.stdout)
+        return 1
+
+    if arguments.pick_sole:
+        cluster = max(sorted(result["sole"], key=cluster_order), key=result["sole"].get, default=None)
+        if cluster is None or result["sole"][cluster] == 0:
+            print("spare_check: FAIL no cluster is the sole cover of any flop", file=sys.stderr)
+            return 1
+        print(cluster)
+        return 0
+
+    parts = figures(result, sites, arguments.layout)
+    for _, text in parts:
+        print(text)
+        print()
+    faults = list(result["faults"].lines())
+    for line in faults:
+        print(line)
+
+    flops = result["flops"]
+    if faults:
+        verdict = (f"spare_check: FAIL {len(faults)} fault{'s' if len(faults) > 1 else ''}, "
+                   f"{', '.join(result['faults'].groups)}")
+    else:
+        verdict = (f"spare_check: PASS {result['total']} spare cells in {len(result['members'])} clusters, "
+                   f"{len(flops)} flops within {REACH_UM:.0f} um (worst {um(flops[0][0])} um)")
+
+    if arguments.report:
+        try:
+            with open(arguments.report, "w") as report:
+                for sentence, text in figures(result, sites, arguments.layout, lambda name: f"``{name}``"):
+                    report.write(textwrap.fill(sentence, 78) + "\n\n" + text + "\n\n")
+                if faults:
+                    report.write("The check failed on the following faults::\n\n")
+                    report.write("\n".join(f"    {line}" for line in faults) + "\n\n")
+                report.write(f"The check ended with ``{verdict}``.\n")
+        except OSError as error:
+            print(f"spare_check: FAIL can't write {arguments.report}: {error.strerror}")
+            return 1
+
+    print(f"read and checked in {time.time() - started:.1f} s")
+    print(verdict)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
