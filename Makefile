@@ -23,11 +23,11 @@ $(BUILD)/stamps/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_synth     = $(RTL_FILES) $(SDC_FILES) $(ROOT)/tools/synth.tcl
-STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(ROOT)/scripts/outline.py \
+STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) \
                   $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
 STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
-                  ties.tcl reset_tree.tcl repair_scope.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
+                  ties.tcl reset_tree.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
 STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl)
 STAMP_final     = $(ROOT)/flow/config.mk
@@ -63,6 +63,12 @@ check-counters: $(FLOW_DIR)/final.done
 	! RTL_DIR=$(CHECK_DIR)/counters/wrap_phr/rtl SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(CHECK_DIR)/counters/wrap_phr/run \
 	    bash $(ROOT)/scripts/counters_netlist.sh rtl > $(CHECK_DIR)/counters/wrap_phr.log 2>&1
 	grep "FAIL" $(CHECK_DIR)/counters/wrap_phr.log | head -3
+
+# Registers of the core clock on the core reset or without reset, which the
+# two-cycle paths from the core reset's clear arcs rest on
+.PHONY: check-reset-paths
+check-reset-paths: $(FLOW_DIR)/final.done
+	python3 $(ROOT)/scripts/reset_paths.py $(RESULTS)/6_final.v
 
 # Spare cells of the final layout: kits, ties and reach of every flop, and
 # the picture of their clusters
@@ -116,6 +122,13 @@ check-placed: $(FLOW_DIR)/place.done
 early: $(FLOW_DIR)/place.done
 	signoff run signoff/weardec.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
 
+# Start of the frozen check: release 1.2's layout eco1-c, rebuilt at its
+# commit, reduced to its die, rows, SRAMs, pins and top-layer wiring
+.PHONY: frozen-start
+frozen-start:
+	@test -f "$(ECO1C_DEF)" || (echo "frozen-start: ECO1C_DEF must name eco1-c's final.def"; exit 1)
+	python3 $(ROOT)/scripts/frozen_start.py --layout eco1-c $(ECO1C_DEF) $(ROOT)/signoff/weardec_eco1c_start.def
+
 # Whole sign-off run on the final layout. The layout's digest is kept beside
 # the report, so that the views are compared only with a run of the same layout.
 signoff: $(FLOW_DIR)/final.done
@@ -128,8 +141,8 @@ signoff-extra: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec_extra.toml --out $(BUILD)/signoff/weardec_extra
 
 # The project's own checks on the final layout
-checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares equiv-final \
-        check-bad-inputs
+checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
+        equiv-final check-bad-inputs
 
 check-clocks: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef

@@ -181,6 +181,33 @@ if {!$test_modes} {
     set_max_delay 8.68 -ignore_clock_latency -from $async_inputs
     set_false_path -hold -from $async_inputs
 
+    # Core reset clear arcs inside the core
+    # Once the synchronizer asserts the core reset at a clk edge, the reset
+    # stays low for at least one cycle, and every clk register is cleared by
+    # it or has no reset. At the next edge every cleared register is still
+    # held, and a register without reset may take any value while the core
+    # is in reset, as it may after power-up. A clear-to-output path that ends
+    # on a clk register therefore has two cycles (scripts/reset_paths.py
+    # checks the netlist). Paths from the clear arcs into s_axil_aclk
+    # registers, the SRAMs and the ports keep one cycle.
+    set core_clears {}
+    set core_data_pins {}
+    foreach cell [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set name [get_property $pin lib_pin_name]
+            if {$name eq "RESET_B"} {
+                lappend core_clears $pin
+            } elseif {$name in {D SCD SCE}} {
+                lappend core_data_pins $pin
+            }
+        }
+    }
+    set_multicycle_path 2 -setup -through $core_clears -to $core_data_pins
+    set_multicycle_path 1 -hold -through $core_clears -to $core_data_pins
+
     # TAP reset to tdo
     # trst_n clears the tdo register asynchronously, which only forces tdo
     # low. The tester strobes tdo only in Shift-DR or Shift-IR, at least four

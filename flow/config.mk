@@ -47,9 +47,12 @@ export DONT_USE_CELLS     += sg13g2_dlygate4sd1_1
 # Floorplan
 # =============================================================================
 
-# Die 3:2, core inset 15 um east and west, 10 um north and south; the
-# outline comes from the synthesized area (outline.mk).
-include $(WEARDEC_BUILD)/flow/outline.mk
+# Die 3:2, core inset 15 um east and west, 10 um north and south. The
+# outline was fixed at the RTL freeze from that synthesis at 52%
+# utilization (scripts/outline.py) and is kept for every later release, so
+# that the chip's top takes the block's views unchanged.
+export DIE_AREA  = 0 0 2286.00 1524.00
+export CORE_AREA = 15.36 11.34 2271.00 1514.00
 
 export MAKE_TRACKS         = $(WEARDEC_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(WEARDEC_ROOT)/flow/scan_swap.tcl
@@ -77,8 +80,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/post_place.tcl
 export SCAN_CHAINS           = 16
 
-# Shared ties on SRAM pins and planned reset trees go in ahead of repair,
-# and repair keeps to the nets that break a limit.
+# Shared ties on SRAM pins and planned reset trees go in ahead of repair.
+# Placement repair keeps every buffer that it adds. Removing those on nets
+# that met every limit left nets of seven or eight loads at slews near
+# 1.5 ns, and setup repair after the tree then had 204 endpoints up to
+# 4 ns short and rebuilt the buffers, where 22 remain with them kept.
 export PRE_RESIZE_TCL        = $(WEARDEC_ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL       = $(WEARDEC_ROOT)/flow/post_resize.tcl
 
@@ -108,6 +114,10 @@ export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 # of the estimates. At 0.15 ns the layout held 365 more cells, with 550
 # more hold buffers before routing and 182 fewer in the ECO.
 export HOLD_SLACK_MARGIN      = 0.08
+
+# Hold repair on global routes keeps no margin, since the ECO on the
+# extracted layout repairs hold again to 0.05 ns.
+export GRT_HOLD_SLACK_MARGIN ?= 0.0
 
 # Setup repair keeps no margin. The worst path ends 0.8 ns above zero after
 # the tree without one, and a margin of 0.1 ns moved it by 0.04 ns for 113

@@ -21,7 +21,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(GRT_SETUP_REPAIR_ARGS) \
     -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

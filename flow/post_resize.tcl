@@ -1,7 +1,6 @@
 # =============================================================================
-# post_resize.tcl : buffers off nets that met every limit
+# post_resize.tcl : limits after placement repair
 # =============================================================================
 
-drop_unneeded_buffers
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators

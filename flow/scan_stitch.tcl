@@ -145,6 +145,13 @@ foreach domain {clk aclk} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports "scan_out\[$chain\]"] \
                 -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
         }
+
+        # Timing repair after the tree takes out buffers that gain no
+        # slack, and once left scan_in[10] on a flop's scan pin.
+        foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
+        [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst] setDoNotTouch 1
         lappend report [format "chain %2d %-4s %4d flops" $chain $domain [llength $members]]
         incr chain
     }

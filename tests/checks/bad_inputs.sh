@@ -97,5 +97,5 @@ open(sys.argv[2], "w").write(text[:start] + cell + text[end:])
 EOF
 expect reset_paths "clk registers with another reset" python3 "$REPO/scripts/reset_paths.py" "$WORK/reset_paths_bad.v"
 
-echo "bad_inputs: $failures of 8 checks did not fail as they must"
+echo "bad_inputs: $failures of 9 checks did not fail as they must"
 [ $failures -eq 0 ]
