@@ -747,6 +747,93 @@ The ``scan_en`` tree, the port buffers, the ties on flip-flop reset pins,
 the repair after the tree and the hold buffers remain in proportion to their
 causes.
 
+7.3 Spare cells
+---------------
+
+The layout carries spare cells from release 1.3 on, so that a small change
+of function can be made in the metal layers alone. Each spare cluster holds
+one or two kits of the cells given in the following table, with the tie
+cells that hold their inputs. Every gate input is tied low and every spare
+output is left open. A spare flip-flop has its data input tied low and its
+reset input tied high.
+
+=====  ========================  =======  =========================================
+Type   Cell                      Per kit  Use in an ECO
+=====  ========================  =======  =========================================
+NAND2  ``sg13g2_nand2_2``        1        enable gating, decode (with an inverter)
+NOR2   ``sg13g2_nor2_2``         1        enable gating of the other polarity
+INV    ``sg13g2_inv_2``          1        polarity, AND and OR from NAND and NOR
+AOI21  ``sg13g2_a21oi_2``        1        gated enable with an override, set term
+OAI21  ``sg13g2_o21ai_1``        1        gated enable with a qualifier, clear term
+MUX2   ``sg13g2_mux2_2``         1        select, register hold for an enable
+XNOR2  ``sg13g2_xnor2_1``        1        one bit of a changed compare, parity
+BUF    ``sg13g2_buf_4``          1        repeater, load split
+DLY    ``sg13g2_dlygate4sd3_1``  1        hold fix
+DFF    ``sg13g2_sdfrbpq_1``      1        one more register bit
+=====  ========================  =======  =========================================
+
+The kinds of change that the set serves in metal only are a gated or
+qualified enable (NAND2, NOR2, AOI21 or OAI21 with an inverter), a compare
+changed in one or two bits (XNOR2 into the existing reduction, or into a
+NAND2 or NOR2), one more register bit with a load enable (DFF and MUX2), and
+a hold fix on a path that misses by up to about 0.25 ns at the fast corner
+(DLY, or DLY and BUF). A wider compare or a register of more than one bit
+takes the cells of several clusters, and a change in a datapath is not
+served.
+
+The spare flip-flop is the block's register type after scan insertion. Its
+clock pin hangs on the ``clk`` tree from the start, so the tree builder
+balances it with the registers around it and an ECO that uses it needs no
+new clock wiring, which a metal-only change could not balance. Its scan pins
+are stitched into the chains by location like every other flip-flop, so a
+spare that an ECO puts to use is scanned without a new chain order, and
+unused spares are tested as chain links. Its reset pin is tied high; an ECO
+that needs a reset joins it to the nearest branch of the core reset tree.
+
+Ties follow the library's fanout limit of 8 pins and stand inside the
+cluster, so no tie net leaves it. The spare gates and ties are created
+``dont_touch``, so that repair and buffer removal leave them as they are.
+The spare flip-flops stay free until the clock tree is built, because the
+tree builder cannot connect a ``dont_touch`` flip-flop, and are set
+``dont_touch`` before the repair that follows the tree.
+
+The clusters are planned after global placement (``flow/spares.tcl`` with
+``scripts/spare_sites.py``). A cluster of two kits goes to the free site
+nearest the centre of each of five units: the register file (``regs``), the
+header path and its state machines (``header``), the output stage
+(``output``), the BIST controller without its collars (``mbist``) and the TAP
+(``tap``). The register file's cluster holds six more flip-flops, for a new
+register field of up to eight bits. Clusters of one kit then cover the
+placed flip-flops: candidate sites lie on a 20 um grid clear of the macros,
+their halos and the keep-outs, each site reaches the flip-flops within
+218 um (Manhattan), the flip-flop reached by the fewest sites is covered
+first by the site that reaches the most flip-flops still uncovered, and a
+site whose flip-flops all lie within reach of others is dropped. The 32 um
+left to the 250 um requirement covers the cluster's own spread of about
+20 um and the moves of legalization. The cells of a cluster are placed in
+rows of about five cells at its site, and detailed placement legalizes them.
+
+On the layout of release 1.3 the plan gives 43 clusters, 38 of one kit and
+five of two, with the counts given in the following table. The 669 cells
+are 1.26% of the 53,019 placed instances.
+
+=========================  ========  =====  =====
+Clusters                   Clusters  Kits   Cells
+=========================  ========  =====  =====
+One kit (c00 to c37)       38        38     532
+Two kits and six flops     1         2      33
+Two kits                   4         8      104
+All                        43        48     669
+=========================  ========  =====  =====
+
+Of the 669 cells, 486 are spare gates and flip-flops (48 of each gate type
+and 54 flip-flops) and 183 are ties (140 low, 43 high).
+``scripts/spare_check.py`` counts the spares by type and cluster in the
+final DEF, checks their ties and scan and clock pins, and measures for every
+flip-flop of the design the Manhattan distance to the nearest cluster that
+holds every type, which must not exceed 250 um. It fails on the final DEF
+with the cluster dropped that alone covers the most flip-flops.
+
 8. Floorplan
 ============
 

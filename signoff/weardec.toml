@@ -21,16 +21,28 @@ def = "$build/flow/final.def"
 gds = "$build/flow/results/ihp-sg13g2/weardec/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Release 1.1 goals
+# Frozen interface
 # -----------------------------------------------------------------------------
 
-# Area and power recovery on the frozen RTL: placed instances without fill
-# and macros, the clock network's power and the total power on the
-# workload at the typical corner, against release 1.0's 55,634 instances,
-# 9.75 mW and 56.22 mW.
+# The start is release 1.2's layout eco1-c reduced to its die, rows, SRAMs,
+# pins and top-layer wiring (scripts/frozen_start.py).
+[frozen]
+start = "signoff/weardec_eco1c_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "the block is laid out again with spare cells, and the chip's top takes its views in place of release 1.2's, so ports, pins, outline and the supply layers stay as they were"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Placed instances without fill and macros: release 1.1's bound of 52,500
+# plus the 669 spare cells and their ties (doc/plan.rst section 7.3). The
+# clock network's power and the total power on the workload at the
+# typical corner keep release 1.1's bounds.
 [[goal]]
 figure = "placed_cells"
-max = 52500
+max = 53169
 
 [[goal]]
 figure = "clock_power_mw"
@@ -165,3 +177,24 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "scan_out carries the last flip-flop of each chain, which only the tester samples, in test mode on tck; outside test mode nothing samples it"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The error counters stop at 65,535. Each fault undoes part of that.
+[[fault]]
+patch = "tests/faults/counters_wrap_phr.patch"
+fails = "bench"
+
+[[fault]]
+name = "fcs_fails_wrap"
+patch = "tests/faults/counters_wrap.patch"
+command = "bash tests/unit/regs/run.sh build/ci/fault_fcs"
+says = "expected 0x0000ffff"
+
+[[fault]]
+name = "clear_at_limit"
+patch = "tests/faults/counters_clear.patch"
+command = "bash tests/unit/regs/run.sh build/ci/fault_clear"
+says = "expected 0x00000000"
