@@ -75,8 +75,18 @@ dict for {name net} $touched {
 }
 puts "eco.tcl: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# The router's antenna check reads up to a fifth less than sign-off's on
+# long Metal4 nets (195.7 against 233.3 on a shared SRAM address net), so
+# repair here keeps 20% clear of the ratio limits. It bridges such wires
+# over another layer, and routing runs once more to clean up after it.
+repair_antennas -ratio_margin 20
+detailed_route {*}$route_args
+check_antennas
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
