@@ -621,18 +621,23 @@ them, so they include the flip-flops and clock gates. Placed instances are
 the standard cells of the routed layout other than fill cells, with the
 antenna cells and without the macros. The first synthesis counted the cells,
 and ``ACS_UNITS`` was then set between 32 and 64 to come nearest the 31,000
-placed instances first estimated. The frozen RTL (e61e908) gives 42,650 logic
-cells at synthesis and 52,173 placed instances on layout final-14 of
-release 1.1 (55,634 on final-12 of release 1.0), so the planned size is
-about 52,000 placed instances, 68% above the first estimate.
+placed instances first estimated. The RTL of release 1.1 (e61e908) gave
+42,650 logic cells at synthesis and 52,173 placed instances on layout
+final-14 (55,634 on final-12 of release 1.0). The RTL of release 1.3
+(95b6954), which holds release 1.2's function, gives 53,046 placed
+instances on layout final-15, of which 669 are spare cells and their ties
+(section 7.3), so the planned size is about 53,000 placed instances, 71%
+above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
 Utilization is the area of the synthesized cells and the macros over the core
 area, 52% at the floorplan, before scan, clock tree and repair add their
 area. The die is 3:2 east-west to north-south, with 15 um margins east and
-west and 10 um north and south for the pins. The outline is derived from the
-synthesized area in section 7.1 and frozen with the RTL.
+west and 10 um north and south for the pins. The outline was derived from
+the synthesized area of the frozen RTL in section 7.1, and from release 1.3
+on it is fixed in the flow's settings, so that a later synthesis keeps the
+outline, the pins and the grid that the chip holds.
 
 7.1 Derived outline
 -------------------

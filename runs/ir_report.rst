@@ -3,19 +3,18 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout eco1-c of release 1.2.
-Eco1-c is a functional ECO on final-14 of release 1.1 (RTL e61e908 with
-``eco/release_1_2.patch``), which adds 62 cells and removes 2 beside the
-error counters and leaves the special wiring, and with it the grid,
-unchanged (``runs/eco_1.rst``). The grid therefore is final-14's. It has
-3.2 um TopMetal1 straps, so the via stack from each rail holds eight cuts
-on every via layer, and its supply pins alternate along the north and south
-edges and reach the die edge, as on final-12 of release 1.0. The run was the
-whole sign-off run ``weardec_eco1_3`` (``signoff run
-signoff/weardec_eco1.toml --record``). It gave SIGNOFF PASS with 31 checks, among
-them power (5 of 5 items) and ir (2 of 2). Every table and picture below was
-written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
-LAYOUT=eco1-c``, which runs ``scripts/ir_map.py`` and
+``power`` and ``ir`` checks on the release layout final-15 of release 1.3,
+which lays the block out again with release 1.2's function and 669 spare
+cells (``runs/release_1_3.rst``). Its floorplan, macro places and grid are
+release 1.2's, which the sign-off's frozen check holds for TopMetal1 and
+TopMetal2. The grid has 3.2 um TopMetal1 straps, so the via stack from each
+rail holds eight cuts on every via layer, and its supply pins alternate
+along the north and south edges and reach the die edge, as on final-12 of
+release 1.0. The run was the whole sign-off run ``weardec_8`` (``signoff
+run signoff/weardec.toml --record``). It gave SIGNOFF PASS with 31 checks,
+among them power (5 of 5 items) and ir (2 of 2). Every table and picture
+below was written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
+LAYOUT=final-15``, which runs ``scripts/ir_map.py`` and
 ``scripts/ir_report.py``. The tables are generated into
 ``runs/ir_report_tables.rst`` and included here, and the run that made them
 is the following.
@@ -28,30 +27,32 @@ is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of eco1-c carries 58.6% of that limit (section 5), as on
-final-14.
+busiest stack of final-15 carries 75.8% of that limit (section 5).
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
 sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``),
-final-14 (release 1.1, run ``weardec_7``) and eco1-c (release 1.2, run
-``weardec_eco1_3``) are given in the following table.
+final-14 (release 1.1, run ``weardec_7``), eco1-c (release 1.2, run
+``weardec_eco1_3``) and final-15 (release 1.3, run ``weardec_8``) are given
+in the following table.
 
-====================================  =================  =================  =================  =================
-Figure                                final-11           final-12           final-14           eco1-c
-====================================  =================  =================  =================  =================
-Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW
-Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW
-ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%
-Cuts per via layer in a rail stack    5                  8                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%
-``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass
-====================================  =================  =================  =================  =================
+====================================  =================  =================  =================  =================  =================
+Figure                                final-11           final-12           final-14           eco1-c             final-15
+====================================  =================  =================  =================  =================  =================
+Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW           53.30 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW            7.20 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)   14.53 mW (27.3%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV     4.50 / 4.23 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%    0.469% / 0.441%
+Cuts per via layer in a rail stack    5                  8                  8                  8                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%      70.0% / 75.8%
+``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass
+====================================  =================  =================  =================  =================  =================
 
-Every figure of eco1-c equals final-14's at the precision shown. The
-patch's 62 cells, which feed only the three error counters, draw 7.5 nW
-together in the window (``power/instances.tsv`` of ``weardec_eco1_3``).
+Final-15 draws 0.46 mW less than eco1-c, most of it on the clock network,
+whose tree is built anew. Its 669 spare cells draw 0.27 mW, all of it in
+the clock pins of the 54 spare flip-flops (``power/instances.tsv`` of
+``weardec_8``). The busiest rail stacks moved with the new placement and
+carry more current than final-14's.
 
 1. Workload
 ===========
@@ -128,10 +129,11 @@ The clock tree of final-14 has 1,376 instances against 2,027 on final-12
 and draws 1.87 mW less, because its leaves drive 7.2 sinks each instead of
 4.9 on smaller cells (``runs/recovery.rst``). The ACS array logic lost 467
 cells and 0.27 mW to the changes of repair, and the other groups are within
-0.3 mW of final-12's. Eco1-c keeps final-14's clock tree and ACS array. Its
-rest of the logic holds 40,436 instances against 40,376 on final-14, the 62
-patch cells less the 2 removed gates, and its fill holds 65 fewer cells,
-because the patch cells took their place.
+0.3 mW of final-12's. Final-15's clock tree has 1,426 instances and draws
+7.20 mW, 0.69 mW less than final-14's, with 54 spare flip-flops among its
+sinks. Its rest of the logic holds 41,192 instances against 40,376 on
+final-14, with the 669 spare cells and the buffers that placement repair now
+keeps.
 
 The sign-off run's own groups are given in the following table.
 
@@ -146,8 +148,8 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
-the following table (from the PINS section of eco1-c's DEF, which equals
-final-14's). Every pin is 30 um wide.
+the following table (from the PINS section of final-15's DEF, which the frozen
+check holds equal to eco1-c's and final-14's). Every pin is 30 um wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -195,22 +197,20 @@ worst pin.
    :width: 640
    :alt: static drop on VSS over the die
 
-The worst VDD drop lies at (2153.3, 937.9) um, east of the easternmost VDD
-pins (x 1714.56 um) and just above mid height. That is the region farthest
-from every VDD pin, because current enters only at the north and south
-edges. The ACS array sits at the same place, and its cells draw a quarter of
-the power, so the mean drop over the array (3.59 mV) is a millivolt above
-the die's mean (2.57 mV). The worst VSS drop lies, as on final-11 and
-final-12, in the lowest row of channel N east of SV3, directly above FB0's
-10 um back keep-out (y 896.2 um), where it shows as a narrow strip on the
-map. The strip's cause was not analysed further. Sign-off names a register
-of that row as the worst pin, and ``scripts/ir_map.py`` marks a filler cell
-of the same row with the same drop.
+The worst VDD drop lies at (1974.0, 1043.6) um, east of the easternmost VDD
+pins (x 1714.56 um) and above mid height. That is the region far from every
+VDD pin, because current enters only at the north and south edges. The ACS
+array sits there, and its cells draw a quarter of the power, so the mean
+drop over the array (3.51 mV) is about a millivolt above the die's mean
+(2.53 mV). The worst VSS drop lies, as on final-11, final-12 and final-14,
+in the lowest row of channel N east of SV3, directly above FB0's 10 um back
+keep-out (y 896.2 um), where it shows as a narrow strip on the map. The
+strip's cause was not analysed further. Sign-off names a register of that
+row as the worst pin.
 
-On eco1-c the worst drop is 4.59 mV on VDD and 5.01 mV on VSS, or
-5.74 mV (0.478%) and 6.26 mV (0.522%) at 1.25 times the power, well under
-the 24 mV limit. The worst pins, the means and the ACS array figures are
-those of final-14. On final-14, against final-12, VDD's worst drop fell by
+On final-15 the worst drop is 4.50 mV on VDD and 4.23 mV on VSS, or
+5.62 mV (0.469%) and 5.29 mV (0.441%) at 1.25 times the power, well under
+the 24 mV limit. On final-14, against final-12, VDD's worst drop fell by
 0.9% and VSS's rose by 3.5% in the strip, with 4.4% less power in all. The
 rise in the strip was not analysed further.
 
@@ -253,22 +253,20 @@ The same figures for VSS are given in the following table.
 
 Every layer is within its limit at 1.25 times the current. The rail stacks
 from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
-cut), against five on final-11. The busiest VSS stack, at (1767.8, 1175.6)
-um inside the frame of the ACS array, carries 0.0542 mA, which is 58.6% of
-the Via1 to Via4 limit at 1.25 times the current when the limit is read per
-square micron of cut, and 2.1% when read per cut. The busiest VDD stack, at
-(1578.8, 1186.9) um, reaches 54.8%. Both stacks and figures are final-14's.
-On final-12 the busiest stack carried 0.0607 mA (65.7%). The unmatched
-Metal1 segments carry less current than the worst matched one and are
-within the limit even at the narrowest width. Eco1-c has one more unmatched
-Metal1 segment on each rail than final-14 (241 and 1,244).
+cut), against five on final-11. The busiest VSS stack, at (1389.8, 1062.2)
+um, carries 0.0701 mA, which is 75.8% of the Via1 to Via4 limit at 1.25
+times the current when the limit is read per square micron of cut, and 2.7%
+when read per cut. The busiest VDD stack, at (1805.6, 1058.4) um, carries
+0.0647 mA (70.0%). On final-14 the busiest stacks carried 54.8% (VDD) and
+58.6% (VSS). The unmatched Metal1 segments carry less current than the
+worst matched one and are within the limit even at the narrowest width.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On eco1-c all three failed as they must:
+with its own message. On final-15 all three failed as they must:
 
 .. code-block:: text
 
@@ -302,4 +300,4 @@ with its own message. On eco1-c all three failed as they must:
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-14 or eco1-c.
+  not counted again on final-14, eco1-c or final-15.

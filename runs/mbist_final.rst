@@ -2,17 +2,13 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout eco1-c
-of release 1.2 (``6_final.v`` of the flow variant ``eco1``), a functional ECO
-on final-14 of release 1.1 in which the three error counters stop at 65,535
-(``runs/eco_1.rst``). The runs were those of ``make eco-checks``, which runs
-the release's own checks on the ECO netlist, among them ``make check-mbist``
-with ``scripts/mbist_netlist.sh`` and the simulator that ``tools/flow.mk``
-names. They ran in the script's default work folder, whose file list names
-the ECO netlist, just after eco1-c was written, and their logs were then
-copied to a folder of their own. The testbench and scripts were those of
-commit eac0524, which later commits left unchanged. All six runs passed. The
-tables below were written from the run logs by
+The memory BIST was run on the final netlist of the release layout final-15
+of release 1.3 (``6_final.v``), which lays the block out again with release
+1.2's function and 669 spare cells (``runs/release_1_3.rst``). The runs were
+those of ``make check-mbist``, which runs ``scripts/mbist_netlist.sh`` with
+the simulator that ``tools/flow.mk`` names, in a work folder of their own
+(``CHECK_WORK``). The testbench and scripts were those of commit 8f04c9d.
+All six runs passed. The tables below were written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
 them is the following.
@@ -21,29 +17,27 @@ them is the following.
    :start-after: .. begin run
    :end-before: .. end run
 
-The earlier records ran the same six runs on layouts final-11, final-12
-and final-14. The netlists differ in their ties, buffers and sizing, which
-each layout sets, as the instance counts show. Eco1-c's netlist is
-final-14's with the patch's 62 cells added and 2 gates removed, none of
-them in the BIST or its memory collars. The results on all four are given
-in the following table.
+The earlier records ran the same six runs on layouts final-11, final-12,
+final-14 and eco1-c. The netlists differ in their ties, buffers and sizing,
+which each layout sets, as the instance counts show, and final-15 adds the
+spare cells, none of them in the BIST or its memory collars. The results on
+all five are given in the following table.
 
-===============================  ==============  ==============  ==============  ==============
-Figure                           final-11        final-12        final-14        eco1-c
-===============================  ==============  ==============  ==============  ==============
-Instances in ``6_final.v``       55,080          55,636          52,172          52,232
-Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6
-Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
-Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles
-Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16
-BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC
-===============================  ==============  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============  ==============
+Figure                           final-11        final-12        final-14        eco1-c          final-15
+===============================  ==============  ==============  ==============  ==============  ==============
+Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052
+Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
+Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
+Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
+Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
+===============================  ==============  ==============  ==============  ==============  ==============
 
 Every length, status and result read through the TAP is the same on the
-four netlists, as the function of the BIST does not depend on the layout.
-On final-14 the SRAMs' constant BIST and mask pins share tie cells, up to
-8 pins a tie, and the runs read the same results. The same six runs also
-passed on the final netlist of final-13.
+five netlists, as the function of the BIST does not depend on the layout.
+From final-14 on the SRAMs' constant BIST and mask pins share tie cells, up
+to 8 pins a tie, and the runs read the same results.
 
 1. Set-up
 =========
@@ -152,17 +146,19 @@ so the cycle count is the measure of a run's length.
 The check's two bad inputs change the RTL, so they run on the RTL and do not
 depend on the layout. Both were run again with the scripts of commit
 eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
-must. On final-14 ``make checks``, and on eco1-c ``make eco-checks``, ran
-them again, and both failed as they must each time. ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
+must. On final-14 and final-15 ``make checks``, and on eco1-c ``make
+eco-checks``, ran them again, and both failed as they must each time.
+``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
 count at 254, and the run ``faults_all`` then failed with
 ``MBIST error: sv2 result: ... count 254, expected ... count 255``.
 ``tests/cases/checks/mbist_netlist_flush.sed`` lengthens the collars' drain
 by one cycle, and the run ``clean_model`` then failed with ``MBIST error:
 length 7192 cycles in 1 periods of sym_ready low, 7191 cycles in 1 period
 expected``. ``scripts/mbist_report.py`` failed, as it must, on a copy of the
-eco1-c logs with the checkerboard run's length raised by one cycle
+final-15 logs with the checkerboard run's length raised by one cycle
 (``1 runs did not pass``) and on a copy with the log of ``march_masked``
-removed (``no log of run march_masked``), as it had on the final-12 logs.
+removed (``no log of run march_masked``), as it had on the final-12 and
+eco1-c logs.
 
 7. What this run leaves out
 ===========================
