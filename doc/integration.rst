@@ -12,24 +12,26 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is eco1-c of release 1.2, built as an ECO on final-14 of
-release 1.1 (RTL e61e908, flow at commit f3f1a11). The ECO applies
-``eco/release_1_2.patch``, in which the error counters stop at 65,535
-(``doc/interface.rst`` section 4), as 62 added cells and 2 removed gates
-beside the counters, and keeps final-14's outline, pins, grid, clock tree and
-the placement of every other cell (``runs/eco_1.rst``). Unless a figure names
-another source, it comes from the whole sign-off run ``weardec_eco1_3`` on
-eco1-c, which gave SIGNOFF PASS with 31 checks, among them the check of the
-layout frozen against final-14, or from the views run ``views_eco1c`` built
-from it. Release 1.0's layout final-12 and release 1.1's final-14 have the
-same outline, pins and supply pins.
+The release layout is final-15 of release 1.3. It lays the block out again
+from the RTL at commit 95b6954, which holds release 1.2's function (the error
+counters stop at 65,535, ``doc/interface.rst`` section 4), with the flow at
+commit 8f04c9d, and it carries 669 spare cells in 43 clusters for later
+metal-only ECOs (``doc/plan.rst`` section 7.3, ``runs/release_1_3.rst``). The
+digest of its ``final.def`` begins with 96455254. Unless a figure names
+another source, it comes from the whole sign-off run ``weardec_8`` on
+final-15, which gave SIGNOFF PASS with 31 checks, or from the views run
+``views15`` built from it. The release run ``weardec_release15``
+(``--release``) gave SIGNOFF PASS with 32 checks, among them the check that
+every figure recorded from ``weardec_8`` was measured again within its
+tolerance. The sign-off's frozen check held the ports, pins, pin order,
+outline, TopMetal1 and TopMetal2 of final-15 equal to those of eco1-c, the
+layout of release 1.2. Release 1.0's final-12, release 1.1's final-14 and
+eco1-c have the same outline, pins and supply pins.
 
-The hand-off views are built by ``make views`` in ``build/views``, and those
-of the ECO layout by ``make eco-views`` in ``build/eco/views``. The target
-copies the GDS of the flow's finishing step (``make final``, or ``make
-eco-final`` for the ECO), extracts the SPEF, writes the SDC and then the
-timing models, the abstract and the netlists, as given in the following
-table.
+The hand-off views are built by ``make views`` in ``build/views``. The
+target copies the GDS of the flow's finishing step (``make final``),
+extracts the SPEF, writes the SDC and then the timing models, the abstract
+and the netlists, as given in the following table.
 
 ============  ==============================  ===================================  ==========================================
 View          Files                           Written by                           Content
@@ -63,19 +65,20 @@ run on the same layout (``SIGNOFF_REPORT``, by default that of
 ``make signoff``), because it reads every view back in fresh sessions and
 compares the slack of each mode and corner with the report. The run is
 matched to the layout by the digest of ``final.def`` that ``make signoff``
-(``make eco-signoff`` for the ECO) writes beside the report.
+writes beside the report.
 
-On eco1-c, ``make eco-views`` was run at commit d5f6f9d against the release
-run ``weardec_eco1_release`` (views ``views_eco1c``, 6 minutes 23 seconds on
-6 threads). Every view was built from eco1-c and read back, the slack of all
-four modes at all three corners lay within 1 ps of the sign-off run's (setup
-0.898 ns and hold 0.071 ns at worst), and the read-back passed the pin checks
+On final-15, ``make views THREADS=6`` was run at commit 8f04c9d against the
+report of ``weardec_8`` (views ``views15``, 14 minutes 37 seconds on 6
+threads). Every view was built from final-15 and read back, the slack of all
+four modes at all three corners lay within 4 ps of the sign-off run's (setup
+0.911 ns and hold 0.079 ns at worst), and the read-back passed the pin checks
 of section 6 and the model comparison of section 2. Each of these failed as
 it must on its bad input, an abstract with ``tdo`` removed, the fully
-obstructed abstract and a model with a scaled setup arc. The abstract equals
-that of final-14's views ``views14``. LVS passed in ``weardec_eco1_3`` and
-``weardec_eco1_release``. The kit's DRC deck with its extra rules ran on the
-GDS of eco1-c in run ``weardec_eco1_extra`` (``runs/eco_1.rst`` section 5).
+obstructed abstract and a model with a scaled setup arc. The abstract has
+eco1-c's pins, and its obstructions follow final-15's own wiring (section
+6). LVS passed in ``weardec_8`` and ``weardec_release15``. The kit's DRC
+deck with its extra rules found no marker on the GDS of final-15 (run
+``weardec_extra_15``, ``runs/release_1_3.rst`` section 3).
 
 2. Pins
 =======
@@ -84,8 +87,8 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of eco1-c's DEF, which equals those of
-final-14 and final-12, and the LEF holds every pin with its exact shape.
+were read from the PINS section of final-15's DEF, which the frozen check
+holds equal to eco1-c's, and the LEF holds every pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -125,26 +128,32 @@ delay outside the block.
 
 ``make views`` compares every arc of each corner's Liberty view with flat
 timing of the timing netlist, the corner's SPEF and the functional SDC, at
-the SDC's driving cell and 0.02 pF load (``runs/model_check.rst``,
-``views_eco1c``). The setup, hold, recovery and removal arcs of the inputs
-and the clock-to-output arcs are given per port and clock edge. The worst
-difference of the model from flat timing is given in the following table, in
-ns, against a bound of 0.17 ns (2% of the ``clk`` period).
+the SDC's driving cell and 0.02 pF load (``runs/model_check.rst`` for the
+method, ``views15`` for the figures). The setup, hold, recovery and removal
+arcs of the inputs and the clock-to-output arcs are given per port and clock
+edge. The worst difference of the model from flat timing is given in the
+following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
+period).
 
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.009  +0.033  +0.080  +0.084  ``scan_in[12]`` setup
-typ     +0.003  +0.020  +0.057  +0.067  ``scan_in[12]`` setup
-fast    +0.003  +0.015  +0.039  +0.047  ``scan_in[12]`` setup
+slow    +0.041  +0.010  +0.039  -0.009  ``sym_valid`` hold
+typ     +0.026  +0.007  +0.023  -0.007  ``sym_valid`` hold
+fast    +0.018  +0.007  +0.015  -0.007  ``sym_valid`` hold
 ======  ======  ======  ======  ======  ==========================================
 
-No port other than the test pins lies on the south edge. The largest
-differences come from inputs with long wires to their first gate, whose
-wire the model holds as pin capacitance. The model's delay arcs carry no
-derating while its checks include the block's, so the chip must apply the
-block's 5% derating (0.95 early, 1.05 late) to the block's cell delays and
-none to its checks, as OpenSTA's ``set_timing_derate`` does by default.
+No port other than the test pins lies on the south edge. A positive
+difference is one where the model is the more pessimistic. The largest
+differences are the hold arcs of ``sym_valid`` and ``s_axil_wstrb[1]``. For
+``sym_valid`` the clock edge at the model's ``clk`` pin is slower than the
+one flat timing has at the register (0.121 against 0.094 ns at the slow
+corner). The cause of the other differences was not analysed. On the test
+pins the model lies up to 9 ps below flat timing, on setup arcs of
+``scan_in``. The model's delay arcs carry no derating while its checks
+include the block's, so the chip must apply the block's 5% derating (0.95
+early, 1.05 late) to the block's cell delays and none to its checks, as
+OpenSTA's ``set_timing_derate`` does by default.
 
 The model generator leaves out exceptions written with ``-to`` or
 ``-through``. The arcs that this affects are given in the following table
@@ -153,14 +162,24 @@ for the slow corner, and the chip must carry these exceptions itself.
 =====================  ==============================================  ==========================================
 Arcs                   Exception left out                              Model at the slow corner
 =====================  ==============================================  ==========================================
-``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 3.10 to 7.31 ns,
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 2.75 to 6.53 ns,
                                                                        where the block bounds it from the
-                                                                       launching clock pin (0.90 to 5.11 ns)
-``scan_out[*]``, min   ``set_false_path -hold``                        2.80 to 4.47 ns, where the block has no
+                                                                       launching clock pin (0.80 to 4.68 ns)
+``scan_out[*]``, min   ``set_false_path -hold``                        2.49 to 3.61 ns, where the block has no
                                                                        hold check
-``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.56 ns (min 2.32 ns),
+``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.36 ns (min 2.13 ns),
                                                                        where the block has no path
 =====================  ==============================================  ==========================================
+
+The models also leave out the two cycles that the core reset's clear-to-output
+paths into ``clk`` registers have (``set_multicycle_path`` through the
+registers' clear pins, ``constraints/weardec.sdc``). These paths start and
+end on registers inside the block. Flat timing without the left-out
+exceptions changed no port arc beyond those of the table above at any
+corner (``views15``), so the chip needs no exception of its own for them.
+They rest on the core reset staying low for at least one ``clk`` cycle once
+its synchronizer has asserted it. The synchronizer ensures this by itself,
+and the chip needs only the reset rules of section 4.
 
 3. Clocks
 =========
@@ -180,31 +199,31 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of eco1-c (``views_eco1c``) at a rising input
-edge of zero transition. The last column is the sign-off run's mean arrival
-at the port registers (``weardec_eco1_3``), which counts from the SDC's
-driving cell.
+arcs of the Liberty views of final-15 (``views15``) at a rising input edge
+of zero transition. The last column is the sign-off run's mean arrival at
+the port registers (``weardec_8``), which counts from the SDC's driving
+cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    1.839       2.120       2.085
-``clk``          typ     1.161       1.353       1.329
-``clk``          fast    0.779       0.925       0.900
-``s_axil_aclk``  slow    1.958       1.974       2.038
-``s_axil_aclk``  typ     1.241       1.258       1.290
-``s_axil_aclk``  fast    0.839       0.854       0.869
-``tck``          slow    2.146       2.177       2.198
-``tck``          typ     1.328       1.351       1.358
-``tck``          fast    0.874       0.897       0.894
+``clk``          slow    1.481       1.801       1.833
+``clk``          typ     0.953       1.175       1.168
+``clk``          fast    0.652       0.823       0.784
+``s_axil_aclk``  slow    1.725       1.749       1.790
+``s_axil_aclk``  typ     1.080       1.088       1.113
+``s_axil_aclk``  fast    0.728       0.738       0.748
+``tck``          slow    2.075       2.130       2.158
+``tck``          typ     1.288       1.316       1.336
+``tck``          fast    0.838       0.853       0.870
 ===============  ======  ==========  ==========  ====================
 
 The delays grow with the transition at the pin, by about 0.09 ns at the slow
 corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
-falling edge of ``tck``, has arcs of its own, 2.166 to 2.213 ns at the slow
-corner. In both scan modes ``tck`` reaches every scan flop through the test
-clock multiplexers, with a mean arrival of 2.256 ns at the slow corner,
-1.421 ns at the typical and 0.958 ns at the fast one (``weardec_eco1_3``).
+falling edge of ``tck``, has arcs of its own, 2.056 to 2.144 ns at the slow
+corner. In both scan modes ``tck`` reaches every scan flop through the
+test clock multiplexers, with a mean arrival of 2.152 ns at the slow corner,
+1.376 ns at the typical and 0.936 ns at the fast one (``weardec_8``).
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -255,8 +274,9 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of eco1-c's DEF, which equal final-14's, are given in the following table,
-with the centre of each pin along the edge and its extent across it.
+of final-15's DEF, which the frozen check holds equal to eco1-c's, are given
+in the following table, with the centre of each pin along the edge and its
+extent across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
@@ -277,57 +297,59 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_eco1_3``. The idle
-block was simulated at gate level on the run's netlist with ``make
-idle-power``, with the three clocks running, every reset released, no frame,
-the BIST idle and every other input static, over 20 us after 2 us of
-settling, and its activity read by the same power analysis
-(``runs/recovery.rst``). The vectorless figure of the views
-(``VIEWS=DIR openroad -exit scripts/idle_power.tcl`` on ``views_eco1c``) is
-given beside it. That analysis holds every input low but the resets,
-``m_axis_tready`` too, which the simulation holds high. It leaves the output
-stream's read gate open and the other 26 clock gates closed, so on final-14
-241 more registers toggled than in the simulation, and it is no bound for an
-idle block with its clock gates open. The ECO adds no register or clock
-gate.
+(``runs/ir_report.rst``), from the sign-off run ``weardec_8``. The idle
+block was simulated at gate level with ``make idle-power`` on the netlist of
+eco1-c, the release 1.2 layout (run ``weardec_eco1_3``), with the three
+clocks running, every reset released, no frame, the BIST idle and every
+other input static, over 20 us after 2 us of settling, and its activity read
+by the same power analysis (``runs/recovery.rst``). That simulation was not
+repeated on final-15, whose netlist adds 54 spare flip-flops on ``clk`` and
+no clock gate. The vectorless figure of the views (``VIEWS=DIR openroad
+-exit scripts/idle_power.tcl`` on ``views15``, with ``CORNER`` at its
+default ``typ``) is given beside it. That analysis holds every input low but
+the resets, ``m_axis_tready`` too, which the simulation holds high. It
+leaves the output stream's read gate open and the other 26 clock gates
+closed, so on final-14 241 more registers toggled than in the simulation,
+and it is no bound for an idle block with its clock gates open.
 
-======================  ==========  ===========  ===========  ==========  ===========
-Case                    Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
-                                    (mW)         (mW)                     rail (mA)
-======================  ==========  ===========  ===========  ==========  ===========
-Workload                53.76       7.89         24.11        11.71       44.8
-Idle, simulated         20.90       5.69         15.21        0.002       17.4
-Idle, vectorless        22.10       6.04         16.06        0.002       18.4
-======================  ==========  ===========  ===========  ==========  ===========
+============================  ==========  ===========  ===========  ==========  ===========
+Case                          Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
+                                          (mW)         (mW)                     rail (mA)
+============================  ==========  ===========  ===========  ==========  ===========
+Workload (final-15)           53.30       7.20         24.31        11.72       44.4
+Idle, simulated (eco1-c)      20.90       5.69         15.21        0.002       17.4
+Idle, vectorless (final-15)   21.87       5.64         16.22        0.002       18.2
+============================  ==========  ===========  ===========  ==========  ===========
 
-The vectorless idle analysis gives 14.55 mW at the slow corner and
-27.09 mW at the fast corner (``views_eco1c``). The SRAMs draw only leakage
-when idle, because
-their enables are low. Neither the workload nor the simulated idle block was
-analysed at corners other than the typical one.
+The vectorless idle analysis of ``views15`` gives 14.37 mW at the slow
+corner (``CORNER=slow``) and 26.78 mW at the fast corner (``CORNER=fast``).
+The SRAMs draw only leakage when idle, because their enables are low.
+Neither the workload nor the simulated idle block was analysed at corners
+other than the typical one.
 
 The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_eco1_3``, ``runs/ir_report.rst``). Static drop scales with
-current, and the drops of the block and of the chip add.
+(``weardec_8``, ``runs/ir_report.rst``). Static drop scales with current,
+and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.59 mV          5.74 mV (0.478%)   18.26 mV (1.522%)
-VSS   5.01 mV          6.26 mV (0.522%)   17.74 mV (1.478%)
+VDD   4.50 mV          5.62 mV (0.469%)   18.38 mV (1.531%)
+VSS   4.23 mV          5.29 mV (0.441%)   18.71 mV (1.559%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 18.26 mV on VDD and 17.74 mV on VSS with the block drawing 1.25
-times its workload current (56.0 mA per rail).
+stay under 18.38 mV on VDD and 18.71 mV on VSS with the block drawing 1.25
+times its workload current (55.5 mA per rail).
 
 At 1.25 times the workload current every supply layer of the block stays
 within the technology LEF's average DC current limits. The via stacks from
-the Metal1 rails to Metal5 come closest, at 58.6% of the Via1 to Via4 limit
-read per square micron of cut (``runs/ir_report.rst``).
+the Metal1 rails to Metal5 come closest, at 75.8% of the Via1 to Via4 limit
+read per square micron of cut, on VSS (``weardec_8``,
+``runs/ir_report.rst``).
 
 6. Routing over the block and keep-out
 ======================================
@@ -341,9 +363,10 @@ outline, so the chip can route no wire over the block.
 Each pin shape lies in an opening of its own layer's obstruction, so that
 the chip's router can reach it across the edge. The opening is the pin grown
 by the layer's widest spacing in the technology LEF, which is 0.60 um on
-Metal2 and Metal3 and 2.00 um on TopMetal2. On eco1-c, as on final-14, three
-Metal2 pins (``s_axil_wdata[1]``, ``scan_out[11]`` and ``scan_out[14]``)
-have a wire of another net 0.28 to 0.40 um beside them, inside the opening.
+Metal2 and Metal3 and 2.00 um on TopMetal2. On final-15 five Metal2 pins
+(``s_axil_araddr[2]``, ``s_axil_awprot[1]``, ``s_axil_wstrb[3]``,
+``scan_in[4]`` and ``scan_in[12]``) have a wire of another net 0.215 to
+0.275 um beside them, inside the opening (``views15``, measured on its GDS).
 That wire is kept in the obstruction as drawn, so the chip's wire must end
 on the pin from outside the block and keep the layer's spacing to it. The
 read-back of ``make views`` checks every pin shape against the obstructions
@@ -365,24 +388,25 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of eco1-c, traced through its final netlist
-by ``scripts/scan_flush.sh`` in ``make eco-checks`` (a flush through every
-chain, which passed on every chain), are given in the following table. Their
-lengths are those of final-14.
+without inversion. The chains of final-15, as the flow's global placement
+log lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced
+them through the final netlist (a flush through every chain, which passed on
+every chain, ``runs/release_1_3.rst`` section 5), are given in the following
+table.
 
 =======  =======================================  ==========  ==================
 Chains   Ports                                    Flip-flops  Domain in function
 =======  =======================================  ==========  ==================
-0 to 13  ``scan_in[0:13]``, ``scan_out[0:13]``    509 each    ``clk``
-14       ``scan_in[14]``, ``scan_out[14]``        500         ``clk``
+0 to 14  ``scan_in[0:14]``, ``scan_out[0:14]``    512 each    ``clk``
 15       ``scan_in[15]``, ``scan_out[15]``        59          ``s_axil_aclk``
 =======  =======================================  ==========  ==================
 
-The chains hold all 7,685 scan flip-flops. The TAP's own flip-flops are not in
-a chain, and no chain ends on a synchronizer's first stage
-(``scripts/check_floorplan.tcl`` on final-14's placed layout, whose scan
-flip-flops the ECO keeps). The rules for
-the test pins are the following:
+The chains hold all 7,739 scan flip-flops, among them the 54 spare
+flip-flops. The TAP's own flip-flops are not in a chain. That no chain ends
+on a synchronizer's first stage was checked by ``scripts/check_floorplan.tcl``
+on final-14's placed layout, and its result on final-15, whose chains were
+stitched anew, is not recorded here. The rules for the test pins are the
+following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
   scan flop through the test clock multiplexers and bypasses the reset
@@ -443,9 +467,9 @@ input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
 With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-eco1-c's final netlist with faults in every memory, and every result read
-through the TAP equalled its prediction (``runs/mbist_final.rst``). A core
-reset or ``trst_n`` ends a running BIST.
+final-15's final netlist with faults in every memory, all 6 of 6 runs
+passed, and every result read through the TAP equalled its prediction
+(``runs/mbist_final.rst``). A core reset or ``trst_n`` ends a running BIST.
 
 8. Not checked
 ==============
@@ -453,17 +477,20 @@ reset or ``trst_n`` ends a running BIST.
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_eco1_3`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_8`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path
   tables were not compared with flat timing, only their port arcs
   (section 2). The scan and memory BIST modes have no model.
-- Pin access was tried once, in a top with no wiring of its own near the
-  block and an example TopMetal2 ring (``runs/pin_access.rst``). All 12
-  supply pins and 219 signal pins were connected without a DRC marker of
-  the drawn shapes, but the router's grid commands could not draw the
-  stubs from the ring to the supply pins, which were drawn as special wires.
+- Pin access was tried once, on the abstract of final-12, which has the
+  pins of final-15, in a top with no wiring of its own near the block and an
+  example TopMetal2 ring (``runs/pin_access.rst``). It was not repeated on
+  final-15, whose abstract keeps other wires beside five pins (section 6).
+  All 12 supply pins and 219 signal pins were connected without a DRC
+  marker of the drawn shapes, but the router's grid commands could not draw
+  the stubs from the ring to the supply pins, which were drawn as special
+  wires.
   The drop across the ring and stubs was not analysed.
 - The kit's DRC deck, run directly on the block's GDS, reports 4,096
   ``metal1_pin_Offgrid`` markers on text labels inside the kit's SRAM cells,
@@ -475,5 +502,11 @@ The following points were not checked, each for the reason given:
   dynamic or vector-based drop was computed. The chip's ring and pads are
   not part of the block's drop.
 - The idle block was simulated over one window of 20 us in one state (no
-  frame, BIST idle). Its slow and fast figures are vectorless.
+  frame, BIST idle), on eco1-c's netlist only. Its slow and fast figures are
+  vectorless. The vectorless analysis of ``views15`` reported 464 drivers
+  without parasitics in the SPEF, which were not examined.
+- The two cycles of the core reset's clear-to-output paths rest on
+  ``scripts/reset_paths.py``, which checks the netlist facts behind them, and
+  on the argument in ``runs/release_1_3.rst`` section 2. Sign-off does not
+  prove multicycle paths.
 - Power and drop were computed at the typical corner only.

@@ -123,7 +123,7 @@ after it. The behaviour at 65,535 depends on the release, as given in the
 following table.
 
 ===============  ===================  ===================================
-Counter          Releases up to 1.1   Release 1.2
+Counter          Releases up to 1.1   Release 1.2 and later
 ===============  ===================  ===================================
 ``FRAMES``       wraps to 0           wraps to 0
 ``FCS_FAILS``    wraps to 0           stops at 65,535 until a core reset

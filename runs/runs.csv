@@ -78,3 +78,13 @@ eco1-b,69c62e2,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,902007,52233,eco_1.rst
 signoff-eco1-2,69c62e2,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,902007,52233,eco_1.rst
 eco1-c,69c62e2,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,902007,52233,eco_1.rst
 signoff-eco1-3,69c62e2,sign-off,all,slow+typ+fast,0.90,0.00,0.07,0,0,902007,52233,eco_1.rst
+final-15a,95b6954,ECO,func+test,slow+fast,0.93,0.00,0.09,0,0,,52630,release_1_3.rst
+final-15b,95b6954,ECO,func+test,slow+fast,0.88,0.00,0.08,0,0,,53620,release_1_3.rst
+final-15c,95b6954,ECO,func+test,slow+fast,1.31,0.00,0.08,0,0,,53183,release_1_3.rst
+final-15d,95b6954,ECO,func+test,slow+fast,0.97,0.00,0.08,0,0,,53712,release_1_3.rst
+final-15e,95b6954,ECO,func+test,slow+fast,0.74,0.00,0.08,0,0,,53151,release_1_3.rst
+final-15f,95b6954,ECO,func+test,slow+fast,0.83,0.00,0.07,0,0,,53171,release_1_3.rst
+final-15g,95b6954,ECO,func+test,slow+fast,0.93,0.00,0.07,0,0,,53020,release_1_3.rst
+signoff-15g,95b6954,sign-off,all,slow+typ+fast,0.95,0.00,0.05,0,0,910918,53020,release_1_3.rst
+final-15,95b6954,ECO,func+test,slow+fast,0.90,0.00,0.08,0,0,910647,53046,release_1_3.rst
+signoff-15,95b6954,sign-off,all,slow+typ+fast,0.91,0.00,0.08,0,0,910647,53046,release_1_3.rst
