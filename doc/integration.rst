@@ -483,15 +483,15 @@ The following points were not checked, each for the reason given:
 - The Liberty models' minimum period, pulse widths and clock tree path
   tables were not compared with flat timing, only their port arcs
   (section 2). The scan and memory BIST modes have no model.
-- Pin access was tried once, on the abstract of final-12, which has the
-  pins of final-15, in a top with no wiring of its own near the block and an
-  example TopMetal2 ring (``runs/pin_access.rst``). It was not repeated on
-  final-15, whose abstract keeps other wires beside five pins (section 6).
-  All 12 supply pins and 219 signal pins were connected without a DRC
-  marker of the drawn shapes, but the router's grid commands could not draw
-  the stubs from the ring to the supply pins, which were drawn as special
-  wires.
-  The drop across the ring and stubs was not analysed.
+- Pin access was tried on the abstract of final-15 (views ``views15``), as
+  on final-12's before, in a top with no wiring of its own near the block
+  and an example TopMetal2 ring (``runs/pin_access.rst``). All 12 supply
+  pins and 219 signal pins were connected without a router violation and
+  without a marker of the kit's DRC deck on the merged top, including the
+  five pins that keep other wires beside them (section 6). The router's
+  grid commands could not draw the stubs from the ring to the supply pins,
+  which were drawn as special wires. The drop across the ring and stubs was
+  not analysed.
 - The kit's DRC deck, run directly on the block's GDS, reports 4,096
   ``metal1_pin_Offgrid`` markers on text labels inside the kit's SRAM cells,
   which the sign-off DRC does not report. No shape of the block's own is

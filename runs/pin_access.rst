@@ -8,10 +8,13 @@ the pins of its layer and keeps the rest of the block obstructed
 (``scripts/abstract_pins.py``, ``doc/integration.rst`` section 6). A short
 router session (``make pin-access``) placed the block in a top of its own,
 drew the chip's supply ring, joined the ring to the twelve TopMetal2 supply
-pins and routed one wire to each signal pin. It read the abstract that
-``make views`` wrote at commit 6e26a75 from final-12 (SHA-256
-``e04ac038df83...``), and ``make pin-access-drc`` merged the result with the
-block's GDS for the kit's DRC deck.
+pins and routed one wire to each signal pin. The record below is of the
+run on release 1.3's layout final-15. It read the abstract that ``make
+views`` wrote at commit 8f04c9d from final-15 (views ``views15``, SHA-256
+``7a53708a5a93...``), and ``make pin-access-drc`` merged the result with
+the block's GDS for the kit's DRC deck. The first run, on final-12's
+abstract of release 1.0.1, gave the same counts with three pins beside
+other metal (section 4).
 
 .. image:: pin_access.png
    :width: 480
@@ -83,20 +86,21 @@ Detailed router, violations left              0 (DRT-0199)
 ``drt::check_drc`` on the whole top           0 violations
 ``check_power_grid`` VDD and VSS              all shapes connected (PSM-0040)
 ``check_antennas``                            0 net and 0 pin violations
-Top shapes inside an obstruction of           0 of 1,609
+Top shapes inside an obstruction of           0 of 1,639
 their layer
-Pin shapes within the spacing of an           3 of 231 (section 4)
+Pin shapes within the spacing of an           5 of 231 (section 4)
 obstruction of their layer
 KLayout DRC, merged top with the whole        no marker (``make pin-access-drc``,
 block                                         off-grid and density rules off)
 ============================================  ==================================
 
 The signal wires are 44,235 um long (Metal2 12,028 um, Metal3 14,770 um,
-Metal4 17,421 um, Metal5 14 um) with 430 vias, against 44,314 um of
+Metal4 17,421 um, Metal5 16 um) with 440 vias, against 44,314 um of
 half-perimeter, so each net runs nearly straight from its port to its pin.
-The global router found 41 antenna violations on these 200 um nets and
-cured them with 41 layer jumpers. The session took 0.3 s of wall time, and
-``make pin-access-drc`` took 22 minutes, nearly all of it in the deck.
+The global router found 46 antenna violations on these 200 um nets and
+cured them with 46 layer jumpers. The session took about a second of wall
+time, and ``make pin-access-drc`` took 20 minutes 32 seconds on a shared machine,
+nearly all of it in the deck.
 
 The same session run on the release 1.0 abstract shows what the obstruction
 check adds, as given in the following table.
@@ -125,7 +129,8 @@ the whole block, as ``run_drc.py --topcell=weardec_top --mp=6
 --density_thr=1 --disable_extra_rules --no_density --no_offgrid``. The deck
 gives every part as many threads as ``--density_thr``, all cores by default,
 so it is set to 1 for six threads in all. The run ended with "No DRC
-violations detected in the layout" after 1,342 s. The density rules, the
+violations detected in the layout" after 1,228 s on final-15 (1,342 s on
+final-12). The density rules, the
 extra rules, the antenna deck and the off-grid rules did not run.
 
 The off-grid rules are left out of the target because of the kit's SRAM
@@ -145,29 +150,33 @@ the session drew. The sign-off DRC, which runs the same table on the block
 4. Pins beside other metal
 ==========================
 
-Three Metal2 pins have an obstruction 0.275 um away, inside the 0.60 um
-opening. The abstract keeps there the block's own metal of another net, the
-end of a neighbouring 0.20 um Metal2 wire and its Via2 landing pad, as
-drawn, as given in the following table. The session's count measures every
-pin against the layer's widest spacing and reports these three. The 0.275 um
-exceeds the 0.21 um that the spacing table requires of such narrow shapes,
-which is the rule that the read-back of ``make views`` applies. The router
-reached all three pins without a violation, and the KLayout DRC found no
-Metal2 marker there.
+On final-15, five Metal2 pins have an obstruction closer than the 0.60 um
+opening, as given in the following table from the session's clearance
+report. The abstract keeps there the block's own metal of another net as
+drawn, the end of a neighbouring narrow Metal2 wire or its via landing pad.
+The session's count measures every pin against the layer's widest spacing
+and reports these five. Each clearance is at least the 0.21 um that the
+spacing table requires of such narrow shapes, which is the rule that the
+read-back of ``make views`` applies. The router reached all five pins
+without a violation. On final-12 three other pins (``s_axil_rdata[18]``,
+``s_axil_wstrb[1]`` and ``scan_out[6]``) stood 0.275 um from such metal.
 
-====================  =====  ===================  ==========================
-Pin                   Edge   Pin x (um, block)    Obstruction
-====================  =====  ===================  ==========================
-``s_axil_rdata[18]``  north  2141.66 to 2141.86   from x 2142.135
-``s_axil_wstrb[1]``   north  1917.02 to 1917.22   from x 1917.495
-``scan_out[6]``       south  2203.58 to 2203.78   from x 2204.055
-====================  =====  ===================  ==========================
+======================  =====  =========  ==========
+Pin                     Edge   Clearance  Required
+======================  =====  =========  ==========
+``s_axil_araddr[2]``    north  0.275 um   0.60 um
+``s_axil_awprot[1]``    north  0.215 um   0.60 um
+``s_axil_wstrb[3]``     north  0.275 um   0.60 um
+``scan_in[4]``          south  0.275 um   0.60 um
+``scan_in[12]``         south  0.275 um   0.60 um
+======================  =====  =========  ==========
 
 Every other pin shape lies exactly 0.60 um (Metal2, Metal3) or 2.0 um
-(TopMetal2) from the nearest obstruction of its layer. Outside the block the
-top's shapes come as close as 0.228 um to an obstruction on Metal3 (a jog
-beside an east pin at (2487.74, 557.24) um), 0.275 um on Metal4, 0.326 um on
-Metal2 and 2.0 um on TopMetal1 and TopMetal2. The router kept its minimum
+(TopMetal2) from the nearest obstruction of its layer. Outside the block,
+on final-12, the top's shapes came as close as 0.228 um to an obstruction
+on Metal3 (a jog beside an east pin at (2487.74, 557.24) um), 0.275 um on
+Metal4, 0.326 um on Metal2 and 2.0 um on TopMetal1 and TopMetal2; these
+distances were not measured again on final-15. The router kept its minimum
 spacing to the obstructions, not the 0.60 um of wide metal.
 
 Thirty-two inputs (``s_axil_wdata[7:4]`` and ``[31:16]``,
