@@ -78,7 +78,7 @@ Placed instances            669                  1.26% of 53,046
 Cell area                   10,418 um2           1.14% of 910,647 um2
 Leakage, typical            0.14 uW              1.1% of 13.3 uW
 Power on the workload       0.27 mW              0.51% of 53.30 mW
-Clock sinks                 54                   0.70% of 7,733 on ``clk``
+Clock sinks                 54                   0.70% of 7,712 on ``clk``
 Longest scan chain          512 flip-flops       509 in release 1.2
 ==========================  ===================  ==========================
 
