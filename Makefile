@@ -4,6 +4,8 @@
 
 ROOT    := $(abspath .)
 BUILD   := $(ROOT)/build
+ECO     := $(BUILD)/eco2
+ECO_SRC := $(ECO)/src
 THREADS ?= 8
 
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
@@ -33,6 +35,168 @@ STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl
 STAMP_final     = $(ROOT)/flow/config.mk
 
 include $(ROOT)/tools/flow.mk
+
+# =============================================================================
+# Release 1.4 ECO
+# =============================================================================
+
+# The release 1.4 change stands as a patch to the RTL, model, benches and
+# scripts, applied to a copy in the build folder, so that the tree still
+# builds final-15. eco/release_1_4.map gives the change as spare cells on
+# final-15's nets, and the ECO stage makes it in the metal layers alone.
+ECO_PATCH     = $(ROOT)/eco/release_1_4.patch
+ECO_MAP       = $(ROOT)/eco/release_1_4.map
+ECO_TREES     = rtl model tb tests scripts
+ECO_LIBS      = $(CELL_LIB) $(SRAM_LIB)
+ECO_HOLDS     = --hold scan_en=0 --hold test_mode=0
+STAMP_eco_src = $(ECO_PATCH) $(shell find $(addprefix $(ROOT)/,$(ECO_TREES)) -type f | sort)
+
+.PHONY: eco-src eco-map eco-final eco-signoff eco-checks check-eco-sim check-eco-counters check-eco-masks \
+        check-eco-spares eco-views eco-report ci-eco
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(BUILD)/stamps/eco_src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(addprefix $(ROOT)/,$(ECO_TREES)) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# Spares of final-15 for each gate of the map, the edit for the router and
+# the register comparison of the patched netlist with the patched RTL's
+STAMP_eco_map = $(ECO_MAP) $(ROOT)/scripts/eco_spares.py $(ROOT)/scripts/eco_patch.py
+
+eco-map: $(ECO)/map/map.done
+$(ECO)/map/map.done: $(ECO)/synth/weardec.v $(FLOW_DIR)/final.done $(BUILD)/stamps/eco_map.sha
+	@mkdir -p $(ECO)/map
+	python3 $(ROOT)/scripts/eco_spares.py --map $(ECO_MAP) --netlist $(RESULTS)/6_final.v \
+	    --def $(FLOW_DIR)/final.def $(foreach l,$(ECO_LIBS),--liberty $(l)) --new $(ECO)/synth/weardec.v \
+	    $(ECO_HOLDS) --tcl $(ECO)/map/patch.tcl.part --report $(ECO)/map/patch.rst --pairs $(ECO)/map/pairs.txt \
+	    --cells $(ECO)/map/spares.txt
+	@if cmp -s $(ECO)/map/patch.tcl.part $(ECO)/map/patch.tcl; then rm $(ECO)/map/patch.tcl.part; \
+	    else mv $(ECO)/map/patch.tcl.part $(ECO)/map/patch.tcl; fi
+	touch $@
+
+# Every register of the ECO layout's netlist takes the next state that the
+# patched RTL's netlist gives it, on random words, with the spare flip-flop
+# paired to STATUS bit 2, and final-15's netlist must fail the comparison.
+ECO_PAIR    = --pairs $(ECO)/map/pairs.txt
+ECO_COMPARE = python3 $(ROOT)/scripts/eco_patch.py $(foreach l,$(ECO_LIBS),--liberty $(l)) \
+              --new $(ECO)/synth/weardec.v $(ECO_HOLDS)
+
+check-eco-sim: $(ECO)/final.done
+	@mkdir -p $(ECO)/checks
+	$(ECO_COMPARE) $(ECO_PAIR) --check $(ECO_RESULTS)/6_final.v > $(ECO)/checks/sim.log 2>&1; \
+	    status=$$?; cat $(ECO)/checks/sim.log; exit $$status
+	! $(ECO_COMPARE) $(ECO_PAIR) --check $(RESULTS)/6_final.v > $(ECO)/checks/sim_bad.log 2>&1
+	grep "^FAIL  eco_patch: 6 of" $(ECO)/checks/sim_bad.log
+
+# The register block's unit bench on the patched RTL, which each unit-bench
+# fault in eco/faults must make fail, the testbench's saturation run on the
+# ECO netlist, and the same run on final-15's netlist, which must fail.
+ECO_FAULTS = count_limit_stuck count_limit_frames count_limit_no_rs count_limit_sticky block_id_old
+
+check-eco-counters: $(ECO)/final.done
+	@mkdir -p $(ECO)/checks
+	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/regs
+	@for name in $(ECO_FAULTS); do \
+	    rm -rf $(ECO)/checks/$$name && mkdir -p $(ECO)/checks/$$name; \
+	    cp -r $(ECO_SRC)/rtl $(ECO)/checks/$$name/; \
+	    patch -s -p1 -d $(ECO)/checks/$$name < $(ROOT)/eco/faults/$$name.patch || exit 1; \
+	    if RTL=$(ECO)/checks/$$name/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/$$name/build \
+	        > $(ECO)/checks/$$name.log 2>&1; then echo "FAIL  fault $$name passes the unit bench"; exit 1; \
+	    else echo "PASS  fault $$name fails the unit bench"; fi; \
+	done
+	SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation bash $(ECO_SRC)/scripts/counters_netlist.sh \
+	    $(ECO_RESULTS)/6_final.v
+	! SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation_1_3 bash $(ECO_SRC)/scripts/counters_netlist.sh \
+	    $(RESULTS)/6_final.v > $(ECO)/checks/saturation_1_3.log 2>&1
+	grep "FAIL" $(ECO)/checks/saturation_1_3.log | head -3
+
+# Masks: only Metal1 to Metal5 and Via1 to Via4 may differ from final-15,
+# and the comparison must fail on final-15's GDS with one cell moved.
+check-eco-masks: $(ECO)/final.done
+	@mkdir -p $(ECO)/checks
+	$(PYTHON_EXE) $(ROOT)/scripts/mask_compare.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	    > $(ECO)/checks/masks.log 2>&1; status=$$?; cat $(ECO)/checks/masks.log; exit $$status
+	$(PYTHON_EXE) $(ROOT)/scripts/gds_move_cell.py $(RESULTS)/6_final.gds $(ECO)/checks/final_moved.gds \
+	    > $(ECO)/checks/moved.log 2>&1
+	! $(PYTHON_EXE) $(ROOT)/scripts/mask_compare.py $(RESULTS)/6_final.gds $(ECO)/checks/final_moved.gds \
+	    > $(ECO)/checks/masks_bad.log 2>&1
+	grep "^FAIL  mask_compare" $(ECO)/checks/masks_bad.log
+
+# Spares of the ECO layout: used and unused by type and cluster, ties of the
+# unused ones, and the reach of the clusters still full, then once on the
+# ECO layout with an unused spare input off its tie, where it must fail.
+check-eco-spares: $(ECO)/final.done
+	@mkdir -p $(ECO)/checks
+	python3 $(ROOT)/scripts/spare_check.py $(ECO)/final.def --after-eco --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt --report $(ECO)/checks/spare_check.rst
+	sed -f $(ROOT)/tests/cases/spare_eco_bad.sed $(ECO)/final.def > $(ECO)/checks/spare_eco_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(ECO)/checks/spare_eco_bad.def --after-eco --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt > $(ECO)/checks/spare_eco_bad.log 2>&1
+	grep "^FAIL spare inputs not tied by their own cluster: spare_c10_nand2_0/A" $(ECO)/checks/spare_eco_bad.log
+
+# The project's own checks on the ECO layout. Those that simulate run from
+# the patched copy, whose benches expect the new identifiers.
+ECO_RUN = SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/$@
+
+eco-checks: $(ECO)/final.done
+	@status=0; \
+	for check in check-eco-reset check-eco-scan check-eco-mbist check-eco-bad-inputs; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for check in check-clocks check-hold check-reset-paths; do \
+	    $(MAKE) --no-print-directory $$check RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO)/checks/own || status=1; \
+	done; \
+	for check in check-eco-sim equiv-eco check-eco-counters check-eco-masks check-eco-spares; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+.PHONY: check-eco-reset check-eco-scan check-eco-mbist check-eco-bad-inputs
+check-eco-reset: $(ECO)/final.done
+	$(ECO_RUN)/rtl bash $(ECO_SRC)/scripts/reset_xcheck.sh rtl $(ECO_SRC)/rtl
+	$(ECO_RUN)/netlist bash $(ECO_SRC)/scripts/reset_xcheck.sh netlist $(ECO_RESULTS)/6_final.v
+
+check-eco-scan: $(ECO)/final.done
+	$(ECO_RUN) bash $(ECO_SRC)/scripts/scan_flush.sh $(ECO_RESULTS)/6_final.v
+
+check-eco-mbist: $(ECO)/final.done
+	$(ECO_RUN) bash $(ECO_SRC)/scripts/mbist_netlist.sh $(ECO_RESULTS)/6_final.v
+
+check-eco-bad-inputs: $(ECO)/final.done
+	CELL_LEF="$(CELL_LEF)" $(ECO_RUN) bash $(ECO_SRC)/tests/checks/bad_inputs.sh $(ECO_RESULTS)/6_final.v \
+	    $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+
+# Sign-off of the ECO layout, then the project's own checks on it
+eco-signoff: $(ECO)/final.done
+	signoff run signoff/weardec_eco2.toml --out $(BUILD)/signoff/weardec_eco2; \
+	    status=$$?; sha256sum $(ECO)/final.def > $(BUILD)/signoff/weardec_eco2/final.def.sha256; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+
+# Hand-off views of the ECO layout, read back and compared with its own
+# sign-off run
+ECO_SIGNOFF ?= $(BUILD)/signoff/weardec_eco2
+
+eco-views: $(ECO)/final.done
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO)/final.def \
+	    VIEWS=$(ECO)/views SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json
+
+# Figures of the ECO record: the changed layers, the worst paths through the
+# used spares with the ECO sign-off run's parasitics, the spare report and a
+# picture of the used spares and their wiring
+ECO_REPORT = $(ECO)/report
+
+eco-report: $(ECO)/final.done
+	@mkdir -p $(ECO_REPORT)
+	python3 $(ROOT)/scripts/mask_layers.py --tech-lef $(TECH_LEF) $(FLOW_DIR)/final.def $(ECO)/final.def \
+	    > $(ECO_REPORT)/mask_layers.txt
+	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MODE=func CORNER=slow CELLS=$(ECO)/map/spares.txt \
+	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_slow.log 2>&1
+	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=func CORNER=fast CELLS=$(ECO)/map/spares.txt \
+	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_fast.log 2>&1
+	$(PYTHON_EXE) $(ROOT)/scripts/eco_picture.py --def $(ECO)/final.def --cells $(ECO)/map/spares.txt --out $(ECO_REPORT)/eco_2.png \
+	    --lef $(CELL_LEF) $(foreach l,$(SRAM_LEF),--lef $(l)) > $(ECO_REPORT)/picture.log 2>&1
+	@cat $(ECO_REPORT)/mask_layers.txt
+	@grep -h "worst slack" $(ECO_REPORT)/paths_slow.log $(ECO_REPORT)/paths_fast.log
 
 # =============================================================================
 # Counters and spare cells
@@ -357,9 +521,10 @@ ci-flow:
 	$(MAKE) equiv-place
 
 # Model tests, bench runs with mutants and coverage, the register block's
-# unit bench, then the flow through placement with its checks. Each step
-# counts once in the closing line.
-CI_STEPS = ci-model ci-bench ci-units ci-flow
+# unit bench, release 1.4's patched model, bench, faults and unit bench,
+# then the flow through placement with its checks. Each step counts once in
+# the closing line.
+CI_STEPS = ci-model ci-bench ci-units ci-eco ci-flow
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -381,5 +546,13 @@ ci-bench:
 ci-units:
 	bash $(ROOT)/tests/unit/regs/run.sh $(BUILD)/ci/regs
 
+# Release 1.4 on the patched copy: its model tests, the ECO configuration's
+# bench with its faults, and the register block's unit bench
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/model
+	signoff run signoff/weardec_eco2.toml --only lock,design,bench,faults --out $(BUILD)/signoff/ci_eco
+	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(BUILD)/ci/regs_eco
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci $(ECO)

@@ -64,6 +64,8 @@ def group_body(text, brace):
 
 def compile_function(function):
     expression = function.replace('!', '~').replace('*', '&').replace('+', '|')
+    # A constant one (tie-high cells) stands for every pattern of the word.
+    expression = re.sub(r'(?<![\w.])1(?![\w.])', str(MASK), expression)
     names = sorted(set(re.findall(r'[A-Za-z_]\w*', expression)))
     code = compile(expression, function, 'eval')
     return names, code
@@ -684,8 +686,14 @@ def write_report(path, patcher, removed, changed, library, checked):
             out.write(f'changed {flop}\n')
 
 
-def check_only(path, new, library, holds, seed):
-    layout = Model(Netlist(path), library, holds)
+def check_only(path, new, library, holds, seed, pairs=None):
+    netlist = Netlist(path)
+    for spare, register in (pairs or {}).items():
+        if spare not in netlist.insts:
+            print(f'FAIL  eco_patch: no instance {spare} to pair with {register}')
+            return 1
+        netlist.insts[register] = netlist.insts.pop(spare)
+    layout = Model(netlist, library, holds)
     check = Patcher(layout, new, library, holds, 'none_', seed)
     values = layout.evaluate(source_words(layout, check.words))
     left = check.changed_registers(values)
@@ -709,6 +717,8 @@ def main():
     parser.add_argument('--hold', action='append', default=[])
     parser.add_argument('--prefix', default='eco1_')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--pairs', help='file of lines INSTANCE REGISTER: a layout instance that stands '
+                        'for a register of --new under another name')
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -719,7 +729,13 @@ def main():
         holds[port] = int(value)
     new = Model(Netlist(arguments.new), library, holds)
     if arguments.check:
-        return check_only(arguments.check, new, library, holds, arguments.seed + 2000)
+        pairs = {}
+        if arguments.pairs:
+            for line in open(arguments.pairs):
+                if line.strip():
+                    spare, register = line.split()
+                    pairs[spare] = register
+        return check_only(arguments.check, new, library, holds, arguments.seed + 2000, pairs)
     old = Model(Netlist(arguments.old), library, holds)
     original_readers = {net: list(readers) for net, readers in old.readers.items()}
 

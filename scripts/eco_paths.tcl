@@ -2,6 +2,7 @@
 # eco_paths.tcl : worst paths through the ECO cells
 # =============================================================================
 # DEF=final.def SPEF=x.spef MODE=func CORNER=slow PREFIX=eco1_ openroad -exit scripts/eco_paths.tcl
+# CELLS=list.txt in place of PREFIX names the cells one to a line.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -27,7 +28,13 @@ read_spef $::env(SPEF)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-set cells [get_cells $::env(PREFIX)*]
+if {[info exists ::env(CELLS)]} {
+    set file [open $::env(CELLS)]
+    set cells [get_cells [split [string trim [read $file]]]]
+    close $file
+} else {
+    set cells [get_cells $::env(PREFIX)*]
+}
 puts "eco_paths: [llength $cells] cells"
 report_worst_slack -max
 report_worst_slack -min

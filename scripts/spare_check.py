@@ -33,6 +33,7 @@ TIES = {
     "tielo": ("sg13g2_tielo", "L_LO"),
     "tiehi": ("sg13g2_tiehi", "L_HI"),
 }
+TIE_MASTERS = {master for master, pin in TIES.values()}
 UNITS = ("regs", "header", "output", "mbist", "tap")
 UNIT_KITS = 2
 SCAN_PINS = ("CLK", "SCE", "SCD")
@@ -374,6 +375,14 @@ def output_pins(masters, master):
     return [pin for pin, kind in masters[master][2].items() if kind and kind.startswith("OUTPUT")]
 
 
+def loaded(layout, masters, name, pin, scanned):
+    """True when the output has a load, the scan links of a flop aside."""
+    if scanned:
+        return drives_logic(layout, masters, name, pin)
+    net = layout.pin_net.get((name, pin))
+    return net is not None and any(connection != (name, pin) for connection in layout.connections[net])
+
+
 def drives_logic(layout, masters, name, pin):
     """True when the pin reaches, through buffers, more than scan inputs and scan_out ports."""
     pending = [(name, pin)]
@@ -444,8 +453,9 @@ class Faults:
                 yield f"FAIL {group} ({len(items)}): {shown}"
 
 
-def check(layout, masters, sites):
+def check(layout, masters, sites, after_eco=False):
     faults = Faults()
+    notes = []
 
     # Spare cells by cluster and type
     members = {}
@@ -492,6 +502,8 @@ def check(layout, masters, sites):
         faults.add(f"spare total outside {TOTAL_RANGE[0]} to {TOTAL_RANGE[1]}", f"{total} cells with ties")
 
     # Ties and tied inputs
+    # After an ECO a tie may hold a pin of the design at its level.
+    ties_used = []
     for name, (cluster, kind, index, position) in spares.items():
         if kind not in TIES:
             continue
@@ -503,9 +515,37 @@ def check(layout, masters, sites):
             faults.add(f"ties driving more than {TIE_FANOUT} pins", f"{name} ({len(loads)})")
         for owner, pin in loads:
             if owner not in spares or spares[owner][0] != cluster:
-                faults.add("ties driving pins outside their own spares", f"{name} to {owner or 'PIN'}/{pin}")
+                if after_eco and owner not in spares:
+                    ties_used.append(f"{name} to {owner or 'PIN'}/{pin}")
+                else:
+                    faults.add("ties driving pins outside their own spares", f"{name} to {owner or 'PIN'}/{pin}")
 
+    # Tie nets of each cluster
+    tie_nets = {}
+    for name, (cluster, kind, index, position) in spares.items():
+        if kind in TIES:
+            net = layout.pin_net.get((name, TIES[kind][1]))
+            if net is not None:
+                tie_nets.setdefault(cluster, set()).add(net)
+
+    # Used spares: a pin off the cluster's tie nets, or an output with loads.
+    # Clock and scan pins of the flops are left out, as they stay on the
+    # tree and the chain in either case.
     used = set()
+    for name, (cluster, kind, index, position) in spares.items():
+        if kind in TIES:
+            continue
+        master, per_kit, low, high = KIT[kind]
+        inputs = [pin for pin, direction in masters[master][2].items() if direction == "INPUT"]
+        untabled = [pin for pin in inputs if pin not in low + high + (SCAN_PINS if kind == "dff" else ())]
+        if untabled:
+            faults.add("spare inputs missing from the kit table", f"{name} {' '.join(untabled)}")
+        own = tie_nets.get(cluster, set())
+        moved = [pin for pin in low + high if layout.pin_net.get((name, pin)) not in own | {None}]
+        if moved or any(loaded(layout, masters, name, pin, kind == "dff") for pin in output_pins(masters, master)):
+            used.add(name)
+
+    # Unused spares on their own ties, used spares wired through
     for name, (cluster, kind, index, position) in spares.items():
         if kind in TIES:
             continue
@@ -514,7 +554,14 @@ def check(layout, masters, sites):
             for pin in pins:
                 net = layout.pin_net.get((name, pin))
                 if net is None:
-                    faults.add("spare inputs not tied by their own cluster", f"{name}/{pin} unconnected")
+                    if name in used:
+                        faults.add("used spare inputs unconnected", f"{name}/{pin}")
+                    else:
+                        faults.add("spare inputs not tied by their own cluster", f"{name}/{pin} unconnected")
+                    continue
+                if name in used:
+                    if not drivers(layout, masters, net):
+                        faults.add("used spare inputs undriven", f"{name}/{pin} on {net}")
                     continue
                 sources = drivers(layout, masters, net)
                 if len(sources) != 1 or not (sources[0][0] in spares and spares[sources[0][0]][1] == tie
@@ -522,30 +569,31 @@ def check(layout, masters, sites):
                     shown = " ".join(f"{owner or 'PIN'}/{output}" for owner, output in sources) or "nothing"
                     faults.add("spare inputs not tied by their own cluster",
                                f"{name}/{pin} on {net} driven by {shown}")
+        if name in used and not any(drives_logic(layout, masters, name, pin) for pin in output_pins(masters, master)):
+            faults.add("used spares driving no logic", name)
         if kind == "dff":
             for pin in SCAN_PINS:
                 net = layout.pin_net.get((name, pin))
-                if net is None or not [source for source in drivers(layout, masters, net) if source[0] != name]:
+                sources = [source for source in drivers(layout, masters, net) if source[0] != name] if net else []
+                if not sources:
                     faults.add("spare flop pins unconnected", f"{name}/{pin}")
-        if any(drives_logic(layout, masters, name, pin) for pin in output_pins(masters, master)):
-            used.add(name)
+                elif any(source[0] and layout.components[source[0]][0] in TIE_MASTERS for source in sources):
+                    faults.add("spare flop clock or scan pins on ties", f"{name}/{pin} on {net}")
 
-    # Full clusters of unused spares
-    full = {}
+    # Clusters that hold every type, and the full ones with no spare used
+    complete = {}
     for cluster, kinds in members.items():
-        types = []
-        for kind in KIT:
-            points = [spares[name][3][0:2] for name in kinds.get(kind, []) if name not in used]
-            if not points:
-                break
-            types.append(points)
-        else:
-            full[cluster] = types
+        types = [[spares[name][3][0:2] for name in kinds.get(kind, [])] for kind in KIT]
+        if all(types):
+            complete[cluster] = types
+    full = {cluster: types for cluster, types in complete.items()
+            if not any(name in used for names in members[cluster].values() for name in names)}
 
-    # Flop distances
+    # Flop distances, and with every cluster counted once spares are used
     flops = []
+    as_placed = []
     for name, (master, placement) in layout.components.items():
-        if name.startswith("spare_") or not fnmatch.fnmatchcase(master, FLOP_MASTER):
+        if (name.startswith("spare_") and name not in used) or not fnmatch.fnmatchcase(master, FLOP_MASTER):
             continue
         position = footprint(layout, masters, name)
         if position is None:
@@ -558,7 +606,11 @@ def check(layout, masters, sites):
         nearest = min(reach, key=reach.get) if reach else None
         flops.append((reach[nearest] if nearest else float("inf"), name, nearest,
                       [cluster for cluster, distance in reach.items() if distance <= REACH_UM]))
+        if used:
+            as_placed.append((min((max(min(abs(x - px) + abs(y - py) for px, py in points) for points in types)
+                                   for types in complete.values()), default=float("inf")), name))
     flops.sort(reverse=True)
+    as_placed.sort(reverse=True)
     far = [record for record in flops if record[0] > REACH_UM]
     if far:
         worst = [f"{name} {um(distance)} um to {cluster}" if cluster else name
@@ -566,7 +618,10 @@ def check(layout, masters, sites):
         message = f"{len(far)} of {len(flops)} flops farther than {REACH_UM:.0f} um from a full spare cluster"
         if not full:
             message += " (no cluster holds every type)"
-        faults.add("flops out of reach", message + ", worst " + ", ".join(worst))
+        if after_eco:
+            notes.append("after the ECO " + message + ", worst " + ", ".join(worst))
+        else:
+            faults.add("flops out of reach", message + ", worst " + ", ".join(worst))
     if not flops:
         faults.add("flops", "no flop matches " + FLOP_MASTER)
 
@@ -575,8 +630,14 @@ def check(layout, masters, sites):
         if len(covering) == 1:
             sole[covering[0]] += 1
 
+    pins = {KIT[kind][0]: sorted(pin for pin, direction in masters.get(KIT[kind][0], (0, 0, {}))[2].items()
+                                 if direction in ("INPUT", "OUTPUT")) for kind in KIT}
+    nets = {(name, pin): layout.pin_net[(name, pin)] for name in used for pin in pins[KIT[spares[name][1]][0]]
+            if (name, pin) in layout.pin_net}
     return {"members": members, "spares": spares, "used": used, "full": full, "flops": flops,
-            "sole": sole, "total": total, "ties": ties, "faults": faults}
+            "ties_used": ties_used, "notes": notes, "far": far,
+            "as_placed": as_placed, "sole": sole, "total": total, "ties": ties, "faults": faults,
+            "pins": pins, "nets": nets}
 
 
 # =============================================================================
@@ -597,9 +658,36 @@ def figures(result, sites, layout_path, quote=str):
         rows.append([cluster, required_kits(cluster)] + counts + [sum(counts), used])
     column_totals = [sum(row[column] for row in rows) for column in range(2, len(kinds) + 4)]
     rows.append(["total", sum(row[1] for row in rows)] + column_totals)
-    parts.append(("The spare cells of each cluster are counted by type below, with the cells whose "
-                  "output drives logic counted as used.",
+    parts.append(("The spare cells of each cluster are counted by type below, with the spares "
+                  "that have a pin off their own ties, or an output with a load, counted as used.",
                   table(["cluster", "kits"] + kinds + ["cells", "used"], rows)))
+
+    # Used and unused by type
+    rows = []
+    totals = {kind: [0, 0] for kind in KIT}
+    for cluster in clusters:
+        counts = {}
+        for kind in KIT:
+            names = members.get(cluster, {}).get(kind, [])
+            counts[kind] = [sum(1 for name in names if name in result["used"]), 0]
+            counts[kind][1] = len(names) - counts[kind][0]
+            totals[kind][0] += counts[kind][0]
+            totals[kind][1] += counts[kind][1]
+        if any(count[0] for count in counts.values()):
+            rows.append([cluster] + [f"{counts[kind][0]}/{counts[kind][1]}" for kind in KIT])
+    rows.append(["total"] + [f"{totals[kind][0]}/{totals[kind][1]}" for kind in KIT])
+    parts.append(("Spares are counted as used and unused (used/unused) by type below, for every cluster "
+                  "with a used spare and in total.",
+                  table(["cluster"] + list(KIT), rows)))
+
+    if result["used"]:
+        rows = []
+        for name in sorted(result["used"], key=lambda name: (cluster_order(spares[name][0]), name)):
+            master = KIT[spares[name][1]][0]
+            pins = [f"{pin}={result['nets'].get((name, pin), '-')}" for pin in result["pins"][master]]
+            rows.append([quote(name), spares[name][0], spares[name][1], " ".join(pins)])
+        parts.append(("The used spares and the nets on their pins are listed below.",
+                      table(["spare", "cluster", "type", "pins"], rows)))
 
     flops = result["flops"]
     summary = [["spare cells with ties", result["total"]],
@@ -607,12 +695,16 @@ def figures(result, sites, layout_path, quote=str):
                ["clusters", len(members)],
                ["used spares", ", ".join(quote(name) for name in sorted(result["used"]))
                 if 0 < len(result["used"]) <= 4 else len(result["used"])],
-               ["full clusters of unused spares", len(result["full"])],
+               ["full clusters (no spare used)", len(result["full"])],
                ["flops", len(flops)]]
     if flops and flops[0][2]:
         distance, name, cluster, covering = flops[0]
         summary += [["worst distance (um)", um(distance)], ["worst flop", quote(name)],
                     ["its nearest cluster", cluster]]
+    if result["as_placed"]:
+        distance, name = result["as_placed"][0]
+        summary += [["worst distance with used spares counted (um)", um(distance)],
+                    ["worst flop with used spares counted", quote(name)]]
     parts.append((f"The main figures of {quote(layout_path)} are the following.", table(["figure", "value"], summary)))
 
     rows = []
@@ -671,6 +763,9 @@ def main():
     parser.add_argument("--sites", required=True)
     parser.add_argument("--report")
     parser.add_argument("--pick-sole", action="store_true")
+    parser.add_argument("--after-eco", action="store_true",
+                        help="a layout after a metal-only ECO: ties may hold design pins, and the reach "
+                             "of the clusters still full is reported without its bound")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -678,7 +773,7 @@ def main():
         masters = read_lef(arguments.lef)
         sites = read_sites(arguments.sites)
         layout = Layout(arguments.layout)
-        result = check(layout, masters, sites)
+        result = check(layout, masters, sites, arguments.after_eco)
     except InputError as error:
         print(f"spare_check: FAIL {error}", file=sys.stderr if arguments.pick_sole else sys.stdout)
         return 1
@@ -695,6 +790,10 @@ def main():
     for _, text in parts:
         print(text)
         print()
+    for line in result["ties_used"]:
+        print(f"note: tie holding a design pin: {line}")
+    for line in result["notes"]:
+        print(f"note: {line}")
     faults = list(result["faults"].lines())
     for line in faults:
         print(line)
@@ -706,6 +805,12 @@ def main():
     else:
         verdict = (f"spare_check: PASS {result['total']} spare cells in {len(result['members'])} clusters, "
                    f"{len(flops)} flops within {REACH_UM:.0f} um (worst {um(flops[0][0])} um)")
+        if result["used"]:
+            verdict += f", {len(result['used'])} spares used"
+        if result["far"]:
+            verdict = (f"spare_check: PASS {result['total']} spare cells in {len(result['members'])} clusters, "
+                       f"{len(result['used'])} spares used, {len(result['far'])} of {len(flops)} flops beyond "
+                       f"{REACH_UM:.0f} um of a full cluster (worst {um(flops[0][0])} um)")
 
     if arguments.report:
         try:
