@@ -293,12 +293,14 @@ frozen-start:
 	@test -f "$(ECO1C_DEF)" || (echo "frozen-start: ECO1C_DEF must name eco1-c's final.def"; exit 1)
 	python3 $(ROOT)/scripts/frozen_start.py --layout eco1-c $(ECO1C_DEF) $(ROOT)/signoff/weardec_eco1c_start.def
 
-# Whole sign-off run on the final layout. The layout's digest is kept beside
-# the report, so that the views are compared only with a run of the same layout.
+# Whole sign-off run on final-15, then on the release 1.4 ECO layout. Each
+# layout's digest is kept beside its report, so that the views are compared
+# only with a run of the same layout.
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
 	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
-	    $(MAKE) --no-print-directory checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory checks || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 # Sign-off with the kit's extra DRC rules, once on the release layout
 signoff-extra: $(FLOW_DIR)/final.done

@@ -42,3 +42,25 @@ weardec_eco1,setup_slack_ns,0.898162
 weardec_eco1,synth_cells,44376
 weardec_eco1,timed_endpoints,75934
 weardec_eco1,wire_length_um,3.10461e+06
+weardec_eco2,bench_bist_march_cycles,5143
+weardec_eco2,bench_cycles,76605
+weardec_eco2,bench_header_cycles,4
+weardec_eco2,bench_payload_msteps_per_s,56.487
+weardec_eco2,bench_phr_error_cycles,25
+weardec_eco2,bench_saturation_cycles,1.64059e+06
+weardec_eco2,bench_virus_end_ns,667462
+weardec_eco2,bench_virus_start_ns,2534.56
+weardec_eco2,cell_area_um2,910647
+weardec_eco2,core_area_um2,3.38477e+06
+weardec_eco2,die_area_um2,3.48386e+06
+weardec_eco2,excepted_endpoints,32582
+weardec_eco2,exceptions,17
+weardec_eco2,hold_slack_ns,0.079334
+weardec_eco2,max_delays_ns,8.68
+weardec_eco2,multicycles,3
+weardec_eco2,period_ns,8.68
+weardec_eco2,power_mw,53.3035
+weardec_eco2,setup_slack_ns,0.911416
+weardec_eco2,synth_cells,44363
+weardec_eco2,timed_endpoints,76148
+weardec_eco2,wire_length_um,3.13227e+06
