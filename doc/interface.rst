@@ -98,23 +98,24 @@ progress at once. A write and a read of the same register in one cycle
 return the value from before the write. The registers are given in the
 following table.
 
-=======  ===============  ======  ============  ==============================================
-Offset   Name             Access  Reset         Fields
-=======  ===============  ======  ============  ==============================================
-0x00     ``ID``           RO      0x57440001    block identifier and version
-0x04     ``CTRL``         RW      0x00001000    15:8 THRESHOLD, 0 DROP_FAILED
-0x08     ``STATUS``       RO      0             0 busy (a frame in the decoder), 1 BIST
-                                                requested or running
-0x0C     ``IRQ_STATUS``   RW1C    0             0 FRAME_DONE, 1 FCS_FAIL, 2 PHR_ERROR,
-                                                3 RS_FAIL
-0x10     ``IRQ_ENABLE``   RW      0             same bits as IRQ_STATUS
-0x14     ``FRAMES``       RO      0             15:0 frames done (left or dropped)
-0x18     ``FCS_FAILS``    RO      0             15:0 frames whose FCS failed
-0x1C     ``PHR_ERRORS``   RO      0             15:0 PHRs with ``cfg_error``
-0x20     ``RS_FAILS``     RO      0             15:0 codewords that failed to decode
-0x24     ``LAST_PHR``     RO      0             16 error, 12:3 length, 2 code, 1:0 rate
-0x28     ``COUNT_CLEAR``  WO      -             writing 1 to bit 0 clears the four counters
-=======  ===============  ======  ============  ==============================================
+=======  ===============  ======  =====================  ==============================================
+Offset   Name             Access  Reset                  Fields
+=======  ===============  ======  =====================  ==============================================
+0x00     ``ID``           RO      0x57440001 up to 1.3,  block identifier and version
+                                  0x57440002 in 1.4
+0x04     ``CTRL``         RW      0x00001000             15:8 THRESHOLD, 0 DROP_FAILED
+0x08     ``STATUS``       RO      0                      0 busy (a frame in the decoder), 1 BIST
+                                                         requested or running, 2 COUNT_LIMIT (1.4)
+0x0C     ``IRQ_STATUS``   RW1C    0                      0 FRAME_DONE, 1 FCS_FAIL, 2 PHR_ERROR,
+                                                         3 RS_FAIL
+0x10     ``IRQ_ENABLE``   RW      0                      same bits as IRQ_STATUS
+0x14     ``FRAMES``       RO      0                      15:0 frames done (left or dropped)
+0x18     ``FCS_FAILS``    RO      0                      15:0 frames whose FCS failed
+0x1C     ``PHR_ERRORS``   RO      0                      15:0 PHRs with ``cfg_error``
+0x20     ``RS_FAILS``     RO      0                      15:0 codewords that failed to decode
+0x24     ``LAST_PHR``     RO      0                      16 error, 12:3 length, 2 code, 1:0 rate
+0x28     ``COUNT_CLEAR``  WO      -                      writing 1 to bit 0 clears the four counters
+=======  ===============  ======  =====================  ==============================================
 
 The counters and ``LAST_PHR`` live in the core. They are cleared by a core
 reset, and the counters also by ``COUNT_CLEAR``, but not by an AXI4-Lite
@@ -135,6 +136,14 @@ Counter          Releases up to 1.1   Release 1.2 and later
 ``FRAMES`` wraps because firmware takes the difference of two reads. An error
 counter that stops at 65,535 holds that value through further events, and an
 event together with a clear at 65,535 leaves it at 0.
+
+From release 1.4, ``STATUS.COUNT_LIMIT`` reads 1 while at least one of
+``FCS_FAILS``, ``PHR_ERRORS`` and ``RS_FAILS`` stands at 65,535, so firmware
+learns that an error counter has stopped without reading all three.
+``FRAMES`` takes no part. The bit is held in the core register of
+``STATUS`` bits 1:0 and follows the counters one ``clk`` cycle later. A core
+reset clears it, and it falls one cycle after the ``COUNT_CLEAR`` write
+that clears the counters. Up to release 1.3 the bit reads 0.
 
 ``IRQ_STATUS`` bits are set by core events and cleared by writing 1. An event
 is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge
@@ -159,7 +168,8 @@ IDCODE.
 ======  ===============  ======  ================================================
 Code    Instruction      Bits    Data register
 ======  ===============  ======  ================================================
-0001b   IDCODE           32      0x15744001
+0001b   IDCODE           32      0x15744001 up to release 1.3, 0x25744001 in
+                                 release 1.4 (version field 31:28 is 2)
 1000b   BIST_CTRL        16      BIST controls, read and write
 1001b   BIST_STATUS      16      BIST status, read only
 1010b   BIST_SELECT      4       memory index for BIST_RESULT, read and write

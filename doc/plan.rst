@@ -807,8 +807,9 @@ The clusters are planned after global placement (``flow/spares.tcl`` with
 nearest the centre of each of five units: the register file (``regs``), the
 header path and its state machines (``header``), the output stage
 (``output``), the BIST controller without its collars (``mbist``) and the TAP
-(``tap``). The register file's cluster holds six more flip-flops, for a new
-register field of up to eight bits. Clusters of one kit then cover the
+(``tap``). The register file's cluster holds six more flip-flops, so that
+a read-only field of up to eight bits held on the core side can be added.
+Clusters of one kit then cover the
 placed flip-flops: candidate sites lie on a 20 um grid clear of the macros,
 their halos and the keep-outs, each site reaches the flip-flops within
 218 um (Manhattan), the flip-flop reached by the fewest sites is covered
@@ -838,6 +839,51 @@ final DEF, checks their ties and scan and clock pins, and measures for every
 flip-flop of the design the Manhattan distance to the nearest cluster that
 holds every type, which must not exceed 250 um. It fails on the final DEF
 with the cluster dropped that alone covers the most flip-flops.
+
+The spare flip-flops all hang on the ``clk`` tree, and none on the
+``s_axil_aclk`` or ``tck`` trees. A new field that firmware writes arrives
+on ``s_axil_aclk`` with an input delay of 8.7 ns, and a TAP data register
+bit shifts on ``tck``, so neither can be held in a spare flip-flop of this
+layout: a clk flip-flop would take the write across clocks, and the metal
+layers cannot move a sink to another tree or balance it there. A writable
+field in metal only needs, at the next full layout, spare flip-flops on the
+``s_axil_aclk`` tree beside the register file and on the ``tck`` tree
+beside the TAP, each with its own ties, planned with the clusters and
+balanced by the tree builder like the ``clk`` spares.
+
+7.4 Metal-only ECO
+------------------
+
+A change of function on a signed-off layout is made in the metal layers
+alone when the spares can serve it. The RTL, model and benches of the
+change stand as a patch in ``eco/``, which make applies to a copy of the
+tree, so that make still rebuilds the signed-off layout. A map in ``eco/``
+gives the change as gates of the spare kit, on nets of the signed-off
+netlist, and the pins of existing cells that move to their outputs.
+``scripts/eco_spares.py`` takes for each gate the unused spare of its type
+nearest to the cells that it joins, releases its ties, joins a spare
+flip-flop's reset pin to the nearest branch of the core reset tree, and
+simulates the patched netlist against the synthesis of the patched RTL,
+register by register, before it writes the edit. It stops and names the
+type when no spare of it is left.
+
+The ECO stage (``flow/eco_2.tcl``) opens the used spares' ``dont_touch``
+for the edit only, connects the pins, removes the wiring of the touched
+nets and routes them again on global and detailed routes. No cell is
+added, removed, moved or resized, fill included, so the base layers,
+TopMetal1 and TopMetal2 and their vias stay as they were. A hold miss on a
+new path is mended with spare delay cells or buffers, and an antenna
+violation stops the stage, because a diode would be a new cell. The ECO
+has its own sign-off configuration with the same limits, a ``[frozen]``
+table that keeps the base layers and the clock tree, and goals of zero
+cells added, removed, moved or resized. ``scripts/mask_compare.py``
+compares the ECO's GDS with the start's layer by layer, and only Metal1 to
+Metal5 and Via1 to Via4 may differ.
+
+Release 1.4 is the first such change (``runs/eco_2.rst``). Where the
+netlist has no net for a term of the change, as for the all-ones state of
+a counter, the map builds it from the widest partial terms that the
+netlist already holds.
 
 8. Floorplan
 ============

@@ -2,13 +2,14 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout final-15
-of release 1.3 (``6_final.v``), which lays the block out again with release
-1.2's function and 669 spare cells (``runs/release_1_3.rst``). The runs were
-those of ``make check-mbist``, which runs ``scripts/mbist_netlist.sh`` with
-the simulator that ``tools/flow.mk`` names, in a work folder of their own
-(``CHECK_WORK``). The testbench and scripts were those of commit 8f04c9d.
-All six runs passed. The tables below were written from the run logs by
+The memory BIST was run on the final netlist of the release layout eco2 of
+release 1.4 (``6_final.v``), the metal-only ECO on final-15 that adds
+``STATUS.COUNT_LIMIT`` and the new identifiers (``runs/eco_2.rst``). The
+runs were those of ``make check-eco-mbist``, which runs the patched copy of
+``scripts/mbist_netlist.sh``, whose bench expects ``IDCODE`` 0x25744001,
+with the simulator that ``tools/flow.mk`` names, in a work folder of their
+own (``CHECK_WORK``). The testbench and scripts were those of commit
+c967c22 with ``eco/release_1_4.patch`` applied. All six runs passed. The tables below were written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
 them is the following.
@@ -18,24 +19,25 @@ them is the following.
    :end-before: .. end run
 
 The earlier records ran the same six runs on layouts final-11, final-12,
-final-14 and eco1-c. The netlists differ in their ties, buffers and sizing,
-which each layout sets, as the instance counts show, and final-15 adds the
-spare cells, none of them in the BIST or its memory collars. The results on
-all five are given in the following table.
+final-14, eco1-c and final-15. The netlists differ in their ties, buffers and
+sizing, which each layout sets, as the instance counts show, and final-15
+adds the spare cells, none of them in the BIST or its memory collars. Eco2
+has final-15's cells, 11 spares of which are connected outside the BIST.
+The results on all six are given in the following table.
 
-===============================  ==============  ==============  ==============  ==============  ==============
-Figure                           final-11        final-12        final-14        eco1-c          final-15
-===============================  ==============  ==============  ==============  ==============  ==============
-Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052
-Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
-Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
-Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
-Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
-BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
-===============================  ==============  ==============  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                           final-11        final-12        final-14        eco1-c          final-15        eco2
+===============================  ==============  ==============  ==============  ==============  ==============  ==============
+Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052          53,052
+Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
+Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
+Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
+Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
+===============================  ==============  ==============  ==============  ==============  ==============  ==============
 
 Every length, status and result read through the TAP is the same on the
-five netlists, as the function of the BIST does not depend on the layout.
+six netlists, as the function of the BIST does not depend on the layout.
 From final-14 on the SRAMs' constant BIST and mask pins share tie cells, up
 to 8 pins a tie, and the runs read the same results.
 
@@ -146,8 +148,8 @@ so the cycle count is the measure of a run's length.
 The check's two bad inputs change the RTL, so they run on the RTL and do not
 depend on the layout. Both were run again with the scripts of commit
 eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
-must. On final-14 and final-15 ``make checks``, and on eco1-c ``make
-eco-checks``, ran them again, and both failed as they must each time.
+must. On final-14 and final-15 ``make checks``, and on eco1-c and eco2
+``make eco-checks``, ran them again, and both failed as they must each time.
 ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail
 count at 254, and the run ``faults_all`` then failed with
 ``MBIST error: sv2 result: ... count 254, expected ... count 255``.
