@@ -75,6 +75,16 @@ $(ECO)/map/map.done: $(ECO)/synth/weardec.v $(FLOW_DIR)/final.done $(BUILD)/stam
 	    else mv $(ECO)/map/patch.tcl.part $(ECO)/map/patch.tcl; fi
 	touch $@
 
+# The mapper must stop, counting the spares short by type, when the spares
+# within reach cannot serve the map (here a reach of 20 um).
+.PHONY: check-eco-map
+check-eco-map: $(ECO)/map/map.done
+	! python3 $(ROOT)/scripts/eco_spares.py --map $(ECO_MAP) --netlist $(RESULTS)/6_final.v \
+	    --def $(FLOW_DIR)/final.def $(foreach l,$(ECO_LIBS),--liberty $(l)) --new $(ECO)/synth/weardec.v \
+	    $(ECO_HOLDS) --reach 20 --tcl $(ECO)/checks/short.tcl --report $(ECO)/checks/short.rst \
+	    --pairs $(ECO)/checks/short_pairs.txt --cells $(ECO)/checks/short_cells.txt > $(ECO)/checks/map_short.log 2>&1
+	grep "^FAIL  eco_spares: spares short within 20 um: " $(ECO)/checks/map_short.log
+
 # Every register of the ECO layout's netlist takes the next state that the
 # patched RTL's netlist gives it, on random words, with the spare flip-flop
 # paired to STATUS bit 2, and final-15's netlist must fail the comparison.
@@ -147,7 +157,7 @@ eco-checks: $(ECO)/final.done
 	for check in check-clocks check-hold check-reset-paths; do \
 	    $(MAKE) --no-print-directory $$check RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO)/checks/own || status=1; \
 	done; \
-	for check in check-eco-sim equiv-eco check-eco-counters check-eco-masks check-eco-spares; do \
+	for check in check-eco-map check-eco-sim equiv-eco check-eco-counters check-eco-masks check-eco-spares; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 

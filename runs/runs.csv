@@ -88,3 +88,5 @@ final-15g,95b6954,ECO,func+test,slow+fast,0.93,0.00,0.07,0,0,,53020,release_1_3.
 signoff-15g,95b6954,sign-off,all,slow+typ+fast,0.95,0.00,0.05,0,0,910918,53020,release_1_3.rst
 final-15,95b6954,ECO,func+test,slow+fast,0.90,0.00,0.08,0,0,910647,53046,release_1_3.rst
 signoff-15,95b6954,sign-off,all,slow+typ+fast,0.91,0.00,0.08,0,0,910647,53046,release_1_3.rst
+eco2,95b6954,ECO,func+test,slow+fast,0.90,0.00,0.08,0,0,910647,53046,eco_2.rst
+signoff-eco2,95b6954,sign-off,all,slow+typ+fast,0.91,0.00,0.08,0,0,910647,53046,eco_2.rst
