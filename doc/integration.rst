@@ -12,24 +12,50 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is final-15 of release 1.3. It lays the block out again
-from the RTL at commit 95b6954, which holds release 1.2's function (the error
-counters stop at 65,535, ``doc/interface.rst`` section 4), with the flow at
-commit 8f04c9d, and it carries 669 spare cells in 43 clusters for later
-metal-only ECOs (``doc/plan.rst`` section 7.3, ``runs/release_1_3.rst``). The
-digest of its ``final.def`` begins with 96455254. Unless a figure names
-another source, it comes from the whole sign-off run ``weardec_8`` on
-final-15, which gave SIGNOFF PASS with 31 checks, or from the views run
-``views15`` built from it. The release run ``weardec_release15``
-(``--release``) gave SIGNOFF PASS with 32 checks, among them the check that
-every figure recorded from ``weardec_8`` was measured again within its
-tolerance. The sign-off's frozen check held the ports, pins, pin order,
-outline, TopMetal1 and TopMetal2 of final-15 equal to those of eco1-c, the
-layout of release 1.2. Release 1.0's final-12, release 1.1's final-14 and
-eco1-c have the same outline, pins and supply pins.
+The release layout is eco2 of release 1.4, a metal-only ECO on final-15, the
+layout of release 1.3. Final-15 lays the block out from the RTL at commit
+95b6954, which holds release 1.2's function (the error counters stop at
+65,535), with the flow at commit 8f04c9d, and carries 669 spare cells in 43
+clusters (``doc/plan.rst`` section 7.3, ``runs/release_1_3.rst``). Eco2 was
+built from final-15 by ``eco/release_1_4.patch`` and ``eco/release_1_4.map``
+with the ECO stage at commit c967c22 (``runs/eco_2.rst``). It connects 11 of
+the spare cells and adds, removes, moves or resizes no cell, so that only
+Metal1 to Metal5 and Via1 to Via4 differ from final-15's GDS. The function
+changes as given in the following table (``doc/interface.rst`` sections 4
+and 5).
 
-The hand-off views are built by ``make views`` in ``build/views``. The
-target copies the GDS of the flow's finishing step (``make final``),
+========================  ==============================  ==============================
+Item                      Up to release 1.3               Release 1.4
+========================  ==============================  ==============================
+``ID`` register           0x57440001                      0x57440002
+TAP ``IDCODE``            0x15744001                      0x25744001
+``STATUS`` bit 2          reads 0                         ``COUNT_LIMIT``, 1 while
+                                                          ``FCS_FAILS``, ``PHR_ERRORS``
+                                                          or ``RS_FAILS`` stands at
+                                                          65,535
+========================  ==============================  ==============================
+
+The digest of eco2's ``final.def`` begins with d99296c2 (final-15's with
+96455254). Unless a figure names another source, it comes from the whole
+sign-off run ``weardec_eco2_1`` on eco2, which gave SIGNOFF PASS with 31
+checks, or from the views run ``views_eco2`` built from it. The release run
+``weardec_eco2_release`` (``--release``) gave SIGNOFF PASS with 32 checks,
+among them the check that every figure recorded from ``weardec_eco2_1`` was
+measured again within its tolerance. The frozen check of both runs held the
+ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and
+TopMetal2 of eco2, the supply pins included, equal to those of final-15.
+Final-15's own sign-off run ``weardec_8`` had held its ports, pins, pin
+order, outline, TopMetal1 and TopMetal2 equal to those of eco1-c, the layout
+of release 1.2. Release 1.0's final-12 and release 1.1's final-14 have the
+same outline, pins and supply pins as well. The timing, power, drop and
+clock figures of eco2 equal those of final-15 from ``weardec_8`` and
+``views15`` or differ from them within rounding. The few that differ are
+noted where they are given.
+
+The hand-off views of eco2 are built by ``make eco-views`` in
+``build/eco2/views``, which runs the target of ``make views`` (final-15's
+views in ``build/views``) on the results of the ECO stage (``make
+eco-final``). The target copies the GDS of the flow's finishing step,
 extracts the SPEF, writes the SDC and then the timing models, the abstract
 and the netlists, as given in the following table.
 
@@ -67,18 +93,22 @@ compares the slack of each mode and corner with the report. The run is
 matched to the layout by the digest of ``final.def`` that ``make signoff``
 writes beside the report.
 
-On final-15, ``make views THREADS=6`` was run at commit 8f04c9d against the
-report of ``weardec_8`` (views ``views15``, 14 minutes 37 seconds on 6
-threads). Every view was built from final-15 and read back, the slack of all
-four modes at all three corners lay within 4 ps of the sign-off run's (setup
-0.911 ns and hold 0.079 ns at worst), and the read-back passed the pin checks
-of section 6 and the model comparison of section 2. Each of these failed as
-it must on its bad input, an abstract with ``tdo`` removed, the fully
-obstructed abstract and a model with a scaled setup arc. The abstract has
-eco1-c's pins, and its obstructions follow final-15's own wiring (section
-6). LVS passed in ``weardec_8`` and ``weardec_release15``. The kit's DRC
-deck with its extra rules found no marker on the GDS of final-15 (run
-``weardec_extra_15``, ``runs/release_1_3.rst`` section 3).
+On eco2, ``make eco-views THREADS=6`` was run at commit 18bc942 against the
+report of ``weardec_eco2_1`` (views ``views_eco2``, 15 minutes 2 seconds on 6
+threads). Every view was built from eco2 and read back with 45 checks
+passed and none failed. The slack of all four modes at all three corners lay
+within 4 ps of the sign-off run's (setup 0.911 ns and hold 0.079 ns at
+worst), and the read-back passed the pin checks of section 6 and the model
+comparison of section 2. Each of these failed as it must on its bad input,
+an abstract with ``tdo`` removed, the fully obstructed abstract and a model
+with a scaled setup arc. The abstract has final-15's pins, and its
+obstructions follow eco2's own wiring (section 6). The abstract of
+``views_eco2`` is the same file, byte for byte, as that of ``views15``,
+built from final-15 at commit 8f04c9d. LVS passed in ``weardec_eco2_1`` and
+``weardec_eco2_release``. The kit's DRC deck with its extra rules found no
+marker on the GDS of eco2 in any of its 862 rules (run
+``weardec_eco2_extra``, 31 minutes 26 seconds), as it had found none on
+final-15's (run ``weardec_extra_15``, ``runs/release_1_3.rst`` section 3).
 
 2. Pins
 =======
@@ -87,8 +117,9 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-15's DEF, which the frozen check
-holds equal to eco1-c's, and the LEF holds every pin with its exact shape.
+were read from the PINS section of final-15's DEF, which the frozen checks
+hold equal to eco1-c's and eco2's, and the LEF holds every pin with its
+exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -129,11 +160,12 @@ delay outside the block.
 ``make views`` compares every arc of each corner's Liberty view with flat
 timing of the timing netlist, the corner's SPEF and the functional SDC, at
 the SDC's driving cell and 0.02 pF load (``runs/model_check.rst`` for the
-method, ``views15`` for the figures). The setup, hold, recovery and removal
-arcs of the inputs and the clock-to-output arcs are given per port and clock
-edge. The worst difference of the model from flat timing is given in the
-following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
-period).
+method, ``views_eco2`` for the figures). The setup, hold, recovery and
+removal arcs of the inputs and the clock-to-output arcs are given per port
+and clock edge. The worst difference of the model from flat timing is given
+in the following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
+period). Every figure and arc of the table is the same as in ``views15`` on
+final-15.
 
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
@@ -176,7 +208,7 @@ paths into ``clk`` registers have (``set_multicycle_path`` through the
 registers' clear pins, ``constraints/weardec.sdc``). These paths start and
 end on registers inside the block. Flat timing without the left-out
 exceptions changed no port arc beyond those of the table above at any
-corner (``views15``), so the chip needs no exception of its own for them.
+corner (``views_eco2``), so the chip needs no exception of its own for them.
 They rest on the core reset staying low for at least one ``clk`` cycle once
 its synchronizer has asserted it. The synchronizer ensures this by itself,
 and the chip needs only the reset rules of section 4.
@@ -199,9 +231,9 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of final-15 (``views15``) at a rising input edge
-of zero transition. The last column is the sign-off run's mean arrival at
-the port registers (``weardec_8``), which counts from the SDC's driving
+arcs of the Liberty views of eco2 (``views_eco2``) at a rising input edge of
+zero transition. The last column is the sign-off run's mean arrival at the
+port registers (``weardec_eco2_1``), which counts from the SDC's driving
 cell.
 
 ===============  ======  ==========  ==========  ====================
@@ -210,9 +242,9 @@ Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ``clk``          slow    1.481       1.801       1.833
 ``clk``          typ     0.953       1.175       1.168
 ``clk``          fast    0.652       0.823       0.784
-``s_axil_aclk``  slow    1.725       1.749       1.790
-``s_axil_aclk``  typ     1.080       1.088       1.113
-``s_axil_aclk``  fast    0.728       0.738       0.748
+``s_axil_aclk``  slow    1.725       1.744       1.787
+``s_axil_aclk``  typ     1.077       1.086       1.111
+``s_axil_aclk``  fast    0.726       0.738       0.747
 ``tck``          slow    2.075       2.130       2.158
 ``tck``          typ     1.288       1.316       1.336
 ``tck``          fast    0.838       0.853       0.870
@@ -223,7 +255,12 @@ corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
 falling edge of ``tck``, has arcs of its own, 2.056 to 2.144 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the
 test clock multiplexers, with a mean arrival of 2.152 ns at the slow corner,
-1.376 ns at the typical and 0.936 ns at the fast one (``weardec_8``).
+1.376 ns at the typical and 0.936 ns at the fast one (``weardec_eco2_1``).
+
+The clock tree of eco2 is frozen equal to final-15's, and the ``clk`` and
+``tck`` figures are final-15's to the picosecond. The ``s_axil_aclk``
+figures lie up to 5 ps below those of ``views15`` and ``weardec_8``, and the
+cause was not analysed.
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -247,9 +284,11 @@ Reset               Clock            During reset                               
 ``rst_n``           ``clk``          ``sym_ready``, ``cfg_valid`` and              the frame in progress is lost, registers
                                      ``m_axis_tvalid`` low, other ``cfg_*`` and    keep their values, a running BIST has ended
                                      ``m_axis_*`` outputs 0, pipelines, FIFOs,
-                                     counters, LAST_PHR and the BIST cleared
-``s_axil_aresetn``  ``s_axil_aclk``  AXI4-Lite ready and valid outputs and         registers at their defaults, counters and
-                                     ``s_axil_irq`` low, core events not recorded  LAST_PHR of the core kept, no command made
+                                     counters, ``STATUS`` (``COUNT_LIMIT``
+                                     included), LAST_PHR and the BIST cleared
+``s_axil_aresetn``  ``s_axil_aclk``  AXI4-Lite ready and valid outputs and         registers at their defaults, counters,
+                                     ``s_axil_irq`` low, core events not recorded  ``COUNT_LIMIT`` and LAST_PHR of the core
+                                                                                   kept, no command made
 ``trst_n``          ``tck``          TAP in Test-Logic-Reset with IDCODE,          BIST aborted with ``aborted`` set, results
                                      ``tdo`` low, a running BIST aborted           still readable
 ==================  ===============  ============================================  ============================================
@@ -274,9 +313,9 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of final-15's DEF, which the frozen check holds equal to eco1-c's, are given
-in the following table, with the centre of each pin along the edge and its
-extent across it.
+of final-15's DEF, which the frozen checks hold equal to eco1-c's and eco2's,
+are given in the following table, with the centre of each pin along the
+edge and its extent across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
@@ -297,17 +336,18 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_8``. The idle
+(``runs/ir_report.rst``), from the sign-off run ``weardec_eco2_1``. The idle
 block was simulated at gate level with ``make idle-power`` on the netlist of
-eco1-c, the release 1.2 layout (run ``weardec_eco1_3``), with the three
-clocks running, every reset released, no frame, the BIST idle and every
-other input static, over 20 us after 2 us of settling, and its activity read
-by the same power analysis (``runs/recovery.rst``). That simulation was not
-repeated on final-15, whose netlist adds 54 spare flip-flops on ``clk`` and
-no clock gate. The vectorless figure of the views (``VIEWS=DIR openroad
--exit scripts/idle_power.tcl`` on ``views15``, with ``CORNER`` at its
-default ``typ``) is given beside it. That analysis holds every input low but
-the resets, ``m_axis_tready`` too, which the simulation holds high. It
+``weardec_eco2_1`` with its typical SPEF, with the three clocks running,
+every reset released, no frame, the BIST idle and every other input static,
+over 20 us after 2 us of settling, and its activity was read by the same
+power analysis. The simulation's activity checks passed, and it failed as it
+must with ``s_axil_aresetn`` held low. It replaces the simulation on eco1-c's
+netlist (20.90 mW, ``runs/recovery.rst``), which had neither the spare cells
+nor final-15's clock tree. The vectorless figure of the views (``VIEWS=DIR
+openroad -exit scripts/idle_power.tcl`` on ``views_eco2``, with ``CORNER`` at
+its default ``typ``) is given beside it. That analysis holds every input low
+but the resets, ``m_axis_tready`` too, which the simulation holds high. It
 leaves the output stream's read gate open and the other 26 clock gates
 closed, so on final-14 241 more registers toggled than in the simulation,
 and it is no bound for an idle block with its clock gates open.
@@ -316,23 +356,25 @@ and it is no bound for an idle block with its clock gates open.
 Case                          Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                           (mW)         (mW)                     rail (mA)
 ============================  ==========  ===========  ===========  ==========  ===========
-Workload (final-15)           53.30       7.20         24.31        11.72       44.4
-Idle, simulated (eco1-c)      20.90       5.69         15.21        0.002       17.4
-Idle, vectorless (final-15)   21.87       5.64         16.22        0.002       18.2
+Workload (eco2)               53.30       7.20         24.31        11.72       44.4
+Idle, simulated (eco2)        20.80       5.32         15.47        0.002       17.3
+Idle, vectorless (eco2)       21.87       5.64         16.22        0.002       18.2
 ============================  ==========  ===========  ===========  ==========  ===========
 
-The vectorless idle analysis of ``views15`` gives 14.37 mW at the slow
-corner (``CORNER=slow``) and 26.78 mW at the fast corner (``CORNER=fast``).
-The SRAMs draw only leakage when idle, because their enables are low.
-Neither the workload nor the simulated idle block was analysed at corners
-other than the typical one.
+The workload and vectorless figures are those of final-15 (``weardec_8``,
+``views15``). The vectorless idle analysis of ``views_eco2`` gives 14.37 mW
+at the slow corner (``CORNER=slow``) and 26.78 mW at the fast corner
+(``CORNER=fast``). The SRAMs draw only leakage when idle, because their
+enables are low. Neither the workload nor the simulated idle block was
+analysed at corners other than the typical one.
 
 The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_8``, ``runs/ir_report.rst``). Static drop scales with current,
-and the drops of the block and of the chip add.
+(``weardec_eco2_1``, ``runs/ir_report.rst``). The drops are final-15's to
+the hundredth of a millivolt. Static drop scales with current, and the drops
+of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
@@ -348,8 +390,8 @@ times its workload current (55.5 mA per rail).
 At 1.25 times the workload current every supply layer of the block stays
 within the technology LEF's average DC current limits. The via stacks from
 the Metal1 rails to Metal5 come closest, at 75.8% of the Via1 to Via4 limit
-read per square micron of cut, on VSS (``weardec_8``,
-``runs/ir_report.rst``).
+read per square micron of cut, on VSS (``weardec_eco2_1``,
+``runs/ir_report.rst``), as on final-15.
 
 6. Routing over the block and keep-out
 ======================================
@@ -367,11 +409,13 @@ Metal2 and Metal3 and 2.00 um on TopMetal2. On final-15 five Metal2 pins
 (``s_axil_araddr[2]``, ``s_axil_awprot[1]``, ``s_axil_wstrb[3]``,
 ``scan_in[4]`` and ``scan_in[12]``) have a wire of another net 0.215 to
 0.275 um beside them, inside the opening (``views15``, measured on its GDS).
-That wire is kept in the obstruction as drawn, so the chip's wire must end
-on the pin from outside the block and keep the layer's spacing to it. The
-read-back of ``make views`` checks every pin shape against the obstructions
-and the GDS (``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``)
-and fails on the abstract as the router writes it, with every pin covered.
+The abstract of eco2 (``views_eco2``) has the same obstructions, since it is
+the same file as that of ``views15``. That wire is kept in the obstruction
+as drawn, so the chip's wire must end on the pin from outside the block and
+keep the layer's spacing to it. The read-back of ``make views`` checks every
+pin shape against the obstructions and the GDS (``lef_pin_access``,
+``lef_pin_openings``, ``lef_obstructions``) and fails on the abstract as the
+router writes it, with every pin covered.
 
 The block needs no keep-out outside its outline. Its cells lie inside the
 core, which runs from (15.36, 11.34) to (2270.88, 1512.00) um, and every
@@ -388,9 +432,12 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of final-15, as the flow's global placement
-log lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced
-them through the final netlist (a flush through every chain, which passed on
+without inversion. The chains were stitched on final-15 and are eco2's as
+well, since the ECO changed no cell and no scan connection. In eco2's DEF
+the scan data, scan enable and clock pin of every scan flip-flop lie on the
+same net with the same driver as in final-15's. The chains, as the flow's global placement log
+lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced them
+through final-15's netlist (a flush through every chain, which passed on
 every chain, ``runs/release_1_3.rst`` section 5), are given in the following
 table.
 
@@ -402,9 +449,10 @@ Chains   Ports                                    Flip-flops  Domain in function
 =======  =======================================  ==========  ==================
 
 The chains hold all 7,739 scan flip-flops, among them the 54 spare
-flip-flops. The TAP's own flip-flops are not in a chain. That no chain ends
-on a synchronizer's first stage was checked by ``scripts/check_floorplan.tcl``
-on final-14's placed layout, and its result on final-15, whose chains were
+flip-flops of final-15, one of which holds ``STATUS.COUNT_LIMIT`` in eco2.
+The TAP's own flip-flops are not in a chain. That no chain ends on a
+synchronizer's first stage was checked by ``scripts/check_floorplan.tcl`` on
+final-14's placed layout, and its result on final-15, whose chains were
 stitched anew, is not recorded here. The rules for the test pins are the
 following:
 
@@ -435,7 +483,8 @@ shift least significant bit first, and ``tdo`` changes on the falling edge of
 ======  ===============  ======  ================================================
 Code    Instruction      Bits    Data register
 ======  ===============  ======  ================================================
-0001b   IDCODE           32      0x15744001
+0001b   IDCODE           32      0x15744001 up to release 1.3, 0x25744001 in
+                                 release 1.4
 1000b   BIST_CTRL        16      algorithms, memory mask, go/no-go, start, stop
 1001b   BIST_STATUS      16      requested, running, done, fail, aborted, failed
                                  memories
@@ -467,9 +516,10 @@ input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
 With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-final-15's final netlist with faults in every memory, all 6 of 6 runs
-passed, and every result read through the TAP equalled its prediction
-(``runs/mbist_final.rst``). A core reset or ``trst_n`` ends a running BIST.
+eco2's final netlist with faults in every memory by a bench that expects
+``IDCODE`` 0x25744001. All 6 of 6 runs passed, and every result read through
+the TAP equalled its prediction (``runs/mbist_final.rst``). A core reset or
+``trst_n`` ends a running BIST.
 
 8. Not checked
 ==============
@@ -477,7 +527,7 @@ passed, and every result read through the TAP equalled its prediction
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_8`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_eco2_1`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path
@@ -485,7 +535,10 @@ The following points were not checked, each for the reason given:
   (section 2). The scan and memory BIST modes have no model.
 - Pin access was tried on the abstract of final-15 (views ``views15``), as
   on final-12's before, in a top with no wiring of its own near the block
-  and an example TopMetal2 ring (``runs/pin_access.rst``). All 12 supply
+  and an example TopMetal2 ring (``runs/pin_access.rst``). It was not tried
+  again on eco2, whose pins, outline, supply pins, TopMetal1 and TopMetal2
+  the frozen check holds equal to final-15's and whose abstract is the same
+  file as that of ``views15``, so the trial stands for eco2. All 12 supply
   pins and 219 signal pins were connected without a router violation and
   without a marker of the kit's DRC deck on the merged top, including the
   five pins that keep other wires beside them (section 6). The router's
@@ -502,9 +555,9 @@ The following points were not checked, each for the reason given:
   dynamic or vector-based drop was computed. The chip's ring and pads are
   not part of the block's drop.
 - The idle block was simulated over one window of 20 us in one state (no
-  frame, BIST idle), on eco1-c's netlist only. Its slow and fast figures are
-  vectorless. The vectorless analysis of ``views15`` reported 464 drivers
-  without parasitics in the SPEF, which were not examined.
+  frame, BIST idle). Its slow and fast figures are vectorless. The
+  vectorless analysis of ``views_eco2`` reported 454 drivers without
+  parasitics in the SPEF (464 on ``views15``), which were not examined.
 - The two cycles of the core reset's clear-to-output paths rest on
   ``scripts/reset_paths.py``, which checks the netlist facts behind them, and
   on the argument in ``runs/release_1_3.rst`` section 2. Sign-off does not

@@ -3,21 +3,25 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout final-15 of release 1.3,
-which lays the block out again with release 1.2's function and 669 spare
-cells (``runs/release_1_3.rst``). Its floorplan, macro places and grid are
-release 1.2's, which the sign-off's frozen check holds for TopMetal1 and
-TopMetal2. The grid has 3.2 um TopMetal1 straps, so the via stack from each
-rail holds eight cuts on every via layer, and its supply pins alternate
-along the north and south edges and reach the die edge, as on final-12 of
-release 1.0. The run was the whole sign-off run ``weardec_8`` (``signoff
-run signoff/weardec.toml --record``). It gave SIGNOFF PASS with 31 checks,
-among them power (5 of 5 items) and ir (2 of 2). Every table and picture
-below was written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
-LAYOUT=final-15``, which runs ``scripts/ir_map.py`` and
-``scripts/ir_report.py``. The tables are generated into
-``runs/ir_report_tables.rst`` and included here, and the run that made them
-is the following.
+``power`` and ``ir`` checks on the release layout eco2 of release 1.4. Eco2
+is a metal-only ECO on final-15, the layout of release 1.3, which lays the
+block out again with release 1.2's function and 669 spare cells
+(``runs/release_1_3.rst``). Eco2 connects 11 of the spare cells to add
+``STATUS.COUNT_LIMIT`` and the new identifiers and reroutes 36 nets, with no
+cell added, removed, moved or resized (``runs/eco_2.rst``). Its floorplan,
+macro places and grid are release 1.2's, which the sign-off's frozen check
+holds for TopMetal1 and TopMetal2, and its base layers and clock tree, also
+frozen, are final-15's. The grid has 3.2 um TopMetal1 straps, so the via
+stack from each rail holds eight cuts on every via layer, and its supply
+pins alternate along the north and south edges and reach the die edge, as on
+final-12 of release 1.0. The run was the whole sign-off run ``weardec_eco2_1``
+(``signoff run signoff/weardec_eco2.toml --record``) at commit 18bc942. It
+gave SIGNOFF PASS with 31 checks, among them power (5 of 5 items) and ir (2
+of 2). Every table and picture below was written from that run folder by
+``make ir-report SIGNOFF_DIR=DIR LAYOUT=eco2``, which runs
+``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
+into ``runs/ir_report_tables.rst`` and included here, and the run that made
+them is the following.
 
 .. include:: ir_report_tables.rst
    :start-after: .. begin run
@@ -27,32 +31,36 @@ is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of final-15 carries 75.8% of that limit (section 5).
+busiest stack of eco2 carries 75.8% of that limit, as on final-15 (section
+5).
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
 sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``),
 final-14 (release 1.1, run ``weardec_7``), eco1-c (release 1.2, run
-``weardec_eco1_3``) and final-15 (release 1.3, run ``weardec_8``) are given
-in the following table.
+``weardec_eco1_3``), final-15 (release 1.3, run ``weardec_8``) and eco2
+(release 1.4, run ``weardec_eco2_1``) are given in the following table.
 
-====================================  =================  =================  =================  =================  =================
-Figure                                final-11           final-12           final-14           eco1-c             final-15
-====================================  =================  =================  =================  =================  =================
-Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW           53.30 mW
-Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW            7.20 mW
-ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)   14.53 mW (27.3%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV     4.50 / 4.23 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%    0.469% / 0.441%
-Cuts per via layer in a rail stack    5                  8                  8                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%      70.0% / 75.8%
-``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass
-====================================  =================  =================  =================  =================  =================
+====================================  =================  =================  =================  =================  =================  =================
+Figure                                final-11           final-12           final-14           eco1-c             final-15           eco2
+====================================  =================  =================  =================  =================  =================  =================
+Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW           53.30 mW           53.30 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW            7.20 mW            7.20 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)   14.53 mW (27.3%)   14.53 mW (27.3%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV     4.50 / 4.23 mV     4.50 / 4.23 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%    0.469% / 0.441%    0.469% / 0.441%
+Cuts per via layer in a rail stack    5                  8                  8                  8                  8                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%      70.0% / 75.8%      70.0% / 75.8%
+``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass               pass
+====================================  =================  =================  =================  =================  =================  =================
 
 Final-15 draws 0.46 mW less than eco1-c, most of it on the clock network,
 whose tree is built anew. Its 669 spare cells draw 0.27 mW, all of it in
 the clock pins of the 54 spare flip-flops (``power/instances.tsv`` of
 ``weardec_8``). The busiest rail stacks moved with the new placement and
-carry more current than final-14's.
+carry more current than final-14's. Eco2 draws 1.3 uW more than final-15,
+and every other figure of the table is final-15's. Its spare cells, the 11
+connected ones included, still draw 0.27 mW (``power/instances.tsv`` of
+``weardec_eco2_1``).
 
 1. Workload
 ===========
@@ -133,7 +141,8 @@ cells and 0.27 mW to the changes of repair, and the other groups are within
 7.20 mW, 0.69 mW less than final-14's, with 54 spare flip-flops among its
 sinks. Its rest of the logic holds 41,192 instances against 40,376 on
 final-14, with the 669 spare cells and the buffers that placement repair now
-keeps.
+keeps. Eco2 has final-15's instances in every group, because the ECO added
+and removed no cell, and its groups are final-15's within 0.01 mW.
 
 The sign-off run's own groups are given in the following table.
 
@@ -149,7 +158,8 @@ TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
 the following table (from the PINS section of final-15's DEF, which the frozen
-check holds equal to eco1-c's and final-14's). Every pin is 30 um wide.
+checks hold equal to eco1-c's, final-14's and eco2's). Every pin is 30 um
+wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -201,18 +211,21 @@ The worst VDD drop lies at (1974.0, 1043.6) um, east of the easternmost VDD
 pins (x 1714.56 um) and above mid height. That is the region far from every
 VDD pin, because current enters only at the north and south edges. The ACS
 array sits there, and its cells draw a quarter of the power, so the mean
-drop over the array (3.51 mV) is about a millivolt above the die's mean
-(2.53 mV). The worst VSS drop lies, as on final-11, final-12 and final-14,
-in the lowest row of channel N east of SV3, directly above FB0's 10 um back
-keep-out (y 896.2 um), where it shows as a narrow strip on the map. The
+drop over the array (3.52 mV) is about a millivolt above the die's mean
+(2.53 mV). The worst VSS drop lies, as on final-11, final-12, final-14 and
+final-15, in the lowest row of channel N east of SV3, directly above FB0's
+10 um back keep-out (y 896.2 um), where it shows as a narrow strip on the
+map. The
 strip's cause was not analysed further. Sign-off names a register of that
 row as the worst pin.
 
-On final-15 the worst drop is 4.50 mV on VDD and 4.23 mV on VSS, or
-5.62 mV (0.469%) and 5.29 mV (0.441%) at 1.25 times the power, well under
-the 24 mV limit. On final-14, against final-12, VDD's worst drop fell by
-0.9% and VSS's rose by 3.5% in the strip, with 4.4% less power in all. The
-rise in the strip was not analysed further.
+On eco2 the worst drop is 4.50 mV on VDD and 4.23 mV on VSS, or 5.62 mV
+(0.469%) and 5.29 mV (0.441%) at 1.25 times the power, well under the 24 mV
+limit. These are final-15's figures at the same pins. Only the mean drop
+over the ACS array on VDD moved, to 3.52 mV from 3.51 mV. On final-14,
+against final-12, VDD's worst drop fell by 0.9% and VSS's rose by 3.5% in
+the strip, with 4.4% less power in all. The rise in the strip was not
+analysed further.
 
 5. Current density
 ==================
@@ -257,16 +270,17 @@ cut), against five on final-11. The busiest VSS stack, at (1389.8, 1062.2)
 um, carries 0.0701 mA, which is 75.8% of the Via1 to Via4 limit at 1.25
 times the current when the limit is read per square micron of cut, and 2.7%
 when read per cut. The busiest VDD stack, at (1805.6, 1058.4) um, carries
-0.0647 mA (70.0%). On final-14 the busiest stacks carried 54.8% (VDD) and
-58.6% (VSS). The unmatched Metal1 segments carry less current than the
-worst matched one and are within the limit even at the narrowest width.
+0.0647 mA (70.0%). Both stacks and their currents are final-15's. On
+final-14 the busiest stacks carried 54.8% (VDD) and 58.6% (VSS). The
+unmatched Metal1 segments carry less current than the worst matched one and
+are within the limit even at the narrowest width.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On final-15 all three failed as they must:
+with its own message. On eco2 all three failed as they must:
 
 .. code-block:: text
 
@@ -300,4 +314,4 @@ with its own message. On final-15 all three failed as they must:
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-14, eco1-c or final-15.
+  not counted again on final-14, eco1-c, final-15 or eco2.
