@@ -46,7 +46,7 @@ include $(ROOT)/tools/flow.mk
 # final-15's nets, and the ECO stage makes it in the metal layers alone.
 ECO_PATCH     = $(ROOT)/eco/release_1_4.patch
 ECO_MAP       = $(ROOT)/eco/release_1_4.map
-ECO_TREES     = rtl model tb tests scripts
+ECO_TREES     = rtl model tb tests scripts constraints
 ECO_LIBS      = $(CELL_LIB) $(SRAM_LIB)
 ECO_HOLDS     = --hold scan_en=0 --hold test_mode=0
 STAMP_eco_src = $(ECO_PATCH) $(shell find $(addprefix $(ROOT)/,$(ECO_TREES)) -type f | sort)
@@ -173,7 +173,8 @@ check-eco-mbist: $(ECO)/final.done
 	$(ECO_RUN) bash $(ECO_SRC)/scripts/mbist_netlist.sh $(ECO_RESULTS)/6_final.v
 
 check-eco-bad-inputs: $(ECO)/final.done
-	CELL_LEF="$(CELL_LEF)" $(ECO_RUN) bash $(ECO_SRC)/tests/checks/bad_inputs.sh $(ECO_RESULTS)/6_final.v \
+	CELL_LEF="$(CELL_LEF)" SPARE_SITES=$(RESULTS)/spare_sites.txt $(ECO_RUN) \
+	    bash $(ECO_SRC)/tests/checks/bad_inputs.sh $(ECO_RESULTS)/6_final.v \
 	    $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
 
 # Sign-off of the ECO layout, then the project's own checks on it
