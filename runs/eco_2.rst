@@ -408,3 +408,18 @@ patched model tests, bench, nine faults and unit bench as its fourth step.
   dynamic drop was computed.
 - Noise on the rerouted nets was not analysed, and sign-off has no such
   check.
+- The mask comparison compares the instances of the top cell by master and
+  transformation and every layer by XOR. Texts are compared by string and
+  position only, and via and wiring cells may move. The spare check takes a
+  spare as used when any pin leaves its cluster's ties, so an unused spare
+  input moved onto a logic net is reported as a used spare that drives
+  nothing, and it does not check that a spare flip-flop's clock stays on
+  the same leaf.
+- The bench's read of ``STATUS`` after traffic waits 32 cycles for the last
+  count to land, since the specification gives no latency from event to
+  counter. The register unit bench's reset test depends on the tests before
+  it, so the new test runs after it. ``tests/unit/top/run.sh`` fails its
+  read check in the same way on release 1.3's RTL (conflicting constant
+  drivers in ``u_output.u_stream`` and ``u_input.u_fifo``), which was not
+  investigated. The top bench prints times in ps under the label ns in its
+  mismatch lines.
