@@ -101,11 +101,10 @@ following table.
 =======  ===============  ======  =====================  ==============================================
 Offset   Name             Access  Reset                  Fields
 =======  ===============  ======  =====================  ==============================================
-0x00     ``ID``           RO      0x57440001 up to 1.3,  block identifier and version
-                                  0x57440002 in 1.4
+0x00     ``ID``           RO      by release (below)     block identifier and version
 0x04     ``CTRL``         RW      0x00001000             15:8 THRESHOLD, 0 DROP_FAILED
 0x08     ``STATUS``       RO      0                      0 busy (a frame in the decoder), 1 BIST
-                                                         requested or running, 2 COUNT_LIMIT (1.4)
+                                                         requested or running, 2 COUNT_LIMIT (from 1.4)
 0x0C     ``IRQ_STATUS``   RW1C    0                      0 FRAME_DONE, 1 FCS_FAIL, 2 PHR_ERROR,
                                                          3 RS_FAIL
 0x10     ``IRQ_ENABLE``   RW      0                      same bits as IRQ_STATUS
@@ -116,6 +115,21 @@ Offset   Name             Access  Reset                  Fields
 0x24     ``LAST_PHR``     RO      0                      16 error, 12:3 length, 2 code, 1:0 rate
 0x28     ``COUNT_CLEAR``  WO      -                      writing 1 to bit 0 clears the four counters
 =======  ===============  ======  =====================  ==============================================
+
+The values of ``ID`` and of the TAP's ``IDCODE`` in each release are given
+in the following table.
+
+=======  ==========  ==========
+Release  ``ID``      ``IDCODE``
+=======  ==========  ==========
+1.0      0x57440001  0x15744001
+1.0.1    0x57440001  0x15744001
+1.1      0x57440001  0x15744001
+1.2      0x57440001  0x15744001
+1.3      0x57440001  0x15744001
+1.4      0x57440002  0x25744001
+1.5      0x57440003  0x35744001
+=======  ==========  ==========
 
 The counters and ``LAST_PHR`` live in the core. They are cleared by a core
 reset, and the counters also by ``COUNT_CLEAR``, but not by an AXI4-Lite
@@ -168,8 +182,7 @@ IDCODE.
 ======  ===============  ======  ================================================
 Code    Instruction      Bits    Data register
 ======  ===============  ======  ================================================
-0001b   IDCODE           32      0x15744001 up to release 1.3, 0x25744001 in
-                                 release 1.4 (version field 31:28 is 2)
+0001b   IDCODE           32      by release (section 4), version in 31:28
 1000b   BIST_CTRL        16      BIST controls, read and write
 1001b   BIST_STATUS      16      BIST status, read only
 1010b   BIST_SELECT      4       memory index for BIST_RESULT, read and write

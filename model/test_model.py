@@ -520,6 +520,24 @@ class FrameTest(unittest.TestCase):
             result.rs_fails = events
             self.assertEqual(result.counters(), [frames, errors, errors, errors], events)
 
+    def test_count_limit(self):
+        result = weardec_model.Result()
+        result.frames_done = 65535
+        self.assertEqual(result.count_limit(), 0)
+        for name in ('fcs_fails', 'phr_errors', 'rs_fails'):
+            result = weardec_model.Result()
+            setattr(result, name, 65534)
+            self.assertEqual(result.count_limit(), 0, name)
+            setattr(result, name, 65535)
+            self.assertEqual(result.count_limit(), 1, name)
+            setattr(result, name, 70000)
+            self.assertEqual(result.count_limit(), 1, name)
+
+    def test_identifiers(self):
+        self.assertEqual(weardec_model.BLOCK_ID, 0x57440003)
+        self.assertEqual(weardec_model.IDCODE >> 28, 3)
+        self.assertEqual(weardec_model.IDCODE & 0x0FFFFFFF, 0x5744001)
+
     def test_phr_errors_stop_at_limit(self):
         rng = Rng(54)
         error = packet(2, 1, [], phr_length=1, phr_flips=(4, 5))

@@ -11,6 +11,9 @@ import viterbi
 COUNTER_MAX = 0xFFFF
 MAX_ERASURES = 8
 
+BLOCK_ID = 0x57440003
+IDCODE = 0x35744001
+
 
 class Beat:
     def __init__(self, start, soft0, soft1):
@@ -68,6 +71,10 @@ class Result:
         wraps and the error counters stop at 65,535."""
         errors = [self.fcs_fails, self.phr_errors, self.rs_fails]
         return [self.frames_done % (COUNTER_MAX + 1)] + [min(count, COUNTER_MAX) for count in errors]
+
+    def count_limit(self):
+        """STATUS.COUNT_LIMIT: an error counter stands at 65,535."""
+        return int(any(count >= COUNTER_MAX for count in self.counters()[1:]))
 
 
 # -----------------------------------------------------------------------------

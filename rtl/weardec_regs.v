@@ -50,7 +50,7 @@ module weardec_regs (
     wire [15:0] phr_errors;
     wire [15:0] rs_fails;
     wire [16:0] last_phr;
-    wire [1:0]  status;
+    wire [2:0]  status;
     wire        clear_toggle;
     wire        ack_toggle;
 

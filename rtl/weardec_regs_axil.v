@@ -28,7 +28,7 @@ module weardec_regs_axil (
     input  wire [15:0] phr_errors,
     input  wire [15:0] rs_fails,
     input  wire [16:0] last_phr,
-    input  wire [1:0]  status,
+    input  wire [2:0]  status,
     output reg  [7:0]  cfg_threshold,
     output reg         cfg_drop_failed,
     output reg         clear_toggle,
@@ -48,7 +48,7 @@ module weardec_regs_axil (
     localparam [5:0] ADDR_LAST_PHR    = 6'h09;
     localparam [5:0] ADDR_COUNT_CLEAR = 6'h0A;
 
-    localparam [31:0] BLOCK_ID        = 32'h57440001;
+    localparam [31:0] BLOCK_ID        = 32'h57440003;
 
     // Byte lanes and address bits that no register uses
     wire unused_inputs = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_wstrb[3:2], s_axil_wdata[31:16], s_axil_wdata[7:4]};
@@ -162,7 +162,7 @@ module weardec_regs_axil (
         case (s_axil_araddr[7:2])
             ADDR_ID:         read_value = BLOCK_ID;
             ADDR_CTRL:       read_value = {16'd0, cfg_threshold, 7'd0, cfg_drop_failed};
-            ADDR_STATUS:     read_value = {30'd0, status};
+            ADDR_STATUS:     read_value = {29'd0, status};
             ADDR_IRQ_STATUS: read_value = {28'd0, irq_status};
             ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
             ADDR_FRAMES:     read_value = {16'd0, frames};

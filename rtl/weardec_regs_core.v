@@ -24,7 +24,7 @@ module weardec_regs_core (
     output reg  [15:0] phr_errors,
     output reg  [15:0] rs_fails,
     output reg  [16:0] last_phr,
-    output reg  [1:0]  status
+    output reg  [2:0]  status
 );
 
     // Toggle detector history. It follows the toggle on every edge and has
@@ -89,15 +89,19 @@ module weardec_regs_core (
     end
 
     // LAST_PHR and STATUS
+    // COUNT_LIMIT follows the error counters one cycle late, so it falls
+    // on the edge after the one that clears them.
+    wire count_limit = &fcs_fails | &phr_errors | &rs_fails;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_phr <= 17'd0;
-            status <= 2'd0;
+            status <= 3'd0;
         end else begin
             if (cfg_valid) begin
                 last_phr <= {cfg_error, 3'd0, cfg_length, cfg_code, cfg_rate};
             end
-            status <= {bist_busy, core_busy};
+            status <= {count_limit, bist_busy, core_busy};
         end
     end
 

@@ -46,7 +46,7 @@ module weardec_tap (
     localparam [3:0] BIST_SELECT = 4'b1010;
     localparam [3:0] BIST_RESULT = 4'b1011;
 
-    localparam [31:0] IDCODE_VALUE = 32'h15744001;
+    localparam [31:0] IDCODE_VALUE = 32'h35744001;
 
     reg  [3:0]  state;
     reg  [3:0]  state_next;

@@ -182,7 +182,8 @@ reason = "scan_out carries the last flip-flop of each chain, which only the test
 # Faults
 # -----------------------------------------------------------------------------
 
-# The error counters stop at 65,535. Each fault undoes part of that.
+# The error counters stop at 65,535 (release 1.2). Each of these faults
+# undoes part of that.
 [[fault]]
 patch = "tests/faults/counters_wrap_phr.patch"
 fails = "bench"
@@ -198,3 +199,43 @@ name = "clear_at_limit"
 patch = "tests/faults/counters_clear.patch"
 command = "bash tests/unit/regs/run.sh build/ci/fault_clear"
 says = "expected 0x00000000"
+
+# STATUS.COUNT_LIMIT (release 1.4) and the identifiers of release 1.5, each
+# undone in part. A bit stuck at 0 and the old identifiers fail the bench,
+# whose saturation run takes PHR_ERRORS to 65,535 through the ports. FRAMES
+# at 65,535 and RS_FAILS alone at the limit are reached only by the register
+# block's unit bench, since 65,536 frames through the ports take too long.
+# A bit that holds through COUNT_CLEAR is left to the same bench, which
+# clears each error counter at the limit.
+[[fault]]
+name = "count_limit_stuck"
+patch = "tests/faults/count_limit_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name = "count_limit_frames"
+patch = "tests/faults/count_limit_frames.patch"
+command = "bash tests/unit/regs/run.sh build/ci/fault_frames"
+says = "STATUS.COUNT_LIMIT 1, expected 0 one clk cycle after FRAMES 65535"
+
+[[fault]]
+name = "count_limit_no_rs"
+patch = "tests/faults/count_limit_no_rs.patch"
+command = "bash tests/unit/regs/run.sh build/ci/fault_no_rs"
+says = "STATUS.COUNT_LIMIT 0, expected 1 one clk cycle after FRAMES 0 FCS_FAILS 65534 PHR_ERRORS 65534 RS_FAILS 65535"
+
+[[fault]]
+name = "count_limit_sticky"
+patch = "tests/faults/count_limit_sticky.patch"
+command = "bash tests/unit/regs/run.sh build/ci/fault_sticky"
+says = "STATUS.COUNT_LIMIT 1, expected 0 one clk cycle after FRAMES 0 FCS_FAILS 0"
+
+[[fault]]
+name = "block_id_old"
+patch = "tests/faults/block_id_old.patch"
+fails = "bench"
+
+[[fault]]
+name = "idcode_old"
+patch = "tests/faults/idcode_old.patch"
+fails = "bench"

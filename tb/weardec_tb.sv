@@ -22,8 +22,11 @@ localparam logic [7:0] REG_RS_FAILS    = 8'h20;
 localparam logic [7:0] REG_LAST_PHR    = 8'h24;
 localparam logic [7:0] REG_COUNT_CLEAR = 8'h28;
 
-localparam logic [31:0] ID_VALUE   = 32'h5744_0001;
+localparam logic [31:0] ID_VALUE   = 32'h5744_0003;
 localparam logic [31:0] CTRL_RESET = 32'h0000_1000;
+
+// STATUS bit of the error counter limit
+localparam int STATUS_COUNT_LIMIT = 2;
 
 // interrupt bits
 localparam int IRQ_FRAME_DONE = 0;
@@ -39,7 +42,7 @@ localparam logic [3:0] IR_BIST_SELECT = 4'b1010;
 localparam logic [3:0] IR_BIST_RESULT = 4'b1011;
 localparam logic [3:0] IR_BYPASS      = 4'b1111;
 
-localparam logic [31:0] IDCODE_VALUE = 32'h1574_4001;
+localparam logic [31:0] IDCODE_VALUE = 32'h3574_4001;
 
 // BIST_STATUS fields
 localparam int BIST_REQUESTED = 0;
@@ -175,7 +178,7 @@ string case_name = "";
 
 task automatic fail(input string message);
     errors++;
-    $display("MISMATCH %0t ns [%s/%s] %s", $time, test_name, case_name, message);
+    $display("MISMATCH %0.3f ns [%s/%s] %s", $realtime, test_name, case_name, message);
     $error("%s", message);
 endtask
 
@@ -1100,6 +1103,10 @@ endfunction
 
 localparam int DRAIN_CYCLES = 20000;
 
+// COUNT_LIMIT is 1 only while an error counter stands at 65,535, which only
+// run saturation reaches.
+bit count_limit_expected = 1'b0;
+
 task automatic set_ctrl(input int threshold, input int drop);
     axil_write(REG_CTRL, {16'h0, 8'(threshold), 7'h0, 1'(drop)}, 4'hF);
 endtask
@@ -1159,6 +1166,12 @@ task automatic drain_traffic(input int limit_cycles);
     end
     wait_clk(32);
     source_run = 1'b0;
+
+    // COUNT_LIMIT once the last count has landed
+    axil_read(REG_STATUS, status);
+    if (status[STATUS_COUNT_LIMIT] !== count_limit_expected) begin
+        fail($sformatf("STATUS %h after traffic, COUNT_LIMIT must read %b", status, count_limit_expected));
+    end
 endtask
 
 task automatic check_counters(input int frames, input int fcs_fails, input int phr_errors, input int rs_fails,
@@ -1417,6 +1430,9 @@ task automatic run_backpressure();
     end
     axil_read(REG_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("STATUS %h with the stream held, busy must be set", status));
+    if (status[STATUS_COUNT_LIMIT] !== count_limit_expected) begin
+        fail($sformatf("STATUS %h with the stream held, COUNT_LIMIT must read %b", status, count_limit_expected));
+    end
     $display("stream held: input stalled at beat %0d of %0d", source_position, beat_count);
     sink_hold = 1'b0;
     wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
@@ -1477,6 +1493,10 @@ task automatic wait_stalled(input int frame);
     axil_read(REG_STATUS, status);
     if (status[0] !== 1'b1) begin
         fail($sformatf("STATUS %h while a frame waits on the stream, busy must be set", status));
+    end
+    if (status[STATUS_COUNT_LIMIT] !== count_limit_expected) begin
+        fail($sformatf("STATUS %h while a frame waits on the stream, COUNT_LIMIT must read %b",
+                       status, count_limit_expected));
     end
 endtask
 
@@ -1938,6 +1958,9 @@ task automatic busy_probe(input int packet, input int shift, input int read_at, 
                 while (clk_edges < start_edge + read_at) @(negedge clk);
                 axil_read(REG_STATUS, data);
                 read_edge = axil_read_clk_edge;
+                if (data[STATUS_COUNT_LIMIT] !== count_limit_expected) begin
+                    fail($sformatf("STATUS %h before a frame streams, COUNT_LIMIT must read %b", data, count_limit_expected));
+                end
             end
         end
     join
@@ -2045,8 +2068,11 @@ endtask
 
 // PHR_ERRORS read while a burst runs. A read never falls below the one
 // before it and never exceeds the PHRs taken so far, counted from base.
+// STATUS is read after each count. COUNT_LIMIT must be 1 once the count
+// read 65,535, and 0 while fewer than 65,535 PHR errors were sent.
 task automatic poll_error_count(input longint base_taken, input int start_value, output int reads);
     logic [31:0] data;
+    logic [31:0] status;
     longint      previous;
     longint      taken;
     previous = start_value;
@@ -2060,6 +2086,15 @@ task automatic poll_error_count(input longint base_taken, input int start_value,
         end
         previous = data;
         reads++;
+
+        axil_read(REG_STATUS, status);
+        taken = longint'(start_value) + phr_taken - base_taken;
+        if (previous == COUNTER_MAX && status[STATUS_COUNT_LIMIT] !== 1'b1) begin
+            fail($sformatf("STATUS %h after PHR_ERRORS read %0d, COUNT_LIMIT must be set", status, previous));
+        end
+        if (taken < COUNTER_MAX && status[STATUS_COUNT_LIMIT] !== 1'b0) begin
+            fail($sformatf("STATUS %h with %0d PHR errors sent, COUNT_LIMIT must be clear", status, taken));
+        end
         wait_aclk(50 + random_below(200));
     end
 endtask
@@ -2192,7 +2227,11 @@ task automatic run_counters();
 endtask
 
 // PHR_ERRORS driven to 65,535 through the ports, then held by further
-// events and by a frame, and cleared by COUNT_CLEAR.
+// events and by a frame, and cleared by COUNT_CLEAR. STATUS.COUNT_LIMIT
+// follows the count, and a core reset at the end clears the counters and
+// STATUS.
+localparam logic [31:0] STATUS_AT_LIMIT = 32'(1 << STATUS_COUNT_LIMIT);
+
 task automatic run_saturation();
     real    cycles;
     longint start_edge;
@@ -2206,12 +2245,16 @@ task automatic run_saturation();
 
     error_burst_polled(COUNTER_MAX - 1, 0, cycles);
     check_counters(0, 0, COUNTER_MAX - 1, 0, "one below the limit");
+    axil_expect(REG_STATUS, 32'h0, "COUNT_LIMIT one below the limit");
+    count_limit_expected = 1'b1;
     error_burst_polled(1, COUNTER_MAX - 1, cycles);
     check_counters(0, 0, COUNTER_MAX, 0, "at the limit");
+    axil_expect(REG_STATUS, STATUS_AT_LIMIT, "COUNT_LIMIT at the limit");
 
     // further errors and a good frame
     error_burst_polled(3, COUNTER_MAX, cycles);
     check_counters(0, 0, COUNTER_MAX, 0, "three PHR errors past the limit");
+    axil_expect(REG_STATUS, STATUS_AT_LIMIT, "COUNT_LIMIT three PHR errors past the limit");
     load_case("short");
     frame_packet = first_frame_packet();
     if (frame_packet < 0) begin
@@ -2224,13 +2267,29 @@ task automatic run_saturation();
     check_counters(1, fcs_fails, COUNTER_MAX, 0, "a frame with PHR_ERRORS at the limit");
     axil_expect(REG_IRQ_STATUS, 32'(1 << IRQ_PHR_ERROR) | 32'(1 << IRQ_FRAME_DONE) | 32'(fcs_fails << IRQ_FCS_FAIL),
                 "at the limit");
+    axil_expect(REG_STATUS, STATUS_AT_LIMIT, "COUNT_LIMIT after a frame at the limit");
 
     // COUNT_CLEAR from the limit, and counting again
     count_clear();
+    count_limit_expected = 1'b0;
     check_counters(0, 0, 0, 0, "COUNT_CLEAR at the limit");
+    axil_expect(REG_STATUS, 32'h0, "COUNT_LIMIT after COUNT_CLEAR at the limit");
     find_error_packet();
     error_burst_polled(1, 0, cycles);
     check_counters(0, 0, 1, 0, "one PHR error after the clear");
+    axil_expect(REG_STATUS, 32'h0, "COUNT_LIMIT one PHR error after the clear");
+
+    // core reset, which clears the counters and STATUS
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    wait_clk(RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_clk(RESET_LAG + 1);
+    core_reset_window = 1'b0;
+    cfg_held = '0;
+    check_counters(0, 0, 0, 0, "core reset after the limit");
+    axil_expect(REG_STATUS, 32'h0, "COUNT_LIMIT after a core reset");
     $display("FIGURE saturation_cycles %0d", clk_edges - start_edge);
 endtask
 
@@ -2577,6 +2636,10 @@ task automatic run_mbist();
         axil_read(REG_STATUS, data);
         if (data[1:0] !== 2'b11) begin
             fail($sformatf("STATUS %h while a frame is held and a BIST is requested, busy and BIST must be set", data));
+        end
+        if (data[STATUS_COUNT_LIMIT] !== count_limit_expected) begin
+            fail($sformatf("STATUS %h while a frame is held and a BIST is requested, COUNT_LIMIT must read %b",
+                           data, count_limit_expected));
         end
 
         // STOP of a requested BIST, then START again

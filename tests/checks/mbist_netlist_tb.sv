@@ -518,7 +518,7 @@ module mbist_netlist_tb;
         tap_steps(1'b1, 5);
         tap_steps(1'b0, 1);
         tap_dr(82'd0, 32, idcode);
-        if (idcode[31:0] !== 32'h1574_4001) begin
+        if (idcode[31:0] !== 32'h3574_4001) begin
             error($sformatf("IDCODE 0x%08h", idcode[31:0]));
         end
 

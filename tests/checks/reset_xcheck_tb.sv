@@ -324,7 +324,7 @@ module reset_xcheck_tb;
     task automatic axil_traffic();
         logic [31:0] data;
         axil_read(8'h00, data);
-        if (data !== 32'h5744_0001) begin
+        if (data !== 32'h5744_0003) begin
             error($sformatf("ID read 0x%08h", data));
         end
         axil_write(8'h10, 32'h0000_000F);
@@ -368,7 +368,7 @@ module reset_xcheck_tb;
         end
         tap_step(1'b1, 1'b0, bit_out);
         tap_step(1'b0, 1'b0, bit_out);
-        if (idcode !== 32'h1574_4001) begin
+        if (idcode !== 32'h3574_4001) begin
             error($sformatf("IDCODE read 0x%08h", idcode));
         end
     endtask

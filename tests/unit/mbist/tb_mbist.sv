@@ -535,7 +535,7 @@ module tb_mbist;
 
     task automatic fail(input string message);
         errors++;
-        $display("ERROR %0t ns: %s", $time, message);
+        $display("ERROR %0.3f ns: %s", $realtime, message);
     endtask
 
     task automatic expect_equal(input string what, input logic [81:0] seen, input logic [81:0] wanted);
@@ -834,7 +834,7 @@ module tb_mbist;
     localparam logic [3:0] BIST_SELECT = 4'b1010;
     localparam logic [3:0] BIST_RESULT = 4'b1011;
     localparam logic [3:0] BYPASS      = 4'b1111;
-    localparam logic [31:0] IDCODE_VALUE = 32'h15744001;
+    localparam logic [31:0] IDCODE_VALUE = 32'h35744001;
 
     logic [3:0] current_ir = IDCODE;
 

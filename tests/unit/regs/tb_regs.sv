@@ -149,6 +149,9 @@ module tb_regs;
     localparam [7:0] LAST_PHR    = 8'h24;
     localparam [7:0] COUNT_CLEAR = 8'h28;
 
+    localparam [31:0] BLOCK_ID     = 32'h57440003;
+    localparam [31:0] STATUS_LIMIT = 32'h4;
+
     int errors = 0;
 
     task automatic fail(input string message);
@@ -325,11 +328,40 @@ module tb_regs;
     endtask
 
     // ------------------------------------------------------------------------
+    // COUNT_LIMIT monitor
+    // ------------------------------------------------------------------------
+    // STATUS bit 2 must equal, at every falling edge of clk, the limit of the
+    // error counters seen at the falling edge before, and 0 in a core reset.
+    // Only the first edge of each stretch of mismatches is reported.
+    wire [2:0]  core_status = dut.status;
+    reg  [15:0] limit_counts [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+    reg         limit_before = 1'b0;
+    reg         limit_last = 1'b0;
+    reg         limit_wrong = 1'b0;
+    int         limit_rises = 0;
+    int         limit_falls = 0;
+
+    always @(negedge clk) begin
+        logic expected;
+        expected = rst_n ? limit_before : 1'b0;
+        if (core_status[2] !== expected && !limit_wrong) begin
+            fail($sformatf("STATUS.COUNT_LIMIT %b, expected %b one clk cycle after FRAMES %0d FCS_FAILS %0d PHR_ERRORS %0d RS_FAILS %0d",
+                           core_status[2], expected, limit_counts[0], limit_counts[1], limit_counts[2], limit_counts[3]));
+        end
+        limit_wrong = core_status[2] !== expected;
+        if (core_status[2] === 1'b1 && !limit_last) limit_rises++;
+        if (core_status[2] === 1'b0 && limit_last) limit_falls++;
+        limit_last = core_status[2];
+        limit_counts = '{dut.frames, dut.fcs_fails, dut.phr_errors, dut.rs_fails};
+        limit_before = &dut.fcs_fails | &dut.phr_errors | &dut.rs_fails;
+    end
+
+    // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
     task automatic test_reset_values;
         $display("test reset_values");
-        check_read(ID, 32'h57440001);
+        check_read(ID, BLOCK_ID);
         check_read(CTRL, 32'h00001000);
         check_read(STATUS, 0);
         check_read(IRQ_STATUS, 0);
@@ -378,7 +410,7 @@ module tb_regs;
         axi_write(8'h2C, 32'hFFFFFFFF, 4'hF);
         axi_write(8'h40, 32'hFFFFFFFF, 4'hF);
         axi_write(8'hFC, 32'hFFFFFFFF, 4'hF);
-        check_read(ID, 32'h57440001);
+        check_read(ID, BLOCK_ID);
         check_read(CTRL, 32'h00002200);
         check_read(STATUS, 0);
         check_read(IRQ_STATUS, 0);
@@ -582,7 +614,7 @@ module tb_regs;
         arvalid = 1'b1;
         araddr = CTRL;
         aclk_cycles(10);
-        if (!rvalid || rdata !== 32'h57440001) fail("rvalid or rdata not held while rready low");
+        if (!rvalid || rdata !== BLOCK_ID) fail("rvalid or rdata not held while rready low");
         if (read_fires != issued_reads + 1) fail("read taken while data was pending");
         rready_mode = 0;
         while (!r_fire) aclk_cycles(1);
@@ -613,7 +645,7 @@ module tb_regs;
                 for (int n = 0; n < 150; n++) begin
                     aclk_cycles($urandom_range(0, 2));
                     case (n % 3)
-                        0: check_read(ID, 32'h57440001);
+                        0: check_read(ID, BLOCK_ID);
                         1: check_read(IRQ_ENABLE, 32'h3);
                         default: check_read(8'h30, 0);
                     endcase
@@ -691,11 +723,13 @@ module tb_regs;
         pulse_events(4'b1111, 65533);
         aclk_cycles(3);
         check_counters(65533, 65533, 65533, 65533);
+        check_read(STATUS, 0);
 
         // FRAMES to 65,535 and over
         pulse_events(4'b0001, 2);
         aclk_cycles(3);
         check_counters(65535, 65533, 65533, 65533);
+        check_read(STATUS, 0);
         pulse_events(4'b0001, 1);
         aclk_cycles(3);
         check_counters(0, 65533, 65533, 65533);
@@ -704,6 +738,7 @@ module tb_regs;
         pulse_events(4'b0010, 2);
         aclk_cycles(3);
         check_counters(0, 65535, 65533, 65533);
+        check_read(STATUS, STATUS_LIMIT);
         pulse_events(4'b1111, 1);
         aclk_cycles(3);
         check_counters(1, 65535, 65534, 65534);
@@ -713,6 +748,7 @@ module tb_regs;
         pulse_events(4'b1111, 1);
         aclk_cycles(3);
         check_counters(2, 65535, 65535, 65535);
+        check_read(STATUS, STATUS_LIMIT);
 
         // held through further events, together and alone
         pulse_events(4'b1111, 1000);
@@ -724,13 +760,16 @@ module tb_regs;
         end
         aclk_cycles(3);
         check_counters(1002, 65535, 65535, 65535);
+        check_read(STATUS, STATUS_LIMIT);
 
         // COUNT_CLEAR at the limit, then counting again
         count_clear();
         check_counters(0, 0, 0, 0);
+        check_read(STATUS, 0);
         pulse_events(4'b1110, 1);
         aclk_cycles(3);
         check_counters(0, 1, 1, 1);
+        check_read(STATUS, 0);
         count_clear();
 
         test_clear_at_limit();
@@ -778,6 +817,7 @@ module tb_regs;
             pulse_events(4'b1110, 65535);
             aclk_cycles(3);
             check_counters(0, 65535, 65535, 65535);
+            check_read(STATUS, STATUS_LIMIT);
             fork
                 axi_write(COUNT_CLEAR, 32'h1, 4'hF);
                 begin
@@ -795,6 +835,7 @@ module tb_regs;
             end
             kept = k > 0 ? 1 : 0;
             check_counters(kept, kept, kept, kept);
+            check_read(STATUS, 0);
             count_clear();
         end
         if (!(covered[0] && covered[1] && covered[2])) begin
@@ -802,12 +843,79 @@ module tb_regs;
         end
     endtask
 
+    // STATUS.COUNT_LIMIT with each error counter alone at 65,535 and the
+    // others one below, with FRAMES at 65,535, after COUNT_CLEAR and in and
+    // after a core reset.
+    task automatic test_count_limit;
+        logic [3:0] mask;
+        int         counts [4];
+        $display("test count_limit");
+        count_clear();
+        axi_write(IRQ_STATUS, 32'hF, 4'hF);
+
+        // FRAMES takes no part
+        pulse_events(4'b1111, 65534);
+        aclk_cycles(3);
+        check_counters(65534, 65534, 65534, 65534);
+        check_read(STATUS, 0);
+        pulse_events(4'b0001, 1);
+        aclk_cycles(3);
+        check_counters(65535, 65534, 65534, 65534);
+        check_read(STATUS, 0);
+
+        // each error counter alone, cleared by COUNT_CLEAR
+        for (int bit_index = 1; bit_index < 4; bit_index++) begin
+            mask = 4'b1 << bit_index;
+            if (bit_index > 1) begin
+                pulse_events(4'b1110, 65534);
+                aclk_cycles(3);
+                check_counters(0, 65534, 65534, 65534);
+                check_read(STATUS, 0);
+            end
+            pulse_events(mask, 1);
+            aclk_cycles(3);
+            counts = '{bit_index > 1 ? 0 : 65535, 65534, 65534, 65534};
+            counts[bit_index] = 65535;
+            check_counters(counts[0], counts[1], counts[2], counts[3]);
+            check_read(STATUS, STATUS_LIMIT);
+            pulse_events(mask, 3);
+            aclk_cycles(3);
+            check_read(STATUS, STATUS_LIMIT);
+            count_clear();
+            check_counters(0, 0, 0, 0);
+            check_read(STATUS, 0);
+        end
+
+        // core reset at the limit
+        pulse_events(4'b1110, 65535);
+        aclk_cycles(3);
+        check_read(STATUS, STATUS_LIMIT);
+        core_reset_request = 1'b1;
+        aclk_cycles(5);
+        check_read(STATUS, 0);
+        check_counters(0, 0, 0, 0);
+        core_reset_request = 1'b0;
+        while (!rst_n) clk_cycles(1);
+        aclk_cycles(2);
+        check_read(STATUS, 0);
+        check_counters(0, 0, 0, 0);
+        pulse_events(4'b1110, 1);
+        aclk_cycles(3);
+        check_counters(0, 1, 1, 1);
+        check_read(STATUS, 0);
+        count_clear();
+        axi_write(IRQ_STATUS, 32'hF, 4'hF);
+    endtask
+
     // Toggle values at each reset assertion, both must be seen
     bit [1:0] commands_at_reset [2];
     bit [1:0] acks_at_reset [2];
 
-    // Each reset alone, after odd and even numbers of commands and of
-    // acknowledgements, in mid-traffic, and an access right after release
+    // Each reset alone, with each toggle at 0 and at 1, in mid-traffic, and
+    // an access right after release. Frame events go in one by one before
+    // the register reset until the acknowledgement toggle stands at acks,
+    // since a burst of events is acknowledged a number of times that
+    // depends on the clock phase.
     task automatic test_resets;
         int frames_expected;
         $display("test resets");
@@ -820,14 +928,15 @@ module tb_regs;
                 // s_axil_aresetn alone
                 count_clear();
                 for (int n = 0; n < commands; n++) count_clear();
-                for (int n = 0; n < acks + 1; n++) begin
+                frames_expected = 0;
+                do begin
                     pulse_events(4'b0001, 1);
                     aclk_cycles(4);
-                end
+                    frames_expected++;
+                end while (dut.ack_toggle !== 1'(acks));
                 axi_write(CTRL, 32'h00000901, 4'hF);
                 axi_write(IRQ_ENABLE, 32'hF, 4'hF);
-                check_read(FRAMES, acks + 1);
-                frames_expected = acks + 1;
+                check_read(FRAMES, frames_expected);
                 commands_at_reset[0][dut.clear_toggle] = 1'b1;
                 acks_at_reset[0][dut.ack_toggle] = 1'b1;
                 fork
@@ -926,26 +1035,67 @@ module tb_regs;
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
-    initial begin
-        string only;
-        if (!$value$plusargs("test=%s", only)) only = "all";
+    // Every test starts from a reset of both sides with the bench inputs
+    // idle, so no test depends on the ones before it.
+    task automatic restart;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
+        bready_mode = 0;
+        rready_mode = 0;
+        ev_frame_done = 1'b0;
+        ev_fcs_fail = 1'b0;
+        ev_phr_error = 1'b0;
+        ev_rs_fail = 1'b0;
+        cfg_valid = 1'b0;
+        core_busy = 1'b0;
+        bist_busy = 1'b0;
+        core_reset_request = 1'b1;
+        axil_reset_request = 1'b1;
         aclk_cycles(6);
         core_reset_request = 1'b0;
         axil_reset_request = 1'b0;
         while (!(rst_n && aresetn)) aclk_cycles(1);
         aclk_cycles(1);
-        if (only == "all" || only == "reset_values") test_reset_values();
-        if (only == "all" || only == "read_write") test_read_write();
-        if (only == "all" || only == "status") test_status_last_phr();
-        if (only == "all" || only == "events") test_events();
-        if (only == "all" || only == "rw1c") test_rw1c_collision();
-        if (only == "all" || only == "irq") test_irq();
-        if (only == "all" || only == "backpressure") test_backpressure();
-        if (only == "all" || only == "read_during_write") test_read_during_write();
-        if (only == "all" || only == "count_clear") test_count_clear();
-        if (only == "all" || only == "saturation") test_saturation();
-        if (only == "all" || only == "resets") test_resets();
+    endtask
+
+    task automatic run_test(input string name);
+        restart();
+        case (name)
+            "reset_values":      test_reset_values();
+            "read_write":        test_read_write();
+            "status":            test_status_last_phr();
+            "events":            test_events();
+            "rw1c":              test_rw1c_collision();
+            "irq":               test_irq();
+            "backpressure":      test_backpressure();
+            "read_during_write": test_read_during_write();
+            "count_clear":       test_count_clear();
+            "saturation":        test_saturation();
+            "resets":            test_resets();
+            "count_limit":       test_count_limit();
+            default:             fail($sformatf("no test named %s", name));
+        endcase
+    endtask
+
+    string order [$] = '{"reset_values", "read_write", "status", "events", "rw1c", "irq", "backpressure",
+                         "read_during_write", "count_clear", "saturation", "resets", "count_limit"};
+
+    initial begin
+        string only;
+        int    tests_run = 0;
+        if (!$value$plusargs("test=%s", only)) only = "all";
+        foreach (order[i]) begin
+            if (only == "all" || only == order[i]) begin
+                run_test(order[i]);
+                tests_run++;
+            end
+        end
+        if (tests_run == 0) fail($sformatf("no test named %s", only));
         aclk_cycles(4);
+        if (only == "all" && (limit_rises == 0 || limit_falls == 0)) begin
+            fail($sformatf("STATUS.COUNT_LIMIT rose %0d and fell %0d times, both needed", limit_rises, limit_falls));
+        end
         if (errors == 0) $display("PASS tb_regs phase %0d", phase);
         else $display("FAIL tb_regs phase %0d: %0d errors", phase, errors);
         if (errors != 0) $fatal(1, "tb_regs failed");

@@ -383,7 +383,7 @@ module tb_top;
         aclk_cycles(1);
 
         $display("test registers");
-        check_read(8'h00, 32'h57440001);
+        check_read(8'h00, 32'h57440003);
         check_read(8'h04, 32'h00001000);
         check_read(8'h08, 32'h0);
         if (dut.cfg_threshold !== meta[3][7:0]) axi_write(8'h04, {16'd0, meta[3][7:0], 7'd0, meta[4][0]});
@@ -392,7 +392,7 @@ module tb_top;
         $display("test tap");
         tap_step(1'b0);
         tap_shift_dr(32, idcode);
-        if (idcode[31:0] !== 32'h15744001) fail($sformatf("IDCODE 0x%08x", idcode[31:0]));
+        if (idcode[31:0] !== 32'h35744001) fail($sformatf("IDCODE 0x%08x", idcode[31:0]));
 
         $display("test case %s", case_name);
         run_case();
