@@ -64,6 +64,7 @@ module weardec_input_fifo (
     localparam        QUEUE_DEPTH = 4;
 
     integer entry;
+    integer slot;
 
     // ------------------------------------------------------------------------
     // Pointers
@@ -231,9 +232,9 @@ module weardec_input_fifo (
     always @(*) begin
         shifted_valid = pop ? (queue_valid >> 1) : queue_valid;
         slot_found = 1'b0;
-        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-            load_arriving[entry] = dout_valid & ~slot_found & ~shifted_valid[entry];
-            slot_found = slot_found | ~shifted_valid[entry];
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
+            load_arriving[slot] = dout_valid & ~slot_found & ~shifted_valid[slot];
+            slot_found = slot_found | ~shifted_valid[slot];
         end
     end
 

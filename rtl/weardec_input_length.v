@@ -13,6 +13,7 @@ module weardec_input_length (
 );
 
     integer block;
+    integer position;
 
     // ------------------------------------------------------------------------
     // Block boundaries
@@ -51,8 +52,8 @@ module weardec_input_length (
 
     always @(*) begin
         beyond_count = 5'd0;
-        for (block = 0; block < 24; block = block + 1) begin
-            beyond_count = beyond_count + {4'd0, beyond_stage1[block]};
+        for (position = 0; position < 24; position = position + 1) begin
+            beyond_count = beyond_count + {4'd0, beyond_stage1[position]};
         end
     end
 

@@ -38,6 +38,7 @@ module weardec_output_stream (
     localparam QUEUE_DEPTH = 4;
 
     integer entry;
+    integer slot;
 
     // ------------------------------------------------------------------------
     // Frame records
@@ -257,9 +258,9 @@ module weardec_output_stream (
     always @(*) begin
         shifted_valid = pop ? (queue_valid >> 1) : queue_valid;
         slot_found = 1'b0;
-        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-            load_beat[entry] = push & ~slot_found & ~shifted_valid[entry];
-            slot_found = slot_found | ~shifted_valid[entry];
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
+            load_beat[slot] = push & ~slot_found & ~shifted_valid[slot];
+            slot_found = slot_found | ~shifted_valid[slot];
         end
     end
 

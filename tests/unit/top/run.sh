@@ -2,16 +2,39 @@
 # =============================================================================
 # run.sh : lint, read check and integration bench of the top level
 # =============================================================================
-# usage: run.sh [BUILD_FOLDER]
+# usage: run.sh [--checks] [BUILD_FOLDER]
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$repo/rtl}
+checks_only=0
+if [ "${1:-}" = "--checks" ]; then
+    checks_only=1
+    shift
+fi
 build=${1:-/var/cache/weardec/unit_top/top}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 failed=0
+
+# Edited copy of the RTL
+# RTL_EDIT names a sed script or a patch of rtl/ for a bad input.
+if [ -n "${RTL_EDIT:-}" ]; then
+    rm -rf "$build/edited"
+    mkdir -p "$build/edited/rtl"
+    cp "$rtl"/*.v "$build/edited/rtl/"
+    case "$RTL_EDIT" in
+        *.sed)   sed -i -f "$RTL_EDIT" "$build/edited/rtl"/*.v ;;
+        *.patch) patch -s -p1 -d "$build/edited" < "$RTL_EDIT" ;;
+        *)       false ;;
+    esac
+    if [ $? -ne 0 ] || diff -rq "$rtl" "$build/edited/rtl" > /dev/null; then
+        echo "FAIL edit $RTL_EDIT does not apply"
+        exit 1
+    fi
+    rtl=$build/edited/rtl
+fi
 
 macros="$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
@@ -52,8 +75,12 @@ if yosys -q -l "$build/read_check.log" "$build/read_check.ys" > /dev/null 2>&1 \
     echo "PASS read check"
 else
     echo "FAIL read check"
-    grep -E "ERROR|problems|conflicting" "$build/read_check.log" | head
+    grep -E -A2 "ERROR|problems|conflicting" "$build/read_check.log" | head -20
     failed=1
+fi
+
+if [ $checks_only -eq 1 ]; then
+    exit $failed
 fi
 
 # Integration bench
