@@ -43,14 +43,27 @@ $(BUILD)/synth/weardec.v: $(BUILD)/stamps/synth.sha
 # Layout
 # =============================================================================
 
+# laypnr writes each stage's constraints out object by object, which loses
+# the clear-arc exception at the scan swap and grows to megabytes. Each
+# stage therefore reads the constraints' source, which queries the netlist
+# again when it is read, and the stages after the clock tree read it with
+# the tree built.
+flow_sdc      = echo "source $(ROOT)/constraints/weardec_flow.sdc" > $(RESULTS)/$(1)
+flow_sdc_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(ROOT)/constraints/weardec_flow.sdc > $(RESULTS)/$(1)
+
 floorplan: $(FLOW_DIR)/floorplan.done
 $(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	rm -f $(FLOW_DIR)/*.done
 	cp $(BUILD)/synth/weardec.v $(RESULTS)/1_2_yosys.v
-	echo "source $(ROOT)/constraints/weardec_flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(call flow_sdc,1_2_yosys.sdc)
+	$(ORFS) 1_synth
+	$(call flow_sdc,1_synth.sdc)
+	$(ORFS) 2_1_floorplan
+	$(call flow_sdc,2_1_floorplan.sdc)
 	$(ORFS) floorplan
+	$(call flow_sdc,2_floorplan.sdc)
 	touch $@
 
 place: $(FLOW_DIR)/place.done
@@ -65,11 +78,14 @@ cts: $(FLOW_DIR)/cts.done
 $(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done $(BUILD)/stamps/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
+	$(call flow_sdc_tree,4_cts.sdc)
 	touch $@
 
 route: $(FLOW_DIR)/route.done
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/cts.done $(BUILD)/stamps/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) 5_1_grt
+	$(call flow_sdc_tree,5_1_grt.sdc)
 	$(ORFS) route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
@@ -90,6 +106,7 @@ final: $(FLOW_DIR)/final.done
 $(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
+	python3 $(ROOT)/scripts/gds_date.py $(RESULTS)/6_final.gds
 	ODB=$(RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
 	    > $(FLOW_DIR)/write_final_def.log 2>&1
 	touch $@
@@ -222,64 +239,4 @@ equiv-final: $(FLOW_DIR)/final.done
 	sed -e 's|@LIBS@|$(CELL_LIB), $(subst $(space),$(comma) ,$(SRAM_LIB))|' \
 	    -e 's|@THREADS@|$(THREADS)|' $(ROOT)/tools/eqcheck_place.yaml > $(EQ_FINAL_DIR)/job.yaml
 	cd $(EQ_FINAL_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	    tail -15 eqcheck.log; exit $$status
-
-# =============================================================================
-# Release 1.4 ECO
-# =============================================================================
-
-# gatesyn synthesizes the patched RTL with the release's script. laypnr runs
-# flow/eco_2.tcl on a copy of final-15's database in the flow variant eco2,
-# then the flow's own report and GDS steps in that variant.
-ECO_VARIANT = eco2
-ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/weardec/$(ECO_VARIANT)
-ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/weardec/$(ECO_VARIANT)
-STAMP_eco_stage = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/,eco_2.tcl modes.tcl) \
-                  $(ECO)/map/patch.tcl
-
-# The stage is redone when the edit's content changes, not its date.
-$(BUILD)/stamps/eco_stage.sha: $(ECO)/map/map.done
-
-$(ECO)/synth/weardec.v: $(ECO_SRC)/applied $(ROOT)/tools/synth.tcl $(SDC_FILES)
-	@mkdir -p $(ECO)/synth
-	cd $(ECO)/synth && $(SYNTH) $(ROOT)/tools/synth.tcl $(ECO)/synth \
-	    $(ROOT)/constraints/weardec_flow.sdc $(THREADS) $$(ls $(ECO_SRC)/rtl/*.v | sort) > synth.log 2>&1 \
-	    || (tail -20 synth.log; exit 1)
-	@grep -E "FLOW-040|^wns|^tns" $(ECO)/synth/synth.log
-
-eco-final: $(ECO)/final.done
-$(ECO)/final.done: $(BUILD)/stamps/eco_stage.sha
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_DIR)/reports/ihp-sg13g2/weardec/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH_TCL=$(ECO)/map/patch.tcl \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco_2.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	@grep -E "^eco_2.tcl: |^worst slack|DRT-0199" $(ECO_LOGS)/6_0_eco.log
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds > $(ECO)/finish.log 2>&1 \
-	    || (tail -20 $(ECO)/finish.log; exit 1)
-	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO)/final.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
-	    > $(ECO)/write_final_def.log 2>&1
-	touch $@
-
-# eqcheck proves the ECO layout's netlist equal to the patched RTL, as
-# equiv-final does for final-15, with the patched synthesis run's stages as
-# hints.
-ECO_EQ_DIR = $(realpath $(BUILD))/eco2/eq
-
-.PHONY: equiv-eco
-equiv-eco: $(ECO)/final.done
-	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
-	$(SYNTH) ref --top weardec $(foreach l,$(CELL_LIB) $(SRAM_LIB),--lib $(l)) --remove-port scan_out \
-	    -o $(ECO_EQ_DIR)/in/ref.v $$(ls $(ECO_SRC)/rtl/*.v | sort) > $(ECO_EQ_DIR)/ref.log 2>&1 \
-	    || (tail -20 $(ECO_EQ_DIR)/ref.log; exit 1)
-	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQ_DIR)/in/placed.v $(PNR) -exit -no_init \
-	    $(ROOT)/tools/eq_netlist.tcl > $(ECO_EQ_DIR)/netlist.log 2>&1
-	cp -r $(ECO)/synth/stages $(ECO_EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(CELL_LIB), $(subst $(space),$(comma) ,$(SRAM_LIB))|' \
-	    -e 's|@THREADS@|$(THREADS)|' $(ROOT)/tools/eqcheck_place.yaml > $(ECO_EQ_DIR)/job.yaml
-	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -15 eqcheck.log; exit $$status
