@@ -757,7 +757,7 @@ causes.
 
 The layout carries spare cells from release 1.3 on, so that a small change
 of function can be made in the metal layers alone. Each spare cluster holds
-one or two kits of the cells given in the following table, with the tie
+one or more kits of the cells given in the following table, with the tie
 cells that hold their inputs. Every gate input is tied low and every spare
 output is left open. A spare flip-flop has its data input tied low and its
 reset input tied high.
@@ -774,7 +774,7 @@ MUX2   ``sg13g2_mux2_2``         1        select, register hold for an enable
 XNOR2  ``sg13g2_xnor2_1``        1        one bit of a changed compare, parity
 BUF    ``sg13g2_buf_4``          1        repeater, load split
 DLY    ``sg13g2_dlygate4sd3_1``  1        hold fix
-DFF    ``sg13g2_sdfrbpq_1``      1        one more register bit
+DFF    ``sg13g2_sdfrbpq_1``      1        one more register bit on ``clk``
 =====  ========================  =======  =========================================
 
 The kinds of change that the set serves in metal only are a gated or
@@ -786,14 +786,39 @@ a hold fix on a path that misses by up to about 0.25 ns at the fast corner
 takes the cells of several clusters, and a change in a datapath is not
 served.
 
-The spare flip-flop is the block's register type after scan insertion. Its
-clock pin hangs on the ``clk`` tree from the start, so the tree builder
-balances it with the registers around it and an ECO that uses it needs no
-new clock wiring, which a metal-only change could not balance. Its scan pins
-are stitched into the chains by location like every other flip-flop, so a
-spare that an ECO puts to use is scanned without a new chain order, and
-unused spares are tested as chain links. Its reset pin is tied high; an ECO
-that needs a reset joins it to the nearest branch of the core reset tree.
+A spare flip-flop can hold a register bit only of the clock whose tree it
+hangs on, because the metal layers can neither move a sink to another tree
+nor balance it there. The kit's flip-flop hangs on the ``clk`` tree. A field
+that firmware writes is clocked by ``s_axil_aclk`` and a TAP data register
+bit by ``tck``, so the register file's cluster also holds flip-flops on the
+``s_axil_aclk`` tree and the TAP's cluster flip-flops on the ``tck`` tree.
+Each spare flip-flop is connected to the net that clocks the flip-flops of
+its domain, as given in the following table.
+
+===============  ====================  ================================  ==========================
+Clock tree       Cell                  Clock net                         Scan
+===============  ====================  ================================  ==========================
+``clk``          ``sg13g2_sdfrbpq_1``  output of ``u_clk_mux``           the ``clk`` chains
+``s_axil_aclk``  ``sg13g2_sdfrbpq_1``  output of ``u_aclk_mux``          the ``s_axil_aclk`` chain
+``tck``          ``sg13g2_dfrbpq_1``   net of the ``tck`` pin, which     none
+                                       clocks the TAP's rising-edge
+                                       flip-flops
+===============  ====================  ================================  ==========================
+
+The clock pins hang on their trees from the start, so the tree builder
+balances the spares with the registers around them and an ECO that uses one
+needs no new clock wiring. The scan stitching traces the clock of every scan
+flip-flop back to its test clock multiplexer and stitches the spares on
+``clk`` and ``s_axil_aclk`` by location into the chains of their own domain,
+like every other flip-flop. A spare that an ECO puts to use is then scanned
+without a new chain order, and unused spares are tested as chain links. The
+spares on ``tck`` are plain flip-flops like the TAP's own, which the scan
+swap keeps and the stitching leaves out of the chains (section 11). Their
+reset pins are tied high, and an ECO that needs a reset joins the pin to the
+nearest branch of the reset tree of its own domain. The ECO mapper of
+section 7.4 takes the kit's types only, so the flip-flops on
+``s_axil_aclk`` and ``tck``, and the resets of their domains, must be added
+to it before a map can use them.
 
 Ties follow the library's fanout limit of 8 pins and stand inside the
 cluster, so no tie net leaves it. The spare gates and ties are created
@@ -803,53 +828,96 @@ tree builder cannot connect a ``dont_touch`` flip-flop, and are set
 ``dont_touch`` before the repair that follows the tree.
 
 The clusters are planned after global placement (``flow/spares.tcl`` with
-``scripts/spare_sites.py``). A cluster of two kits goes to the free site
-nearest the centre of each of five units: the register file (``regs``), the
-header path and its state machines (``header``), the output stage
-(``output``), the BIST controller without its collars (``mbist``) and the TAP
-(``tap``). The register file's cluster holds six more flip-flops, so that
-a read-only field of up to eight bits held on the core side can be added.
-Clusters of one kit then cover the
-placed flip-flops: candidate sites lie on a 20 um grid clear of the macros,
-their halos and the keep-outs, each site reaches the flip-flops within
-218 um (Manhattan), the flip-flop reached by the fewest sites is covered
-first by the site that reaches the most flip-flops still uncovered, and a
-site whose flip-flops all lie within reach of others is dropped. The 32 um
-left to the 250 um requirement covers the cluster's own spread of about
-20 um and the moves of legalization. The cells of a cluster are placed in
-rows of about five cells at its site, and detailed placement legalizes them.
+``scripts/spare_sites.py``). A cluster goes to the free site nearest the
+centre of each of five units: the register file (``regs``), the header path
+and its state machines (``header``), the output stage (``output``), the BIST
+controller without its collars (``mbist``) and the TAP (``tap``). The
+register file's cluster holds four kits, since functional ECOs land there,
+and the other four hold two each.
 
-On the layout of release 1.3 the plan gives 43 clusters, 38 of one kit and
-five of two, with the counts given in the following table. The 669 cells
-are 1.26% of the 53,019 placed instances.
+An 8-bit field that firmware writes at a free word address needs 8
+flip-flops on ``s_axil_aclk``, 8 MUX2 that hold each bit while the write
+enable is low, 8 MUX2 that put the field on the read data at its address,
+and the write and read address decodes, each about a NAND2, a NOR2 and an
+inverter on the widest partial terms that the netlist holds. The register
+file's cluster therefore adds 8 ``s_axil_aclk`` flip-flops and 14 MUX2 to
+its four kits, which makes 18 MUX2, and 4 ``clk`` flip-flops, so that a
+read-only field of up to eight bits held on the core side can still be
+added. After such a field the cluster keeps 2 MUX2, 2 NAND2, 2 NOR2, 2
+inverters, 4 AOI21, 4 OAI21 and 8 ``clk`` flip-flops, at least what release
+1.4 took from it (2 NAND2, a NOR2, an inverter, an AOI21, an OAI21, 2 MUX2
+and one flip-flop). A TAP data register bit needs a shift stage that also
+captures and an update stage, a MUX2 each for capture, shift and update, a
+MUX2 onto ``tdo`` and the decode of its instruction, so the TAP's cluster
+adds 2 ``tck`` flip-flops and 2 MUX2 to its two kits.
 
-=========================  ========  =====  =====
-Clusters                   Clusters  Kits   Cells
-=========================  ========  =====  =====
-One kit (c00 to c37)       38        38     532
-Two kits and six flops     1         2      33
-Two kits                   4         8      104
-All                        43        48     669
-=========================  ========  =====  =====
+Clusters of one kit then cover the placed flip-flops. Candidate sites lie on
+a 20 um grid clear of the macros, their halos and the keep-outs, and each
+site reaches the flip-flops within 218 um (Manhattan). The flip-flop reached
+by the fewest sites is covered first by the site that reaches the most
+flip-flops still uncovered, and a site whose flip-flops all lie within reach
+of others is dropped. Two sites are then replaced by one wherever a single
+site reaches every flip-flop that only those two reach, because the greedy
+cover leaves pairs of sites a few grid steps apart. The 32 um left to the
+250 um requirement covers the cluster's own spread of about 20 um and the
+moves of legalization. The cells of a cluster are placed in rows of about
+five cells centred on its site, and detailed placement legalizes them.
 
-Of the 669 cells, 486 are spare gates and flip-flops (48 of each gate type
-and 54 flip-flops) and 183 are ties (140 low, 43 high).
+The spare total is held between 400 and 700 cells. On the release 1.5
+layout of run ``spares-1`` the plan gives 39 clusters, 34 of one kit, where
+the greedy cover alone gave 36. The cells of each kind of cluster are given
+by type and clock tree in the following table, where each gate type other
+than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and DLY) is counted in
+one row.
+
+=========================  ========  ========  ====  ===  =====
+Cells                      One kit   Two kits  regs  tap  All
+                           (each)    (each)
+=========================  ========  ========  ====  ===  =====
+Clusters                   34        3         1     1    39
+Each other gate type       1         2         4     2    46
+MUX2                       1         2         18    4    62
+DFF on ``clk``             1         2         8     2    50
+DFF on ``s_axil_aclk``     0         0         8     0    8
+DFF on ``tck``             0         0         0     2    2
+Tie low                    3         5         17    6    140
+Tie high                   1         1         2     1    40
+Cells                      14        26        85    31   670
+=========================  ========  ========  ====  ===  =====
+
+The 670 cells are 1.27% of the 52,964 placed instances of ``spares-1``.
 ``scripts/spare_check.py`` counts the spares by type and cluster in the
-final DEF, checks their ties and scan and clock pins, and measures for every
-flip-flop of the design the Manhattan distance to the nearest cluster that
-holds every type, which must not exceed 250 um. It fails on the final DEF
-with the cluster dropped that alone covers the most flip-flops.
+final DEF, checks their ties and their clock and scan pins, and measures for
+every flip-flop of the design the Manhattan distance to the nearest cluster
+that holds every type of the kit, which must not exceed 250 um. It traces
+the clock of every flip-flop back through buffers, inverters and clock gates
+to a test clock multiplexer or the ``tck`` pin, fails when a spare
+flip-flop is off the tree of its type or a tree holds fewer spare
+flip-flops than the table above, and reports the distance from every
+flip-flop of each tree to the nearest unused spare flip-flop on the same
+tree. It must fail on the final DEF with the cluster dropped that alone
+covers the most flip-flops, and with a ``clk`` and an ``s_axil_aclk`` spare
+flip-flop of the register file's cluster swapped by name.
 
-The spare flip-flops all hang on the ``clk`` tree, and none on the
-``s_axil_aclk`` or ``tck`` trees. A new field that firmware writes arrives
-on ``s_axil_aclk`` with an input delay of 8.7 ns, and a TAP data register
-bit shifts on ``tck``, so neither can be held in a spare flip-flop of this
-layout: a clk flip-flop would take the write across clocks, and the metal
-layers cannot move a sink to another tree or balance it there. A writable
-field in metal only needs, at the next full layout, spare flip-flops on the
-``s_axil_aclk`` tree beside the register file and on the ``tck`` tree
-beside the TAP, each with its own ties, planned with the clusters and
-balanced by the tree builder like the ``clk`` spares.
+On ``spares-1`` every flip-flop lies within 241.4 um of a full cluster (the
+worst is ``u_regs.u_core.phr_errors[13]``). The distances to the spare
+flip-flops of each tree are given in the following table.
+
+===============  ===========  ==========  ===========  ==========  ====================================
+Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-flop
+===============  ===========  ==========  ===========  ==========  ====================================
+``clk``          50           7,627       115.7        226.4       ``u_viterbi.u_min_tree.stage1[150]``
+``s_axil_aclk``  8            59          329.3        912.2       ``u_regs.u_axil.s_axil_rvalid``
+``tck``          2            148         191.2        802.1       ``u_tap.data_shift[49]``
+===============  ===========  ==========  ===========  ==========  ====================================
+
+The ``s_axil_aclk`` flip-flops stand in two groups, read data bits 16 to 0
+and the interrupt registers at about (1,330, 1,310) um, and the
+configuration, handshake and upper read data bits along the north edge from
+x = 1,620 to 2,210 um. The register file's cluster, planned at (1,435,
+1,321) um, lies beside the first group. The TAP's data register spreads
+from its controller at about (940, 480) um up to y = 1,190 um, and the TAP's
+cluster is planned at (855, 641) um.
 
 7.4 Metal-only ECO
 ------------------

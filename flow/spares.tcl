@@ -2,9 +2,10 @@
 # spares.tcl : spare cell clusters for metal-only ECOs
 # =============================================================================
 # Runs after global placement and ahead of scan stitching, so that the spare
-# flops join the chains. Gates and ties are dont_touch from here on. The
-# flops stay free for the tree builder and are set dont_touch after it
-# (post_cts.tcl).
+# flops on clk and s_axil_aclk join the chains of their domain. Spare flops
+# on tck are plain flops like the TAP's own and stay out of scan. Gates and
+# ties are dont_touch from here on. The flops stay free for the tree builder
+# and are set dont_touch after it (post_cts.tcl).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,18 +14,35 @@ set work $::env(RESULTS_DIR)
 
 # Kit of one cluster
 set kit {
-    nand2 sg13g2_nand2_2       1 {A B}
-    nor2  sg13g2_nor2_2        1 {A B}
-    inv   sg13g2_inv_2         1 {A}
-    aoi21 sg13g2_a21oi_2       1 {A1 A2 B1}
-    oai21 sg13g2_o21ai_1       1 {A1 A2 B1}
-    mux2  sg13g2_mux2_2        1 {A0 A1 S}
-    xnor2 sg13g2_xnor2_1       1 {A B}
-    buf   sg13g2_buf_4         1 {A}
-    dly   sg13g2_dlygate4sd3_1 1 {A}
-    dff   sg13g2_sdfrbpq_1     1 {D}
+    nand2    sg13g2_nand2_2       {A B}
+    nor2     sg13g2_nor2_2        {A B}
+    inv      sg13g2_inv_2         {A}
+    aoi21    sg13g2_a21oi_2       {A1 A2 B1}
+    oai21    sg13g2_o21ai_1       {A1 A2 B1}
+    mux2     sg13g2_mux2_2        {A0 A1 S}
+    xnor2    sg13g2_xnor2_1       {A B}
+    buf      sg13g2_buf_4         {A}
+    dly      sg13g2_dlygate4sd3_1 {A}
+    dff      sg13g2_sdfrbpq_1     {D}
 }
-set extra_flops [dict create regs 6]
+
+set kit_types [lmap {type master pins} $kit {set type}]
+
+# Flops on the other trees
+set other_flops {
+    dff_aclk sg13g2_sdfrbpq_1     {D}
+    dff_tck  sg13g2_dfrbpq_1      {D}
+}
+
+# Cells beyond the kits
+# The register file's cluster holds an 8-bit field that firmware writes (8
+# s_axil_aclk flops, 16 MUX2 for the write enables and the read data, the
+# decode from the kits) and a read-only byte on the core side. The TAP's
+# holds a data register bit and its update stage, with their capture.
+set extra_cells {
+    regs {dff 4 dff_aclk 8 mux2 14}
+    tap  {dff_tck 2 mux2 2}
+}
 set tie_fanout 8
 
 # Planner input
@@ -69,8 +87,15 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Clock, scan enable
-set clock_net [[[$block findInst u_clk_mux.u_cell] findITerm X] getNet]
+# Clock nets and scan enable
+# Each spare flop hangs where the flops of its domain hang: below the test
+# clock multiplexers for clk and s_axil_aclk, and on the tck pin's own net
+# for the TAP, whose rising-edge flops it clocks.
+set clock_nets [dict create \
+    dff      [[[$block findInst u_clk_mux.u_cell] findITerm X] getNet] \
+    dff_aclk [[[$block findInst u_aclk_mux.u_cell] findITerm X] getNet] \
+    dff_tck  [[$block findBTerm tck] getNet]]
+set flop_domains {dff clk dff_aclk aclk dff_tck tck}
 set scan_enable ""
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
@@ -78,9 +103,10 @@ foreach inst [$block getInsts] {
         break
     }
 }
-if {$clock_net eq "NULL" || $scan_enable eq ""} {
-    error "spares.tcl: no core clock or scan enable net"
+if {"NULL" in [dict values $clock_nets] || $scan_enable eq ""} {
+    error "spares.tcl: no clock net for [dict keys $clock_nets] or no scan enable net"
 }
+source [file join [file dirname [info script]] scan_domain.tcl]
 
 # Tie cell on a new net, placed at the cluster
 proc ::spare_tie {cluster level index x y} {
@@ -95,6 +121,7 @@ proc ::spare_tie {cluster level index x y} {
 }
 
 set total 0
+set flops [dict create dff 0 dff_aclk 0 dff_tck 0]
 set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 set tie_width [[$db findMaster sg13g2_tielo] getWidth]
@@ -103,10 +130,11 @@ foreach site $sites {
 
     # Cells of the cluster
     set cells {}
-    foreach {type master count pins} $kit {
-        set number [expr {$count * $kits}]
-        if {$type eq "dff" && [dict exists $extra_flops $cluster]} {
-            incr number [dict get $extra_flops $cluster]
+    set extra [expr {[dict exists $extra_cells $cluster] ? [dict get $extra_cells $cluster] : {}}]
+    foreach {type master pins} [concat $kit $other_flops] {
+        set number [expr {$type in $kit_types ? $kits : 0}]
+        if {[dict exists $extra $type]} {
+            incr number [dict get $extra $type]
         }
         for {set index 0} {$index < $number} {incr index} {
             lappend cells [list $type $master $index $pins]
@@ -121,7 +149,7 @@ foreach site $sites {
     }
     set row_width [expr {$width / $rows}]
     set x_start [expr {[$core xMin] + round(($x_um * $dbu - $row_width / 2 - [$core xMin]) / $site_width) * $site_width}]
-    set y_start [expr {[$core yMin] + (round(($y_um * $dbu - [$core yMin]) / $row_height) - 1) * $row_height}]
+    set y_start [expr {[$core yMin] + (round(($y_um * $dbu - [$core yMin]) / $row_height) - $rows / 2) * $row_height}]
     set x $x_start
     set row 0
     set low {}
@@ -141,10 +169,16 @@ foreach site $sites {
         foreach pin $pins {
             lappend low [$inst findITerm $pin]
         }
-        if {$type eq "dff"} {
+        if {[dict exists $clock_nets $type]} {
             lappend high [$inst findITerm RESET_B]
-            [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm SCE] connect $scan_enable
+            [$inst findITerm CLK] connect [dict get $clock_nets $type]
+            if {$type ne "dff_tck"} {
+                [$inst findITerm SCE] connect $scan_enable
+            }
+            if {[clock_domain $inst] ne [dict get $flop_domains $type]} {
+                error "spares.tcl: [$inst getName] is clocked in domain [clock_domain $inst]"
+            }
+            dict incr flops $type
         } else {
             lappend gates $inst
         }
@@ -177,3 +211,4 @@ foreach site $sites {
 }
 global_connect
 puts "spares.tcl: [llength $sites] clusters, $total spare cells with their ties"
+puts "spares.tcl: spare flops on clk [dict get $flops dff], s_axil_aclk [dict get $flops dff_aclk], tck [dict get $flops dff_tck]"

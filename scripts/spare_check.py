@@ -29,14 +29,32 @@ KIT = {
     "dly":   ("sg13g2_dlygate4sd3_1", 1, ("A",),              ()),
     "dff":   ("sg13g2_sdfrbpq_1",     1, ("D",),              ("RESET_B",)),
 }
+# Flops on the other clock trees, outside the kit
+OTHER_FLOPS = {
+    "dff_aclk": ("sg13g2_sdfrbpq_1",  0, ("D",),              ("RESET_B",)),
+    "dff_tck":  ("sg13g2_dfrbpq_1",   0, ("D",),              ("RESET_B",)),
+}
+TYPES = {**KIT, **OTHER_FLOPS}
 TIES = {
     "tielo": ("sg13g2_tielo", "L_LO"),
     "tiehi": ("sg13g2_tiehi", "L_HI"),
 }
 TIE_MASTERS = {master for master, pin in TIES.values()}
-UNITS = ("regs", "header", "output", "mbist", "tap")
-UNIT_KITS = 2
-SCAN_PINS = ("CLK", "SCE", "SCD")
+UNIT_KITS = {"regs": 4, "header": 2, "output": 2, "mbist": 2, "tap": 2}
+UNITS = tuple(UNIT_KITS)
+EXTRA_CELLS = {
+    "regs": {"dff": 4, "dff_aclk": 8, "mux2": 14},
+    "tap":  {"dff_tck": 2, "mux2": 2},
+}
+
+# Clock tree and clock and scan pins of each flop type. A tree is named by
+# the test clock multiplexer that roots it, or by the port for tck.
+FLOP_TREES = {"dff": "clk", "dff_aclk": "s_axil_aclk", "dff_tck": "tck"}
+CLOCK_PINS = {"dff": ("CLK", "SCE", "SCD"), "dff_aclk": ("CLK", "SCE", "SCD"), "dff_tck": ("CLK",)}
+TREE_ROOTS = {"u_clk_mux.u_cell": "clk", "u_aclk_mux.u_cell": "s_axil_aclk"}
+TREE_PORTS = {"tck": "tck"}
+CLOCK_THROUGH = {"A": re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)"), "CLK": re.compile(r"sg13g2_slgcp_")}
+INVERTER = re.compile(r"sg13g2_inv_")
 
 REACH_UM = 250.0
 HISTOGRAM_UM = (100.0, 150.0, 200.0, 250.0)
@@ -47,7 +65,7 @@ WORST_LISTED = 5
 FLOP_MASTER = "sg13g2_*df*"
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-SPARE_NAME = re.compile(r"spare_(c\d+|%s)_(%s)_(\d+)$" % ("|".join(UNITS), "|".join(list(KIT) + list(TIES))))
+SPARE_NAME = re.compile(r"spare_(c\d+|%s)_(%s)_(\d+)$" % ("|".join(UNITS), "|".join(list(TYPES) + list(TIES))))
 TOKEN = re.compile(r"(?:\\.|[^\s\\])+")
 ESCAPE = re.compile(r"\\(.)")
 
@@ -308,7 +326,12 @@ class Layout:
 # =============================================================================
 
 def required_kits(cluster):
-    return UNIT_KITS if cluster in UNITS else 1
+    return UNIT_KITS.get(cluster, 1)
+
+
+def required_cells(cluster, kind):
+    per_kit = TYPES[kind][1]
+    return required_kits(cluster) * per_kit + EXTRA_CELLS.get(cluster, {}).get(kind, 0)
 
 
 def read_sites(path):
@@ -410,6 +433,52 @@ def drives_logic(layout, masters, name, pin):
     return False
 
 
+def clock_tree(layout, masters, name, cache):
+    """Root of the clock on a flop's CLK pin, and whether it arrives inverted.
+
+    The trace runs back through buffers, inverters and clock gates to a test
+    clock multiplexer or a port. Any other stop is returned as the root, in
+    words. Each net passed is cached with its root and polarity.
+    """
+    owner, pin = name, "CLK"
+    inverted = False
+    passed = []
+    found = None
+    for _ in range(64):
+        net = layout.pin_net.get((owner, pin))
+        if net is None:
+            found = (f"unconnected at {owner}/{pin}", False)
+            break
+        if net in cache:
+            found = cache[net]
+            break
+        passed.append((net, inverted))
+        sources = drivers(layout, masters, net)
+        if len(sources) != 1:
+            found = (f"{len(sources)} drivers on {net}", False)
+            break
+        owner, output = sources[0]
+        if owner is None:
+            found = (TREE_PORTS.get(output, f"port {output}"), False)
+            break
+        if owner in TREE_ROOTS:
+            found = (TREE_ROOTS[owner], False)
+            break
+        master = layout.components[owner][0]
+        pin = next((through for through, pattern in CLOCK_THROUGH.items() if pattern.match(master)), None)
+        if pin is None:
+            found = (f"through {owner} ({master})", False)
+            break
+        if INVERTER.match(master):
+            inverted = not inverted
+    if found is None:
+        found = (f"not traced within 64 cells of {name}", False)
+    root, polarity = found
+    for net, before in passed:
+        cache[net] = (root, polarity ^ inverted ^ before)
+    return root, polarity ^ inverted
+
+
 # =============================================================================
 # Tables
 # =============================================================================
@@ -468,7 +537,7 @@ def check(layout, masters, sites, after_eco=False):
             faults.add("spare names not of the form spare_<cluster>_<type>_<n>", name)
             continue
         cluster, kind, index = match.group(1), match.group(2), int(match.group(3))
-        expected = KIT[kind][0] if kind in KIT else TIES[kind][0]
+        expected = TYPES[kind][0] if kind in TYPES else TIES[kind][0]
         if master != expected:
             faults.add("spares of the wrong master", f"{name} is {master}, not {expected}")
             continue
@@ -490,11 +559,10 @@ def check(layout, masters, sites, after_eco=False):
     for cluster in sorted(set(members) - set(sites), key=cluster_order):
         faults.add("clusters in the DEF missing from the site list", cluster)
     for cluster, kinds in sorted(members.items(), key=lambda item: cluster_order(item[0])):
-        kits = required_kits(cluster)
-        for kind, (master, per_kit, low, high) in KIT.items():
+        for kind in TYPES:
             held = len(kinds.get(kind, []))
-            if held < kits * per_kit:
-                faults.add("clusters short of their kits", f"{cluster} {kind} {held} of {kits * per_kit}")
+            if held < required_cells(cluster, kind):
+                faults.add("clusters short of their cells", f"{cluster} {kind} {held} of {required_cells(cluster, kind)}")
 
     total = len(spares)
     ties = sum(1 for record in spares.values() if record[1] in TIES)
@@ -535,21 +603,22 @@ def check(layout, masters, sites, after_eco=False):
     for name, (cluster, kind, index, position) in spares.items():
         if kind in TIES:
             continue
-        master, per_kit, low, high = KIT[kind]
+        master, per_kit, low, high = TYPES[kind]
         inputs = [pin for pin, direction in masters[master][2].items() if direction == "INPUT"]
-        untabled = [pin for pin in inputs if pin not in low + high + (SCAN_PINS if kind == "dff" else ())]
+        untabled = [pin for pin in inputs if pin not in low + high + CLOCK_PINS.get(kind, ())]
         if untabled:
             faults.add("spare inputs missing from the kit table", f"{name} {' '.join(untabled)}")
         own = tie_nets.get(cluster, set())
         moved = [pin for pin in low + high if layout.pin_net.get((name, pin)) not in own | {None}]
-        if moved or any(loaded(layout, masters, name, pin, kind == "dff") for pin in output_pins(masters, master)):
+        scanned = "SCD" in CLOCK_PINS.get(kind, ())
+        if moved or any(loaded(layout, masters, name, pin, scanned) for pin in output_pins(masters, master)):
             used.add(name)
 
     # Unused spares on their own ties, used spares wired through
     for name, (cluster, kind, index, position) in spares.items():
         if kind in TIES:
             continue
-        master, per_kit, low, high = KIT[kind]
+        master, per_kit, low, high = TYPES[kind]
         for pins, tie in ((low, "tielo"), (high, "tiehi")):
             for pin in pins:
                 net = layout.pin_net.get((name, pin))
@@ -571,14 +640,57 @@ def check(layout, masters, sites, after_eco=False):
                                f"{name}/{pin} on {net} driven by {shown}")
         if name in used and not any(drives_logic(layout, masters, name, pin) for pin in output_pins(masters, master)):
             faults.add("used spares driving no logic", name)
-        if kind == "dff":
-            for pin in SCAN_PINS:
+        if kind in CLOCK_PINS:
+            for pin in CLOCK_PINS[kind]:
                 net = layout.pin_net.get((name, pin))
                 sources = [source for source in drivers(layout, masters, net) if source[0] != name] if net else []
                 if not sources:
                     faults.add("spare flop pins unconnected", f"{name}/{pin}")
                 elif any(source[0] and layout.components[source[0]][0] in TIE_MASTERS for source in sources):
                     faults.add("spare flop clock or scan pins on ties", f"{name}/{pin} on {net}")
+
+    # Clock trees
+    # Every flop is traced to its tree, so that each spare flop is held to
+    # the tree of its type and the flops of each tree are measured to the
+    # unused spare flops on it.
+    cache = {}
+    trees = {}
+    for name, (master, placement) in layout.components.items():
+        if fnmatch.fnmatchcase(master, FLOP_MASTER):
+            trees[name] = clock_tree(layout, masters, name, cache)
+    for name, (root, inverted) in sorted(trees.items()):
+        if root not in FLOP_TREES.values():
+            faults.add("flops on no clock tree of the block", f"{name} {root}")
+    on_tree = {tree: [] for tree in FLOP_TREES.values()}
+    for name, (cluster, kind, index, position) in sorted(spares.items()):
+        if kind not in FLOP_TREES:
+            continue
+        root, inverted = trees[name]
+        if root != FLOP_TREES[kind] or inverted:
+            faults.add("spare flops off the clock tree of their type",
+                       f"{name} on {root}{' inverted' if inverted else ''}, not {FLOP_TREES[kind]}")
+        elif root in on_tree:
+            on_tree[root].append(name)
+    needed = {tree: sum(required_cells(cluster, kind) for cluster in sites for kind, own in FLOP_TREES.items()
+                        if own == tree) for tree in on_tree}
+    for tree, names in on_tree.items():
+        if len(names) < needed[tree]:
+            faults.add("clock trees short of spare flops", f"{tree} {len(names)} of {needed[tree]}")
+
+    tree_reach = {}
+    for tree, names in on_tree.items():
+        spots = [spares[name][3][0:2] for name in names if name not in used]
+        records = []
+        for name, (root, inverted) in trees.items():
+            if root != tree or (name in spares and name not in used):
+                continue
+            position = footprint(layout, masters, name)
+            if position is None:
+                continue
+            x, y = position[0:2]
+            records.append((min((abs(x - px) + abs(y - py) for px, py in spots), default=float("inf")), name))
+        records.sort(reverse=True)
+        tree_reach[tree] = records
 
     # Clusters that hold every type, and the full ones with no spare used
     complete = {}
@@ -630,14 +742,14 @@ def check(layout, masters, sites, after_eco=False):
         if len(covering) == 1:
             sole[covering[0]] += 1
 
-    pins = {KIT[kind][0]: sorted(pin for pin, direction in masters.get(KIT[kind][0], (0, 0, {}))[2].items()
-                                 if direction in ("INPUT", "OUTPUT")) for kind in KIT}
-    nets = {(name, pin): layout.pin_net[(name, pin)] for name in used for pin in pins[KIT[spares[name][1]][0]]
+    pins = {TYPES[kind][0]: sorted(pin for pin, direction in masters.get(TYPES[kind][0], (0, 0, {}))[2].items()
+                                   if direction in ("INPUT", "OUTPUT")) for kind in TYPES}
+    nets = {(name, pin): layout.pin_net[(name, pin)] for name in used for pin in pins[TYPES[spares[name][1]][0]]
             if (name, pin) in layout.pin_net}
     return {"members": members, "spares": spares, "used": used, "full": full, "flops": flops,
             "ties_used": ties_used, "notes": notes, "far": far,
             "as_placed": as_placed, "sole": sole, "total": total, "ties": ties, "faults": faults,
-            "pins": pins, "nets": nets}
+            "pins": pins, "nets": nets, "on_tree": on_tree, "needed": needed, "tree_reach": tree_reach}
 
 
 # =============================================================================
@@ -648,7 +760,7 @@ def figures(result, sites, layout_path, quote=str):
     members = result["members"]
     spares = result["spares"]
     clusters = sorted(set(members) | set(sites), key=cluster_order)
-    kinds = list(KIT) + list(TIES)
+    kinds = list(TYPES) + list(TIES)
     parts = []
 
     rows = []
@@ -664,30 +776,47 @@ def figures(result, sites, layout_path, quote=str):
 
     # Used and unused by type
     rows = []
-    totals = {kind: [0, 0] for kind in KIT}
+    totals = {kind: [0, 0] for kind in TYPES}
     for cluster in clusters:
         counts = {}
-        for kind in KIT:
+        for kind in TYPES:
             names = members.get(cluster, {}).get(kind, [])
             counts[kind] = [sum(1 for name in names if name in result["used"]), 0]
             counts[kind][1] = len(names) - counts[kind][0]
             totals[kind][0] += counts[kind][0]
             totals[kind][1] += counts[kind][1]
         if any(count[0] for count in counts.values()):
-            rows.append([cluster] + [f"{counts[kind][0]}/{counts[kind][1]}" for kind in KIT])
-    rows.append(["total"] + [f"{totals[kind][0]}/{totals[kind][1]}" for kind in KIT])
+            rows.append([cluster] + [f"{counts[kind][0]}/{counts[kind][1]}" for kind in TYPES])
+    rows.append(["total"] + [f"{totals[kind][0]}/{totals[kind][1]}" for kind in TYPES])
     parts.append(("Spares are counted as used and unused (used/unused) by type below, for every cluster "
                   "with a used spare and in total.",
-                  table(["cluster"] + list(KIT), rows)))
+                  table(["cluster"] + list(TYPES), rows)))
 
     if result["used"]:
         rows = []
         for name in sorted(result["used"], key=lambda name: (cluster_order(spares[name][0]), name)):
-            master = KIT[spares[name][1]][0]
+            master = TYPES[spares[name][1]][0]
             pins = [f"{pin}={result['nets'].get((name, pin), '-')}" for pin in result["pins"][master]]
             rows.append([quote(name), spares[name][0], spares[name][1], " ".join(pins)])
         parts.append(("The used spares and the nets on their pins are listed below.",
                       table(["spare", "cluster", "type", "pins"], rows)))
+
+    # Spare flops by clock tree
+    rows = []
+    for tree, names in result["on_tree"].items():
+        records = result["tree_reach"][tree]
+        unused = sum(1 for name in names if name not in result["used"])
+        if records:
+            distances = sorted(distance for distance, name in records)
+            reach = [um(distances[len(distances) // 2]), um(records[0][0]), quote(records[0][1])]
+        else:
+            reach = ["-", "-", "-"]
+        rows.append([tree, len(names), unused, result["needed"][tree], len(records)] + reach)
+    parts.append(("The spare flops on each clock tree are counted below, with the number that the plan "
+                  "requires, and each flop of the design on that tree is measured to the nearest unused "
+                  "spare flop on the same tree (Manhattan, cell centre to cell centre).",
+                  table(["tree", "spare flops", "unused", "required", "flops", "median (um)", "worst (um)",
+                         "worst flop"], rows)))
 
     flops = result["flops"]
     summary = [["spare cells with ties", result["total"]],
@@ -804,7 +933,8 @@ def main():
                    f"{', '.join(result['faults'].groups)}")
     else:
         verdict = (f"spare_check: PASS {result['total']} spare cells in {len(result['members'])} clusters, "
-                   f"{len(flops)} flops within {REACH_UM:.0f} um (worst {um(flops[0][0])} um)")
+                   f"{len(flops)} flops within {REACH_UM:.0f} um (worst {um(flops[0][0])} um), spare flops "
+                   + ", ".join(f"{tree} {len(names)}" for tree, names in result["on_tree"].items()))
         if result["used"]:
             verdict += f", {len(result['used'])} spares used"
         if result["far"]:

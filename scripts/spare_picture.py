@@ -5,7 +5,9 @@
 """Usage: $PYTHON_EXE spare_picture.py LAYOUT.gds LAYOUT.def OUT.png
 
 The block is drawn pale, each spare cluster is framed around its cells and
-labelled with its id, base clusters in red and unit clusters in blue.
+labelled with its id, base clusters in red and unit clusters in blue. The
+spare flops on the s_axil_aclk and tck trees get a frame of their own, in
+green and orange.
 """
 
 import os
@@ -16,7 +18,7 @@ import klayout.lay as lay
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_check import SPARE_NAME, UNITS, InputError, Layout, cluster_order  # noqa: E402
+from spare_check import FLOP_TREES, SPARE_NAME, UNITS, InputError, Layout, cluster_order  # noqa: E402
 
 WIDTH_PX = 1400
 BOUNDARY = (189, 4)
@@ -31,7 +33,8 @@ BLOCK_LAYERS = {
     "TopMetal1":  ((126, 0),   0xe8e0c8),
     "TopMetal2":  ((134, 0),   0xd0d8e0),
 }
-MARKERS = {"base": ((1000, 0), 0xd00000), "unit": ((1001, 0), 0x0040d0)}
+MARKERS = {"base": ((1000, 0), 0xd00000), "unit": ((1001, 0), 0x0040d0),
+           "dff_aclk": ((1002, 0), 0x00a040), "dff_tck": ((1003, 0), 0xe08000)}
 FRAME_UM = 4.0
 MARGIN_UM = 6.0
 BORDER_UM = 30.0
@@ -65,6 +68,7 @@ def main():
         layout.read(gds)
         sizes = {}
         clusters = {}
+        flops = {}
         for name, (master, placement) in placed.components.items():
             match = SPARE_NAME.match(name)
             if not match:
@@ -77,6 +81,9 @@ def main():
                 width, height = height, width
             box = db.DBox(x / placed.units, y / placed.units, x / placed.units + width, y / placed.units + height)
             clusters[match.group(1)] = clusters.get(match.group(1), db.DBox()) + box
+            if match.group(2) in FLOP_TREES and match.group(2) in MARKERS:
+                key = (match.group(1), match.group(2))
+                flops[key] = flops.get(key, db.DBox()) + box
     except (InputError, RuntimeError) as error:
         print(f"spare_picture: FAIL {error}")
         return 1
@@ -95,6 +102,12 @@ def main():
         label = db.DText(cluster, db.DTrans(db.DVector(outer.left, outer.top + 2.0)))
         label.valign = db.VAlign.VAlignBottom
         top.shapes(layer).insert(label)
+
+    # Spare flops on the s_axil_aclk and tck trees
+    for (cluster, kind), box in flops.items():
+        layer = layout.layer(*MARKERS[kind][0])
+        frame = db.Region(to_dbu * box.enlarged(2.0, 2.0)) - db.Region(to_dbu * box.enlarged(1.0, 1.0))
+        top.shapes(layer).insert(frame)
 
     # Pale block under bright markers
     view = lay.LayoutView()
@@ -127,6 +140,9 @@ def main():
     for cluster in sorted(clusters, key=cluster_order):
         box = clusters[cluster]
         print(f"  {cluster:8} {box.left:8.1f} {box.bottom:8.1f} {box.right:8.1f} {box.top:8.1f}")
+    for (cluster, kind), box in sorted(flops.items()):
+        print(f"  {cluster:8} {box.left:8.1f} {box.bottom:8.1f} {box.right:8.1f} {box.top:8.1f}  "
+              f"{kind} on {FLOP_TREES[kind]}")
     return 0
 
 

@@ -11,6 +11,8 @@ and writes one line per cluster: name, kits, x and y in um.
 
 import argparse
 import sys
+from collections import Counter
+from itertools import combinations
 
 # Planned reach and candidate grid, um. The check allows 250 um from the
 # final layout; legalization and the cluster's own spread take the rest.
@@ -22,7 +24,9 @@ BIN = 10.0
 HALF_WIDTH = 20.0
 HALF_HEIGHT = 10.0
 
-UNITS = ("regs", "header", "output", "mbist", "tap")
+# Kits of each unit's cluster; every other cluster holds one
+UNIT_KITS = {"regs": 4, "header": 2, "output": 2, "mbist": 2, "tap": 2}
+UNITS = tuple(UNIT_KITS)
 
 
 def read_input(path):
@@ -137,7 +141,34 @@ def main():
         others = set().union(*(reach[p] for j, p in enumerate(chosen) if j != k))
         if reach[chosen[k]] <= others:
             chosen.pop(k)
-    sites = [(name, 2, points[p]) for name, p in zip(UNITS, chosen[:fixed])]
+
+    # Two sites are replaced by one wherever one site reaches every bin
+    # that only those two reach. The greedy cover leaves pairs of sites a
+    # few pitches apart.
+    merged = True
+    while merged:
+        merged = False
+        count = Counter(i for p in chosen for i in reach[p])
+        for a, b in combinations(range(fixed, len(chosen)), 2):
+            first, second = chosen[a], chosen[b]
+            if distance(points[first], points[second]) > 2 * REACH + 2 * BIN:
+                continue
+            alone = [i for i in reach[first] | reach[second]
+                     if count[i] == (i in reach[first]) + (i in reach[second])]
+            if alone:
+                hardest = min(alone, key=lambda i: len(reached_by[i]))
+                replacement = [p for p in reached_by[hardest] if all(i in reach[p] for i in alone)]
+                if not replacement:
+                    continue
+                chosen[a] = replacement[0]
+            else:
+                chosen[a] = None
+            chosen.pop(b)
+            chosen = [p for p in chosen if p is not None]
+            merged = True
+            break
+
+    sites = [(name, UNIT_KITS[name], points[p]) for name, p in zip(UNITS, chosen[:fixed])]
     sites += [(f"c{index:02d}", 1, points[p]) for index, p in enumerate(chosen[fixed:])]
 
     with open(args.output, "w") as out:
