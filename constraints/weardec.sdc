@@ -190,23 +190,15 @@ if {!$test_modes} {
     # on a clk register therefore has two cycles (scripts/reset_paths.py
     # checks the netlist). Paths from the clear arcs into s_axil_aclk
     # registers, the SRAMs and the ports keep one cycle.
-    set core_clears {}
-    set core_data_pins {}
-    foreach cell [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
-        if {[get_property $cell is_macro]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            set name [get_property $pin lib_pin_name]
-            if {$name eq "RESET_B"} {
-                lappend core_clears $pin
-            } elseif {$name in {D SCD SCE}} {
-                lappend core_data_pins $pin
-            }
-        }
-    }
-    set_multicycle_path 2 -setup -through $core_clears -to $core_data_pins
-    set_multicycle_path 1 -hold -through $core_clears -to $core_data_pins
+    # The exception is written by query, so that it is evaluated again on the
+    # scan flops after the swap, and the SRAMs drop out because they have no
+    # pin of these names.
+    set_multicycle_path 2 -setup \
+        -through [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == RESET_B"] \
+        -to [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D || lib_pin_name =~ SC?"]
+    set_multicycle_path 1 -hold \
+        -through [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == RESET_B"] \
+        -to [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D || lib_pin_name =~ SC?"]
 
     # TAP reset to tdo
     # trst_n clears the tdo register asynchronously, which only forces tdo

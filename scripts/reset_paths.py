@@ -2,13 +2,15 @@
 # =============================================================================
 # reset_paths.py : clk registers cleared by the core reset or free
 # =============================================================================
-"""Usage: reset_paths.py NETLIST.v
+"""Usage: reset_paths.py NETLIST.v [--endpoints FILE]
 
 Checks the netlist facts behind the two-cycle paths from the core reset's
 clear arcs (constraints/weardec.sdc): the core reset comes from a two-flop
 synchronizer on the core clock, and every register on the core clock has its
-reset pin on the core reset tree or tied high. Ends with one PASS or FAIL
-line.
+reset pin on the core reset tree or tied high. With --endpoints, the pins
+that the constraints' queries found (scripts/reset_endpoints.tcl) must be
+exactly the reset and data pins of the clk registers, as an enumerated list
+would give them. Ends with one PASS or FAIL line.
 """
 
 import re
@@ -77,10 +79,46 @@ def reset_step(master, pins):
     return "A" if re.match(r"sg13g2_buf_", master) else None
 
 
+def read_endpoints(path):
+    found = {"through": set(), "to": set()}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if len(words) != 2 or words[0] not in found:
+                sys.exit(f"reset_paths: FAIL {path}:{number} unparsed line")
+            found[words[0]].add(words[1].replace("\\", ""))
+    return found
+
+
+def compare_endpoints(found, cells, domains, failures):
+    """Exception pins against the enumerated pins of the clk registers."""
+    expected = {"through": set(), "to": set()}
+    for name, (master, pins) in cells.items():
+        if domains.get(name) != "clk" or master.startswith("RM_"):
+            continue
+        for pin in pins:
+            if pin == "RESET_B":
+                expected["through"].add(f"{name}/{pin}")
+            elif pin in ("D", "SCD", "SCE"):
+                expected["to"].add(f"{name}/{pin}")
+    for side in ("through", "to"):
+        extra = sorted(found[side] - expected[side])
+        missing = sorted(expected[side] - found[side])
+        print(f"Exception -{side}: {len(found[side])} pins by query, {len(expected[side])} enumerated")
+        if extra:
+            failures.append(f"-{side} has {len(extra)} pins that the enumeration leaves out, such as {extra[0]}")
+        if missing:
+            failures.append(f"-{side} misses {len(missing)} enumerated pins, such as {missing[0]}")
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("reset_paths: FAIL usage: reset_paths.py NETLIST.v")
-    cells, drivers, loads = read_netlist(sys.argv[1])
+    arguments = sys.argv[1:]
+    endpoints = None
+    if len(arguments) == 3 and arguments[1] == "--endpoints":
+        endpoints = arguments[2]
+    elif len(arguments) != 1:
+        sys.exit("reset_paths: FAIL usage: reset_paths.py NETLIST.v [--endpoints FILE]")
+    cells, drivers, loads = read_netlist(arguments[0])
     failures = []
 
     # Synchronizer
@@ -105,6 +143,7 @@ def main():
     # Registers by clock and reset
     table = Counter()
     strays = []
+    domains = {}
     for name, (master, pins) in sorted(cells.items()):
         if "df" not in master:
             continue
@@ -118,6 +157,7 @@ def main():
         else:
             kind = f"reset from {reset}"
         table[(domain, kind)] += 1
+        domains[name] = domain
         if domain == "clk" and kind not in ("core reset", "no reset"):
             strays.append(f"{name} ({kind})")
 
@@ -139,6 +179,9 @@ def main():
             else:
                 uses["reset pins" if pin == "RESET_B" else "logic inputs"] += 1
 
+    if endpoints:
+        compare_endpoints(read_endpoints(endpoints), cells, domains, failures)
+
     print("Core reset loads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(uses.items())))
     print("Registers by clock and reset:")
     for (domain, kind), count in sorted(table.items()):
@@ -152,7 +195,8 @@ def main():
         sys.exit(1)
     core = sum(count for (domain, kind), count in table.items() if domain == "clk" and kind == "core reset")
     free = sum(count for (domain, kind), count in table.items() if domain == "clk" and kind == "no reset")
-    print(f"reset_paths: PASS {core} clk registers on the core reset, {free} without reset, none on another")
+    checked = ", exception pins as enumerated" if endpoints else ""
+    print(f"reset_paths: PASS {core} clk registers on the core reset, {free} without reset, none on another{checked}")
 
 
 if __name__ == "__main__":

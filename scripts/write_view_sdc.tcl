@@ -57,9 +57,11 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 # Every exception is recorded with the file and line of its call, and is
-# written out again below with the comment that gives its reason. The calls
-# use eval on a list, because the timer reads each frame's command as a list
-# to name the SDC line, and an expansion {*} there is no list.
+# written out again below with the comment that gives its reason. A call
+# that names its objects by query alone, with no variable, is written as it
+# stands, so that the query is evaluated again where the SDC is read. The
+# calls use eval on a list, because the timer reads each frame's command as
+# a list to name the SDC line, and an expansion {*} there is no list.
 set exception_commands {
     set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups
     set_case_analysis set_disable_timing set_logic_zero set_logic_one set_logic_dc
@@ -72,19 +74,36 @@ foreach command $exception_commands {
     }
     rename ::$command ::project_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        lappend ::exceptions [list [call_site] COMMAND [lmap word $args { sdc_word $word }]]
+        set site [call_site]
+        set text [call_text]
+        if {[string first "\$" $text] < 0 && [string first "\[" $text] >= 0} {
+            lappend ::exceptions [list $site COMMAND {} $text]
+        } else {
+            lappend ::exceptions [list $site COMMAND [lmap word $args { sdc_word $word }] {}]
+        }
         eval [linsert $args 0 project_COMMAND]
     }]
 }
 
-proc call_site {} {
+proc constraint_frame {} {
     for {set level [info frame]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
         if {[dict get $frame type] eq "source" && [string match $::root/constraints/* [dict get $frame file]]} {
-            return [list [dict get $frame file] [dict get $frame line]]
+            return $frame
         }
     }
     error "an exception is set outside constraints/"
+}
+
+proc call_site {} {
+    set frame [constraint_frame]
+    return [list [dict get $frame file] [dict get $frame line]]
+}
+
+# Continued lines of the call joined into one
+proc call_text {} {
+    set text [dict get [constraint_frame] cmd]
+    return [regsub -all {\s*\\\n\s*} $text " "]
 }
 
 # Objects are written as explicit queries by name.
@@ -198,12 +217,12 @@ puts $channel "# Exceptions"
 puts $channel "###############################################################################"
 set last {}
 foreach exception $exceptions {
-    lassign $exception site command words
+    lassign $exception site command words text
     set block [reason {*}$site]
     if {![llength $block]} {
         lappend failures "$command at [file tail [lindex $site 0]]:[lindex $site 1] has no reason"
     }
-    if {"{}" in $words} {
+    if {$text eq "" && "{}" in $words} {
         lappend failures "$command at [file tail [lindex $site 0]]:[lindex $site 1] names nothing"
     }
     if {$block ne $last} {
@@ -211,7 +230,11 @@ foreach exception $exceptions {
         puts $channel [join $block \n]
         set last $block
     }
-    puts $channel "$command [join $words]"
+    if {$text ne ""} {
+        puts $channel $text
+    } else {
+        puts $channel "$command [join $words]"
+    }
 }
 close $channel
 
