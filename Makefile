@@ -4,8 +4,6 @@
 
 ROOT    := $(abspath .)
 BUILD   := $(ROOT)/build
-ECO     := $(BUILD)/eco2
-ECO_SRC := $(ECO)/src
 THREADS ?= 8
 
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
@@ -14,6 +12,51 @@ SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
 .PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
 all: final
+
+# Build folder lock
+# One make at a time works in a build folder. The first holds make.lock
+# there, with its pid, start time and host, for as long as it runs. Its own
+# recursive makes inherit BUILD_LOCK_PID and pass. A lock whose make has
+# ended is stale and is taken over. BUILD_LOCK=off skips the lock.
+BUILD_LOCK ?= on
+
+# make turns the newlines of $(shell) into spaces, so every line of the
+# script ends in a semicolon or a keyword.
+define BUILD_LOCK_SCRIPT
+folder=$$(mkdir -p '$(BUILD)' && cd '$(BUILD)' && pwd -P) || { echo "can't create build folder $(BUILD)"; exit 1; };
+lock=$$folder/make.lock;
+host=$$(uname -n);
+started() { sed 's/.*) //' /proc/$$1/stat 2>/dev/null | cut -d' ' -f20; };
+in_use() { echo "build folder $$folder is in use by make pid $$owner$$1 ($$goals); wait for it or use another BUILD"; exit 1; };
+exec 9< "$$folder";
+flock -w 30 9 || { echo "no hold on $$lock within 30 s"; exit 1; };
+if read owner start owner_host goals 2>/dev/null < "$$lock"; then
+    if [ "$$owner_host" != "$$host" ]; then in_use " on $$owner_host"; fi;
+    if [ "$$(started $$owner)" = "$$start" ]; then
+        if [ "$$owner" = "$$PPID" ] || [ "$$owner" = "$(BUILD_LOCK_PID)" ]; then echo "$$owner"; exit 0; fi;
+        in_use;
+    fi;
+fi;
+echo "$$PPID $$(started $$PPID) $$host $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))" > "$$lock.part";
+mv "$$lock.part" "$$lock" && echo "$$PPID"
+endef
+
+ifneq ($(BUILD_LOCK),off)
+BUILD_LOCK_ANSWER := $(shell $(BUILD_LOCK_SCRIPT))
+ifneq ($(.SHELLSTATUS),0)
+$(error $(or $(BUILD_LOCK_ANSWER),no answer from the lock of $(BUILD)))
+endif
+export BUILD_LOCK_PID := $(BUILD_LOCK_ANSWER)
+endif
+
+# Lock check, then once with the lock off, where the second make in a held
+# folder runs and the check has to fail
+.PHONY: check-make-lock
+check-make-lock:
+	CHECK_WORK=$(BUILD)/checks/make_lock bash $(ROOT)/tests/checks/make_lock.sh
+	! CHECK_WORK=$(BUILD)/checks/make_lock_off bash $(ROOT)/tests/checks/make_lock.sh BUILD_LOCK=off \
+	    > $(BUILD)/checks/make_lock_off.log 2>&1
+	grep "^FAIL  second make through build was not stopped" $(BUILD)/checks/make_lock_off.log
 
 # Content stamps
 # A stamp changes only when the content of its inputs does, so a stage is
@@ -32,182 +75,9 @@ STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_
                   ties.tcl reset_tree.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
 STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl)
-STAMP_final     = $(ROOT)/flow/config.mk
+STAMP_final     = $(ROOT)/flow/config.mk $(ROOT)/scripts/gds_date.py
 
 include $(ROOT)/tools/flow.mk
-
-# =============================================================================
-# Release 1.4 ECO
-# =============================================================================
-
-# The release 1.4 change stands as a patch to the RTL, model, benches and
-# scripts, applied to a copy in the build folder, so that the tree still
-# builds final-15. eco/release_1_4.map gives the change as spare cells on
-# final-15's nets, and the ECO stage makes it in the metal layers alone.
-ECO_PATCH     = $(ROOT)/eco/release_1_4.patch
-ECO_MAP       = $(ROOT)/eco/release_1_4.map
-ECO_TREES     = rtl model tb tests scripts constraints
-ECO_LIBS      = $(CELL_LIB) $(SRAM_LIB)
-ECO_HOLDS     = --hold scan_en=0 --hold test_mode=0
-STAMP_eco_src = $(ECO_PATCH) $(shell find $(addprefix $(ROOT)/,$(ECO_TREES)) -type f | sort)
-
-.PHONY: eco-src eco-map eco-final eco-signoff eco-checks check-eco-sim check-eco-counters check-eco-masks \
-        check-eco-spares eco-views eco-report ci-eco
-eco-src: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(BUILD)/stamps/eco_src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(addprefix $(ROOT)/,$(ECO_TREES)) $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-# Spares of final-15 for each gate of the map, the edit for the router and
-# the register comparison of the patched netlist with the patched RTL's
-STAMP_eco_map = $(ECO_MAP) $(ROOT)/scripts/eco_spares.py $(ROOT)/scripts/eco_patch.py
-
-eco-map: $(ECO)/map/map.done
-$(ECO)/map/map.done: $(ECO)/synth/weardec.v $(FLOW_DIR)/final.done $(BUILD)/stamps/eco_map.sha
-	@mkdir -p $(ECO)/map
-	python3 $(ROOT)/scripts/eco_spares.py --map $(ECO_MAP) --netlist $(RESULTS)/6_final.v \
-	    --def $(FLOW_DIR)/final.def $(foreach l,$(ECO_LIBS),--liberty $(l)) --new $(ECO)/synth/weardec.v \
-	    $(ECO_HOLDS) --tcl $(ECO)/map/patch.tcl.part --report $(ECO)/map/patch.rst --pairs $(ECO)/map/pairs.txt \
-	    --cells $(ECO)/map/spares.txt
-	@if cmp -s $(ECO)/map/patch.tcl.part $(ECO)/map/patch.tcl; then rm $(ECO)/map/patch.tcl.part; \
-	    else mv $(ECO)/map/patch.tcl.part $(ECO)/map/patch.tcl; fi
-	touch $@
-
-# The mapper must stop, counting the spares short by type, when the spares
-# within reach cannot serve the map (here a reach of 20 um).
-.PHONY: check-eco-map
-check-eco-map: $(ECO)/map/map.done
-	! python3 $(ROOT)/scripts/eco_spares.py --map $(ECO_MAP) --netlist $(RESULTS)/6_final.v \
-	    --def $(FLOW_DIR)/final.def $(foreach l,$(ECO_LIBS),--liberty $(l)) --new $(ECO)/synth/weardec.v \
-	    $(ECO_HOLDS) --reach 20 --tcl $(ECO)/checks/short.tcl --report $(ECO)/checks/short.rst \
-	    --pairs $(ECO)/checks/short_pairs.txt --cells $(ECO)/checks/short_cells.txt > $(ECO)/checks/map_short.log 2>&1
-	grep "^FAIL  eco_spares: spares short within 20 um: " $(ECO)/checks/map_short.log
-
-# Every register of the ECO layout's netlist takes the next state that the
-# patched RTL's netlist gives it, on random words, with the spare flip-flop
-# paired to STATUS bit 2, and final-15's netlist must fail the comparison.
-ECO_PAIR    = --pairs $(ECO)/map/pairs.txt
-ECO_COMPARE = python3 $(ROOT)/scripts/eco_patch.py $(foreach l,$(ECO_LIBS),--liberty $(l)) \
-              --new $(ECO)/synth/weardec.v $(ECO_HOLDS)
-
-check-eco-sim: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	$(ECO_COMPARE) $(ECO_PAIR) --check $(ECO_RESULTS)/6_final.v > $(ECO)/checks/sim.log 2>&1; \
-	    status=$$?; cat $(ECO)/checks/sim.log; exit $$status
-	! $(ECO_COMPARE) $(ECO_PAIR) --check $(RESULTS)/6_final.v > $(ECO)/checks/sim_bad.log 2>&1
-	grep "^FAIL  eco_patch: 6 of" $(ECO)/checks/sim_bad.log
-
-# The register block's unit bench on the patched RTL, which each unit-bench
-# fault in eco/faults must make fail, the testbench's saturation run on the
-# ECO netlist, and the same run on final-15's netlist, which must fail.
-ECO_FAULTS = count_limit_stuck count_limit_frames count_limit_no_rs count_limit_sticky block_id_old
-
-check-eco-counters: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/regs
-	@for name in $(ECO_FAULTS); do \
-	    rm -rf $(ECO)/checks/$$name && mkdir -p $(ECO)/checks/$$name; \
-	    cp -r $(ECO_SRC)/rtl $(ECO)/checks/$$name/; \
-	    patch -s -p1 -d $(ECO)/checks/$$name < $(ROOT)/eco/faults/$$name.patch || exit 1; \
-	    if RTL=$(ECO)/checks/$$name/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(ECO)/checks/$$name/build \
-	        > $(ECO)/checks/$$name.log 2>&1; then echo "FAIL  fault $$name passes the unit bench"; exit 1; \
-	    else echo "PASS  fault $$name fails the unit bench"; fi; \
-	done
-	SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation bash $(ECO_SRC)/scripts/counters_netlist.sh \
-	    $(ECO_RESULTS)/6_final.v
-	! SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/saturation_1_3 bash $(ECO_SRC)/scripts/counters_netlist.sh \
-	    $(RESULTS)/6_final.v > $(ECO)/checks/saturation_1_3.log 2>&1
-	grep "FAIL" $(ECO)/checks/saturation_1_3.log | head -3
-
-# Masks: only Metal1 to Metal5 and Via1 to Via4 may differ from final-15,
-# and the comparison must fail on final-15's GDS with one cell moved.
-check-eco-masks: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	$(PYTHON_EXE) $(ROOT)/scripts/mask_compare.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-	    > $(ECO)/checks/masks.log 2>&1; status=$$?; cat $(ECO)/checks/masks.log; exit $$status
-	$(PYTHON_EXE) $(ROOT)/scripts/gds_move_cell.py $(RESULTS)/6_final.gds $(ECO)/checks/final_moved.gds \
-	    > $(ECO)/checks/moved.log 2>&1
-	! $(PYTHON_EXE) $(ROOT)/scripts/mask_compare.py $(RESULTS)/6_final.gds $(ECO)/checks/final_moved.gds \
-	    > $(ECO)/checks/masks_bad.log 2>&1
-	grep "^FAIL  mask_compare" $(ECO)/checks/masks_bad.log
-
-# Spares of the ECO layout: used and unused by type and cluster, ties of the
-# unused ones, and the reach of the clusters still full, then once on the
-# ECO layout with an unused spare input off its tie, where it must fail.
-check-eco-spares: $(ECO)/final.done
-	@mkdir -p $(ECO)/checks
-	python3 $(ROOT)/scripts/spare_check.py $(ECO)/final.def --after-eco --lef $(CELL_LEF) \
-	    --sites $(RESULTS)/spare_sites.txt --report $(ECO)/checks/spare_check.rst
-	sed -f $(ROOT)/tests/cases/spare_eco_bad.sed $(ECO)/final.def > $(ECO)/checks/spare_eco_bad.def
-	! python3 $(ROOT)/scripts/spare_check.py $(ECO)/checks/spare_eco_bad.def --after-eco --lef $(CELL_LEF) \
-	    --sites $(RESULTS)/spare_sites.txt > $(ECO)/checks/spare_eco_bad.log 2>&1
-	grep "^FAIL spare inputs not tied by their own cluster: spare_c10_nand2_0/A" $(ECO)/checks/spare_eco_bad.log
-
-# The project's own checks on the ECO layout. Those that simulate run from
-# the patched copy, whose benches expect the new identifiers.
-ECO_RUN = SIMULATOR="$(SIMULATOR)" CHECK_WORK=$(ECO)/checks/$@
-
-eco-checks: $(ECO)/final.done
-	@status=0; \
-	for check in check-eco-reset check-eco-scan check-eco-mbist check-eco-bad-inputs; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	for check in check-clocks check-hold check-reset-paths; do \
-	    $(MAKE) --no-print-directory $$check RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO)/checks/own || status=1; \
-	done; \
-	for check in check-eco-map check-eco-sim equiv-eco check-eco-counters check-eco-masks check-eco-spares; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; exit $$status
-
-.PHONY: check-eco-reset check-eco-scan check-eco-mbist check-eco-bad-inputs
-check-eco-reset: $(ECO)/final.done
-	$(ECO_RUN)/rtl bash $(ECO_SRC)/scripts/reset_xcheck.sh rtl $(ECO_SRC)/rtl
-	$(ECO_RUN)/netlist bash $(ECO_SRC)/scripts/reset_xcheck.sh netlist $(ECO_RESULTS)/6_final.v
-
-check-eco-scan: $(ECO)/final.done
-	$(ECO_RUN) bash $(ECO_SRC)/scripts/scan_flush.sh $(ECO_RESULTS)/6_final.v
-
-check-eco-mbist: $(ECO)/final.done
-	$(ECO_RUN) bash $(ECO_SRC)/scripts/mbist_netlist.sh $(ECO_RESULTS)/6_final.v
-
-check-eco-bad-inputs: $(ECO)/final.done
-	CELL_LEF="$(CELL_LEF)" SPARE_SITES=$(RESULTS)/spare_sites.txt $(ECO_RUN) \
-	    bash $(ECO_SRC)/tests/checks/bad_inputs.sh $(ECO_RESULTS)/6_final.v \
-	    $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
-
-# Sign-off of the ECO layout, then the project's own checks on it
-eco-signoff: $(ECO)/final.done
-	signoff run signoff/weardec_eco2.toml --out $(BUILD)/signoff/weardec_eco2; \
-	    status=$$?; sha256sum $(ECO)/final.def > $(BUILD)/signoff/weardec_eco2/final.def.sha256; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
-
-# Hand-off views of the ECO layout, read back and compared with its own
-# sign-off run
-ECO_SIGNOFF ?= $(BUILD)/signoff/weardec_eco2
-
-eco-views: $(ECO)/final.done
-	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO)/final.def \
-	    VIEWS=$(ECO)/views SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json
-
-# Figures of the ECO record: the changed layers, the worst paths through the
-# used spares with the ECO sign-off run's parasitics, the spare report and a
-# picture of the used spares and their wiring
-ECO_REPORT = $(ECO)/report
-
-eco-report: $(ECO)/final.done
-	@mkdir -p $(ECO_REPORT)
-	python3 $(ROOT)/scripts/mask_layers.py --tech-lef $(TECH_LEF) $(FLOW_DIR)/final.def $(ECO)/final.def \
-	    > $(ECO_REPORT)/mask_layers.txt
-	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MODE=func CORNER=slow CELLS=$(ECO)/map/spares.txt \
-	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_slow.log 2>&1
-	DEF=$(ECO)/final.def SPEF=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef MODE=func CORNER=fast CELLS=$(ECO)/map/spares.txt \
-	    $(OPENROAD) $(ROOT)/scripts/eco_paths.tcl > $(ECO_REPORT)/paths_fast.log 2>&1
-	$(PYTHON_EXE) $(ROOT)/scripts/eco_picture.py --def $(ECO)/final.def --cells $(ECO)/map/spares.txt --out $(ECO_REPORT)/eco_2.png \
-	    --lef $(CELL_LEF) $(foreach l,$(SRAM_LEF),--lef $(l)) > $(ECO_REPORT)/picture.log 2>&1
-	@cat $(ECO_REPORT)/mask_layers.txt
-	@grep -h "worst slack" $(ECO_REPORT)/paths_slow.log $(ECO_REPORT)/paths_fast.log
 
 # =============================================================================
 # Counters and spare cells
@@ -216,7 +86,7 @@ eco-report: $(ECO)/final.done
 # The register block's unit bench, which each unit-bench fault must make
 # fail, then the testbench's saturation run on the final netlist, which the
 # RTL with PHR_ERRORS wrapping must fail.
-COUNTER_FAULTS = counters_wrap counters_clear
+COUNTER_FAULTS = counters_wrap counters_clear count_limit_frames count_limit_no_rs count_limit_sticky
 
 .PHONY: check-counters check-spares
 check-counters: $(FLOW_DIR)/final.done
@@ -240,17 +110,40 @@ check-counters: $(FLOW_DIR)/final.done
 	grep "FAIL" $(CHECK_DIR)/counters/wrap_phr.log | head -3
 
 # Registers of the core clock on the core reset or without reset, which the
-# two-cycle paths from the core reset's clear arcs rest on
+# two-cycle paths from the core reset's clear arcs rest on, and the pins that
+# the exception's queries find against the enumerated pins. The comparison
+# must fail with one SRAM data pin added to the exception.
+RESET_DIR = $(CHECK_DIR)/reset_paths
+
 .PHONY: check-reset-paths
 check-reset-paths: $(FLOW_DIR)/final.done
-	python3 $(ROOT)/scripts/reset_paths.py $(RESULTS)/6_final.v
+	@mkdir -p $(RESET_DIR)
+	NETLIST=$(RESULTS)/6_final.v OUT=$(RESET_DIR)/endpoints.txt sta -no_init -exit \
+	    $(ROOT)/scripts/reset_endpoints.tcl > $(RESET_DIR)/endpoints.log 2>&1 || (tail -5 $(RESET_DIR)/endpoints.log; exit 1)
+	@grep "^reset_endpoints" $(RESET_DIR)/endpoints.log
+	python3 $(ROOT)/scripts/reset_paths.py $(RESULTS)/6_final.v --endpoints $(RESET_DIR)/endpoints.txt
+	cp $(RESET_DIR)/endpoints.txt $(RESET_DIR)/endpoints_bad.txt
+	echo "to u_sb0.u_ram/A_DIN[0]" >> $(RESET_DIR)/endpoints_bad.txt
+	! python3 $(ROOT)/scripts/reset_paths.py $(RESULTS)/6_final.v --endpoints $(RESET_DIR)/endpoints_bad.txt \
+	    > $(RESET_DIR)/bad.log 2>&1
+	grep "^FAIL  -to has 1 pins that the enumeration leaves out" $(RESET_DIR)/bad.log
 
-# Spare cells of the final layout: kits, ties and reach of every flop, and
-# the picture of their clusters
+# Spare cells of the final layout: kits, ties, clock trees and reach of
+# every flop, then once with a clk and an s_axil_aclk spare flop swapped by
+# name, where it must fail; and the picture of their clusters
 check-spares: $(FLOW_DIR)/final.done
 	@mkdir -p $(BUILD)/spares
 	python3 $(ROOT)/scripts/spare_check.py $(FLOW_DIR)/final.def --lef $(CELL_LEF) \
 	    --sites $(RESULTS)/spare_sites.txt --report $(BUILD)/spares/spare_check.rst
+	sed -f $(ROOT)/tests/cases/spare_tree_bad.sed $(FLOW_DIR)/final.def > $(BUILD)/spares/spare_tree_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(BUILD)/spares/spare_tree_bad.def --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt > $(BUILD)/spares/spare_tree_bad.log 2>&1
+	grep "^FAIL spare flops off the clock tree of their type (2): spare_regs_dff_0 on s_axil_aclk, not clk, spare_regs_dff_aclk_0 on clk, not s_axil_aclk" \
+	    $(BUILD)/spares/spare_tree_bad.log
+	sed -f $(ROOT)/tests/cases/spare_eco_bad.sed $(FLOW_DIR)/final.def > $(BUILD)/spares/spare_eco_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(BUILD)/spares/spare_eco_bad.def --after-eco --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt > $(BUILD)/spares/spare_eco_bad.log 2>&1
+	grep "^FAIL spare inputs not tied by their own cluster: spare_c10_nand2_0/A" $(BUILD)/spares/spare_eco_bad.log
 
 .PHONY: spare-picture
 spare-picture: $(FLOW_DIR)/final.done
@@ -304,14 +197,13 @@ frozen-start:
 	@test -f "$(ECO1C_DEF)" || (echo "frozen-start: ECO1C_DEF must name eco1-c's final.def"; exit 1)
 	python3 $(ROOT)/scripts/frozen_start.py --layout eco1-c $(ECO1C_DEF) $(ROOT)/signoff/weardec_eco1c_start.def
 
-# Whole sign-off run on final-15, then on the release 1.4 ECO layout. Each
-# layout's digest is kept beside its report, so that the views are compared
-# only with a run of the same layout.
+# Whole sign-off run, then the project's own checks. The layout's digests
+# are kept beside the report, so that the views are compared only with a
+# run of the same layout.
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
-	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
-	    $(MAKE) --no-print-directory checks || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	    status=$$?; sha256sum $(FLOW_DIR)/final.def $(RESULTS)/6_final.gds > $(BUILD)/signoff/weardec/final.sha256; \
+	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Sign-off with the kit's extra DRC rules, once on the release layout
 signoff-extra: $(FLOW_DIR)/final.done
@@ -319,7 +211,27 @@ signoff-extra: $(FLOW_DIR)/final.done
 
 # The project's own checks on the final layout
 checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
-        equiv-final check-bad-inputs
+        check-sdc-size check-gds-date equiv-final check-bad-inputs
+
+# Constraints as each stage of the flow reads them, and as the views hand
+# them off, each under 100 KB. The check must fail on the largest with a
+# limit of 1 KB.
+SDC_LIMIT   = 102400
+FLOW_SDC    = $(sort $(wildcard $(RESULTS)/*.sdc))
+VIEW_SDC    = $(wildcard $(VIEWS)/weardec_*.sdc)
+
+.PHONY: check-sdc-size
+check-sdc-size: $(FLOW_DIR)/final.done
+	@mkdir -p $(CHECK_DIR)
+	bash $(ROOT)/scripts/sdc_size.sh $(SDC_LIMIT) $(SDC_FILES) $(FLOW_SDC) $(VIEW_SDC)
+	! bash $(ROOT)/scripts/sdc_size.sh 1024 $(ROOT)/constraints/weardec.sdc > $(CHECK_DIR)/sdc_size_bad.log
+	grep "^FAIL  .*weardec.sdc .* bytes, limit 1024" $(CHECK_DIR)/sdc_size_bad.log
+
+# Fixed GDS dates: the final GDS and a copy dated apart match once both are
+# fixed, and streams cut inside a record and before ENDLIB must fail.
+.PHONY: check-gds-date
+check-gds-date: $(FLOW_DIR)/final.done
+	CHECK_WORK=$(CHECK_DIR)/gds_date bash $(ROOT)/tests/checks/gds_date.sh $(RESULTS)/6_final.gds
 
 check-clocks: $(FLOW_DIR)/final.done
 	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
@@ -533,11 +445,11 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) equiv-place
 
-# Model tests, bench runs with mutants and coverage, the register block's
-# unit bench, release 1.4's patched model, bench, faults and unit bench,
-# then the flow through placement with its checks. Each step counts once in
-# the closing line.
-CI_STEPS = ci-model ci-bench ci-units ci-eco ci-flow
+# Model tests, bench runs with faults, mutants and coverage, the register
+# block's unit bench, the top level's lint and read check, the build folder
+# lock, then the flow through placement with its checks. Each step counts
+# once in the closing line.
+CI_STEPS = ci-model ci-bench ci-units ci-top check-make-lock ci-flow
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -553,19 +465,24 @@ ci-model:
 	python3 -m unittest discover -s model
 
 ci-bench:
-	signoff run signoff/weardec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run signoff/weardec.toml --only lock,design,bench,faults,mutants,coverage --out $(BUILD)/signoff/ci
 
 # Unit bench of the register block, with the counter saturation tests
 ci-units:
 	bash $(ROOT)/tests/unit/regs/run.sh $(BUILD)/ci/regs
 
-# Release 1.4 on the patched copy: its model tests, the ECO configuration's
-# bench with its faults, and the register block's unit bench
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	python3 -m unittest discover -s $(ECO_SRC)/model
-	signoff run signoff/weardec_eco2.toml --only lock,design,bench,faults --out $(BUILD)/signoff/ci_eco
-	RTL=$(ECO_SRC)/rtl bash $(ECO_SRC)/tests/unit/regs/run.sh $(BUILD)/ci/regs_eco
+# Lint and read check of the top level, then the read check on a register
+# driven from two processes and on release 1.3's shared loop index, where
+# each must fail for its own net
+.PHONY: ci-top
+ci-top:
+	bash $(ROOT)/tests/unit/top/run.sh --checks $(BUILD)/ci/top
+	! RTL_EDIT=$(ROOT)/tests/cases/read_check_bad.sed bash $(ROOT)/tests/unit/top/run.sh --checks \
+	    $(BUILD)/ci/top_bad > $(BUILD)/ci/top_bad.log 2>&1
+	grep -m 1 -F "conflicting drivers for weardec.\u_output.u_stream.last_user" $(BUILD)/ci/top_bad.log
+	! RTL_EDIT=$(ROOT)/tests/faults/read_shared_index.patch bash $(ROOT)/tests/unit/top/run.sh --checks \
+	    $(BUILD)/ci/top_shared_index > $(BUILD)/ci/top_shared_index.log 2>&1
+	grep -m 1 -F "u_input.\u_fifo" $(BUILD)/ci/top_shared_index.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci $(ECO)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci

@@ -116,8 +116,11 @@ export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.08
 
 # Hold repair on global routes keeps no margin, since the ECO on the
-# extracted layout repairs hold again to 0.05 ns.
-export GRT_HOLD_SLACK_MARGIN ?= 0.0
+# extracted layout repairs hold again to 0.05 ns. At a margin of exactly 0
+# the repair also pads every endpoint that meets hold narrowly, 378 buffers
+# on this block that the ECO then repairs again, so the margin is set just
+# under 0, which ends that padding.
+export GRT_HOLD_SLACK_MARGIN ?= -0.001
 
 # Setup repair keeps no margin. The worst path ends 0.8 ns above zero after
 # the tree without one, and a margin of 0.1 ns moved it by 0.04 ns for 113

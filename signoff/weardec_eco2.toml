@@ -1,274 +1,0 @@
-# =============================================================================
-# weardec_eco2.toml : sign-off of the release 1.4 ECO layout
-# =============================================================================
-
-include = "signoff/weardec.limits.toml"
-name = "weardec_eco2"
-design = "eco/design_eco2.json"
-patience = 2
-
-# s_axil_aclk is clk's source divided by two, so the two keep a fixed phase
-# and their paths are timed as synchronous.
-related_clocks = [["clk", "s_axil_aclk"]]
-
-# Results are read from build/ unless -D build=DIR names a copy of them.
-[vars]
-build = "build"
-
-# The patched RTL and benches are applied to a copy in build/eco2/src, and
-# the netlist of that RTL is the equivalence checks' reference.
-[files]
-synth = "$build/eco2/synth/weardec.v"
-def = "$build/eco2/final.def"
-gds = "$build/flow/results/ihp-sg13g2/weardec/eco2/6_final.gds"
-
-# -----------------------------------------------------------------------------
-# Frozen layout
-# -----------------------------------------------------------------------------
-
-# Release 1.3's layout final-15, as make builds it, is the start. The change
-# reconnects spare cells and existing pins in Metal1 to Metal5 alone.
-[frozen]
-start = "$build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.4 is a metal-only ECO on final-15: every cell, fill included, keeps its master and place, the clock tree and its sinks stay, and only Metal1 to Metal5 and Via1 to Via4 change"
-
-# -----------------------------------------------------------------------------
-# Release 1.4 goals
-# -----------------------------------------------------------------------------
-
-# No cell is added, removed, moved or resized, and the rewiring stays small.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
-# -----------------------------------------------------------------------------
-# Release 1.3 goals, kept
-# -----------------------------------------------------------------------------
-
-# Placed instances with the spare cells, the clock network's power and the
-# total power on the workload at the typical corner.
-[[goal]]
-figure = "placed_cells"
-max = 53169
-
-[[goal]]
-figure = "clock_power_mw"
-max = 8.8
-
-[[goal]]
-figure = "power_mw"
-max = 56.22
-
-# Payload rate of the workload run (31.2 M steps/s) and the header deadline
-# of 7 clk cycles, as the bench measures them.
-[[goal]]
-figure = "bench_min_payload_msteps_per_s"
-min = 31.2
-
-[[goal]]
-figure = "bench_max_header_cycles"
-max = 7
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc = ["constraints/weardec_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/weardec_scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/weardec_scan_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/weardec_mbist.sdc"]
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-# -----------------------------------------------------------------------------
-# Decks
-# -----------------------------------------------------------------------------
-
-# The kit's extra DRC rules run on one core for over an hour on this die.
-# Routine runs leave them out, as a release of this size does, and
-# weardec_extra.toml runs them once on the layout to be released.
-[decks]
-extra_rules = false
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in and stitched into 16 chains by the layout flow, and the RTL ties scan_out low"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "the register file answers every access with OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
-         "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
-         "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "registers are word aligned, protection is not used, and no register has a field in these data bits"
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["func", "mbist"]
-reason = "each synchronous reset enters only the first stage of a two-flop synchronizer on its own clock, on assertion and release"
-
-[[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_mbist.u_tap_reset_sync.stage1"]
-reason = "the TAP reset reaches the core clock only through the BIST's two-flop synchronizer, which aborts a running BIST; in scan capture the same synchronizer runs on tck"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tap.*"]
-reason = "IEEE 1149.1 asynchronous TAP reset on the TAP's own flip-flops; the tester holds tms high while it releases trst_n, so the controller stays in Test-Logic-Reset whatever the release timing"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_start_toggle", "u_tap.bist_stop_toggle"]
-reason = "BIST start and stop cross from tck to clk as toggles through two-flop synchronizers and are edge-detected"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.aborted", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.requested",
-        "u_mbist.running", "u_mbist.start_seen", "u_mbist.u_*_collar.failed"]
-to = ["u_tap.*"]
-reason = "BIST status levels cross from clk to tck through two-flop synchronizers in the TAP; a scan chain that ends on one of these flip-flops reaches scan_out, which the scan_out entry covers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.bist_algorithms", "u_tap.bist_memories", "u_tap.bist_go_no_go"]
-to = ["u_mbist.*"]
-reason = "the TAP holds the BIST controls from a START until the controller echoes it, and the controller samples them on the synchronized START toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.u_*_collar.fail_address", "u_mbist.u_*_collar.fail_count",
-        "u_mbist.u_*_collar.fail_data", "u_mbist.u_*_collar.fail_port"]
-to = ["u_tap.*"]
-reason = "BIST results are static while the synchronized busy flag is low, and the TAP captures them only then"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "scan_out carries the last flip-flop of each chain, which only the tester samples, in test mode on tck; outside test mode nothing samples it"
-
-# -----------------------------------------------------------------------------
-# Faults
-# -----------------------------------------------------------------------------
-
-# Each fault turns part of the release 1.4 change back in the patched RTL
-# copy. A bit stuck at 0 and the old identifiers fail the bench, whose
-# saturation run takes PHR_ERRORS to 65,535 through the ports. FRAMES,
-# RS_FAILS and COUNT_CLEAR at the limit are seen only by the register
-# block's unit bench, since 65,536 frames through the ports take too long.
-[[fault]]
-name = "count_limit_stuck"
-build = "patch -p1 -d build/eco2/src < eco/faults/count_limit_stuck.patch"
-fails = "bench"
-
-[[fault]]
-name = "count_limit_frames"
-build = "patch -p1 -d build/eco2/src < eco/faults/count_limit_frames.patch"
-command = "RTL=build/eco2/src/rtl bash build/eco2/src/tests/unit/regs/run.sh build/eco2/fault_frames"
-says = "STATUS.COUNT_LIMIT 1, expected 0 one clk cycle after FRAMES 65535"
-
-[[fault]]
-name = "count_limit_no_rs"
-build = "patch -p1 -d build/eco2/src < eco/faults/count_limit_no_rs.patch"
-command = "RTL=build/eco2/src/rtl bash build/eco2/src/tests/unit/regs/run.sh build/eco2/fault_no_rs"
-says = "STATUS.COUNT_LIMIT 0, expected 1 one clk cycle after FRAMES 0 FCS_FAILS 65534 PHR_ERRORS 65534 RS_FAILS 65535"
-
-[[fault]]
-name = "count_limit_sticky"
-build = "patch -p1 -d build/eco2/src < eco/faults/count_limit_sticky.patch"
-command = "RTL=build/eco2/src/rtl bash build/eco2/src/tests/unit/regs/run.sh build/eco2/fault_sticky"
-says = "STATUS.COUNT_LIMIT 1, expected 0 one clk cycle after FRAMES 0 FCS_FAILS 0"
-
-[[fault]]
-name = "block_id_old"
-build = "patch -p1 -d build/eco2/src < eco/faults/block_id_old.patch"
-fails = "bench"
-
-[[fault]]
-name = "idcode_old"
-build = "patch -p1 -d build/eco2/src < eco/faults/idcode_old.patch"
-fails = "bench"
-
-# Release 1.2's counter saturation, undone in part, as in weardec.toml
-[[fault]]
-name = "phr_errors_wrap"
-build = "patch -p1 -d build/eco2/src < tests/faults/counters_wrap_phr.patch"
-fails = "bench"
-
-[[fault]]
-name = "fcs_fails_wrap"
-build = "patch -p1 -d build/eco2/src < tests/faults/counters_wrap.patch"
-command = "RTL=build/eco2/src/rtl bash build/eco2/src/tests/unit/regs/run.sh build/eco2/fault_fcs"
-says = "expected 0x0000ffff"
-
-[[fault]]
-name = "clear_at_limit"
-build = "patch -p1 -d build/eco2/src < tests/faults/counters_clear.patch"
-command = "RTL=build/eco2/src/rtl bash build/eco2/src/tests/unit/regs/run.sh build/eco2/fault_clear"
-says = "expected 0x00000000"
