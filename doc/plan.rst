@@ -625,9 +625,10 @@ placed instances first estimated. The RTL of release 1.1 (e61e908) gave
 42,650 logic cells at synthesis and 52,173 placed instances on layout
 final-14 (55,634 on final-12 of release 1.0). The RTL of release 1.3
 (95b6954), which holds release 1.2's function, gives 53,046 placed
-instances on layout final-15, of which 669 are spare cells and their ties
-(section 7.3), so the planned size is about 53,000 placed instances, 71%
-above the first estimate.
+instances on layout final-15, of which 669 are spare cells and their ties,
+and the RTL of release 1.5 gives 52,964 on layout final-16, of which 670
+are spare cells and their ties (section 7.3). The planned size is therefore
+about 53,000 placed instances, 71% above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
@@ -864,7 +865,7 @@ moves of legalization. The cells of a cluster are placed in rows of about
 five cells centred on its site, and detailed placement legalizes them.
 
 The spare total is held between 400 and 700 cells. On the release 1.5
-layout of run ``spares-1`` the plan gives 39 clusters, 34 of one kit, where
+layout final-16 the plan gives 39 clusters, 34 of one kit, where
 the greedy cover alone gave 36. The cells of each kind of cluster are given
 by type and clock tree in the following table, where each gate type other
 than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and DLY) is counted in
@@ -885,7 +886,7 @@ Tie high                   1         1         2     1    40
 Cells                      14        26        85    31   670
 =========================  ========  ========  ====  ===  =====
 
-The 670 cells are 1.27% of the 52,964 placed instances of ``spares-1``.
+The 670 cells are 1.27% of the 52,964 placed instances of final-16.
 ``scripts/spare_check.py`` counts the spares by type and cluster in the
 final DEF, checks their ties and their clock and scan pins, and measures for
 every flip-flop of the design the Manhattan distance to the nearest cluster
@@ -899,7 +900,7 @@ tree. It must fail on the final DEF with the cluster dropped that alone
 covers the most flip-flops, and with a ``clk`` and an ``s_axil_aclk`` spare
 flip-flop of the register file's cluster swapped by name.
 
-On ``spares-1`` every flip-flop lies within 241.4 um of a full cluster (the
+On final-16 every flip-flop lies within 241.4 um of a full cluster (the
 worst is ``u_regs.u_core.phr_errors[13]``). The distances to the spare
 flip-flops of each tree are given in the following table.
 
@@ -923,35 +924,27 @@ cluster is planned at (855, 641) um.
 ------------------
 
 A change of function on a signed-off layout is made in the metal layers
-alone when the spares can serve it. The RTL, model and benches of the
-change stand as a patch in ``eco/``, which make applies to a copy of the
-tree, so that make still rebuilds the signed-off layout. A map in ``eco/``
-gives the change as gates of the spare kit, on nets of the signed-off
-netlist, and the pins of existing cells that move to their outputs.
-``scripts/eco_spares.py`` takes for each gate the unused spare of its type
-nearest to the cells that it joins, releases its ties, joins a spare
-flip-flop's reset pin to the nearest branch of the core reset tree, and
-simulates the patched netlist against the synthesis of the patched RTL,
-register by register, before it writes the edit. It stops and names the
-type when no spare of it is left.
+alone when the spares can serve it. The change is given as gates of the
+spare kit on nets of the signed-off netlist, each gate takes the nearest
+unused spare of its type, and the patched netlist is simulated against the
+synthesis of the patched RTL, register by register, before the edit is
+made. The ECO stage connects the used spares, removes the wiring of the
+touched nets and routes them again. No cell is added, removed, moved or
+resized, fill included, so the base layers, TopMetal1 and TopMetal2 and
+their vias stay as they were. A hold miss on a new path is mended with
+spare delay cells or buffers, and an antenna violation stops the stage,
+because a diode would be a new cell. The ECO has its own sign-off
+configuration with the same limits, a ``[frozen]`` table that keeps the
+base layers and the clock tree, and goals of zero cells added, removed,
+moved or resized.
 
-The ECO stage (``flow/eco_2.tcl``) opens the used spares' ``dont_touch``
-for the edit only, connects the pins, removes the wiring of the touched
-nets and routes them again on global and detailed routes. No cell is
-added, removed, moved or resized, fill included, so the base layers,
-TopMetal1 and TopMetal2 and their vias stay as they were. A hold miss on a
-new path is mended with spare delay cells or buffers, and an antenna
-violation stops the stage, because a diode would be a new cell. The ECO
-has its own sign-off configuration with the same limits, a ``[frozen]``
-table that keeps the base layers and the clock tree, and goals of zero
-cells added, removed, moved or resized. ``scripts/mask_compare.py``
-compares the ECO's GDS with the start's layer by layer, and only Metal1 to
-Metal5 and Via1 to Via4 may differ.
-
-Release 1.4 is the first such change (``runs/eco_2.rst``). Where the
-netlist has no net for a term of the change, as for the all-ones state of
-a counter, the map builds it from the widest partial terms that the
-netlist already holds.
+Release 1.4 was such a change on release 1.3's layout (``runs/eco_2.rst``).
+Where the netlist had no net for a term of the change, as for the all-ones
+state of a counter, the map built it from the widest partial terms that
+the netlist already held. Its patch, map, mapper, stage script and mask
+comparison stand at the release 1.4 commit 7f36297. Release 1.5 carries
+the change in the RTL and lays the block out again, so the next ECO starts
+from release 1.5's layout with the scripts of that commit as its pattern.
 
 8. Floorplan
 ============
@@ -1066,7 +1059,8 @@ or by moving a late one's test input up the ``tck`` tree.
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement into 16 chains. The chain length is set from the flop count
 of the synthesis: the ``clk`` domain's flops are shared by 15 chains of about
-500, and the ``s_axil_aclk`` domain has one chain of its own (59 flops). The
+500, and the ``s_axil_aclk`` domain has one chain of its own (59 flops and
+8 spare flops). The
 TAP's flops are left out of the chains, as the controller of the test. In
 ``test_mode`` the reset synchronizers are bypassed and every scan flop is
 clocked by ``tck``. No chain ends on a synchronizer's first stage.

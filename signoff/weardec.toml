@@ -37,9 +37,10 @@ reason = "the block is laid out again with spare cells, and the chip's top takes
 # -----------------------------------------------------------------------------
 
 # Placed instances without fill and macros: release 1.1's bound of 52,500
-# plus the 669 spare cells and their ties (doc/plan.rst section 7.3). The
-# clock network's power and the total power on the workload at the
-# typical corner keep release 1.1's bounds.
+# plus release 1.3's 669 spare cells and their ties. Release 1.5 holds 670
+# (doc/plan.rst section 7.3) within the same bound. The clock network's
+# power and the total power on the workload at the typical corner keep
+# release 1.1's bounds.
 [[goal]]
 figure = "placed_cells"
 max = 53169
