@@ -4,23 +4,23 @@ weardec,bench_cycles,76605
 weardec,bench_header_cycles,4
 weardec,bench_payload_msteps_per_s,56.487
 weardec,bench_phr_error_cycles,25
-weardec,bench_saturation_cycles,1.64019e+06
+weardec,bench_saturation_cycles,1.64059e+06
 weardec,bench_virus_end_ns,667462
 weardec,bench_virus_start_ns,2534.56
-weardec,cell_area_um2,910647
+weardec,cell_area_um2,911707
 weardec,core_area_um2,3.38477e+06
 weardec,die_area_um2,3.48386e+06
-weardec,excepted_endpoints,32574
+weardec,excepted_endpoints,32586
 weardec,exceptions,17
-weardec,hold_slack_ns,0.079334
+weardec,hold_slack_ns,0.070735
 weardec,max_delays_ns,8.68
 weardec,multicycles,3
 weardec,period_ns,8.68
-weardec,power_mw,53.3022
-weardec,setup_slack_ns,0.911416
-weardec,synth_cells,44447
-weardec,timed_endpoints,76140
-weardec,wire_length_um,3.1305e+06
+weardec,power_mw,53.4096
+weardec,setup_slack_ns,0.929125
+weardec,synth_cells,44486
+weardec,timed_endpoints,76168
+weardec,wire_length_um,3.14225e+06
 weardec_eco1,bench_bist_march_cycles,5143
 weardec_eco1,bench_cycles,76605
 weardec_eco1,bench_header_cycles,4
