@@ -202,7 +202,8 @@ frozen-start:
 # run of the same layout.
 signoff: $(FLOW_DIR)/final.done
 	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
-	    status=$$?; sha256sum $(FLOW_DIR)/final.def $(RESULTS)/6_final.gds > $(BUILD)/signoff/weardec/final.sha256; \
+	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
+	    sha256sum $(RESULTS)/6_final.gds > $(BUILD)/signoff/weardec/final.gds.sha256; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Sign-off with the kit's extra DRC rules, once on the release layout
