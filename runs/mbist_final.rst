@@ -2,14 +2,14 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of the release layout eco2 of
-release 1.4 (``6_final.v``), the metal-only ECO on final-15 that adds
-``STATUS.COUNT_LIMIT`` and the new identifiers (``runs/eco_2.rst``). The
-runs were those of ``make check-eco-mbist``, which runs the patched copy of
-``scripts/mbist_netlist.sh``, whose bench expects ``IDCODE`` 0x25744001,
-with the simulator that ``tools/flow.mk`` names, in a work folder of their
-own (``CHECK_WORK``). The testbench and scripts were those of commit
-c967c22 with ``eco/release_1_4.patch`` applied. All six runs passed. The tables below were written from the run logs by
+The memory BIST was run on the final netlist of layout final-16 of release
+1.5 (``6_final.v``), which carries ``STATUS.COUNT_LIMIT`` and the release
+1.5 identifiers in the RTL. The runs were those of ``make check-mbist`` in
+the ``make checks`` after sign-off run ``weardec_9``, which runs
+``scripts/mbist_netlist.sh``, whose bench expects ``IDCODE`` 0x35744001,
+with the simulator that ``tools/flow.mk`` names. The testbench and scripts
+were those of commit c26b6c1. All six runs passed. The tables below were
+written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
 them is the following.
@@ -19,25 +19,26 @@ them is the following.
    :end-before: .. end run
 
 The earlier records ran the same six runs on layouts final-11, final-12,
-final-14, eco1-c and final-15. The netlists differ in their ties, buffers and
-sizing, which each layout sets, as the instance counts show, and final-15
-adds the spare cells, none of them in the BIST or its memory collars. Eco2
-has final-15's cells, 11 spares of which are connected outside the BIST.
-The results on all six are given in the following table.
+final-14, eco1-c, final-15 and eco2. The netlists differ in their ties,
+buffers and sizing, which each layout sets, as the instance counts show,
+and final-15 adds the spare cells, none of them in the BIST or its memory collars. Eco2
+has final-15's cells, 11 spares of which are connected outside the BIST,
+and final-16 is laid out again from the release 1.5 RTL. The results on
+all seven are given in the following table.
 
-===============================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                           final-11        final-12        final-14        eco1-c          final-15        eco2
-===============================  ==============  ==============  ==============  ==============  ==============  ==============
-Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052          53,052
-Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
-Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
-Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
-Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
-BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
-===============================  ==============  ==============  ==============  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                           final-11        final-12        final-14        eco1-c          final-15        eco2            final-16
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052          53,052          52,970
+Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
+Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
+Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
+Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Every length, status and result read through the TAP is the same on the
-six netlists, as the function of the BIST does not depend on the layout.
+seven netlists, as the function of the BIST does not depend on the layout.
 From final-14 on the SRAMs' constant BIST and mask pins share tie cells, up
 to 8 pins a tie, and the runs read the same results.
 

@@ -137,6 +137,8 @@ def classify(stages, kinds):
             key = (outside, "")
         elif cell_type == "CORE_ANTENNACELL":
             key = ("antenna", "")
+        elif name.startswith("spare_"):
+            key = ("spare", "")
         else:
             if master not in kinds:
                 raise ReportError(f"{name}: master {master} is in no Liberty file given")
@@ -189,6 +191,7 @@ ROWS = [
     (("hold", "after the tree"), "Hold buffers after the tree", True),
     (("hold", "after routing"), "Hold buffers after routing", True),
     (("antenna", ""), "Antenna cells", True),
+    (("spare", ""), "Spare cells and their ties", True),
 ]
 
 
