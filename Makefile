@@ -268,6 +268,7 @@ views: $(FLOW_DIR)/final.done
 	@test -f $(SIGNOFF_REPORT) || (echo "views: no sign-off report $(SIGNOFF_REPORT)"; exit 1)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
 	$(MAKE) --no-print-directory -j $(THREADS) view-files
+	bash $(ROOT)/scripts/sdc_size.sh $(SDC_LIMIT) $(foreach mode,$(VIEW_MODES),$(VIEWS)/weardec_$(mode).sdc)
 	@status=0; $(MAKE) --no-print-directory -k -j $(THREADS) view-readback || status=1; \
 	    $(READ_VIEWS) > $(VIEWS)/work/read_views.log 2>&1 || status=1; \
 	    cat $(VIEWS)/work/read_views.log; exit $$status

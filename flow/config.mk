@@ -104,9 +104,13 @@ export SLEW_MARGIN           = 15
 # 60 um and the libraries' own 84 ps they drove 4.9 sinks each, on larger
 # cells. The sign-off limit on clock slew is 150 ps at the typical corner.
 # No gate in the clock network is copied, and the tree's nets take no
-# non-default rule, which stops repair after the tree.
+# non-default rule, which stops repair after the tree. Left to pick its own
+# root, the tree builder drove the clk trunk from a buf_2 and a buf_4 at
+# 0.25 ns of slew, which added 0.5 ns of insertion, so each root is a
+# buf_16.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
-                  -max_skew 0.3 -max_slew 0.15 -apply_ndr none -no_gate_clones
+                  -max_skew 0.3 -max_slew 0.15 -apply_ndr none -no_gate_clones \
+                  -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WEARDEC_ROOT)/flow/post_cts.tcl
 # Hold repair before routing keeps 0.08 ns. The ECO on the extracted layout

@@ -190,7 +190,28 @@ puts $channel "# clock arrival at the named register (-reference_pin), the one n
 puts $channel "# mean arrival of its clock."
 set sources [glob $root/constraints/*.sdc]
 set skipped 0
+# Port commands that differ in their port alone are joined into one command
+# with a list of ports, in the order of their first port.
+set port_commands {set_input_delay set_output_delay set_load set_driving_cell}
+set kept {}
+set joined [dict create]
 foreach command [lrange $commands [lsearch -glob $commands current_design*] end] {
+    regexp {^\S*} $command first
+    if {$first in $port_commands && [regexp {^(.*\S)\s+\[get_ports \{([^\}]*)\}\]\s*$} $command -> head ports]} {
+        if {![dict exists $joined $head]} {
+            lappend kept [list joined $head]
+        }
+        dict lappend joined $head {*}$ports
+        continue
+    }
+    lappend kept [list plain $command]
+}
+
+foreach entry $kept {
+    lassign $entry kind command
+    if {$kind eq "joined"} {
+        set command "$command \[get_ports {[join [dict get $joined $command]]}\]"
+    }
     regexp {^\S*} $command first
     if {$first in $exception_commands} {
         incr skipped
