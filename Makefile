@@ -214,17 +214,16 @@ signoff-extra: $(FLOW_DIR)/final.done
 checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
         check-sdc-size check-gds-date equiv-final check-bad-inputs
 
-# Constraints as each stage of the flow reads them, and as the views hand
-# them off, each under 100 KB. The check must fail on the largest with a
-# limit of 1 KB.
+# Constraints as each stage of the flow reads them, each under 100 KB. The
+# check must fail on the largest with a limit of 1 KB. make views checks
+# the SDCs that it hands off.
 SDC_LIMIT   = 102400
 FLOW_SDC    = $(sort $(wildcard $(RESULTS)/*.sdc))
-VIEW_SDC    = $(wildcard $(VIEWS)/weardec_*.sdc)
 
 .PHONY: check-sdc-size
 check-sdc-size: $(FLOW_DIR)/final.done
 	@mkdir -p $(CHECK_DIR)
-	bash $(ROOT)/scripts/sdc_size.sh $(SDC_LIMIT) $(SDC_FILES) $(FLOW_SDC) $(VIEW_SDC)
+	bash $(ROOT)/scripts/sdc_size.sh $(SDC_LIMIT) $(SDC_FILES) $(FLOW_SDC)
 	! bash $(ROOT)/scripts/sdc_size.sh 1024 $(ROOT)/constraints/weardec.sdc > $(CHECK_DIR)/sdc_size_bad.log
 	grep "^FAIL  .*weardec.sdc .* bytes, limit 1024" $(CHECK_DIR)/sdc_size_bad.log
 
