@@ -7,20 +7,20 @@ weardec,bench_phr_error_cycles,25
 weardec,bench_saturation_cycles,1.64059e+06
 weardec,bench_virus_end_ns,667462
 weardec,bench_virus_start_ns,2534.56
-weardec,cell_area_um2,911707
+weardec,cell_area_um2,910243
 weardec,core_area_um2,3.38477e+06
 weardec,die_area_um2,3.48386e+06
 weardec,excepted_endpoints,32586
 weardec,exceptions,17
-weardec,hold_slack_ns,0.070735
+weardec,hold_slack_ns,0.062255
 weardec,max_delays_ns,8.68
 weardec,multicycles,3
 weardec,period_ns,8.68
-weardec,power_mw,53.4096
-weardec,setup_slack_ns,0.929125
+weardec,power_mw,53.642
+weardec,setup_slack_ns,0.927572
 weardec,synth_cells,44486
 weardec,timed_endpoints,76168
-weardec,wire_length_um,3.14225e+06
+weardec,wire_length_um,3.13865e+06
 weardec_eco1,bench_bist_march_cycles,5143
 weardec_eco1,bench_cycles,76605
 weardec_eco1,bench_header_cycles,4
