@@ -131,9 +131,10 @@ def read_sdc(path):
             match = re.match(r"create_clock -name (\S+) -period ([\d.]+) \[get_ports \{(\S+)\}\]", line)
             if match:
                 clocks[match.group(1)] = (float(match.group(2)), match.group(3))
-            match = re.match(r"set_load -pin_load ([\d.]+) \[get_ports \{(\S+)\}\]", line)
+            match = re.match(r"set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]", line)
             if match:
-                loads[match.group(2)] = float(match.group(1))
+                for port in match.group(2).split():
+                    loads[port] = float(match.group(1))
             match = re.match(r"set_timing_derate -(early|late) ([\d.]+)\s*$", line)
             if match:
                 derate[match.group(1)] = float(match.group(2))
