@@ -90,3 +90,10 @@ final-15,95b6954,ECO,func+test,slow+fast,0.90,0.00,0.08,0,0,910647,53046,release
 signoff-15,95b6954,sign-off,all,slow+typ+fast,0.91,0.00,0.08,0,0,910647,53046,release_1_3.rst
 eco2,95b6954,ECO,func+test,slow+fast,0.90,0.00,0.08,0,0,910647,53046,eco_2.rst
 signoff-eco2,95b6954,sign-off,all,slow+typ+fast,0.91,0.00,0.08,0,0,910647,53046,eco_2.rst
+trial-16a,95b6954,ECO,func+test,slow+fast,0.89,0.00,0.08,1,,,53390,release_1_5.rst
+trial-16b,95b6954,ECO,func+test,slow+fast,0.89,0.00,0.08,1,,,53701,release_1_5.rst
+trial-16c,95b6954,ECO,func+test,slow+fast,0.89,0.00,0.08,1,,,53108,release_1_5.rst
+final-16,ae73600,ECO,func+test,slow+fast,0.92,0.00,0.09,1,0,911707,52964,release_1_5.rst
+signoff-16,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.07,0,0,911707,52964,release_1_5.rst
+final-17,ae73600,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,910243,52888,release_1_5.rst
+signoff-17,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.06,0,0,910243,52888,release_1_5.rst
