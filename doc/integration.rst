@@ -12,50 +12,57 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is eco2 of release 1.4, a metal-only ECO on final-15, the
-layout of release 1.3. Final-15 lays the block out from the RTL at commit
-95b6954, which holds release 1.2's function (the error counters stop at
-65,535), with the flow at commit 8f04c9d, and carries 669 spare cells in 43
-clusters (``doc/plan.rst`` section 7.3, ``runs/release_1_3.rst``). Eco2 was
-built from final-15 by ``eco/release_1_4.patch`` and ``eco/release_1_4.map``
-with the ECO stage at commit c967c22 (``runs/eco_2.rst``). It connects 11 of
-the spare cells and adds, removes, moves or resizes no cell, so that only
-Metal1 to Metal5 and Via1 to Via4 differ from final-15's GDS. The function
-changes as given in the following table (``doc/interface.rst`` sections 4
-and 5).
+The release layout is final-17 of release 1.5. It lays the block out again
+from the RTL at commit ae73600, which carries release 1.4's function
+(``STATUS.COUNT_LIMIT``) with the release 1.5 identifiers, with the flow at
+commit 94b7959, and it carries 670 spare cells in 39 clusters for later
+metal-only ECOs (``doc/plan.rst`` section 7.3, ``runs/release_1_5.rst``).
+An earlier layout of the same RTL, final-16, was signed off and then laid
+out again with a buf_16 at the root of each clock tree, because its ``clk``
+trunk was slow (section 3). Release 1.4 was eco2, a metal-only ECO on
+final-15, the layout of release 1.3, and its ECO files stand at commit
+7f36297 (``runs/eco_2.rst``). The function and identifiers of each release
+are given in the following table (``doc/interface.rst`` sections 4 and 5).
 
-========================  ==============================  ==============================
-Item                      Up to release 1.3               Release 1.4
-========================  ==============================  ==============================
-``ID`` register           0x57440001                      0x57440002
-TAP ``IDCODE``            0x15744001                      0x25744001
-``STATUS`` bit 2          reads 0                         ``COUNT_LIMIT``, 1 while
-                                                          ``FCS_FAILS``, ``PHR_ERRORS``
-                                                          or ``RS_FAILS`` stands at
-                                                          65,535
-========================  ==============================  ==============================
+========================  ====================  ====================  ====================
+Item                      Up to release 1.3     Release 1.4           Release 1.5
+========================  ====================  ====================  ====================
+``ID`` register           0x57440001            0x57440002            0x57440003
+TAP ``IDCODE``            0x15744001            0x25744001            0x35744001
+``STATUS`` bit 2          reads 0               ``COUNT_LIMIT``       ``COUNT_LIMIT``
+========================  ====================  ====================  ====================
 
-The digest of eco2's ``final.def`` begins with d99296c2 (final-15's with
-96455254). Unless a figure names another source, it comes from the whole
-sign-off run ``weardec_eco2_1`` on eco2, which gave SIGNOFF PASS with 31
-checks, or from the views run ``views_eco2`` built from it. The release run
-``weardec_eco2_release`` (``--release``) gave SIGNOFF PASS with 32 checks,
-among them the check that every figure recorded from ``weardec_eco2_1`` was
-measured again within its tolerance. The frozen check of both runs held the
-ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and
-TopMetal2 of eco2, the supply pins included, equal to those of final-15.
-Final-15's own sign-off run ``weardec_8`` had held its ports, pins, pin
-order, outline, TopMetal1 and TopMetal2 equal to those of eco1-c, the layout
-of release 1.2. Release 1.0's final-12 and release 1.1's final-14 have the
-same outline, pins and supply pins as well. The timing, power, drop and
-clock figures of eco2 equal those of final-15 from ``weardec_8`` and
-``views15`` or differ from them within rounding. The few that differ are
-noted where they are given.
+``COUNT_LIMIT`` reads 1 while ``FCS_FAILS``, ``PHR_ERRORS`` or ``RS_FAILS``
+stands at 65,535. Release 1.5 carries the function of release 1.4 in its
+RTL, and the two identifiers tell the dies apart.
 
-The hand-off views of eco2 are built by ``make eco-views`` in
-``build/eco2/views``, which runs the target of ``make views`` (final-15's
-views in ``build/views``) on the results of the ECO stage (``make
-eco-final``). The target copies the GDS of the flow's finishing step,
+The digests of final-17's layout files are given in the following table. The
+GDS is written with fixed dates, so its digest depends on its content
+alone. The GDS view of ``views17`` has the same digest.
+
+=================  ================================================================
+File               SHA-256
+=================  ================================================================
+``final.def``      75bb448feeaac72315e485d00f133ce6a75c1a52d3ef171b4b29880dc0eaa9ff
+``6_final.gds``    04af086298d9eabe25d252779f753604b45b0e7ce20aae8729e083e6c84a67f0
+=================  ================================================================
+
+Unless a figure names another source, it comes from the whole sign-off run
+``weardec_10`` on final-17, which gave SIGNOFF PASS with 31 checks, or from
+the views run ``views17`` built from it. The release run
+``weardec_release17`` (``--release``) gave SIGNOFF PASS with 32 checks,
+among them the check that every figure recorded from ``weardec_10`` was
+measured again within its tolerance. The frozen check of ``weardec_10``
+held the ports, pins, pin order, outline, TopMetal1 and TopMetal2 of
+final-17 equal to those of eco1-c, the layout of release 1.2, as it had
+held final-15's. Eco2's frozen check had held them equal to final-15's, so
+releases 1.0 to 1.5 share the outline, the signal pins and the supply pins.
+The base layers and the clock tree of final-17 are laid out anew, so its
+timing, power, drop and clock figures differ from those of final-15 and
+eco2. The larger differences are noted where the figures are given.
+
+The hand-off views are built by ``make views`` in ``build/views``. The
+target copies the GDS of the flow's finishing step (``make final``),
 extracts the SPEF, writes the SDC and then the timing models, the abstract
 and the netlists, as given in the following table.
 
@@ -93,22 +100,31 @@ compares the slack of each mode and corner with the report. The run is
 matched to the layout by the digest of ``final.def`` that ``make signoff``
 writes beside the report.
 
-On eco2, ``make eco-views THREADS=6`` was run at commit 18bc942 against the
-report of ``weardec_eco2_1`` (views ``views_eco2``, 15 minutes 2 seconds on 6
-threads). Every view was built from eco2 and read back with 45 checks
-passed and none failed. The slack of all four modes at all three corners lay
-within 4 ps of the sign-off run's (setup 0.911 ns and hold 0.079 ns at
-worst), and the read-back passed the pin checks of section 6 and the model
-comparison of section 2. Each of these failed as it must on its bad input,
-an abstract with ``tdo`` removed, the fully obstructed abstract and a model
-with a scaled setup arc. The abstract has final-15's pins, and its
-obstructions follow eco2's own wiring (section 6). The abstract of
-``views_eco2`` is the same file, byte for byte, as that of ``views15``,
-built from final-15 at commit 8f04c9d. LVS passed in ``weardec_eco2_1`` and
-``weardec_eco2_release``. The kit's DRC deck with its extra rules found no
-marker on the GDS of eco2 in any of its 862 rules (run
-``weardec_eco2_extra``, 31 minutes 26 seconds), as it had found none on
-final-15's (run ``weardec_extra_15``, ``runs/release_1_3.rst`` section 3).
+The SDC views keep the two-cycle exception of the core reset's clear arcs
+(section 2) as a query on the reset and data pins of the ``clk`` registers,
+so a timer that reads an SDC view with the block's netlist evaluates the
+exception on that netlist. Port commands that differ in their port alone
+are joined into one command with a list of ports, and the SDC views hold
+12,375 to 20,284 bytes. Those of final-16 held 97,920 to 105,970 bytes with
+one command per port, and those of release 1.4 listed every pin and took
+3.2 MB for the functional and BIST modes.
+
+On final-17, ``make views THREADS=6`` was run at commit 46411b3 against
+the report of ``weardec_10`` (views ``views17``, 10 minutes 21 seconds on 6
+threads). Every view was built from final-17 and read back with 45 checks
+passed and none failed. The slack of all four modes at all three corners
+lay within 2 ps of the sign-off run's (setup 0.928 ns and hold 0.062 ns at
+worst), and the read-back passed the pin checks of section 6. The
+read-back failed as it must on its two bad inputs, an abstract with
+``tdo`` removed and the fully obstructed abstract, and the model
+comparison of section 2 passed at all three corners and failed as it must
+on its bad input. The abstract has the pins of every earlier release, and
+its obstructions follow final-17's own wiring (section 6). LVS passed in
+``weardec_10`` and ``weardec_release17``. The kit's DRC deck with its extra
+rules, run on the GDS of final-17 as sign-off's ``drc`` check alone (run
+``weardec_extra_17``, 2,033 s), found no marker in any of its 862 rules,
+as on the GDS of final-16 (run ``weardec_extra_16``, 2,121 s), of final-15
+(run ``weardec_extra_15``) and of eco2 (run ``weardec_eco2_extra``).
 
 2. Pins
 =======
@@ -117,9 +133,8 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-15's DEF, which the frozen checks
-hold equal to eco1-c's and eco2's, and the LEF holds every pin with its
-exact shape.
+were read from the PINS section of final-17's DEF, which is the same as
+final-15's byte for byte, and the LEF holds every pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -160,32 +175,38 @@ delay outside the block.
 ``make views`` compares every arc of each corner's Liberty view with flat
 timing of the timing netlist, the corner's SPEF and the functional SDC, at
 the SDC's driving cell and 0.02 pF load (``runs/model_check.rst`` for the
-method, ``views_eco2`` for the figures). The setup, hold, recovery and
-removal arcs of the inputs and the clock-to-output arcs are given per port
-and clock edge. The worst difference of the model from flat timing is given
-in the following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
-period). Every figure and arc of the table is the same as in ``views15`` on
-final-15.
+method, ``views17`` for the figures). The setup, hold, recovery and removal
+arcs of the inputs and the clock-to-output arcs are given per port and clock
+edge. The worst difference of the model from flat timing is given in the
+following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
+period).
 
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.041  +0.010  +0.039  -0.009  ``sym_valid`` hold
-typ     +0.026  +0.007  +0.023  -0.007  ``sym_valid`` hold
-fast    +0.018  +0.007  +0.015  -0.007  ``sym_valid`` hold
+slow    +0.037  +0.007  +0.043  -0.006  ``s_axil_awaddr[4]`` hold
+typ     +0.010  +0.004  +0.026  -0.005  ``s_axil_awaddr[4]`` hold
+fast    +0.008  +0.005  +0.017  -0.005  ``s_axil_awaddr[4]`` hold
 ======  ======  ======  ======  ======  ==========================================
 
 No port other than the test pins lies on the south edge. A positive
 difference is one where the model is the more pessimistic. The largest
-differences are the hold arcs of ``sym_valid`` and ``s_axil_wstrb[1]``. For
-``sym_valid`` the clock edge at the model's ``clk`` pin is slower than the
-one flat timing has at the register (0.121 against 0.094 ns at the slow
-corner). The cause of the other differences was not analysed. On the test
-pins the model lies up to 9 ps below flat timing, on setup arcs of
-``scan_in``. The model's delay arcs carry no derating while its checks
+differences are hold arcs of inputs on the north and west edges. On final-15
+the ``sym_valid`` difference came from a clock edge at the model's ``clk``
+pin that was slower than the one flat timing has at the register (0.121
+against 0.094 ns at the slow corner, ``views15``). That was not measured
+again on final-17, and the cause of the other differences was not analysed.
+On the test pins the model lies up to 6 ps below flat timing, on setup arcs
+of ``scan_in``. The model's delay arcs carry no derating while its checks
 include the block's, so the chip must apply the block's 5% derating (0.95
 early, 1.05 late) to the block's cell delays and none to its checks, as
 OpenSTA's ``set_timing_derate`` does by default.
+
+The comparison also interpolates every table of the model at the slews and
+loads of the model's own session and compares the result with the value
+that the session used, within 2 ps. On ``views17`` it passed at all three
+corners, the worst table within 0.1 ps. It reads the output loads from the
+views' functional SDC, which sets them in one command for all 115 outputs.
 
 The model generator leaves out exceptions written with ``-to`` or
 ``-through``. The arcs that this affects are given in the following table
@@ -194,12 +215,12 @@ for the slow corner, and the chip must carry these exceptions itself.
 =====================  ==============================================  ==========================================
 Arcs                   Exception left out                              Model at the slow corner
 =====================  ==============================================  ==========================================
-``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 2.75 to 6.53 ns,
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 2.94 to 6.49 ns,
                                                                        where the block bounds it from the
-                                                                       launching clock pin (0.80 to 4.68 ns)
-``scan_out[*]``, min   ``set_false_path -hold``                        2.49 to 3.61 ns, where the block has no
+                                                                       launching clock pin (0.90 to 4.46 ns)
+``scan_out[*]``, min   ``set_false_path -hold``                        2.65 to 3.82 ns, where the block has no
                                                                        hold check
-``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.36 ns (min 2.13 ns),
+``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.66 ns (min 2.41 ns),
                                                                        where the block has no path
 =====================  ==============================================  ==========================================
 
@@ -208,7 +229,7 @@ paths into ``clk`` registers have (``set_multicycle_path`` through the
 registers' clear pins, ``constraints/weardec.sdc``). These paths start and
 end on registers inside the block. Flat timing without the left-out
 exceptions changed no port arc beyond those of the table above at any
-corner (``views_eco2``), so the chip needs no exception of its own for them.
+corner (``views17``), so the chip needs no exception of its own for them.
 They rest on the core reset staying low for at least one ``clk`` cycle once
 its synchronizer has asserted it. The synchronizer ensures this by itself,
 and the chip needs only the reset rules of section 4.
@@ -231,36 +252,64 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of eco2 (``views_eco2``) at a rising input edge of
-zero transition. The last column is the sign-off run's mean arrival at the
-port registers (``weardec_eco2_1``), which counts from the SDC's driving
+arcs of the Liberty views of final-17 (``views17``) at a rising input edge
+of zero transition. The last column is the sign-off run's mean arrival at
+the port registers (``weardec_10``), which counts from the SDC's driving
 cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    1.481       1.801       1.833
-``clk``          typ     0.953       1.175       1.168
-``clk``          fast    0.652       0.823       0.784
-``s_axil_aclk``  slow    1.725       1.744       1.787
-``s_axil_aclk``  typ     1.077       1.086       1.111
-``s_axil_aclk``  fast    0.726       0.738       0.747
-``tck``          slow    2.075       2.130       2.158
-``tck``          typ     1.288       1.316       1.336
-``tck``          fast    0.838       0.853       0.870
+``clk``          slow    1.647       1.922       1.947
+``clk``          typ     1.053       1.239       1.242
+``clk``          fast    0.702       0.849       0.833
+``s_axil_aclk``  slow    1.968       1.984       2.033
+``s_axil_aclk``  typ     1.236       1.248       1.277
+``s_axil_aclk``  fast    0.842       0.851       0.866
+``tck``          slow    2.757       2.826       2.849
+``tck``          typ     1.705       1.742       1.754
+``tck``          fast    1.094       1.126       1.130
 ===============  ======  ==========  ==========  ====================
 
 The delays grow with the transition at the pin, by about 0.09 ns at the slow
 corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
-falling edge of ``tck``, has arcs of its own, 2.056 to 2.144 ns at the slow
+falling edge of ``tck``, has arcs of its own, 2.750 to 2.899 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the
-test clock multiplexers, with a mean arrival of 2.152 ns at the slow corner,
-1.376 ns at the typical and 0.936 ns at the fast one (``weardec_eco2_1``).
+test clock multiplexers, with a mean arrival of 2.748 ns at the slow corner,
+1.712 ns at the typical and 1.122 ns at the fast one (``weardec_10``).
 
-The clock tree of eco2 is frozen equal to final-15's, and the ``clk`` and
-``tck`` figures are final-15's to the picosecond. The ``s_axil_aclk``
-figures lie up to 5 ps below those of ``views15`` and ``weardec_8``, and the
-cause was not analysed.
+The clock report of ``make checks`` (``scripts/clock_report.sh``) measures
+the insertion delay at every clock sink of final-17 with the flow's final
+SPEF and the functional constraints. Its figures are given in the following
+table.
+
+===============  ======  =====  ==========  ==========  ==========  ==========
+Clock            Corner  Sinks  Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
+===============  ======  =====  ==========  ==========  ==========  ==========
+``clk``          slow    7,709  1.614       1.829       1.889       0.275
+``clk``          fast    7,709  0.715       0.803       0.834       0.119
+``s_axil_aclk``  slow    67     1.985       1.992       1.999       0.014
+``s_axil_aclk``  fast    67     0.854       0.857       0.860       0.006
+``tck``          slow    150    2.625       2.671       2.709       0.084
+``tck``          fast    150    1.123       1.140       1.159       0.035
+===============  ======  =====  ==========  ==========  ==========  ==========
+
+The ``clk`` sinks are 7,677 registers and the 32 clock pins of the SRAMs.
+At the registers, the mean insertion of ``s_axil_aclk`` lies 0.162 ns
+after that of ``clk`` at the slow corner and 0.054 ns after it at the fast
+one.
+
+On final-16 the tree builder had driven the ``clk`` trunk from a buf_2 and
+a buf_4 at 0.25 ns of slew, and the mean insertion of ``clk`` was 2.214 ns
+at the slow corner (``runs/release_1_5.rst`` section 2). Final-17 has a
+buf_16 at the root of each tree. At the slow corner its ``clk`` tree is
+0.12 ns longer than final-15's (1.707 ns, with a skew of 0.300 ns) and its
+``s_axil_aclk`` tree 0.23 ns longer (1.762 ns). The ``tck`` tree is 2.671
+ns long against 2.013 ns on final-15, because the test clock balance delays
+the TAP's side to the arrival of the core's trees in test, and ``tck`` runs
+at 50 ns. The Liberty arcs and sign-off means moved with the trees. The
+chip balances its own tree to the Liberty latencies, so it must take the
+arcs of ``views17`` in place of those of releases 1.3 and 1.4.
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -313,9 +362,9 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of final-15's DEF, which the frozen checks hold equal to eco1-c's and eco2's,
-are given in the following table, with the centre of each pin along the
-edge and its extent across it.
+of final-17's DEF, the same as those of final-15 and eco2, are given in the
+following table, with the centre of each pin along the edge and its extent
+across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
@@ -336,62 +385,64 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_eco2_1``. The idle
+(``runs/ir_report.rst``), from the sign-off run ``weardec_10``. The idle
 block was simulated at gate level with ``make idle-power`` on the netlist of
-``weardec_eco2_1`` with its typical SPEF, with the three clocks running,
-every reset released, no frame, the BIST idle and every other input static,
-over 20 us after 2 us of settling, and its activity was read by the same
-power analysis. The simulation's activity checks passed, and it failed as it
-must with ``s_axil_aresetn`` held low. It replaces the simulation on eco1-c's
-netlist (20.90 mW, ``runs/recovery.rst``), which had neither the spare cells
-nor final-15's clock tree. The vectorless figure of the views (``VIEWS=DIR
-openroad -exit scripts/idle_power.tcl`` on ``views_eco2``, with ``CORNER`` at
-its default ``typ``) is given beside it. That analysis holds every input low
-but the resets, ``m_axis_tready`` too, which the simulation holds high. It
-leaves the output stream's read gate open and the other 26 clock gates
-closed, so on final-14 241 more registers toggled than in the simulation,
-and it is no bound for an idle block with its clock gates open.
+``weardec_10`` with its typical SPEF, with the three clocks running, every
+reset released, no frame, the BIST idle and every other input static, over
+20 us after 2 us of settling, and its activity was read by the same power
+analysis. The simulation's activity checks passed, and it failed as it must
+with ``s_axil_aresetn`` held low. The vectorless figure of the views
+(``VIEWS=DIR openroad -exit scripts/idle_power.tcl`` on ``views17``, with
+``CORNER`` at its default ``typ``) is given beside it. That analysis holds
+every input low but the resets, ``m_axis_tready`` too, which the simulation
+holds high. It leaves the output stream's read gate open and the other 26
+clock gates closed, so on final-14 241 more registers toggled than in the
+simulation, and it is no bound for an idle block with its clock gates open.
 
 ============================  ==========  ===========  ===========  ==========  ===========
 Case                          Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                           (mW)         (mW)                     rail (mA)
 ============================  ==========  ===========  ===========  ==========  ===========
-Workload (eco2)               53.30       7.20         24.31        11.72       44.4
-Idle, simulated (eco2)        20.80       5.32         15.47        0.002       17.3
-Idle, vectorless (eco2)       21.87       5.64         16.22        0.002       18.2
+Workload                      53.64       7.50         24.34        11.72       44.7
+Idle, simulated               21.06       5.57         15.48        0.002       17.5
+Idle, vectorless              22.17       5.90         16.27        0.002       18.5
 ============================  ==========  ===========  ===========  ==========  ===========
 
-The workload and vectorless figures are those of final-15 (``weardec_8``,
-``views15``). The vectorless idle analysis of ``views_eco2`` gives 14.37 mW
-at the slow corner (``CORNER=slow``) and 26.78 mW at the fast corner
-(``CORNER=fast``). The SRAMs draw only leakage when idle, because their
-enables are low. Neither the workload nor the simulated idle block was
-analysed at corners other than the typical one.
+On final-16 the workload drew 53.41 mW and the simulated idle block 20.87 mW
+(``weardec_9``), and the vectorless idle block 22.16 mW (``views16``). On
+eco2 these were 53.30 mW and 20.80 mW (``weardec_eco2_1``) and 21.87 mW
+(``views_eco2``). Most of the rise on final-17 lies in the clock network,
+whose roots are now buf_16 cells. The vectorless idle analysis of
+``views17`` gives 14.58 mW at the slow corner (``CORNER=slow``) and 27.16 mW
+at the fast corner (``CORNER=fast``). The SRAMs draw only leakage when idle,
+because their enables are low. Neither the workload nor the simulated idle
+block was analysed at corners other than the typical one.
 
 The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_eco2_1``, ``runs/ir_report.rst``). The drops are final-15's to
-the hundredth of a millivolt. Static drop scales with current, and the drops
-of the block and of the chip add.
+(``weardec_10``, ``runs/ir_report.rst``). Static drop scales with current,
+and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.50 mV          5.62 mV (0.469%)   18.38 mV (1.531%)
-VSS   4.23 mV          5.29 mV (0.441%)   18.71 mV (1.559%)
+VDD   4.58 mV          5.72 mV (0.477%)   18.28 mV (1.523%)
+VSS   4.14 mV          5.17 mV (0.431%)   18.83 mV (1.569%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 18.38 mV on VDD and 18.71 mV on VSS with the block drawing 1.25
-times its workload current (55.5 mA per rail).
+stay under 18.28 mV on VDD and 18.83 mV on VSS with the block drawing 1.25
+times its workload current (55.9 mA per rail). On final-16 the block's drop
+was 4.43 mV on VDD and 4.21 mV on VSS, and on eco2 4.50 mV and 4.23 mV.
 
 At 1.25 times the workload current every supply layer of the block stays
 within the technology LEF's average DC current limits. The via stacks from
-the Metal1 rails to Metal5 come closest, at 75.8% of the Via1 to Via4 limit
-read per square micron of cut, on VSS (``weardec_eco2_1``,
-``runs/ir_report.rst``), as on final-15.
+the Metal1 rails to Metal5 come closest, at 56.9% of the Via1 to Via4 limit
+read per square micron of cut, on VSS (``weardec_10``,
+``runs/ir_report.rst``), against 61.2% on VDD on final-16 and 75.8% on VSS
+on final-15 and eco2.
 
 6. Routing over the block and keep-out
 ======================================
@@ -405,17 +456,17 @@ outline, so the chip can route no wire over the block.
 Each pin shape lies in an opening of its own layer's obstruction, so that
 the chip's router can reach it across the edge. The opening is the pin grown
 by the layer's widest spacing in the technology LEF, which is 0.60 um on
-Metal2 and Metal3 and 2.00 um on TopMetal2. On final-15 five Metal2 pins
-(``s_axil_araddr[2]``, ``s_axil_awprot[1]``, ``s_axil_wstrb[3]``,
-``scan_in[4]`` and ``scan_in[12]``) have a wire of another net 0.215 to
-0.275 um beside them, inside the opening (``views15``, measured on its GDS).
-The abstract of eco2 (``views_eco2``) has the same obstructions, since it is
-the same file as that of ``views15``. That wire is kept in the obstruction
-as drawn, so the chip's wire must end on the pin from outside the block and
-keep the layer's spacing to it. The read-back of ``make views`` checks every
-pin shape against the obstructions and the GDS (``lef_pin_access``,
-``lef_pin_openings``, ``lef_obstructions``) and fails on the abstract as the
-router writes it, with every pin covered.
+Metal2 and Metal3 and 2.00 um on TopMetal2. On final-17 one Metal2 pin,
+``scan_in[5]``, has metal of another net 0.275 um beside it, inside the
+opening (``views17``, found on its GDS by ``scripts/abstract_pins.py`` and
+measured by the pin access trial, ``runs/pin_access.rst``), as on final-16.
+On final-15 and eco2 five other Metal2 pins had such metal 0.215 to 0.275
+um beside them.
+That metal is kept in the obstruction as drawn, so the chip's wire must end
+on the pin from outside the block and keep the layer's spacing to it. The
+read-back of ``make views`` checks every pin shape against the obstructions
+and the GDS (``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``)
+and fails on the abstract as the router writes it, with every pin covered.
 
 The block needs no keep-out outside its outline. Its cells lie inside the
 core, which runs from (15.36, 11.34) to (2270.88, 1512.00) um, and every
@@ -432,29 +483,28 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains were stitched on final-15 and are eco2's as
-well, since the ECO changed no cell and no scan connection. In eco2's DEF
-the scan data, scan enable and clock pin of every scan flip-flop lie on the
-same net with the same driver as in final-15's. The chains, as the flow's global placement log
-lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced them
-through final-15's netlist (a flush through every chain, which passed on
-every chain, ``runs/release_1_3.rst`` section 5), are given in the following
+without inversion. The chains of final-17, as the flow's global placement
+log lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced
+them through the final netlist (a flush through every chain, which passed on
+every chain with no mismatch and no unknown bit), are given in the following
 table.
 
 =======  =======================================  ==========  ==================
 Chains   Ports                                    Flip-flops  Domain in function
 =======  =======================================  ==========  ==================
-0 to 14  ``scan_in[0:14]``, ``scan_out[0:14]``    512 each    ``clk``
-15       ``scan_in[15]``, ``scan_out[15]``        59          ``s_axil_aclk``
+0 to 13  ``scan_in[0:13]``, ``scan_out[0:13]``    512 each    ``clk``
+14       ``scan_in[14]``, ``scan_out[14]``        509         ``clk``
+15       ``scan_in[15]``, ``scan_out[15]``        67          ``s_axil_aclk``
 =======  =======================================  ==========  ==================
 
-The chains hold all 7,739 scan flip-flops, among them the 54 spare
-flip-flops of final-15, one of which holds ``STATUS.COUNT_LIMIT`` in eco2.
-The TAP's own flip-flops are not in a chain. That no chain ends on a
-synchronizer's first stage was checked by ``scripts/check_floorplan.tcl`` on
-final-14's placed layout, and its result on final-15, whose chains were
-stitched anew, is not recorded here. The rules for the test pins are the
-following:
+The chains hold all 7,744 scan flip-flops. The ``clk`` chains hold 50 spare
+flip-flops, and the ``s_axil_aclk`` chain holds 8 beside the 59 register
+flip-flops of that domain. On final-15 the ``clk`` chains held 7,680
+flip-flops in 15 chains of 512 and the ``s_axil_aclk`` chain 59. The TAP's
+own flip-flops and the 2 spare flip-flops on ``tck`` are not in a chain.
+``scripts/check_floorplan.tcl`` on final-17's placed layout found every scan
+flip-flop on a chain, no chain ending on a synchronizer's first stage and no
+chain mixing domains. The rules for the test pins are the following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
   scan flop through the test clock multiplexers and bypasses the reset
@@ -484,7 +534,7 @@ shift least significant bit first, and ``tdo`` changes on the falling edge of
 Code    Instruction      Bits    Data register
 ======  ===============  ======  ================================================
 0001b   IDCODE           32      0x15744001 up to release 1.3, 0x25744001 in
-                                 release 1.4
+                                 release 1.4, 0x35744001 in release 1.5
 1000b   BIST_CTRL        16      algorithms, memory mask, go/no-go, start, stop
 1001b   BIST_STATUS      16      requested, running, done, fail, aborted, failed
                                  memories
@@ -514,12 +564,13 @@ take every frame on the stream, or the core must be reset, before a BIST can
 start. Once a start is requested, ``sym_ready`` goes low as soon as the
 input stage is idle and stays low until the BIST ends. A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
-is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise.
-With all ten memories that is 7,189 cycles, or 62.4 us. The BIST was run on
-eco2's final netlist with faults in every memory by a bench that expects
-``IDCODE`` 0x25744001. All 6 of 6 runs passed, and every result read through
-the TAP equalled its prediction (``runs/mbist_final.rst``). A core reset or
-``trst_n`` ends a running BIST.
+is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise. With all ten
+memories that is 7,189 cycles, or 62.4 us. The BIST was run on final-17's
+final netlist with faults in every memory by a bench that expects ``IDCODE``
+0x35744001 (``make check-mbist`` in the ``make checks`` after
+``weardec_10``). All 6 of 6 runs passed, and every result read through the
+TAP equalled its prediction, as on final-15 and eco2
+(``runs/mbist_final.rst``). A core reset or ``trst_n`` ends a running BIST.
 
 8. Not checked
 ==============
@@ -527,24 +578,23 @@ the TAP equalled its prediction (``runs/mbist_final.rst``). A core reset or
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_eco2_1`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_10`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path
   tables were not compared with flat timing, only their port arcs
   (section 2). The scan and memory BIST modes have no model.
-- Pin access was tried on the abstract of final-15 (views ``views15``), as
-  on final-12's before, in a top with no wiring of its own near the block
-  and an example TopMetal2 ring (``runs/pin_access.rst``). It was not tried
-  again on eco2, whose pins, outline, supply pins, TopMetal1 and TopMetal2
-  the frozen check holds equal to final-15's and whose abstract is the same
-  file as that of ``views15``, so the trial stands for eco2. All 12 supply
-  pins and 219 signal pins were connected without a router violation and
-  without a marker of the kit's DRC deck on the merged top, including the
-  five pins that keep other wires beside them (section 6). The router's
+- Pin access was tried on the abstract of final-17 (views ``views17``), as
+  on those of final-12, final-15 and final-16 before, in a top with no
+  wiring of its own near the block and an example TopMetal2 ring
+  (``runs/pin_access.rst``). All 12 supply pins and 219 signal pins were
+  connected without a router violation, including ``scan_in[5]``, which
+  keeps other metal beside it (section 6), and the kit's DRC deck found no
+  marker on the merged top (density and off-grid rules off). The router's
   grid commands could not draw the stubs from the ring to the supply pins,
   which were drawn as special wires. The drop across the ring and stubs was
-  not analysed.
+  not analysed, and access was not tried with other chip wiring near the
+  pins.
 - The kit's DRC deck, run directly on the block's GDS, reports 4,096
   ``metal1_pin_Offgrid`` markers on text labels inside the kit's SRAM cells,
   which the sign-off DRC does not report. No shape of the block's own is
@@ -556,10 +606,16 @@ The following points were not checked, each for the reason given:
   not part of the block's drop.
 - The idle block was simulated over one window of 20 us in one state (no
   frame, BIST idle). Its slow and fast figures are vectorless. The
-  vectorless analysis of ``views_eco2`` reported 454 drivers without
-  parasitics in the SPEF (464 on ``views15``), which were not examined.
+  vectorless analysis of ``views17`` reported 464 drivers without parasitics
+  in the SPEF (464 on ``views16`` and 454 on ``views_eco2``), which were not
+  examined.
 - The two cycles of the core reset's clear-to-output paths rest on
-  ``scripts/reset_paths.py``, which checks the netlist facts behind them, and
-  on the argument in ``runs/release_1_3.rst`` section 2. Sign-off does not
-  prove multicycle paths.
+  ``make check-reset-paths``, which checks the netlist facts behind them and
+  compares the pins that the exception's queries find with the enumerated
+  pins (``runs/release_1_5.rst`` section 3), and on the argument in
+  ``runs/release_1_3.rst`` section 2. Sign-off does not prove multicycle
+  paths.
+- The ``tck`` tree of final-17 is 0.66 ns longer than final-15's at the slow
+  corner, because the test clock balance delays the TAP's side (section 3).
+  That balance was not analysed further.
 - Power and drop were computed at the typical corner only.

@@ -3,25 +3,24 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on the release layout eco2 of release 1.4. Eco2
-is a metal-only ECO on final-15, the layout of release 1.3, which lays the
-block out again with release 1.2's function and 669 spare cells
-(``runs/release_1_3.rst``). Eco2 connects 11 of the spare cells to add
-``STATUS.COUNT_LIMIT`` and the new identifiers and reroutes 36 nets, with no
-cell added, removed, moved or resized (``runs/eco_2.rst``). Its floorplan,
-macro places and grid are release 1.2's, which the sign-off's frozen check
-holds for TopMetal1 and TopMetal2, and its base layers and clock tree, also
-frozen, are final-15's. The grid has 3.2 um TopMetal1 straps, so the via
-stack from each rail holds eight cuts on every via layer, and its supply
-pins alternate along the north and south edges and reach the die edge, as on
-final-12 of release 1.0. The run was the whole sign-off run ``weardec_eco2_1``
-(``signoff run signoff/weardec_eco2.toml --record``) at commit 18bc942. It
-gave SIGNOFF PASS with 31 checks, among them power (5 of 5 items) and ir (2
-of 2). Every table and picture below was written from that run folder by
-``make ir-report SIGNOFF_DIR=DIR LAYOUT=eco2``, which runs
-``scripts/ir_map.py`` and ``scripts/ir_report.py``. The tables are generated
-into ``runs/ir_report_tables.rst`` and included here, and the run that made
-them is the following.
+``power`` and ``ir`` checks on final-17, the layout of release 1.5. Final-17
+lays the block out again from the RTL at commit ae73600, which carries
+release 1.4's ``STATUS.COUNT_LIMIT``, with the flow at commit 94b7959, and
+it carries 670 spare cells in 39 clusters (``runs/release_1_5.rst``). Its
+floorplan, macro places and grid are release 1.2's, which the sign-off's
+frozen check holds for TopMetal1 and TopMetal2. Its placement, base layers
+and clock tree are new, with a buf_16 at the root of each clock tree. The
+grid has 3.2 um TopMetal1 straps, so the via stack from each rail holds
+eight cuts on every via layer, and its supply pins alternate along the north
+and south edges and reach the die edge, as on final-12 of release 1.0. The
+run was the whole sign-off run ``weardec_10`` (``signoff run
+signoff/weardec.toml --record``). It gave SIGNOFF PASS with 31 checks, among
+them power (5 of 5 items) and ir (2 of 2). Every table and picture below was
+written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
+LAYOUT=final-17``, which runs ``scripts/ir_map.py`` and
+``scripts/ir_report.py``. The tables are generated into
+``runs/ir_report_tables.rst`` and included here, and the run that made them
+is the following.
 
 .. include:: ir_report_tables.rst
    :start-after: .. begin run
@@ -31,36 +30,43 @@ them is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of eco2 carries 75.8% of that limit, as on final-15 (section
-5).
+busiest stack of final-17 carries 56.9% of that limit (section 5).
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
 sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``),
-final-14 (release 1.1, run ``weardec_7``), eco1-c (release 1.2, run
-``weardec_eco1_3``), final-15 (release 1.3, run ``weardec_8``) and eco2
-(release 1.4, run ``weardec_eco2_1``) are given in the following table.
+final-14 (release 1.1, run ``weardec_7``), final-15 (release 1.3, run
+``weardec_8``) and final-17 (release 1.5, run ``weardec_10``) are given in
+the following table. The metal-only ECO layouts eco1-c (release 1.2, run
+``weardec_eco1_3``) and eco2 (release 1.4, run ``weardec_eco2_1``) gave the
+figures of final-14 and final-15, on which they were built, in every row.
 
-====================================  =================  =================  =================  =================  =================  =================
-Figure                                final-11           final-12           final-14           eco1-c             final-15           eco2
-====================================  =================  =================  =================  =================  =================  =================
-Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.76 mW           53.30 mW           53.30 mW
-Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.89 mW            7.20 mW            7.20 mW
-ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.55 mW (27.1%)   14.53 mW (27.3%)   14.53 mW (27.3%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.59 / 5.01 mV     4.50 / 4.23 mV     4.50 / 4.23 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.478% / 0.522%    0.469% / 0.441%    0.469% / 0.441%
-Cuts per via layer in a rail stack    5                  8                  8                  8                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      54.8% / 58.6%      70.0% / 75.8%      70.0% / 75.8%
-``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass               pass
-====================================  =================  =================  =================  =================  =================  =================
+====================================  =================  =================  =================  =================  =================
+Figure                                final-11           final-12           final-14           final-15           final-17
+====================================  =================  =================  =================  =================  =================
+Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.30 mW           53.64 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.20 mW            7.50 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.53 mW (27.3%)   14.41 mW (26.9%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.50 / 4.23 mV     4.58 / 4.14 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.469% / 0.441%    0.477% / 0.431%
+Cuts per via layer in a rail stack    5                  8                  8                  8                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      70.0% / 75.8%      53.4% / 56.9%
+``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass
+====================================  =================  =================  =================  =================  =================
 
-Final-15 draws 0.46 mW less than eco1-c, most of it on the clock network,
-whose tree is built anew. Its 669 spare cells draw 0.27 mW, all of it in
-the clock pins of the 54 spare flip-flops (``power/instances.tsv`` of
-``weardec_8``). The busiest rail stacks moved with the new placement and
-carry more current than final-14's. Eco2 draws 1.3 uW more than final-15,
-and every other figure of the table is final-15's. Its spare cells, the 11
-connected ones included, still draw 0.27 mW (``power/instances.tsv`` of
-``weardec_eco2_1``).
+Final-17 draws 0.34 mW more than final-15, 0.30 mW of it on the clock
+network, whose tree is built anew with 60 spare flip-flops among its sinks
+(54 on final-15) and a buf_16 at each root. Its 670 spare cells draw 0.28
+mW, nearly all of it in the clock pins of the spare flip-flops
+(``power/instances.tsv`` of ``weardec_10``). The worst drop rose by 0.08 mV
+on VDD and fell by 0.09 mV on VSS. The busiest rail stacks moved with the
+new placement, and the busiest one carries 56.9% of the via limit against
+75.8% on final-15.
+
+Final-16, the first layout of release 1.5, was signed off in run
+``weardec_9`` and then laid out again as final-17 because its ``clk``
+trunk was slow (``runs/release_1_5.rst`` section 2). It drew 53.41 mW,
+7.24 mW of it on the clock network, with a worst drop of 4.43 mV on VDD and
+4.21 mV on VSS and a busiest rail stack at 61.2% of the via limit.
 
 1. Workload
 ===========
@@ -135,14 +141,15 @@ of the clock tree.
 
 The clock tree of final-14 has 1,376 instances against 2,027 on final-12
 and draws 1.87 mW less, because its leaves drive 7.2 sinks each instead of
-4.9 on smaller cells (``runs/recovery.rst``). The ACS array logic lost 467
-cells and 0.27 mW to the changes of repair, and the other groups are within
-0.3 mW of final-12's. Final-15's clock tree has 1,426 instances and draws
-7.20 mW, 0.69 mW less than final-14's, with 54 spare flip-flops among its
-sinks. Its rest of the logic holds 41,192 instances against 40,376 on
-final-14, with the 669 spare cells and the buffers that placement repair now
-keeps. Eco2 has final-15's instances in every group, because the ECO added
-and removed no cell, and its groups are final-15's within 0.01 mW.
+4.9 on smaller cells (``runs/recovery.rst``). Final-15's clock tree has
+1,426 instances and draws 7.20 mW. Final-17's has 1,425 instances and draws
+7.50 mW, with 60 spare flip-flops among its sinks, 8 of them on
+``s_axil_aclk`` and 2 on ``tck`` (final-16's had 1,476 instances and drew
+7.24 mW). The ACS array registers are the same 1,795 instances as on
+final-15 and draw 9.19 mW, as on final-15. The ACS array logic holds 8,513
+instances against 8,629 and draws 5.22 mW against 5.34 mW, and the rest of
+the logic holds 41,152 instances against
+41,192, with the 670 spare cells, and draws 20.02 mW against 19.85 mW.
 
 The sign-off run's own groups are given in the following table.
 
@@ -157,9 +164,8 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
-the following table (from the PINS section of final-15's DEF, which the frozen
-checks hold equal to eco1-c's, final-14's and eco2's). Every pin is 30 um
-wide.
+the following table (from the PINS section of final-17's DEF, which is the
+same as final-15's byte for byte). Every pin is 30 um wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -207,22 +213,23 @@ worst pin.
    :width: 640
    :alt: static drop on VSS over the die
 
-The worst VDD drop lies at (1974.0, 1043.6) um, east of the easternmost VDD
-pins (x 1714.56 um) and above mid height. That is the region far from every
-VDD pin, because current enters only at the north and south edges. The ACS
-array sits there, and its cells draw a quarter of the power, so the mean
-drop over the array (3.52 mV) is about a millivolt above the die's mean
-(2.53 mV). The worst VSS drop lies, as on final-11, final-12, final-14 and
-final-15, in the lowest row of channel N east of SV3, directly above FB0's
-10 um back keep-out (y 896.2 um), where it shows as a narrow strip on the
-map. The
-strip's cause was not analysed further. Sign-off names a register of that
-row as the worst pin.
+The worst VDD drop lies at (2009.8, 1104.2) um, east of the easternmost VDD
+pins (x 1714.56 um) and above mid height, on a cell of the ACS array. That
+is the region far from every VDD pin, because current enters only at the
+north and south edges. On final-15 the worst VDD pin lay at (1974.0, 1043.6)
+um and on final-16 at (2118.5, 877.3) um, in the same region. The ACS array
+sits there, and its cells draw more than a quarter of the power, so the mean
+drop over the array (3.57 mV) is about a millivolt above the die's mean
+(2.54 mV). The worst VSS drop lies, as on final-11, final-12, final-14,
+final-15 and final-16, in the lowest row of channel N east of SV3, directly
+above FB0's 10 um back keep-out (y 896.2 um), where it shows as a narrow
+strip on the map. The strip's cause was not analysed further. Sign-off names
+a register of the Viterbi's minimum tree in that row as the worst pin.
 
-On eco2 the worst drop is 4.50 mV on VDD and 4.23 mV on VSS, or 5.62 mV
-(0.469%) and 5.29 mV (0.441%) at 1.25 times the power, well under the 24 mV
-limit. These are final-15's figures at the same pins. Only the mean drop
-over the ACS array on VDD moved, to 3.52 mV from 3.51 mV. On final-14,
+On final-17 the worst drop is 4.58 mV on VDD and 4.14 mV on VSS, or 5.72 mV
+(0.477%) and 5.17 mV (0.431%) at 1.25 times the power, well under the 24 mV
+limit. On final-16 it was 4.43 mV and 4.21 mV, and on final-15 and eco2
+4.50 mV and 4.23 mV. On final-14,
 against final-12, VDD's worst drop fell by 0.9% and VSS's rose by 3.5% in
 the strip, with 4.4% less power in all. The rise in the strip was not
 analysed further.
@@ -266,21 +273,23 @@ The same figures for VSS are given in the following table.
 
 Every layer is within its limit at 1.25 times the current. The rail stacks
 from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
-cut), against five on final-11. The busiest VSS stack, at (1389.8, 1062.2)
-um, carries 0.0701 mA, which is 75.8% of the Via1 to Via4 limit at 1.25
-times the current when the limit is read per square micron of cut, and 2.7%
-when read per cut. The busiest VDD stack, at (1805.6, 1058.4) um, carries
-0.0647 mA (70.0%). Both stacks and their currents are final-15's. On
-final-14 the busiest stacks carried 54.8% (VDD) and 58.6% (VSS). The
-unmatched Metal1 segments carry less current than the worst matched one and
-are within the limit even at the narrowest width.
+cut), against five on final-11. The busiest VSS stack, at (1616.6, 1152.9)
+um, carries 0.0526 mA, which is 56.9% of the Via1 to Via4 limit at 1.25
+times the current when the limit is read per square micron of cut, and 2.1%
+when read per cut. The busiest VDD stack, at (1578.8, 1149.1) um, carries
+0.0493 mA (53.4%). On final-16 the busiest stacks carried 61.2% (VDD) and
+55.8% (VSS), on final-15 and eco2 70.0% and 75.8%, and on final-14 54.8%
+and 58.6%. The unmatched
+Metal1 segments carry less current than the worst matched one and are
+within the limit even at the narrowest width.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On eco2 all three failed as they must:
+with its own message. On final-17 all three failed as they must (``make
+ir-report``, 58 s):
 
 .. code-block:: text
 
@@ -314,4 +323,5 @@ with its own message. On eco2 all three failed as they must:
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-14, eco1-c, final-15 or eco2.
+  not counted again on final-14, eco1-c, final-15, eco2, final-16 or
+  final-17.

@@ -8,20 +8,23 @@ the pins of its layer and keeps the rest of the block obstructed
 (``scripts/abstract_pins.py``, ``doc/integration.rst`` section 6). A short
 router session (``make pin-access``) placed the block in a top of its own,
 drew the chip's supply ring, joined the ring to the twelve TopMetal2 supply
-pins and routed one wire to each signal pin. The record below is of the
-run on release 1.3's layout final-15. It read the abstract that ``make
-views`` wrote at commit 8f04c9d from final-15 (views ``views15``, SHA-256
-``7a53708a5a93...``), and ``make pin-access-drc`` merged the result with
-the block's GDS for the kit's DRC deck. The first run, on final-12's
-abstract of release 1.0.1, gave the same counts with three pins beside
-other metal (section 4).
+pins and routed one wire to each signal pin. The record below is of the run
+on release 1.5's layout final-17. It read the abstract that ``make views``
+wrote from final-17 with the flow at commit 94b7959 (views ``views17``,
+SHA-256 ``62e12b1a7b4d...``), and ``make pin-access-drc`` merged the result
+with the block's GDS for the kit's DRC deck. The pins, outline and supply
+pins of final-17 are those of final-12 and final-15, and only the
+obstructions follow the block's own wiring. The runs on final-12's abstract
+of release 1.0.1, on final-15's (views ``views15``) and on final-16's
+(views ``views16``) gave the same counts, with three pins, five pins and
+one pin beside other metal (section 4).
 
 .. image:: pin_access.png
    :width: 480
    :alt: south-east corner of the pin access top
 
-The picture shows the south-east corner of the top, with the block's
-obstruction hatched, the two ring rails, a VDD pin (left) with its stub and
+The picture shows the south-east corner of the top on final-17, with the
+block hatched, the two ring rails, a VDD pin (left) with its stub and
 TopMetal1 bridge under the VSS rail, a VSS pin with its stub to the inner
 rail, and the signal wires ending on the south and east pins.
 
@@ -70,43 +73,47 @@ from ``weardec.gds``. Every pin shape of the block (146 on Metal2, 73 on
 Metal3, 12 on TopMetal2, datatype 2) lies on drawn metal of datatype 0, so
 no datatype was copied before the DRC run. The script checks this and
 stopped, as it must, on a copy of the block's GDS without its drawn
-TopMetal2. The picture above comes from ``scripts/pin_access_image.tcl``.
+TopMetal2. The picture above comes from ``scripts/pin_access_image.tcl``
+with ``AREA="1860 120 2540 560"`` on the session's DEF and the abstract.
 
 2. Results
 ==========
 
-The counts and checks of the run are given in the following table.
+The counts and checks of the run on final-17 are given in the following
+table, beside those of the run on final-15.
 
-============================================  ==================================
-Check                                         Result
-============================================  ==================================
-Supply pins joined to the ring                12 of 12 (6 VDD, 6 VSS)
-Signal pins joined to their port              219 of 219 (146 Metal2, 73 Metal3)
-Detailed router, violations left              0 (DRT-0199)
-``drt::check_drc`` on the whole top           0 violations
-``check_power_grid`` VDD and VSS              all shapes connected (PSM-0040)
-``check_antennas``                            0 net and 0 pin violations
-Top shapes inside an obstruction of           0 of 1,639
+============================================  ==================================  ==================
+Check                                         final-17                            final-15
+============================================  ==================================  ==================
+Supply pins joined to the ring                12 of 12 (6 VDD, 6 VSS)             12 of 12
+Signal pins joined to their port              219 of 219 (146 Metal2, 73 Metal3)  219 of 219
+Detailed router, violations left              0 (DRT-0199)                        0
+``drt::check_drc`` on the whole top           0 violations                        0
+``check_power_grid`` VDD and VSS              all shapes connected (PSM-0040)     connected
+``check_antennas``                            0 net and 0 pin violations          0 and 0
+Top shapes inside an obstruction of           0 of 1,627                          0 of 1,639
 their layer
-Pin shapes within the spacing of an           5 of 231 (section 4)
+Pin shapes within the spacing of an           1 of 231 (section 4)                5 of 231
 obstruction of their layer
-KLayout DRC, merged top with the whole        no marker (``make pin-access-drc``,
-block                                         off-grid and density rules off)
-============================================  ==================================
+KLayout DRC, merged top with the whole        no marker                           no marker
+block (``make pin-access-drc``, off-grid
+and density rules off)
+============================================  ==================================  ==================
 
-The signal wires are 44,235 um long (Metal2 12,028 um, Metal3 14,770 um,
-Metal4 17,421 um, Metal5 16 um) with 440 vias, against 44,314 um of
-half-perimeter, so each net runs nearly straight from its port to its pin.
-The global router found 46 antenna violations on these 200 um nets and
-cured them with 46 layer jumpers. The session took about a second of wall
-time, and ``make pin-access-drc`` took 20 minutes 32 seconds on a shared machine,
-nearly all of it in the deck.
+The signal wires of final-17 are 44,235 um long (Metal2 12,028 um, Metal3
+14,770 um, Metal4 17,420 um, Metal5 16 um) with 436 vias, against 44,314 um
+of half-perimeter, so each net runs nearly straight from its port to its
+pin. The global router found 44 antenna violations on these 200 um nets and
+cured them with 44 layer jumpers (42 on final-16 and 46 on final-15).
+``make pin-access`` took 0.4 s, and ``make pin-access-drc`` took 24 minutes
+39 seconds, nearly all of it in the deck.
 
-The same session run on the release 1.0 abstract shows what the obstruction
-check adds, as given in the following table.
+The same session run on the release 1.0 abstract of final-12 shows what the
+obstruction check adds, as given in the following table against the release
+1.0.1 abstract of the same layout.
 
 ============================================  ===============  ==============
-Figure                                        Release 1.0      New abstract
+Figure                                        Release 1.0      Release 1.0.1
 ============================================  ===============  ==============
 Pin shapes under or within the spacing of an  231              3
 obstruction of their layer
@@ -128,15 +135,14 @@ abstracts apart, and the session's obstruction check does.
 the whole block, as ``run_drc.py --topcell=weardec_top --mp=6
 --density_thr=1 --disable_extra_rules --no_density --no_offgrid``. The deck
 gives every part as many threads as ``--density_thr``, all cores by default,
-so it is set to 1 for six threads in all. The run ended with "No DRC
-violations detected in the layout" after 1,228 s on final-15 (1,342 s on
-final-12). The density rules, the
-extra rules, the antenna deck and the off-grid rules did not run.
+so it is set to 1 for six threads in all. On final-17 the run ended with
+"No DRC violations detected in the layout" after 1,476 s (1,318 s on
+final-16, 1,228 s on final-15 and 1,342 s on final-12). The density rules, the extra rules, the
+antenna deck and the off-grid rules did not run.
 
 The off-grid rules are left out of the target because of the kit's SRAM
 cells. The deck with them (the same command without ``--no_offgrid``) was
-run once by hand on the same merged top, from an abstract and a block GDS
-equal to those of the run above, and found one violated rule,
+run once by hand on the merged top of final-12, and found one violated rule,
 ``metal1_pin_Offgrid``, with 4,096 markers, all in cell ``weardec`` at points
 between (16.8, 980.4) and (1663.3, 1425.2) um in the block's coordinates.
 The off-grid table run on ``weardec.gds`` alone gave the same 4,096 markers,
@@ -145,39 +151,50 @@ marker for marker. They come from Metal1 text labels on the pin datatype
 ``RSC_IHPSG13_CBUFX8`` at (2.806, 1.995) um in that cell. The GDS holds
 8,136 such label positions off the 5 nm grid. No marker lies on a shape that
 the session drew. The sign-off DRC, which runs the same table on the block
-(``weardec_5``), reports none of them.
+(``weardec_5``), reports none of them. The labels belong to the kit's SRAM
+cells, which every layout since final-12 places unchanged, and the deck with
+the off-grid rules was not run again on final-15, final-16 or final-17.
 
 4. Pins beside other metal
 ==========================
 
-On final-15, five Metal2 pins have an obstruction closer than the 0.60 um
+On final-17 one Metal2 pin has an obstruction closer than the 0.60 um
 opening, as given in the following table from the session's clearance
 report. The abstract keeps there the block's own metal of another net as
-drawn, the end of a neighbouring narrow Metal2 wire or its via landing pad.
-The session's count measures every pin against the layer's widest spacing
-and reports these five. Each clearance is at least the 0.21 um that the
-spacing table requires of such narrow shapes, which is the rule that the
-read-back of ``make views`` applies. The router reached all five pins
-without a violation. On final-12 three other pins (``s_axil_rdata[18]``,
-``s_axil_wstrb[1]`` and ``scan_out[6]``) stood 0.275 um from such metal.
+drawn, which ``scripts/abstract_pins.py`` found in one Metal2 opening of the
+GDS. The session's count measures every pin against the layer's widest
+spacing and reports this one. The clearance is more than the 0.21 um that
+the spacing table requires of narrow shapes, which is the rule that the
+read-back of ``make views`` applies. The router reached the pin without a
+violation. Final-16 had the same pin at the same clearance. On final-15
+five other Metal2 pins (``s_axil_araddr[2]``,
+``s_axil_awprot[1]``, ``s_axil_wstrb[3]``, ``scan_in[4]`` and
+``scan_in[12]``) stood 0.215 to 0.275 um from such metal, and on final-12
+three (``s_axil_rdata[18]``, ``s_axil_wstrb[1]`` and ``scan_out[6]``) stood
+0.275 um from it.
 
 ======================  =====  =========  ==========
 Pin                     Edge   Clearance  Required
 ======================  =====  =========  ==========
-``s_axil_araddr[2]``    north  0.275 um   0.60 um
-``s_axil_awprot[1]``    north  0.215 um   0.60 um
-``s_axil_wstrb[3]``     north  0.275 um   0.60 um
-``scan_in[4]``          south  0.275 um   0.60 um
-``scan_in[12]``         south  0.275 um   0.60 um
+``scan_in[5]``          south  0.275 um   0.60 um
 ======================  =====  =========  ==========
 
 Every other pin shape lies exactly 0.60 um (Metal2, Metal3) or 2.0 um
-(TopMetal2) from the nearest obstruction of its layer. Outside the block,
-on final-12, the top's shapes came as close as 0.228 um to an obstruction
-on Metal3 (a jog beside an east pin at (2487.74, 557.24) um), 0.275 um on
-Metal4, 0.326 um on Metal2 and 2.0 um on TopMetal1 and TopMetal2; these
-distances were not measured again on final-15. The router kept its minimum
+(TopMetal2) from the nearest obstruction of its layer. Outside the block
+the top's shapes come as close to an obstruction as given in the following
+table, from the session's log on final-17. The router kept its minimum
 spacing to the obstructions, not the 0.60 um of wide metal.
+
+=========  ========  =================================================
+Layer      Distance  Shape of the top
+=========  ========  =================================================
+Metal2     0.326 um  at (2299.100, 201.080) um, beside a south pin
+Metal3     0.228 um  a jog beside an east pin at (2487.740, 557.240) um
+Metal4     0.275 um  at (2261.660, 201.035) um
+Metal5     0.795 um  at (2261.660, 200.515) um
+TopMetal1  2.000 um  a VDD bridge at (377.160, 156.600) um
+TopMetal2  2.000 um  a VDD stub at (377.160, 186.600) um
+=========  ========  =================================================
 
 Thirty-two inputs (``s_axil_wdata[7:4]`` and ``[31:16]``,
 ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, both ``*prot`` buses and
