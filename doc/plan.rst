@@ -626,7 +626,7 @@ placed instances first estimated. The RTL of release 1.1 (e61e908) gave
 final-14 (55,634 on final-12 of release 1.0). The RTL of release 1.3
 (95b6954), which holds release 1.2's function, gives 53,046 placed
 instances on layout final-15, of which 669 are spare cells and their ties,
-and the RTL of release 1.5 gives 52,964 on layout final-16, of which 670
+and the RTL of release 1.5 gives 52,888 on layout final-17, of which 670
 are spare cells and their ties (section 7.3). The planned size is therefore
 about 53,000 placed instances, 71% above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
@@ -865,7 +865,7 @@ moves of legalization. The cells of a cluster are placed in rows of about
 five cells centred on its site, and detailed placement legalizes them.
 
 The spare total is held between 400 and 700 cells. On the release 1.5
-layout final-16 the plan gives 39 clusters, 34 of one kit, where
+layout final-17 the plan gives 39 clusters, 34 of one kit, where
 the greedy cover alone gave 36. The cells of each kind of cluster are given
 by type and clock tree in the following table, where each gate type other
 than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and DLY) is counted in
@@ -886,7 +886,7 @@ Tie high                   1         1         2     1    40
 Cells                      14        26        85    31   670
 =========================  ========  ========  ====  ===  =====
 
-The 670 cells are 1.27% of the 52,964 placed instances of final-16.
+The 670 cells are 1.27% of the 52,888 placed instances of final-17.
 ``scripts/spare_check.py`` counts the spares by type and cluster in the
 final DEF, checks their ties and their clock and scan pins, and measures for
 every flip-flop of the design the Manhattan distance to the nearest cluster
@@ -900,7 +900,7 @@ tree. It must fail on the final DEF with the cluster dropped that alone
 covers the most flip-flops, and with a ``clk`` and an ``s_axil_aclk`` spare
 flip-flop of the register file's cluster swapped by name.
 
-On final-16 every flip-flop lies within 241.4 um of a full cluster (the
+On final-17 every flip-flop lies within 241.4 um of a full cluster (the
 worst is ``u_regs.u_core.phr_errors[13]``). The distances to the spare
 flip-flops of each tree are given in the following table.
 
@@ -909,7 +909,7 @@ Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-fl
 ===============  ===========  ==========  ===========  ==========  ====================================
 ``clk``          50           7,627       115.7        226.4       ``u_viterbi.u_min_tree.stage1[150]``
 ``s_axil_aclk``  8            59          329.3        912.2       ``u_regs.u_axil.s_axil_rvalid``
-``tck``          2            148         191.2        802.1       ``u_tap.data_shift[49]``
+``tck``          2            148         192.4        802.1       ``u_tap.data_shift[49]``
 ===============  ===========  ==========  ===========  ==========  ====================================
 
 The ``s_axil_aclk`` flip-flops stand in two groups, read data bits 16 to 0

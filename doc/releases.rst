@@ -3,13 +3,14 @@ Wear-DEC releases
 =================
 
 Every release of ``weardec`` is one routed layout with its sign-off record
-and the commit that rebuilds it. Releases 1.0 to 1.4 are given in the
+and the commit that rebuilds it. Releases 1.0 to 1.5 are given in the
 following table, with the layout, the RTL and flow it was built from, the
 release commit and the sign-off runs of each.
 
 =======  ========  ======================  =======  ====================  ========================
 Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Release run
 =======  ========  ======================  =======  ====================  ========================
+1.5      final-17  ae73600, 94b7959        46411b3  ``weardec_10``        ``weardec_release17``
 1.4      eco2      metal ECO on final-15   7f36297  ``weardec_eco2_1``    ``weardec_eco2_release``
 1.3      final-15  95b6954, 8f04c9d        caf2f90  ``weardec_8``         ``weardec_release15``
 1.2      eco1-c    ECO on final-14         d7acb2d  ``weardec_eco1_3``    ``weardec_eco1_release``
@@ -18,7 +19,69 @@ Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Releas
 1.0      final-12  e61e908, 1e5e09d        91114ba  ``weardec_5``         ``weardec_release``
 =======  ========  ======================  =======  ====================  ========================
 
-1. Release 1.4
+Each release is rebuilt in a fresh clone of its commit with an empty build
+folder, by the command given in the following table. Releases 1.2 and 1.4
+are ECOs, and their ``make signoff`` builds the base layout first.
+
+=======  =======  ===================================================  ================================
+Release  Commit   Command                                              Layouts built and signed off
+=======  =======  ===================================================  ================================
+1.5      46411b3  ``make signoff``, then ``make views``                final-17
+1.4      7f36297  ``make signoff``                                     final-15, eco2
+1.3      caf2f90  ``make signoff``                                     final-15
+1.2      d7acb2d  ``make signoff``                                     final-14, eco1-c
+1.1      75f4199  ``make signoff``                                     final-14
+1.0.1    6dbf125  ``make signoff``, then ``make views``                final-12
+1.0      91114ba  ``make signoff``, then ``make signoff-extra``        final-12
+=======  =======  ===================================================  ================================
+
+1. Release 1.5
+==============
+
+Release 1.5 lays the block out again from RTL that carries release 1.4's
+function, ``STATUS.COUNT_LIMIT``, with the identifiers ``ID`` 0x57440003
+and ``IDCODE`` 0x35744001 for the new mask set (``doc/interface.rst``
+sections 4 and 5). Its layout final-17 was built from the RTL at commit
+ae73600 with the flow at commit 94b7959. Ports, pins, pin order, outline,
+TopMetal1 and TopMetal2 are those of releases 1.3 and 1.4, so the chip
+keeps its floorplan and wiring to the block and takes the new timing
+views. Release 1.5 is commit 46411b3, which differs from the rebuilt
+commit 55a010d in the model comparison of ``make views`` only, and the
+commits after it change records and documents only. The runs are recorded in
+``runs/release_1_5.rst``, with final-16, a first layout that was signed off
+and laid out again for a slow clock tree root.
+
+The whole sign-off run ``weardec_10`` (``signoff run signoff/weardec.toml
+--record``) gave ``SIGNOFF PASS`` with 31 checks. ``--release`` passed with
+nothing open (``weardec_release17``), and the kit's extra DRC rules found
+no marker on final-17's GDS (``weardec_extra_17``). The release changes the
+following:
+
+- Function: release 1.4's patch is part of the RTL, model, testbench, unit
+  benches and netlist checks, and its six faults are faults of
+  ``signoff/weardec.toml``. The ECO's patch, map, stage script and sign-off
+  configuration left main and stand at commit 7f36297.
+- Read check: two loop indices that two processes shared are split, and
+  the top level's lint and read check run in CI.
+- Constraints: the two-cycle clear-arc exception is written by query and
+  read from the floorplan on, and each mode's SDC is under 100 KB.
+- Spares: flip-flops on the ``s_axil_aclk`` and ``tck`` trees and a larger
+  register file cluster, 670 cells in 39 clusters (``doc/plan.rst`` section
+  7.3).
+- Build: fixed GDS dates, one make at a time per build folder, hold repair
+  on global routes without padding, clock tree roots on buf_16, and
+  hand-off SDCs of 12 to 20 KB.
+
+The figures of release 1.5 against release 1.4 are given in
+``runs/release_1_5.rst`` section 4. ``make signoff`` in a fresh clone of
+commit 55a010d with an empty build folder passed in 43 minutes 0 seconds
+and rebuilt final-17's DEF and GDS byte for byte (``runs/release_1_5.rst``
+section 8). ``make views``, ``make pin-access``, ``make pin-access-drc``,
+``make ir-report SIGNOFF_DIR=... LAYOUT=final-17``, ``make idle-power
+SIGNOFF_DIR=...`` and ``make signoff-extra`` then renew the hand-off
+records and the run with the kit's extra rules.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is layout eco2, a metal-only ECO on release 1.3's final-15. It
@@ -64,7 +127,7 @@ check not applicable in that clone (``runs/eco_2.rst`` section 5). ``make
 eco-views``, ``make ir-report SIGNOFF_DIR=... LAYOUT=eco2`` and ``make
 idle-power SIGNOFF_DIR=...`` then renew the hand-off records.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 lays the block out again from the RTL, which holds release 1.2's
@@ -139,7 +202,7 @@ passed in a fresh clone of commit aa8c71a, 4 passed and 0 failed. ``make
 views``, ``make pin-access``, ``make pin-access-drc`` and ``make ir-report
 SIGNOFF_DIR=... LAYOUT=final-15`` then renew the hand-off records.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is layout eco1-c, a functional ECO on release 1.1's final-14,
@@ -179,7 +242,7 @@ eco-views``, ``make eco-report`` and ``make ir-report
 SIGNOFF_DIR=build/signoff/weardec_eco1 LAYOUT=eco1-c`` then renew its
 hand-off records there.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is layout final-14, built from RTL e61e908 with the flow at
@@ -245,7 +308,7 @@ Release 1.2's commits build the same layout with ``make final``. There,
 power-groups`` and ``make idle-power`` renew the hand-off and power
 records, and ``make signoff-extra`` the run with the kit's extra DRC rules.
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 6dbf125, and the commits up to 24dc244 change only
@@ -286,7 +349,7 @@ keeps the layout's digest beside the report, then ``make views``, ``make
 pin-access`` and ``make pin-access-drc``. Release 1.0's ``make views``, by
 contrast, writes the fully obstructed abstract.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is layout final-12, built from RTL e61e908 with the flow at
