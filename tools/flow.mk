@@ -8,7 +8,7 @@ SYNTH    = gatesyn
 PNR      = /usr/local/bin/laypnr
 EQCHECK  = eqcheck
 
-FLOW_DIR = $(BUILD)/flow
+FLOW_DIR = $(LAYOUT_DIR)/flow
 RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/weardec/base
 SRAM_LEF = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -18,10 +18,17 @@ CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # of failing paths (flow/post_grt.tcl).
 export GRT_SETUP_REPAIR_ARGS = -few_cells
 
+# laypnr's hold repair also pads endpoints that already meet its margin.
+# On the square outline -hold_missed_only ends that padding in the ECO stage
+# (flow/eco.tcl). The 3:2 layout keeps its release 1.5 behaviour.
+ECO_HOLD_REPAIR_ARGS_square = -hold_missed_only
+export ECO_HOLD_REPAIR_ARGS = $(ECO_HOLD_REPAIR_ARGS_$(OUTLINE))
+
 # The flow's own synthesis is never run: its netlist and SDC are given, and
 # -o keeps make from remaking them.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WEARDEC_ROOT=$(ROOT) WEARDEC_BUILD=$(BUILD) \
+       WEARDEC_FLOW=$(FLOW_DIR) OUTLINE=$(OUTLINE) \
        OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
        -o $(RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -52,7 +59,7 @@ flow_sdc      = echo "source $(ROOT)/constraints/weardec_flow.sdc" > $(RESULTS)/
 flow_sdc_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(ROOT)/constraints/weardec_flow.sdc > $(RESULTS)/$(1)
 
 floorplan: $(FLOW_DIR)/floorplan.done
-$(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(BUILD)/stamps/floorplan.sha
+$(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(LAYOUT_DIR)/stamps/floorplan.sha
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	rm -f $(FLOW_DIR)/*.done
@@ -67,7 +74,7 @@ $(FLOW_DIR)/floorplan.done: $(BUILD)/synth/weardec.v $(BUILD)/stamps/floorplan.s
 	touch $@
 
 place: $(FLOW_DIR)/place.done
-$(FLOW_DIR)/place.done: $(FLOW_DIR)/floorplan.done $(BUILD)/stamps/place.sha
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/floorplan.done $(LAYOUT_DIR)/stamps/place.sha
 	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) place
 	ODB=$(RESULTS)/3_place.odb DEF=$(FLOW_DIR)/placed.def $(PNR) -exit -no_init $(ROOT)/tools/write_def.tcl \
@@ -75,27 +82,32 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/floorplan.done $(BUILD)/stamps/place.sha
 	touch $@
 
 cts: $(FLOW_DIR)/cts.done
-$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done $(BUILD)/stamps/cts.sha
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done $(LAYOUT_DIR)/stamps/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
 	$(call flow_sdc_tree,4_cts.sdc)
 	touch $@
 
-route: $(FLOW_DIR)/route.done
-$(FLOW_DIR)/route.done: $(FLOW_DIR)/cts.done $(BUILD)/stamps/route.sha
+grt: $(FLOW_DIR)/grt.done
+$(FLOW_DIR)/grt.done: $(FLOW_DIR)/cts.done $(LAYOUT_DIR)/stamps/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) 5_1_grt
 	$(call flow_sdc_tree,5_1_grt.sdc)
+	touch $@
+
+route: $(FLOW_DIR)/route.done
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/grt.done
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	$(ORFS) route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
 
 # The ECO reads the router's copy, so that it is redone from the same
 # database whenever its own script changes.
-STAMP_eco = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/,eco.tcl modes.tcl)
+STAMP_eco = $(ROOT)/flow/config.mk $(ROOT)/tools/flow.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/,eco.tcl modes.tcl)
 
 eco: $(FLOW_DIR)/eco.done
-$(FLOW_DIR)/eco.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/eco.sha
+$(FLOW_DIR)/eco.done: $(FLOW_DIR)/route.done $(LAYOUT_DIR)/stamps/eco.sha
 	rm -f $(RESULTS)/6_* $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	test -f $(RESULTS)/5_route.odb
@@ -103,7 +115,7 @@ $(FLOW_DIR)/eco.done: $(FLOW_DIR)/route.done $(BUILD)/stamps/eco.sha
 	touch $@
 
 final: $(FLOW_DIR)/final.done
-$(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
+$(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(LAYOUT_DIR)/stamps/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 	python3 $(ROOT)/scripts/gds_date.py $(RESULTS)/6_final.gds
@@ -119,7 +131,7 @@ $(FLOW_DIR)/final.done: $(FLOW_DIR)/eco.done $(BUILD)/stamps/final.sha
 # views' functional SDC and the corner's SPEF. The slow session also writes
 # the abstract, obstructed over the whole block, and both netlists. The
 # project's Makefile opens the abstract around its pins and builds the rest.
-VIEWS = $(BUILD)/views
+VIEWS = $(LAYOUT_DIR)/views
 $(VIEWS)/weardec_%.lib: $(VIEWS)/weardec_func.sdc $(VIEWS)/weardec_%.spef
 	ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$* $(PNR) -exit -no_init $(ROOT)/tools/views.tcl \
 	    > $(VIEWS)/work/views_$*.log 2>&1 || (tail -20 $(VIEWS)/work/views_$*.log; exit 1)
@@ -130,7 +142,7 @@ $(VIEWS)/work/weardec_full.lef $(VIEWS)/weardec.v $(VIEWS)/weardec_pg.v: $(VIEWS
 # Pin access of the abstract: the block in a larger top, a TopMetal2 ring
 # joined to its supply pins and one wire to each signal pin, in one router
 # session that fails on an open pin or a wire inside an obstruction.
-PIN_ACCESS     = $(BUILD)/pin_access
+PIN_ACCESS     = $(LAYOUT_DIR)/pin_access
 PIN_ACCESS_LEF ?= $(VIEWS)/weardec.lef
 
 .PHONY: pin-access
@@ -151,7 +163,7 @@ $(PIN_ACCESS)/pin_access.def: $(PIN_ACCESS_LEF) $(addprefix $(ROOT)/scripts/,pin
 # Instance lists of the stage databases, from synthesis to the final layout,
 # classified by scripts/size_report.py. BUILD, SIZE_DIR and the run's name
 # can be given on the command line, so that any build folder can be read.
-SIZE_DIR    ?= $(BUILD)/size
+SIZE_DIR    ?= $(LAYOUT_DIR)/size
 SIZE_STAGES  = 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts \
                5_1_grt 5_route_routed 5_route 6_final
 SIZE_LISTS   = $(foreach stage,$(SIZE_STAGES),$(SIZE_DIR)/$(stage).tsv)
@@ -179,7 +191,7 @@ size-report: $(SIZE_LISTS)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQ_DIR   = $(realpath $(BUILD))/eq
+EQ_DIR   = $(realpath $(BUILD))$(LAYOUT_SUB)/eq
 CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB = $(foreach m,2P_512x32 1P_256x64 2P_256x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
@@ -206,17 +218,19 @@ space := $(empty) $(empty)
 SIMULATOR = poppy sim
 
 check-reset: $(FLOW_DIR)/final.done
-	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh rtl $(CHECK_RTL)
-	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh netlist $(RESULTS)/6_final.v
+	CHECK_WORK=$(CHECK_DIR)/reset_xcheck/rtl SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh rtl $(CHECK_RTL)
+	CHECK_WORK=$(CHECK_DIR)/reset_xcheck/netlist SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/reset_xcheck.sh netlist \
+	    $(RESULTS)/6_final.v
 
 check-scan: $(FLOW_DIR)/final.done
-	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/scan_flush.sh $(RESULTS)/6_final.v
+	CHECK_WORK=$(CHECK_DIR)/scan_flush SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/scan_flush.sh $(RESULTS)/6_final.v
 
 check-mbist: $(FLOW_DIR)/final.done
-	SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/mbist_netlist.sh $(RESULTS)/6_final.v
+	CHECK_WORK=$(CHECK_DIR)/mbist SIMULATOR="$(SIMULATOR)" $(ROOT)/scripts/mbist_netlist.sh $(RESULTS)/6_final.v
 
 check-bad-inputs: $(FLOW_DIR)/final.done
-	CELL_LEF="$(CELL_LEF)" SIMULATOR="$(SIMULATOR)" $(ROOT)/tests/checks/bad_inputs.sh $(RESULTS)/6_final.v \
+	CHECK_WORK=$(CHECK_DIR)/bad_inputs CELL_LEF="$(CELL_LEF)" SIMULATOR="$(SIMULATOR)" \
+	    $(ROOT)/tests/checks/bad_inputs.sh $(RESULTS)/6_final.v \
 	    $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
 
 # =============================================================================
@@ -225,7 +239,7 @@ check-bad-inputs: $(FLOW_DIR)/final.done
 
 # eqcheck proves the final layout's netlist equal to the RTL, as equiv-place
 # does for the placed layout, with the synthesis run's stages as hints.
-EQ_FINAL_DIR = $(realpath $(BUILD))/eq_final
+EQ_FINAL_DIR = $(realpath $(BUILD))$(LAYOUT_SUB)/eq_final
 
 .PHONY: equiv-final
 equiv-final: $(FLOW_DIR)/final.done
