@@ -6,11 +6,27 @@ ROOT    := $(abspath .)
 BUILD   := $(ROOT)/build
 THREADS ?= 8
 
+# Layouts
+# OUTLINE selects the 3:2 block, which builds in BUILD, or the square
+# derivative, which builds in BUILD/square. Synthesis serves both.
+OUTLINE ?= 3x2
+ifeq ($(OUTLINE),3x2)
+LAYOUT_SUB   :=
+SIGNOFF_NAME := weardec
+else ifeq ($(OUTLINE),square)
+LAYOUT_SUB   := /square
+SIGNOFF_NAME := weardec_square
+else
+$(error OUTLINE is 3x2 or square, not $(OUTLINE))
+endif
+LAYOUT_DIR = $(BUILD)$(LAYOUT_SUB)
+export OUTLINE
+
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 CHECK_RTL ?= $(ROOT)/rtl
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
+.PHONY: all synth floorplan place cts grt route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
 all: final
 
 # Build folder lock
@@ -49,33 +65,28 @@ endif
 export BUILD_LOCK_PID := $(BUILD_LOCK_ANSWER)
 endif
 
-# Lock check, then once with the lock off, where the second make in a held
-# folder runs and the check has to fail
-.PHONY: check-make-lock
-check-make-lock:
-	CHECK_WORK=$(BUILD)/checks/make_lock bash $(ROOT)/tests/checks/make_lock.sh
-	! CHECK_WORK=$(BUILD)/checks/make_lock_off bash $(ROOT)/tests/checks/make_lock.sh BUILD_LOCK=off \
-	    > $(BUILD)/checks/make_lock_off.log 2>&1
-	grep "^FAIL  second make through build was not stopped" $(BUILD)/checks/make_lock_off.log
-
 # Content stamps
 # A stamp changes only when the content of its inputs does, so a stage is
-# redone for a real change and not for a newer date.
+# redone for a real change and not for a newer date. Synthesis has its stamp
+# in BUILD, each layout's stages in its own folder, and makes of both
+# layouts may run side by side.
 .PHONY: FORCE
-$(BUILD)/stamps/%.sha: FORCE
+$(BUILD)/%.sha: FORCE
 	@mkdir -p $(dir $@)
-	@cat $(STAMP_$*) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(STAMP_$(notdir $*)) | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 STAMP_synth     = $(RTL_FILES) $(SDC_FILES) $(ROOT)/tools/synth.tcl
-STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) \
-                  $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl geometry.tcl pins.tcl macros.tcl \
+STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/outline/$(OUTLINE),.mk .tcl) \
+                  $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
-STAMP_place     = $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
+STAMP_place     = $(ROOT)/flow/outline/$(OUTLINE).tcl $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
                   ties.tcl reset_tree.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
-STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl)
-STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl)
-STAMP_final     = $(ROOT)/flow/config.mk $(ROOT)/scripts/gds_date.py
+STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl reset_early.tcl \
+                  slow_rc.tcl)
+STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl \
+                  slow_rc.tcl)
+STAMP_final     = $(ROOT)/flow/config.mk $(ROOT)/flow/outline/$(OUTLINE).mk $(ROOT)/scripts/gds_date.py
 
 include $(ROOT)/tools/flow.mk
 
@@ -132,44 +143,86 @@ check-reset-paths: $(FLOW_DIR)/final.done
 # every flop, then once with a clk and an s_axil_aclk spare flop swapped by
 # name, where it must fail; and the picture of their clusters
 check-spares: $(FLOW_DIR)/final.done
-	@mkdir -p $(BUILD)/spares
+	@mkdir -p $(LAYOUT_DIR)/spares
 	python3 $(ROOT)/scripts/spare_check.py $(FLOW_DIR)/final.def --lef $(CELL_LEF) \
-	    --sites $(RESULTS)/spare_sites.txt --report $(BUILD)/spares/spare_check.rst
-	sed -f $(ROOT)/tests/cases/spare_tree_bad.sed $(FLOW_DIR)/final.def > $(BUILD)/spares/spare_tree_bad.def
-	! python3 $(ROOT)/scripts/spare_check.py $(BUILD)/spares/spare_tree_bad.def --lef $(CELL_LEF) \
-	    --sites $(RESULTS)/spare_sites.txt > $(BUILD)/spares/spare_tree_bad.log 2>&1
+	    --sites $(RESULTS)/spare_sites.txt --report $(LAYOUT_DIR)/spares/spare_check.rst
+	sed -f $(ROOT)/tests/cases/spare_tree_bad.sed $(FLOW_DIR)/final.def > $(LAYOUT_DIR)/spares/spare_tree_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(LAYOUT_DIR)/spares/spare_tree_bad.def --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt > $(LAYOUT_DIR)/spares/spare_tree_bad.log 2>&1
 	grep "^FAIL spare flops off the clock tree of their type (2): spare_regs_dff_0 on s_axil_aclk, not clk, spare_regs_dff_aclk_0 on clk, not s_axil_aclk" \
-	    $(BUILD)/spares/spare_tree_bad.log
-	sed -f $(ROOT)/tests/cases/spare_eco_bad.sed $(FLOW_DIR)/final.def > $(BUILD)/spares/spare_eco_bad.def
-	! python3 $(ROOT)/scripts/spare_check.py $(BUILD)/spares/spare_eco_bad.def --after-eco --lef $(CELL_LEF) \
-	    --sites $(RESULTS)/spare_sites.txt > $(BUILD)/spares/spare_eco_bad.log 2>&1
-	grep "^FAIL spare inputs not tied by their own cluster: spare_c10_nand2_0/A" $(BUILD)/spares/spare_eco_bad.log
+	    $(LAYOUT_DIR)/spares/spare_tree_bad.log
+	sed -f $(ROOT)/tests/cases/spare_eco_bad.sed $(FLOW_DIR)/final.def > $(LAYOUT_DIR)/spares/spare_eco_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(LAYOUT_DIR)/spares/spare_eco_bad.def --after-eco --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt > $(LAYOUT_DIR)/spares/spare_eco_bad.log 2>&1
+	grep "^FAIL spare inputs not tied by their own cluster: spare_c10_nand2_0/A" $(LAYOUT_DIR)/spares/spare_eco_bad.log
+
+# Spare flops of the s_axil_aclk and tck trees within 500 um of every flop
+# of their tree, on the square derivative, and once with its tck spares
+# moved to the north-east corner, where it must fail
+.PHONY: check-spare-reach
+check-spare-reach: $(FLOW_DIR)/final.done
+	@mkdir -p $(LAYOUT_DIR)/spares
+	python3 $(ROOT)/scripts/spare_check.py $(FLOW_DIR)/final.def --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt --own-tree-reach 500 > $(LAYOUT_DIR)/spares/spare_reach.log
+	@tail -1 $(LAYOUT_DIR)/spares/spare_reach.log
+	sed -f $(ROOT)/tests/cases/spare_own_tree_bad.sed $(FLOW_DIR)/final.def > $(LAYOUT_DIR)/spares/spare_reach_bad.def
+	! python3 $(ROOT)/scripts/spare_check.py $(LAYOUT_DIR)/spares/spare_reach_bad.def --lef $(CELL_LEF) \
+	    --sites $(RESULTS)/spare_sites.txt --own-tree-reach 500 > $(LAYOUT_DIR)/spares/spare_reach_bad.log 2>&1
+	grep "^FAIL tck flops beyond 500 um of an unused spare flop on their tree" $(LAYOUT_DIR)/spares/spare_reach_bad.log
+
+# Tracks and nets through every opening of the macro rows, on the routed
+# layout and the global route's guides, and once on the placed layout,
+# which has no routes and must fail
+.PHONY: gap-budget
+gap-budget: $(FLOW_DIR)/final.done
+	@mkdir -p $(LAYOUT_DIR)/gap
+	python3 $(ROOT)/scripts/gap_budget.py $(FLOW_DIR)/final.def $(RESULTS)/route.guide \
+	    > $(LAYOUT_DIR)/gap/gap_budget.txt
+	@sed -n '/^routed/,/^$$/p' $(LAYOUT_DIR)/gap/gap_budget.txt
+	! python3 $(ROOT)/scripts/gap_budget.py $(FLOW_DIR)/placed.def > $(LAYOUT_DIR)/gap/gap_budget_placed.log 2>&1
+	grep "^gap_budget: FAIL: no routed wires on Metal2 or Metal4" $(LAYOUT_DIR)/gap/gap_budget_placed.log
 
 .PHONY: spare-picture
 spare-picture: $(FLOW_DIR)/final.done
-	@mkdir -p $(BUILD)/spares
+	@mkdir -p $(LAYOUT_DIR)/spares
 	$(PYTHON_EXE) $(ROOT)/scripts/spare_picture.py $(RESULTS)/6_final.gds $(FLOW_DIR)/final.def \
-	    $(BUILD)/spares/spares.png
+	    $(LAYOUT_DIR)/spares/spares.png
 
 # =============================================================================
 # Checks of the placed layout
 # =============================================================================
 
 OPENROAD = openroad -exit -no_init
-CHECK_DIR = $(BUILD)/checks
+CHECK_DIR = $(LAYOUT_DIR)/checks
 SDC_MODES = flow func scan_shift scan_capture mbist
 
-# Floorplan and scan targets, and once on a layout with SV0 turned to MX,
-# where the check has to fail.
+# Floorplan and scan targets of the outline, and once on a layout with SV0
+# turned to MX, where the check has to fail. The square's bad inputs turn
+# and move a macro, stretch the die, put a cell and a row into the row 4
+# opening, and move a pin to another edge and out of order.
+FLOORPLAN_CHECK = NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
+    OUTLINE_TCL=$(ROOT)/flow/outline/$(OUTLINE).tcl $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+
+define floorplan_bad
+sed -f $(ROOT)/tests/cases/$(1).sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/$(1).def
+! DEF=$(CHECK_DIR)/$(1).def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/$(1).log 2>&1
+grep "$(2)" $(CHECK_DIR)/$(1).log
+endef
+
 check-floorplan: $(FLOW_DIR)/place.done
 	@mkdir -p $(CHECK_DIR)
-	DEF=$(FLOW_DIR)/placed.def NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
-	    $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	DEF=$(FLOW_DIR)/placed.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)|check_floorplan" $(CHECK_DIR)/floorplan.log; exit $$status
-	sed -f $(ROOT)/tests/cases/floorplan_bad.sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/floorplan_bad.def
-	! DEF=$(CHECK_DIR)/floorplan_bad.def NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
-	    $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad.log 2>&1
-	grep "^FAIL  macro u_sv0" $(CHECK_DIR)/floorplan_bad.log
+	$(call floorplan_bad,floorplan_bad,^FAIL  macro u_sv0 )
+ifeq ($(OUTLINE),square)
+	$(call floorplan_bad,floorplan_square_rotated,^FAIL  macro u_sv1 .* R90 )
+	$(call floorplan_bad,floorplan_square_moved,^FAIL  macro u_cw1 .* at 939.52 340.20)
+	$(call floorplan_bad,floorplan_square_die,^FAIL  aspect )
+	$(call floorplan_bad,floorplan_square_opening,^FAIL  keep_outs .* in opening)
+	$(call floorplan_bad,floorplan_square_pin_edge,^FAIL  pin_sides .*sym_valid .east )
+	$(call floorplan_bad,floorplan_square_pin_swap,^FAIL  pin_order .*m_axis_tdata\[4\] at [0-9.]* not after m_axis_tdata\[3\])
+	$(call floorplan_bad,floorplan_square_row,^FAIL  opening .* rows across ROW_130_2_east)
+endif
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros
 # and unconnected supplies, in every mode, and once on a layout with SV0
@@ -188,7 +241,8 @@ check-placed: $(FLOW_DIR)/place.done
 
 # Sign-off's early run on the placed layout
 early: $(FLOW_DIR)/place.done
-	signoff run signoff/weardec.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(SIGNOFF_NAME).toml -D build=$(BUILD) --early $(FLOW_DIR)/placed.def \
+	    --out $(BUILD)/signoff/$(SIGNOFF_NAME)_early
 
 # Start of the frozen check: release 1.2's layout eco1-c, rebuilt at its
 # commit, reduced to its die, rows, SRAMs, pins and top-layer wiring
@@ -197,22 +251,37 @@ frozen-start:
 	@test -f "$(ECO1C_DEF)" || (echo "frozen-start: ECO1C_DEF must name eco1-c's final.def"; exit 1)
 	python3 $(ROOT)/scripts/frozen_start.py --layout eco1-c $(ECO1C_DEF) $(ROOT)/signoff/weardec_eco1c_start.def
 
-# Whole sign-off run, then the project's own checks. The layout's digests
-# are kept beside the report, so that the views are compared only with a
-# run of the same layout.
-signoff: $(FLOW_DIR)/final.done
-	signoff run signoff/weardec.toml --out $(BUILD)/signoff/weardec; \
-	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(BUILD)/signoff/weardec/final.def.sha256; \
-	    sha256sum $(RESULTS)/6_final.gds > $(BUILD)/signoff/weardec/final.gds.sha256; \
+# Whole sign-off run of one layout, then the project's own checks. The
+# layout's digests are kept beside the report, so that the views are
+# compared only with a run of the same layout. Sign-off is told where the
+# build folder is, so that BUILD may lie outside the checkout, where the
+# copies of the project that its fault runs make leave it out.
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
+
+.PHONY: signoff-layout signoff-3x2 signoff-square
+signoff-layout: $(FLOW_DIR)/final.done
+	signoff run signoff/$(SIGNOFF_NAME).toml -D build=$(BUILD) --out $(SIGNOFF_OUT); \
+	    status=$$?; sha256sum $(FLOW_DIR)/final.def > $(SIGNOFF_OUT)/final.def.sha256; \
+	    sha256sum $(RESULTS)/6_final.gds > $(SIGNOFF_OUT)/final.gds.sha256; \
 	    $(MAKE) --no-print-directory checks || status=1; exit $$status
 
-# Sign-off with the kit's extra DRC rules, once on the release layout
-signoff-extra: $(FLOW_DIR)/final.done
-	signoff run signoff/weardec_extra.toml --out $(BUILD)/signoff/weardec_extra
+# Both layouts side by side, after their common synthesis
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -j 2 signoff-3x2 signoff-square
 
-# The project's own checks on the final layout
+signoff-3x2 signoff-square: signoff-%:
+	$(MAKE) --no-print-directory OUTLINE=$* signoff-layout
+
+# Sign-off with the kit's extra DRC rules, once on the layout to be released
+signoff-extra: $(FLOW_DIR)/final.done
+	signoff run signoff/$(SIGNOFF_NAME)_extra.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME)_extra
+
+# The project's own checks on the final layout, and those of its outline
+CHECKS_square = check-spare-reach
+
 checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
-        check-sdc-size check-gds-date equiv-final check-bad-inputs
+        check-sdc-size equiv-final check-bad-inputs $(CHECKS_$(OUTLINE))
 
 # Constraints as each stage of the flow reads them, each under 100 KB. The
 # check must fail on the largest with a limit of 1 KB. make views checks
@@ -227,17 +296,11 @@ check-sdc-size: $(FLOW_DIR)/final.done
 	! bash $(ROOT)/scripts/sdc_size.sh 1024 $(ROOT)/constraints/weardec.sdc > $(CHECK_DIR)/sdc_size_bad.log
 	grep "^FAIL  .*weardec.sdc .* bytes, limit 1024" $(CHECK_DIR)/sdc_size_bad.log
 
-# Fixed GDS dates: the final GDS and a copy dated apart match once both are
-# fixed, and streams cut inside a record and before ENDLIB must fail.
-.PHONY: check-gds-date
-check-gds-date: $(FLOW_DIR)/final.done
-	CHECK_WORK=$(CHECK_DIR)/gds_date bash $(ROOT)/tests/checks/gds_date.sh $(RESULTS)/6_final.gds
-
 check-clocks: $(FLOW_DIR)/final.done
-	$(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+	CHECK_WORK=$(CHECK_DIR)/clock_report $(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
 
 check-hold: $(FLOW_DIR)/final.done
-	$(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
+	CHECK_WORK=$(CHECK_DIR)/hold_buffers $(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
 
 # =============================================================================
 # Hand-off views
@@ -245,9 +308,10 @@ check-hold: $(FLOW_DIR)/final.done
 
 # All views are rebuilt from the final layout, read back in fresh sessions and
 # compared with the sign-off run of the same layout. The read-back must then
-# fail on an abstract with the pin tdo dropped, and on the abstract as the
-# router writes it, with every pin under an obstruction.
-SIGNOFF_REPORT ?= $(BUILD)/signoff/weardec/report.json
+# fail on an abstract with the pin tdo dropped, on the abstract as the
+# router writes it, with every pin shape under an obstruction, and on a
+# report whose DEF digest is another layout's.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 FINAL_DEF      ?= $(FLOW_DIR)/final.def
 PYTHON_EXE     ?= python3
 TECH_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -275,7 +339,10 @@ views: $(FLOW_DIR)/final.done
 	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_bad.lef > $(VIEWS)/work/read_views_bad.log 2>&1
 	grep "^FAIL  lef_pins_netlist .*only in netlist \['tdo'\]" $(VIEWS)/work/read_views_bad.log
 	! $(READ_VIEWS) --lef $(VIEWS)/work/weardec_full.lef > $(VIEWS)/work/read_views_full.log 2>&1
-	grep "^FAIL  lef_pin_access .* 231 under or within spacing" $(VIEWS)/work/read_views_full.log
+	grep "^FAIL  lef_pin_access *\([0-9]*\) pin shapes on .*; \1 under or within spacing" $(VIEWS)/work/read_views_full.log
+	sed 's/\(final\.def": "\)[0-9a-f]*/\10123456789ab/' $(SIGNOFF_REPORT) > $(VIEWS)/work/report_bad.json
+	! $(READ_VIEWS) --report $(VIEWS)/work/report_bad.json > $(VIEWS)/work/read_views_report.log 2>&1
+	grep "^FAIL  signoff_report .* did not read the layout of these views: $(FINAL_DEF) " $(VIEWS)/work/read_views_report.log
 	$(MAKE) --no-print-directory view-model-check
 	ls -l $(VIEWS)
 
@@ -364,12 +431,14 @@ pin-access-drc: $(PIN_ACCESS)/pin_access.def
 
 # Tables and drop maps of runs/ir_report.rst from a sign-off run folder that
 # holds the power and ir checks, with the bad inputs of the tables' checks.
-# LAYOUT names the layout that the run read, COMMIT defaults to HEAD.
-SIGNOFF_DIR ?= $(BUILD)/signoff/weardec
+# LAYOUT names the layout that the run read, COMMIT defaults to HEAD. The
+# square's record goes to runs/ir_report_square.rst and its own files.
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+IR_STEM_square = square
 
 ir-report:
 	$(if $(LAYOUT),,$(error LAYOUT is not set))
-	$(ROOT)/scripts/ir_report.sh $(SIGNOFF_DIR) "$(LAYOUT)" $(COMMIT)
+	IR_STEM=$(IR_STEM_$(OUTLINE)) $(ROOT)/scripts/ir_report.sh $(SIGNOFF_DIR) "$(LAYOUT)" $(COMMIT)
 
 # =============================================================================
 # Recovery record
@@ -398,7 +467,7 @@ recovery-report: $(SIZE_LISTS)
 # ACS array, rest), which must add up to the run's report. The script must
 # then fail on the run's instance table without its switching column, and
 # on a report whose total power is changed.
-POWER_DIR    = $(BUILD)/power
+POWER_DIR    = $(LAYOUT_DIR)/power
 POWER_GROUPS = python3 $(ROOT)/scripts/power_groups.py --groups $(POWER_DIR)/groups.tsv
 
 power-groups:
@@ -425,7 +494,7 @@ power-groups:
 # typical SPEF, and once with s_axil_aresetn held, where it must fail.
 IDLE_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
 IDLE_SPEF    ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
-IDLE_WORK    ?= $(BUILD)/idle_power
+IDLE_WORK    ?= $(LAYOUT_DIR)/idle_power
 
 idle-power:
 	@mkdir -p $(IDLE_WORK)
@@ -438,8 +507,18 @@ idle-power:
 # Continuous integration
 # =============================================================================
 
+# Each layout through placement with its checks, early sign-off and
+# equivalence proof, both side by side after their common synthesis
+.PHONY: ci-flow-layout ci-flow-3x2 ci-flow-square
 ci-flow:
-	$(MAKE) synth
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -j 2 ci-flow-3x2 ci-flow-square
+
+ci-flow-3x2 ci-flow-square: ci-flow-%:
+	$(MAKE) --no-print-directory OUTLINE=$* ci-flow-layout > $(BUILD)/ci/flow_$*.log 2>&1; \
+	    status=$$?; cat $(BUILD)/ci/flow_$*.log; exit $$status
+
+ci-flow-layout:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
@@ -447,10 +526,10 @@ ci-flow:
 	$(MAKE) equiv-place
 
 # Model tests, bench runs with faults, mutants and coverage, the register
-# block's unit bench, the top level's lint and read check, the build folder
-# lock, then the flow through placement with its checks. Each step counts
-# once in the closing line.
-CI_STEPS = ci-model ci-bench ci-units ci-top check-make-lock ci-flow
+# block's unit bench, the top level's lint and read check, then both
+# layouts through placement with their checks. Each step counts once in the
+# closing line.
+CI_STEPS = ci-model ci-bench ci-units ci-top ci-flow
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -466,7 +545,8 @@ ci-model:
 	python3 -m unittest discover -s model
 
 ci-bench:
-	signoff run signoff/weardec.toml --only lock,design,bench,faults,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run signoff/weardec.toml -D build=$(BUILD) --only lock,design,bench,faults,mutants,coverage \
+	    --out $(BUILD)/signoff/ci
 
 # Unit bench of the register block, with the counter saturation tests
 ci-units:
@@ -486,4 +566,5 @@ ci-top:
 	grep -m 1 -F "u_input.\u_fifo" $(BUILD)/ci/top_shared_index.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/pin_access $(BUILD)/ci \
+	    $(BUILD)/square

@@ -7,7 +7,7 @@
 export DESIGN_NAME     = weardec
 export DESIGN_NICKNAME = weardec
 export PLATFORM        = ihp-sg13g2
-export WORK_HOME       = $(WEARDEC_BUILD)/flow
+export WORK_HOME       = $(WEARDEC_FLOW)
 export NUM_CORES      ?= 8
 
 # =============================================================================
@@ -47,13 +47,6 @@ export DONT_USE_CELLS     += sg13g2_dlygate4sd1_1
 # Floorplan
 # =============================================================================
 
-# Die 3:2, core inset 15 um east and west, 10 um north and south. The
-# outline was fixed at the RTL freeze from that synthesis at 52%
-# utilization (scripts/outline.py) and is kept for every later release, so
-# that the chip's top takes the block's views unchanged.
-export DIE_AREA  = 0 0 2286.00 1524.00
-export CORE_AREA = 15.36 11.34 2271.00 1514.00
-
 export MAKE_TRACKS         = $(WEARDEC_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(WEARDEC_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS      = $(WEARDEC_ROOT)/flow/pins.tcl
@@ -66,8 +59,6 @@ export POST_PDN_TCL        = $(WEARDEC_ROOT)/flow/supply_pins.tcl
 # =============================================================================
 # Placement
 # =============================================================================
-
-export PLACE_DENSITY         = 0.62
 
 # Timing-driven global placement is off. On the release floorplan it raised
 # the setup slack after the tree from 0.81 to 1.05 ns, where 0.8 ns is
@@ -149,3 +140,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(WEARDEC_ROOT)/flow/modes.tcl
 # =============================================================================
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# Die, core, macros, pins, keep-outs and placement density of the outline
+# that OUTLINE names. Its settings come last, so that a derivative can set
+# any of the above for itself.
+OUTLINE ?= 3x2
+include $(WEARDEC_ROOT)/flow/outline/$(OUTLINE).mk

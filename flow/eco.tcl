@@ -31,10 +31,22 @@ foreach inst [$block getInsts] {
 # extraction, which hastens data more than clocks, so hold keeps its own
 # margin here.
 set hold_margin 0.05
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold repair also pads endpoints that already meet the margin, as its own
+# allowance for coupling and variation. On final-17 that took 409 of its 483
+# hold buffers. ECO_HOLD_REPAIR_ARGS can end the padding, and the margin
+# then has to cover the gap to sign-off's extraction by itself.
+set hold_args {}
+if {[env_var_exists_and_non_empty ECO_HOLD_REPAIR_ARGS]} {
+    set hold_args $::env(ECO_HOLD_REPAIR_ARGS)
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
 
 # Only new and resized cells move.
 foreach inst [$block getInsts] {

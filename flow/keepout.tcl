@@ -33,37 +33,71 @@ foreach inst [$block getInsts] {
     puts "keepout.tcl: [$inst getName] pin edge keep-out [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
 }
 
-# Gap through rows 2 and 3
-source [file join [file dirname [info script]] geometry.tcl]
-lassign [dict get $::fp gap] gap_x0 gap_x1
-set gap_y0 [expr {[dict get $::fp row3_top] - [dict get [dict get $::fp heights] SB]}]
-set gap_y1 [expr {[lindex [dict get $::fp row2] 0] + [dict get [dict get $::fp heights] SV]}]
-odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
-    [expr {round($gap_x1 * $dbu)}] [expr {round($gap_y1 * $dbu)}]
-puts "keepout.tcl: gap keep-out $gap_x0 $gap_y0 $gap_x1 $gap_y1"
+# Openings
+# The gap through rows 2 and 3, and on the square outline the opening under
+# it in row 4, are the ways north and south between the channels, so they
+# hold no cells and leave their tracks to the wires.
+#
+# An opening marked to lose its rows also loses their Metal1 rails, and
+# with them the supply stacks that would take tracks on every layer where a
+# TopMetal1 strap crosses it.
+source $::env(OUTLINE_TCL)
+proc ::cut_rows_across {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set left [$box xMin]
+        set right [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set west [expr {($x0 - $left) / $step}]
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west $step
+        }
+        set start [expr {$left + (($x1 - $left + $step - 1) / $step) * $step}]
+        set east [expr {($right - $start) / $step}]
+        if {$east > 0} {
+            odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east $step
+        }
+        incr count
+    }
+    return $count
+}
+
+foreach keepout [dict get $::fp keepouts] {
+    lassign $keepout name x0 y0 x1 y1 rows
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    puts "keepout.tcl: $name keep-out $x0 $y0 $x1 $y1"
+    if {$rows eq "cut"} {
+        set count [cut_rows_across [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        puts "keepout.tcl: $name cuts $count rows"
+    }
+}
 
 # Back gap and slit
-# Rows 2 and 3 stand 10 um apart, and CW0 and FB0 10 um apart, which is
-# narrower than two global-route cells. The global route jogged nets
-# through both at the macros' corners and ended a track over capacity
-# there, so both are closed to signal routing below Metal5 and the gap is
-# the one way through the two rows.
+# Rows 2 and 3 stand 10 um apart, and on the 3:2 outline CW0 and FB0 10 um
+# apart, which is narrower than two global-route cells. The global route
+# jogged nets through both at the macros' corners and ended a track over
+# capacity there, so both are closed to signal routing on the layers that
+# the outline gives.
 set tech [ord::get_db_tech]
-lassign [dict get $::fp gap] gap_x0 gap_x1
-lassign [dict get $::fp slit] slit_x0 slit_x1
-set row3_top [dict get $::fp row3_top]
-set row2_y [lindex [dict get $::fp row2] 0]
-set band_x1 [dict get $::fp band_east]
-set closed [list \
-    [list [lindex [dict get $::fp core] 0] $row3_top $gap_x0 $row2_y] \
-    [list $gap_x1 $row3_top $band_x1 $row2_y] \
-    [list $slit_x0 [expr {$row3_top - [dict get [dict get $::fp heights] CW]}] $slit_x1 $row3_top]]
-foreach box $closed {
-    lassign $box x0 y0 x1 y1
-    foreach layer {Metal2 Metal3 Metal4} {
+foreach box [dict get $::fp closed] {
+    lassign $box x0 y0 x1 y1 layers
+    foreach layer $layers {
         odb::dbObstruction_create $block [$tech findLayer $layer] \
             [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
             [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     }
-    puts "keepout.tcl: routing obstruction $x0 $y0 $x1 $y1 on Metal2 to Metal4"
+    puts "keepout.tcl: routing obstruction $x0 $y0 $x1 $y1 on $layers"
 }
+

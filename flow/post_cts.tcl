@@ -15,8 +15,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Slow corner capacitance
+if {[env_var_exists_and_non_empty SLOW_CAP_SCALE]} {
+    source [file join [file dirname [info script]] slow_rc.tcl]
+}
+
 estimate_parasitics -placement
 report_clock_skew
+
+# Earlier reset for late clear arcs
+if {[env_var_exists_and_non_empty RESET_EARLY_SLACK]} {
+    source [file join [file dirname [info script]] reset_early.tcl]
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -7,6 +7,9 @@
 # with the arguments for that which GRT_SETUP_REPAIR_ARGS gives.
 
 source [file join [file dirname [info script]] repair_scope.tcl]
+if {[env_var_exists_and_non_empty SLOW_CAP_SCALE]} {
+    source [file join [file dirname [info script]] slow_rc.tcl]
+}
 
 # Design repair
 estimate_parasitics -global_routing

@@ -45,7 +45,42 @@ set extra_cells {
 }
 set tie_fanout 8
 
+# Clock tree of a flop
+# Unlike clock_domain, the trace goes on through inverters, because a flop
+# on the inverted clock of a tree counts as a flop of that tree for the
+# spare check (the TAP's tdo stage).
+proc ::spare_tree {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            if {[lsort -unique [lmap bterm [$net getBTerms] {$bterm getName}]] ne "tck"} {
+                error "spares.tcl: [$inst getName] is clocked from no tree"
+            }
+            return tck
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match u_aclk_mux.* [$cell getName]]} {
+            return aclk
+        } elseif {[string match u_clk_mux.* [$cell getName]]} {
+            return clk
+        } elseif {[string match sg13g2_slgcp_* $master]} {
+            set iterm [$cell findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set iterm [$cell findITerm A]
+        } else {
+            error "spares.tcl: [$inst getName] has a clock through [$cell getName] ($master)"
+        }
+    }
+    error "spares.tcl: clock of [$inst getName] not traced"
+}
+
 # Planner input
+# With SPARE_TREE_REACH (um) set, the planner also places spare flops on
+# the s_axil_aclk and tck trees within that reach of every flop on them.
+set tree_reach [expr {[info exists ::env(SPARE_TREE_REACH)] ? $::env(SPARE_TREE_REACH) : ""}]
 set channel [open $work/spare_sites.in w]
 set core [$block getCoreArea]
 puts $channel "core [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]"
@@ -66,6 +101,12 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     if {[string match sg13g2_*df* [$master getName]]} {
         puts $channel "flop $x $y"
+        if {$tree_reach ne ""} {
+            set tree [spare_tree $inst]
+            if {$tree ne "clk"} {
+                puts $channel "tree $tree $x $y"
+            }
+        }
     }
     set name [$inst getName]
     foreach {unit pattern} $unit_patterns {
@@ -77,11 +118,15 @@ foreach inst [$block getInsts] {
 close $channel
 
 # Cluster sites
-exec python3 $::env(WEARDEC_ROOT)/scripts/spare_sites.py $work/spare_sites.in $work/spare_sites.txt
+set planner [list python3 $::env(WEARDEC_ROOT)/scripts/spare_sites.py $work/spare_sites.in $work/spare_sites.txt]
+if {$tree_reach ne ""} {
+    lappend planner --tree-reach $tree_reach
+}
+puts [exec {*}$planner]
 set sites {}
 set channel [open $work/spare_sites.txt]
 foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 4 && ![string match #* $line]} {
+    if {[llength $line] >= 4 && ![string match #* $line]} {
         lappend sites $line
     }
 }
@@ -131,6 +176,9 @@ foreach site $sites {
     # Cells of the cluster
     set cells {}
     set extra [expr {[dict exists $extra_cells $cluster] ? [dict get $extra_cells $cluster] : {}}]
+    foreach {type number} [lrange $site 4 end] {
+        dict incr extra $type $number
+    }
     foreach {type master pins} [concat $kit $other_flops] {
         set number [expr {$type in $kit_types ? $kits : 0}]
         if {[dict exists $extra $type]} {

@@ -5,8 +5,9 @@
 """Writes DIE_AREA and CORE_AREA for the layout flow.
 
 Utilization is the area of the synthesized cells and the macros over the
-core area, 52% at the floorplan. The die is 3:2 (east-west to north-south)
-with 15 um margins east and west and 10 um north and south.
+core area, 52% at the floorplan of the 3:2 block (east-west to
+north-south) and 57.5% on the square derivative. Both have 15 um margins
+east and west and 10 um north and south.
 """
 
 import argparse
@@ -54,6 +55,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--aspect", type=float, default=ASPECT)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lefs)
@@ -61,19 +64,19 @@ def main():
     if not counts:
         sys.exit("outline.py: no cells of the LEF files in the netlist")
 
-    # (W - 2 mx)(H - 2 my) = area / utilization with W = 1.5 H
-    core_area = area / UTILIZATION
-    a = ASPECT
-    b = -(2 * MARGIN_X + 2 * MARGIN_Y * ASPECT)
+    # (W - 2 mx)(H - 2 my) = area / utilization with W = aspect x H
+    core_area = area / args.utilization
+    a = args.aspect
+    b = -(2 * MARGIN_X + 2 * MARGIN_Y * a)
     c = 4 * MARGIN_X * MARGIN_Y - core_area
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     height = math.ceil(height / 0.6) * 0.6
-    width = height * ASPECT
+    width = height * a
 
     cells = sum(count for master, count in counts.items() if not master.startswith("RM_"))
     macros = sum(count for master, count in counts.items() if master.startswith("RM_"))
     print(f"# {cells} cells and {macros} macros, {area:.0f} um2 synthesized")
-    print(f"# core {core_area:.0f} um2 at {UTILIZATION:.0%} utilization")
+    print(f"# core {core_area:.0f} um2 at {args.utilization:.1%} utilization")
     print(f"export DIE_AREA  = 0 0 {width:.2f} {height:.2f}")
     # The core's corner is put on the site grid, which the floorplan would
     # otherwise do with a warning.

@@ -6,7 +6,9 @@
 
 Reads the core, the blocked boxes, the flops and the cells of the units
 that get a larger cluster, as the flow writes them after global placement,
-and writes one line per cluster: name, kits, x and y in um.
+and writes one line per cluster: name, kits, x and y in um. With
+--tree-reach, the line of a cluster that also holds spare flops on the
+s_axil_aclk or tck tree ends in their type and number (dff_aclk 2).
 """
 
 import argparse
@@ -28,11 +30,19 @@ HALF_HEIGHT = 10.0
 UNIT_KITS = {"regs": 4, "header": 2, "output": 2, "mbist": 2, "tap": 2}
 UNITS = tuple(UNIT_KITS)
 
+# Spare flops on the other trees: the unit cluster that holds them in any
+# case, and the number added to each further cluster that covers flops of
+# the tree. Two flops hold a TAP data register bit with its update stage,
+# or two bits of a field that firmware writes.
+TREES = {"aclk": ("dff_aclk", "regs"), "tck": ("dff_tck", "tap")}
+TREE_FLOPS = 2
+
 
 def read_input(path):
     core = None
     blocked = []
     flops = []
+    trees = {name: [] for name in TREES}
     units = {name: [] for name in UNITS}
     with open(path) as source:
         for number, line in enumerate(source, 1):
@@ -48,6 +58,8 @@ def read_input(path):
                     flops.append((float(words[1]), float(words[2])))
                 elif words[0] == "unit" and words[1] in units:
                     units[words[1]].append((float(words[2]), float(words[3])))
+                elif words[0] == "tree" and words[1] in trees:
+                    trees[words[1]].append((float(words[2]), float(words[3])))
                 else:
                     raise ValueError(words[0])
             except (ValueError, IndexError):
@@ -57,7 +69,7 @@ def read_input(path):
     for name, cells in units.items():
         if not cells:
             sys.exit(f"spare_sites.py: {path} holds no cell of unit {name}")
-    return core, blocked, flops, units
+    return core, blocked, flops, trees, units
 
 
 def candidates(core, blocked):
@@ -85,9 +97,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--tree-reach", type=float,
+                        help="planned reach (um) from every s_axil_aclk and tck flop to a cluster with "
+                             "spare flops on its tree")
     args = parser.parse_args()
 
-    core, blocked, flops, units = read_input(args.input)
+    core, blocked, flops, trees, units = read_input(args.input)
+    if args.tree_reach is not None:
+        if args.tree_reach <= 0:
+            sys.exit(f"spare_sites.py: tree reach {args.tree_reach} um is not positive")
+        for name, positions in trees.items():
+            if not positions:
+                sys.exit(f"spare_sites.py: {args.input} holds no flop of the {name} tree")
     points = candidates(core, blocked)
     if not points:
         sys.exit("spare_sites.py: no free candidate site")
@@ -168,14 +189,54 @@ def main():
             merged = True
             break
 
-    sites = [(name, UNIT_KITS[name], points[p]) for name, p in zip(UNITS, chosen[:fixed])]
-    sites += [(f"c{index:02d}", 1, points[p]) for index, p in enumerate(chosen[fixed:])]
+    sites = [(name, UNIT_KITS[name], points[p], {}) for name, p in zip(UNITS, chosen[:fixed])]
+    sites += [(f"c{index:02d}", 1, points[p], {}) for index, p in enumerate(chosen[fixed:])]
+
+    # Spare flops on the s_axil_aclk and tck trees
+    # The clusters already chosen lie within the cluster reach of every
+    # flop, so a new site is needed only when the tree reach is shorter.
+    covers = []
+    if args.tree_reach is not None:
+        for tree, (kind, holder) in TREES.items():
+            positions = trees[tree]
+            near = [[s for s, site in enumerate(sites) if distance(site[2], position) <= args.tree_reach]
+                    for position in positions]
+            holding = [s for s, site in enumerate(sites) if site[0] == holder]
+            uncovered = {i for i in range(len(positions)) if not set(near[i]) & set(holding)}
+            while uncovered:
+                hardest = min(uncovered, key=lambda i: (len(near[i]), positions[i][1], positions[i][0]))
+                if near[hardest]:
+                    best = max(near[hardest], key=lambda s: (sum(1 for i in uncovered if s in near[i]), -s))
+                else:
+                    reached = [p for p in range(len(points))
+                               if distance(points[p], positions[hardest]) <= args.tree_reach]
+                    if not reached:
+                        sys.exit(f"spare_sites.py: {tree} flop at {positions[hardest]} lies out of reach "
+                                 f"of every free site")
+                    point = max(reached, key=lambda p: (
+                        sum(1 for i in uncovered if distance(points[p], positions[i]) <= args.tree_reach),
+                        -points[p][1], -points[p][0]))
+                    best = len(sites)
+                    sites.append((f"c{best - fixed:02d}", 1, points[point], {}))
+                    for i, position in enumerate(positions):
+                        if distance(points[point], position) <= args.tree_reach:
+                            near[i].append(best)
+                sites[best][3][kind] = TREE_FLOPS
+                uncovered = {i for i in uncovered if best not in near[i]}
+            holders = [sites[s][0] for s in holding] + [site[0] for site in sites if kind in site[3]]
+            covers.append(f"{len(positions)} {tree} flops within {args.tree_reach:.0f} um of "
+                          f"{', '.join(holders)}")
 
     with open(args.output, "w") as out:
         out.write(f"# cluster kits x_um y_um (reach {REACH:.0f} um, {len(flops)} flops)\n")
-        for name, kits, (x, y) in sites:
-            out.write(f"{name} {kits} {x:.2f} {y:.2f}\n")
+        for line in covers:
+            out.write(f"# {line}\n")
+        for name, kits, (x, y), extra in sites:
+            tree_flops = "".join(f" {kind} {number}" for kind, number in extra.items())
+            out.write(f"{name} {kits} {x:.2f} {y:.2f}{tree_flops}\n")
     print(f"spare_sites.py: {len(sites)} clusters, {len(flops)} flops within {REACH:.0f} um")
+    for line in covers:
+        print(f"spare_sites.py: {line}")
 
 
 if __name__ == "__main__":

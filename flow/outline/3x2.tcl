@@ -1,5 +1,5 @@
 # =============================================================================
-# geometry.tcl : macro rows and channels from the core box
+# 3x2.tcl : 3:2 outline, macro rows, pins and keep-outs
 # =============================================================================
 # Sets ::fp (a dict, microns) for the macro, pin and keep-out scripts.
 
@@ -77,3 +77,48 @@ set ::fp [dict create \
     row1_east [expr {$sv1_x + $sv_width}] \
     row4_east [expr {$fb_x + $fb_width}] \
     heights [dict create SV $sv_height SB $sb_height CW $cw_height FB $fb_height]]
+
+# Macros
+# Lower-left corner of each SRAM, in placement order
+set cw_x $gap_x1
+set row3_sb [expr {$row3_top - $sb_height}]
+dict set ::fp macros [list \
+    [list u_sv0.* SV $core_x0 $row1_y R0] \
+    [list u_sv1.* SV $sv1_x $row1_y R0] \
+    [list u_sv2.* SV $core_x0 $row2_y MX] \
+    [list u_sv3.* SV $gap_x1 $row2_y MX] \
+    [list u_sb0.* SB $sb_x $row3_sb R0] \
+    [list u_cw0.* CW $cw_x [expr {$row3_top - $cw_height}] R0] \
+    [list u_fb0.* FB $fb_x [expr {$row3_top - $fb_height}] R0] \
+    [list u_sb1.* SB $sb_x $row4_y MX] \
+    [list u_cw1.* CW $cw_x $row4_y MX] \
+    [list u_fb1.* FB $fb_x $row4_y MX]]
+
+# Placement keep-outs besides the halos
+# The gap through rows 2 and 3
+dict set ::fp keepouts [list \
+    [list gap $gap_x0 $row3_sb $gap_x1 [expr {$row2_y + $sv_height}]]]
+
+# Routing obstructions on Metal2 to Metal4
+# Back gap west and east of the gap, and the slit between CW0 and FB0
+set band_x1 [dict get $::fp band_east]
+lassign [dict get $::fp slit] slit_x0 slit_x1
+set layers {Metal2 Metal3 Metal4}
+dict set ::fp closed [list \
+    [list $core_x0 $row3_top $gap_x0 $row2_y $layers] \
+    [list $gap_x1 $row3_top $band_x1 $row2_y $layers] \
+    [list $slit_x0 [expr {$row3_top - $cw_height}] $slit_x1 $row3_top $layers]]
+
+# Signal pins by edge
+# West and east pins face channel S, north pins the register corner east of
+# row 1, south pins the free south edge east of row 4.
+lassign [dict get $::fp channel_s] channel_y0 channel_y1
+dict set ::fp pins [list \
+    [list west Metal3 $channel_y0 $channel_y1 0.42 {sym_valid sym_ready sym_start sym_soft0* sym_soft1* clk rst_n
+        cfg_valid cfg_rate* cfg_code cfg_length* cfg_error}] \
+    [list east Metal3 $channel_y0 $channel_y1 0.42 {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser* m_axis_tkeep*
+        m_axis_tdata*}] \
+    [list north Metal2 [expr {[dict get $::fp row1_east] + 20.0}] [expr {$core_x1 - 5.0}] 0.48 {s_axil_aclk s_axil_aresetn
+        s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq}] \
+    [list south Metal2 [expr {[dict get $::fp row4_east] + 20.0}] [expr {$core_x1 - 5.0}] 0.48 {tck trst_n tms tdi tdo
+        test_mode scan_en scan_in* scan_out*}]]
