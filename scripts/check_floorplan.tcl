@@ -1,7 +1,7 @@
 # =============================================================================
 # check_floorplan.tcl : floorplan and scan targets of a placed layout
 # =============================================================================
-# DEF=placed.def NETLIST=synth.v CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl
+# DEF=placed.def NETLIST=synth.v CONFIG=flow/config.mk OUTLINE_TCL=flow/outline/3x2.tcl openroad -exit scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -16,6 +16,15 @@ foreach lef $lefs {
 read_def $::env(DEF)
 source $root/flow/scan_domain.tcl
 
+# Outline tables and settings
+# The outline's script leaves plain variables besides ::fp, so it runs in a
+# scope of its own. Its settings file stands beside it.
+apply {{} { source $::env(OUTLINE_TCL) }}
+set outline_file [file rootname $::env(OUTLINE_TCL)].mk
+set channel [open $outline_file]
+set outline_settings [read $channel]
+close $channel
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
@@ -28,6 +37,23 @@ proc ::result {name ok detail} {
 proc ::um {value} {
     expr {$value / $::dbu}
 }
+proc ::setting {text name} {
+    if {[regexp -line "^(?:export\\s+)?$name\\s*=(.*)\$" $text -> value]} {
+        return [string trim $value]
+    }
+    return ""
+}
+proc ::is_numbers {value count} {
+    if {![string is list $value] || [llength $value] != $count} {
+        return 0
+    }
+    foreach number $value {
+        if {![string is double -strict $number]} {
+            return 0
+        }
+    }
+    return 1
+}
 
 # =============================================================================
 # Outline and utilization
@@ -35,17 +61,55 @@ proc ::um {value} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set die_setting [setting $outline_settings DIE_AREA]
+set core_setting [setting $outline_settings CORE_AREA]
+set aspect_target [setting $outline_settings OUTLINE_ASPECT]
+set utilization_target [setting $outline_settings OUTLINE_UTILIZATION]
+set unset {}
+foreach {name value count} [list DIE_AREA $die_setting 4 CORE_AREA $core_setting 4 \
+        OUTLINE_ASPECT $aspect_target 1 OUTLINE_UTILIZATION $utilization_target 1] {
+    if {![is_numbers $value $count]} {
+        lappend unset $name
+    }
+}
+set die_layout [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.2f [um $value] }]
+if {[llength $unset]} {
+    result outline 0 "[join $unset {, }] not set in [file tail $outline_file]"
+} else {
+    set die_planned [lmap value $die_setting { format %.2f $value }]
+    result outline [expr {$die_layout eq $die_planned}] \
+        "die [join $die_layout] um, DIE_AREA [join $die_planned] in [file tail $outline_file], aspect $aspect_target, utilization $utilization_target%"
+}
+
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-result aspect [expr {abs($aspect - 1.5) < 0.005}] [format "die %.2f x %.2f um, %.4f to 1" $die_width $die_height $aspect]
+result aspect [expr {"OUTLINE_ASPECT" ni $unset && abs($aspect - $aspect_target) < 0.005}] \
+    [format "die %.2f x %.2f um, %.4f to 1" $die_width $die_height $aspect]
 
-set west [um [expr {[$core xMin] - [$die xMin]}]]
-set east [um [expr {[$die xMax] - [$core xMax]}]]
-set south [um [expr {[$core yMin] - [$die yMin]}]]
-set north [um [expr {[$die yMax] - [$core yMax]}]]
-result margins [expr {min($west, $east) >= 15.0 && max($west, $east) < 16.0 && min($south, $north) >= 10.0 && max($south, $north) < 14.0}] \
-    [format "west %.2f east %.2f south %.2f north %.2f um" $west $east $south $north]
+# Each margin as the settings give it, or up to one site or row more where
+# the floorplan put the core on the site grid, and never under the pin
+# margins of 15 um east and west and 10 um north and south.
+set site [[lindex [$block getRows] 0] getSite]
+set margins [list \
+    west [um [expr {[$core xMin] - [$die xMin]}]] \
+    east [um [expr {[$die xMax] - [$core xMax]}]] \
+    south [um [expr {[$core yMin] - [$die yMin]}]] \
+    north [um [expr {[$die yMax] - [$core yMax]}]]]
+set margins_ok [expr {"DIE_AREA" ni $unset && "CORE_AREA" ni $unset}]
+if {$margins_ok} {
+    lassign $die_setting die_x0 die_y0 die_x1 die_y1
+    lassign $core_setting core_x0 core_y0 core_x1 core_y1
+    foreach {side planned step least} [list \
+            west [expr {$core_x0 - $die_x0}] [um [$site getWidth]] 15.0 \
+            east [expr {$die_x1 - $core_x1}] [um [$site getWidth]] 15.0 \
+            south [expr {$core_y0 - $die_y0}] [um [$site getHeight]] 10.0 \
+            north [expr {$die_y1 - $core_y1}] [um [$site getHeight]] 10.0] {
+        set margin [dict get $margins $side]
+        set margins_ok [expr {$margins_ok && $planned >= $least && $margin > $planned - 0.005 && $margin < $planned + $step}]
+    }
+}
+result margins $margins_ok [format "west %.2f east %.2f south %.2f north %.2f um" {*}[dict values $margins]]
 
 # Utilization is the synthesized cells and the macros over the core.
 set sizes {}
@@ -65,87 +129,145 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $synthesized / $core_area}]
-result utilization [expr {abs($utilization - 52.0) <= 1.0}] \
+result utilization [expr {"OUTLINE_UTILIZATION" ni $unset && abs($utilization - $utilization_target) <= 1.0}] \
     [format "%.1f%% (%.0f um2 synthesized, core %.0f um2)" $utilization $synthesized $core_area]
 
 # =============================================================================
 # Macros
 # =============================================================================
 
-set rows {
-    1 R0 {u_sv0 u_sv1}
-    2 MX {u_sv2 u_sv3}
-    3 R0 {u_sb0 u_cw0 u_fb0}
-    4 MX {u_sb1 u_cw1 u_fb1}
-}
 set masters {
-    u_sv RM_IHPSG13_1P_256x64_c2_bm_bist
-    u_sb RM_IHPSG13_2P_512x32_c2_bm_bist
-    u_cw RM_IHPSG13_2P_256x32_c2_bm_bist
-    u_fb RM_IHPSG13_2P_512x16_c2_bm_bist
+    SV RM_IHPSG13_1P_256x64_c2_bm_bist
+    SB RM_IHPSG13_2P_512x32_c2_bm_bist
+    CW RM_IHPSG13_2P_256x32_c2_bm_bist
+    FB RM_IHPSG13_2P_512x16_c2_bm_bist
 }
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set macros [lindex [split [$inst getName] .] 0] $inst
+set macro_insts [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
+set planned [dict get $::fp macros]
+set unplanned {}
+foreach inst $macro_insts {
+    set matches 0
+    foreach entry $planned {
+        incr matches [string match [lindex $entry 0] [$inst getName]]
+    }
+    if {$matches != 1} {
+        lappend unplanned [$inst getName]
     }
 }
-result macro_count [expr {[dict size $macros] == 10}] "[dict size $macros] macros"
+result macro_count [expr {[llength $macro_insts] == [llength $planned] && ![llength $unplanned]}] \
+    "[llength $macro_insts] macros[expr {[llength $unplanned] ? ", outside the outline's table: [lrange $unplanned 0 2]" : ""}]"
 
-set row_pitch 3.78
-set boxes {}
-foreach {row orient names} $rows {
-    set previous ""
-    foreach name $names {
-        if {![dict exists $macros $name]} {
-            result "macro $name" 0 "missing"
+# The outline's rows, numbered north to south, are the macros that share a
+# back edge, which is the north edge at R0 and the south edge at MX.
+set heights [dict get $::fp heights]
+set macro_rows {}
+foreach entry $planned {
+    lassign $entry pattern kind x y orient
+    dict set macro_rows $pattern [expr {round(($orient eq "MX" ? $y : $y + [dict get $heights $kind]) * $dbu)}]
+}
+set backs [lsort -integer -decreasing -unique [dict values $macro_rows]]
+dict for {pattern back} $macro_rows {
+    dict set macro_rows $pattern [expr {[lsearch $backs $back] + 1}]
+}
+
+set row_macros {}
+foreach entry $planned {
+    lassign $entry pattern kind x y orient
+    set name [lindex [split $pattern .] 0]
+    set row [dict get $macro_rows $pattern]
+    set insts [lmap inst $macro_insts { if {[string match $pattern [$inst getName]]} { set inst } else { continue } }]
+    if {[llength $insts] != 1} {
+        result "macro $name" 0 "row $row, [llength $insts] macros match $pattern"
+        continue
+    }
+    set inst [lindex $insts 0]
+    dict lappend row_macros $row [list $inst $orient]
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    set ok [expr {[dict exists $masters $kind] && $master eq [dict get $masters $kind]}]
+    set ok [expr {$ok && [$inst getOrient] eq $orient && $orient in {R0 MX} && [$inst isFixed]}]
+    set ok [expr {$ok && [$box xMin] == round($x * $dbu) && [$box yMin] == round($y * $dbu)}]
+    set detail [format "row %d %s %s at %.2f %.2f" $row [$inst getOrient] $master [um [$box xMin]] [um [$box yMin]]]
+    if {!$ok} {
+        append detail [format ", outline %s %s at %.2f %.2f" $orient $kind $x $y]
+    }
+    result "macro $name" $ok $detail
+}
+
+# Rows back to back: an MX row straight above an R0 row, 10 um apart
+set pairs {}
+set ok 1
+for {set row 2} {$row <= [llength $backs]} {incr row} {
+    set upper [expr {[dict exists $row_macros [expr {$row - 1}]] ? [dict get $row_macros [expr {$row - 1}]] : {}}]
+    set lower [expr {[dict exists $row_macros $row] ? [dict get $row_macros $row] : {}}]
+    if {![llength $upper] || ![llength $lower]
+            || [lsort -unique [lmap macro $upper { lindex $macro 1 }]] ne "MX"
+            || [lsort -unique [lmap macro $lower { lindex $macro 1 }]] ne "R0"} {
+        continue
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap macro $upper { [[lindex $macro 0] getBBox] yMin }]]
+    set top [tcl::mathfunc::max {*}[lmap macro $lower { [[lindex $macro 0] getBBox] yMax }]]
+    set distance [um [expr {$bottom - $top}]]
+    set ok [expr {$ok && abs($distance - [dict get $::fp back]) < 0.01}]
+    lappend pairs [format "rows %d and %d %g um apart" [expr {$row - 1}] $row [expr {round($distance * 100) / 100.0}]]
+}
+result back_to_back [expr {$ok && [llength $pairs]}] [expr {[llength $pairs] ? [join $pairs ", "] : "no MX row above an R0 row"}]
+
+# Openings of the outline, at least 80 um between the macros beside them,
+# and without rows where the outline cuts them
+set opening_width 80.0
+foreach keepout [dict get $::fp keepouts] {
+    lassign $keepout name x0 y0 x1 y1 cut
+    lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set west [$core xMin]
+    set east [$core xMax]
+    foreach inst $macro_insts {
+        set box [$inst getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
             continue
         }
-        set inst [dict get $macros $name]
-        set box [$inst getBBox]
-        dict set boxes $name $box
-        set master [[$inst getMaster] getName]
-        set ok [expr {$master eq [dict get $masters [string range $name 0 3]]}]
-        set ok [expr {$ok && [$inst getOrient] eq $orient && [$inst isFixed]}]
-        if {$previous ne ""} {
-            set ok [expr {$ok && [$box xMin] > [[dict get $boxes $previous] xMax]}]
+        if {[$box xMin] + [$box xMax] < $x0 + $x1} {
+            set west [expr {max($west, [$box xMax])}]
+        } else {
+            set east [expr {min($east, [$box xMin])}]
         }
-        switch $row {
-            1 { set ok [expr {$ok && [um [expr {[$core yMax] - [$box yMax]}]] < $row_pitch}] }
-            4 { set ok [expr {$ok && [$box yMin] == [$core yMin]}] }
+    }
+    set width [um [expr {$east - $west}]]
+    set ok [expr {$width >= $opening_width && $west <= $x0 && $east >= $x1}]
+    set detail [format "%.2f um wide at x = %.2f" $width [um $west]]
+    if {$cut eq "cut"} {
+        set crossing {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend crossing [$row getName]
+            }
         }
-        result "macro $name" $ok [format "row %d %s %s at %.2f %.2f" $row [$inst getOrient] $master [um [$box xMin]] [um [$box yMin]]]
-        set previous $name
+        set ok [expr {$ok && ![llength $crossing]}]
+        append detail [expr {[llength $crossing] ? ", [llength $crossing] rows across [lrange $crossing 0 2]" : ", no rows"}]
     }
-}
-
-# Rows 2 and 3 back to back, 10 um apart, with the 80 um gap through both
-if {[dict size $boxes] == 10} {
-    set row2_bottom [[dict get $boxes u_sv2] yMin]
-    set ok 1
-    foreach name {u_sb0 u_cw0 u_fb0} {
-        set ok [expr {$ok && abs([um [expr {$row2_bottom - [[dict get $boxes $name] yMax]}]] - 10.0) < 0.01}]
-    }
-    result back_to_back $ok "rows 2 and 3 10 um apart"
-    set gap_x0 [expr {max([[dict get $boxes u_sv2] xMax], [[dict get $boxes u_sb0] xMax])}]
-    set gap_x1 [expr {min([[dict get $boxes u_sv3] xMin], [[dict get $boxes u_cw0] xMin])}]
-    result gap [expr {[um [expr {$gap_x1 - $gap_x0}]] >= 80.0}] \
-        [format "%.2f um wide at x = %.2f" [um [expr {$gap_x1 - $gap_x0}]] [um $gap_x0]]
+    result $name $ok $detail
 }
 
 # =============================================================================
 # Keep-outs
 # =============================================================================
 
-# No cell within 40 um of a macro's pin edge or 10 um of its other edges
+# No cell within 40 um of a macro's pin edge or 10 um of its other edges,
+# nor in an opening of the outline
+set halo [expr {round([dict get $::fp halo] * $dbu)}]
+set back [expr {round([dict get $::fp back] * $dbu)}]
 set keepouts {}
-dict for {name box} $boxes {
-    set pin_south [expr {[[dict get $macros $name] getOrient] eq "R0"}]
-    set halo [expr {round(40 * $dbu)}]
-    set back [expr {round(10 * $dbu)}]
-    lappend keepouts [list $name [expr {[$box xMin] - $back}] \
+foreach inst $macro_insts {
+    set box [$inst getBBox]
+    set pin_south [expr {[$inst getOrient] eq "R0"}]
+    lappend keepouts [list "beside [lindex [split [$inst getName] .] 0]" [expr {[$box xMin] - $back}] \
         [expr {[$box yMin] - ($pin_south ? $halo : $back)}] [expr {[$box xMax] + $back}] \
         [expr {[$box yMax] + ($pin_south ? $back : $halo)}]]
+}
+foreach keepout [dict get $::fp keepouts] {
+    lassign $keepout name x0 y0 x1 y1
+    lappend keepouts [list "in $name" {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
 }
 set intruders 0
 set example ""
@@ -155,10 +277,10 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     foreach keepout $keepouts {
-        lassign $keepout name x0 y0 x1 y1
+        lassign $keepout where x0 y0 x1 y1
         if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
             incr intruders
-            set example "[$inst getName] beside $name"
+            set example "[$inst getName] $where"
             break
         }
     }
@@ -169,27 +291,42 @@ result keep_outs [expr {$intruders == 0}] "$intruders cells inside $example"
 # Pins
 # =============================================================================
 
-set sides {
-    west  {sym_* cfg_* clk rst_n}
-    east  {m_axis_*}
-    north {s_axil_*}
-    south {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+# Ports of each edge in the outline's order, each bus in bit order, as the
+# pin placement takes them
+set port_edges {}
+set edge_ports {}
+set unmatched {}
+foreach edge [dict get $::fp pins] {
+    lassign $edge side layer from to track patterns
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && $name ni $names} {
+                lappend matched $name
+            }
+        }
+        if {![llength $matched]} {
+            lappend unmatched "$pattern (no port)"
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    foreach name $names {
+        dict set port_edges $name [list $side $layer]
+    }
+    dict set edge_ports $side [list $names $from $to $track]
 }
-set wrong {}
+
+set wrong $unmatched
 set counted 0
+set along {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name in {VDD VSS}} {
         continue
     }
-    set side ""
-    dict for {edge patterns} $sides {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set side $edge
-            }
-        }
-    }
+    lassign [expr {[dict exists $port_edges $name] ? [dict get $port_edges $name] : {}}] side layer
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             set edges {}
@@ -197,15 +334,43 @@ foreach bterm [$block getBTerms] {
             if {[$box xMax] == [$die xMax]} { lappend edges east }
             if {[$box yMax] == [$die yMax]} { lappend edges north }
             if {[$box yMin] == [$die yMin]} { lappend edges south }
-            set layer [[$box getTechLayer] getName]
-            if {$side eq "" || $edges ne [list $side] || $layer ni {Metal2 Metal3}} {
-                lappend wrong "$name ($edges $layer)"
+            set box_layer [[$box getTechLayer] getName]
+            if {$side eq "" || $edges ne [list $side] || $box_layer ne $layer} {
+                lappend wrong "$name ($edges $box_layer)"
+            }
+            if {![dict exists $along $name]} {
+                dict set along $name [um [expr {($side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]) / 2.0}]]
             }
         }
     }
     incr counted
 }
 result pin_sides [expr {![llength $wrong]}] "$counted ports, wrong: [lrange $wrong 0 4]"
+
+# Along each edge in the outline's order, inside the span that it gives
+set faults {}
+set counts {}
+dict for {side entry} $edge_ports {
+    lassign $entry names from to track
+    set previous ""
+    foreach name $names {
+        if {![dict exists $along $name]} {
+            lappend faults "$name has no pin"
+            continue
+        }
+        set position [dict get $along $name]
+        if {$position < $from - $track || $position > $to + $track} {
+            lappend faults [format "%s at %.2f outside %.2f to %.2f" $name $position $from $to]
+        }
+        if {$previous ne "" && $position <= [dict get $along $previous]} {
+            lappend faults [format "%s at %.2f not after %s at %.2f" $name $position $previous [dict get $along $previous]]
+        }
+        set previous $name
+    }
+    lappend counts "$side [llength $names]"
+}
+result pin_order [expr {![llength $faults]}] \
+    "[join $counts {, }] ports[expr {[llength $faults] ? ", [join [lrange $faults 0 2] {, }]" : " in order"}]"
 
 # Supply: six TopMetal2 pins per rail, three at each of the north and south edges
 foreach rail {VDD VSS} {
@@ -231,6 +396,37 @@ foreach rail {VDD VSS} {
     }
     result "supply_pins $rail" [expr {$north_pins == 3 && $south_pins == 3 && $other == 0}] \
         "$north_pins north, $south_pins south, $other elsewhere"
+}
+
+# Taps on the die edge at their twelfths of the die width, VDD at 1, 5 and 9
+# and VSS at 3, 7 and 11 on both edges
+foreach {rail twelfths} {VDD {1 5 9} VSS {3 7 11}} {
+    set bterm [$block findBTerm $rail]
+    set taps {north {} south {}}
+    set off_edge 0
+    if {$bterm ne "NULL"} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set twelfth [expr {12.0 * (([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / [$die dx]}]
+                if {abs($twelfth - round($twelfth)) * $die_width / 12.0 > 0.5} {
+                    set twelfth [format %.2f $twelfth]
+                } else {
+                    set twelfth [expr {round($twelfth)}]
+                }
+                if {[$box yMax] == [$die yMax]} {
+                    dict lappend taps north $twelfth
+                } elseif {[$box yMin] == [$die yMin]} {
+                    dict lappend taps south $twelfth
+                } else {
+                    incr off_edge
+                }
+            }
+        }
+    }
+    set north_taps [lsort -real [dict get $taps north]]
+    set south_taps [lsort -real [dict get $taps south]]
+    result "supply_taps $rail" [expr {$north_taps eq $twelfths && $south_taps eq $twelfths && !$off_edge}] \
+        "twelfths of the width north $north_taps, south $south_taps, $off_edge off the die edge"
 }
 
 # =============================================================================
@@ -361,11 +557,17 @@ result scan_enable_tree [expr {$widest <= 8}] "$enables test enables, widest fan
 # Routing layers
 # =============================================================================
 
-set settings [read [open $::env(CONFIG)]]
-regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> min_layer
-regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> max_layer
-set layer_ok [expr {[info exists min_layer] && [info exists max_layer]
-    && $min_layer in {Metal1 Metal2} && $max_layer eq "Metal5"}]
+# The outline's settings come after the flow's and may set the layers.
+set channel [open $::env(CONFIG)]
+set flow_settings [read $channel]
+close $channel
+foreach {name variable} {MIN_ROUTING_LAYER min_layer MAX_ROUTING_LAYER max_layer} {
+    set $variable [setting $outline_settings $name]
+    if {[set $variable] eq ""} {
+        set $variable [setting $flow_settings $name]
+    }
+}
+set layer_ok [expr {$min_layer in {Metal1 Metal2} && $max_layer eq "Metal5"}]
 # Signal wires above Metal5, read from the DEF's regular nets
 set high 0
 set def [open $::env(DEF)]
@@ -381,7 +583,7 @@ while {[gets $def line] >= 0} {
 }
 close $def
 result routing_layers [expr {$layer_ok && $high == 0}] \
-    "flow [expr {[info exists min_layer] ? $min_layer : {unset}}] to [expr {[info exists max_layer] ? $max_layer : {unset}}], $high signal shapes above Metal5"
+    "flow [expr {$min_layer eq "" ? "unset" : $min_layer}] to [expr {$max_layer eq "" ? "unset" : $max_layer}], $high signal shapes above Metal5"
 
 puts "check_floorplan: $failures failed"
 if {$failures} {

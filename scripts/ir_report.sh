@@ -2,15 +2,23 @@
 # ============================================================================
 # ir_report.sh : IR record tables and drop maps
 # ============================================================================
-# Usage: ir_report.sh SIGNOFF_DIR LAYOUT [COMMIT]
+# Usage: [IR_STEM=NAME] ir_report.sh SIGNOFF_DIR LAYOUT [COMMIT]
 set -u
 
 REPO=$(cd "$(dirname "$0")/.." && pwd)
 CASES=$REPO/tests/cases/checks
 
+# Output names
+# IR_STEM keeps a second layout's record apart from the 3:2 block's, as
+# runs/ir_NAME_vdd.png and runs/ir_report_NAME_tables.rst.
+suffix=${IR_STEM:+_$IR_STEM}
+map_vdd=$REPO/runs/ir${suffix}_vdd.png
+map_vss=$REPO/runs/ir${suffix}_vss.png
+tables=$REPO/runs/ir_report${suffix}_tables.rst
+
 # The copies go to a folder of their own. BUILD is not used, because make
 # exports its own build folder under that name.
-WORK=${IR_REPORT_WORK:-/var/cache/weardec/checks/ir_report}
+WORK=${IR_REPORT_WORK:-/var/cache/weardec/checks/ir_report$suffix}
 
 signoff_dir=${1:-}
 layout=${2:-}
@@ -26,9 +34,8 @@ mkdir -p "$WORK"
 # Maps and tables
 # ----------------------------------------------------------------------------
 status=0
-python3 "$REPO/scripts/ir_map.py" "$signoff_dir" VDD:"$REPO/runs/ir_vdd.png" VSS:"$REPO/runs/ir_vss.png" || status=1
-python3 "$REPO/scripts/ir_report.py" "$signoff_dir" "$REPO/runs/ir_report_tables.rst" \
-    --layout "$layout" --commit "$commit" || status=1
+python3 "$REPO/scripts/ir_map.py" "$signoff_dir" VDD:"$map_vdd" VSS:"$map_vss" || status=1
+python3 "$REPO/scripts/ir_report.py" "$signoff_dir" "$tables" --layout "$layout" --commit "$commit" || status=1
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -304,13 +304,20 @@ def main():
                 if not (near - other).is_empty():
                     blocked.append(f"{name} {layer}")
                 else:
+                    # The width is taken from the whole shape, and the gap
+                    # from its rectangles, because an L or U of narrow wires
+                    # can wrap round the pin with its box over the pin.
                     for polygon in near.merged().each():
                         edge = polygon.bbox()
                         width = min(edge.width(), edge.height()) * layout.dbu
-                        gap_x = max(0, edge.left - pin_box.right, pin_box.left - edge.right)
-                        gap_y = max(0, edge.bottom - pin_box.top, pin_box.bottom - edge.top)
-                        if (gap_x ** 2 + gap_y ** 2) ** 0.5 * layout.dbu < spacing_for(spacing[layer], width) - 1e-6:
-                            blocked.append(f"{name} {layer} {width:.2f} um shape too near")
+                        gaps = []
+                        for piece in polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids):
+                            part = piece.bbox()
+                            gap_x = max(0, part.left - pin_box.right, pin_box.left - part.right)
+                            gap_y = max(0, part.bottom - pin_box.top, pin_box.bottom - part.top)
+                            gaps.append((gap_x ** 2 + gap_y ** 2) ** 0.5 * layout.dbu)
+                        if min(gaps) < spacing_for(spacing[layer], width) - 1e-6:
+                            blocked.append(f"{name} {layer} {width:.2f} um shape {min(gaps):.3f} um away")
                 if not (other - cover.get(layer, kdb.Region())).is_empty():
                     hidden.append(f"{name} {layer}")
         result("lef_pin_access", shapes > 0 and not blocked,
@@ -379,18 +386,32 @@ def main():
     if not os.path.isfile(args.report):
         result("signoff_report", False, f"{args.report} is missing")
         return
-    # The run must have read this layout, by the digest written beside its report.
-    digest_path = os.path.join(os.path.dirname(args.report), "final.def.sha256")
-    with open(args.layout, "rb") as source:
-        digest = hashlib.sha256(source.read()).hexdigest()
-    recorded = open(digest_path).read().split()[:1] if os.path.isfile(digest_path) else []
-    if recorded != [digest]:
-        result("signoff_report", False, f"{digest_path} {recorded} does not match {args.layout} {digest[:12]}")
-        return
+    # The run must have read this layout and this GDS. Both layouts' views
+    # are named weardec.*, and the digests tell them apart: those that
+    # the report lists for its inputs, and those written beside it.
     with open(args.report) as source:
-        figures = json.load(source).get("figures", {})
+        report = json.load(source)
+    inputs = report.get("inputs", {})
+    mismatch = []
+    digests = []
+    for own, suffix, side_file in ((args.layout, "/final.def", "final.def.sha256"),
+                                   (os.path.join(views, "weardec.gds"), "/6_final.gds", "final.gds.sha256")):
+        with open(own, "rb") as source:
+            digest = hashlib.sha256(source.read()).hexdigest()
+        digests.append(digest[:12])
+        listed = [value for key, value in inputs.items() if key.endswith(suffix)]
+        side_path = os.path.join(os.path.dirname(args.report), side_file)
+        if os.path.isfile(side_path):
+            listed.append(open(side_path).read().split()[0])
+        if not listed or any(value != digest for value in listed):
+            mismatch.append(f"{own} {digest[:12]} against {[value[:12] for value in listed]}")
+    if mismatch:
+        result("signoff_report", False, f"{report.get('name')} did not read the layout of these views: {'; '.join(mismatch)}")
+        return
+    figures = report.get("figures", {})
     period = figures.get("period_ns")
-    result("signoff_report", period is not None, f"{args.report} on layout {digest[:12]}, period {period} ns")
+    result("signoff_report", period is not None,
+           f"{args.report} ({report.get('name')}) on DEF {digests[0]} and GDS {digests[1]}, period {period} ns")
     if period is None:
         return
     bound = AGREEMENT * period

@@ -3,10 +3,12 @@
 # spare_check.py : spare cell clusters and their reach in a layout
 # =============================================================================
 """Usage: spare_check.py LAYOUT.def --lef CELL.lef [--lef ...] --sites spare_sites.txt
-                      [--report OUT.rst] [--pick-sole]
+                      [--report OUT.rst] [--pick-sole] [--own-tree-reach UM]
 
 Exits 1 on any fault or on a file or line it can't read. With --pick-sole it
-prints only the cluster that is the sole cover of the most flops.
+prints only the cluster that is the sole cover of the most flops. With
+--own-tree-reach, a flop farther than UM from every unused spare flop on its
+own clock tree is a fault.
 """
 
 import argparse
@@ -329,9 +331,10 @@ def required_kits(cluster):
     return UNIT_KITS.get(cluster, 1)
 
 
-def required_cells(cluster, kind):
+def required_cells(cluster, kind, sites):
     per_kit = TYPES[kind][1]
-    return required_kits(cluster) * per_kit + EXTRA_CELLS.get(cluster, {}).get(kind, 0)
+    planned = sites[cluster][3].get(kind, 0) if cluster in sites else 0
+    return required_kits(cluster) * per_kit + EXTRA_CELLS.get(cluster, {}).get(kind, 0) + planned
 
 
 def read_sites(path):
@@ -340,18 +343,24 @@ def read_sites(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) != 4 or not re.fullmatch(r"c\d+|%s" % "|".join(UNITS), words[0]):
+        if len(words) < 4 or len(words) % 2 or not re.fullmatch(r"c\d+|%s" % "|".join(UNITS), words[0]):
             raise InputError(f"{path}:{number}: can't parse site '{line.strip()}'")
+
+        # Spare flops on other trees that the planner added, by type
         try:
             kits, x, y = int(words[1]), float(words[2]), float(words[3])
+            added = {words[index]: int(words[index + 1]) for index in range(4, len(words), 2)}
         except ValueError:
+            raise InputError(f"{path}:{number}: can't parse site '{line.strip()}'")
+        if any(kind not in OTHER_FLOPS or count < 1 for kind, count in added.items()) \
+                or len(added) != (len(words) - 4) // 2:
             raise InputError(f"{path}:{number}: can't parse site '{line.strip()}'")
         if words[0] in sites:
             raise InputError(f"{path}:{number}: cluster {words[0]} given twice")
         if kits != required_kits(words[0]):
             raise InputError(f"{path}:{number}: cluster {words[0]} with {kits} kits, "
                              f"{required_kits(words[0])} required")
-        sites[words[0]] = (kits, x, y)
+        sites[words[0]] = (kits, x, y, added)
     if not sites:
         raise InputError(f"{path}: no site")
     return sites
@@ -522,7 +531,7 @@ class Faults:
                 yield f"FAIL {group} ({len(items)}): {shown}"
 
 
-def check(layout, masters, sites, after_eco=False):
+def check(layout, masters, sites, after_eco=False, own_tree_reach=None):
     faults = Faults()
     notes = []
 
@@ -561,8 +570,9 @@ def check(layout, masters, sites, after_eco=False):
     for cluster, kinds in sorted(members.items(), key=lambda item: cluster_order(item[0])):
         for kind in TYPES:
             held = len(kinds.get(kind, []))
-            if held < required_cells(cluster, kind):
-                faults.add("clusters short of their cells", f"{cluster} {kind} {held} of {required_cells(cluster, kind)}")
+            if held < required_cells(cluster, kind, sites):
+                faults.add("clusters short of their cells",
+                           f"{cluster} {kind} {held} of {required_cells(cluster, kind, sites)}")
 
     total = len(spares)
     ties = sum(1 for record in spares.values() if record[1] in TIES)
@@ -671,8 +681,8 @@ def check(layout, masters, sites, after_eco=False):
                        f"{name} on {root}{' inverted' if inverted else ''}, not {FLOP_TREES[kind]}")
         elif root in on_tree:
             on_tree[root].append(name)
-    needed = {tree: sum(required_cells(cluster, kind) for cluster in sites for kind, own in FLOP_TREES.items()
-                        if own == tree) for tree in on_tree}
+    needed = {tree: sum(required_cells(cluster, kind, sites) for cluster in sites
+                        for kind, own in FLOP_TREES.items() if own == tree) for tree in on_tree}
     for tree, names in on_tree.items():
         if len(names) < needed[tree]:
             faults.add("clock trees short of spare flops", f"{tree} {len(names)} of {needed[tree]}")
@@ -691,6 +701,17 @@ def check(layout, masters, sites, after_eco=False):
             records.append((min((abs(x - px) + abs(y - py) for px, py in spots), default=float("inf")), name))
         records.sort(reverse=True)
         tree_reach[tree] = records
+
+        # Bound on the distance to a spare flop of the same tree
+        beyond = [record for record in records if record[0] > own_tree_reach] if own_tree_reach else []
+        if beyond:
+            distance, name = beyond[0]
+            group = f"{tree} flops beyond {own_tree_reach:.0f} um of an unused spare flop on their tree"
+            item = f"{len(beyond)} of {len(records)}, worst {name} {um(distance)} um"
+            if after_eco:
+                notes.append(f"after the ECO {group}: {item}")
+            else:
+                faults.add(group, item)
 
     # Clusters that hold every type, and the full ones with no spare used
     complete = {}
@@ -895,14 +916,19 @@ def main():
     parser.add_argument("--after-eco", action="store_true",
                         help="a layout after a metal-only ECO: ties may hold design pins, and the reach "
                              "of the clusters still full is reported without its bound")
+    parser.add_argument("--own-tree-reach", type=float, metavar="UM",
+                        help="bound on the distance from every flop to the nearest unused spare flop on "
+                             "its own clock tree")
     arguments = parser.parse_args()
+    if arguments.own_tree_reach is not None and arguments.own_tree_reach <= 0:
+        parser.error("--own-tree-reach must be positive")
 
     started = time.time()
     try:
         masters = read_lef(arguments.lef)
         sites = read_sites(arguments.sites)
         layout = Layout(arguments.layout)
-        result = check(layout, masters, sites, arguments.after_eco)
+        result = check(layout, masters, sites, arguments.after_eco, arguments.own_tree_reach)
     except InputError as error:
         print(f"spare_check: FAIL {error}", file=sys.stderr if arguments.pick_sole else sys.stdout)
         return 1
@@ -935,6 +961,10 @@ def main():
         verdict = (f"spare_check: PASS {result['total']} spare cells in {len(result['members'])} clusters, "
                    f"{len(flops)} flops within {REACH_UM:.0f} um (worst {um(flops[0][0])} um), spare flops "
                    + ", ".join(f"{tree} {len(names)}" for tree, names in result["on_tree"].items()))
+        if arguments.own_tree_reach:
+            verdict += (f", own tree within {arguments.own_tree_reach:.0f} um (worst "
+                        + ", ".join(f"{tree} {um(records[0][0])}" for tree, records in result["tree_reach"].items()
+                                    if records) + ")")
         if result["used"]:
             verdict += f", {len(result['used'])} spares used"
         if result["far"]:
