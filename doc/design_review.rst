@@ -6,10 +6,12 @@ Wear-DEC design review: findings
 ========
 
 The architecture was reviewed against the requirements before design work
-began, and a second set of cases was worked through the plan afterwards. Each
-finding below was shown with a failing case. The plan was changed as the
-table states, and the last column names the bench run or layout run that must
-show the fix. Bench runs are named by their plusargs (``+test=NAME``).
+began, and a second set of cases was worked through the plan afterwards.
+Section 13 of the plan, added for the square derivative, had a review of its
+own (section 4). Each finding below was shown with a failing case. The plan
+was changed as the table states, and the last column names the bench run or
+layout run that must show the fix. Bench runs are named by their plusargs
+(``+test=NAME``).
 
 2. Findings of the first review
 ===============================
@@ -104,4 +106,56 @@ S6    A synchronizer on ``trst_n`` keeps the TAP  serious   ``trst_n`` acts on t
       in reset for two edges, so a tester's TMS             tester holds TMS high at release.               0,1,0,0 from the first edge after
       sequence after release lands in the wrong                                                             release
       state.
+====  ==========================================  ========  ==============================================  ==================================
+
+4. Findings of the review of the square derivative
+==================================================
+
+Section 13 of the plan, the square derivative of release 1.6, was reviewed
+in the same way, with its areas, openings, grid and clock root worked
+through in figures. The findings are given in the following table. Each
+case held for section 13 as first written, at the 60% outline.
+
+====  ==========================================  ========  ==============================================  ==================================
+ID    Failing case                                Severity  Fix                                             Covered by
+====  ==========================================  ========  ==============================================  ==================================
+D1    At 60% the core less the macros and the     serious   The true density is stated, and the outline     The trial placements and global
+      keep-outs that the flow draws (0.36 mm2)              was judged at placement and global route        routes in
+      leaves 1.53 mm2 of rows, so the cells end             before it was fixed. Every floorplan tried at   ``runs/release_1_6.rst``, and the
+      near 59% density and global placement                 60% overflowed, so the layout uses the 57.5%    floorplan check in CI (``make
+      starts near 57% against a placement                   fallback (1,779.0 um square). Each region's     OUTLINE=square check-floorplan``,
+      density of 0.62. The band south of row 4              area, cells and density and the units that      utilization target 57.5%)
+      holds 20% to 29% of the rows for the                  stand in it are given in plan section 13.3.
+      output stage, TAP and BIST controller, so
+      the channels above it would run at 60% to
+      74%.
+D2    The gap can only open between SV2 and SV3,  serious   Widths restated from the layout. The nets that  Gap budget of every opening
+      so CW0 and CW1 end near x = 1,568 um, the             cross rows 2 to 4 are counted for every         (``make OUTLINE=square
+      east passage is 140 um wide and row 2                 opening and layer, with tracks, supply stacks,  gap-budget``), plan section 13.5
+      leaves 59 um at its east end. North-south             capacity and use, in plan section 13.5.
+      routes beside the gap shrink from 275 um
+      on the 3:2 block to 59 um, about 194
+      derated tracks against 867.
+D3    The die centre falls inside the gap and     minor     No root at the die centre. The outline names a  Clock report of layout square-2
+      row 3's pin keep-out, where no cell can               clock root in channel S under the gap, at the   (``make OUTLINE=square
+      stand, so a trunk root at the die centre              middle of the gap and of the channel, and the   check-clocks``, plan section
+      cannot be placed.                                     flow moves both test clock multiplexers there   13.7): ``clk`` skew 0.218 ns among
+                                                            after global placement (plan section 13.7).     the registers and 0.387 ns with
+                                                                                                            the SRAM clock pins at the slow
+                                                                                                            corner, every tree under 0.6 ns
+D4    Via stacks stand only over rows, so fewer   minor     Stacks counted on the layout (plan section      IR report of the derivative with
+      stacks carry the same current, and the 3:2            13.6). If the busiest stack exceeds the limit,  the busiest stack against the via
+      block's busiest stack (53% to 76% of the              the TopMetal1 straps over channel N are         current limit at 1.25 times the
+      via current limit) projects to 70% to 99%.            widened for more cuts, and their tracks are     power
+      A projection, not a shown failure.                    counted in the ACS array's budget.              (``runs/ir_report_square.rst``),
+                                                                                                            from sign-off run
+                                                                                                            ``weardec_square_3`` (static drop
+                                                                                                            0.41% on VDD, 0.37% on VSS)
+D5    BIST links routed round by the east         minor     Row 4 has an opening under the gap, so the      Placed-instance goal and the mbist
+      passage make the SV0 collar's link about              links run straight north.                       mode's timing in sign-off run
+      3.2 mm long against 2.2 mm through an                                                                 ``weardec_square_3`` on square-2:
+      opening in row 4, and final-17 stands only                                                            52,896 placed instances against
+      281 placed instances under the goal of                                                                53,169, mbist setup slack 0.929 ns
+      53,169.                                                                                               at the slow corner and hold slack
+                                                                                                            0.064 ns at the fast corner
 ====  ==========================================  ========  ==============================================  ==================================

@@ -638,7 +638,8 @@ area. The die is 3:2 east-west to north-south, with 15 um margins east and
 west and 10 um north and south for the pins. The outline was derived from
 the synthesized area of the frozen RTL in section 7.1, and from release 1.3
 on it is fixed in the flow's settings, so that a later synthesis keeps the
-outline, the pins and the grid that the chip holds.
+outline, the pins and the grid that the chip holds. The square derivative of
+release 1.6 has an outline of its own (section 13).
 
 7.1 Derived outline
 -------------------
@@ -916,9 +917,12 @@ The ``s_axil_aclk`` flip-flops stand in two groups, read data bits 16 to 0
 and the interrupt registers at about (1,330, 1,310) um, and the
 configuration, handshake and upper read data bits along the north edge from
 x = 1,620 to 2,210 um. The register file's cluster, planned at (1,435,
-1,321) um, lies beside the first group. The TAP's data register spreads
-from its controller at about (940, 480) um up to y = 1,190 um, and the TAP's
-cluster is planned at (855, 641) um.
+1,321) um, lies beside the first group. The TAP's flip-flops also stand in
+two groups (section 8), 116 in channel S around the controller and 32 bits
+of the data register in channel N. Their mean position, (857, 693) um, falls
+in the gap, so the TAP's cluster is planned at the nearest free site, (855,
+641) um at the south end of the gap. The 32 bits in channel N are therefore
+the farthest from the ``tck`` spares.
 
 7.4 Metal-only ECO
 ------------------
@@ -971,10 +975,40 @@ the RS decoder under CW0 and CW1, and the output stage under FB0 and FB1 at
 the east pins. An 80 um gap through rows 2 and 3 carries the soft values
 north, the decoded bits south and the BIST controller's links to SV0 to SV3.
 The north-east corner, clear of row 1, holds the registers under their pins.
-The TAP sits in the south-east corner beside the test pins, where row 4 leaves
-the south edge free. The header path never leaves the west end of channel S,
-so the reconfiguration word returns to the west edge without crossing a
-memory. Macro halos are 40 um on pin edges and 10 um between backs.
+The test pins stand on the south edge east of row 4, where row 4 leaves the
+edge free. The header path never leaves the west end of channel S, so the
+reconfiguration word returns to the west edge without crossing a memory.
+Macro halos are 40 um on pin edges and 10 um between backs.
+
+The TAP has no placement region, and the placer sets its position from its
+connections alone. Of its 148 flip-flops, 99 capture from the BIST
+controller or a collar and 15 drive the BIST controller, while only ``tms``,
+``tdi`` and ``tdo`` run to the test pins besides ``tck`` and ``trst_n``. The
+TAP therefore stands beside the BIST controller at the south end of the
+gap, and not beside the test pins. The bits ``data_shift[73:42]`` capture
+the upper 32 bits of the failing data, which only the collars of SV0 to SV3
+hold, so they are placed in channel N beside those collars, across the gap
+from the rest of the TAP. The positions on final-17 are given in the
+following table, as cell centres in its final DEF.
+
+=====================================  =====  ==============  ==============  ============
+Cells                                  Count  x (um)          y (um)          Centre (um)
+=====================================  =====  ==============  ==============  ============
+TAP controller (``state``)             4      936 to 969      471 to 482      (950, 476)
+TAP flip-flops in channel S            116    755 to 999      406 to 614      (915, 558)
+Data register, ``data_shift[73:42]``   32     593 to 711      1,151 to 1,204  (644, 1,184)
+All TAP flip-flops                     148    593 to 999      406 to 1,204    (857, 693)
+Spare flip-flops on ``tck``            2      851 to 871      645 to 648      (861, 646)
+BIST controller in channel S           81     923 to 1,111    471 to 637      (1,027, 543)
+TAP pins (``tck`` to ``tdo``)          5      2,023 to 2,048  0               (2,035, 0)
+Test pins                              39     2,023 to 2,260  0               (2,141, 0)
+=====================================  =====  ==============  ==============  ============
+
+The TAP's pins thus lie about 1,550 um (Manhattan) from its controller, and
+the ``tck`` tree starts at a buffer beside its pin at (2,012, 81) um. The
+data register's shift path crosses the gap twice, from bit 74 to bit 73 and
+from bit 42 to bit 41. Final-17 met setup and hold in every mode with this
+placement in its sign-off run ``weardec_10``.
 
 8.1 Routing through rows 2 and 3
 --------------------------------
@@ -1038,9 +1072,11 @@ strap, 4 mV in via stacks and rails, and 3.2 mV of margin.
 10. Clock tree
 ==============
 
-The ``clk`` pin is on the west edge at channel S. The two test clock
-multiplexers are placed in channel S near the die centre, where the tree
-builder starts the trunk that branches into both channels. Leaf fanout is at
+The ``clk`` pin is on the west edge at channel S. The placer sets the two
+test clock multiplexers by their connections, and the tree builder starts
+each trunk at its multiplexer. On final-17 ``u_clk_mux`` stands in channel
+S at (874, 444) um, near the die centre, and ``u_aclk_mux`` beside the
+register file at (1,636, 1,446) um. Leaf fanout is at
 most 8 (the library's limit), the skew target is 0.3 ns against the 0.6 ns
 limit, and the insertion delay is about 2 ns at the slow corner. The ACS
 array's leaf buffers are spread over the array.
@@ -1083,3 +1119,420 @@ West input to register     8.68 - 3.5 - 0.26 leaves 4.9 ns
 East and west outputs      8.68 - 3.9 - 0.26 leaves 4.5 ns from register to pin
 Header deadline            7 cycles (section 3.2)
 =========================  ========================================================
+
+13. Square derivative
+=====================
+
+Release 1.6 adds a second layout of the release 1.5 RTL for a square slot
+beside the demodulator of another chip, whose die budget asks for about 13%
+less block area than the 3:2 block. The derivative's sign-off name is
+``weardec_square``. The function, ports, clocks, modes, constraints, port
+budgets, routing layers, supply pins and IR limit are those of sections 1 to
+12. One synthesis serves both layouts, and the 3:2 block's layout final-17 is
+still rebuilt from the same checkout. ``OUTLINE=square`` selects the
+derivative's settings (``flow/outline/square.mk`` and
+``flow/outline/square.tcl``) and builds it in the folder ``square`` of the
+build folder.
+
+The figures of this section are measured on layout square-2, built by the flow
+at commit dedf8ba, in its final DEF unless another database is named. Its
+sign-off figures are those of run ``weardec_square_3``
+(``runs/release_1_6.rst``), which passed with 30 checks, a setup slack of
+0.929 ns at the slow corner, a hold slack of 0.064 ns at the fast corner and
+54.57 mW. Layout square-1, an earlier build of the same floorplan, lacked
+the clock root of section 13.7, and its sign-off run ``weardec_square_2``
+also passed, with 0.795 ns of setup slack.
+
+13.1 Outline
+------------
+
+The outline is derived from the synthesis of the release 1.5 RTL, 44,486 cells
+and 10 macros with 1,768,676 um2, by ``scripts/outline.py`` with ``--aspect
+1`` and the pin margins of the 3:2 block (15 um east and west, 10 um north and
+south). The starting utilization of 60% and the fallback of 57.5% give the
+outlines in the following table.
+
+============  ===============  ==============  ===============
+Utilization   Core (um2)       Die (um)        Die area (um2)
+============  ===============  ==============  ===============
+60%           2,947,794        1,742.4 square  3,035,958
+57.5%         3,075,959        1,779.0 square  3,164,841
+============  ===============  ==============  ===============
+
+About 500 nets cross row 2 (496 on square-2, section 13.5). At 60% row 2
+leaves 143 um free beside the 15 um die margin, about 559 derated tracks on
+Metal2 and Metal4, and every floorplan tried at 60% overflowed the global
+route, most of them at row 2's openings (section 13.10). The layout therefore
+uses the 57.5% outline, which leaves 179.7 um free in row 2 and 717 derated
+tracks. The die is 1,779.0 um square (3,164,841 um2), 9.2% smaller than the
+3:2 block's 3,483,864 um2 where the 60% outline would have saved 12.9%, and
+the core runs from (15.36, 11.34) to (1,764.00, 1,769.00) um. The derivative's
+sign-off configuration holds the die area as a goal within 1%, and the
+floorplan check holds the outline to the 57.5% target (it reads 57.7% on the
+core as the rows align it, 3,066,975 um2).
+
+The core of 3,073,495 um2 less the macros (1,043,519 um2) leaves 2,029,976
+um2. The halos, the pin edge keep-outs, the gap and the row 4 opening take
+0.39 mm2 of it, so 1,635,841 um2 of placeable rows remain. These are the rows
+of the DEF less the placement blockages, with a row counted out wherever a
+blockage covers part of its height. On square-2 the 52,896 placed instances
+cover 914,087 um2, a density of 55.9%, and 54.2% after detailed placement
+(886,676 um2). Final-17 stands at 45.4% after detailed placement and 46.0% on
+its final layout, on 1,980,777 um2 of rows, so the placement density of 0.62
+leaves the derivative 7.8 points of headroom against 16.6 on the 3:2 block.
+
+13.2 Macro rows and channels
+----------------------------
+
+A core 1,748.6 um wide holds at most two macros side by side, so the macros
+stand in five rows, all at R0 or MX. Rotation is not used, because the Metal5
+straps of the grid must cross the SRAMs' upright Metal4 supply pins. The rows
+are given in the following table, with the lower edge of each macro.
+
+===================  ===========  ==========  ====================  ==================  ===========
+Row                  Orientation  Macros      x (um)                y (um)              Faces
+===================  ===========  ==========  ====================  ==================  ===========
+1, north edge        R0           SV0, SV1    15.36, 810.24         1,644.30            channel N
+2                    MX           SV2, SV3    34.56, 899.52         1,084.86            channel N
+3, back to back      R0           SB0, CW0    133.44, 899.52        855.09, 937.89      channel S
+4                    MX           SB1, CW1    133.44, 899.52        340.20              channel S
+5, south edge        MX           FB0, FB1    948.48, 1,361.28      11.34               channel T
+===================  ===========  ==========  ====================  ==================  ===========
+
+Row 3's macros end at y = 1,074.86 um, 10 um below row 2. Channel N is 440.7
+um tall from pin edge to pin edge. Channel S is 295.1 um tall between SB1 and
+SB0 and 460.7 um between CW1 and CW0. Channel T is 109.1 um tall between row 5
+and row 4, and west of row 5 the south band reaches 328.9 um from the core
+edge to row 4, from x = 15.4 to 948.5 um.
+
+The gap runs through rows 2 and 3 from x = 819.04 to 899.52 um (80.5 um),
+between SV2 and SV3 and between SB0 and CW0, and continues through row 4 as
+the opening between SB1 and CW1, so that the links between region T and the
+channels above run straight north. Besides these, row 2 leaves a west column
+of 19.2 um between the core edge and SV2 (34.6 um with the die margin) and
+80.0 um at its east end (95.0 um with the margin). Rows 3 and 4 leave a west
+strip of 118.1 um and the east passage of 161.7 um, which joins channel S to
+channel T. Row 1 leaves 169.3 um free at its east end. The back gap between
+rows 2 and 3 is closed to routing on Metal2 and Metal3, and Metal4 stays open
+over the SRAMs wherever their own Metal4 leaves tracks free. Halos are 40 um
+on pin edges and 10 um elsewhere, as on the 3:2 block.
+
+13.3 Regions and units
+----------------------
+
+The block is divided into three regions by height: N above the back gap (y
+from 1,079.86 um), S from row 4's lower edge to the back gap (y from 340.20 to
+1,079.86 um) and T below row 4. A cell belongs to the region that holds its
+centre. The areas and densities of the regions are given in the following
+table, after detailed placement and on the final layout.
+
+======  ===========  ===========  =======  ===========  =========  =======
+Region  Rows (um2)   Placed       Density  Final cells  Instances  Density
+                     cells (um2)           (um2)
+======  ===========  ===========  =======  ===========  =========  =======
+N       662,780      386,181      58.3%    397,873      25,655     60.0%
+S       630,224      332,781      52.8%    343,284      17,439     54.5%
+T       342,837      167,714      48.9%    172,930      9,802      50.4%
+All     1,635,841    886,676      54.2%    914,087      52,896     55.9%
+======  ===========  ===========  =======  ===========  =========  =======
+
+Region T holds 21% of the rows. No unit has a placement region. Global
+placement sets every unit by its connections, and only the TAP's flip-flops
+are moved afterwards (section 13.9). The units' cell areas by region on the
+final layout are given in the following table. A cell is counted to the unit
+of its instance name, and an unnamed cell of synthesis or repair to the unit
+of most of its neighbours on nets of up to 16 pins.
+
+==================================  =======  =======  =======  =======
+Unit                                N (um2)  S (um2)  T (um2)  Total
+==================================  =======  =======  =======  =======
+ACS array and minimum tree          304,594  131      116      304,841
+Memory BIST collars                 4,197    151,374  18,195   173,765
+Payload Viterbi, other parts        65,946   106,057  484      172,488
+RS decoder                          11       368      107,151  107,530
+Output stage                        9        17,219   25,249   42,477
+Input stage                         74       34,927   5        35,007
+Header path                         0        14,466   8,441    22,907
+Registers                           17,375   154      44       17,572
+TAP                                 0        5,091    8,689    13,780
+Spare cells and their ties          4,683    3,765    2,778    11,226
+Memory BIST controller              131      7,615    1,192    8,938
+SRAM wrappers, clock and reset      853      2,117    586      3,556
+All                                 397,873  343,284  172,930  914,087
+==================================  =======  =======  =======  =======
+
+Channel N holds the ACS array and its minimum tree, the traceback, merge and
+geometry logic of the payload Viterbi, and the register file under the north
+pins in the free east end of row 1. Region S holds the input stage and the
+header path at the west pins, the memory BIST controller and the collars of
+every memory but FB0 and FB1, and the Viterbi's input side, erasure marking
+and codeword ring, which reach the east passage. Region T holds the RS decoder
+in the band west of row 5, the output stage between FB0, FB1 and the east
+pins, the FB collars and the TAP beside the test pins. Region N stands 4.2
+points above the block's density, and T 5.4 points below it.
+
+13.4 Pins
+---------
+
+Every pin keeps its edge and its order along the edge from release 1.5, and
+the supply pins keep their twelfths of the width (section 9). The signal pins
+stand in the segments given in the following table.
+
+=====  ======  ========================  =====================  ====  ==========
+Edge   Layer   Segment (um)              Facing                 Pins  Pitch (um)
+=====  ======  ========================  =====================  ====  ==========
+West   Metal3  y = 599.97 to 815.09      channel S              32    6.30
+East   Metal3  y = 271.11 to 559.97      channel T, east        41    6.72
+                                         passage
+North  Metal2  x = 1,614.72 to 1,759.00  east end of row 1      107   0.96
+South  Metal2  x = 508.48 to 928.48      band west of row 5     39    10.08
+=====  ======  ========================  =====================  ====  ==========
+
+The ``clk`` pin stands on the west edge at y = 704.34 um and ``tck`` on the
+south edge at x = 527.04 um. No pin segment lies in front of a macro.
+
+13.5 Routing through rows 2 to 4
+--------------------------------
+
+North-south wires cross rows 2 to 4 on Metal2 and Metal4 in the openings only,
+and no net crosses a macro of these rows. The gap and the row 4 opening hold
+no rows and therefore no supply stacks. The tracks of each opening and the
+nets that cross them are given in the following table. Capacity is the free
+tracks less the global route's reserve (20% on Metal2, 10% on Metal4), and use
+is the routed nets over the capacity. Tracks and nets are counted by
+``scripts/gap_budget.py`` on square-2 and its global route guides (``make
+OUTLINE=square gap-budget``).
+
+===  ============  ======  ======  ======  ========  ============  ======  =====
+Row  Opening       Layer   Tracks  Supply  Capacity  Global route  Routed  Use
+                                   stacks            nets          nets
+===  ============  ======  ======  ======  ========  ============  ======  =====
+2    west column   Metal2  71      5       52        36            29      56%
+2    west column   Metal4  71      5       59        37            44      75%
+2    gap           Metal2  167     0       133       126           107     80%
+2    gap           Metal4  167     0       150       133           153     102%
+2    east end      Metal2  198     8       152       82            53      35%
+2    east end      Metal4  198     8       171       93            112     65%
+3    west strip    Metal2  277     8       215       24            4       2%
+3    west strip    Metal4  277     8       242       52            70      29%
+3    gap           Metal2  167     0       133       126           102     77%
+3    gap           Metal4  167     0       150       131           156     104%
+3    east passage  Metal2  368     16      281       152           60      21%
+3    east passage  Metal4  368     16      316       164           172     54%
+4    west strip    Metal2  277     8       215       78            50      23%
+4    west strip    Metal4  277     8       242       78            61      25%
+4    opening       Metal2  167     0       133       135           133     100%
+4    opening       Metal4  167     0       150       150           145     97%
+4    east passage  Metal2  368     16      281       130           83      30%
+4    east passage  Metal4  368     16      316       125           113     36%
+===  ============  ======  ======  ======  ========  ============  ======  =====
+
+The routed layout has 496 nets across row 2, 561 across row 3 and 580 across
+row 4. The global route kept every opening within its capacity but Metal2 in
+the row 4 opening, where it placed 135 nets on 133 tracks, and it filled
+Metal4 there to its capacity of 150. Detailed routing used part of the reserve
+on Metal4 in the gap of rows 2 and 3 (153 and 156 nets on 150 tracks) and
+filled Metal2 in the row 4 opening (133 on 133). Detailed routing and the
+ECO's routing ended with no violation. Both layers of each of these openings
+together stay under capacity (260, 258 and 278 nets on 283 tracks). In row 2's
+gap, 167 of the 260 nets belong to the memory BIST alone, whose collars of SV0
+to SV3 stand in channel S while their macros' pins face channel N, and 33 to
+the payload Viterbi. In the row 4 opening, 168 of the 278 nets belong to the
+TAP alone, whose flip-flops stand beside the test pins while the BIST
+controller and collars that it reads stand in channel S, and 40 to the memory
+BIST alone.
+
+13.6 Power grid
+---------------
+
+The grid keeps the scheme of section 9 on the new outline, with 3.2 um
+TopMetal1 straps at 75.6 um per rail, 2.2 um TopMetal2 cross straps at the
+same pitch, a TopMetal2 strap pair along the north and south edges and Metal5
+straps over the SRAMs' supply pins. Its straps and stacks, counted in the
+SPECIALNETS of the final DEFs, are given in the following table. A stack is a
+via of each layer from Via1 to TopVia1 at one point, from a Metal1 rail to a
+TopMetal1 strap.
+
+======================================  ===============  ===============
+Figure (VDD / VSS)                      Final-17         Square-2
+======================================  ===============  ===============
+TopMetal1 straps, full height           30 / 30          23 / 23
+TopMetal1 short pieces                  0 / 0            2 / 2
+TopMetal2 cross straps                  19 / 19          22 / 23
+Stacks from Metal1 to TopMetal1         3,966 / 3,938    3,235 / 3,319
+Stacks per full-height strap            132 / 131        140 / 142
+======================================  ===============  ===============
+
+The same current flows through 17% fewer stacks, so the mean stack current
+rises by 1.23 on VDD and 1.19 on VSS. The core is 17% taller than the 3:2
+block's, and the gap and the row 4 opening have no rows, so each strap holds a
+few more stacks than on final-17. The static drop of each rail and the busiest
+stack against the via current limit at 1.25 times the power-virus power are
+reported in ``runs/ir_report_square.rst``. Sign-off run ``weardec_square_3``
+reads a static drop of 0.41% on VDD (4.86 mV) and 0.37% on VSS (4.42 mV),
+against the 1.6% of section 9. If the busiest stack stands above the via
+current limit, the TopMetal1 straps over channel N are widened to hold more
+cuts, and their tracks are counted against the ACS array's Metal2 to Metal5
+demand.
+
+13.7 Clock tree
+---------------
+
+The ``clk`` pin stands on the west edge at channel S, and the tree builder
+starts each trunk at its test clock multiplexer, as on the 3:2 block. The die
+centre, (889.5, 889.5) um, falls inside the gap, where no cell can stand. The
+outline therefore names a clock root (``clock_root`` in
+``flow/outline/square.tcl``) at the middle of the gap in x and of channel S in
+y, (859.28, 707.53) um. After global placement ``flow/post_place.tcl`` moves
+``u_clk_mux`` and ``u_aclk_mux`` there, and detailed placement sets them side
+by side, ``u_clk_mux`` at (842.9, 703.1) um and ``u_aclk_mux`` at (874.1,
+706.9) um (lower left corners). The root lies in channel S under the gap,
+about 182 um south of the die centre and at the height of the ``clk`` pin.
+
+The clock report of square-2 (``make OUTLINE=square check-clocks``, with its
+SPEF) gives the insertion delays and skews in the following table. Every tree
+is under the 0.6 ns limit. The ``clk`` tree's skew is 0.218 ns among the
+registers, and 0.387 ns with the SRAM clock pins, which the tree reaches
+first.
+
+======  ==========  ===============  =====  ===============  =========
+Corner  Mode        Clock            Sinks  Insertion (ns)   Skew (ns)
+======  ==========  ===============  =====  ===============  =========
+slow    func        ``clk``          7,709  1.478 to 1.864   0.387
+slow    func        ``s_axil_aclk``  67     1.606 to 1.610   0.004
+slow    func        ``tck``          150    2.147 to 2.194   0.048
+slow    scan_shift  ``tck``          7,926  1.855 to 2.242   0.387
+fast    func        ``clk``          7,709  0.658 to 0.826   0.168
+fast    scan_shift  ``tck``          7,926  0.833 to 1.001   0.168
+======  ==========  ===============  =====  ===============  =========
+
+The mean insertion of ``s_axil_aclk`` at its registers stands 0.149 ns before
+that of ``clk`` at the slow corner and 0.036 ns before it at the fast corner.
+The slow corner therefore stands only about 1 ps inside the 0.15 ns of
+section 10, although the balancing step after the tree ended at 0.073 ns on
+the flow's estimate before extraction. Sign-off run ``weardec_square_3`` reads
+a clock skew of 0.222 ns and a clock power of 7.59 mW on the workload, against
+the goal of 8.8 mW.
+
+13.8 Spare cells
+----------------
+
+The spares follow section 7.3, with one more rule on the square. Every
+flip-flop must lie within 500 um of an unused spare flip-flop on its own clock
+tree, so that an ECO on a register of any tree finds a spare of that tree
+nearby. The planner (``SPARE_TREE_REACH``) places the spare flip-flops of
+``s_axil_aclk`` and ``tck`` within 440 um of every flip-flop of their tree,
+which leaves 60 um for the spread of the cluster and legalization.
+
+``scripts/spare_check.py`` with ``--own-tree-reach 500`` passes on square-2.
+It counts 670 spare cells with their ties in 39 clusters, 34 of them of one
+kit, which is 1.27% of the placed instances. Every flip-flop lies within 240.4
+um of a full cluster (the worst is ``u_viterbi.current_sequence[2]``). The
+distances to the spare flip-flops of each tree are given in the following
+table.
+
+===============  ===========  ==========  ===========  ==========  ======================================
+Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-flop
+===============  ===========  ==========  ===========  ==========  ======================================
+``clk``          50           7,627       122.3        227.8       ``u_viterbi.current_sequence[2]``
+``s_axil_aclk``  8            59          57.7         137.4       ``u_regs.u_axil.s_axil_rdata[31]``
+``tck``          2            148         112.7        317.8       ``u_tap.tdo``
+===============  ===========  ==========  ===========  ==========  ======================================
+
+The TAP's cluster stands at (745, 118) um in the band beside the TAP, and the
+register file's at (1,657, 1,657) um under the north pins.
+
+13.9 Layout measures of the derivative
+--------------------------------------
+
+The derivative needs six measures that the 3:2 block does not use. Each is set
+by the outline's settings, and the 3:2 block's layout is unchanged by them.
+
+TAP beside its test pins
+   The TAP's 148 flip-flops are moved after global placement into a box of the
+   band west of row 5 (x = 508.5 to 928.5 um, y = 21.3 to 161.3 um), keeping
+   the arrangement that global placement gave them. Left free, the placer drew
+   them up to the row 4 opening, about 600 um from their pins, towards the SV
+   collars' results. Held in a placement region from the start (trials I and
+   J), the TAP pulled the ACS array down through row 2 with it, up to 829 nets
+   had to cross row 2 on 745 tracks, and the global route failed. On square-2
+   the TAP controller stands at about (695, 85) um, 253 um (Manhattan) from
+   the ``tck`` pin, against about 1,550 um on final-17.
+
+Openings without rows
+   The gap and the row 4 opening lose their rows at the floorplan (93 and 62
+   rows are cut), and with them the Metal1 rails and the supply stacks. With
+   rows in the gap, the stacks under the two TopMetal1 straps that cross it
+   left 11 of 25 tracks in their columns, and the global route overflowed
+   there. The row 4 opening also reaches down through row 4's 10 um back halo,
+   whose rows had filled its mouth with stacks.
+
+West column of row 2
+   SV2 stands 19.2 um east of the core edge. Flush with the core, the die
+   margin alone took the nets that cross row 2 west of SV2 and overflowed by
+   one track on 17 edges. At 9.6 um the column overflowed again once the
+   own-tree spares were added. On square-2, 73 nets cross the west column.
+
+Slow corner capacitance in repair
+   Repair after the tree and on global routes times the slow corner with 1.12
+   times the nominal wire capacitance, as sign-off extracts it
+   (``SLOW_CAP_SCALE``), and keeps 0.7 ns of setup slack
+   (``SETUP_SLACK_MARGIN``). The paths across rows 2 and 3 run over a
+   millimetre of wire. On trial L, with nominal capacitance, the flow read
+   0.950 ns on the worst path, ``u_viterbi.u_decode.read_bank[0]`` to
+   ``state[0]`` through cells in channel S, where sign-off run
+   ``weardec_square_1`` read 0.392 ns. On square-2 the flow's worst setup
+   slack was 0.91 ns after the tree and 0.81 ns after the global route, at the
+   scaled capacitance, and sign-off read 0.929 ns.
+
+Hold repair without padding
+   The ECO's hold repair on the extracted layout stops at its margin of 0.09
+   ns and leaves the endpoints that meet it as they are. The margin covers the
+   0.04 ns or so by which sign-off's fast corner reads hold shorter than the
+   flow's extraction. On trial L, which padded endpoints at a 0.05 ns margin,
+   the repair inserted 272 hold buffers for 22 endpoints. On square-2 it found
+   185 endpoints under 0.09 ns, inserted 87 hold buffers and resized 58 cells,
+   and ended at 0.090 ns.
+
+Earlier reset taps
+   After the tree, each register that starts a path through its clear arc with
+   negative setup slack takes its reset from the earliest net of its own reset
+   tree within 100 um (``RESET_EARLY_SLACK`` = 0). On square-2 two registers
+   moved, ``u_tap.bist_select[1]`` (reset arrival from 0.91 to 0.32 ns) and
+   ``u_viterbi.u_merge.read_bank[0]`` (from 5.57 to 5.03 ns), after which no
+   such path had negative slack.
+
+13.10 Floorplan trials
+----------------------
+
+Each floorplan was run through placement and global route on the release 1.5
+RTL, and the overflow counts the gcell edges over their capacity at the end of
+the global route. The trials are given in the following table, and their
+placements, congestion and timing are recorded in ``runs/release_1_6.rst``.
+
+=====  =======  ==========================================  ==========  ============================================
+Trial  Outline  Change against the trial before             Overflow    Where
+=====  =======  ==========================================  ==========  ============================================
+A      60%      80 um gap with rows, back gap closed on     7           gap, under the two TopMetal1 straps
+                Metal2 to Metal4
+B      60%      Metal4 open over the back gap               18          the same two columns of the gap
+C      60%      gap and row 4 opening without rows          17          die margin west of SV2, one track each
+D      60%      C with a 100 um gap                         91          row 2's east end, then 43 um wide
+F      60%      C with channel N 480 um and T 90 um         14          not located
+G      60%      C with SV2 9.6 um east of the core edge     0, 17 with  west column
+                                                            the spares
+G3     60%      C with SV2 14.4 um east of the core edge    20          row 2's east end at the back gap
+H1     60%      G with channel N 470 um and T 100 um        256         channel S, squeezed
+H2     57.5%    fallback outline, SV2 19.2 um east          0
+I      57.5%    H2 with a region for the TAP and the BIST   3,634,      784 nets across row 2 on 745 tracks, ACS
+                controller west of row 5                    failed      array pulled into channel S
+J      57.5%    H2 with a region for the TAP only           4,547,      829 nets across row 2 on 745 tracks
+                                                            failed
+K      57.5%    H2 with the TAP's flip-flops moved after    4           mouth of the row 4 opening, stacks of the
+                global placement                                        rows below it
+L      57.5%    K with the opening through row 4's back     0
+                halo
+M      57.5%    L with the hold, reset and capacitance      0
+                measures of section 13.9
+N      57.5%    M with the clock root of section 13.7       0           the settings of square-2
+=====  =======  ==========================================  ==========  ============================================
