@@ -97,3 +97,19 @@ final-16,ae73600,ECO,func+test,slow+fast,0.92,0.00,0.09,1,0,911707,52964,release
 signoff-16,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.07,0,0,911707,52964,release_1_5.rst
 final-17,ae73600,ECO,func+test,slow+fast,0.92,0.00,0.08,0,0,910243,52888,release_1_5.rst
 signoff-17,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.06,0,0,910243,52888,release_1_5.rst
+trial-sqA,ae73600,global route,func+test,slow,0.94,,0.00,7,,,,release_1_6.rst
+trial-sqB,ae73600,global route,func+test,slow,1.06,,0.05,18,,,,release_1_6.rst
+trial-sqC,ae73600,global route,func+test,slow,1.08,,0.00,17,,,,release_1_6.rst
+trial-sqD,ae73600,global route,func+test,slow,1.00,,0.01,91,,,,release_1_6.rst
+trial-sqF,ae73600,global route,func+test,slow,1.08,,0.01,14,,,,release_1_6.rst
+trial-sqG,ae73600,global route,func+test,slow,0.97,,0.00,0,,,,release_1_6.rst
+trial-sqG3,ae73600,global route,func+test,slow,0.97,,0.00,20,,,,release_1_6.rst
+trial-sqH1,ae73600,global route,func+test,slow,0.79,,0.03,256,,,,release_1_6.rst
+trial-sqH2,ae73600,global route,func+test,slow,0.99,,0.00,0,,,,release_1_6.rst
+trial-sqK,ae73600,global route,func+test,slow,1.08,,0.00,4,,,,release_1_6.rst
+trial-sqL,ae73600,global route,func+test,slow,0.97,,0.05,0,,,,release_1_6.rst
+signoff-sqL,ae73600,sign-off,all,slow+typ+fast,0.39,0.00,0.07,0,0,905110,,release_1_6.rst
+square-1,ae73600,ECO,func+test,slow+fast,0.77,0.00,0.09,0,0,,53039,release_1_6.rst
+signoff-sq1,ae73600,sign-off,all,slow+typ+fast,0.80,0.00,0.05,0,0,914993,53039,release_1_6.rst
+square-2,ae73600,ECO,func+test,slow+fast,0.93,0.00,0.08,0,0,914087,52896,release_1_6.rst
+signoff-sq2,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.06,0,0,914087,52896,release_1_6.rst
