@@ -3,13 +3,16 @@ Wear-DEC releases
 =================
 
 Every release of ``weardec`` is one routed layout with its sign-off record
-and the commit that rebuilds it. Releases 1.0 to 1.5 are given in the
-following table, with the layout, the RTL and flow it was built from, the
-release commit and the sign-off runs of each.
+and the commit that rebuilds it. Release 1.6 adds a second layout of
+release 1.5's RTL, the square derivative ``weardec_square``, and keeps
+release 1.5's layout final-17 for the 3:2 block. Releases 1.0 to 1.6 are
+given in the following table, with the layout, the RTL and flow it was
+built from, the release commit and the sign-off runs of each.
 
-=======  ========  ======================  =======  ====================  ========================
+=======  ========  ======================  =======  ====================  ===========================
 Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Release run
-=======  ========  ======================  =======  ====================  ========================
+=======  ========  ======================  =======  ====================  ===========================
+1.6      square-2  ae73600, dedf8ba        0e10175  ``weardec_square_3``  ``weardec_square_release3``
 1.5      final-17  ae73600, 94b7959        46411b3  ``weardec_10``        ``weardec_release17``
 1.4      eco2      metal ECO on final-15   7f36297  ``weardec_eco2_1``    ``weardec_eco2_release``
 1.3      final-15  95b6954, 8f04c9d        caf2f90  ``weardec_8``         ``weardec_release15``
@@ -17,25 +20,61 @@ Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Releas
 1.1      final-14  e61e908, f3f1a11        75f4199  ``weardec_7``         ``weardec_release14``
 1.0.1    final-12  e61e908, 1e5e09d        6dbf125  ``weardec_5``         ``weardec_release``
 1.0      final-12  e61e908, 1e5e09d        91114ba  ``weardec_5``         ``weardec_release``
-=======  ========  ======================  =======  ====================  ========================
+=======  ========  ======================  =======  ====================  ===========================
 
 Each release is rebuilt in a fresh clone of its commit with an empty build
 folder, by the command given in the following table. Releases 1.2 and 1.4
 are ECOs, and their ``make signoff`` builds the base layout first.
 
-=======  =======  ===================================================  ================================
-Release  Commit   Command                                              Layouts built and signed off
-=======  =======  ===================================================  ================================
-1.5      46411b3  ``make signoff``, then ``make views``                final-17
-1.4      7f36297  ``make signoff``                                     final-15, eco2
-1.3      caf2f90  ``make signoff``                                     final-15
-1.2      d7acb2d  ``make signoff``                                     final-14, eco1-c
-1.1      75f4199  ``make signoff``                                     final-14
-1.0.1    6dbf125  ``make signoff``, then ``make views``                final-12
-1.0      91114ba  ``make signoff``, then ``make signoff-extra``        final-12
-=======  =======  ===================================================  ================================
+=======  =======  ====================================================  ============================
+Release  Commit   Command                                               Layouts built and signed off
+=======  =======  ====================================================  ============================
+1.6      0e10175  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-2
+1.5      46411b3  ``make signoff``, then ``make views``                 final-17
+1.4      7f36297  ``make signoff``                                      final-15, eco2
+1.3      caf2f90  ``make signoff``                                      final-15
+1.2      d7acb2d  ``make signoff``                                      final-14, eco1-c
+1.1      75f4199  ``make signoff``                                      final-14
+1.0.1    6dbf125  ``make signoff``, then ``make views``                 final-12
+1.0      91114ba  ``make signoff``, then ``make signoff-extra``         final-12
+=======  =======  ====================================================  ============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 adds ``weardec_square``, a second layout of release 1.5's RTL
+for a square slot whose die budget asks for less area than the 3:2 block.
+Its layout square-2 was built from the RTL at commit ae73600 with the flow
+at commit dedf8ba, on a die of 1,779.0 um square (3,164,841 um2, 9.2% less
+than the 3:2 block), and signed off in run ``weardec_square_3``
+(``SIGNOFF PASS``, 30 checks) and in the release run
+``weardec_square_release3`` with nothing open. The function, identifiers,
+clocks, modes, constraints, port budgets, layers, supply pins and IR limit
+are release 1.5's, and the chip that takes the derivative takes a new
+block, so its configuration has no frozen interface. ``OUTLINE=square``
+selects the derivative's settings, and main still rebuilds final-17 byte
+for byte, which passed its release run again (``weardec_release18``). The
+release changes the following:
+
+- Outline settings: each outline's die, macro rows, pins, keep-outs, grid,
+  spares and placement settings are settings of their own
+  (``flow/outline``), read by shared scripts.
+- Square floorplan: five macro rows, the gap through rows 2 and 3 and the
+  opening through row 4 without rows, the clock root in channel S under the
+  gap, and the TAP beside its test pins (``doc/plan.rst`` section 13).
+- Square closure: repair at the slow corner's sign-off capacitance with
+  0.7 ns of setup margin, the ECO's hold repair without padding, earlier
+  reset taps, and spare flops within 500 um of every flop of their tree.
+- Checks: the floorplan check holds each outline to its own targets, the
+  gap budget counts every opening, and CI places both layouts side by side.
+
+The runs are recorded in ``runs/release_1_6.rst``. ``make signoff`` in a
+fresh clone of commit 0e10175 with an empty build folder built and signed
+off both layouts in 86 minutes 18 seconds, beside other runs on the same
+machine, and rebuilt final-17 and square-2 byte for byte
+(``runs/release_1_6.rst`` section 11).
+
+2. Release 1.5
 ==============
 
 Release 1.5 lays the block out again from RTL that carries release 1.4's
@@ -81,7 +120,7 @@ section 8). ``make views``, ``make pin-access``, ``make pin-access-drc``,
 SIGNOFF_DIR=...`` and ``make signoff-extra`` then renew the hand-off
 records and the run with the kit's extra rules.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is layout eco2, a metal-only ECO on release 1.3's final-15. It
@@ -127,7 +166,7 @@ check not applicable in that clone (``runs/eco_2.rst`` section 5). ``make
 eco-views``, ``make ir-report SIGNOFF_DIR=... LAYOUT=eco2`` and ``make
 idle-power SIGNOFF_DIR=...`` then renew the hand-off records.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 lays the block out again from the RTL, which holds release 1.2's
@@ -202,7 +241,7 @@ passed in a fresh clone of commit aa8c71a, 4 passed and 0 failed. ``make
 views``, ``make pin-access``, ``make pin-access-drc`` and ``make ir-report
 SIGNOFF_DIR=... LAYOUT=final-15`` then renew the hand-off records.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is layout eco1-c, a functional ECO on release 1.1's final-14,
@@ -242,7 +281,7 @@ eco-views``, ``make eco-report`` and ``make ir-report
 SIGNOFF_DIR=build/signoff/weardec_eco1 LAYOUT=eco1-c`` then renew its
 hand-off records there.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is layout final-14, built from RTL e61e908 with the flow at
@@ -308,7 +347,7 @@ Release 1.2's commits build the same layout with ``make final``. There,
 power-groups`` and ``make idle-power`` renew the hand-off and power
 records, and ``make signoff-extra`` the run with the kit's extra DRC rules.
 
-6. Release 1.0.1
+7. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 6dbf125, and the commits up to 24dc244 change only
@@ -349,7 +388,7 @@ keeps the layout's digest beside the report, then ``make views``, ``make
 pin-access`` and ``make pin-access-drc``. Release 1.0's ``make views``, by
 contrast, writes the fully obstructed abstract.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is layout final-12, built from RTL e61e908 with the flow at
