@@ -406,6 +406,9 @@ in every mode, the early sign-off and the equivalence proof of the placed
 netlist (EQUIVALENT on both). The make lock test and the GDS date check are
 no longer part of CI or ``make checks``; the lock and the fixed GDS dates
 stay in the build, and section 11 shows the GDS to be repeatable.
+A second ``.ci/run`` in a fresh clone of commit e15d460, with no other run
+on the machine, ended with ``5 passed, 0 failed`` in 23 minutes 46
+seconds.
 
 13. Failed or unchecked
 =======================
