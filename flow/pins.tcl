@@ -25,8 +25,9 @@ proc ::ports_of {patterns} {
     return $names
 }
 
-# Spread NAMES over FROM..TO along one edge, at a pitch on the track grid
-proc ::place_edge {names layer edge from to track} {
+# Spread NAMES over FROM..TO along one edge, at a pitch on the track grid.
+# With several layers the pins take them in turn.
+proc ::place_edge {names layers edge from to track} {
     set count [llength $names]
     set pitch [expr {max($track, floor(($to - $from) / ($count + 1) / $track) * $track)}]
     set start [expr {($from + $to) / 2.0 - $pitch * ($count - 1) / 2.0}]
@@ -41,6 +42,7 @@ proc ::place_edge {names layer edge from to track} {
             north { set location [list $along $y1] }
             south { set location [list $along $y0] }
         }
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
         place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
         incr index
     }
@@ -49,6 +51,6 @@ proc ::place_edge {names layer edge from to track} {
 
 # Edges in the outline's order
 foreach edge [dict get $::fp pins] {
-    lassign $edge side layer from to track patterns
-    place_edge [ports_of $patterns] $layer $side $from $to $track
+    lassign $edge side layers from to track patterns
+    place_edge [ports_of $patterns] $layers $side $from $to $track
 }

@@ -297,7 +297,7 @@ set port_edges {}
 set edge_ports {}
 set unmatched {}
 foreach edge [dict get $::fp pins] {
-    lassign $edge side layer from to track patterns
+    lassign $edge side layers from to track patterns
     set names {}
     foreach pattern $patterns {
         set matched {}
@@ -312,8 +312,10 @@ foreach edge [dict get $::fp pins] {
         }
         lappend names {*}[lsort -dictionary $matched]
     }
+    set index 0
     foreach name $names {
-        dict set port_edges $name [list $side $layer]
+        dict set port_edges $name [list $side [lindex $layers [expr {$index % [llength $layers]}]]]
+        incr index
     }
     dict set edge_ports $side [list $names $from $to $track]
 }

@@ -117,13 +117,16 @@ dict set ::fp closed [list \
 # Signal pins by edge
 # West pins face channel S, east pins channel T and the east passage,
 # north pins the free east end of row 1, south pins the band west of row 5.
+# The north pins alternate between Metal2 and Metal4, so that the pins of
+# one layer stand 1.92 um apart and the abstract's openings around them,
+# 1.4 um wide, never overlap.
 lassign [dict get $::fp channel_s] channel_y0 channel_y1
 dict set ::fp pins [list \
     [list west Metal3 $channel_y0 $channel_y1 0.42 {sym_valid sym_ready sym_start sym_soft0* sym_soft1* clk rst_n
         cfg_valid cfg_rate* cfg_code cfg_length* cfg_error}] \
     [list east Metal3 [lindex [dict get $::fp channel_t] 0] [expr {$row4_y + $sb_height}] 0.42 {m_axis_tvalid
         m_axis_tready m_axis_tlast m_axis_tuser* m_axis_tkeep* m_axis_tdata*}] \
-    [list north Metal2 [expr {$sv1_x + $sv_width + 20.0}] [expr {$core_x1 - 5.0}] 0.48 {s_axil_aclk s_axil_aresetn
+    [list north {Metal2 Metal4} [expr {$sv1_x + $sv_width + 20.0}] [expr {$core_x1 - 5.0}] 0.48 {s_axil_aclk s_axil_aresetn
         s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq}] \
     [list south Metal2 [expr {$fb0_x - 440.0}] [expr {$fb0_x - 20.0}] 0.48 {tck trst_n tms tdi tdo
         test_mode scan_en scan_in* scan_out*}]]
