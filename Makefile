@@ -81,7 +81,7 @@ STAMP_floorplan = $(ROOT)/flow/config.mk $(SDC_FILES) $(addprefix $(ROOT)/flow/o
                   $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl pins.tcl macros.tcl \
                   keepout.tcl pdn.tcl supply_pins.tcl scan_domain.tcl scan_swap.tcl)
 STAMP_place     = $(ROOT)/flow/outline/$(OUTLINE).tcl $(addprefix $(ROOT)/flow/,scan_domain.tcl scan_stitch.tcl pre_resize.tcl post_resize.tcl \
-                  ties.tcl reset_tree.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
+                  ties.tcl reset_tree.tcl regions.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl reset_early.tcl \
                   slow_rc.tcl)
 STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl \

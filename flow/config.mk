@@ -66,6 +66,8 @@ export POST_PDN_TCL        = $(WEARDEC_ROOT)/flow/supply_pins.tcl
 # VSS drop rose from 0.53% to 1.90%.
 export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# An outline's placement regions hold their cells from global placement on.
+export PRE_GLOBAL_PLACE_TCL  = $(WEARDEC_ROOT)/flow/regions.tcl
 # Spare cell clusters are created after global placement and ahead of the
 # scan chains, so that the spare flops are stitched like the rest.
 export POST_GLOBAL_PLACE_TCL = $(WEARDEC_ROOT)/flow/post_place.tcl

@@ -131,15 +131,24 @@ dict set ::fp pins [list \
     [list south Metal2 [expr {$fb0_x - 440.0}] [expr {$fb0_x - 20.0}] 0.48 {tck trst_n tms tdi tdo
         test_mode scan_en scan_in* scan_out*}]]
 
-# TAP beside its test pins
-# The TAP's flops are moved after global placement into the band west of
-# row 5, in the arrangement that global placement gave them. Left free, the
-# placer drew them up to the row 4 opening, about 600 um from the pins,
-# towards the SV collars' results. Held there by a region from the start,
-# the TAP pulled the ACS array down through row 2, and 829 nets had to cross
-# row 2 on 745 tracks.
-dict set ::fp moves [list \
-    [list u_tap.* [expr {$fb0_x - 440.0}] [expr {$core_y0 + 10.0}] [expr {$fb0_x - 20.0}] [expr {$core_y0 + 150.0}]]]
+# TAP regions
+# The TAP controller, its instruction register and tdo stand beside the test
+# pins, and the data registers, whose capture and update bits reach the
+# memory BIST controller, beside that controller in channel S. Only a few
+# shift and control nets then cross row 4.
+dict set ::fp regions [list \
+    [list tap_controller {508.0 21.0 628.0 81.0} {u_tap.state* u_tap.instruction* u_tap.tdo*}] \
+    [list tap_data {720.0 610.0 900.0 700.0} {u_tap.data_shift* u_tap.bist_* u_tap.u_* u_tap.g_*}]]
+
+# Anchors of the regions' cells
+# Every cell of a region must stand within the bound (um, Manhattan) of its
+# anchor, the centre of the named pins or cells: the test pins for the
+# controller, the BIST controller's state and status registers for the data
+# registers.
+dict set ::fp anchors [list \
+    [list tap_controller {pins tck trst_n tms tdi tdo} 200.0] \
+    [list tap_data {cells u_mbist.state* u_mbist.busy* u_mbist.done* u_mbist.fail* u_mbist.aborted*
+        u_mbist.running*} 250.0]]
 
 # Clock root
 # The die centre falls in the gap, so the test clock multiplexers, where the
