@@ -114,6 +114,16 @@ dict set ::fp closed [list \
     [list $row2_x $row3_top $gap_x0 $row2_y $layers] \
     [list $gap_x1 $row3_top [expr {max($gap_x1 + $sv_width, $cw_x + $cw_width)}] $row2_y $layers]]
 
+# Global route reserve in the gap
+# Detailed routing had moved about 20 of the gap's nets from Metal2 to
+# Metal4, past Metal4's 10% reserve. A larger reserve on both layers through
+# rows 2 and 3 leaves each layer under 95% of its tracks once routed, room
+# for an ECO.
+set gap_box [list $gap_x0 $row3_sb $gap_x1 [expr {$row2_y + $sv_height}]]
+dict set ::fp route_reserve [list \
+    [list $gap_box Metal2 0.25] \
+    [list $gap_box Metal4 0.30]]
+
 # Signal pins by edge
 # West pins face channel S, east pins channel T and the east passage,
 # north pins the free east end of row 1, south pins the band west of row 5.
