@@ -11,15 +11,18 @@
 # multiplexer until the mean register arrivals lie within 0.1 ns. Ahead of
 # the multiplexer they leave tck's way to the same registers unchanged.
 
+# An outline can stop at a smaller gap (CLOCK_BALANCE_GAP), where the
+# routed tree ends later than its estimate.
 source /opt/signoff/sdc.tcl
 set mux_pin [get_pins u_aclk_mux.u_cell/A0]
 set corner [lindex $::env(CORNERS) 0]
+set limit [expr {[env_var_exists_and_non_empty CLOCK_BALANCE_GAP] ? $::env(CLOCK_BALANCE_GAP) : 0.1}]
 
 for {set step 0} {$step < 24} {incr step} {
     estimate_parasitics -placement
     set gap [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival s_axil_aclk $corner]}]
     puts [format "clock_balance.tcl: clk ends %.3f ns after s_axil_aclk" $gap]
-    if {$gap < 0.1} {
+    if {$gap < $limit} {
         break
     }
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $mux_pin \

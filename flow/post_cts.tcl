@@ -4,6 +4,13 @@
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree exists and timing is repaired from there.
 
+# Slow corner capacitance
+# Set ahead of the balance, so that the clocks are balanced on the wires
+# that sign-off extracts.
+if {[env_var_exists_and_non_empty SLOW_CAP_SCALE]} {
+    source [file join [file dirname [info script]] slow_rc.tcl]
+}
+
 # clock_balance.tcl leaves the functional and test modes loaded.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -13,11 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_*_dff_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
-}
-
-# Slow corner capacitance
-if {[env_var_exists_and_non_empty SLOW_CAP_SCALE]} {
-    source [file join [file dirname [info script]] slow_rc.tcl]
 }
 
 estimate_parasitics -placement

@@ -41,6 +41,11 @@ export SPARE_TREE_REACH = 440
 export SLOW_CAP_SCALE     = 1.12
 export SETUP_SLACK_MARGIN = 0.7
 
+# The s_axil_aclk tree is balanced until it ends no earlier than clk on the
+# estimate. Square-2 stopped at 0.073 ns there and read 0.149 ns on the
+# extracted layout.
+export CLOCK_BALANCE_GAP = 0.0
+
 # Registers whose clear arc starts a path that fails after the tree take
 # their reset from an earlier point of their own reset tree
 # (flow/reset_early.tcl).
@@ -49,6 +54,10 @@ export RESET_EARLY_SLACK = 0
 # =============================================================================
 # ECO
 # =============================================================================
+
+# The test clock groups are balanced again on the extracted layout, to
+# 0.05 ns (flow/eco_test_balance.tcl).
+export ECO_TEST_BALANCE_GAP = 0.05
 
 # Hold repair on the extracted layout stops at its margin, without padding
 # the endpoints that meet it (tools/flow.mk), so the margin covers the gap
