@@ -199,7 +199,10 @@ SDC_MODES = flow func scan_shift scan_capture mbist
 # Floorplan and scan targets of the outline, and once on a layout with SV0
 # turned to MX, where the check has to fail. The square's bad inputs turn
 # and move a macro, stretch the die, put a cell and a row into the row 4
-# opening, and move a pin to another edge and out of order.
+# opening, and move a pin to another edge and out of order. For the scan
+# targets they turn a flop back to one without scan, open a chain, cross a
+# clk chain with the s_axil_aclk chain, hang chain 3 behind chain 2 and put
+# eight test enables straight on the scan_en port.
 FLOORPLAN_CHECK = NETLIST=$(BUILD)/synth/weardec.v CONFIG=$(ROOT)/flow/config.mk \
     OUTLINE_TCL=$(ROOT)/flow/outline/$(OUTLINE).tcl $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 
@@ -222,6 +225,11 @@ ifeq ($(OUTLINE),square)
 	$(call floorplan_bad,floorplan_square_pin_edge,^FAIL  pin_sides .*sym_valid .east )
 	$(call floorplan_bad,floorplan_square_pin_swap,^FAIL  pin_order .*m_axis_tdata\[4\] at [0-9.]* not after m_axis_tdata\[3\])
 	$(call floorplan_bad,floorplan_square_row,^FAIL  opening .* rows across ROW_130_2_east)
+	$(call floorplan_bad,floorplan_square_unscanned,^FAIL  scan_flops .* 1 clk or s_axil_aclk flops without scan .u_header.syndrome)
+	$(call floorplan_bad,floorplan_square_chain_cut,^FAIL  chain_cover  *[0-9]* of [0-9]* scan flops on a chain)
+	$(call floorplan_bad,floorplan_square_chain_cross,^FAIL  chains .*chain [0-9]* mixes clk aclk)
+	$(call floorplan_bad,floorplan_square_chain_merge,^FAIL  chain_balance  *clk [0-9]* to [0-9]*.  0 to 0)
+	$(call floorplan_bad,floorplan_square_scan_enable,^FAIL  scan_enable_tree .* widest fanout 9$$)
 endif
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros
