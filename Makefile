@@ -304,8 +304,30 @@ check-sdc-size: $(FLOW_DIR)/final.done
 	! bash $(ROOT)/scripts/sdc_size.sh 1024 $(ROOT)/constraints/weardec.sdc > $(CHECK_DIR)/sdc_size_bad.log
 	grep "^FAIL  .*weardec.sdc .* bytes, limit 1024" $(CHECK_DIR)/sdc_size_bad.log
 
+# Clock skew and insertion at both corners. The square holds the mean
+# s_axil_aclk insertion at its registers within 0.10 ns of clk's, and in
+# scan shift the mean insertions of the clk, s_axil_aclk and TAP groups
+# within 0.10 ns of each other. final-17 reads 0.162 ns and 0.109 ns at the
+# slow corner and is held to neither. The bounds must then fail on the
+# report's logs with the slow s_axil_aclk mean set 0.25 ns early, and with
+# the fast TAP group set to 5 ns.
+CLOCK_BOUNDS_square = BALANCE_BOUND=0.10 TEST_GROUP_BOUND=0.10
+CLOCK_DIR           = $(CHECK_DIR)/clock_report
+
+define clock_bad
+rm -rf $(CLOCK_DIR)/bad/$(1) && mkdir -p $(CLOCK_DIR)/bad/$(1)
+for log in $(CLOCK_DIR)/*.log; do sed -f $(ROOT)/tests/cases/$(1).sed $$log > $(CLOCK_DIR)/bad/$(1)/$$(basename $$log); done
+! $(CLOCK_BOUNDS_$(OUTLINE)) $(ROOT)/scripts/clock_report.sh --logs $(CLOCK_DIR)/bad/$(1) > $(CLOCK_DIR)/bad/$(1).log 2>&1
+grep "$(2)" $(CLOCK_DIR)/bad/$(1).log
+endef
+
 check-clocks: $(FLOW_DIR)/final.done
-	CHECK_WORK=$(CHECK_DIR)/clock_report $(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+	$(CLOCK_BOUNDS_$(OUTLINE)) CHECK_WORK=$(CLOCK_DIR) $(ROOT)/scripts/clock_report.sh $(RESULTS)/6_final.def \
+	    $(RESULTS)/6_final.spef
+ifneq ($(CLOCK_BOUNDS_$(OUTLINE)),)
+	$(call clock_bad,clock_balance_bad,^FAIL slow func: s_axil_aclk mean insertion -0.250 ns from clk's)
+	$(call clock_bad,clock_groups_bad,^FAIL fast scan_shift: test groups spread [0-9.]* ns .*tap 5.000)
+endif
 
 check-hold: $(FLOW_DIR)/final.done
 	CHECK_WORK=$(CHECK_DIR)/hold_buffers $(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
         if {$fanout > $largest_fanout} {
             set largest_fanout $fanout
         }
-        lappend sinks [list $kind "[$inst getName]/$pin"]
+        lappend sinks [list $kind "[$inst getName]/$pin" $inst]
     }
 }
 
@@ -91,8 +91,9 @@ sta::find_timing_cmd 1
 set arrivals [dict create]
 set unclocked 0
 set several 0
+set register_latencies {}
 foreach sink $sinks {
-    lassign $sink kind name
+    lassign $sink kind name inst
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         error "clock_report.tcl: pin $name not found"
@@ -121,6 +122,9 @@ foreach sink $sinks {
     set latency [expr {$tree ? ([$path arrival] - $edge) * 1e9 : 0.0}]
     dict lappend arrivals "$clock $kind" $latency
     dict lappend named $clock [list $latency $name]
+    if {$kind eq "register"} {
+        lappend register_latencies $inst $latency
+    }
 }
 
 # =============================================================================
@@ -162,4 +166,37 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 if {[info exists means] && [dict exists $means clk register] && [dict exists $means s_axil_aclk register]} {
     puts [format "BALANCE %-5s %-10s s_axil_aclk minus clk mean insertion at registers %7.3f" $corner $mode \
               [expr {[dict get $means s_axil_aclk register] - [dict get $means clk register]}]]
+}
+
+# =============================================================================
+# Test-mode groups
+# =============================================================================
+# tck reaches the clk registers through u_clk_mux, the s_axil_aclk registers
+# through u_aclk_mux and the TAP's registers straight from its pin. The
+# groups are traced as the flow's balance traces them. Registers behind an
+# inverted clock belong to none of the three and are counted as other.
+if {$mode eq "scan_shift"} {
+    source $root/flow/scan_domain.tcl
+    set groups [dict create clk {} aclk {} tck {}]
+    set other 0
+    foreach {inst latency} $register_latencies {
+        set domain [clock_domain $inst]
+        if {[dict exists $groups $domain]} {
+            dict lappend groups $domain $latency
+        } else {
+            incr other
+        }
+    }
+    set group_means {}
+    dict for {domain values} $groups {
+        if {![llength $values]} {
+            error "clock_report.tcl: no registers in the test-mode group $domain"
+        }
+        lappend group_means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    lassign $group_means clk_mean aclk_mean tap_mean
+    set spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
+    puts [format "TEST_GROUPS %-5s %-10s clk %7.3f aclk %7.3f tap %7.3f spread %7.3f registers %d %d %d other %d" \
+              $corner $mode $clk_mean $aclk_mean $tap_mean $spread \
+              [llength [dict get $groups clk]] [llength [dict get $groups aclk]] [llength [dict get $groups tck]] $other]
 }
