@@ -232,20 +232,32 @@ ifeq ($(OUTLINE),square)
 	$(call floorplan_bad,floorplan_square_scan_enable,^FAIL  scan_enable_tree .* widest fanout 9$$)
 endif
 
-# Unconstrained endpoints, constraints that match nothing, illegal macros
-# and unconnected supplies, in every mode, and once on a layout with SV0
-# moved onto SV1, where the check has to fail.
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies and region cells beyond their anchor's bound, in
+# every mode, and once on a layout with SV0 moved onto SV1, where the check
+# has to fail. On the square one TAP flop of each region is moved away from
+# its anchor, where it has to fail too.
+PLACED_CHECK           = OUTLINE_TCL=$(ROOT)/flow/outline/$(OUTLINE).tcl $(OPENROAD) $(ROOT)/scripts/check_placed.tcl
+REGION_CONTROLLER_FAIL = ^FAIL  region_anchor tap_controller .* worst [0-9.]* um u_tap.state.\[0
+REGION_DATA_FAIL       = ^FAIL  region_anchor tap_data .* worst [0-9.]* um u_tap.data_shift.\[0
+
+define placed_bad
+sed -f $(ROOT)/tests/cases/$(1).sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/$(1).def
+! DEF=$(CHECK_DIR)/$(1).def MODE=func $(PLACED_CHECK) > $(CHECK_DIR)/$(1).log 2>&1
+grep "$(2)" $(CHECK_DIR)/$(1).log
+endef
+
 check-placed: $(FLOW_DIR)/place.done
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(SDC_MODES); do \
-	    DEF=$(FLOW_DIR)/placed.def MODE=$$mode $(OPENROAD) $(ROOT)/scripts/check_placed.tcl \
-	        > $(CHECK_DIR)/placed_$$mode.log 2>&1 || status=1; \
+	    DEF=$(FLOW_DIR)/placed.def MODE=$$mode $(PLACED_CHECK) > $(CHECK_DIR)/placed_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL)|check_placed" $(CHECK_DIR)/placed_$$mode.log; \
 	done; exit $$status
-	sed -f $(ROOT)/tests/cases/placed_bad.sed $(FLOW_DIR)/placed.def > $(CHECK_DIR)/placed_bad.def
-	! DEF=$(CHECK_DIR)/placed_bad.def MODE=func $(OPENROAD) $(ROOT)/scripts/check_placed.tcl \
-	    > $(CHECK_DIR)/placed_bad.log 2>&1
-	grep "^FAIL  macros_legal .*overlaps" $(CHECK_DIR)/placed_bad.log
+	$(call placed_bad,placed_bad,^FAIL  macros_legal .*overlaps)
+ifeq ($(OUTLINE),square)
+	$(call placed_bad,region_controller_bad,$(REGION_CONTROLLER_FAIL))
+	$(call placed_bad,region_data_bad,$(REGION_DATA_FAIL))
+endif
 
 # Sign-off's early run on the placed layout
 early: $(FLOW_DIR)/place.done
@@ -286,7 +298,7 @@ signoff-extra: $(FLOW_DIR)/final.done
 	signoff run signoff/$(SIGNOFF_NAME)_extra.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME)_extra
 
 # The project's own checks on the final layout, and those of its outline
-CHECKS_square = check-spare-reach
+CHECKS_square = check-spare-reach check-regions
 
 checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
         check-sdc-size equiv-final check-bad-inputs $(CHECKS_$(OUTLINE))
@@ -328,6 +340,24 @@ ifneq ($(CLOCK_BOUNDS_$(OUTLINE)),)
 	$(call clock_bad,clock_balance_bad,^FAIL slow func: s_axil_aclk mean insertion -0.250 ns from clk's)
 	$(call clock_bad,clock_groups_bad,^FAIL fast scan_shift: test groups spread [0-9.]* ns .*tap 5.000)
 endif
+
+# TAP regions of the final layout against their anchors, and once with one
+# flop of each region moved away, where the check has to fail
+REGION_CHECK = OUTLINE_TCL=$(ROOT)/flow/outline/$(OUTLINE).tcl $(OPENROAD) $(ROOT)/scripts/check_regions.tcl
+
+define region_bad
+sed -f $(ROOT)/tests/cases/$(1).sed $(FLOW_DIR)/final.def > $(CHECK_DIR)/regions/$(1).def
+! DEF=$(CHECK_DIR)/regions/$(1).def $(REGION_CHECK) > $(CHECK_DIR)/regions/$(1).log 2>&1
+grep "$(2)" $(CHECK_DIR)/regions/$(1).log
+endef
+
+.PHONY: check-regions
+check-regions: $(FLOW_DIR)/final.done
+	@mkdir -p $(CHECK_DIR)/regions
+	DEF=$(FLOW_DIR)/final.def $(REGION_CHECK) > $(CHECK_DIR)/regions/final.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|check_regions" $(CHECK_DIR)/regions/final.log; exit $$status
+	$(call region_bad,region_controller_bad,$(REGION_CONTROLLER_FAIL))
+	$(call region_bad,region_data_bad,$(REGION_DATA_FAIL))
 
 check-hold: $(FLOW_DIR)/final.done
 	CHECK_WORK=$(CHECK_DIR)/hold_buffers $(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def

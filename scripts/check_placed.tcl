@@ -1,7 +1,7 @@
 # =============================================================================
-# check_placed.tcl : constraints, macros and supplies of a placed layout
+# check_placed.tcl : constraints, macros, supplies and regions of a placed layout
 # =============================================================================
-# DEF=placed.def MODE=func openroad -exit scripts/check_placed.tcl
+# DEF=placed.def MODE=func OUTLINE_TCL=flow/outline/square.tcl openroad -exit scripts/check_placed.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -119,6 +119,21 @@ result supply_pins_connected [expr {![llength $open]}] "[llength $open] unconnec
 foreach rail {VDD VSS} {
     set grid_ok [expr {![catch {check_power_grid -net $rail} message]}]
     result "power_grid $rail" $grid_ok [expr {$grid_ok ? "connected" : $message}]
+}
+
+# =============================================================================
+# Regions
+# =============================================================================
+
+# The outline's script leaves plain variables besides ::fp, so it runs in a
+# procedure of its own.
+if {![info exists ::env(OUTLINE_TCL)]} {
+    result outline_read 0 "OUTLINE_TCL not set"
+} elseif {[catch {apply {{} { source $::env(OUTLINE_TCL) }}} message]} {
+    result outline_read 0 $message
+} elseif {[dict exists $::fp anchors]} {
+    source $root/scripts/region_anchor.tcl
+    check_region_anchors $block $::fp
 }
 
 puts "check_placed: $failures failed"
