@@ -143,9 +143,10 @@ dict set ::fp pins [list \
 
 # TAP regions
 # The TAP controller, its instruction register and tdo stand beside the test
-# pins, and the data registers, whose capture and update bits reach the
-# memory BIST controller, beside that controller in channel S. Only a few
-# shift and control nets then cross row 4.
+# pins. The data registers capture BIST_RESULT, the result of one memory's
+# collar chosen by BIST_SELECT, and BIST_STATUS, and drive the BIST
+# controller, so they stand in channel S among the collars. Only a few shift
+# and control nets then cross row 4.
 dict set ::fp regions [list \
     [list tap_controller {508.0 21.0 628.0 81.0} {u_tap.state* u_tap.instruction* u_tap.tdo*}] \
     [list tap_data {720.0 610.0 900.0 700.0} {u_tap.data_shift* u_tap.bist_* u_tap.u_* u_tap.g_*}]]
@@ -153,12 +154,11 @@ dict set ::fp regions [list \
 # Anchors of the regions' cells
 # Every cell of a region must stand within the bound (um, Manhattan) of its
 # anchor, the centre of the named pins or cells: the test pins for the
-# controller, the BIST controller's state and status registers for the data
+# controller, the result registers of the ten collars for the data
 # registers.
 dict set ::fp anchors [list \
     [list tap_controller {pins tck trst_n tms tdi tdo} 200.0] \
-    [list tap_data {cells u_mbist.state* u_mbist.busy* u_mbist.done* u_mbist.fail* u_mbist.aborted*
-        u_mbist.running*} 250.0]]
+    [list tap_data {cells u_mbist.u_*_collar.fail_* u_mbist.u_*_collar.failed*} 250.0]]
 
 # Clock root
 # The die centre falls in the gap, so the test clock multiplexers, where the
