@@ -105,7 +105,7 @@ $(FLOW_DIR)/route.done: $(FLOW_DIR)/grt.done
 # The ECO reads the router's copy, so that it is redone from the same
 # database whenever its own script changes.
 STAMP_eco = $(ROOT)/flow/config.mk $(ROOT)/flow/outline/$(OUTLINE).mk $(ROOT)/tools/flow.mk $(SDC_FILES) \
-            $(addprefix $(ROOT)/flow/,eco.tcl eco_test_balance.tcl modes.tcl scan_domain.tcl)
+            $(addprefix $(ROOT)/flow/,eco.tcl eco_clock_balance.tcl modes.tcl scan_domain.tcl)
 
 eco: $(FLOW_DIR)/eco.done
 $(FLOW_DIR)/eco.done: $(FLOW_DIR)/route.done $(LAYOUT_DIR)/stamps/eco.sha
