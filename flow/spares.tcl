@@ -89,6 +89,13 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     puts $channel "blocked [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }
+# Detailed placement keeps other cells out of a placement region, and a
+# cluster planned in one was pushed out by up to 46 um.
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts $channel "blocked [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+    }
+}
 set unit_patterns {regs u_regs.* header u_header.* output u_output.* mbist u_mbist.* tap u_tap.*}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
