@@ -20,9 +20,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Test clock balance
-if {[env_var_exists_and_non_empty ECO_TEST_BALANCE_GAP]} {
-    source [file join [file dirname [info script]] eco_test_balance.tcl]
+# Clock balance
+if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE_GAP]} {
+    source [file join [file dirname [info script]] eco_clock_balance.tcl]
 }
 
 # Cells as routed

@@ -55,9 +55,9 @@ export RESET_EARLY_SLACK = 0
 # ECO
 # =============================================================================
 
-# The test clock groups are balanced again on the extracted layout, to
-# 0.05 ns (flow/eco_test_balance.tcl).
-export ECO_TEST_BALANCE_GAP = 0.05
+# s_axil_aclk against clk and the test clock groups are balanced again on
+# the extracted layout, to 0.05 ns (flow/eco_clock_balance.tcl).
+export ECO_CLOCK_BALANCE_GAP = 0.05
 
 # Hold repair on the extracted layout stops at its margin, without padding
 # the endpoints that meet it (tools/flow.mk), so the margin covers the gap
