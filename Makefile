@@ -578,12 +578,10 @@ ci-flow-3x2 ci-flow-square: ci-flow-%:
 	$(MAKE) --no-print-directory OUTLINE=$* ci-flow-layout > $(BUILD)/ci/flow_$*.log 2>&1; \
 	    status=$$?; cat $(BUILD)/ci/flow_$*.log; exit $$status
 
+# The four checks of the placed layout read it only, and run side by side.
 ci-flow-layout:
 	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-placed
-	$(MAKE) early
-	$(MAKE) equiv-place
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-placed early equiv-place
 
 # Model tests, bench runs with faults, mutants and coverage, the register
 # block's unit bench, the top level's lint and read check, then both
