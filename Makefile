@@ -585,17 +585,48 @@ ci-flow-layout:
 
 # Model tests, bench runs with faults, mutants and coverage, the register
 # block's unit bench, the top level's lint and read check, then both
-# layouts through placement with their checks. Each step counts once in the
-# closing line.
+# layouts through placement with their checks. No step needs another's
+# results and none writes where another does (ci-bench in signoff/ci,
+# ci-units in ci/regs, ci-top in ci/top*, ci-flow in synth, flow, checks,
+# eq, square and signoff/*_early), so all start at once, and the two
+# longest, the bench's sign-off run and the flow, set the time. Each step
+# is a make below this one, which holds the build folder's lock and passes
+# it on as BUILD_LOCK_PID; another make in the same build folder is refused
+# for as long as make ci runs. With the build folder inside the checkout,
+# the copies that the sign-off's faults make take the flow's files along
+# (some 1 GB each in /var/tmp, while they run).
+# Each step writes its output to $(CI_LOGS)/STEP.log and its exit status
+# and seconds to STEP.status, and its seconds are printed when it ends. A
+# failed step is named on a FAIL line after the last CI_TAIL lines of its
+# log, cut to 300 characters a line. Each step counts once in the closing
+# line.
 CI_STEPS = ci-model ci-bench ci-units ci-top ci-flow
+CI_LOGS  = $(BUILD)/ci
+CI_TAIL ?= 40
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
+	@echo "ci: $(CI_STEPS) side by side, logs in $(CI_LOGS)"
+	@mkdir -p $(CI_LOGS) && rm -f $(foreach step,$(CI_STEPS),$(CI_LOGS)/$(step).log $(CI_LOGS)/$(step).status); \
+	started=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	    ( begin=$$(date +%s); \
+	      $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
+	      seconds=$$(($$(date +%s) - begin)); echo "$$status $$seconds" > $(CI_LOGS)/$$step.status; \
+	      if [ $$status -eq 0 ]; then result=passed; else result="failed ($$status)"; fi; \
+	      printf '%-9s %5d s  %s\n' $$step $$seconds "$$result" ) & \
 	done; \
+	wait; \
+	passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	    status=1; \
+	    if [ -f $(CI_LOGS)/$$step.status ]; then read status seconds < $(CI_LOGS)/$$step.status; fi; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        echo "---- $$step: last $(CI_TAIL) lines of $(CI_LOGS)/$$step.log"; \
+	        tail -n $(CI_TAIL) $(CI_LOGS)/$$step.log | cut -c 1-300; fi; \
+	done; \
+	for step in $$failures; do echo "FAIL  $$step"; done; \
+	printf '%-9s %5d s\n' ci $$(($$(date +%s) - started)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
