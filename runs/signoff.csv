@@ -72,17 +72,17 @@ weardec_square,bench_phr_error_cycles,25
 weardec_square,bench_saturation_cycles,1.64059e+06
 weardec_square,bench_virus_end_ns,667462
 weardec_square,bench_virus_start_ns,2534.56
-weardec_square,cell_area_um2,914087
+weardec_square,cell_area_um2,907670
 weardec_square,core_area_um2,3.06697e+06
 weardec_square,die_area_um2,3.16484e+06
-weardec_square,excepted_endpoints,32574
+weardec_square,excepted_endpoints,32582
 weardec_square,exceptions,17
-weardec_square,hold_slack_ns,0.063517
+weardec_square,hold_slack_ns,0.033815
 weardec_square,max_delays_ns,8.68
 weardec_square,multicycles,3
 weardec_square,period_ns,8.68
-weardec_square,power_mw,54.5667
-weardec_square,setup_slack_ns,0.929276
+weardec_square,power_mw,54.2445
+weardec_square,setup_slack_ns,0.886944
 weardec_square,synth_cells,44486
-weardec_square,timed_endpoints,76168
-weardec_square,wire_length_um,3.58142e+06
+weardec_square,timed_endpoints,76164
+weardec_square,wire_length_um,3.38079e+06
