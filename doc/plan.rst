@@ -1134,14 +1134,14 @@ derivative's settings (``flow/outline/square.mk`` and
 ``flow/outline/square.tcl``) and builds it in the folder ``square`` of the
 build folder.
 
-The figures of this section are measured on layout square-2, built by the flow
-at commit dedf8ba, in its final DEF unless another database is named. Its
-sign-off figures are those of run ``weardec_square_3``
-(``runs/release_1_6.rst``), which passed with 30 checks, a setup slack of
-0.929 ns at the slow corner, a hold slack of 0.064 ns at the fast corner and
-54.57 mW. Layout square-1, an earlier build of the same floorplan, lacked
-the clock root of section 13.7, and its sign-off run ``weardec_square_2``
-also passed, with 0.795 ns of setup slack.
+The figures of this section are measured on layout square-3, built by the
+flow at commit 6a4ae17, in its final DEF unless another database or layout
+is named. Its sign-off figures are those of run ``weardec_square_5``
+(``runs/release_1_6_1.rst``), which passed with 30 checks, a setup slack of
+0.887 ns at the slow corner, a hold slack of 0.034 ns at the fast corner and
+54.24 mW. Square-2, the layout of release 1.6, passed in run
+``weardec_square_3``, and square-1, an earlier build of the same floorplan
+without the clock root of section 13.7, in ``weardec_square_2``.
 
 13.1 Outline
 ------------
@@ -1159,7 +1159,7 @@ Utilization   Core (um2)       Die (um)        Die area (um2)
 57.5%         3,075,959        1,779.0 square  3,164,841
 ============  ===============  ==============  ===============
 
-About 500 nets cross row 2 (496 on square-2, section 13.5). At 60% row 2
+About 500 nets cross row 2 (543 on square-3, section 13.5). At 60% row 2
 leaves 143 um free beside the 15 um die margin, about 559 derated tracks on
 Metal2 and Metal4, and every floorplan tried at 60% overflowed the global
 route, most of them at row 2's openings (section 13.10). The layout therefore
@@ -1224,7 +1224,8 @@ The block is divided into three regions by height: N above the back gap (y
 from 1,079.86 um), S from row 4's lower edge to the back gap (y from 340.20 to
 1,079.86 um) and T below row 4. A cell belongs to the region that holds its
 centre. The areas and densities of the regions are given in the following
-table, after detailed placement and on the final layout.
+table for square-2, after detailed placement and on its final layout.
+Square-3 differs from it mainly by the TAP's regions (section 13.9).
 
 ======  ===========  ===========  =======  ===========  =========  =======
 Region  Rows (um2)   Placed       Density  Final cells  Instances  Density
@@ -1236,9 +1237,9 @@ T       342,837      167,714      48.9%    172,930      9,802      50.4%
 All     1,635,841    886,676      54.2%    914,087      52,896     55.9%
 ======  ===========  ===========  =======  ===========  =========  =======
 
-Region T holds 21% of the rows. No unit has a placement region. Global
-placement sets every unit by its connections, and only the TAP's flip-flops
-are moved afterwards (section 13.9). The units' cell areas by region on the
+Region T holds 21% of the rows. The TAP's registers are held in two
+placement regions (section 13.9), and global placement sets every other unit
+by its connections. The units' cell areas by region on the
 final layout are given in the following table. A cell is counted to the unit
 of its instance name, and an unnamed cell of synthesis or repair to the unit
 of most of its neighbours on nets of up to 16 pins.
@@ -1278,18 +1279,35 @@ Every pin keeps its edge and its order along the edge from release 1.5, and
 the supply pins keep their twelfths of the width (section 9). The signal pins
 stand in the segments given in the following table.
 
-=====  ======  ========================  =====================  ====  ==========
-Edge   Layer   Segment (um)              Facing                 Pins  Pitch (um)
-=====  ======  ========================  =====================  ====  ==========
-West   Metal3  y = 599.97 to 815.09      channel S              32    6.30
-East   Metal3  y = 271.11 to 559.97      channel T, east        41    6.72
-                                         passage
-North  Metal2  x = 1,614.72 to 1,759.00  east end of row 1      107   0.96
-South  Metal2  x = 508.48 to 928.48      band west of row 5     39    10.08
-=====  ======  ========================  =====================  ====  ==========
+=====  ================  ========================  =====================  ====  ==========
+Edge   Layer             Segment (um)              Facing                 Pins  Pitch (um)
+=====  ================  ========================  =====================  ====  ==========
+West   Metal3            y = 599.97 to 815.09      channel S              32    6.30
+East   Metal3            y = 271.11 to 559.97      channel T, east        41    6.72
+                                                   passage
+North  Metal2, Metal4    x = 1,614.72 to 1,759.00  east end of row 1      107   0.96, 1.92
+       in turn                                                                  per layer
+South  Metal2            x = 508.48 to 928.48      band west of row 5     39    10.08
+=====  ================  ========================  =====================  ====  ==========
 
 The ``clk`` pin stands on the west edge at y = 704.34 um and ``tck`` on the
-south edge at x = 527.04 um. No pin segment lies in front of a macro.
+south edge at x = 527.04 um. No pin segment lies in front of a macro, so no
+wire of a pin has to pass a halo.
+
+The north pin plan follows from the abstract's opening rule. The abstract
+obstructs each layer over the whole block and opens it around each pin by
+the layer's widest spacing, 0.60 um on Metal2 and Metal4, so the opening
+around a 0.20 um pin is 1.40 um wide. Where the openings of two pins on one
+layer overlap, a wire of one pin can turn inside the other's opening and
+stay obstructed within the spacing of that pin. On square-2, with every
+north pin on Metal2 at 0.96 um, that held on 35 pins and failed the
+abstract's read-back. Pins of one layer therefore stand at least one
+opening and one 0.48 um track apart, 1.88 um, which the track grid rounds
+to 1.92 um. On one layer the 107 pins would need 205.4 um, more than the
+169.3 um that row 1 leaves free at its east end. They therefore take the
+two upright signal layers in turn, Metal2 for the first pin
+(``s_axil_aclk``) and every second one after it, and stand 0.96 um apart
+along the edge, 101.8 um in all.
 
 13.5 Routing through rows 2 to 4
 --------------------------------
@@ -1298,49 +1316,48 @@ North-south wires cross rows 2 to 4 on Metal2 and Metal4 in the openings only,
 and no net crosses a macro of these rows. The gap and the row 4 opening hold
 no rows and therefore no supply stacks. The tracks of each opening and the
 nets that cross them are given in the following table. Capacity is the free
-tracks less the global route's reserve (20% on Metal2, 10% on Metal4), and use
-is the routed nets over the capacity. Tracks and nets are counted by
-``scripts/gap_budget.py`` on square-2 and its global route guides (``make
-OUTLINE=square gap-budget``).
+tracks less the kit's global route reserve (20% on Metal2, 10% on Metal4),
+and use is the routed nets over the capacity. No opening may carry more than
+95% of its capacity, so that a metal-only ECO can still route through it.
+Tracks and nets are counted by ``scripts/gap_budget.py`` on square-3 and its
+global route guides (``make OUTLINE=square gap-budget``).
 
-===  ============  ======  ======  ======  ========  ============  ======  =====
+===  ============  ======  ======  ======  ========  ============  ======  ======
 Row  Opening       Layer   Tracks  Supply  Capacity  Global route  Routed  Use
                                    stacks            nets          nets
-===  ============  ======  ======  ======  ========  ============  ======  =====
-2    west column   Metal2  71      5       52        36            29      56%
-2    west column   Metal4  71      5       59        37            44      75%
-2    gap           Metal2  167     0       133       126           107     80%
-2    gap           Metal4  167     0       150       133           153     102%
-2    east end      Metal2  198     8       152       82            53      35%
-2    east end      Metal4  198     8       171       93            112     65%
-3    west strip    Metal2  277     8       215       24            4       2%
-3    west strip    Metal4  277     8       242       52            70      29%
-3    gap           Metal2  167     0       133       126           102     77%
-3    gap           Metal4  167     0       150       131           156     104%
-3    east passage  Metal2  368     16      281       152           60      21%
-3    east passage  Metal4  368     16      316       164           172     54%
-4    west strip    Metal2  277     8       215       78            50      23%
-4    west strip    Metal4  277     8       242       78            61      25%
-4    opening       Metal2  167     0       133       135           133     100%
-4    opening       Metal4  167     0       150       150           145     97%
-4    east passage  Metal2  368     16      281       130           83      30%
-4    east passage  Metal4  368     16      316       125           113     36%
-===  ============  ======  ======  ======  ========  ============  ======  =====
+===  ============  ======  ======  ======  ========  ============  ======  ======
+2    west column   Metal2  71      5       52        50            46      88.5%
+2    west column   Metal4  71      5       59        56            55      93.2%
+2    gap           Metal2  167     0       133       130           120     90.2%
+2    gap           Metal4  167     0       150       132           142     94.7%
+2    east end      Metal2  198     8       152       93            59      38.8%
+2    east end      Metal4  198     8       171       105           122     71.3%
+3    west strip    Metal2  277     8       215       29            18      8.4%
+3    west strip    Metal4  277     8       242       53            64      26.4%
+3    gap           Metal2  167     0       133       125           117     88.0%
+3    gap           Metal4  167     0       150       130           135     90.0%
+3    east passage  Metal2  368     16      281       128           54      19.2%
+3    east passage  Metal4  368     16      316       159           150     47.5%
+4    west strip    Metal2  277     8       215       34            18      8.4%
+4    west strip    Metal4  277     8       242       39            37      15.3%
+4    opening       Metal2  167     0       133       90            66      49.6%
+4    opening       Metal4  167     0       150       96            119     79.3%
+4    east passage  Metal2  368     16      281       76            44      15.7%
+4    east passage  Metal4  368     16      316       64            55      17.4%
+===  ============  ======  ======  ======  ========  ============  ======  ======
 
-The routed layout has 496 nets across row 2, 561 across row 3 and 580 across
-row 4. The global route kept every opening within its capacity but Metal2 in
-the row 4 opening, where it placed 135 nets on 133 tracks, and it filled
-Metal4 there to its capacity of 150. Detailed routing used part of the reserve
-on Metal4 in the gap of rows 2 and 3 (153 and 156 nets on 150 tracks) and
-filled Metal2 in the row 4 opening (133 on 133). Detailed routing and the
-ECO's routing ended with no violation. Both layers of each of these openings
-together stay under capacity (260, 258 and 278 nets on 283 tracks). In row 2's
-gap, 167 of the 260 nets belong to the memory BIST alone, whose collars of SV0
-to SV3 stand in channel S while their macros' pins face channel N, and 33 to
-the payload Viterbi. In the row 4 opening, 168 of the 278 nets belong to the
-TAP alone, whose flip-flops stand beside the test pins while the BIST
-controller and collars that it reads stand in channel S, and 40 to the memory
-BIST alone.
+The routed layout has 543 nets across row 2, 538 across row 3 and 336 across
+row 4. In the gap the global route keeps its own larger reserve (section
+13.9), and detailed routing still moves some of the gap's nets from Metal2 to
+Metal4, as it did on square-2, where the gap's Metal4 ended at 102% and 104%.
+The fullest opening is now Metal4 in row 2's gap, at 94.7%. The global route
+ends with 15 gcell edges over their capacity, the tightest at 110% in row
+3's gap, where the larger reserve applies, and detailed routing ends with no
+violation. In row 2's gap, 173 of the 262 nets belong to the memory BIST
+alone, whose collars of SV0 to SV3 stand in channel S while their macros'
+pins face channel N. With the TAP's data registers in channel S, the row 4
+opening carries 185 nets, against 278 on square-2, and 15 of them belong to
+the TAP alone, against 168.
 
 13.6 Power grid
 ---------------
@@ -1385,34 +1402,54 @@ outline therefore names a clock root (``clock_root`` in
 ``flow/outline/square.tcl``) at the middle of the gap in x and of channel S in
 y, (859.28, 707.53) um. After global placement ``flow/post_place.tcl`` moves
 ``u_clk_mux`` and ``u_aclk_mux`` there, and detailed placement sets them side
-by side, ``u_clk_mux`` at (842.9, 703.1) um and ``u_aclk_mux`` at (874.1,
-706.9) um (lower left corners). The root lies in channel S under the gap,
-about 182 um south of the die centre and at the height of the ``clk`` pin.
+by side, ``u_clk_mux`` at (868.3, 706.9) um and ``u_aclk_mux`` at (861.1,
+714.4) um on square-3 (lower left corners). The root lies in channel S under
+the gap, about 182 um south of the die centre and at the height of the
+``clk`` pin.
 
-The clock report of square-2 (``make OUTLINE=square check-clocks``, with its
-SPEF) gives the insertion delays and skews in the following table. Every tree
-is under the 0.6 ns limit. The ``clk`` tree's skew is 0.218 ns among the
-registers, and 0.387 ns with the SRAM clock pins, which the tree reaches
-first.
+On the square the mean insertion of ``s_axil_aclk`` at its registers must lie
+within 0.10 ns of that of ``clk`` at both corners, and in test mode the mean
+``tck`` insertions of the ``clk`` registers, the ``s_axil_aclk`` registers
+and the TAP's registers within 0.10 ns of each other. ``make OUTLINE=square
+check-clocks`` holds both bounds on the final layout with its SPEF. The
+balance after the tree works on the estimate at the slow corner's sign-off
+capacitance and stops at a gap of zero, and the ECO balances the test groups
+again on the extraction (section 13.9). On square-3 the first step added four
+buffers ahead of ``u_aclk_mux`` and ended at -0.055 ns on the estimate, and
+the ECO added two buffers ahead of each multiplexer's test input.
+
+The clock report of square-3 gives the insertion delays and skews in the
+following table. Every tree is under the 0.6 ns limit. The ``clk`` tree's
+skew is 0.156 ns among the registers at the slow corner, and 0.331 ns with
+the SRAM clock pins, which the tree reaches first. Sign-off run
+``weardec_square_5`` reads a clock skew of 0.233 ns and a clock power of
+7.34 mW on the workload, against the goal of 8.8 mW.
 
 ======  ==========  ===============  =====  ===============  =========
 Corner  Mode        Clock            Sinks  Insertion (ns)   Skew (ns)
 ======  ==========  ===============  =====  ===============  =========
-slow    func        ``clk``          7,709  1.478 to 1.864   0.387
-slow    func        ``s_axil_aclk``  67     1.606 to 1.610   0.004
-slow    func        ``tck``          150    2.147 to 2.194   0.048
-slow    scan_shift  ``tck``          7,926  1.855 to 2.242   0.387
-fast    func        ``clk``          7,709  0.658 to 0.826   0.168
-fast    scan_shift  ``tck``          7,926  0.833 to 1.001   0.168
+slow    func        ``clk``          7,710  1.393 to 1.724   0.331
+slow    func        ``s_axil_aclk``  67     1.625 to 1.628   0.003
+slow    func        ``tck``          152    1.994 to 2.099   0.105
+slow    scan_shift  ``tck``          7,929  1.829 to 2.159   0.331
+fast    func        ``clk``          7,710  0.611 to 0.753   0.142
+fast    scan_shift  ``tck``          7,929  0.805 to 0.962   0.158
 ======  ==========  ===============  =====  ===============  =========
 
-The mean insertion of ``s_axil_aclk`` at its registers stands 0.149 ns before
-that of ``clk`` at the slow corner and 0.036 ns before it at the fast corner.
-The slow corner therefore stands only about 1 ps inside the 0.15 ns of
-section 10, although the balancing step after the tree ended at 0.073 ns on
-the flow's estimate before extraction. Sign-off run ``weardec_square_3`` reads
-a clock skew of 0.222 ns and a clock power of 7.59 mW on the workload, against
-the goal of 8.8 mW.
+The balance figures of square-3 and square-2 are given in the following
+table, as the mean insertion at the registers in ns.
+
+==========================================  ==============  ==============
+Figure                                      square-3        square-2
+==========================================  ==============  ==============
+``s_axil_aclk`` less ``clk``, slow          -0.027          -0.149
+``s_axil_aclk`` less ``clk``, fast          +0.050          -0.036
+Test groups, slow (clk, aclk, TAP)          2.089, 2.085,   2.135, 2.044,
+                                            2.071           2.187
+Test groups, fast (clk, aclk, TAP)          0.914, 0.961,   0.942, 0.914,
+                                            0.891           0.935
+Test group spread, slow and fast            0.018, 0.070    0.143, 0.029
+==========================================  ==============  ==============
 
 13.8 Spare cells
 ----------------
@@ -1422,42 +1459,60 @@ flip-flop must lie within 500 um of an unused spare flip-flop on its own clock
 tree, so that an ECO on a register of any tree finds a spare of that tree
 nearby. The planner (``SPARE_TREE_REACH``) places the spare flip-flops of
 ``s_axil_aclk`` and ``tck`` within 440 um of every flip-flop of their tree,
-which leaves 60 um for the spread of the cluster and legalization.
+which leaves 60 um for the spread of the cluster and legalization. The
+planner keeps its clusters out of the placement regions of section 13.9,
+because detailed placement keeps other cells out of a region. On trial R a
+cluster planned inside the TAP's data region was pushed 46 um aside, and six
+collar flip-flops ended up to 258.7 um from a full cluster.
 
-``scripts/spare_check.py`` with ``--own-tree-reach 500`` passes on square-2.
-It counts 670 spare cells with their ties in 39 clusters, 34 of them of one
-kit, which is 1.27% of the placed instances. Every flip-flop lies within 240.4
-um of a full cluster (the worst is ``u_viterbi.current_sequence[2]``). The
-distances to the spare flip-flops of each tree are given in the following
-table.
+``scripts/spare_check.py`` with ``--own-tree-reach 500`` passes on square-3.
+It counts 658 spare cells with their ties in 38 clusters, which is 1.24% of
+the placed instances. Every flip-flop lies within 241.6 um of a full cluster
+(the worst is ``u_output.u_stream.unread[0]``). The distances to the spare
+flip-flops of each tree are given in the following table.
 
 ===============  ===========  ==========  ===========  ==========  ======================================
 Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-flop
 ===============  ===========  ==========  ===========  ==========  ======================================
-``clk``          50           7,627       122.3        227.8       ``u_viterbi.current_sequence[2]``
-``s_axil_aclk``  8            59          57.7         137.4       ``u_regs.u_axil.s_axil_rdata[31]``
-``tck``          2            148         112.7        317.8       ``u_tap.tdo``
+``clk``          49           7,627       118.7        224.5       ``u_input.phr_soft1[1]``
+``s_axil_aclk``  8            59          84.2         191.8       ``u_regs.u_axil.s_axil_rdata[31]``
+``tck``          4            148         122.7        393.4       ``u_tap.tdo``
 ===============  ===========  ==========  ===========  ==========  ======================================
 
-The TAP's cluster stands at (745, 118) um in the band beside the TAP, and the
-register file's at (1,657, 1,657) um under the north pins.
+Two of the four spare flip-flops of ``tck`` stand in the TAP's cluster in
+channel S beside its data registers, at (858, 579) um, and two in the
+memory BIST's cluster below row 4, at (716, 299) um, the nearer to the
+TAP's controller.
 
 13.9 Layout measures of the derivative
 --------------------------------------
 
-The derivative needs six measures that the 3:2 block does not use. Each is set
-by the outline's settings, and the 3:2 block's layout is unchanged by them.
+The derivative needs nine measures that the 3:2 block does not use. Each is
+set by the outline's settings, and the 3:2 block's layout is unchanged by
+them.
 
-TAP beside its test pins
-   The TAP's 148 flip-flops are moved after global placement into a box of the
-   band west of row 5 (x = 508.5 to 928.5 um, y = 21.3 to 161.3 um), keeping
-   the arrangement that global placement gave them. Left free, the placer drew
-   them up to the row 4 opening, about 600 um from their pins, towards the SV
-   collars' results. Held in a placement region from the start (trials I and
-   J), the TAP pulled the ACS array down through row 2 with it, up to 829 nets
-   had to cross row 2 on 745 tracks, and the global route failed. On square-2
-   the TAP controller stands at about (695, 85) um, 253 um (Manhattan) from
-   the ``tck`` pin, against about 1,550 um on final-17.
+TAP regions
+   The TAP is split by its nets into two placement regions, which global
+   placement honours from its start (``regions`` in
+   ``flow/outline/square.tcl``, applied by ``flow/regions.tcl``). The
+   controller's state register, the instruction register and its shift
+   stage and ``tdo`` (13 flip-flops) talk to the test pins and to little
+   else, so they stand in a box of the band west of row 5 (x = 508 to 628
+   um, y = 21 to 81 um) beside ``tck``. The data register, the BIST_CTRL and
+   BIST_SELECT update registers and the synchronizers of the BIST status
+   (135 flip-flops) capture BIST_RESULT and BIST_STATUS and drive the BIST
+   controller, so they stand in channel S among the collars (x = 720 to 900
+   um, y = 610 to 700 um). The placed-layout check and ``make OUTLINE=square
+   check-regions`` hold every controller register within 200 um (Manhattan)
+   of the centre of the five test pins and every data register within 250
+   um of the centre of the ten collars' result registers. On square-3 the
+   worst stand 150.8 um and 185.6 um away. Square-2 moved all 148 flip-flops
+   beside the test pins after global placement, and 244 nets of the TAP alone
+   then crossed row 4 (168 of them in its opening). On square-3 15 do, all
+   in the opening, and 18 more that the TAP shares with the memory BIST. A region that held the whole TAP beside its pins from
+   the start (trials I and J) had pulled the ACS array down through row 2,
+   and a third region that held the BIST controller's state registers beside
+   the data registers (trial Q) filled the gap's Metal4.
 
 Openings without rows
    The gap and the row 4 opening lose their rows at the floorplan (93 and 62
@@ -1471,7 +1526,7 @@ West column of row 2
    SV2 stands 19.2 um east of the core edge. Flush with the core, the die
    margin alone took the nets that cross row 2 west of SV2 and overflowed by
    one track on 17 edges. At 9.6 um the column overflowed again once the
-   own-tree spares were added. On square-2, 73 nets cross the west column.
+   own-tree spares were added. On square-3, 101 nets cross the west column.
 
 Slow corner capacitance in repair
    Repair after the tree and on global routes times the slow corner with 1.12
@@ -1481,26 +1536,62 @@ Slow corner capacitance in repair
    millimetre of wire. On trial L, with nominal capacitance, the flow read
    0.950 ns on the worst path, ``u_viterbi.u_decode.read_bank[0]`` to
    ``state[0]`` through cells in channel S, where sign-off run
-   ``weardec_square_1`` read 0.392 ns. On square-2 the flow's worst setup
-   slack was 0.91 ns after the tree and 0.81 ns after the global route, at the
-   scaled capacitance, and sign-off read 0.929 ns.
+   ``weardec_square_1`` read 0.392 ns. On square-3 the flow's worst setup
+   slack was 0.92 ns after the tree and 0.83 ns after the global route, at the
+   scaled capacitance, and sign-off read 0.887 ns.
 
 Hold repair without padding
    The ECO's hold repair on the extracted layout stops at its margin of 0.09
    ns and leaves the endpoints that meet it as they are. The margin covers the
    0.04 ns or so by which sign-off's fast corner reads hold shorter than the
    flow's extraction. On trial L, which padded endpoints at a 0.05 ns margin,
-   the repair inserted 272 hold buffers for 22 endpoints. On square-2 it found
-   185 endpoints under 0.09 ns, inserted 87 hold buffers and resized 58 cells,
-   and ended at 0.090 ns.
+   the repair inserted 272 hold buffers for 22 endpoints. On square-3 it found
+   167 endpoints under 0.09 ns, inserted 72 hold buffers and resized 64 cells,
+   and ended at 0.08 ns. Sign-off read 0.034 ns at the fast corner, so on
+   square-3 the two extractions lay about 0.05 ns apart.
 
 Earlier reset taps
    After the tree, each register that starts a path through its clear arc with
    negative setup slack takes its reset from the earliest net of its own reset
-   tree within 100 um (``RESET_EARLY_SLACK`` = 0). On square-2 two registers
-   moved, ``u_tap.bist_select[1]`` (reset arrival from 0.91 to 0.32 ns) and
-   ``u_viterbi.u_merge.read_bank[0]`` (from 5.57 to 5.03 ns), after which no
-   such path had negative slack.
+   tree within 100 um (``RESET_EARLY_SLACK`` = 0). On square-3 seven
+   registers moved, among them ``u_tap.state[0]`` and ``state[2]`` (reset
+   arrival from 1.96 to 1.68 ns) and ``u_viterbi.u_merge.read_bank[1]``
+   (from 6.22 to 4.80 ns). Three registers still started clear-arc paths
+   under 0 ns on the estimate after the last move, which repair after the
+   tree then took up, and sign-off's recovery and removal checks passed.
+
+Gap reserve
+   The global route keeps 25% of Metal2 and 30% of Metal4 free in the gap
+   through rows 2 and 3 (``route_reserve``), where the kit's layers keep 20%
+   and 10%. On square-2 detailed routing had moved about 20 of the gap's
+   nets from Metal2 to Metal4 and filled Metal4 to 104% of its derated
+   tracks. On square-3 no opening of rows 2 to 4 carries more than 94.7%
+   (section 13.5), which leaves room for a metal-only ECO. The global route
+   itself ends with 15 gcell edges over the reduced capacity in the gap.
+
+Clock balance on the slow corner
+   The step that delays ``s_axil_aclk`` to ``clk`` after the tree runs with
+   the slow corner's capacitance scaled by 1.12, as sign-off extracts it,
+   and stops once ``clk`` no longer ends after ``s_axil_aclk`` on the
+   estimate (``CLOCK_BALANCE_GAP`` = 0), where the 3:2 block stops under 0.1
+   ns. Square-2 stopped at 0.073 ns on the nominal estimate and read 0.149
+   ns on the final layout.
+
+Clock balance on the extraction
+   The ECO times the extracted layout and balances the clocks again to 0.05
+   ns (``ECO_CLOCK_BALANCE_GAP``, ``flow/eco_clock_balance.tcl``). It counts
+   the buffers that ``s_axil_aclk`` needs ahead of its multiplexer's
+   functional input from the extracted gap, at 0.10 ns a buffer, because
+   timing read back right after an insertion lagged behind it (trial T
+   added three and ended 0.216 ns late). It then adds buffers ahead of the
+   test input of a multiplexer whose test group ends more than 0.05 ns
+   before the TAP's, one at a time. With the TAP in two places its ``tck``
+   tree runs about 600 um from the test pins into channel S, and on trial P
+   its routed insertion ended 0.20 ns after the multiplexers' groups against
+   0.07 ns on the estimate. On trial S the tree's own balance left
+   ``s_axil_aclk`` 0.097 ns before ``clk``. The ECO of square-3 added one
+   buffer ahead of ``u_aclk_mux``'s functional input and two ahead of each
+   test input.
 
 13.10 Floorplan trials
 ----------------------
@@ -1535,4 +1626,19 @@ L      57.5%    K with the opening through row 4's back     0
 M      57.5%    L with the hold, reset and capacitance      0
                 measures of section 13.9
 N      57.5%    M with the clock root of section 13.7       0           the settings of square-2
+O      57.5%    N with the north pins on Metal2 and Metal4  0           TAP data registers at x = 600 to 780 um
+                in turn, the TAP in two regions, the gap
+                reserve and the balance on the slow corner
+P      57.5%    O with the TAP data registers at x = 720    13          row 3's gap, against its larger reserve;
+                to 900 um                                               test clock groups 0.20 ns apart
+Q      57.5%    P with a region for the BIST controller's   2           gap's Metal4 at 103.3% and 100.0% of its
+                state registers beside the data registers               derated tracks once routed
+R      57.5%    P with the test clock balance on the        13          signed off (``weardec_square_4``), but a
+                extraction                                              spare cluster was pushed out of a region
+S      57.5%    R with the spare clusters planned outside   15          ``s_axil_aclk`` 0.097 ns before ``clk``
+                the regions
+T      57.5%    S with ``s_axil_aclk`` balanced on the      15          ``s_axil_aclk`` 0.216 ns after ``clk``
+                extraction one buffer at a time
+U      57.5%    S with the buffers of ``s_axil_aclk``       15          the settings of square-3; row 3's gap,
+                counted once from the extracted gap                     against its larger reserve
 =====  =======  ==========================================  ==========  ============================================
