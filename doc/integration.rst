@@ -581,18 +581,18 @@ for a chip that places the decoder in a square slot. Its function, ``ID``
 test rules and limits are those of the 3:2 block, and sections 2 to 7
 apply to it but for the outline, the pin spans, the supply pin positions,
 the clock insertion and the figures given here. The release layout is
-square-2, built at commit dedf8ba. The whole sign-off run
-``weardec_square_3`` (``signoff run signoff/weardec_square.toml
---record``) gave SIGNOFF PASS with 30 checks in all four modes, with 0.929
-ns of setup slack at the slow corner and 0.064 ns of hold slack at the fast
-corner. The digests of square-2's layout files, as that run lists them for
+square-3 (release 1.6.1), built at commit 6a4ae17. The whole sign-off run
+``weardec_square_5`` (``signoff run signoff/weardec_square.toml
+--record``) gave SIGNOFF PASS with 30 checks in all four modes, with 0.887
+ns of setup slack at the slow corner and 0.034 ns of hold slack at the fast
+corner. The digests of square-3's layout files, as that run lists them for
 its inputs, are given in the following table.
 
 =================  ================================================================
 File               SHA-256
 =================  ================================================================
-``final.def``      a5ab5c8b1260e802c52739f7a66d1172ff71f69116565b0a9ea5c250453d9980
-``6_final.gds``    73fdaf472ca5d9db42ddd6fb7fa628060c28f16c69dfecfb365900212bf275eb
+``final.def``      c118e26192388e37e10efc91d345204d7cabc06dcaf2817545b90445af271a64
+``6_final.gds``    8b7558704233210b3fea60f78197b33f2cebbe269f3d79c2a4ba87cfb0e795ce
 =================  ================================================================
 
 8.1 Outline and pins
@@ -600,31 +600,29 @@ File               SHA-256
 
 The outline is 1,779.0 x 1,779.0 um with its origin at (0, 0), and the
 cells lie inside the core from (15.36, 11.34) to (1,764.00, 1,769.00) um.
-The 219 signal pins keep their edges, layers, shapes and order from
-release 1.5, and each edge's pins are spread evenly over one segment, as
-given in the following table from the PINS section of square-2's DEF.
+The 219 signal pins keep their edges, shapes and order from release 1.5,
+and each edge's pins are spread evenly over one segment, as given in the
+following table from the PINS section of square-3's DEF.
 
-=====  =====  ===  ===  =======  =======================  ==========
-Edge   Pins   In   Out  Layer    Segment (um)             Pitch (um)
-=====  =====  ===  ===  =======  =======================  ==========
-West   32     16   16   Metal3   y 609.84 to 805.14       6.30
-East   41     1    40   Metal3   y 280.98 to 549.78       6.72
-North  107    65   42   Metal2   x 1,635.84 to 1,737.60   0.96
-South  39     22   17   Metal2   x 527.04 to 910.08       10.08
-=====  =====  ===  ===  =======  =======================  ==========
+=====  =====  ===  ===  ==============  =======================  ==========
+Edge   Pins   In   Out  Layer           Segment (um)             Pitch (um)
+=====  =====  ===  ===  ==============  =======================  ==========
+West   32     16   16   Metal3          y 609.84 to 805.14       6.30
+East   41     1    40   Metal3          y 280.98 to 549.78       6.72
+North  107    65   42   Metal2, Metal4  x 1,635.84 to 1,737.60   0.96
+South  39     22   17   Metal2          x 527.04 to 910.08       10.08
+=====  =====  ===  ===  ==============  =======================  ==========
 
 The west edge holds ``clk`` at y 704.34 um and ``rst_n`` at y 710.64 um.
 The north edge starts with ``s_axil_aclk`` at x 1,635.84 um and the south
 edge with ``tck`` at x 527.04 um. The north pins stand in the free east
-segment of the top macro row, so the chip must bring the AXI4-Lite wires
-in on Metal2 at a pitch of 0.96 um, every second Metal2 track. On 35 of
-these pins the abstract holds the pin's own wire as an obstruction 0.16 um
-beside the pin, closer than the 0.21 um of Metal2 spacing, because the
-wire runs inside the neighbouring pin's opening
-(``runs/pin_access_square.rst`` section 2). The chip's wire must end on such a pin straight from the
-north. The router of the pin access trial connected all 219 signal pins
-and all 12 supply pins without a violation, and the kit's DRC deck found
-no marker on the merged top (``runs/pin_access_square.rst``).
+segment of the top macro row and take Metal2 and Metal4 in turn, starting
+with ``s_axil_aclk`` on Metal2, so the chip must bring the AXI4-Lite wires
+in on both upright layers, each at 1.92 um. The abstract's opening around
+each pin, 1.40 um wide, then holds no wire of another pin.
+The router of the pin access trial connected all 219 signal pins and all 12
+supply pins without a violation, and the kit's DRC deck found no marker on
+the merged top (``runs/pin_access_square.rst``).
 
 8.2 Supply
 ----------
@@ -641,23 +639,23 @@ VDD   148.32, 741.12, 1334.40         0.00 to 17.34       1749.26 to 1779.00
 VSS   444.96, 1037.76, 1631.04        0.00 to 29.34       1737.26 to 1779.00
 ====  ==============================  ==================  ==================
 
-The workload draws 54.57 mW at the typical corner (7.59 mW in the clock
-network), or 45.5 mA per rail. The block's own static drop with ideal
+The workload draws 54.24 mW at the typical corner (7.34 mW in the clock
+network), or 45.2 mA per rail. The block's own static drop with ideal
 sources at its pins, and the share of the 24 mV limit that remains for the
-chip's ring and pads, are given in the following table (``weardec_square_3``,
+chip's ring and pads, are given in the following table (``weardec_square_5``,
 ``runs/ir_report_square.rst``).
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.86 mV          6.07 mV (0.506%)   17.93 mV (1.494%)
-VSS   4.42 mV          5.53 mV (0.460%)   18.47 mV (1.540%)
+VDD   4.57 mV          5.71 mV (0.476%)   18.29 mV (1.524%)
+VSS   4.33 mV          5.41 mV (0.451%)   18.59 mV (1.549%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 17.93 mV on VDD and 18.47 mV on VSS with the block drawing 56.8
+stay under 18.29 mV on VDD and 18.59 mV on VSS with the block drawing 56.5
 mA per rail. The busiest via stack from the Metal1 rails to Metal5 carries
-69.8% of the Via1 to Via4 limit at that current, read per square micron of
+74.0% of the Via1 to Via4 limit at that current, read per square micron of
 cut.
 
 8.3 Clocks
@@ -667,22 +665,22 @@ The insertion delay from each clock pin to the registers, from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the square's
 Liberty views at a rising input edge of zero transition, is given in the
 following table. The chip balances its tree to these arcs and not to those
-of section 3. Note that ``s_axil_aclk`` arrives about 0.25 ns before the
-latest ``clk`` register at the slow corner, where it arrives after it on
-the 3:2 block, and the 0.15 ns skew rule of section 3 applies unchanged.
+of section 3. ``s_axil_aclk`` ends within 0.05 ns of the latest ``clk``
+register at every corner, and the 0.15 ns skew rule of section 3 applies
+unchanged.
 
 ===============  ======  ==========  ==========
 Clock            Corner  Min (ns)    Max (ns)
 ===============  ======  ==========  ==========
-``clk``          slow    1.525       1.936
-``clk``          typ     0.978       1.230
-``clk``          fast    0.664       0.825
-``s_axil_aclk``  slow    1.685       1.689
-``s_axil_aclk``  typ     1.090       1.094
-``s_axil_aclk``  fast    0.755       0.759
-``tck``          slow    2.201       2.232
-``tck``          typ     1.371       1.393
-``tck``          fast    0.892       0.909
+``clk``          slow    1.401       1.748
+``clk``          typ     0.885       1.105
+``clk``          fast    0.589       0.754
+``s_axil_aclk``  slow    1.731       1.737
+``s_axil_aclk``  typ     1.134       1.139
+``s_axil_aclk``  fast    0.795       0.799
+``tck``          slow    1.820       1.878
+``tck``          typ     1.155       1.187
+``tck``          fast    0.782       0.799
 ===============  ======  ==========  ==========
 
 8.4 Views
@@ -702,29 +700,27 @@ must on a copy of the report with another DEF digest. A chip can tell the
 two abstracts apart by their ``SIZE``, 1,779 x 1,779 um against 2,286 x
 1,524 um, and must not read both.
 
-On square-2, ``make OUTLINE=square views`` was run against the report of
-``weardec_square_3`` (4 minutes 41 seconds on 8 threads). It built every
-view, and the read-back passed 44 checks and failed one. The slack of all
-four modes at all three corners lay within 2 ps of the sign-off run's, the
-constraints read back equal to the project's, and the SDC views hold 12,375
-to 20,294 bytes. The failed check is ``lef_pin_access``, on the 35 north
-pins of section 8.1, so the target stopped there. Its three bad inputs were
-then run with the target's own commands, and the read-back failed as it
-must on each. ``make OUTLINE=square view-model-check`` passed at all three
-corners and failed as it must on its bad input. The worst difference of the
-model from flat timing is given in the following table, in ns, against the
-bound of 0.17 ns.
+On square-3, ``make OUTLINE=square views`` was run against the report of
+``weardec_square_5``. It built every view, and the read-back passed all 45
+checks, ``lef_pin_access`` on all 231 pin shapes among them. The slack of
+all four modes at all three corners lay within 1 ps of the sign-off run's,
+the constraints read back equal to the project's, and the SDC views hold
+12,407 to 20,294 bytes. The read-back failed as it must on each of its
+three bad inputs. ``make OUTLINE=square view-model-check`` passed at all
+three corners and failed as it must on its bad input. The worst difference
+of the model from flat timing is given in the following table, in ns,
+against the bound of 0.17 ns.
 
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.034  +0.004  +0.043  +0.011  ``s_axil_awaddr[5]`` hold
-typ     +0.021  +0.003  +0.026  +0.006  ``s_axil_awaddr[5]`` hold
-fast    +0.015  +0.003  +0.018  +0.005  ``s_axil_awaddr[5]`` hold
+slow    +0.039  +0.012  +0.044  -0.007  ``s_axil_awaddr[4]`` hold
+typ     +0.024  +0.004  +0.028  -0.005  ``s_axil_awaddr[4]`` hold
+fast    +0.017  -0.004  +0.019  -0.004  ``s_axil_awaddr[5]`` hold
 ======  ======  ======  ======  ======  ==========================================
 
 The exceptions that the models leave out are those of section 2, with the
-square's own figures in the comparison's log. The memory BIST on square-2's
+square's own figures in the comparison's log. The memory BIST on square-3's
 final netlist passed all 6 of 6 runs with every result equal to its
 prediction (``runs/mbist_square.rst``).
 
@@ -776,5 +772,4 @@ The following points were not checked, each for the reason given:
   That balance was not analysed further.
 - Power and drop were computed at the typical corner only.
 - On the square derivative, the north pins of section 8.1 were tried in the
-  pin access top with this project's router only, and the abstract was not
-  rewritten to keep each pin's own wire out of its neighbours' openings.
+  pin access top with this project's router only.

@@ -3,16 +3,16 @@ IR drop of the square derivative on the workload
 =====================================================
 
 The power and static drop of ``weardec_square`` come from the sign-off
-command's ``power`` and ``ir`` checks on layout square-2, the second layout
+command's ``power`` and ``ir`` checks on layout square-3, the third layout
 of the release 1.5 RTL on the square outline (1,779 x 1,779 um, flow at
-commit dedf8ba). The grid keeps the scheme of the 3:2 block: 3.2 um
+commit 6a4ae17). The grid keeps the scheme of the 3:2 block: 3.2 um
 TopMetal1 straps, TopMetal2 cross-straps and edge pairs, Metal5 over each
 SRAM's supply pins, and rail stacks with eight cuts on every via layer from
-Metal1 to Metal5. The run was the whole sign-off run ``weardec_square_3``
+Metal1 to Metal5. The run was the whole sign-off run ``weardec_square_5``
 (``signoff run signoff/weardec_square.toml --record``), which gave SIGNOFF
 PASS with 30 checks, among them power (5 of 5 items) and ir (2 of 2). The
 tables and maps were written from that run folder by ``make OUTLINE=square
-ir-report SIGNOFF_DIR=DIR LAYOUT=square-2 COMMIT=dedf8ba`` into
+ir-report SIGNOFF_DIR=DIR LAYOUT=square-3`` into
 ``runs/ir_report_square_tables.rst``, ``runs/ir_square_vdd.png`` and
 ``runs/ir_square_vss.png``, so the files of the 3:2 block's record
 (``runs/ir_report.rst``) are left as they are. The run that made them is
@@ -28,29 +28,28 @@ those of ``runs/ir_report.rst``, and only the results are repeated here.
 1. Results
 ==========
 
-The figures of square-2 are given in the following table beside those of
-final-17, the 3:2 block's layout of release 1.5 (run ``weardec_10``).
+The figures of square-3 are given in the following table beside those of
+square-2 (run ``weardec_square_3``) and final-17, the 3:2 block's layout of
+release 1.5 (run ``weardec_10``).
 
-========================================  ===================  ===================
-Figure                                    square-2             final-17
-========================================  ===================  ===================
-Power in the window                       54.57 mW             53.64 mW
-Clock tree                                7.59 mW              7.50 mW
-ACS array, registers and logic            14.64 mW (26.8%)     14.41 mW (26.9%)
-Worst drop VDD / VSS                      4.86 / 4.42 mV       4.58 / 4.14 mV
-At 1.25 times the power, VDD / VSS        0.506% / 0.460%      0.477% / 0.431%
-Worst Via1 to Via4 stack, VDD / VSS       69.8% / 68.7%        53.4% / 56.9%
-``scripts/ir_report.py``                  pass                 pass
-========================================  ===================  ===================
+=====================================  =================  =================  =================
+Figure                                 square-3           square-2           final-17
+=====================================  =================  =================  =================
+Power in the window                    54.24 mW           54.57 mW           53.64 mW
+Clock tree                             7.34 mW            7.59 mW            7.50 mW
+ACS array, registers and logic         14.68 mW (27.1%)   14.64 mW (26.8%)   14.41 mW (26.9%)
+Worst drop VDD / VSS                   4.57 / 4.33 mV     4.86 / 4.42 mV     4.58 / 4.14 mV
+At 1.25 times the power, VDD / VSS     0.476% / 0.451%    0.506% / 0.460%    0.477% / 0.431%
+Worst Via1 to Via4 stack, VDD / VSS    73.1% / 74.0%      69.8% / 68.7%      53.4% / 56.9%
+``scripts/ir_report.py``               pass               pass               pass
+=====================================  =================  =================  =================
 
-The drop at 1.25 times the power is 6.07 mV on VDD and 5.53 mV on VSS,
+The drop at 1.25 times the power is 5.71 mV on VDD and 5.41 mV on VSS,
 under the 24 mV limit and under the 1.6% that sign-off applies at the
-simulated power. It rose by about 6% against final-17, far less than the
-rise by half that the plan had allowed for (``doc/plan.rst`` section 13.3).
-The busiest rail stack carries 69.8% of the Via1 to Via4 limit at 1.25
-times the current, at the low end of the 70% to 99% that the plan
-projected from final-17, so the fallback of wider TopMetal1 straps over
-channel N was not needed.
+simulated power, and about the same as final-17's. The busiest rail stack
+carries 74.0% of the Via1 to Via4 limit at 1.25 times the current, inside
+the 70% to 99% that the plan projected from final-17, so the fallback of
+wider TopMetal1 straps over channel N was not needed.
 
 2. Static drop
 ==============
@@ -59,7 +58,7 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes. On the square the pins keep their fractions of the
 edge, VDD at 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and
 11/12, as given in the following table from the PINS section of
-square-2's DEF. Every pin is 30 um wide.
+square-3's DEF. Every pin is 30 um wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -87,11 +86,10 @@ registers in the white frame.
    :alt: static drop on VSS over the square die
 
 The drop is highest in channel N along the north side of row 2, where the
-ACS array stands. The worst VDD pin, a buffer at (888.5, 1209.8) um, lies
-at the north end of the gap between SV2 and SV3. The worst VSS pin, a clock
-buffer at (21.6, 1160.8) um, lies in the 35 um strip between the west edge
-and SV2. The cause of the band along row 2 was not analysed beyond the
-maps.
+ACS array stands. The worst VDD pin, a clock buffer at (117.4, 1058.9) um,
+lies in the west strip beside SB0, under SV2's west end, and the worst VSS pin, a buffer
+at (582.2, 1251.0) um, in channel N above SV2. The cause of the band along
+row 2 was not analysed beyond the maps.
 
 3. Current density
 ==================
