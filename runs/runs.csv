@@ -113,3 +113,10 @@ square-1,ae73600,ECO,func+test,slow+fast,0.77,0.00,0.09,0,0,,53039,release_1_6.r
 signoff-sq1,ae73600,sign-off,all,slow+typ+fast,0.80,0.00,0.05,0,0,914993,53039,release_1_6.rst
 square-2,ae73600,ECO,func+test,slow+fast,0.93,0.00,0.08,0,0,914087,52896,release_1_6.rst
 signoff-sq2,ae73600,sign-off,all,slow+typ+fast,0.93,0.00,0.06,0,0,914087,52896,release_1_6.rst
+trial-sqO,ae73600,global route,func+test,slow,0.85,,0.00,0,,,,release_1_6_1.rst
+trial-sqP,ae73600,global route,func+test,slow,0.85,,0.00,13,,,,release_1_6_1.rst
+trial-sqQ,ae73600,global route,func+test,slow,0.81,,0.00,2,,,,release_1_6_1.rst
+signoff-sqR,ae73600,sign-off,all,slow+typ+fast,1.02,0.00,0.06,13,0,908840,52759,release_1_6_1.rst
+trial-sqS,ae73600,global route,func+test,slow,0.83,,0.01,15,,,,release_1_6_1.rst
+square-3,ae73600,ECO,func+test,slow+fast,0.89,0.00,0.08,15,0,,52725,release_1_6_1.rst
+signoff-sq3,ae73600,sign-off,all,slow+typ+fast,0.89,0.00,0.03,15,0,907670,52725,release_1_6_1.rst
