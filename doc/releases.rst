@@ -4,14 +4,16 @@ Wear-DEC releases
 
 Every release of ``weardec`` is one routed layout with its sign-off record
 and the commit that rebuilds it. Release 1.6 adds a second layout of
-release 1.5's RTL, the square derivative ``weardec_square``, and keeps
-release 1.5's layout final-17 for the 3:2 block. Releases 1.0 to 1.6 are
-given in the following table, with the layout, the RTL and flow it was
-built from, the release commit and the sign-off runs of each.
+release 1.5's RTL, the square derivative ``weardec_square``, release 1.6.1
+lays it out again, and both keep release 1.5's layout final-17 for the 3:2
+block. Releases 1.0 to 1.6.1 are given in the following table, with the
+layout, the RTL and flow it was built from, the release commit and the
+sign-off runs of each.
 
 =======  ========  ======================  =======  ====================  ===========================
 Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Release run
 =======  ========  ======================  =======  ====================  ===========================
+1.6.1    square-3  ae73600, 6a4ae17        7611a78  ``weardec_square_5``  ``weardec_square_release5``
 1.6      square-2  ae73600, dedf8ba        0e10175  ``weardec_square_3``  ``weardec_square_release3``
 1.5      final-17  ae73600, 94b7959        46411b3  ``weardec_10``        ``weardec_release17``
 1.4      eco2      metal ECO on final-15   7f36297  ``weardec_eco2_1``    ``weardec_eco2_release``
@@ -29,6 +31,7 @@ are ECOs, and their ``make signoff`` builds the base layout first.
 =======  =======  ====================================================  ============================
 Release  Commit   Command                                               Layouts built and signed off
 =======  =======  ====================================================  ============================
+1.6.1    7611a78  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-3
 1.6      0e10175  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-2
 1.5      46411b3  ``make signoff``, then ``make views``                 final-17
 1.4      7f36297  ``make signoff``                                      final-15, eco2
@@ -39,7 +42,39 @@ Release  Commit   Command                                               Layouts 
 1.0      91114ba  ``make signoff``, then ``make signoff-extra``         final-12
 =======  =======  ====================================================  ============================
 
-1. Release 1.6
+1. Release 1.6.1
+================
+
+Release 1.6.1 is square-3, a new layout of the square derivative on release
+1.5's RTL and release 1.6's outline, built with the flow at commit 6a4ae17.
+It closes the layout items that release 1.6 left open on the square, and
+final-17 stays the 3:2 block's layout, rebuilt byte for byte and signed off
+again with nothing open (``weardec_release19``). The whole sign-off run
+``weardec_square_5`` gave ``SIGNOFF PASS`` with 30 checks, with 0.887 ns of
+setup slack and 0.034 ns of hold slack, and its release run
+``weardec_square_release5`` passed with nothing open. The release changes
+the following:
+
+- North pins on Metal2 and Metal4 in turn, 1.92 um apart on each layer, so
+  that the square's views pass every read-back check.
+- The TAP in two placement regions held from global placement, its
+  controller beside the test pins and its data registers in channel S, each
+  checked against an anchor.
+- A larger global route reserve in the gap, which keeps every opening of
+  rows 2 to 4 under 95% of its tracks.
+- The clock balance at the slow corner's sign-off capacitance and again on
+  the extracted layout in the ECO, holding ``s_axil_aclk`` and the test
+  clock groups within 0.10 ns, and spare clusters kept out of placement
+  regions.
+- CI steps side by side, and more bad inputs of the floorplan, placed-layout
+  and clock checks.
+
+The runs are recorded in ``runs/release_1_6_1.rst``. ``make signoff`` in a
+fresh clone of commit 7611a78 with an empty build folder built and signed
+off both layouts in 71 minutes 47 seconds and rebuilt final-17 and square-3
+byte for byte (``runs/release_1_6_1.rst`` section 12).
+
+2. Release 1.6
 ==============
 
 Release 1.6 adds ``weardec_square``, a second layout of release 1.5's RTL
@@ -74,7 +109,7 @@ off both layouts in 86 minutes 18 seconds, beside other runs on the same
 machine, and rebuilt final-17 and square-2 byte for byte
 (``runs/release_1_6.rst`` section 11).
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 lays the block out again from RTL that carries release 1.4's
@@ -120,7 +155,7 @@ section 8). ``make views``, ``make pin-access``, ``make pin-access-drc``,
 SIGNOFF_DIR=...`` and ``make signoff-extra`` then renew the hand-off
 records and the run with the kit's extra rules.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is layout eco2, a metal-only ECO on release 1.3's final-15. It
@@ -166,7 +201,7 @@ check not applicable in that clone (``runs/eco_2.rst`` section 5). ``make
 eco-views``, ``make ir-report SIGNOFF_DIR=... LAYOUT=eco2`` and ``make
 idle-power SIGNOFF_DIR=...`` then renew the hand-off records.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 lays the block out again from the RTL, which holds release 1.2's
@@ -241,7 +276,7 @@ passed in a fresh clone of commit aa8c71a, 4 passed and 0 failed. ``make
 views``, ``make pin-access``, ``make pin-access-drc`` and ``make ir-report
 SIGNOFF_DIR=... LAYOUT=final-15`` then renew the hand-off records.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is layout eco1-c, a functional ECO on release 1.1's final-14,
@@ -281,7 +316,7 @@ eco-views``, ``make eco-report`` and ``make ir-report
 SIGNOFF_DIR=build/signoff/weardec_eco1 LAYOUT=eco1-c`` then renew its
 hand-off records there.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is layout final-14, built from RTL e61e908 with the flow at
@@ -347,7 +382,7 @@ Release 1.2's commits build the same layout with ``make final``. There,
 power-groups`` and ``make idle-power`` renew the hand-off and power
 records, and ``make signoff-extra`` the run with the kit's extra DRC rules.
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 6dbf125, and the commits up to 24dc244 change only
@@ -388,7 +423,7 @@ keeps the layout's digest beside the report, then ``make views``, ``make
 pin-access`` and ``make pin-access-drc``. Release 1.0's ``make views``, by
 contrast, writes the fully obstructed abstract.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is layout final-12, built from RTL e61e908 with the flow at
