@@ -1402,7 +1402,7 @@ outline therefore names a clock root (``clock_root`` in
 ``flow/outline/square.tcl``) at the middle of the gap in x and of channel S in
 y, (859.28, 707.53) um. After global placement ``flow/post_place.tcl`` moves
 ``u_clk_mux`` and ``u_aclk_mux`` there, and detailed placement sets them side
-by side, ``u_clk_mux`` at (868.3, 706.9) um and ``u_aclk_mux`` at (861.1,
+by side, ``u_clk_mux`` at (854.9, 706.9) um and ``u_aclk_mux`` at (861.6,
 714.4) um on square-3 (lower left corners). The root lies in channel S under
 the gap, about 182 um south of the die centre and at the height of the
 ``clk`` pin.
@@ -1414,13 +1414,14 @@ and the TAP's registers within 0.10 ns of each other. ``make OUTLINE=square
 check-clocks`` holds both bounds on the final layout with its SPEF. The
 balance after the tree works on the estimate at the slow corner's sign-off
 capacitance and stops at a gap of zero, and the ECO balances the test groups
-again on the extraction (section 13.9). On square-3 the first step added four
-buffers ahead of ``u_aclk_mux`` and ended at -0.055 ns on the estimate, and
-the ECO added two buffers ahead of each multiplexer's test input.
+again on the extraction (section 13.9). On square-3 the first step added two
+buffers ahead of ``u_aclk_mux`` and ended at -0.068 ns on the estimate, and
+the ECO added one more there, one ahead of ``u_clk_mux``'s test input and
+two ahead of ``u_aclk_mux``'s.
 
 The clock report of square-3 gives the insertion delays and skews in the
 following table. Every tree is under the 0.6 ns limit. The ``clk`` tree's
-skew is 0.156 ns among the registers at the slow corner, and 0.331 ns with
+skew is 0.196 ns among the registers at the slow corner, and 0.308 ns with
 the SRAM clock pins, which the tree reaches first. Sign-off run
 ``weardec_square_5`` reads a clock skew of 0.233 ns and a clock power of
 7.34 mW on the workload, against the goal of 8.8 mW.
@@ -1428,12 +1429,12 @@ the SRAM clock pins, which the tree reaches first. Sign-off run
 ======  ==========  ===============  =====  ===============  =========
 Corner  Mode        Clock            Sinks  Insertion (ns)   Skew (ns)
 ======  ==========  ===============  =====  ===============  =========
-slow    func        ``clk``          7,710  1.393 to 1.724   0.331
-slow    func        ``s_axil_aclk``  67     1.625 to 1.628   0.003
-slow    func        ``tck``          152    1.994 to 2.099   0.105
-slow    scan_shift  ``tck``          7,929  1.829 to 2.159   0.331
-fast    func        ``clk``          7,710  0.611 to 0.753   0.142
-fast    scan_shift  ``tck``          7,929  0.805 to 0.962   0.158
+slow    func        ``clk``          7,708  1.388 to 1.696   0.308
+slow    func        ``s_axil_aclk``  67     1.640 to 1.643   0.003
+slow    func        ``tck``          152    1.808 to 1.875   0.066
+slow    scan_shift  ``tck``          7,927  1.670 to 1.978   0.308
+fast    func        ``clk``          7,708  0.591 to 0.737   0.146
+fast    scan_shift  ``tck``          7,927  0.713 to 0.873   0.159
 ======  ==========  ===============  =====  ===============  =========
 
 The balance figures of square-3 and square-2 are given in the following
@@ -1442,13 +1443,13 @@ table, as the mean insertion at the registers in ns.
 ==========================================  ==============  ==============
 Figure                                      square-3        square-2
 ==========================================  ==============  ==============
-``s_axil_aclk`` less ``clk``, slow          -0.027          -0.149
-``s_axil_aclk`` less ``clk``, fast          +0.050          -0.036
-Test groups, slow (clk, aclk, TAP)          2.089, 2.085,   2.135, 2.044,
-                                            2.071           2.187
-Test groups, fast (clk, aclk, TAP)          0.914, 0.961,   0.942, 0.914,
-                                            0.891           0.935
-Test group spread, slow and fast            0.018, 0.070    0.143, 0.029
+``s_axil_aclk`` less ``clk``, slow          +0.018          -0.149
+``s_axil_aclk`` less ``clk``, fast          +0.055          -0.036
+Test groups, slow (clk, aclk, TAP)          1.906, 1.900,   2.135, 2.044,
+                                            1.863           2.187
+Test groups, fast (clk, aclk, TAP)          0.830, 0.872,   0.942, 0.914,
+                                            0.806           0.935
+Test group spread, slow and fast            0.043, 0.065    0.143, 0.029
 ==========================================  ==============  ==============
 
 13.8 Spare cells
@@ -1590,8 +1591,8 @@ Clock balance on the extraction
    its routed insertion ended 0.20 ns after the multiplexers' groups against
    0.07 ns on the estimate. On trial S the tree's own balance left
    ``s_axil_aclk`` 0.097 ns before ``clk``. The ECO of square-3 added one
-   buffer ahead of ``u_aclk_mux``'s functional input and two ahead of each
-   test input.
+   buffer ahead of ``u_aclk_mux``'s functional input, one ahead of
+   ``u_clk_mux``'s test input and two ahead of ``u_aclk_mux``'s.
 
 13.10 Floorplan trials
 ----------------------
