@@ -160,14 +160,16 @@ reset clears it, and it falls one cycle after the ``COUNT_CLEAR`` write
 that clears the counters. Up to release 1.3 the bit reads 0.
 
 ``IRQ_STATUS`` bits are set by core events and cleared by writing 1. An event
-is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge
-that takes it, so an event taken two ``clk`` cycles or less before the
-handshake edge of a clearing write leaves its bit set, and an earlier one is
-cleared. Events are not recorded while the synchronized AXI4-Lite reset is
-low. ``s_axil_irq`` is the registered OR of ``IRQ_STATUS`` AND
+is recorded at the first ``s_axil_aclk`` edge after the ``clk`` edge that
+takes it, so an event taken two ``clk`` cycles or less before the handshake
+edge of a clearing write leaves its bit set, and an earlier one is cleared.
+Events are not recorded while the synchronized AXI4-Lite reset is low. An
+event taken after ``rst_n`` falls can be lost, even where its ``cfg_valid``
+reaches the port. ``s_axil_irq`` is the registered OR of ``IRQ_STATUS`` AND
 ``IRQ_ENABLE``.
 
-A write to ``CTRL`` during a frame takes effect from the next frame start.
+THRESHOLD applies to every frame whose first payload step follows the write,
+and DROP_FAILED to every frame whose first octet follows it.
 The reset value of ``CTRL.THRESHOLD`` is 16. Bits without a field read 0, and
 a read of ``COUNT_CLEAR`` returns 0.
 
@@ -245,25 +247,36 @@ Bits    Field           Meaning
 ======  ==============  ====================================================
 
 A START while a BIST is requested or running is ignored. While a BIST is
-requested or running, or a START is not yet taken by the core, an Update-DR
-of BIST_CTRL takes only STOP, and a START during a core reset is lost. STOP
-with no BIST requested or running has no effect. STOP of a requested BIST
-cancels it. A START and a STOP in one Update-DR start nothing. A stop or a
-``trst_n`` reset ends a BIST with DONE and ABORTED set. Test-Logic-Reset
-reached through ``tms`` alone selects IDCODE and does not stop a BIST, while
-``trst_n`` also clears BIST_CTRL and BIST_SELECT.
+requested or running, or a START is not yet taken by the core, an Update-DR of
+BIST_CTRL takes only STOP. STOP with no BIST requested or running has no
+effect. STOP of a requested BIST cancels it. A START and a STOP in one
+Update-DR start nothing. A stop or a ``trst_n`` reset ends a BIST with DONE
+and ABORTED set. Test-Logic-Reset reached through ``tms`` alone selects IDCODE
+and does not stop a BIST, while ``trst_n`` also clears BIST_CTRL and
+BIST_SELECT.
+
+A START is lost when the ``tck`` edge that leaves its Update-DR comes while
+``rst_n`` is low or up to 2 ``clk`` cycles after ``rst_n`` rises, and is taken
+when that edge comes 3 or more ``clk`` cycles after ``rst_n`` rises. In the
+cycle between, the outcome depends on the phase of the rising ``rst_n``
+against ``clk``, so the crossing adds an uncertainty of one ``clk`` cycle.
+After an odd number of STARTs since ``trst_n`` was low, a core reset leaves
+the TAP as if a START were not yet taken by the core, so BIST_CTRL takes only
+STOP until 2 ``tck`` cycles and 6 ``clk`` cycles after ``rst_n`` rises, again
+with an uncertainty of one ``clk`` cycle.
 
 DONE, FAIL, ABORTED, FAILED and the results are cleared when a START is taken
-by the core, and by a core reset. FAIL and FAILED follow the run, and DONE
-rises after them. BIST_RESULT reads 0 while a BIST is requested or running.
-In go/no-go mode the operations already issued behind the failing read still
-complete and are compared, so COUNT can exceed 1 and another memory can record
-a failure. A memory mask of 0 with an algorithm selected still runs the
-address sweep, with no access.
+by the core, and by a core reset. A core reset also cancels a requested BIST.
+FAIL and FAILED follow the run, and DONE rises after them. BIST_RESULT reads 0
+while a BIST is requested or running. In go/no-go mode the operations already
+issued behind the failing read still complete and are compared, so COUNT can
+exceed 1 and another memory can record a failure. A memory mask of 0 with an
+algorithm selected still runs the address sweep, with no access.
 
 The sweep runs to the depth ``D`` of the deepest selected memory, 512 when
 SB0, SB1, FB0 or FB1 is selected and 256 otherwise. A BIST of both algorithms
 takes ``14 D + 21`` cycles of ``clk`` from the grant to the end, March C-
-alone ``10 D + 21`` and the checkerboard alone ``4 D + 21``. Started on an
+alone ``10 D + 21`` and the checkerboard alone ``4 D + 21``, and with no
+algorithm selected 21 cycles, with no access. Started on an
 idle decoder, a BIST holds ``sym_ready`` low for exactly two cycles more than
 these figures.

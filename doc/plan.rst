@@ -363,10 +363,10 @@ every stream output unchanged, until the beat is taken.
 -------------
 
 The register file is an AXI4-Lite slave on ``s_axil_aclk`` (map in
-``doc/interface.rst``). Configuration is sampled by the core at each frame
-start. Status events of the core (frame done, FCS failure, PHR error, RS
-failure) set sticky bits of ``IRQ_STATUS``, and ``s_axil_irq`` is the OR of
-the enabled sticky bits.
+``doc/interface.rst``). The core samples THRESHOLD and DROP_FAILED at the
+points given in sections 3.3 and 3.6. Status events of the core (frame done,
+FCS failure, PHR error, RS failure) set sticky bits of ``IRQ_STATUS``, and
+``s_axil_irq`` is the OR of the enabled sticky bits.
 
 3.8 Memory BIST
 ---------------
@@ -404,7 +404,7 @@ any memory.
 A BIST start while the decoder holds a frame would overwrite its data. A start
 therefore stops the input stage from taking a new packet (``sym_ready`` goes
 low when the input stage is idle) and the BIST is granted only when every
-unit is idle and every frame has left on the stream, or after a core reset.
+unit is idle and every frame has left on the stream.
 The input stage's ``idle`` counts for the grant only from the cycle after
 ``bist_hold`` rises, because a packet may start in that cycle.
 ``sym_ready`` stays low until the BIST has ended. The macro datasheet
