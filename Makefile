@@ -84,7 +84,7 @@ STAMP_place     = $(ROOT)/flow/outline/$(OUTLINE).tcl $(addprefix $(ROOT)/flow/,
                   ties.tcl reset_tree.tcl regions.tcl post_place.tcl spares.tcl) $(ROOT)/scripts/spare_sites.py
 STAMP_cts       = $(SDC_FILES) $(addprefix $(ROOT)/flow/,post_cts.tcl clock_balance.tcl modes.tcl reset_early.tcl \
                   slow_rc.tcl)
-STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl post_grt.tcl repair_scope.tcl \
+STAMP_route     = $(SDC_FILES) $(addprefix $(ROOT)/flow/,fastroute.tcl modes.tcl pre_grt.tcl post_grt.tcl repair_scope.tcl \
                   slow_rc.tcl)
 STAMP_final     = $(ROOT)/flow/config.mk $(ROOT)/flow/outline/$(OUTLINE).mk $(ROOT)/scripts/gds_date.py
 

@@ -135,7 +135,7 @@ export MAX_ROUTING_LAYER    = Metal5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(WEARDEC_ROOT)/flow/post_grt.tcl
 export FASTROUTE_TCL        = $(WEARDEC_ROOT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(WEARDEC_ROOT)/flow/modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(WEARDEC_ROOT)/flow/pre_grt.tcl
 
 # =============================================================================
 # Finishing
