@@ -89,9 +89,11 @@ S1    A short last block is filled with zeros at  serious   The specification st
       from the frame start misplaces data and               holds ``r mod 6`` bits (6 when 0), and the      model's round-trip tests at every
       erasures for two lengths in three.                    prepended symbols are never erased.             ``r mod 6``
 S2    A BIST started while a frame waits in FB0   serious   A start stops new packets. The BIST is granted  ``mbist``: a START while a frame is
-      overwrites it, and the stream then                    only when the decoder is empty or after a core  held; the frame must stream intact
-      delivers test patterns marked good.                   reset, and ``sym_ready`` stays low until it     and the BIST wait
-                                                            ends.
+      overwrites it, and the stream then                    only when the decoder is empty, and             held; the frame must stream intact
+      delivers test patterns marked good.                   ``sym_ready`` stays low until it ends.          and the BIST wait. Its steps
+                                                                                                            ``mbist_back_to_back`` and
+                                                                                                            ``mbist_error_start``: a START
+                                                                                                            during a packet
 S3    With modulo metrics no constant is a worst  serious   Every input of the minimum tree carries a       ``mixed`` (as R3)
       value, so forcing the gated states to one             valid bit, and a valid input always wins.
       lets a stale state win over half the range

@@ -561,8 +561,9 @@ these steps:
 
 The BIST is granted only when the decoder holds no frame, so the MAC must
 take every frame on the stream, or the core must be reset before START is
-written. Once a start is requested, ``sym_ready`` goes low as soon as the
-input stage is idle and stays low until the BIST ends. A test of both
+written. Once a start is requested, the decoder takes the rest of the packet
+in progress and no further packet until the BIST ends
+(``doc/interface.rst`` section 5). A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise. With all ten
 memories that is 7,189 cycles, or 62.4 us. The BIST was run on final-17's

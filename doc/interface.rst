@@ -280,3 +280,12 @@ alone ``10 D + 21`` and the checkerboard alone ``4 D + 21``, and with no
 algorithm selected 21 cycles, with no access. Started on an
 idle decoder, a BIST holds ``sym_ready`` low for exactly two cycles more than
 these figures.
+
+Once a START is taken by the core, the decoder takes the rest of the packet
+in progress and no further packet until the BIST ends. ``sym_ready`` falls in
+the cycle after that packet's last payload beat is taken, or after its PHR
+beat 20 when ``cfg_error`` is set, or at once when no packet is in progress,
+and stays low until the BIST ends. While the PHR result of the packet in
+progress is not yet known, ``sym_ready`` is also low after PHR beat 20. A
+packet whose beat 0 was taken before ``sym_ready`` fell, but which had not
+started, waits until the BIST has ended.

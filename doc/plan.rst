@@ -205,7 +205,8 @@ behind a reserved descriptor word, which is filled in when the result
 arrives. The Viterbi reads the FIFO only up to the first unfilled descriptor.
 
 ``sym_ready`` is low while the FIFO has fewer than 4 free words, during a core
-reset, and while a memory BIST is requested or running (section 3.8).
+reset, and while a memory BIST is requested or running, except for the rest of
+the packet in progress when the request is made (section 3.8).
 
 3.2 Header path
 ---------------
@@ -402,17 +403,30 @@ saturates at 255. In go/no-go mode the test ends after the first failure in
 any memory.
 
 A BIST start while the decoder holds a frame would overwrite its data. A start
-therefore stops the input stage from taking a new packet (``sym_ready`` goes
-low when the input stage is idle) and the BIST is granted only when every
-unit is idle and every frame has left on the stream.
-The input stage's ``idle`` counts for the grant only from the cycle after
-``bist_hold`` rises, because a packet may start in that cycle.
-``sym_ready`` stays low until the BIST has ended. The macro datasheet
-(Operation Tables) allows no access in the cycle before and the cycle after
-a change of ``BIST_EN``, so each macro's ``BIST_EN`` changes with at least
-two quiet clock edges on each side. After a
-BIST the memories hold test patterns. The FIFO, ring and frame buffers are
-empty, so no test pattern reaches the stream.
+therefore raises ``bist_hold``, which stops the input stage from taking a new
+packet, and the BIST is granted only when every unit is idle and every frame
+has left on the stream. While ``bist_hold`` is high, ``sym_ready`` is raised
+only when the next beat at the port is known to belong to the packet in
+progress, which is one of its 21 PHR beats or, once the PHR result has given
+``T``, one of its payload beats. The beats already taken into the input
+register and skid buffer are counted for this. ``sym_ready`` therefore falls
+in the cycle after the packet's last payload beat is taken, and at once when
+the input stage is between packets. After PHR beat 20 it stays low until the
+PHR result has given ``T``, for 8 cycles, and for good when ``cfg_error`` is
+set. It stays low until the BIST has ended.
+
+A packet may still start in the cycle in which ``bist_hold`` rises, so the
+input stage's ``idle`` counts for the grant only from the cycle after. No
+packet starts later than that cycle. A beat with ``sym_start`` that was taken
+before ``sym_ready`` fell and would start a packet waits at the head of the
+skid buffer until the BIST has ended, and the input stage counts as idle while
+it waits.
+
+The macro datasheet (Operation Tables) allows no access in the cycle before
+and the cycle after a change of ``BIST_EN``, so each macro's ``BIST_EN``
+changes with at least two quiet clock edges on each side. After a BIST the
+memories hold test patterns. The FIFO, ring and frame buffers are empty, so no
+test pattern reaches the stream.
 
 A start while a BIST is requested or running is ignored. A stop or a TAP reset
 ends a BIST at once, sets ``aborted``, and returns the macros to functional

@@ -89,6 +89,7 @@ module weardec_input (
     wire [11:0] head_data;
     wire        take;
     wire        skid_empty;
+    wire [1:0]  skid_held;
 
     weardec_input_skid u_skid (
         .clk        (clk),
@@ -103,7 +104,8 @@ module weardec_input (
         .head_start (head_start),
         .head_data  (head_data),
         .take       (take),
-        .empty      (skid_empty)
+        .empty      (skid_empty),
+        .held       (skid_held)
     );
 
     // ------------------------------------------------------------------------
@@ -125,7 +127,15 @@ module weardec_input (
     // payload beat waits in the skid buffer. A beat with sym_start also
     // waits until the PHR result is known, because it starts a packet when
     // the PHR has failed.
-    assign take = ~(in_payload & (header_result | (header_pending & head_start)));
+    wire payload_wait = in_payload & (header_result | (header_pending & head_start));
+
+    // From the cycle after bist_hold rises no packet starts. A start beat
+    // already held then waits at the head until the BIST has ended.
+    reg  hold_seen;
+    wire start_blocked = bist_hold & hold_seen;
+    wire start_wait = in_idle & head_start & start_blocked;
+
+    assign take = ~payload_wait & ~start_wait;
 
     wire taken = take & head_valid;
     wire start_packet = in_idle & taken & head_start;
@@ -135,7 +145,9 @@ module weardec_input (
     wire payload_final = payload_beat & length_valid & (payload_count == last_index);
     wire header_failed = header_result & hdr_error;
 
-    reg  [1:0] state_next;
+    reg  [1:0]  state_next;
+    reg  [4:0]  phr_count_next;
+    reg  [13:0] payload_count_next;
 
     always @(*) begin
         state_next = state;
@@ -148,24 +160,36 @@ module weardec_input (
         end
     end
 
+    always @(*) begin
+        phr_count_next = phr_count;
+        if (start_packet) begin
+            phr_count_next = 5'd1;
+        end else if (header_beat) begin
+            phr_count_next = phr_count + 5'd1;
+        end
+    end
+
+    always @(*) begin
+        payload_count_next = payload_count;
+        if (header_final) begin
+            payload_count_next = 14'd0;
+        end else if (payload_beat) begin
+            payload_count_next = payload_count + 14'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             phr_count <= 5'd0;
             payload_count <= 14'd0;
             header_pending <= 1'b0;
+            hold_seen <= 1'b0;
         end else begin
             state <= state_next;
-            if (start_packet) begin
-                phr_count <= 5'd1;
-            end else if (header_beat) begin
-                phr_count <= phr_count + 5'd1;
-            end
-            if (header_final) begin
-                payload_count <= 14'd0;
-            end else if (payload_beat) begin
-                payload_count <= payload_count + 14'd1;
-            end
+            phr_count <= phr_count_next;
+            payload_count <= payload_count_next;
+            hold_seen <= bist_hold;
             if (header_final) begin
                 header_pending <= 1'b1;
             end else if (hdr_valid) begin
@@ -263,16 +287,26 @@ module weardec_input (
     // ------------------------------------------------------------------------
     // Ready and idle
     // ------------------------------------------------------------------------
-    // A BIST request holds ready low once the stage is between packets.
-    // While a request is held, idle also waits for ready to be low, so a
-    // beat taken on the next edge can never meet a high idle.
-    assign allow = fifo_space & ~(bist_hold & (state_next == IDLE));
+    // While a BIST is requested, ready stays high only while the next beat
+    // at the port is known to belong to the packet in progress. The beats
+    // taken but not yet dispatched are counted against the PHR and, once
+    // the PHR result has given the length, against the payload.
+    wire [2:0]  held_next = {1'b0, skid_held} + {2'b00, sym_valid & sym_ready} - {2'b00, taken};
+    wire [5:0]  phr_seen = {1'b0, phr_count_next} + {3'b000, held_next};
+    wire [14:0] payload_seen = {1'b0, payload_count_next} + {12'd0, held_next};
+    wire        phr_open = (state_next == HEADER) & (phr_seen <= {1'b0, LAST_PHR_BEAT});
+    wire        payload_open = (state_next == PAYLOAD) & in_payload & length_valid & (payload_seen <= {1'b0, last_index});
 
+    assign allow = fifo_space & (~bist_hold | phr_open | payload_open);
+
+    // While a request is held, idle also waits for ready to be low, so a
+    // beat taken on the next edge can never meet a high idle. A start beat
+    // waiting for the BIST counts as idle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= in_idle & skid_empty & fifo_empty & ~header_pending & ~(bist_hold & sym_ready);
+            idle <= in_idle & (skid_empty | start_wait) & fifo_empty & ~header_pending & ~(bist_hold & sym_ready);
         end
     end
 

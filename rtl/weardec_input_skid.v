@@ -14,7 +14,8 @@ module weardec_input_skid (
     output wire        head_start,
     output wire [11:0] head_data,
     input  wire        take,
-    output wire        empty
+    output wire        empty,
+    output wire [1:0]  held
 );
 
     // ------------------------------------------------------------------------
@@ -51,6 +52,7 @@ module weardec_input_skid (
     assign head_start = head[12];
     assign head_data = head[11:0];
     assign empty = ~head_valid;
+    assign held = skid_count + {1'b0, input_valid};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
