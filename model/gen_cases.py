@@ -210,8 +210,16 @@ def case_workload():
     return case
 
 
+def case_back_to_back():
+    case = Case("back_to_back")
+    rng = Rng(1001)
+    for _ in range(4):
+        case.add(packet(RATE_27M, K3, frame_octets(rng, 20)))
+    return case
+
+
 CASES = [case_short, case_k7_frames, case_k3_frames, case_rs_errors, case_phr,
-         case_mixed, case_backpressure, case_drop_failed, case_workload]
+         case_mixed, case_backpressure, case_drop_failed, case_workload, case_back_to_back]
 
 
 # -----------------------------------------------------------------------------

@@ -438,6 +438,7 @@ bit     source_noise = 1'b0;
 int     phr_packet_q [$];
 longint phr_edge_q [$];
 longint phr_taken = 0;
+longint beat_taken_edge [0:MAX_BEATS-1] = '{default: -1};
 
 task automatic source_start(input int first, input int last);
     @(posedge clk);
@@ -484,6 +485,7 @@ always @(negedge clk) begin : source
     if (sym_valid && sym_ready) begin
         int packet;
         int offset;
+        beat_taken_edge[source_position] = clk_edges + 1;
         packet = packet_of_beat[source_position];
         if (packet >= 0 && (source_untracked_from < 0 || source_position < source_untracked_from)) begin
             offset = source_position - packet_first[packet];
@@ -511,6 +513,7 @@ endfunction
 int          header_worst = -1;
 int          header_count = 0;
 logic [13:0] cfg_held = '0;
+longint      cfg_edge [0:MAX_PACKETS-1] = '{default: -1};
 logic [13:0] last_cfg = '0;
 bit          last_cfg_seen = 1'b0;
 bit          cfg_phase_seen [2];
@@ -529,6 +532,7 @@ always @(negedge clk) begin : header_monitor
                 int     cycles;
                 packet = phr_packet_q.pop_front();
                 taken_edge = phr_edge_q.pop_front();
+                cfg_edge[packet] = clk_edges;
                 cycles = int'(clk_edges - taken_edge);
                 header_count++;
                 if (cycles > header_worst) begin
@@ -937,6 +941,7 @@ int             tap_pause_at = -1;
 logic [127:0]   tap_in;
 logic [127:0]   tap_out;
 real            tap_capture_ns = 0.0;
+real            tap_update_ns = 0.0;
 
 initial begin : tap_server
     forever begin
@@ -1005,6 +1010,7 @@ initial begin : tap_server
                     end
                 end
                 tap_step(1'b1, 1'b0, out);
+                tap_update_ns = $realtime;
                 if (out !== 1'b0) fail($sformatf("tdo %b in Exit1", out));
                 tap_step(1'b0, 1'b0, out);
                 if (out !== 1'b0) fail($sformatf("tdo %b in Update", out));
@@ -2303,6 +2309,8 @@ real    ready_rise_ns [$];
 real    ready_fall_ns [$];
 bit     ready_level = 1'b0;
 real    bist_active_ns = -1.0;
+real    bist_active_last_ns = -1.0;
+bit     bist_ready_check = 1'b1;
 
 localparam real BIST_MARGIN_NS = 400.0;
 
@@ -2340,12 +2348,13 @@ endfunction
 task automatic bist_poll(output logic [15:0] status);
     bist_status(status);
     if (status[BIST_REQUESTED] === 1'b1 || status[BIST_RUNNING] === 1'b1) begin
-        if (bist_active_ns >= 0.0
+        if (bist_ready_check && bist_active_ns >= 0.0
             && ready_high_between(bist_active_ns + BIST_MARGIN_NS, tap_capture_ns - BIST_MARGIN_NS)) begin
             fail($sformatf("sym_ready high between %0.0f ns and %0.0f ns while a BIST was requested or running",
                            bist_active_ns + BIST_MARGIN_NS, tap_capture_ns - BIST_MARGIN_NS));
         end
         bist_active_ns = tap_capture_ns;
+        bist_active_last_ns = tap_capture_ns;
     end else begin
         bist_active_ns = -1.0;
     end
@@ -2664,6 +2673,426 @@ task automatic run_mbist();
 endtask
 
 // ============================================================================
+// Runs: memory BIST against traffic
+// ============================================================================
+
+// Checkerboard on SB0, SB1 and SV0 to SV3, so D is 512.
+localparam logic [1:0] TRAFFIC_ALGORITHMS  = 2'b10;
+localparam logic [9:0] TRAFFIC_MEMORIES    = 10'h03F;
+localparam int         TRAFFIC_BIST_CYCLES = 4 * 512 + 21;
+
+// A DR scan posted on a falling tck edge is taken on the next rising edge
+// and reaches Update-DR 20 rising edges later (3 to Shift-DR, 16 shifts,
+// Exit1).
+localparam real START_UPDATE_NS = 20.5 * TCK_PERIOD;
+
+// Update-DR of START in case back_to_back, in clk cycles ahead of the last
+// payload beat of packet 0 and after its beat 0, and the last offset of the
+// sweep of case error_start, by which B must have started ahead of the BIST.
+localparam int QUEUE_LEAD          = 40;
+localparam int QUEUE_LEAD_SLACK    = 8;
+localparam int QUEUE_PHR_OFFSET    = 2;
+localparam int ERROR_START_LAST    = 24;
+
+// clk edge n rises at (n - 0.5) periods
+function automatic real edge_ns(input longint number);
+    return (real'(number) - 0.5) * period_ns;
+endfunction
+
+function automatic longint edge_before(input real time_ns);
+    return longint'($floor(time_ns / period_ns + 0.5 + 1.0e-6));
+endfunction
+
+function automatic longint cycles_after(input longint number, input real time_ns);
+    return longint'($floor((edge_ns(number) - time_ns) / period_ns + 1.0e-6));
+endfunction
+
+function automatic longint cycles_before(input longint number, input real time_ns);
+    return longint'($floor((time_ns - edge_ns(number)) / period_ns + 1.0e-6));
+endfunction
+
+function automatic void taken_edges_clear();
+    foreach (beat_taken_edge[i]) beat_taken_edge[i] = -1;
+    foreach (cfg_edge[i]) cfg_edge[i] = -1;
+endfunction
+
+// Posts the START on a falling tck edge with BIST_CTRL already the
+// instruction, and gives its Update-DR time before the scan begins.
+real start_update_ns = -1.0;
+int  start_effect_cycles = -1;
+
+task automatic traffic_start(input string what);
+    logic [127:0] out;
+    start_update_ns = $realtime + START_UPDATE_NS;
+    tap_dr(16, 128'(bist_word(TRAFFIC_ALGORITHMS, TRAFFIC_MEMORIES, 1'b0, 1'b1, 1'b0)), out);
+    if (tap_update_ns < start_update_ns - 0.001 || tap_update_ns > start_update_ns + 0.001) begin
+        fail($sformatf("%s: Update-DR of START at %0.3f ns, the bench placed it at %0.3f ns",
+                       what, tap_update_ns, start_update_ns));
+    end
+endtask
+
+// The same BIST on an idle decoder holds sym_ready low for exactly two cycles
+// more than its length, and gives the delay from Update-DR to sym_ready low.
+task automatic traffic_reference();
+    real    active_ns;
+    real    done_ns;
+    longint fall_edge;
+
+    ready_low_cycles = 0;
+    ready_low_count = 1'b1;
+    ready_history_clear();
+    tap_ir(IR_BIST_CTRL);
+    @(negedge tck);
+    traffic_start("reference BIST");
+    traffic_bist_end("reference BIST", active_ns, done_ns);
+    wait_clk(8);
+    ready_low_count = 1'b0;
+    if (ready_low_cycles != TRAFFIC_BIST_CYCLES + 2) begin
+        fail($sformatf("reference BIST on an idle decoder held sym_ready low for %0d cycles, expected %0d",
+                       ready_low_cycles, TRAFFIC_BIST_CYCLES + 2));
+    end
+    if (ready_fall_ns.size() == 0) begin
+        fail("reference BIST: sym_ready never fell");
+    end else begin
+        fall_edge = longint'($floor(ready_fall_ns[0] / period_ns + 1.0e-6));
+        start_effect_cycles = int'(cycles_after(fall_edge, start_update_ns));
+        $display("reference BIST: sym_ready low for %0d cycles, from clk edge %0d, %0d cycles after Update-DR of START",
+                 ready_low_cycles, fall_edge, cycles_after(fall_edge, start_update_ns));
+    end
+    bist_check_results("reference BIST");
+endtask
+
+// Polls BIST_STATUS until the BIST has ended and checks it passed. Gives the
+// capture times of the last poll that saw it requested or running and of
+// the poll that saw it end.
+task automatic traffic_bist_end(input string what, output real active_ns, output real done_ns);
+    logic [15:0] status;
+    bist_active_ns = -1.0;
+    bist_active_last_ns = -1.0;
+    bist_wait_end(status, 200);
+    active_ns = bist_active_last_ns;
+    done_ns = tap_capture_ns;
+    if (status !== 16'h0004) begin
+        fail($sformatf("%s: BIST ended with status %h, expected DONE alone (%h)", what, status, 16'h0004));
+    end
+    if (active_ns < 0.0) begin
+        fail($sformatf("%s: no poll saw the BIST requested or running", what));
+    end
+endtask
+
+// A beat held back for the BIST is taken at the first clk edge with
+// sym_ready high. It must come after the BIST has ended: not before the
+// BIST's own length from Update-DR, nor before a poll that saw the BIST
+// requested or running, and at the latest just after DONE was read.
+task automatic traffic_resume_check(input longint taken_edge, input real active_ns, input real done_ns,
+                                    input string what);
+    if (taken_edge < 0) begin
+        fail($sformatf("%s: never taken", what));
+        return;
+    end
+    if (edge_ns(taken_edge) < start_update_ns + real'(TRAFFIC_BIST_CYCLES) * period_ns) begin
+        fail($sformatf("%s: taken at clk edge %0d, %0d cycles after Update-DR of START, before a BIST of %0d cycles can end",
+                       what, taken_edge, cycles_after(taken_edge, start_update_ns), TRAFFIC_BIST_CYCLES));
+    end else if (edge_ns(taken_edge) < active_ns - BIST_MARGIN_NS) begin
+        fail($sformatf("%s: taken at %0.3f ns while BIST_STATUS read requested or running at %0.3f ns",
+                       what, edge_ns(taken_edge), active_ns));
+    end
+    if (edge_ns(taken_edge) > done_ns + BIST_MARGIN_NS) begin
+        fail($sformatf("%s: taken at %0.3f ns, BIST_STATUS read DONE at %0.3f ns", what, edge_ns(taken_edge), done_ns));
+    end
+endtask
+
+// Beats first to last-1 taken on consecutive clk edges
+task automatic traffic_unbroken(input int first, input int last, input string what);
+    for (int i = first + 1; i < last; i++) begin
+        if (beat_taken_edge[i] != beat_taken_edge[i - 1] + 1) begin
+            fail($sformatf("%s: beat %0d taken at clk edge %0d, beat %0d at %0d, sym_valid was high throughout",
+                           what, i - 1, beat_taken_edge[i - 1], i, beat_taken_edge[i]));
+            return;
+        end
+    end
+endtask
+
+// ----------------------------------------------------------------------------
+// Run: mbist_back_to_back
+// ----------------------------------------------------------------------------
+
+// Packet 0 whole, and packet 1 only after the BIST
+task automatic queue_checks(input int last, input real active_ns, input real done_ns, input string what);
+    longint last_edge;
+    longint next_edge;
+    last_edge = beat_taken_edge[last];
+    next_edge = beat_taken_edge[last + 1];
+    if (next_edge == last_edge + 1) begin
+        fail($sformatf("%s: sym_ready high in the cycle after the last payload beat of packet 0 (clk edge %0d), packet 1 beat 0 taken at the next edge",
+                       what, last_edge));
+    end
+    traffic_resume_check(next_edge, active_ns, done_ns, {what, " packet 1 beat 0"});
+    if (next_edge >= 0) begin
+        $display("%s: packet 1 beat 0 taken %0d cycles after Update-DR, sym_ready low for %0d cycles after packet 0",
+                 what, cycles_after(next_edge, start_update_ns), next_edge - last_edge - 1);
+    end
+endtask
+
+// Four packets offered with sym_valid high in every cycle. The first START
+// comes about 40 cycles before the end of packet 0, the second during its
+// PHR. Packet 1 must wait for the BIST both times, and the second time the
+// payload of packet 0 must also wait for its PHR result.
+task automatic bist_back_to_back();
+    int     last;
+    int     requested;
+    longint start_edge;
+    longint lead;
+    real    target_ns;
+    real    active_ns;
+    real    done_ns;
+
+    load_case("back_to_back");
+    if (meta_threshold != 16 || meta_drop != 0) begin
+        fail("case back_to_back must use the reset value of CTRL");
+    end
+    if (packet_count < 2 || packet_payload_beats(0) != 210) begin
+        fail("case back_to_back must start with two packets of 210 payload beats");
+        return;
+    end
+    last = packet_first[1] - 1;
+    traffic_reference();
+    if (start_effect_cycles < 0) return;
+
+    // START during the payload of packet 0
+    begin_case("back_to_back", 0);
+    taken_edges_clear();
+    ready_history_clear();
+    expect_packets(0, packet_count, 1'b0);
+    tap_ir(IR_BIST_CTRL);
+    source_start(0, beat_count);
+
+    // Update-DR on the latest falling tck edge that keeps it QUEUE_LEAD
+    // cycles ahead of the last beat, were packet 0 taken one beat a cycle
+    while (beat_taken_edge[0] < 0) @(negedge clk);
+    target_ns = edge_ns(beat_taken_edge[0] + longint'(last)) - real'(QUEUE_LEAD) * period_ns;
+    @(negedge tck);
+    while ($realtime + TCK_PERIOD + START_UPDATE_NS <= target_ns) @(negedge tck);
+    traffic_start("back_to_back payload");
+
+    traffic_bist_end("back_to_back payload", active_ns, done_ns);
+    wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+    check_counters(meta_frames, meta_fcs_fails, meta_phr_errors, meta_rs_fails, "back_to_back payload");
+
+    lead = cycles_after(beat_taken_edge[last], start_update_ns);
+    $display("back_to_back payload: Update-DR of START %0d cycles before the last payload beat of packet 0", lead);
+    if (lead < QUEUE_LEAD - QUEUE_LEAD_SLACK || lead > QUEUE_LEAD + QUEUE_LEAD_SLACK) begin
+        fail($sformatf("back_to_back payload: Update-DR of START %0d cycles before the end of packet 0, the bench aims at %0d",
+                       lead, QUEUE_LEAD));
+    end
+    requested = 0;
+    while (requested < last && edge_ns(beat_taken_edge[requested]) < start_update_ns) requested++;
+    traffic_unbroken(requested, last + 1, "back_to_back payload, packet 0 after Update-DR of START");
+    queue_checks(last, active_ns, done_ns, "back_to_back payload");
+
+    // START during the PHR of packet 0. Its payload is taken while the BIST
+    // is requested, so the check of sym_ready between two polls is off.
+    begin_case("back_to_back", 0);
+    taken_edges_clear();
+    ready_history_clear();
+    expect_packets(0, packet_count, 1'b0);
+    tap_ir(IR_BIST_CTRL);
+    @(negedge tck);
+    fork
+        traffic_start("back_to_back PHR");
+        begin
+            start_edge = edge_before(start_update_ns - real'(QUEUE_PHR_OFFSET) * period_ns);
+            while (clk_edges < start_edge - 1) @(posedge clk);
+            source_position = 0;
+            source_end = beat_count;
+            source_wait = 1'b0;
+            source_run = 1'b1;
+        end
+    join
+
+    bist_ready_check = 1'b0;
+    traffic_bist_end("back_to_back PHR", active_ns, done_ns);
+    bist_ready_check = 1'b1;
+    wait_traffic_done(beat_count * 4 + DRAIN_CYCLES);
+    check_counters(meta_frames, meta_fcs_fails, meta_phr_errors, meta_rs_fails, "back_to_back PHR");
+    check_last_phr("back_to_back");
+
+    // the START took effect before PHR beat 20, so the first payload beat
+    // waits for the PHR result
+    if (cycles_after(beat_taken_edge[PHR_BEATS - 1], start_update_ns) < start_effect_cycles + 2) begin
+        fail($sformatf("back_to_back PHR: PHR beat 20 taken %0d cycles after Update-DR, the START takes effect after %0d",
+                       cycles_after(beat_taken_edge[PHR_BEATS - 1], start_update_ns), start_effect_cycles));
+    end
+    traffic_unbroken(0, PHR_BEATS, "back_to_back PHR, PHR of packet 0");
+    if (cfg_edge[0] < 0) begin
+        fail("back_to_back PHR: no cfg_valid for packet 0");
+    end else if (beat_taken_edge[PHR_BEATS] < cfg_edge[0]) begin
+        fail($sformatf("back_to_back PHR: payload beat 0 of packet 0 taken %0d cycles after PHR beat 20, its cfg_valid came after %0d",
+                       beat_taken_edge[PHR_BEATS] - beat_taken_edge[PHR_BEATS - 1],
+                       cfg_edge[0] - beat_taken_edge[PHR_BEATS - 1]));
+    end
+    $display("back_to_back PHR: from Update-DR, packet 0 beat 0 at %0d, beat 20 at +%0d, cfg_valid at +%0d, payload beat 0 at +%0d",
+             -cycles_before(beat_taken_edge[0], start_update_ns),
+             cycles_after(beat_taken_edge[PHR_BEATS - 1], start_update_ns),
+             cycles_after(cfg_edge[0], start_update_ns),
+             cycles_after(beat_taken_edge[PHR_BEATS], start_update_ns));
+    queue_checks(last, active_ns, done_ns, "back_to_back PHR");
+endtask
+
+// ----------------------------------------------------------------------------
+// Run: mbist_error_start
+// ----------------------------------------------------------------------------
+
+// Packet A has length 0, so cfg_error, and packet B's start beat follows A's
+// PHR beat 20 at once. The START reaches Update-DR a growing number of cycles
+// after A's beat 0 is taken. B then waits whole for the BIST, or has its
+// start beat held and its PHR result after the BIST, or starts ahead of the
+// START and runs first. The outcome may only move in that order, offsets 0
+// to 8 must wait whole, and a held start beat must be seen before B runs
+// first, because B starts 3 cycles after its beat 0 at the earliest.
+localparam int OUTCOME_WAITED = 0;
+localparam int OUTCOME_HELD   = 1;
+localparam int OUTCOME_FIRST  = 2;
+
+task automatic bist_error_start();
+    int     error;
+    int     next;
+    int     next_end;
+    int     taken;
+    int     outcome;
+    int     last_outcome;
+    int     frames;
+    int     fcs_fails;
+    bit     held_seen;
+    longint start_edge;
+    real    bist_end_ns;
+    real    active_ns;
+    real    done_ns;
+    string  what;
+    string  names [3];
+
+    load_case("phr");
+    error = -1;
+    next = -1;
+    for (int p = 0; p < packet_count; p++) begin
+        if (error < 0 && packet_error(p) && cfg_mem[p][12:3] == 10'd0) error = p;
+    end
+    for (int p = packet_count - 1; p > error; p--) begin
+        if (error >= 0 && packet_frame[p] >= 0) next = p;
+    end
+    if (error < 0 || next < 0) begin
+        fail("case phr has no PHR of length 0 followed by a good packet");
+        return;
+    end
+    next_end = next + 1 < packet_count ? packet_first[next + 1] : beat_count;
+    traffic_reference();
+
+    // B runs while the BIST is requested at the later offsets, so the check
+    // of sym_ready between two polls is off and each beat is timed instead.
+    bist_ready_check = 1'b0;
+    count_clear();
+    axil_write(REG_IRQ_STATUS, 32'hF, 4'hF);
+    names = '{"waited", "held", "first"};
+    frames = 0;
+    fcs_fails = 0;
+    held_seen = 1'b0;
+    last_outcome = OUTCOME_WAITED;
+    for (int offset = 0; offset <= ERROR_START_LAST; offset++) begin
+        what = $sformatf("error_start offset %0d", offset);
+        taken_edges_clear();
+        ready_history_clear();
+        expect_packets(next, next + 1, 1'b0);
+        tap_ir(IR_BIST_CTRL);
+        source_skip_from = packet_first[error] + PHR_BEATS;
+        source_skip_to = packet_first[next];
+        @(negedge tck);
+        fork
+            traffic_start(what);
+            begin
+                // A's beat 0 on the last clk edge at least offset cycles
+                // before Update-DR
+                start_edge = edge_before(start_update_ns - real'(offset) * period_ns);
+                while (clk_edges < start_edge - 1) @(posedge clk);
+                source_position = packet_first[error];
+                source_end = next_end;
+                source_wait = 1'b0;
+                source_run = 1'b1;
+            end
+        join
+
+        traffic_bist_end(what, active_ns, done_ns);
+        wait_traffic_done(DRAIN_CYCLES);
+        source_skip_from = -1;
+        source_skip_to = -1;
+        frames++;
+        if (!frame_fcs_passed(packet_frame[next])) fcs_fails++;
+
+        // A as placed, with its PHR whole and its error result
+        if (beat_taken_edge[packet_first[error]] != start_edge
+            || cycles_before(start_edge, start_update_ns) != offset) begin
+            fail($sformatf("%s: packet A beat 0 taken at clk edge %0d, %0d cycles before Update-DR, the bench placed it at %0d",
+                           what, beat_taken_edge[packet_first[error]],
+                           cycles_before(beat_taken_edge[packet_first[error]], start_update_ns), start_edge));
+        end
+        traffic_unbroken(packet_first[error], packet_first[error] + PHR_BEATS, {what, " packet A PHR"});
+        if (cfg_edge[error] < 0 || cfg_edge[next] < 0) begin
+            fail($sformatf("%s: no cfg_valid for packet A or B", what));
+            break;
+        end
+
+        // outcome, from B's beats and PHR result against the BIST
+        bist_end_ns = start_update_ns + real'(TRAFFIC_BIST_CYCLES) * period_ns;
+        taken = 0;
+        while (packet_first[next] + taken < next_end && beat_taken_edge[packet_first[next] + taken] >= 0
+               && edge_ns(beat_taken_edge[packet_first[next] + taken]) < bist_end_ns) begin
+            taken++;
+        end
+        if (taken == 0) begin
+            outcome = OUTCOME_WAITED;
+        end else if (edge_ns(cfg_edge[next]) >= bist_end_ns) begin
+            outcome = OUTCOME_HELD;
+        end else begin
+            outcome = OUTCOME_FIRST;
+        end
+        $display("%s: from Update-DR, A beat 0 at %0d, A beat 20 at +%0d, A cfg_valid at +%0d, B beat 0 at +%0d, B cfg_valid at +%0d, %0d B beats before the BIST, B %s",
+                 what, -cycles_before(start_edge, start_update_ns),
+                 cycles_after(beat_taken_edge[packet_first[error] + PHR_BEATS - 1], start_update_ns),
+                 cycles_after(cfg_edge[error], start_update_ns),
+                 cycles_after(beat_taken_edge[packet_first[next]], start_update_ns),
+                 cycles_after(cfg_edge[next], start_update_ns), taken, names[outcome]);
+
+        if (offset <= 8 && outcome != OUTCOME_WAITED) begin
+            fail($sformatf("%s: packet B beat 0 taken %0d cycles after Update-DR, before the BIST",
+                           what, cycles_after(beat_taken_edge[packet_first[next]], start_update_ns)));
+        end
+        if (outcome < last_outcome) begin
+            fail($sformatf("%s: B %s after B %s at the offset before", what, names[outcome], names[last_outcome]));
+        end
+        if (outcome == OUTCOME_FIRST && !held_seen) begin
+            fail($sformatf("%s: B started ahead of the BIST, and no offset before held its start beat", what));
+        end
+
+        // held and waiting beats of B, and its PHR result, after the BIST
+        if (outcome != OUTCOME_FIRST) begin
+            traffic_resume_check(beat_taken_edge[packet_first[next] + taken], active_ns, done_ns,
+                                 $sformatf("%s packet B beat %0d", what, taken));
+            if (edge_ns(cfg_edge[next]) < active_ns - BIST_MARGIN_NS) begin
+                fail($sformatf("%s: cfg_valid of packet B at %0.3f ns while BIST_STATUS read requested or running at %0.3f ns",
+                               what, edge_ns(cfg_edge[next]), active_ns));
+            end
+        end
+        if (outcome == OUTCOME_HELD) held_seen = 1'b1;
+        last_outcome = outcome;
+        if (outcome == OUTCOME_FIRST && offset >= 8) break;
+    end
+    bist_ready_check = 1'b1;
+    if (last_outcome != OUTCOME_FIRST) begin
+        fail($sformatf("error_start: B never started ahead of the BIST up to offset %0d", ERROR_START_LAST));
+    end
+    check_counters(frames, fcs_fails, frames, 0, "error_start");
+endtask
+
+// ============================================================================
 // Main
 // ============================================================================
 
@@ -2732,10 +3161,26 @@ initial begin : regs_run
     end
 end
 
+// The sign-off command takes twelve runs at most, so run mbist also carries
+// the two runs of the BIST during traffic.
 initial begin : mbist_run
     while (!test_go) @(negedge clk);
     if (test_name == "mbist") begin
         run_mbist();
+        bist_back_to_back();
+        bist_error_start();
+        test_done = 1'b1;
+    end
+end
+
+initial begin : bist_traffic_runs
+    while (!test_go) @(negedge clk);
+    if (test_name == "mbist_back_to_back") begin
+        bist_back_to_back();
+        test_done = 1'b1;
+    end
+    if (test_name == "mbist_error_start") begin
+        bist_error_start();
         test_done = 1'b1;
     end
 end
@@ -2759,7 +3204,8 @@ end
 initial begin : unknown_run
     while (!test_go) @(negedge clk);
     if (!(test_name inside {"frames_k7", "frames_k3", "rs_errors", "phr", "mixed", "workload", "backpressure",
-                            "resets", "regs", "mbist", "counters", "saturation"})) begin
+                            "resets", "regs", "mbist", "mbist_back_to_back", "mbist_error_start",
+                            "counters", "saturation"})) begin
         fail($sformatf("unknown test '%s'", test_name));
         test_done = 1'b1;
     end
