@@ -7,20 +7,20 @@ weardec,bench_phr_error_cycles,25
 weardec,bench_saturation_cycles,1.64059e+06
 weardec,bench_virus_end_ns,667462
 weardec,bench_virus_start_ns,2534.56
-weardec,cell_area_um2,910243
+weardec,cell_area_um2,913022
 weardec,core_area_um2,3.38477e+06
 weardec,die_area_um2,3.48386e+06
-weardec,excepted_endpoints,32586
+weardec,excepted_endpoints,32594
 weardec,exceptions,17
-weardec,hold_slack_ns,0.062255
+weardec,hold_slack_ns,0.064311
 weardec,max_delays_ns,8.68
 weardec,multicycles,3
 weardec,period_ns,8.68
-weardec,power_mw,53.642
-weardec,setup_slack_ns,0.927572
-weardec,synth_cells,44486
+weardec,power_mw,53.9344
+weardec,setup_slack_ns,0.880199
+weardec,synth_cells,44462
 weardec,timed_endpoints,76168
-weardec,wire_length_um,3.13865e+06
+weardec,wire_length_um,3.13564e+06
 weardec_eco1,bench_bist_march_cycles,5143
 weardec_eco1,bench_cycles,76605
 weardec_eco1,bench_header_cycles,4
@@ -72,17 +72,17 @@ weardec_square,bench_phr_error_cycles,25
 weardec_square,bench_saturation_cycles,1.64059e+06
 weardec_square,bench_virus_end_ns,667462
 weardec_square,bench_virus_start_ns,2534.56
-weardec_square,cell_area_um2,907670
+weardec_square,cell_area_um2,918130
 weardec_square,core_area_um2,3.06697e+06
 weardec_square,die_area_um2,3.16484e+06
-weardec_square,excepted_endpoints,32582
+weardec_square,excepted_endpoints,32590
 weardec_square,exceptions,17
-weardec_square,hold_slack_ns,0.033815
+weardec_square,hold_slack_ns,0.038468
 weardec_square,max_delays_ns,8.68
 weardec_square,multicycles,3
 weardec_square,period_ns,8.68
-weardec_square,power_mw,54.2445
-weardec_square,setup_slack_ns,0.886944
-weardec_square,synth_cells,44486
-weardec_square,timed_endpoints,76164
-weardec_square,wire_length_um,3.38079e+06
+weardec_square,power_mw,55.3578
+weardec_square,setup_slack_ns,0.874081
+weardec_square,synth_cells,44462
+weardec_square,timed_endpoints,76180
+weardec_square,wire_length_um,3.3847e+06
