@@ -3,21 +3,21 @@ IR drop on the power-virus workload
 ==========================================
 
 The power and static drop of weardec come from the sign-off command's
-``power`` and ``ir`` checks on final-17, the layout of release 1.5. Final-17
-lays the block out again from the RTL at commit ae73600, which carries
-release 1.4's ``STATUS.COUNT_LIMIT``, with the flow at commit 94b7959, and
-it carries 670 spare cells in 39 clusters (``runs/release_1_5.rst``). Its
-floorplan, macro places and grid are release 1.2's, which the sign-off's
-frozen check holds for TopMetal1 and TopMetal2. Its placement, base layers
-and clock tree are new, with a buf_16 at the root of each clock tree. The
-grid has 3.2 um TopMetal1 straps, so the via stack from each rail holds
-eight cuts on every via layer, and its supply pins alternate along the north
-and south edges and reach the die edge, as on final-12 of release 1.0. The
-run was the whole sign-off run ``weardec_10`` (``signoff run
-signoff/weardec.toml --record``). It gave SIGNOFF PASS with 31 checks, among
-them power (5 of 5 items) and ir (2 of 2). Every table and picture below was
-written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
-LAYOUT=final-17``, which runs ``scripts/ir_map.py`` and
+``power`` and ``ir`` checks on final-18, the layout of release 1.7. Final-18
+lays the block out again from the RTL at commit b4b627b, which mends the
+memory BIST's hold on the input stage, with the flow at commit c735049, and
+it carries 628 spare cells in 36 clusters (``scripts/spare_check.py`` on its
+final DEF). Its floorplan, macro places and grid are release 1.2's, which
+the sign-off's frozen check holds for TopMetal1 and TopMetal2. Its
+placement, base layers and clock tree are new, with a buf_16 at the root of
+each clock tree. The grid has 3.2 um TopMetal1 straps, so the via stack from
+each rail holds eight cuts on every via layer, and its supply pins alternate
+along the north and south edges and reach the die edge, as on final-12 of
+release 1.0. The run was the whole sign-off run ``weardec_11`` (``signoff
+run signoff/weardec.toml --record``). It gave SIGNOFF PASS with 31 checks,
+among them power (5 of 5 items) and ir (2 of 2). Every table and picture
+below was written from that run folder by ``make ir-report SIGNOFF_DIR=DIR
+LAYOUT=final-18``, which runs ``scripts/ir_map.py`` and
 ``scripts/ir_report.py``. The tables are generated into
 ``runs/ir_report_tables.rst`` and included here, and the run that made them
 is the following.
@@ -30,37 +30,38 @@ is the following.
 one VDD via stack from the Metal1 rails to Metal5 in the ACS array, which
 carried 105.3% of the technology LEF's Via1 to Via4 limit at 1.25 times the
 current, read per square micron of cut. With eight cuts instead of five, the
-busiest stack of final-17 carries 56.9% of that limit (section 5).
+busiest stack of final-18 carries 62.0% of that limit (section 5).
 
 The figures of the records on layouts final-11 (flow at commit d60d2de,
 sign-off run ``signoff_record``), final-12 (release 1.0, run ``weardec_5``),
 final-14 (release 1.1, run ``weardec_7``), final-15 (release 1.3, run
-``weardec_8``) and final-17 (release 1.5, run ``weardec_10``) are given in
-the following table. The metal-only ECO layouts eco1-c (release 1.2, run
-``weardec_eco1_3``) and eco2 (release 1.4, run ``weardec_eco2_1``) gave the
-figures of final-14 and final-15, on which they were built, in every row.
+``weardec_8``), final-17 (release 1.5, run ``weardec_10``) and final-18
+(release 1.7, run ``weardec_11``) are given in the following table. The
+metal-only ECO layouts eco1-c (release 1.2, run ``weardec_eco1_3``) and eco2
+(release 1.4, run ``weardec_eco2_1``) gave the figures of final-14 and
+final-15, on which they were built, in every row.
 
-====================================  =================  =================  =================  =================  =================
-Figure                                final-11           final-12           final-14           final-15           final-17
-====================================  =================  =================  =================  =================  =================
-Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.30 mW           53.64 mW
-Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.20 mW            7.50 mW
-ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.53 mW (27.3%)   14.41 mW (26.9%)
-Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.50 / 4.23 mV     4.58 / 4.14 mV
-At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.469% / 0.441%    0.477% / 0.431%
-Cuts per via layer in a rail stack    5                  8                  8                  8                  8
-Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      70.0% / 75.8%      53.4% / 56.9%
-``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass
-====================================  =================  =================  =================  =================  =================
+====================================  =================  =================  =================  =================  =================  =================
+Figure                                final-11           final-12           final-14           final-15           final-17           final-18
+====================================  =================  =================  =================  =================  =================  =================
+Power in the window                   55.86 mW           56.22 mW           53.76 mW           53.30 mW           53.64 mW           53.93 mW
+Clock tree                            9.35 mW            9.75 mW            7.89 mW            7.20 mW            7.50 mW            7.86 mW
+ACS array, registers and logic        14.83 mW (26.5%)   14.84 mW (26.4%)   14.55 mW (27.1%)   14.53 mW (27.3%)   14.41 mW (26.9%)   14.39 mW (26.7%)
+Worst drop VDD / VSS                  5.21 / 5.98 mV     4.63 / 4.84 mV     4.59 / 5.01 mV     4.50 / 4.23 mV     4.58 / 4.14 mV     4.39 / 4.25 mV
+At 1.25 times the power, VDD / VSS    0.543% / 0.623%    0.482% / 0.504%    0.478% / 0.522%    0.469% / 0.441%    0.477% / 0.431%    0.457% / 0.443%
+Cuts per via layer in a rail stack    5                  8                  8                  8                  8                  8
+Worst Via1 to Via4 stack, VDD / VSS   105.3% / 88.4%     65.7% / 56.6%      54.8% / 58.6%      70.0% / 75.8%      53.4% / 56.9%      54.6% / 62.0%
+``scripts/ir_report.py``              fail (VDD stack)   pass               pass               pass               pass               pass
+====================================  =================  =================  =================  =================  =================  =================
 
-Final-17 draws 0.34 mW more than final-15, 0.30 mW of it on the clock
-network, whose tree is built anew with 60 spare flip-flops among its sinks
-(54 on final-15) and a buf_16 at each root. Its 670 spare cells draw 0.28
-mW, nearly all of it in the clock pins of the spare flip-flops
-(``power/instances.tsv`` of ``weardec_10``). The worst drop rose by 0.08 mV
-on VDD and fell by 0.09 mV on VSS. The busiest rail stacks moved with the
-new placement, and the busiest one carries 56.9% of the via limit against
-75.8% on final-15.
+Final-18 draws 0.29 mW more than final-17. The clock network draws 0.36 mW
+more, with a tree of 1,527 instances against 1,425 and 57 spare flip-flops
+among its sinks against 60, and the rest of the block 0.07 mW less. Its 628
+spare cells draw 0.26 mW, nearly all of it in the clock pins of the spare
+flip-flops (``power/instances.tsv`` of ``weardec_11``). The worst drop fell
+by 0.19 mV on VDD and rose by 0.11 mV on VSS. The busiest rail stacks moved
+with the new placement, and the busiest one carries 62.0% of the via limit
+against 56.9% on final-17.
 
 Final-16, the first layout of release 1.5, was signed off in run
 ``weardec_9`` and then laid out again as final-17 because its ``clk``
@@ -92,7 +93,8 @@ because 32 ACS units take one trellis step per two cycles. The last row
 reads the erasure count that the key-equation stage loads for each
 codeword. Its bit 3 stays high from the first codeword on and bits 0 to 2
 never rise, so every codeword was decoded with 8 erasures. ``cfg_rate`` is 2
-and ``cfg_code`` is 1 (K=7) for the whole window.
+and ``cfg_code`` is 1 (K=7) from the first PHR result to the end of the
+window, 99.97% of it.
 
 2. SRAM activity
 ================
@@ -141,15 +143,15 @@ of the clock tree.
 
 The clock tree of final-14 has 1,376 instances against 2,027 on final-12
 and draws 1.87 mW less, because its leaves drive 7.2 sinks each instead of
-4.9 on smaller cells (``runs/recovery.rst``). Final-15's clock tree has
-1,426 instances and draws 7.20 mW. Final-17's has 1,425 instances and draws
-7.50 mW, with 60 spare flip-flops among its sinks, 8 of them on
-``s_axil_aclk`` and 2 on ``tck`` (final-16's had 1,476 instances and drew
-7.24 mW). The ACS array registers are the same 1,795 instances as on
-final-15 and draw 9.19 mW, as on final-15. The ACS array logic holds 8,513
-instances against 8,629 and draws 5.22 mW against 5.34 mW, and the rest of
-the logic holds 41,152 instances against
-41,192, with the 670 spare cells, and draws 20.02 mW against 19.85 mW.
+4.9 on smaller cells (``runs/recovery.rst``). The clock trees of final-15,
+final-16 and final-17 have 1,426, 1,476 and 1,425 instances and draw 7.20,
+7.24 and 7.50 mW. Final-18's has 1,527 instances and draws 7.86 mW, with 57
+spare flip-flops among its sinks, 8 of them on ``s_axil_aclk`` and 2 on
+``tck``. The ACS array registers are the same 1,795 instances as on
+final-17 and draw 9.20 mW against 9.19 mW. The ACS array logic holds 8,478
+instances against 8,513 and draws 5.19 mW against 5.22 mW, and the rest of
+the logic holds 41,230 instances against 41,152, with the 628 spare cells,
+and draws 19.97 mW against 20.02 mW.
 
 The sign-off run's own groups are given in the following table.
 
@@ -164,8 +166,9 @@ The IR check solves each rail with ideal sources at the block's six
 TopMetal2 pin shapes, with every instance drawing its power from section 3 as
 a static current and the kit's layer resistances. The pins alternate along
 each edge and run from their rail's edge strap to the die edge, as given in
-the following table (from the PINS section of final-17's DEF, which is the
-same as final-15's byte for byte). Every pin is 30 um wide.
+the following table (from the PINS section of final-18's DEF, which is the
+same byte for byte as that of the sign-off's frozen start,
+``signoff/weardec_eco1c_start.def``). Every pin is 30 um wide.
 
 ====  ==============================  ==================  ==================
 Rail  Pin centres, x (um)             South, y (um)       North, y (um)
@@ -202,8 +205,8 @@ Sign-off noted the following on the two checks:
 
 The maps show the drop at every supply pin of VDD and of VSS on one scale.
 Grey boxes are the macros, black bars on the edges are the supply pins, the
-white frame bounds the ACS array registers and the white cross marks the
-worst pin.
+white frame bounds the ACS array registers and the white cross marks a pin
+at the worst drop.
 
 .. image:: ir_vdd.png
    :width: 640
@@ -213,26 +216,34 @@ worst pin.
    :width: 640
    :alt: static drop on VSS over the die
 
-The worst VDD drop lies at (2009.8, 1104.2) um, east of the easternmost VDD
-pins (x 1714.56 um) and above mid height, on a cell of the ACS array. That
-is the region far from every VDD pin, because current enters only at the
-north and south edges. On final-15 the worst VDD pin lay at (1974.0, 1043.6)
-um and on final-16 at (2118.5, 877.3) um, in the same region. The ACS array
-sits there, and its cells draw more than a quarter of the power, so the mean
-drop over the array (3.57 mV) is about a millivolt above the die's mean
-(2.54 mV). The worst VSS drop lies, as on final-11, final-12, final-14,
-final-15 and final-16, in the lowest row of channel N east of SV3, directly
-above FB0's 10 um back keep-out (y 896.2 um), where it shows as a narrow
-strip on the map. The strip's cause was not analysed further. Sign-off names
-a register of the Viterbi's minimum tree in that row as the worst pin.
+The worst VDD drop lies at (2194.7, 945.3) um, east of the easternmost VDD
+pins (x 1714.56 um) and above mid height, on an inverter of the ACS array
+logic. That is the region far from every VDD pin, because current enters
+only at the north and south edges. On final-17 the worst VDD pin lay at
+(2009.8, 1104.2) um, on final-16 at (2118.5, 877.3) um and on final-15 at
+(1974.0, 1043.6) um, in the same region. The ACS array sits there, and its
+cells draw more than a quarter of the power, so the mean drop over the array
+(3.62 mV) is about a millivolt above the die's mean (2.57 mV).
 
-On final-17 the worst drop is 4.58 mV on VDD and 4.14 mV on VSS, or 5.72 mV
-(0.477%) and 5.17 mV (0.431%) at 1.25 times the power, well under the 24 mV
-limit. On final-16 it was 4.43 mV and 4.21 mV, and on final-15 and eco2
-4.50 mV and 4.23 mV. On final-14,
-against final-12, VDD's worst drop fell by 0.9% and VSS's rose by 3.5% in
-the strip, with 4.4% less power in all. The rise in the strip was not
-analysed further.
+The worst VSS drop lies, as on final-11, final-12, final-14, final-15,
+final-16 and final-17, in the lowest row of channel N east of SV3, directly
+above FB0's 10 um back keep-out (y 896.2 um), where it shows as a narrow
+strip on the map. The VSS rail along the lower edge of that row (y 895.86
+um) has no via stack from x 1675 um, where it begins, to x 2070 um, past
+FB0's east end, while each rail above it has a stack under every TopMetal1
+strap from x 1692 um on. Its drop rises from 3.88 mV at the stack at x 2070
+um to 4.25 mV at x 1822 um and stays there further west, and its pins
+average 4.10 mV against 3.48 mV on the next VSS rail up over the same span.
+Sign-off names a register of the Viterbi's minimum tree on that rail, at x
+1822 um, as the worst pin, and the map's cross stands on a fill cell at its
+west end, (1677.1, 895.9) um, at the same 4.25 mV.
+
+On final-18 the worst drop is 4.39 mV on VDD and 4.25 mV on VSS, or 5.49 mV
+(0.457%) and 5.31 mV (0.443%) at 1.25 times the power, well under the 24 mV
+limit. On final-17 it was 4.58 mV and 4.14 mV, on final-16 4.43 mV and 4.21
+mV, and on final-15 and eco2 4.50 mV and 4.23 mV. On final-14, against
+final-12, VDD's worst drop fell by 0.9% and VSS's rose by 3.5% in the strip,
+with 4.4% less power in all.
 
 5. Current density
 ==================
@@ -273,23 +284,23 @@ The same figures for VSS are given in the following table.
 
 Every layer is within its limit at 1.25 times the current. The rail stacks
 from Metal1 to Metal5 have eight cuts of 0.19 um at each level (0.289 um2 of
-cut), against five on final-11. The busiest VSS stack, at (1616.6, 1152.9)
-um, carries 0.0526 mA, which is 56.9% of the Via1 to Via4 limit at 1.25
-times the current when the limit is read per square micron of cut, and 2.1%
-when read per cut. The busiest VDD stack, at (1578.8, 1149.1) um, carries
-0.0493 mA (53.4%). On final-16 the busiest stacks carried 61.2% (VDD) and
-55.8% (VSS), on final-15 and eco2 70.0% and 75.8%, and on final-14 54.8%
-and 58.6%. The unmatched
-Metal1 segments carry less current than the worst matched one and are
-within the limit even at the narrowest width.
+cut), against five on final-11. The busiest VSS stack, at (1465.4, 1062.2)
+um, carries 0.0573 mA, which is 62.0% of the Via1 to Via4 limit at 1.25
+times the current when the limit is read per square micron of cut, and 2.2%
+when read per cut. The busiest VDD stack, at (1654.4, 1134.0) um, carries
+0.0504 mA (54.6%). On final-17 the busiest stacks carried 53.4% (VDD) and
+56.9% (VSS), on final-16 61.2% and 55.8%, on final-15 and eco2 70.0% and
+75.8%, and on final-14 54.8% and 58.6%. The unmatched Metal1 segments carry
+less current than the worst matched one and are within the limit even at
+the narrowest width.
 
 6. Bad inputs
 =============
 
 ``scripts/ir_report.sh`` runs ``scripts/ir_report.py`` once on a copy of the
 run folder for each sed script in ``tests/cases/checks``, and each must fail
-with its own message. On final-17 all three failed as they must (``make
-ir-report``, 58 s):
+with its own message. On final-18 all three failed as they must (``make
+ir-report``):
 
 .. code-block:: text
 
@@ -323,5 +334,5 @@ ir-report``, 58 s):
   rail as ideal sources. The ring, the pads and the resistance between them
   and the pins are the chip's and are not modelled.
 - The worst stack of each layer is the generator's own. The stacks were
-  not counted again on final-14, eco1-c, final-15, eco2, final-16 or
-  final-17.
+  not counted again on final-14, eco1-c, final-15, eco2, final-16, final-17
+  or final-18.

@@ -2,13 +2,13 @@
 Memory BIST on the final netlist
 ======================================
 
-The memory BIST was run on the final netlist of layout final-17 of release
-1.5 (``6_final.v``), which carries ``STATUS.COUNT_LIMIT`` and the release
-1.5 identifiers in the RTL. The runs were those of ``make check-mbist`` in
-the ``make checks`` after sign-off run ``weardec_10``, which runs
-``scripts/mbist_netlist.sh``, whose bench expects ``IDCODE`` 0x35744001,
-with the simulator that ``tools/flow.mk`` names. The testbench and scripts
-were those of commit 55a010d. All six runs passed. The tables below were
+The memory BIST was run on the final netlist of layout final-18 of release
+1.7 (``6_final.v``), whose RTL carries the input stage's mended BIST hold
+and the release 1.5 identifiers. The runs were those of ``make
+check-mbist`` in the ``make checks`` of final-18 before its sign-off run
+``weardec_11``, which runs ``scripts/mbist_netlist.sh``, whose bench expects
+``IDCODE`` 0x35744001, with the simulator that ``tools/flow.mk`` names. The
+testbench and scripts were those of commit 5da8624. All six runs passed. The tables below were
 written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_final_tables.rst --netlist NAME --commit HASH``
 and are included from ``runs/mbist_final_tables.rst``. The run that made
@@ -23,22 +23,22 @@ final-14, eco1-c, final-15 and eco2. The netlists differ in their ties,
 buffers and sizing, which each layout sets, as the instance counts show,
 and final-15 adds the spare cells, none of them in the BIST or its memory collars. Eco2
 has final-15's cells, 11 spares of which are connected outside the BIST,
-and final-17 is laid out again from the release 1.5 RTL. The results on
-all seven are given in the following table.
+final-17 is laid out again from the release 1.5 RTL and final-18 from the
+release 1.7 RTL. The results on all eight are given in the following table.
 
-===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                           final-11        final-12        final-14        eco1-c          final-15        eco2            final-17
-===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052          53,052          52,895
-Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
-Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
-Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
-Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
-BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
-===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                           final-11        final-12        final-14        eco1-c          final-15        eco2            final-17        final-18
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Instances in ``6_final.v``       55,080          55,636          52,172          52,232          53,052          53,052          52,895          53,040
+Runs passed                      6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6          6 of 6
+Full run, both algorithms        7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles    7,191 cycles
+Go/no-go run                     574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles      574 cycles
+Results equal to prediction      16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16        16 of 16
+BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC          0x7FEC
+===============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Every length, status and result read through the TAP is the same on the
-seven netlists, as the function of the BIST does not depend on the layout.
+eight netlists, as the function of the BIST does not depend on the layout.
 From final-14 on the SRAMs' constant BIST and mask pins share tie cells, up
 to 8 pins a tie, and the runs read the same results.
 
@@ -149,7 +149,7 @@ so the cycle count is the measure of a run's length.
 The check's two bad inputs change the RTL, so they run on the RTL and do not
 depend on the layout. Both were run again with the scripts of commit
 eac0524, each in its own ``CHECK_WORK`` folder, and both failed as they
-must. On final-14, final-15 and final-17 ``make checks``, and on eco1-c and
+must. On final-14, final-15, final-17 and final-18 ``make checks``, and on eco1-c and
 eco2 the checks of those ECOs, ran them again, and both failed as they must
 each time.
 ``tests/cases/checks/mbist_netlist_saturation.sed`` stops the fail

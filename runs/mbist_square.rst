@@ -2,14 +2,14 @@
 Memory BIST on the square derivative's netlist
 ==================================================
 
-The memory BIST was run on the final netlist of layout square-3, the square
-derivative ``weardec_square`` of the release 1.5 RTL (flow at commit
-6a4ae17), whose sign-off run ``weardec_square_5`` gave SIGNOFF PASS. The
-netlist is the flow's ``6_final.v`` of square-3 (52,733 instances, SHA-256
-``5891b1455f8c...``), written by the same finishing step as the DEF that
-sign-off read. The runs were made by ``make OUTLINE=square check-mbist``
+The memory BIST was run on the final netlist of layout square-4, the square
+derivative ``weardec_square`` of the release 1.7 RTL (flow at commit
+c735049), whose sign-off run ``weardec_square_6`` gave SIGNOFF PASS. The
+netlist is the flow's ``6_final.v`` of square-4 (52,887 instances),
+written by the same finishing step as the DEF that sign-off read. The runs
+were made by ``make OUTLINE=square check-mbist``
 (``scripts/mbist_netlist.sh``) with the simulator that ``tools/flow.mk``
-names and the bench of commit 6a4ae17, which expects ``IDCODE`` 0x35744001.
+names and the bench of commit 5da8624, which expects ``IDCODE`` 0x35744001.
 All six runs passed. The tables below were written from the run logs by
 ``scripts/mbist_report.py LOG_DIR runs/mbist_square_tables.rst --netlist
 NAME --commit HASH`` and are included from ``runs/mbist_square_tables.rst``,
@@ -22,12 +22,12 @@ run that made them is the following.
 
 The bench, the fault models, the prediction of each result and the count
 of a run's length are those of ``runs/mbist_final.rst`` section 1. The
-results on square-3 and on final-17 are given in the following table.
+results on square-4 and on final-18 are given in the following table.
 
 ===============================  ==============  ==============
-Figure                           square-3        final-17
+Figure                           square-4        final-18
 ===============================  ==============  ==============
-Instances in ``6_final.v``       52,733          52,895
+Instances in ``6_final.v``       52,887          53,040
 Runs passed                      6 of 6          6 of 6
 Full run, both algorithms        7,191 cycles    7,191 cycles
 Go/no-go run                     574 cycles      574 cycles
@@ -36,10 +36,10 @@ BIST_STATUS of ``faults_all``    0x7FEC          0x7FEC
 ===============================  ==============  ==============
 
 Every length, status and result read through the TAP is the same on both
-netlists, and the generated tables differ from final-17's in their run line
+netlists, and the generated tables differ from final-18's in their run line
 alone. The timing of the BIST at 8.68 ns is judged by sign-off in mode
-``mbist``, which passed in ``weardec_square_5`` with 0.887 ns of setup
-slack at the slow corner and 0.034 ns of hold slack at the fast one.
+``mbist``, which passed in ``weardec_square_6`` with 0.874 ns of setup
+slack at the slow corner and 0.038 ns of hold slack at the fast one.
 
 1. Runs
 =======
@@ -95,7 +95,7 @@ The log of the go/no-go run contains these lines:
 5. Bad inputs
 =============
 
-``scripts/mbist_report.py`` failed, as it must, on a copy of the square-3
+``scripts/mbist_report.py`` failed, as it must, on a copy of the square-4
 logs with the checkerboard run's length raised by one cycle (``1 runs did
 not pass``) and on a copy with the log of ``march_masked`` removed (``no
 log of run march_masked``). The check's two bad inputs of the RTL
