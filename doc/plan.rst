@@ -640,9 +640,9 @@ placed instances first estimated. The RTL of release 1.1 (e61e908) gave
 final-14 (55,634 on final-12 of release 1.0). The RTL of release 1.3
 (95b6954), which holds release 1.2's function, gives 53,046 placed
 instances on layout final-15, of which 669 are spare cells and their ties,
-and the RTL of release 1.5 gives 52,888 on layout final-17, of which 670
-are spare cells and their ties (section 7.3). The planned size is therefore
-about 53,000 placed instances, 71% above the first estimate.
+and the RTL of release 1.7 (b4b627b) gives 53,031 on layout final-18, of
+which 628 are spare cells and their ties (section 7.3). The planned size is
+therefore about 53,000 placed instances, 71% above the first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
@@ -879,29 +879,29 @@ cover leaves pairs of sites a few grid steps apart. The 32 um left to the
 moves of legalization. The cells of a cluster are placed in rows of about
 five cells centred on its site, and detailed placement legalizes them.
 
-The spare total is held between 400 and 700 cells. On the release 1.5
-layout final-17 the plan gives 39 clusters, 34 of one kit, where
-the greedy cover alone gave 36. The cells of each kind of cluster are given
-by type and clock tree in the following table, where each gate type other
-than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and DLY) is counted in
-one row.
+The spare total is held between 400 and 700 cells. On the release 1.7
+layout final-18 the plan gives 36 clusters, 31 of one kit, where the greedy
+cover alone gave 43 clusters, 38 of one kit. The cells of each kind of
+cluster are given by type and clock tree in the following table, where each
+gate type other than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and
+DLY) is counted in one row.
 
 =========================  ========  ========  ====  ===  =====
 Cells                      One kit   Two kits  regs  tap  All
                            (each)    (each)
 =========================  ========  ========  ====  ===  =====
-Clusters                   34        3         1     1    39
-Each other gate type       1         2         4     2    46
-MUX2                       1         2         18    4    62
-DFF on ``clk``             1         2         8     2    50
+Clusters                   31        3         1     1    36
+Each other gate type       1         2         4     2    43
+MUX2                       1         2         18    4    59
+DFF on ``clk``             1         2         8     2    47
 DFF on ``s_axil_aclk``     0         0         8     0    8
 DFF on ``tck``             0         0         0     2    2
-Tie low                    3         5         17    6    140
-Tie high                   1         1         2     1    40
-Cells                      14        26        85    31   670
+Tie low                    3         5         17    6    131
+Tie high                   1         1         2     1    37
+Cells                      14        26        85    31   628
 =========================  ========  ========  ====  ===  =====
 
-The 670 cells are 1.27% of the 52,888 placed instances of final-17.
+The 628 cells are 1.18% of the 53,031 placed instances of final-18.
 ``scripts/spare_check.py`` counts the spares by type and cluster in the
 final DEF, checks their ties and their clock and scan pins, and measures for
 every flip-flop of the design the Manhattan distance to the nearest cluster
@@ -915,28 +915,28 @@ tree. It must fail on the final DEF with the cluster dropped that alone
 covers the most flip-flops, and with a ``clk`` and an ``s_axil_aclk`` spare
 flip-flop of the register file's cluster swapped by name.
 
-On final-17 every flip-flop lies within 241.4 um of a full cluster (the
-worst is ``u_regs.u_core.phr_errors[13]``). The distances to the spare
+On final-18 every flip-flop lies within 238.8 um of a full cluster (the
+worst is ``u_mbist.u_sv3_collar.address_2[6]``). The distances to the spare
 flip-flops of each tree are given in the following table.
 
 ===============  ===========  ==========  ===========  ==========  ====================================
 Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-flop
 ===============  ===========  ==========  ===========  ==========  ====================================
-``clk``          50           7,627       115.7        226.4       ``u_viterbi.u_min_tree.stage1[150]``
-``s_axil_aclk``  8            59          329.3        912.2       ``u_regs.u_axil.s_axil_rvalid``
-``tck``          2            148         192.4        802.1       ``u_tap.data_shift[49]``
+``clk``          47           7,628       118.6        228.3       ``u_header.path_metric[0][9]``
+``s_axil_aclk``  8            59          326.4        937.2       ``u_regs.u_axil.s_axil_rvalid``
+``tck``          2            148         121.8        745.7       ``u_tap.data_shift[49]``
 ===============  ===========  ==========  ===========  ==========  ====================================
 
 The ``s_axil_aclk`` flip-flops stand in two groups, read data bits 16 to 0
-and the interrupt registers at about (1,330, 1,310) um, and the
-configuration, handshake and upper read data bits along the north edge from
-x = 1,620 to 2,210 um. The register file's cluster, planned at (1,435,
-1,321) um, lies beside the first group. The TAP's flip-flops also stand in
-two groups (section 8), 116 in channel S around the controller and 32 bits
-of the data register in channel N. Their mean position, (857, 693) um, falls
-in the gap, so the TAP's cluster is planned at the nearest free site, (855,
-641) um at the south end of the gap. The 32 bits in channel N are therefore
-the farthest from the ``tck`` spares.
+and the interrupt registers at about (1,435, 1,326) um, and the reset
+synchronizer, configuration, handshake and upper read data bits north-east
+of them, from x = 1,649 to 2,215 um. The register file's cluster, planned at
+(1,415, 1,321) um, lies among the first group. The TAP's flip-flops also
+stand in two groups (section 8), 116 in channel S around the controller and
+32 bits of the data register in channel N. Their mean position, (858, 728)
+um, falls in the gap, so the TAP's cluster is planned at the nearest free
+site, (855, 641) um at the south end of the gap. The 32 bits in channel N
+are therefore the farthest from the ``tck`` spares.
 
 7.4 Metal-only ECO
 ------------------
@@ -962,7 +962,8 @@ state of a counter, the map built it from the widest partial terms that
 the netlist already held. Its patch, map, mapper, stage script and mask
 comparison stand at the release 1.4 commit 7f36297. Release 1.5 carries
 the change in the RTL and lays the block out again, so the next ECO starts
-from release 1.5's layout with the scripts of that commit as its pattern.
+from the current layout, final-18 of release 1.7, with the scripts of that
+commit as its pattern.
 
 8. Floorplan
 ============
@@ -1002,27 +1003,27 @@ TAP therefore stands beside the BIST controller at the south end of the
 gap, and not beside the test pins. The bits ``data_shift[73:42]`` capture
 the upper 32 bits of the failing data, which only the collars of SV0 to SV3
 hold, so they are placed in channel N beside those collars, across the gap
-from the rest of the TAP. The positions on final-17 are given in the
+from the rest of the TAP. The positions on final-18 are given in the
 following table, as cell centres in its final DEF.
 
 =====================================  =====  ==============  ==============  ============
 Cells                                  Count  x (um)          y (um)          Centre (um)
 =====================================  =====  ==============  ==============  ============
-TAP controller (``state``)             4      936 to 969      471 to 482      (950, 476)
-TAP flip-flops in channel S            116    755 to 999      406 to 614      (915, 558)
-Data register, ``data_shift[73:42]``   32     593 to 711      1,151 to 1,204  (644, 1,184)
-All TAP flip-flops                     148    593 to 999      406 to 1,204    (857, 693)
-Spare flip-flops on ``tck``            2      851 to 871      645 to 648      (861, 646)
-BIST controller in channel S           81     923 to 1,111    471 to 637      (1,027, 543)
+TAP controller (``state``)             4      852 to 863      584 to 607      (859, 598)
+TAP flip-flops in channel S            116    746 to 1,013    463 to 671      (902, 604)
+Data register, ``data_shift[73:42]``   32     655 to 738      1,117 to 1,211  (702, 1,174)
+All TAP flip-flops                     148    655 to 1,013    463 to 1,211    (858, 728)
+Spare flip-flops on ``tck``            2      845 to 870      644 to 648      (858, 646)
+BIST controller in channel S           81     895 to 1,075    497 to 690      (996, 563)
 TAP pins (``tck`` to ``tdo``)          5      2,023 to 2,048  0               (2,035, 0)
 Test pins                              39     2,023 to 2,260  0               (2,141, 0)
 =====================================  =====  ==============  ==============  ============
 
-The TAP's pins thus lie about 1,550 um (Manhattan) from its controller, and
-the ``tck`` tree starts at a buffer beside its pin at (2,012, 81) um. The
+The TAP's pins thus lie about 1,770 um (Manhattan) from its controller, and
+the ``tck`` tree starts at a buffer beside its pin at (2,012, 13) um. The
 data register's shift path crosses the gap twice, from bit 74 to bit 73 and
-from bit 42 to bit 41. Final-17 met setup and hold in every mode with this
-placement in its sign-off run ``weardec_10``.
+from bit 42 to bit 41. Final-18 met setup and hold in every mode with this
+placement in its sign-off run ``weardec_11``.
 
 8.1 Routing through rows 2 and 3
 --------------------------------
@@ -1036,29 +1037,33 @@ their capacity at the macros' corners. The gap holds no cells, but its rows
 carry the Metal1 rails, and the supply stacks from the rails to TopMetal1
 take eight tracks on each layer where a TopMetal1 strap crosses it.
 
-The gap's tracks at the height of CW0, and the nets that cross them on the
-release layout, are given in the following table. Capacity is the free
-tracks less the global route's reserve (20% on Metal2, 10% on Metal4).
-Tracks and nets are counted by ``scripts/gap_budget.py`` on layout
-final-12 (flow at commit 1e5e09d).
+The gap's tracks at the height of CW0, and the nets that cross them on
+final-18, are given in the following table. Capacity is the free tracks
+less the global route's reserve (20% on Metal2, 10% on Metal4), and use is
+the global route's nets over the capacity. Tracks and nets are counted by
+``scripts/gap_budget.py`` on the final DEF of final-18 and its global route
+guides.
 
 =======  ======  ======  ========  ==============  =============  =====
 Layer    Tracks  Supply  Capacity  Global route    Detailed       Use
                  stacks            nets            route nets
 =======  ======  ======  ========  ==============  =============  =====
-Metal2   167     8       127       109             94             86%
-Metal4   167     8       143       112             127            78%
-Total    334     16      270       221             221            82%
+Metal2   167     8       127       120             124            94%
+Metal4   167     8       143       127             123            89%
+Total    334     16      270       247             247            91%
 =======  ======  ======  ========  ==============  =============  =====
 
-The crossing nets belong mostly to the memory BIST and the TAP (about 130,
+The 247 crossing nets belong mostly to the memory BIST and the TAP (143,
 between the controller in channel S and the collars of SV0 to SV3) and to
-the payload Viterbi and its input (about 85). At 40 um the gap had 130 tracks
-of capacity for 124 nets, so the global route after each repair ended one
-track over capacity at CW0's corner. At 80 um every global route of the flow
-ends with no overflow, and 18% of the gap's capacity stays free for later
-repair and ECO routes. The wider gap moves SV3, CW0, CW1, FB0 and FB1 40 um
-east and leaves the outline and the macro orientations as they were.
+the payload Viterbi and its input (63), and 34 more join the two. At 40 um
+the gap had 130 tracks of capacity for 124 nets, so the global route after
+each repair ended one track over capacity at CW0's corner. At 80 um the
+global route of final-18 ends with one gcell edge one track over its
+capacity, at CW0's south-west corner beside the gap, and detailed routing
+ends with no violation. Once routed, the gap leaves 3 tracks of its Metal2
+capacity and 20 of its Metal4 capacity free for ECO routes. The wider gap
+moves SV3, CW0, CW1, FB0 and FB1 40 um east and leaves the outline and the
+macro orientations as they were.
 
 9. Power grid and IR drop
 =========================
@@ -1088,10 +1093,10 @@ strap, 4 mV in via stacks and rails, and 3.2 mV of margin.
 
 The ``clk`` pin is on the west edge at channel S. The placer sets the two
 test clock multiplexers by their connections, and the tree builder starts
-each trunk at its multiplexer. On final-17 ``u_clk_mux`` stands in channel
-S at (874, 444) um, near the die centre, and ``u_aclk_mux`` beside the
-register file at (1,636, 1,446) um. Leaf fanout is at
-most 8 (the library's limit), the skew target is 0.3 ns against the 0.6 ns
+each trunk at its multiplexer. On final-18 ``u_clk_mux`` stands in channel
+S at (1,634, 444) um, below FB0, and ``u_aclk_mux`` beside the register
+file at (1,635, 1,416) um (cell centres). Leaf fanout is at most 8 (the
+library's limit), the skew target is 0.3 ns against the 0.6 ns
 limit, and the insertion delay is about 2 ns at the slow corner. The ACS
 array's leaf buffers are spread over the array.
 
@@ -1102,6 +1107,16 @@ multiplexers and the TAP by different routes, so after the tree is built the
 mean ``tck`` arrivals of the three groups of registers are brought within
 0.1 ns of each other, by buffers ahead of the early multiplexer's test input
 or by moving a late one's test input up the ``tck`` tree.
+
+On final-18 the balance after the tree added 11 buffers ahead of
+``u_aclk_mux`` and one ahead of its test input, and ended with the test
+groups within 0.06 ns of each other on the estimate. The clock report of
+the final layout with its SPEF (``scripts/clock_report.sh``) reads
+``s_axil_aclk`` 0.051 ns after ``clk`` at the slow corner and 0.007 ns
+before it at the fast corner. Its test groups end 0.168 ns apart at the
+slow corner (``clk`` 1.916, ``s_axil_aclk`` 1.849, TAP 1.748 ns) and 0.021
+ns apart at the fast corner. The 3:2 block does not balance them again on
+the extraction, as the square does (section 13.9).
 
 11. Test
 ========
@@ -1137,23 +1152,24 @@ Header deadline            7 cycles (section 3.2)
 13. Square derivative
 =====================
 
-Release 1.6 adds a second layout of the release 1.5 RTL for a square slot
-beside the demodulator of another chip, whose die budget asks for about 13%
-less block area than the 3:2 block. The derivative's sign-off name is
-``weardec_square``. The function, ports, clocks, modes, constraints, port
-budgets, routing layers, supply pins and IR limit are those of sections 1 to
-12. One synthesis serves both layouts, and the 3:2 block's layout final-17 is
-still rebuilt from the same checkout. ``OUTLINE=square`` selects the
-derivative's settings (``flow/outline/square.mk`` and
-``flow/outline/square.tcl``) and builds it in the folder ``square`` of the
-build folder.
+The square derivative, added in release 1.6, is a second layout of the same
+RTL for a square slot beside the demodulator of another chip, whose die
+budget asks for about 13% less block area than the 3:2 block. The
+derivative's sign-off name is ``weardec_square``. The function, ports,
+clocks, modes, constraints, port budgets, routing layers, supply pins and IR
+limit are those of sections 1 to 12. One synthesis serves both layouts, and
+the 3:2 block's layout final-18 is built from the same checkout.
+``OUTLINE=square`` selects the derivative's settings
+(``flow/outline/square.mk`` and ``flow/outline/square.tcl``) and builds it
+in the folder ``square`` of the build folder.
 
-The figures of this section are measured on layout square-3, built by the
-flow at commit 6a4ae17, in its final DEF unless another database or layout
-is named. Its sign-off figures are those of run ``weardec_square_5``
-(``runs/release_1_6_1.rst``), which passed with 30 checks, a setup slack of
-0.887 ns at the slow corner, a hold slack of 0.034 ns at the fast corner and
-54.24 mW. Square-2, the layout of release 1.6, passed in run
+The figures of this section are measured on layout square-4, built from the
+RTL at commit b4b627b by the flow at commit c735049, in its final DEF unless
+another database or layout is named. Its sign-off figures are those of run
+``weardec_square_6``, which passed with 30 checks, a setup slack of 0.874 ns
+at the slow corner, a hold slack of 0.038 ns at the fast corner and 55.36
+mW. Square-3, the layout of release 1.6.1, passed in run
+``weardec_square_5``, square-2, the layout of release 1.6, in
 ``weardec_square_3``, and square-1, an earlier build of the same floorplan
 without the clock root of section 13.7, in ``weardec_square_2``.
 
@@ -1173,7 +1189,7 @@ Utilization   Core (um2)       Die (um)        Die area (um2)
 57.5%         3,075,959        1,779.0 square  3,164,841
 ============  ===============  ==============  ===============
 
-About 500 nets cross row 2 (543 on square-3, section 13.5). At 60% row 2
+About 500 nets cross row 2 (486 on square-4, section 13.5). At 60% row 2
 leaves 143 um free beside the 15 um die margin, about 559 derated tracks on
 Metal2 and Metal4, and every floorplan tried at 60% overflowed the global
 route, most of them at row 2's openings (section 13.10). The layout therefore
@@ -1189,9 +1205,9 @@ The core of 3,073,495 um2 less the macros (1,043,519 um2) leaves 2,029,976
 um2. The halos, the pin edge keep-outs, the gap and the row 4 opening take
 0.39 mm2 of it, so 1,635,841 um2 of placeable rows remain. These are the rows
 of the DEF less the placement blockages, with a row counted out wherever a
-blockage covers part of its height. On square-2 the 52,896 placed instances
-cover 914,087 um2, a density of 55.9%, and 54.2% after detailed placement
-(886,676 um2). Final-17 stands at 45.4% after detailed placement and 46.0% on
+blockage covers part of its height. On square-4 the 52,878 placed instances
+cover 918,130 um2, a density of 56.1%, and 54.2% after detailed placement
+(887,224 um2). Final-18 stands at 45.4% after detailed placement and 46.1% on
 its final layout, on 1,980,777 um2 of rows, so the placement density of 0.62
 leaves the derivative 7.8 points of headroom against 16.6 on the 3:2 block.
 
@@ -1238,17 +1254,16 @@ The block is divided into three regions by height: N above the back gap (y
 from 1,079.86 um), S from row 4's lower edge to the back gap (y from 340.20 to
 1,079.86 um) and T below row 4. A cell belongs to the region that holds its
 centre. The areas and densities of the regions are given in the following
-table for square-2, after detailed placement and on its final layout.
-Square-3 differs from it mainly by the TAP's regions (section 13.9).
+table, after detailed placement and on the final layout.
 
 ======  ===========  ===========  =======  ===========  =========  =======
 Region  Rows (um2)   Placed       Density  Final cells  Instances  Density
                      cells (um2)           (um2)
 ======  ===========  ===========  =======  ===========  =========  =======
-N       662,780      386,181      58.3%    397,873      25,655     60.0%
-S       630,224      332,781      52.8%    343,284      17,439     54.5%
-T       342,837      167,714      48.9%    172,930      9,802      50.4%
-All     1,635,841    886,676      54.2%    914,087      52,896     55.9%
+N       662,780      381,345      57.5%    396,290      25,231     59.8%
+S       630,224      338,059      53.6%    350,012      17,397     55.5%
+T       342,837      167,819      49.0%    171,827      10,250     50.1%
+All     1,635,841    887,224      54.2%    918,130      52,878     56.1%
 ======  ===========  ===========  =======  ===========  =========  =======
 
 Region T holds 21% of the rows. The TAP's registers are held in two
@@ -1256,35 +1271,39 @@ placement regions (section 13.9), and global placement sets every other unit
 by its connections. The units' cell areas by region on the
 final layout are given in the following table. A cell is counted to the unit
 of its instance name, and an unnamed cell of synthesis or repair to the unit
-of most of its neighbours on nets of up to 16 pins.
+of most of its neighbours on nets of up to 16 pins. The four ties on
+constant AXI4-Lite outputs have no neighbour and are counted to the
+registers.
 
 ==================================  =======  =======  =======  =======
 Unit                                N (um2)  S (um2)  T (um2)  Total
 ==================================  =======  =======  =======  =======
-ACS array and minimum tree          304,594  131      116      304,841
-Memory BIST collars                 4,197    151,374  18,195   173,765
-Payload Viterbi, other parts        65,946   106,057  484      172,488
-RS decoder                          11       368      107,151  107,530
-Output stage                        9        17,219   25,249   42,477
-Input stage                         74       34,927   5        35,007
-Header path                         0        14,466   8,441    22,907
-Registers                           17,375   154      44       17,572
-TAP                                 0        5,091    8,689    13,780
-Spare cells and their ties          4,683    3,765    2,778    11,226
-Memory BIST controller              131      7,615    1,192    8,938
-SRAM wrappers, clock and reset      853      2,117    586      3,556
-All                                 397,873  343,284  172,930  914,087
+ACS array and minimum tree          304,411  143      76       304,631
+Payload Viterbi, other parts        63,812   111,199  778      175,790
+Memory BIST collars                 4,385    138,134  29,411   171,931
+RS decoder                          7        1,477    107,763  109,247
+Output stage                        0        20,798   20,710   41,508
+Input stage                         16       35,277   51       35,345
+Header path                         0        14,011   7,884    21,894
+Registers                           16,995   1,011    15       18,021
+TAP                                 0        12,046   1,787    13,833
+Spare cells and their ties          5,131    4,266    2,491    11,888
+Memory BIST controller              142      9,077    125      9,344
+SRAM wrappers, clock and reset      1,390    2,573    737      4,699
+All                                 396,290  350,012  171,827  918,130
 ==================================  =======  =======  =======  =======
 
 Channel N holds the ACS array and its minimum tree, the traceback, merge and
 geometry logic of the payload Viterbi, and the register file under the north
 pins in the free east end of row 1. Region S holds the input stage and the
-header path at the west pins, the memory BIST controller and the collars of
-every memory but FB0 and FB1, and the Viterbi's input side, erasure marking
-and codeword ring, which reach the east passage. Region T holds the RS decoder
-in the band west of row 5, the output stage between FB0, FB1 and the east
-pins, the FB collars and the TAP beside the test pins. Region N stands 4.2
-points above the block's density, and T 5.4 points below it.
+header path at the west pins, the memory BIST controller, the collars of
+every memory but FB0 and FB1, the TAP's data registers, and the Viterbi's
+input side, erasure marking and codeword ring, which reach the east passage.
+Region T holds the RS decoder in the band west of row 5, the output stage
+between FB0, FB1 and the east pins, the FB collars and the TAP's controller
+beside the test pins. Half of the output stage's area lies in region S, in
+the east passage beside row 4. On the final layout region N stands 3.7 points
+above the block's density, and T 6.0 points below it.
 
 13.4 Pins
 ---------
@@ -1333,45 +1352,61 @@ nets that cross them are given in the following table. Capacity is the free
 tracks less the kit's global route reserve (20% on Metal2, 10% on Metal4),
 and use is the routed nets over the capacity. No opening may carry more than
 95% of its capacity, so that a metal-only ECO can still route through it.
-Tracks and nets are counted by ``scripts/gap_budget.py`` on square-3 and its
+Tracks and nets are counted by ``scripts/gap_budget.py`` on square-4 and its
 global route guides (``make OUTLINE=square gap-budget``).
 
 ===  ============  ======  ======  ======  ========  ============  ======  ======
 Row  Opening       Layer   Tracks  Supply  Capacity  Global route  Routed  Use
                                    stacks            nets          nets
 ===  ============  ======  ======  ======  ========  ============  ======  ======
-2    west column   Metal2  71      5       52        50            46      88.5%
-2    west column   Metal4  71      5       59        56            55      93.2%
-2    gap           Metal2  167     0       133       130           120     90.2%
-2    gap           Metal4  167     0       150       132           142     94.7%
-2    east end      Metal2  198     8       152       93            59      38.8%
-2    east end      Metal4  198     8       171       105           122     71.3%
-3    west strip    Metal2  277     8       215       29            18      8.4%
-3    west strip    Metal4  277     8       242       53            64      26.4%
-3    gap           Metal2  167     0       133       125           117     88.0%
-3    gap           Metal4  167     0       150       130           135     90.0%
-3    east passage  Metal2  368     16      281       128           54      19.2%
-3    east passage  Metal4  368     16      316       159           150     47.5%
-4    west strip    Metal2  277     8       215       34            18      8.4%
-4    west strip    Metal4  277     8       242       39            37      15.3%
-4    opening       Metal2  167     0       133       90            66      49.6%
-4    opening       Metal4  167     0       150       96            119     79.3%
-4    east passage  Metal2  368     16      281       76            44      15.7%
-4    east passage  Metal4  368     16      316       64            55      17.4%
+2    west column   Metal2  71      5       52        49            41      78.8%
+2    west column   Metal4  71      5       59        51            58      98.3%
+2    gap           Metal2  167     0       133       92            64      48.1%
+2    gap           Metal4  167     0       150       94            120     80.0%
+2    east end      Metal2  198     8       152       102           76      50.0%
+2    east end      Metal4  198     8       171       107           127     74.3%
+3    west strip    Metal2  277     8       215       42            15      7.0%
+3    west strip    Metal4  277     8       242       64            89      36.8%
+3    gap           Metal2  167     0       133       91            68      51.1%
+3    gap           Metal4  167     0       150       89            112     74.7%
+3    east passage  Metal2  368     16      281       128           53      18.9%
+3    east passage  Metal4  368     16      316       149           168     53.2%
+4    west strip    Metal2  277     8       215       75            54      25.1%
+4    west strip    Metal4  277     8       242       53            35      14.5%
+4    opening       Metal2  167     0       133       90            70      52.6%
+4    opening       Metal4  167     0       150       95            115     76.7%
+4    east passage  Metal2  368     16      281       88            55      19.6%
+4    east passage  Metal4  368     16      316       81            64      20.3%
 ===  ============  ======  ======  ======  ========  ============  ======  ======
 
-The routed layout has 543 nets across row 2, 538 across row 3 and 336 across
-row 4. In the gap the global route keeps its own larger reserve (section
-13.9), and detailed routing still moves some of the gap's nets from Metal2 to
-Metal4, as it did on square-2, where the gap's Metal4 ended at 102% and 104%.
-The fullest opening is now Metal4 in row 2's gap, at 94.7%. The global route
-ends with 15 gcell edges over their capacity, the tightest at 110% in row
-3's gap, where the larger reserve applies, and detailed routing ends with no
-violation. In row 2's gap, 173 of the 262 nets belong to the memory BIST
-alone, whose collars of SV0 to SV3 stand in channel S while their macros'
-pins face channel N. With the TAP's data registers in channel S, the row 4
-opening carries 185 nets, against 278 on square-2, and 15 of them belong to
-the TAP alone, against 168.
+The routed layout has 486 nets across row 2, 502 across row 3 and 392 across
+row 4. In the gap through rows 2 and 3 the global route keeps a larger
+reserve of its own, 25% of Metal2 and 30% of Metal4 (section 13.9), which
+the global route stage sets before routing. Detailed routing moves many of
+a narrow opening's nets from Metal2 to Metal4, whatever the guides hold. In
+row 2's gap 61 nets guided on Metal2 cross on Metal4 and 35 cross the other
+way, so the gap's Metal4 ends at 80.0% of its capacity in row 2 and 74.7% in
+row 3. The global route ends with 33 gcell edges over their capacity, by 117
+tracks in all. Of the 20 gcells in its congestion report, 17 lie at the
+gap's north mouth (x = 813.6 to 900.0 um, y = 1,188.0 to 1,209.6 um), with
+up to 11 tracks over, and 3 in row 2's west column, one track over each.
+Detailed routing and the ECO end with no violation.
+
+Row 2's west column misses the 95% rule. Its Metal4 carries 58 nets on 59
+tracks of capacity (98.3%), while its Metal2 carries 41 of 52 and leaves 11
+free. The gap's reserve sends more nets round the west end of SV2 (99,
+against 85 in trial V without it), and detailed routing moves 32 of the
+column's 49 nets guided on Metal2 to Metal4, against 24 the other way. A
+reserve on the column itself (trial X, section 13.10) left its Metal4 at 58
+nets and raised the global route's overflow to 381 gcell edges, so it is not
+used. This miss is open. An ECO net that must cross row 2 west of SV2 has 11
+Metal2 tracks and one Metal4 track of capacity left there.
+
+In row 2's gap 139 of the 184 nets belong to the memory BIST alone, whose
+collars of SV0 to SV3 stand in channel S while their macros' pins face
+channel N, and so do 60 of the 99 nets of the west column. With the TAP's
+data registers in channel S, the row 4 opening carries 185 nets, against 278
+on square-2, and 27 of them belong to the TAP alone, against 168.
 
 13.6 Power grid
 ---------------
@@ -1385,7 +1420,7 @@ via of each layer from Via1 to TopVia1 at one point, from a Metal1 rail to a
 TopMetal1 strap.
 
 ======================================  ===============  ===============
-Figure (VDD / VSS)                      Final-17         Square-2
+Figure (VDD / VSS)                      Final-18         Square-4
 ======================================  ===============  ===============
 TopMetal1 straps, full height           30 / 30          23 / 23
 TopMetal1 short pieces                  0 / 0            2 / 2
@@ -1397,10 +1432,10 @@ Stacks per full-height strap            132 / 131        140 / 142
 The same current flows through 17% fewer stacks, so the mean stack current
 rises by 1.23 on VDD and 1.19 on VSS. The core is 17% taller than the 3:2
 block's, and the gap and the row 4 opening have no rows, so each strap holds a
-few more stacks than on final-17. The static drop of each rail and the busiest
+few more stacks than on final-18. The static drop of each rail and the busiest
 stack against the via current limit at 1.25 times the power-virus power are
-reported in ``runs/ir_report_square.rst``. Sign-off run ``weardec_square_3``
-reads a static drop of 0.41% on VDD (4.86 mV) and 0.37% on VSS (4.42 mV),
+reported in ``runs/ir_report_square.rst``. Sign-off run ``weardec_square_6``
+reads a static drop of 0.373% on VDD (4.48 mV) and 0.370% on VSS (4.44 mV),
 against the 1.6% of section 9. If the busiest stack stands above the via
 current limit, the TopMetal1 straps over channel N are widened to hold more
 cuts, and their tracks are counted against the ACS array's Metal2 to Metal5
@@ -1416,8 +1451,8 @@ outline therefore names a clock root (``clock_root`` in
 ``flow/outline/square.tcl``) at the middle of the gap in x and of channel S in
 y, (859.28, 707.53) um. After global placement ``flow/post_place.tcl`` moves
 ``u_clk_mux`` and ``u_aclk_mux`` there, and detailed placement sets them side
-by side, ``u_clk_mux`` at (854.9, 706.9) um and ``u_aclk_mux`` at (861.6,
-714.4) um on square-3 (lower left corners). The root lies in channel S under
+by side, ``u_clk_mux`` at (856.3, 706.9) um and ``u_aclk_mux`` at (867.4,
+710.6) um on square-4 (lower left corners). The root lies in channel S under
 the gap, about 182 um south of the die centre and at the height of the
 ``clk`` pin.
 
@@ -1428,42 +1463,43 @@ and the TAP's registers within 0.10 ns of each other. ``make OUTLINE=square
 check-clocks`` holds both bounds on the final layout with its SPEF. The
 balance after the tree works on the estimate at the slow corner's sign-off
 capacitance and stops at a gap of zero, and the ECO balances the test groups
-again on the extraction (section 13.9). On square-3 the first step added two
-buffers ahead of ``u_aclk_mux`` and ended at -0.068 ns on the estimate, and
-the ECO added one more there, one ahead of ``u_clk_mux``'s test input and
-two ahead of ``u_aclk_mux``'s.
+again on the extraction (section 13.9). On square-4 the first step added
+three buffers ahead of ``u_aclk_mux`` and ended at -0.032 ns on the
+estimate, and the test-mode step one ahead of ``u_clk_mux``'s test input.
+The ECO added none ahead of ``u_aclk_mux``'s functional input and two ahead
+of each multiplexer's test input.
 
-The clock report of square-3 gives the insertion delays and skews in the
+The clock report of square-4 gives the insertion delays and skews in the
 following table. Every tree is under the 0.6 ns limit. The ``clk`` tree's
-skew is 0.196 ns among the registers at the slow corner, and 0.308 ns with
+skew is 0.177 ns among the registers at the slow corner, and 0.287 ns with
 the SRAM clock pins, which the tree reaches first. Sign-off run
-``weardec_square_5`` reads a clock skew of 0.233 ns and a clock power of
-7.34 mW on the workload, against the goal of 8.8 mW.
+``weardec_square_6`` reads a clock skew of 0.197 ns and a clock power of
+8.24 mW on the workload, against the goal of 8.8 mW.
 
 ======  ==========  ===============  =====  ===============  =========
 Corner  Mode        Clock            Sinks  Insertion (ns)   Skew (ns)
 ======  ==========  ===============  =====  ===============  =========
-slow    func        ``clk``          7,708  1.388 to 1.696   0.308
-slow    func        ``s_axil_aclk``  67     1.640 to 1.643   0.003
-slow    func        ``tck``          152    1.808 to 1.875   0.066
-slow    scan_shift  ``tck``          7,927  1.670 to 1.978   0.308
-fast    func        ``clk``          7,708  0.591 to 0.737   0.146
-fast    scan_shift  ``tck``          7,927  0.713 to 0.873   0.159
+slow    func        ``clk``          7,710  1.444 to 1.731   0.287
+slow    func        ``s_axil_aclk``  67     1.607 to 1.611   0.004
+slow    func        ``tck``          152    2.095 to 2.232   0.136
+slow    scan_shift  ``tck``          7,929  1.989 to 2.276   0.287
+fast    func        ``clk``          7,710  0.636 to 0.751   0.115
+fast    scan_shift  ``tck``          7,929  0.875 to 0.991   0.116
 ======  ==========  ===============  =====  ===============  =========
 
-The balance figures of square-3 and square-2 are given in the following
+The balance figures of square-4 and square-3 are given in the following
 table, as the mean insertion at the registers in ns.
 
 ==========================================  ==============  ==============
-Figure                                      square-3        square-2
+Figure                                      square-4        square-3
 ==========================================  ==============  ==============
-``s_axil_aclk`` less ``clk``, slow          +0.018          -0.149
-``s_axil_aclk`` less ``clk``, fast          +0.055          -0.036
-Test groups, slow (clk, aclk, TAP)          1.906, 1.900,   2.135, 2.044,
-                                            1.863           2.187
-Test groups, fast (clk, aclk, TAP)          0.830, 0.872,   0.942, 0.914,
-                                            0.806           0.935
-Test group spread, slow and fast            0.043, 0.065    0.143, 0.029
+``s_axil_aclk`` less ``clk``, slow          -0.042          +0.018
+``s_axil_aclk`` less ``clk``, fast          +0.016          +0.055
+Test groups, slow (clk, aclk, TAP)          2.196, 2.237,   1.906, 1.900,
+                                            2.177           1.863
+Test groups, fast (clk, aclk, TAP)          0.962, 0.990,   0.830, 0.872,
+                                            0.934           0.806
+Test group spread, slow and fast            0.061, 0.056    0.043, 0.065
 ==========================================  ==============  ==============
 
 13.8 Spare cells
@@ -1480,24 +1516,24 @@ because detailed placement keeps other cells out of a region. On trial R a
 cluster planned inside the TAP's data region was pushed 46 um aside, and six
 collar flip-flops ended up to 258.7 um from a full cluster.
 
-``scripts/spare_check.py`` with ``--own-tree-reach 500`` passes on square-3.
-It counts 658 spare cells with their ties in 38 clusters, which is 1.24% of
-the placed instances. Every flip-flop lies within 241.6 um of a full cluster
-(the worst is ``u_output.u_stream.unread[0]``). The distances to the spare
+``scripts/spare_check.py`` with ``--own-tree-reach 500`` passes on square-4.
+It counts 672 spare cells with their ties in 39 clusters, which is 1.27% of
+the placed instances. Every flip-flop lies within 240.0 um of a full cluster
+(the worst is ``u_regs.u_axil.s_axil_rdata[17]``). The distances to the spare
 flip-flops of each tree are given in the following table.
 
 ===============  ===========  ==========  ===========  ==========  ======================================
 Clock tree       Spare flops  Flip-flops  Median (um)  Worst (um)  Worst flip-flop
 ===============  ===========  ==========  ===========  ==========  ======================================
-``clk``          49           7,627       118.7        224.5       ``u_input.phr_soft1[1]``
-``s_axil_aclk``  8            59          84.2         191.8       ``u_regs.u_axil.s_axil_rdata[31]``
-``tck``          4            148         122.7        393.4       ``u_tap.tdo``
+``clk``          50           7,628       114.6        227.8       ``u_output.u_pack.pending_count[0]``
+``s_axil_aclk``  8            59          109.0        209.2       ``u_regs.u_axil.s_axil_rdata[31]``
+``tck``          4            148         94.6         361.3       ``u_tap.instruction[0]``
 ===============  ===========  ==========  ===========  ==========  ======================================
 
 Two of the four spare flip-flops of ``tck`` stand in the TAP's cluster in
-channel S beside its data registers, at (858, 579) um, and two in the
-memory BIST's cluster below row 4, at (716, 299) um, the nearer to the
-TAP's controller.
+channel S beside its data registers, at (860, 579) um, and two in cluster
+c15 in the band west of row 5, at (294, 20) um, the nearer to the TAP's
+controller.
 
 13.9 Layout measures of the derivative
 --------------------------------------
@@ -1520,14 +1556,15 @@ TAP regions
    um, y = 610 to 700 um). The placed-layout check and ``make OUTLINE=square
    check-regions`` hold every controller register within 200 um (Manhattan)
    of the centre of the five test pins and every data register within 250
-   um of the centre of the ten collars' result registers. On square-3 the
-   worst stand 150.8 um and 185.6 um away. Square-2 moved all 148 flip-flops
+   um of the centre of the ten collars' result registers. On square-4 the
+   worst stand 151.0 um and 208.3 um away. Square-2 moved all 148 flip-flops
    beside the test pins after global placement, and 244 nets of the TAP alone
-   then crossed row 4 (168 of them in its opening). On square-3 15 do, all
-   in the opening, and 18 more that the TAP shares with the memory BIST. A region that held the whole TAP beside its pins from
-   the start (trials I and J) had pulled the ACS array down through row 2,
-   and a third region that held the BIST controller's state registers beside
-   the data registers (trial Q) filled the gap's Metal4.
+   then crossed row 4 (168 of them in its opening). On square-4, 27 do, all
+   in the opening, and 8 more that the TAP shares with the memory BIST. A
+   region that held the whole TAP beside its pins from the start (trials I
+   and J) had pulled the ACS array down through row 2, and a third region
+   that held the BIST controller's state registers beside the data
+   registers (trial Q) filled the gap's Metal4.
 
 Openings without rows
    The gap and the row 4 opening lose their rows at the floorplan (93 and 62
@@ -1541,7 +1578,8 @@ West column of row 2
    SV2 stands 19.2 um east of the core edge. Flush with the core, the die
    margin alone took the nets that cross row 2 west of SV2 and overflowed by
    one track on 17 edges. At 9.6 um the column overflowed again once the
-   own-tree spares were added. On square-3, 101 nets cross the west column.
+   own-tree spares were added. On square-4, 99 nets cross the west column,
+   and its Metal4 misses the 95% rule (section 13.5).
 
 Slow corner capacitance in repair
    Repair after the tree and on global routes times the slow corner with 1.12
@@ -1551,38 +1589,43 @@ Slow corner capacitance in repair
    millimetre of wire. On trial L, with nominal capacitance, the flow read
    0.950 ns on the worst path, ``u_viterbi.u_decode.read_bank[0]`` to
    ``state[0]`` through cells in channel S, where sign-off run
-   ``weardec_square_1`` read 0.392 ns. On square-3 the flow's worst setup
-   slack was 0.92 ns after the tree and 0.83 ns after the global route, at the
-   scaled capacitance, and sign-off read 0.887 ns.
+   ``weardec_square_1`` read 0.392 ns. On square-4 the flow's worst setup
+   slack was 0.83 ns after the tree and 0.78 ns after the global route, at the
+   scaled capacitance, and sign-off read 0.874 ns.
 
 Hold repair without padding
    The ECO's hold repair on the extracted layout stops at its margin of 0.09
    ns and leaves the endpoints that meet it as they are. The margin covers the
    0.04 ns or so by which sign-off's fast corner reads hold shorter than the
    flow's extraction. On trial L, which padded endpoints at a 0.05 ns margin,
-   the repair inserted 272 hold buffers for 22 endpoints. On square-3 it found
-   167 endpoints under 0.09 ns, inserted 72 hold buffers and resized 64 cells,
-   and ended at 0.08 ns. Sign-off read 0.034 ns at the fast corner, so on
-   square-3 the two extractions lay about 0.05 ns apart.
+   the repair inserted 272 hold buffers for 22 endpoints. On square-4 it found
+   168 endpoints under 0.09 ns, inserted 119 hold buffers and resized 44 cells,
+   and ended at 0.091 ns. Sign-off read 0.038 ns at the fast corner, so on
+   square-4 the two extractions lay about 0.05 ns apart.
 
 Earlier reset taps
    After the tree, each register that starts a path through its clear arc with
    negative setup slack takes its reset from the earliest net of its own reset
-   tree within 100 um (``RESET_EARLY_SLACK`` = 0). On square-3 seven
-   registers moved, among them ``u_tap.state[0]`` and ``state[2]`` (reset
-   arrival from 1.96 to 1.68 ns) and ``u_viterbi.u_merge.read_bank[1]``
-   (from 6.22 to 4.80 ns). Three registers still started clear-arc paths
-   under 0 ns on the estimate after the last move, which repair after the
-   tree then took up, and sign-off's recovery and removal checks passed.
+   tree within 100 um (``RESET_EARLY_SLACK`` = 0). On square-4, 12
+   registers moved, one of them twice, among them ``u_tap.state[0]`` and
+   ``state[2]`` (reset arrival from 1.95 and 1.93 ns to 0.31 and 0.29 ns)
+   and ``u_viterbi.u_merge.read_bank[1]`` (from 5.39 to 4.77 ns). Three
+   registers still started clear-arc paths under 0 ns on the estimate after
+   the last move, which repair after the tree then took up, and sign-off's
+   recovery and removal checks passed.
 
 Gap reserve
    The global route keeps 25% of Metal2 and 30% of Metal4 free in the gap
    through rows 2 and 3 (``route_reserve``), where the kit's layers keep 20%
-   and 10%. On square-2 detailed routing had moved about 20 of the gap's
-   nets from Metal2 to Metal4 and filled Metal4 to 104% of its derated
-   tracks. On square-3 no opening of rows 2 to 4 carries more than 94.7%
-   (section 13.5), which leaves room for a metal-only ECO. The global route
-   itself ends with 15 gcell edges over the reduced capacity in the gap.
+   and 10%. The database keeps the layer adjustments of the floorplan but
+   not a regional one, so the global route stage sets the reserve again
+   before routing (``flow/pre_grt.tcl``). Without the reserve (trial V) the
+   gap's Metal4 ended at 103.3% and 102.7% of its capacity in rows 2 and 3
+   once routed, and with it the gap stays under 95% on both layers. The
+   global route then ends with 33 gcell edges over their capacity, against
+   4 without the reserve, and detailed routing ends with no violation. The
+   reserve also sends 14 more nets round the west end of SV2, where row 2's
+   west column misses the 95% rule (section 13.5).
 
 Clock balance on the slow corner
    The step that delays ``s_axil_aclk`` to ``clk`` after the tree runs with
@@ -1604,17 +1647,23 @@ Clock balance on the extraction
    tree runs about 600 um from the test pins into channel S, and on trial P
    its routed insertion ended 0.20 ns after the multiplexers' groups against
    0.07 ns on the estimate. On trial S the tree's own balance left
-   ``s_axil_aclk`` 0.097 ns before ``clk``. The ECO of square-3 added one
-   buffer ahead of ``u_aclk_mux``'s functional input, one ahead of
-   ``u_clk_mux``'s test input and two ahead of ``u_aclk_mux``'s.
+   ``s_axil_aclk`` 0.097 ns before ``clk``. The ECO of square-4 added no
+   buffer ahead of ``u_aclk_mux``'s functional input, where the extraction
+   read ``clk`` 0.029 ns before ``s_axil_aclk``, and two ahead of each
+   multiplexer's test input.
 
 13.10 Floorplan trials
 ----------------------
 
-Each floorplan was run through placement and global route on the release 1.5
-RTL, and the overflow counts the gcell edges over their capacity at the end of
-the global route. The trials are given in the following table, and their
-placements, congestion and timing are recorded in ``runs/release_1_6.rst``.
+Each floorplan was run through placement and global route, trials A to U on
+the release 1.5 RTL and trials V to X on the release 1.7 RTL, and the
+overflow counts the gcell edges over their capacity at the end of the global
+route. The trials are given in the following table. The placements,
+congestion and timing of trials A to N are recorded in
+``runs/release_1_6.rst``, those of trials O to U in
+``runs/release_1_6_1.rst`` and those of trials V to X in
+``runs/release_1_7.rst``. The gap reserve of trials O to V was set at the
+floorplan only and took no effect in the global route (section 13.9).
 
 =====  =======  ==========================================  ==========  ============================================
 Trial  Outline  Change against the trial before             Overflow    Where
@@ -1644,8 +1693,8 @@ N      57.5%    M with the clock root of section 13.7       0           the sett
 O      57.5%    N with the north pins on Metal2 and Metal4  0           TAP data registers at x = 600 to 780 um
                 in turn, the TAP in two regions, the gap
                 reserve and the balance on the slow corner
-P      57.5%    O with the TAP data registers at x = 720    13          row 3's gap, against its larger reserve;
-                to 900 um                                               test clock groups 0.20 ns apart
+P      57.5%    O with the TAP data registers at x = 720    13          row 3's gap; test clock groups 0.20 ns
+                to 900 um                                               apart
 Q      57.5%    P with a region for the BIST controller's   2           gap's Metal4 at 103.3% and 100.0% of its
                 state registers beside the data registers               derated tracks once routed
 R      57.5%    P with the test clock balance on the        13          signed off (``weardec_square_4``), but a
@@ -1654,6 +1703,13 @@ S      57.5%    R with the spare clusters planned outside   15          ``s_axil
                 the regions
 T      57.5%    S with ``s_axil_aclk`` balanced on the      15          ``s_axil_aclk`` 0.216 ns after ``clk``
                 extraction one buffer at a time
-U      57.5%    S with the buffers of ``s_axil_aclk``       15          the settings of square-3; row 3's gap,
-                counted once from the extracted gap                     against its larger reserve
+U      57.5%    S with the buffers of ``s_axil_aclk``       15          the settings of square-3; row 3's gap
+                counted once from the extracted gap
+V      57.5%    U on the release 1.7 RTL                    4           gap's Metal4 at 103.3% and 102.7% of its
+                                                                        derated tracks once routed
+W      57.5%    V with the gap reserve applied in the       33          the settings of square-4; gap's north
+                global route stage                                      mouth; row 2's west column at 98.3% of
+                                                                        its Metal4 once routed
+X      57.5%    W with a reserve of 30% on Metal2 and 35%   381         west column's Metal4 still at 98.3% once
+                on Metal4 in row 2's west column                        routed; not kept
 =====  =======  ==========================================  ==========  ============================================
