@@ -9,21 +9,22 @@ the pins of its layer and keeps the rest of the block obstructed
 router session (``make pin-access``) placed the block in a top of its own,
 drew the chip's supply ring, joined the ring to the twelve TopMetal2 supply
 pins and routed one wire to each signal pin. The record below is of the run
-on release 1.5's layout final-17. It read the abstract that ``make views``
-wrote from final-17 with the flow at commit 94b7959 (views ``views17``,
-SHA-256 ``62e12b1a7b4d...``), and ``make pin-access-drc`` merged the result
+on release 1.7's layout final-18. It read the abstract that ``make views``
+wrote from final-18 with the flow at commit c735049 (views ``views18``,
+SHA-256 ``3df59ffd8221...``), and ``make pin-access-drc`` merged the result
 with the block's GDS for the kit's DRC deck. The pins, outline and supply
-pins of final-17 are those of final-12 and final-15, and only the
+pins of final-18 are those of final-12, final-15 and final-17, and only the
 obstructions follow the block's own wiring. The runs on final-12's abstract
-of release 1.0.1, on final-15's (views ``views15``) and on final-16's
-(views ``views16``) gave the same counts, with three pins, five pins and
-one pin beside other metal (section 4).
+of release 1.0.1, on final-15's (views ``views15``), on final-16's (views
+``views16``) and on final-17's (views ``views17``) gave the same counts,
+with three pins, five pins, one pin and one pin beside other metal
+(section 4).
 
 .. image:: pin_access.png
    :width: 480
    :alt: south-east corner of the pin access top
 
-The picture shows the south-east corner of the top on final-17, with the
+The picture shows the south-east corner of the top on final-18, with the
 block hatched, the two ring rails, a VDD pin (left) with its stub and
 TopMetal1 bridge under the VSS rail, a VSS pin with its stub to the inner
 rail, and the signal wires ending on the south and east pins.
@@ -79,11 +80,11 @@ with ``AREA="1860 120 2540 560"`` on the session's DEF and the abstract.
 2. Results
 ==========
 
-The counts and checks of the run on final-17 are given in the following
-table, beside those of the run on final-15.
+The counts and checks of the run on final-18 are given in the following
+table, beside those of the run on final-17.
 
 ============================================  ==================================  ==================
-Check                                         final-17                            final-15
+Check                                         final-18                            final-17
 ============================================  ==================================  ==================
 Supply pins joined to the ring                12 of 12 (6 VDD, 6 VSS)             12 of 12
 Signal pins joined to their port              219 of 219 (146 Metal2, 73 Metal3)  219 of 219
@@ -91,22 +92,23 @@ Detailed router, violations left              0 (DRT-0199)                      
 ``drt::check_drc`` on the whole top           0 violations                        0
 ``check_power_grid`` VDD and VSS              all shapes connected (PSM-0040)     connected
 ``check_antennas``                            0 net and 0 pin violations          0 and 0
-Top shapes inside an obstruction of           0 of 1,627                          0 of 1,639
+Top shapes inside an obstruction of           0 of 1,621                          0 of 1,627
 their layer
-Pin shapes within the spacing of an           1 of 231 (section 4)                5 of 231
+Pin shapes within the spacing of an           3 of 231 (section 4)                1 of 231
 obstruction of their layer
 KLayout DRC, merged top with the whole        no marker                           no marker
 block (``make pin-access-drc``, off-grid
 and density rules off)
 ============================================  ==================================  ==================
 
-The signal wires of final-17 are 44,235 um long (Metal2 12,028 um, Metal3
-14,770 um, Metal4 17,420 um, Metal5 16 um) with 436 vias, against 44,314 um
+The signal wires of final-18 are 44,235 um long (Metal2 12,028 um, Metal3
+14,770 um, Metal4 17,419 um, Metal5 16 um) with 434 vias, against 44,314 um
 of half-perimeter, so each net runs nearly straight from its port to its
-pin. The global router found 44 antenna violations on these 200 um nets and
-cured them with 44 layer jumpers (42 on final-16 and 46 on final-15).
-``make pin-access`` took 0.4 s, and ``make pin-access-drc`` took 24 minutes
-39 seconds, nearly all of it in the deck.
+pin. The global router found 43 antenna violations on these 200 um nets and
+cured them with 43 layer jumpers (44 on final-17, 42 on final-16 and 46 on
+final-15). The global and detailed routes took 0.15 s and 0.28 s, and the kit's deck
+in ``make pin-access-drc`` ended with "No DRC violations detected in the
+layout" after 972 s, beside the square's run.
 
 The same session run on the release 1.0 abstract of final-12 shows what the
 obstruction check adds, as given in the following table against the release
@@ -158,40 +160,45 @@ the off-grid rules was not run again on final-15, final-16 or final-17.
 4. Pins beside other metal
 ==========================
 
-On final-17 one Metal2 pin has an obstruction closer than the 0.60 um
-opening, as given in the following table from the session's clearance
-report. The abstract keeps there the block's own metal of another net as
-drawn, which ``scripts/abstract_pins.py`` found in one Metal2 opening of the
-GDS. The session's count measures every pin against the layer's widest
-spacing and reports this one. The clearance is more than the 0.21 um that
-the spacing table requires of narrow shapes, which is the rule that the
-read-back of ``make views`` applies. The router reached the pin without a
-violation. Final-16 had the same pin at the same clearance. On final-15
-five other Metal2 pins (``s_axil_araddr[2]``,
+On final-18 three Metal2 pins of the north edge have an obstruction closer
+than the 0.60 um opening, as given in the following table from the
+session's clearance report. The abstract keeps there the block's own metal
+of another net as drawn, which ``scripts/abstract_pins.py`` found in three
+Metal2 openings of the GDS. In each opening it is a vertical wire of another
+AXI4-Lite port's net that runs to within 0.56 um of the die edge, as the
+final DEF shows, and no opening obstructs a pin's own wire. The session's
+count measures every pin against the layer's widest spacing and reports
+these three. The clearance is more than the 0.21 um that the spacing table
+requires of narrow shapes, which is the rule that the read-back of ``make
+views`` applies. The router reached the pins without a violation. On
+final-17 and final-16 one pin, ``scan_in[5]``, stood 0.275 um from such
+metal, on final-15 five other Metal2 pins (``s_axil_araddr[2]``,
 ``s_axil_awprot[1]``, ``s_axil_wstrb[3]``, ``scan_in[4]`` and
-``scan_in[12]``) stood 0.215 to 0.275 um from such metal, and on final-12
-three (``s_axil_rdata[18]``, ``s_axil_wstrb[1]`` and ``scan_out[6]``) stood
+``scan_in[12]``) stood 0.215 to 0.275 um from it, and on final-12 three
+(``s_axil_rdata[18]``, ``s_axil_wstrb[1]`` and ``scan_out[6]``) stood
 0.275 um from it.
 
-======================  =====  =========  ==========
-Pin                     Edge   Clearance  Required
-======================  =====  =========  ==========
-``scan_in[5]``          south  0.275 um   0.60 um
-======================  =====  =========  ==========
+======================  =====  =========  ==========  =========================
+Pin                     Edge   Clearance  Required    Wire in the opening
+======================  =====  =========  ==========  =========================
+``s_axil_rdata[16]``    north  0.275 um   0.60 um     ``s_axil_rdata[18]``
+``s_axil_wdata[10]``    north  0.275 um   0.60 um     ``s_axil_wdata[15]``
+``s_axil_wstrb[3]``     north  0.275 um   0.60 um     ``s_axil_bready``
+======================  =====  =========  ==========  =========================
 
 Every other pin shape lies exactly 0.60 um (Metal2, Metal3) or 2.0 um
 (TopMetal2) from the nearest obstruction of its layer. Outside the block
 the top's shapes come as close to an obstruction as given in the following
-table, from the session's log on final-17. The router kept its minimum
+table, from the session's log on final-18. The router kept its minimum
 spacing to the obstructions, not the 0.60 um of wide metal.
 
 =========  ========  =================================================
 Layer      Distance  Shape of the top
 =========  ========  =================================================
-Metal2     0.326 um  at (2299.100, 201.080) um, beside a south pin
+Metal2     0.326 um  at (2331.740, 1725.260) um, beside a north pin
 Metal3     0.228 um  a jog beside an east pin at (2487.740, 557.240) um
 Metal4     0.275 um  at (2261.660, 201.035) um
-Metal5     0.795 um  at (2261.660, 200.515) um
+Metal5     0.795 um  at (2242.940, 200.515) um
 TopMetal1  2.000 um  a VDD bridge at (377.160, 156.600) um
 TopMetal2  2.000 um  a VDD stub at (377.160, 186.600) um
 =========  ========  =================================================
