@@ -120,3 +120,9 @@ signoff-sqR,ae73600,sign-off,all,slow+typ+fast,1.02,0.00,0.06,13,0,908840,52759,
 trial-sqS,ae73600,global route,func+test,slow,0.83,,0.01,15,,,,release_1_6_1.rst
 square-3,ae73600,ECO,func+test,slow+fast,0.89,0.00,0.08,15,0,,52725,release_1_6_1.rst
 signoff-sq3,ae73600,sign-off,all,slow+typ+fast,0.89,0.00,0.03,15,0,907670,52725,release_1_6_1.rst
+final-18,b4b627b,ECO,func+test,slow+fast,0.85,0.00,0.08,1,0,913022,53031,release_1_7.rst
+signoff-18,b4b627b,sign-off,all,slow+typ+fast,0.88,0.00,0.06,1,0,913022,53031,release_1_7.rst
+trial-sqV,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.09,4,0,,,release_1_7.rst
+square-4,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.06,117,0,918130,52878,release_1_7.rst
+trial-sqX,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.09,1284,0,,,release_1_7.rst
+signoff-sq4,b4b627b,sign-off,all,slow+typ+fast,0.87,0.00,0.04,117,0,918130,52878,release_1_7.rst
