@@ -12,20 +12,19 @@ and Metal1 holds only the cells and their rails. The supply grid uses the
 Metal1 rails, Metal5, TopMetal1 and TopMetal2, and the block is supplied only
 through its TopMetal2 pins.
 
-The release layout is final-17 of release 1.5. It lays the block out again
-from the RTL at commit ae73600, which carries release 1.4's function
-(``STATUS.COUNT_LIMIT``) with the release 1.5 identifiers, with the flow at
-commit 94b7959, and it carries 670 spare cells in 39 clusters for later
-metal-only ECOs (``doc/plan.rst`` section 7.3, ``runs/release_1_5.rst``).
-An earlier layout of the same RTL, final-16, was signed off and then laid
-out again with a buf_16 at the root of each clock tree, because its ``clk``
-trunk was slow (section 3). Release 1.4 was eco2, a metal-only ECO on
-final-15, the layout of release 1.3, and its ECO files stand at commit
-7f36297 (``runs/eco_2.rst``). The function and identifiers of each release
-are given in the following table (``doc/interface.rst`` sections 4 and 5).
+The release layout is final-18 of release 1.7. It lays the block out again
+from the RTL at commit b4b627b, which mends the memory BIST's hold on the
+input stage (section 7.3), with the flow at commit c735049, and it carries
+628 spare cells in 36 clusters for later metal-only ECOs (``doc/plan.rst``
+section 7.3, ``runs/release_1_7.rst``). Releases 1.5 to 1.6.1 used
+final-17, laid out from the RTL at commit ae73600 with the flow at commit
+94b7959. Release 1.4 was eco2, a metal-only ECO on final-15, the layout of
+release 1.3, and its ECO files stand at commit 7f36297 (``runs/eco_2.rst``).
+The function and identifiers of each release are given in the following
+table (``doc/interface.rst`` sections 4 and 5).
 
 ========================  ====================  ====================  ====================
-Item                      Up to release 1.3     Release 1.4           Release 1.5
+Item                      Up to release 1.3     Release 1.4           Releases 1.5 to 1.7
 ========================  ====================  ====================  ====================
 ``ID`` register           0x57440001            0x57440002            0x57440003
 TAP ``IDCODE``            0x15744001            0x25744001            0x35744001
@@ -34,32 +33,36 @@ TAP ``IDCODE``            0x15744001            0x25744001            0x35744001
 
 ``COUNT_LIMIT`` reads 1 while ``FCS_FAILS``, ``PHR_ERRORS`` or ``RS_FAILS``
 stands at 65,535. Release 1.5 carries the function of release 1.4 in its
-RTL, and the two identifiers tell the dies apart.
+RTL, and the two identifiers tell the dies apart. Release 1.7 keeps the
+identifiers of release 1.5, so software cannot tell its mended input stage
+from the blocks of releases 1.5 to 1.6.1.
 
-The digests of final-17's layout files are given in the following table. The
+The digests of final-18's layout files, as ``make signoff`` wrote them
+beside the report of ``weardec_11``, are given in the following table. The
+report itself lists no digest of the DEF or the GDS among its inputs. The
 GDS is written with fixed dates, so its digest depends on its content
-alone. The GDS view of ``views17`` has the same digest.
+alone. The GDS view of ``views18`` has the same digest.
 
 =================  ================================================================
 File               SHA-256
 =================  ================================================================
-``final.def``      75bb448feeaac72315e485d00f133ce6a75c1a52d3ef171b4b29880dc0eaa9ff
-``6_final.gds``    04af086298d9eabe25d252779f753604b45b0e7ce20aae8729e083e6c84a67f0
+``final.def``      3a130e628c7a8a1bd398cbd0b87e1c20e386d731f4336dc33cbca26519550638
+``6_final.gds``    327636c071162155a2d8075b65ba1bd045527bd0b8fd84b792e70d9a667d17f8
 =================  ================================================================
 
 Unless a figure names another source, it comes from the whole sign-off run
-``weardec_10`` on final-17, which gave SIGNOFF PASS with 31 checks, or from
-the views run ``views17`` built from it. The release run
-``weardec_release17`` (``--release``) gave SIGNOFF PASS with 32 checks,
-among them the check that every figure recorded from ``weardec_10`` was
-measured again within its tolerance. The frozen check of ``weardec_10``
-held the ports, pins, pin order, outline, TopMetal1 and TopMetal2 of
-final-17 equal to those of eco1-c, the layout of release 1.2, as it had
-held final-15's. Eco2's frozen check had held them equal to final-15's, so
-releases 1.0 to 1.5 share the outline, the signal pins and the supply pins.
-The base layers and the clock tree of final-17 are laid out anew, so its
-timing, power, drop and clock figures differ from those of final-15 and
-eco2. The larger differences are noted where the figures are given.
+``weardec_11`` on final-18, which gave SIGNOFF PASS with 31 checks, or from
+the views run ``views18`` built from it. The release run
+``weardec_release20`` (``--release``) gave SIGNOFF PASS with 32 checks,
+among them the check that every figure recorded from ``weardec_11`` was
+measured again within its tolerance. The frozen check of
+``weardec_11`` held the ports, pins, pin order, outline, TopMetal1 and
+TopMetal2 of final-18 equal to those of eco1-c, the layout of release 1.2,
+as it had held those of final-15 and final-17, so the 3:2 layouts of
+releases 1.0 to 1.7 share the outline, the signal pins and the supply pins. The base layers and the
+clock tree of final-18 are laid out anew, so its timing, power, drop and
+clock figures differ from those of final-17. The larger differences are
+noted where the figures are given.
 
 The hand-off views are built by ``make views`` in ``build/views``. The
 target copies the GDS of the flow's finishing step (``make final``),
@@ -105,26 +108,29 @@ The SDC views keep the two-cycle exception of the core reset's clear arcs
 so a timer that reads an SDC view with the block's netlist evaluates the
 exception on that netlist. Port commands that differ in their port alone
 are joined into one command with a list of ports, and the SDC views hold
-12,375 to 20,284 bytes. Those of final-16 held 97,920 to 105,970 bytes with
+12,499 to 20,344 bytes. Those of final-16 held 97,920 to 105,970 bytes with
 one command per port, and those of release 1.4 listed every pin and took
 3.2 MB for the functional and BIST modes.
 
-On final-17, ``make views THREADS=6`` was run at commit 46411b3 against
-the report of ``weardec_10`` (views ``views17``, 10 minutes 21 seconds on 6
-threads). Every view was built from final-17 and read back with 45 checks
-passed and none failed. The slack of all four modes at all three corners
-lay within 2 ps of the sign-off run's (setup 0.928 ns and hold 0.062 ns at
-worst), and the read-back passed the pin checks of section 6. The
-read-back failed as it must on its two bad inputs, an abstract with
-``tdo`` removed and the fully obstructed abstract, and the model
-comparison of section 2 passed at all three corners and failed as it must
-on its bad input. The abstract has the pins of every earlier release, and
-its obstructions follow final-17's own wiring (section 6). LVS passed in
-``weardec_10`` and ``weardec_release17``. The kit's DRC deck with its extra
-rules, run on the GDS of final-17 as sign-off's ``drc`` check alone (run
-``weardec_extra_17``, 2,033 s), found no marker in any of its 862 rules,
-as on the GDS of final-16 (run ``weardec_extra_16``, 2,121 s), of final-15
-(run ``weardec_extra_15``) and of eco2 (run ``weardec_eco2_extra``).
+On final-18, ``make views`` was run against the report of ``weardec_11``
+(views ``views18``) with the scripts of commit 5da8624, which later commits
+leave unchanged. Every view was built from final-18 and read back with 45
+checks passed and none failed. The slack of all four modes at all three
+corners lay within 2 ps of the sign-off run's (setup 0.880 ns and hold
+0.064 ns at worst), the constraints read back equal to the project's, and
+the read-back passed the pin checks of section 6. The read-back failed as
+it must on an abstract with ``tdo`` removed and on the fully obstructed
+abstract. Its third bad input, a copy of the report with another DEF
+digest, failed only because no digest file stands beside the copy. The
+report lists no DEF digest, so the copy's edit changed nothing and the
+check of a wrong digest was not exercised. The model comparison of section
+2 passed at all three corners and failed as it must on its bad input. The
+abstract has the pins of every earlier release, and its obstructions follow
+final-18's own wiring (section 6). LVS passed in ``weardec_11``. The kit's
+DRC deck with its extra rules was not run on final-18. On final-17 it had
+run as sign-off's ``drc`` check alone (run ``weardec_extra_17``, 2,033 s)
+and found no marker in any of its 862 rules, as on the GDS of final-16,
+final-15 and eco2.
 
 2. Pins
 =======
@@ -133,8 +139,9 @@ The block has 219 signal pins and the two supply pins. Every signal pin lies
 on the outline, with a 0.72 x 0.20 um shape whose long side points into the
 block. The pins of each edge are spread evenly over one span, in the order of
 ``flow/pins.tcl``, as given in the following table. The counts and spans
-were read from the PINS section of final-17's DEF, which is the same as
-final-15's byte for byte, and the LEF holds every pin with its exact shape.
+were read from the PINS section of final-18's DEF, which is the same byte
+for byte as that of eco1-c, the sign-off's frozen start, and the LEF holds
+every pin with its exact shape.
 
 =====  =====  ===  ===  =======  =====================  ==========
 Edge   Pins   In   Out  Layer    Span (um)              Pitch (um)
@@ -175,7 +182,7 @@ delay outside the block.
 ``make views`` compares every arc of each corner's Liberty view with flat
 timing of the timing netlist, the corner's SPEF and the functional SDC, at
 the SDC's driving cell and 0.02 pF load (``runs/model_check.rst`` for the
-method, ``views17`` for the figures). The setup, hold, recovery and removal
+method, ``views18`` for the figures). The setup, hold, recovery and removal
 arcs of the inputs and the clock-to-output arcs are given per port and clock
 edge. The worst difference of the model from flat timing is given in the
 following table, in ns, against a bound of 0.17 ns (2% of the ``clk``
@@ -184,28 +191,28 @@ period).
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.037  +0.007  +0.043  -0.006  ``s_axil_awaddr[4]`` hold
-typ     +0.010  +0.004  +0.026  -0.005  ``s_axil_awaddr[4]`` hold
-fast    +0.008  +0.005  +0.017  -0.005  ``s_axil_awaddr[4]`` hold
+slow    +0.011  +0.024  +0.038  +0.014  ``s_axil_wstrb[1]`` hold
+typ     +0.006  +0.011  +0.019  +0.022  ``tms`` hold
+fast    +0.004  +0.009  +0.016  +0.015  ``s_axil_wstrb[1]`` hold
 ======  ======  ======  ======  ======  ==========================================
 
 No port other than the test pins lies on the south edge. A positive
 difference is one where the model is the more pessimistic. The largest
-differences are hold arcs of inputs on the north and west edges. On final-15
-the ``sym_valid`` difference came from a clock edge at the model's ``clk``
-pin that was slower than the one flat timing has at the register (0.121
-against 0.094 ns at the slow corner, ``views15``). That was not measured
-again on final-17, and the cause of the other differences was not analysed.
-On the test pins the model lies up to 6 ps below flat timing, on setup arcs
-of ``scan_in``. The model's delay arcs carry no derating while its checks
-include the block's, so the chip must apply the block's 5% derating (0.95
-early, 1.05 late) to the block's cell delays and none to its checks, as
-OpenSTA's ``set_timing_derate`` does by default.
+differences are hold arcs of inputs on the north edge and of ``tms``. Where
+the model lies below flat timing, it does so by at most 9 ps, on the hold
+arc of ``s_axil_araddr[5]``, and by at most 4 ps on every other port. On
+final-15 a hold difference of ``sym_valid`` was traced to a clock edge at
+the model's ``clk`` pin that was slower than the one flat timing has at the
+register (``views15``). The differences of final-18 were not analysed. The
+model's delay arcs carry no derating while its checks include the block's,
+so the chip must apply the block's 5% derating (0.95 early, 1.05 late) to
+the block's cell delays and none to its checks, as OpenSTA's
+``set_timing_derate`` does by default.
 
 The comparison also interpolates every table of the model at the slews and
 loads of the model's own session and compares the result with the value
-that the session used, within 2 ps. On ``views17`` it passed at all three
-corners, the worst table within 0.1 ps. It reads the output loads from the
+that the session used, within 2 ps. On ``views18`` it passed at all three
+corners, the worst table within 0.3 ps. It reads the output loads from the
 views' functional SDC, which sets them in one command for all 115 outputs.
 
 The model generator leaves out exceptions written with ``-to`` or
@@ -215,12 +222,12 @@ for the slow corner, and the chip must carry these exceptions itself.
 =====================  ==============================================  ==========================================
 Arcs                   Exception left out                              Model at the slow corner
 =====================  ==============================================  ==========================================
-``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 2.94 to 6.49 ns,
+``scan_out[*]``, max   ``set_max_delay 8.68 -ignore_clock_latency``    whole clock-to-output, 2.99 to 7.37 ns,
                                                                        where the block bounds it from the
-                                                                       launching clock pin (0.90 to 4.46 ns)
-``scan_out[*]``, min   ``set_false_path -hold``                        2.65 to 3.82 ns, where the block has no
+                                                                       launching clock pin (0.89 to 5.31 ns)
+``scan_out[*]``, min   ``set_false_path -hold``                        2.71 to 4.10 ns, where the block has no
                                                                        hold check
-``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.66 ns (min 2.41 ns),
+``trst_n`` to ``tdo``  ``set_false_path``                              a clear arc of 2.43 ns (min 2.20 ns),
                                                                        where the block has no path
 =====================  ==============================================  ==========================================
 
@@ -229,7 +236,7 @@ paths into ``clk`` registers have (``set_multicycle_path`` through the
 registers' clear pins, ``constraints/weardec.sdc``). These paths start and
 end on registers inside the block. Flat timing without the left-out
 exceptions changed no port arc beyond those of the table above at any
-corner (``views17``), so the chip needs no exception of its own for them.
+corner (``views18``), so the chip needs no exception of its own for them.
 They rest on the core reset staying low for at least one ``clk`` cycle once
 its synchronizer has asserted it. The synchronizer ensures this by itself,
 and the chip needs only the reset rules of section 4.
@@ -252,64 +259,63 @@ The block is timed with 0.26 ns setup and 0.05 ns hold uncertainty on every
 clock, and the jitter of the chip's sources must fit in these. The
 insertion delay from each clock pin to the block's registers is given in the
 following table, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the Liberty views of final-17 (``views17``) at a rising input edge
+arcs of the Liberty views of final-18 (``views18``) at a rising input edge
 of zero transition. The last column is the sign-off run's mean arrival at
-the port registers (``weardec_10``), which counts from the SDC's driving
+the port registers (``weardec_11``), which counts from the SDC's driving
 cell.
 
 ===============  ======  ==========  ==========  ====================
 Clock            Corner  Min (ns)    Max (ns)    Sign-off mean (ns)
 ===============  ======  ==========  ==========  ====================
-``clk``          slow    1.647       1.922       1.947
-``clk``          typ     1.053       1.239       1.242
-``clk``          fast    0.702       0.849       0.833
-``s_axil_aclk``  slow    1.968       1.984       2.033
-``s_axil_aclk``  typ     1.236       1.248       1.277
-``s_axil_aclk``  fast    0.842       0.851       0.866
-``tck``          slow    2.757       2.826       2.849
-``tck``          typ     1.705       1.742       1.754
-``tck``          fast    1.094       1.126       1.130
+``clk``          slow    1.670       2.022       1.969
+``clk``          typ     1.092       1.325       1.278
+``clk``          fast    0.754       0.949       0.881
+``s_axil_aclk``  slow    1.868       1.878       1.928
+``s_axil_aclk``  typ     1.174       1.185       1.213
+``s_axil_aclk``  fast    0.797       0.809       0.824
+``tck``          slow    1.813       1.854       1.893
+``tck``          typ     1.200       1.220       1.244
+``tck``          fast    0.834       0.848       0.861
 ===============  ======  ==========  ==========  ====================
 
 The delays grow with the transition at the pin, by about 0.09 ns at the slow
 corner for a transition of 0.17 ns. The ``tdo`` register, clocked on the
-falling edge of ``tck``, has arcs of its own, 2.750 to 2.899 ns at the slow
+falling edge of ``tck``, has arcs of its own, 1.817 to 1.886 ns at the slow
 corner. In both scan modes ``tck`` reaches every scan flop through the
-test clock multiplexers, with a mean arrival of 2.748 ns at the slow corner,
-1.712 ns at the typical and 1.122 ns at the fast one (``weardec_10``).
+test clock multiplexers, with a mean arrival of 2.022 ns at the slow corner,
+1.295 ns at the typical and 0.886 ns at the fast one (``weardec_11``).
 
 The clock report of ``make checks`` (``scripts/clock_report.sh``) measures
-the insertion delay at every clock sink of final-17 with the flow's final
+the insertion delay at every clock sink of final-18 with the flow's final
 SPEF and the functional constraints. Its figures are given in the following
 table.
 
 ===============  ======  =====  ==========  ==========  ==========  ==========
 Clock            Corner  Sinks  Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ===============  ======  =====  ==========  ==========  ==========  ==========
-``clk``          slow    7,709  1.614       1.829       1.889       0.275
-``clk``          fast    7,709  0.715       0.803       0.834       0.119
-``s_axil_aclk``  slow    67     1.985       1.992       1.999       0.014
-``s_axil_aclk``  fast    67     0.854       0.857       0.860       0.006
-``tck``          slow    150    2.625       2.671       2.709       0.084
-``tck``          fast    150    1.123       1.140       1.159       0.035
+``clk``          slow    7,707  1.587       1.838       1.939       0.352
+``clk``          fast    7,707  0.709       0.821       0.882       0.174
+``s_axil_aclk``  slow    67     1.884       1.890       1.893       0.009
+``s_axil_aclk``  fast    67     0.810       0.814       0.817       0.007
+``tck``          slow    150    1.714       1.748       1.761       0.047
+``tck``          fast    150    0.807       0.823       0.829       0.021
 ===============  ======  =====  ==========  ==========  ==========  ==========
 
-The ``clk`` sinks are 7,677 registers and the 32 clock pins of the SRAMs.
-At the registers, the mean insertion of ``s_axil_aclk`` lies 0.162 ns
-after that of ``clk`` at the slow corner and 0.054 ns after it at the fast
-one.
+The ``clk`` sinks are 7,675 registers and the 32 clock pins of the SRAMs,
+whose earlier arrival widens the skew of all sinks to 0.352 ns against
+0.184 ns among the registers alone. At the registers, the mean insertion
+of ``s_axil_aclk`` lies 0.051 ns after that of ``clk`` at the slow corner
+and 0.007 ns before it at the fast one.
 
-On final-16 the tree builder had driven the ``clk`` trunk from a buf_2 and
-a buf_4 at 0.25 ns of slew, and the mean insertion of ``clk`` was 2.214 ns
-at the slow corner (``runs/release_1_5.rst`` section 2). Final-17 has a
-buf_16 at the root of each tree. At the slow corner its ``clk`` tree is
-0.12 ns longer than final-15's (1.707 ns, with a skew of 0.300 ns) and its
-``s_axil_aclk`` tree 0.23 ns longer (1.762 ns). The ``tck`` tree is 2.671
-ns long against 2.013 ns on final-15, because the test clock balance delays
-the TAP's side to the arrival of the core's trees in test, and ``tck`` runs
-at 50 ns. The Liberty arcs and sign-off means moved with the trees. The
-chip balances its own tree to the Liberty latencies, so it must take the
-arcs of ``views17`` in place of those of releases 1.3 and 1.4.
+Final-18 keeps the buf_16 at the root of each clock tree that final-17
+introduced (``runs/release_1_5.rst`` section 2). Against final-17, at the
+slow corner its ``clk`` tree is 0.01 ns longer (mean 1.838 against 1.829
+ns), its ``s_axil_aclk`` tree 0.10 ns shorter (1.890 against 1.992 ns) and
+its ``tck`` tree 0.92 ns shorter (1.748 against 2.671 ns). The Liberty arcs
+and sign-off means moved with the trees, those of ``tck`` by 0.94 to 0.97
+ns.
+The chip balances its own tree to the Liberty latencies, so it must take
+the arcs of ``views18`` in place of those of final-17.
 
 The block times paths between ``clk`` and ``s_axil_aclk`` as synchronous.
 The chip must balance its tree to each pin's latency in the Liberty views and
@@ -362,9 +368,9 @@ Each rail has six pins on TopMetal2, three on the north edge and three on the
 south edge, and the pins of the two rails alternate along each edge: VDD at
 1/12, 5/12 and 9/12 of the width and VSS at 3/12, 7/12 and 11/12. Every pin
 is 30 um wide and runs from its rail's edge strap to the die edge. The pins
-of final-17's DEF, the same as those of final-15 and eco2, are given in the
-following table, with the centre of each pin along the edge and its extent
-across it.
+of final-18's DEF, the same as those of every 3:2 layout since release 1.0,
+are given in the following table, with the centre of each pin along the
+edge and its extent across it.
 
 ====  =====  ==============================  ==================
 Rail  Edge   Pin centres, x (um)             y (um)
@@ -385,64 +391,64 @@ connection, and the drop analysis below feeds each rail at its six pins.
 
 The power of the block is given in the following table, at the typical
 corner (1.2 V, 25 C). The workload is the power-virus window of the bench
-(``runs/ir_report.rst``), from the sign-off run ``weardec_10``. The idle
-block was simulated at gate level with ``make idle-power`` on the netlist of
-``weardec_10`` with its typical SPEF, with the three clocks running, every
-reset released, no frame, the BIST idle and every other input static, over
-20 us after 2 us of settling, and its activity was read by the same power
-analysis. The simulation's activity checks passed, and it failed as it must
-with ``s_axil_aresetn`` held low. The vectorless figure of the views
-(``VIEWS=DIR openroad -exit scripts/idle_power.tcl`` on ``views17``, with
-``CORNER`` at its default ``typ``) is given beside it. That analysis holds
-every input low but the resets, ``m_axis_tready`` too, which the simulation
-holds high. It leaves the output stream's read gate open and the other 26
-clock gates closed, so on final-14 241 more registers toggled than in the
-simulation, and it is no bound for an idle block with its clock gates open.
+(``runs/ir_report.rst``), from the sign-off run ``weardec_11`` on
+final-18. The two idle rows were measured on final-17 and were not measured
+again on final-18. The idle block was simulated at gate level with ``make
+idle-power`` on the netlist of ``weardec_10`` (final-17) with its typical
+SPEF, with the three clocks running, every reset released, no frame, the
+BIST idle and every other input static, over 20 us after 2 us of settling,
+and its activity was read by the same power analysis. The simulation's
+activity checks passed, and it failed as it must with ``s_axil_aresetn``
+held low. The vectorless figure of the views (``VIEWS=DIR openroad -exit
+scripts/idle_power.tcl`` on ``views17``, with ``CORNER`` at its default
+``typ``) is given beside it. That analysis holds every input low but the
+resets, ``m_axis_tready`` too, which the simulation holds high. It leaves
+the output stream's read gate open and the other 26 clock gates closed, so
+on final-14 241 more registers toggled than in the simulation, and it is no
+bound for an idle block with its clock gates open.
 
 ============================  ==========  ===========  ===========  ==========  ===========
 Case                          Total (mW)  Clock tree   Sequential   SRAMs (mW)  Current per
                                           (mW)         (mW)                     rail (mA)
 ============================  ==========  ===========  ===========  ==========  ===========
-Workload                      53.64       7.50         24.34        11.72       44.7
-Idle, simulated               21.06       5.57         15.48        0.002       17.5
-Idle, vectorless              22.17       5.90         16.27        0.002       18.5
+Workload, final-18            53.93       7.86         24.41        11.72       44.9
+Idle, simulated, final-17     21.06       5.57         15.48        0.002       17.5
+Idle, vectorless, final-17    22.17       5.90         16.27        0.002       18.5
 ============================  ==========  ===========  ===========  ==========  ===========
 
-On final-16 the workload drew 53.41 mW and the simulated idle block 20.87 mW
-(``weardec_9``), and the vectorless idle block 22.16 mW (``views16``). On
-eco2 these were 53.30 mW and 20.80 mW (``weardec_eco2_1``) and 21.87 mW
-(``views_eco2``). Most of the rise on final-17 lies in the clock network,
-whose roots are now buf_16 cells. The vectorless idle analysis of
-``views17`` gives 14.58 mW at the slow corner (``CORNER=slow``) and 27.16 mW
-at the fast corner (``CORNER=fast``). The SRAMs draw only leakage when idle,
-because their enables are low. Neither the workload nor the simulated idle
-block was analysed at corners other than the typical one.
+On final-17 the workload drew 53.64 mW, 7.50 mW of it in the clock network
+(``weardec_10``). Final-18 draws 0.29 mW more, and its clock network 0.36
+mW more, with a tree of 1,527 instances against 1,425
+(``runs/ir_report.rst``). The vectorless idle analysis of ``views17`` gives
+14.58 mW at the slow corner (``CORNER=slow``) and 27.16 mW at the fast
+corner (``CORNER=fast``). The SRAMs draw only leakage when idle, because
+their enables are low. Neither the workload nor the simulated idle block
+was analysed at corners other than the typical one.
 
 The limit on static drop is 2% of 1.2 V (24 mV) per rail at 1.25 times the
 workload power, for the whole path from the pads to the cells. The block's
 own drop, with ideal sources at its twelve pin shapes, and the share that
 remains for the chip's ring and pads are given in the following table
-(``weardec_10``, ``runs/ir_report.rst``). Static drop scales with current,
+(``weardec_11``, ``runs/ir_report.rst``). Static drop scales with current,
 and the drops of the block and of the chip add.
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.58 mV          5.72 mV (0.477%)   18.28 mV (1.523%)
-VSS   4.14 mV          5.17 mV (0.431%)   18.83 mV (1.569%)
+VDD   4.39 mV          5.49 mV (0.457%)   18.51 mV (1.543%)
+VSS   4.25 mV          5.31 mV (0.443%)   18.69 mV (1.557%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 18.28 mV on VDD and 18.83 mV on VSS with the block drawing 1.25
-times its workload current (55.9 mA per rail). On final-16 the block's drop
-was 4.43 mV on VDD and 4.21 mV on VSS, and on eco2 4.50 mV and 4.23 mV.
+stay under 18.51 mV on VDD and 18.69 mV on VSS with the block drawing 1.25
+times its workload current (56.2 mA per rail). On final-17 the block's drop
+was 4.58 mV on VDD and 4.14 mV on VSS.
 
 At 1.25 times the workload current every supply layer of the block stays
 within the technology LEF's average DC current limits. The via stacks from
-the Metal1 rails to Metal5 come closest, at 56.9% of the Via1 to Via4 limit
-read per square micron of cut, on VSS (``weardec_10``,
-``runs/ir_report.rst``), against 61.2% on VDD on final-16 and 75.8% on VSS
-on final-15 and eco2.
+the Metal1 rails to Metal5 come closest, at 62.0% of the Via1 to Via4 limit
+read per square micron of cut, on VSS (``weardec_11``,
+``runs/ir_report.rst``), against 56.9% on VSS on final-17.
 
 6. Routing over the block and keep-out
 ======================================
@@ -456,13 +462,14 @@ outline, so the chip can route no wire over the block.
 Each pin shape lies in an opening of its own layer's obstruction, so that
 the chip's router can reach it across the edge. The opening is the pin grown
 by the layer's widest spacing in the technology LEF, which is 0.60 um on
-Metal2 and Metal3 and 2.00 um on TopMetal2. On final-17 one Metal2 pin,
-``scan_in[5]``, has metal of another net 0.275 um beside it, inside the
-opening (``views17``, found on its GDS by ``scripts/abstract_pins.py`` and
-measured by the pin access trial, ``runs/pin_access.rst``), as on final-16.
-On final-15 and eco2 five other Metal2 pins had such metal 0.215 to 0.275
-um beside them.
-That metal is kept in the obstruction as drawn, so the chip's wire must end
+Metal2 and Metal3 and 2.00 um on TopMetal2. On final-18 three Metal2 pins
+of the north edge, ``s_axil_rdata[16]``, ``s_axil_wdata[10]`` and
+``s_axil_wstrb[3]``, have a wire of another port's net 0.275 um beside
+them, inside the opening (``views18``, found on its GDS by
+``scripts/abstract_pins.py`` and measured by the pin access trial,
+``runs/pin_access.rst``). On final-17 one Metal2 pin, ``scan_in[5]``, had
+such metal 0.275 um beside it. That metal is kept in the obstruction as
+drawn, so the chip's wire must end
 on the pin from outside the block and keep the layer's spacing to it. The
 read-back of ``make views`` checks every pin shape against the obstructions
 and the GDS (``lef_pin_access``, ``lef_pin_openings``, ``lef_obstructions``)
@@ -483,7 +490,7 @@ around the block is the chip's choice, and no chip-level placement was made.
 --------
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``
-without inversion. The chains of final-17, as the flow's global placement
+without inversion. The chains of final-18, as the flow's global placement
 log lists them and as ``scripts/scan_flush.sh`` in ``make checks`` traced
 them through the final netlist (a flush through every chain, which passed on
 every chain with no mismatch and no unknown bit), are given in the following
@@ -493,18 +500,19 @@ table.
 Chains   Ports                                    Flip-flops  Domain in function
 =======  =======================================  ==========  ==================
 0 to 13  ``scan_in[0:13]``, ``scan_out[0:13]``    512 each    ``clk``
-14       ``scan_in[14]``, ``scan_out[14]``        509         ``clk``
+14       ``scan_in[14]``, ``scan_out[14]``        507         ``clk``
 15       ``scan_in[15]``, ``scan_out[15]``        67          ``s_axil_aclk``
 =======  =======================================  ==========  ==================
 
-The chains hold all 7,744 scan flip-flops. The ``clk`` chains hold 50 spare
+The chains hold all 7,742 scan flip-flops. The ``clk`` chains hold 47 spare
 flip-flops, and the ``s_axil_aclk`` chain holds 8 beside the 59 register
 flip-flops of that domain. On final-15 the ``clk`` chains held 7,680
 flip-flops in 15 chains of 512 and the ``s_axil_aclk`` chain 59. The TAP's
 own flip-flops and the 2 spare flip-flops on ``tck`` are not in a chain.
-``scripts/check_floorplan.tcl`` on final-17's placed layout found every scan
-flip-flop on a chain, no chain ending on a synchronizer's first stage and no
-chain mixing domains. The rules for the test pins are the following:
+``scripts/check_floorplan.tcl`` found every scan flip-flop on a chain, no
+chain ending on a synchronizer's first stage and no chain mixing domains,
+on the placed layout of a CI run whose placed database equals final-18's
+byte for byte. The rules for the test pins are the following:
 
 - ``test_mode`` is static while clocks run. At 1 it selects ``tck`` for every
   scan flop through the test clock multiplexers and bypasses the reset
@@ -534,7 +542,7 @@ shift least significant bit first, and ``tdo`` changes on the falling edge of
 Code    Instruction      Bits    Data register
 ======  ===============  ======  ================================================
 0001b   IDCODE           32      0x15744001 up to release 1.3, 0x25744001 in
-                                 release 1.4, 0x35744001 in release 1.5
+                                 release 1.4, 0x35744001 from release 1.5 on
 1000b   BIST_CTRL        16      algorithms, memory mask, go/no-go, start, stop
 1001b   BIST_STATUS      16      requested, running, done, fail, aborted, failed
                                  memories
@@ -566,34 +574,38 @@ in progress and no further packet until the BIST ends
 (``doc/interface.rst`` section 5). A test of both
 algorithms takes ``14 D + 21`` cycles of ``clk`` from the grant, where ``D``
 is 512 when SB0, SB1, FB0 or FB1 is selected and 256 otherwise. With all ten
-memories that is 7,189 cycles, or 62.4 us. The BIST was run on final-17's
+memories that is 7,189 cycles, or 62.4 us. The BIST was run on final-18's
 final netlist with faults in every memory by a bench that expects ``IDCODE``
-0x35744001 (``make check-mbist`` in the ``make checks`` after
-``weardec_10``). All 6 of 6 runs passed, and every result read through the
-TAP equalled its prediction, as on final-15 and eco2
-(``runs/mbist_final.rst``). A core reset or ``trst_n`` ends a running BIST.
+0x35744001 (``make check-mbist`` in the ``make checks`` of final-18). All 6
+of 6 runs passed, and every result read through the TAP equalled its
+prediction, as on final-17 (``runs/mbist_final.rst``). A core reset or
+``trst_n`` ends a running BIST.
 
 8. Square derivative
 ====================
 
-Release 1.6 adds ``weardec_square``, a second layout of the release 1.5 RTL
-for a chip that places the decoder in a square slot. Its function, ``ID``
+Release 1.6 added ``weardec_square``, a second layout of the same RTL for a
+chip that places the decoder in a square slot. Its function, ``ID``
 (0x57440003) and ``IDCODE`` (0x35744001), clocks, resets, port budgets,
 test rules and limits are those of the 3:2 block, and sections 2 to 7
 apply to it but for the outline, the pin spans, the supply pin positions,
 the clock insertion and the figures given here. The release layout is
-square-3 (release 1.6.1), built at commit 6a4ae17. The whole sign-off run
-``weardec_square_5`` (``signoff run signoff/weardec_square.toml
---record``) gave SIGNOFF PASS with 30 checks in all four modes, with 0.887
-ns of setup slack at the slow corner and 0.034 ns of hold slack at the fast
-corner. The digests of square-3's layout files, as that run lists them for
-its inputs, are given in the following table.
+square-4 of release 1.7, built from the RTL at commit b4b627b by the flow
+at commit c735049, whose global route stage applies the gap's route
+reserve. The
+whole sign-off run ``weardec_square_6`` (``signoff run
+signoff/weardec_square.toml --record``) gave SIGNOFF PASS with 30 checks in
+all four modes, with 0.874 ns of setup slack at the slow corner and 0.038
+ns of hold slack at the fast corner, and its release run
+``weardec_square_release6`` gave SIGNOFF PASS with 31 checks. The digests of square-4's
+layout files, as ``make signoff`` wrote them beside that run's report, are
+given in the following table.
 
 =================  ================================================================
 File               SHA-256
 =================  ================================================================
-``final.def``      c118e26192388e37e10efc91d345204d7cabc06dcaf2817545b90445af271a64
-``6_final.gds``    8b7558704233210b3fea60f78197b33f2cebbe269f3d79c2a4ba87cfb0e795ce
+``final.def``      071838524e7ebeb38ee026daf4511f08e158c5cdb1f0824c60f352c36cc6819f
+``6_final.gds``    2563bbf7d4258c665f48040e72a1de7ecf4f35ede6ddf3defc173cef515dc8d5
 =================  ================================================================
 
 8.1 Outline and pins
@@ -603,7 +615,7 @@ The outline is 1,779.0 x 1,779.0 um with its origin at (0, 0), and the
 cells lie inside the core from (15.36, 11.34) to (1,764.00, 1,769.00) um.
 The 219 signal pins keep their edges, shapes and order from release 1.5,
 and each edge's pins are spread evenly over one segment, as given in the
-following table from the PINS section of square-3's DEF.
+following table from the PINS section of square-4's DEF.
 
 =====  =====  ===  ===  ==============  =======================  ==========
 Edge   Pins   In   Out  Layer           Segment (um)             Pitch (um)
@@ -620,10 +632,13 @@ edge with ``tck`` at x 527.04 um. The north pins stand in the free east
 segment of the top macro row and take Metal2 and Metal4 in turn, starting
 with ``s_axil_aclk`` on Metal2, so the chip must bring the AXI4-Lite wires
 in on both upright layers, each at 1.92 um. The abstract's opening around
-each pin, 1.40 um wide, then holds no wire of another pin.
-The router of the pin access trial connected all 219 signal pins and all 12
-supply pins without a violation, and the kit's DRC deck found no marker on
-the merged top (``runs/pin_access_square.rst``).
+each pin is 1.40 um wide. On square-4 the openings of 19 north pins and of
+``scan_in[6]`` hold a wire of another port's net 0.275 to 0.32 um beside
+the pin, which the abstract keeps obstructed as drawn, and no opening
+obstructs a pin's own wire. The router of the pin access trial connected
+all 219 signal pins and all 12 supply pins without a violation
+(``runs/pin_access_square.rst``), and the kit's DRC deck found no marker
+on the merged top.
 
 8.2 Supply
 ----------
@@ -640,24 +655,24 @@ VDD   148.32, 741.12, 1334.40         0.00 to 17.34       1749.26 to 1779.00
 VSS   444.96, 1037.76, 1631.04        0.00 to 29.34       1737.26 to 1779.00
 ====  ==============================  ==================  ==================
 
-The workload draws 54.24 mW at the typical corner (7.34 mW in the clock
-network), or 45.2 mA per rail. The block's own static drop with ideal
+The workload draws 55.36 mW at the typical corner (8.24 mW in the clock
+network), or 46.1 mA per rail. The block's own static drop with ideal
 sources at its pins, and the share of the 24 mV limit that remains for the
-chip's ring and pads, are given in the following table (``weardec_square_5``,
+chip's ring and pads, are given in the following table (``weardec_square_6``,
 ``runs/ir_report_square.rst``).
 
 ====  ===============  =================  ==============================
 Rail  Block, workload  Block, 1.25 x      Left for ring and pads, 1.25 x
 ====  ===============  =================  ==============================
-VDD   4.57 mV          5.71 mV (0.476%)   18.29 mV (1.524%)
-VSS   4.33 mV          5.41 mV (0.451%)   18.59 mV (1.549%)
+VDD   4.48 mV          5.60 mV (0.467%)   18.40 mV (1.533%)
+VSS   4.44 mV          5.55 mV (0.463%)   18.45 mV (1.537%)
 ====  ===============  =================  ==============================
 
 The chip's drop from the pads to the six pins of each rail must therefore
-stay under 18.29 mV on VDD and 18.59 mV on VSS with the block drawing 56.5
+stay under 18.40 mV on VDD and 18.45 mV on VSS with the block drawing 57.7
 mA per rail. The busiest via stack from the Metal1 rails to Metal5 carries
-74.0% of the Via1 to Via4 limit at that current, read per square micron of
-cut.
+82.6% of the Via1 to Via4 limit at that current, read per square micron of
+cut, on VSS in the ACS array.
 
 8.3 Clocks
 ----------
@@ -666,22 +681,24 @@ The insertion delay from each clock pin to the registers, from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the square's
 Liberty views at a rising input edge of zero transition, is given in the
 following table. The chip balances its tree to these arcs and not to those
-of section 3. ``s_axil_aclk`` ends within 0.05 ns of the latest ``clk``
-register at every corner, and the 0.15 ns skew rule of section 3 applies
-unchanged.
+of section 3. At the registers, the mean insertion of ``s_axil_aclk`` lies
+0.042 ns before that of ``clk`` at the slow corner and 0.016 ns after it
+at the fast one (clock report of ``make OUTLINE=square checks``), within the
+0.10 ns of ``doc/plan.rst`` section 13.7, and the 0.15 ns skew rule of
+section 3 applies unchanged.
 
 ===============  ======  ==========  ==========
 Clock            Corner  Min (ns)    Max (ns)
 ===============  ======  ==========  ==========
-``clk``          slow    1.401       1.748
-``clk``          typ     0.885       1.105
-``clk``          fast    0.589       0.754
-``s_axil_aclk``  slow    1.731       1.737
-``s_axil_aclk``  typ     1.134       1.139
-``s_axil_aclk``  fast    0.795       0.799
-``tck``          slow    1.820       1.878
-``tck``          typ     1.155       1.187
-``tck``          fast    0.782       0.799
+``clk``          slow    1.472       1.740
+``clk``          typ     0.943       1.113
+``clk``          fast    0.645       0.770
+``s_axil_aclk``  slow    1.651       1.656
+``s_axil_aclk``  typ     1.076       1.080
+``s_axil_aclk``  fast    0.750       0.753
+``tck``          slow    2.109       2.237
+``tck``          typ     1.336       1.398
+``tck``          fast    0.895       0.920
 ===============  ======  ==========  ==========
 
 8.4 Views
@@ -696,18 +713,21 @@ reads the square's own sign-off report (``SIGNOFF_REPORT`` follows
 ``OUTLINE``, ``build/signoff/weardec_square``) and layout (``FINAL_DEF``,
 ``build/square/flow/final.def``). The read-back hashes that DEF and the
 views' GDS and fails unless both digests equal those that the report lists
-for its inputs and those written beside it, where present. It failed as it
-must on a copy of the report with another DEF digest. A chip can tell the
+for its inputs and those written beside it, where present. The sign-off
+runs of release 1.7 list no layout digest among their inputs, so only the
+files beside the report match the views to their layout. A chip can tell the
 two abstracts apart by their ``SIZE``, 1,779 x 1,779 um against 2,286 x
 1,524 um, and must not read both.
 
-On square-3, ``make OUTLINE=square views`` was run against the report of
-``weardec_square_5``. It built every view, and the read-back passed all 45
+On square-4, ``make OUTLINE=square views`` was run against the report of
+``weardec_square_6``. It built every view, and the read-back passed all 45
 checks, ``lef_pin_access`` on all 231 pin shapes among them. The slack of
-all four modes at all three corners lay within 1 ps of the sign-off run's,
+all four modes at all three corners lay within 3 ps of the sign-off run's,
 the constraints read back equal to the project's, and the SDC views hold
-12,407 to 20,294 bytes. The read-back failed as it must on each of its
-three bad inputs. ``make OUTLINE=square view-model-check`` passed at all
+12,427 to 20,338 bytes. The read-back failed as it must on the abstract
+with ``tdo`` removed and on the fully obstructed abstract, and it failed on
+the copy of the report only because no digest file stands beside the copy
+(section 1). ``make OUTLINE=square view-model-check`` passed at all
 three corners and failed as it must on its bad input. The worst difference
 of the model from flat timing is given in the following table, in ns,
 against the bound of 0.17 ns.
@@ -715,13 +735,13 @@ against the bound of 0.17 ns.
 ======  ======  ======  ======  ======  ==========================================
 Corner  West    East    North   Test    Largest arc
 ======  ======  ======  ======  ======  ==========================================
-slow    +0.039  +0.012  +0.044  -0.007  ``s_axil_awaddr[4]`` hold
-typ     +0.024  +0.004  +0.028  -0.005  ``s_axil_awaddr[4]`` hold
-fast    +0.017  -0.004  +0.019  -0.004  ``s_axil_awaddr[5]`` hold
+slow    +0.012  +0.005  +0.036  +0.005  ``s_axil_awaddr[7]`` hold
+typ     +0.006  +0.003  +0.021  +0.004  ``s_axil_awaddr[6]`` hold
+fast    +0.004  +0.003  +0.015  -0.004  ``s_axil_awaddr[4]`` hold
 ======  ======  ======  ======  ======  ==========================================
 
 The exceptions that the models leave out are those of section 2, with the
-square's own figures in the comparison's log. The memory BIST on square-3's
+square's own figures in the comparison's log. The memory BIST on square-4's
 final netlist passed all 6 of 6 runs with every result equal to its
 prediction (``runs/mbist_square.rst``).
 
@@ -731,46 +751,55 @@ prediction (``runs/mbist_square.rst``).
 The following points were not checked, each for the reason given:
 
 - Chip-level LVS with ``weardec_pg.v`` was not run, because there is no chip
-  netlist in this project. Block LVS passed in ``weardec_10`` on the GDS
+  netlist in this project. Block LVS passed in ``weardec_11`` on the GDS
   against the sign-off's own netlist, with the SRAMs as black boxes, and the
   read-back only compares the pins of ``weardec_pg.v`` with the LEF.
 - The Liberty models' minimum period, pulse widths and clock tree path
   tables were not compared with flat timing, only their port arcs
   (section 2). The scan and memory BIST modes have no model.
-- Pin access was tried on the abstract of final-17 (views ``views17``), as
-  on those of final-12, final-15 and final-16 before, in a top with no
-  wiring of its own near the block and an example TopMetal2 ring
-  (``runs/pin_access.rst``). All 12 supply pins and 219 signal pins were
-  connected without a router violation, including ``scan_in[5]``, which
-  keeps other metal beside it (section 6), and the kit's DRC deck found no
-  marker on the merged top (density and off-grid rules off). The router's
-  grid commands could not draw the stubs from the ring to the supply pins,
-  which were drawn as special wires. The drop across the ring and stubs was
-  not analysed, and access was not tried with other chip wiring near the
-  pins.
+- The read-back's check that the sign-off report matches the views'
+  layout was not seen to fail on a wrong digest. Its bad input edits a DEF
+  digest that the report does not hold, and it fails only because no
+  digest file stands beside the copy (section 1).
+- Pin access was tried on the abstracts of final-18 (views ``views18``) and
+  square-4, as on those of final-12 and final-15 to final-17 before, in a
+  top with no wiring of its own near the block and an example TopMetal2
+  ring (``runs/pin_access.rst``, ``runs/pin_access_square.rst``). All 12
+  supply pins and 219 signal pins were connected without a router
+  violation, including the pins that keep other metal beside them
+  (sections 6 and 8.1), and the kit's DRC deck found no marker on either
+  merged top (density and off-grid rules off). The router's grid commands
+  could not draw the stubs from the ring to the supply pins, which were
+  drawn as special wires. The drop across the ring and stubs was not analysed, and access
+  was not tried with other chip wiring near the pins.
 - The kit's DRC deck, run directly on the block's GDS, reports 4,096
   ``metal1_pin_Offgrid`` markers on text labels inside the kit's SRAM cells,
   which the sign-off DRC does not report. No shape of the block's own is
   concerned, and the labels were left as the kit draws them.
+- The kit's extra DRC rules were not run on final-18 or square-4. The
+  sign-off DRC leaves them out, and the last run of them was on final-17
+  (section 1).
 - Density rules were not checked. The sign-off DRC leaves them out, and the
   kit's density check was not run on the block.
 - Drop is static only. The specification's limit is a static one, and no
   dynamic or vector-based drop was computed. The chip's ring and pads are
   not part of the block's drop.
-- The idle block was simulated over one window of 20 us in one state (no
-  frame, BIST idle). Its slow and fast figures are vectorless. The
-  vectorless analysis of ``views17`` reported 464 drivers without parasitics
-  in the SPEF (464 on ``views16`` and 454 on ``views_eco2``), which were not
-  examined.
+- The idle power was not measured again on final-18 or square-4. The idle
+  block of final-17 was simulated over one window of 20 us in one state (no
+  frame, BIST idle), and its slow and fast figures are vectorless. The
+  vectorless analysis of ``views17`` reported 464 drivers without
+  parasitics in the SPEF (464 on ``views16`` and 454 on ``views_eco2``),
+  which were not examined.
 - The two cycles of the core reset's clear-to-output paths rest on
   ``make check-reset-paths``, which checks the netlist facts behind them and
   compares the pins that the exception's queries find with the enumerated
   pins (``runs/release_1_5.rst`` section 3), and on the argument in
   ``runs/release_1_3.rst`` section 2. Sign-off does not prove multicycle
   paths.
-- The ``tck`` tree of final-17 is 0.66 ns longer than final-15's at the slow
-  corner, because the test clock balance delays the TAP's side (section 3).
-  That balance was not analysed further.
+- The ``tck`` tree of final-18 is 0.92 ns shorter than final-17's at the
+  slow corner (section 3), and in test its three register groups end 0.168
+  ns apart at the slow corner (``doc/plan.rst`` section 10). The cause of
+  the change was not analysed.
 - Power and drop were computed at the typical corner only.
 - On the square derivative, the north pins of section 8.1 were tried in the
   pin access top with this project's router only.
