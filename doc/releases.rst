@@ -4,15 +4,17 @@ Wear-DEC releases
 
 Every release of ``weardec`` is one routed layout with its sign-off record
 and the commit that rebuilds it. Release 1.6 adds a second layout of
-release 1.5's RTL, the square derivative ``weardec_square``, release 1.6.1
-lays it out again, and both keep release 1.5's layout final-17 for the 3:2
-block. Releases 1.0 to 1.6.1 are given in the following table, with the
-layout, the RTL and flow it was built from, the release commit and the
-sign-off runs of each.
+release 1.5's RTL, the square derivative ``weardec_square``, and release
+1.6.1 lays it out again, both beside release 1.5's layout final-17 for the
+3:2 block. Release 1.7 lays out both from new RTL. Releases 1.0 to 1.7 are
+given in the following table, with the layout, the RTL and flow it was
+built from, the release commit and the sign-off runs of each.
 
 =======  ========  ======================  =======  ====================  ===========================
 Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Release run
 =======  ========  ======================  =======  ====================  ===========================
+1.7      final-18  b4b627b, c735049        61ddcec  ``weardec_11``        ``weardec_release20``
+1.7      square-4  b4b627b, c735049        61ddcec  ``weardec_square_6``  ``weardec_square_release6``
 1.6.1    square-3  ae73600, 6a4ae17        7611a78  ``weardec_square_5``  ``weardec_square_release5``
 1.6      square-2  ae73600, dedf8ba        0e10175  ``weardec_square_3``  ``weardec_square_release3``
 1.5      final-17  ae73600, 94b7959        46411b3  ``weardec_10``        ``weardec_release17``
@@ -31,6 +33,8 @@ are ECOs, and their ``make signoff`` builds the base layout first.
 =======  =======  ====================================================  ============================
 Release  Commit   Command                                               Layouts built and signed off
 =======  =======  ====================================================  ============================
+1.7      61ddcec  ``make signoff``, then ``make views`` and ``make      final-18, square-4
+                  OUTLINE=square views``
 1.6.1    7611a78  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-3
 1.6      0e10175  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-2
 1.5      46411b3  ``make signoff``, then ``make views``                 final-17
@@ -42,7 +46,44 @@ Release  Commit   Command                                               Layouts 
 1.0      91114ba  ``make signoff``, then ``make signoff-extra``         final-12
 =======  =======  ====================================================  ============================
 
-1. Release 1.6.1
+1. Release 1.7
+==============
+
+Release 1.7 mends the memory BIST's hold on the input stage. A BIST start
+had stopped only the packets that began once the input stage was idle, so a
+packet that followed the one in progress at once, or whose start beat waited
+behind a PHR in error, still ran before the BIST, and back-to-back traffic
+could hold the BIST off for good. The input stage now takes only the rest of
+the packet in progress once a BIST is requested (``doc/interface.rst``
+section 5). Both layouts were laid out again from the mended RTL at commit
+b4b627b with the flow at commit c735049: final-18 for the 3:2 block, signed
+off in run ``weardec_11`` with 0.880 ns of setup slack and 0.064 ns of hold
+slack, and square-4 for the square derivative, signed off in run
+``weardec_square_6`` with 0.874 ns and 0.038 ns. Both passed their release
+runs with nothing open. Function, identifiers, outlines, pins, constraints
+and limits are release 1.6.1's, so a chip takes the new views without a
+change of its floorplan or wiring. The release changes the following:
+
+- RTL: the input stage's ready counts the beats of the packet in progress
+  while a BIST is requested, and a start beat that it already holds waits
+  for the BIST. Without a request the block behaves as before.
+- Bench: run ``mbist`` ends with two new steps, a BIST requested during
+  back-to-back packets and one requested while a start beat follows a PHR
+  in error. Both failed on the RTL before the mend.
+- Flow: the global route stage applies the square's regional route reserve
+  in the gap, which release 1.6.1 had set at the floorplan only, where the
+  database did not keep it.
+- Documents: the CTRL sample points, the BIST cancelled by a core reset,
+  events lost at a core reset, a START with no algorithm and the START
+  boundary at the end of a core reset are stated in ``doc/interface.rst``.
+
+Square-4's row 2 west column carries 98.3% of its Metal4 tracks, over the
+95% rule of ``doc/plan.rst`` section 13.5, and this stays open. The runs
+are recorded in ``runs/release_1_7.rst``. ``make signoff`` in a fresh clone of commit 61ddcec with an empty build
+folder rebuilt both layouts byte for byte and signed each off with
+``SIGNOFF PASS`` in 61 minutes 19 seconds.
+
+2. Release 1.6.1
 ================
 
 Release 1.6.1 is square-3, a new layout of the square derivative on release
@@ -74,7 +115,7 @@ fresh clone of commit 7611a78 with an empty build folder built and signed
 off both layouts in 71 minutes 47 seconds and rebuilt final-17 and square-3
 byte for byte (``runs/release_1_6_1.rst`` section 12).
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 adds ``weardec_square``, a second layout of release 1.5's RTL
@@ -109,7 +150,7 @@ off both layouts in 86 minutes 18 seconds, beside other runs on the same
 machine, and rebuilt final-17 and square-2 byte for byte
 (``runs/release_1_6.rst`` section 11).
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 lays the block out again from RTL that carries release 1.4's
@@ -155,7 +196,7 @@ section 8). ``make views``, ``make pin-access``, ``make pin-access-drc``,
 SIGNOFF_DIR=...`` and ``make signoff-extra`` then renew the hand-off
 records and the run with the kit's extra rules.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is layout eco2, a metal-only ECO on release 1.3's final-15. It
@@ -201,7 +242,7 @@ check not applicable in that clone (``runs/eco_2.rst`` section 5). ``make
 eco-views``, ``make ir-report SIGNOFF_DIR=... LAYOUT=eco2`` and ``make
 idle-power SIGNOFF_DIR=...`` then renew the hand-off records.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 lays the block out again from the RTL, which holds release 1.2's
@@ -276,7 +317,7 @@ passed in a fresh clone of commit aa8c71a, 4 passed and 0 failed. ``make
 views``, ``make pin-access``, ``make pin-access-drc`` and ``make ir-report
 SIGNOFF_DIR=... LAYOUT=final-15`` then renew the hand-off records.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is layout eco1-c, a functional ECO on release 1.1's final-14,
@@ -316,7 +357,7 @@ eco-views``, ``make eco-report`` and ``make ir-report
 SIGNOFF_DIR=build/signoff/weardec_eco1 LAYOUT=eco1-c`` then renew its
 hand-off records there.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is layout final-14, built from RTL e61e908 with the flow at
@@ -382,7 +423,7 @@ Release 1.2's commits build the same layout with ``make final``. There,
 power-groups`` and ``make idle-power`` renew the hand-off and power
 records, and ``make signoff-extra`` the run with the kit's extra DRC rules.
 
-8. Release 1.0.1
+9. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 6dbf125, and the commits up to 24dc244 change only
@@ -423,8 +464,8 @@ keeps the layout's digest beside the report, then ``make views``, ``make
 pin-access`` and ``make pin-access-drc``. Release 1.0's ``make views``, by
 contrast, writes the fully obstructed abstract.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is layout final-12, built from RTL e61e908 with the flow at
 commit 1e5e09d, and signed off at commit 91114ba, which the clean-checkout
