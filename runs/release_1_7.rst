@@ -314,7 +314,7 @@ trials of section 7 ran on this rebuild.
 ``.ci/run`` in a fresh clone of commit 5da8624 with an empty home folder,
 beside the two record runs, ended with ``5 passed, 0 failed`` in 14 minutes
 5 seconds: ci-bench 845 s, ci-flow 813 s, ci-units 346 s, ci-top 82 s and
-ci-model 40 s. CILAST
+ci-model 40 s.
 
 9. Interface statements
 =======================
