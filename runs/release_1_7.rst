@@ -314,7 +314,10 @@ trials of section 7 ran on this rebuild.
 ``.ci/run`` in a fresh clone of commit 5da8624 with an empty home folder,
 beside the two record runs, ended with ``5 passed, 0 failed`` in 14 minutes
 5 seconds: ci-bench 845 s, ci-flow 813 s, ci-units 346 s, ci-top 82 s and
-ci-model 40 s.
+ci-model 40 s. ``.ci/run`` in a fresh clone of commit 9cb251d with an
+empty home folder and nothing beside it ended with ``5 passed, 0 failed``
+in 7 minutes 8 seconds: ci-bench 428 s, ci-flow 398 s, ci-units 137 s,
+ci-top 28 s and ci-model 13 s.
 
 9. Interface statements
 =======================
