@@ -584,10 +584,11 @@ ci-flow-layout:
 	$(MAKE) -j 4 --output-sync=target check-floorplan check-placed early equiv-place
 
 # Model tests, bench runs with faults, mutants and coverage, the register
-# block's unit bench, the top level's lint and read check, then both
-# layouts through placement with their checks. No step needs another's
-# results and none writes where another does (ci-bench in signoff/ci,
-# ci-units in ci/regs, ci-top in ci/top*, ci-flow in synth, flow, checks,
+# block's unit bench, the bench's runs with the block at 64 ACS units, the
+# top level's lint and read check, then both layouts through placement
+# with their checks. No step needs another's results and none writes where
+# another does (ci-bench in signoff/ci, ci-units in ci/regs, ci-acs64 in
+# ci/acs64, ci-top in ci/top*, ci-flow in synth, flow, checks,
 # eq, square and signoff/*_early), so all start at once, and the two
 # longest, the bench's sign-off run and the flow, set the time. Each step
 # is a make below this one, which holds the build folder's lock and passes
@@ -600,7 +601,7 @@ ci-flow-layout:
 # failed step is named on a FAIL line after the last CI_TAIL lines of its
 # log, cut to 300 characters a line. Each step counts once in the closing
 # line.
-CI_STEPS = ci-model ci-bench ci-units ci-top ci-flow
+CI_STEPS = ci-model ci-bench ci-units ci-acs64 ci-top ci-flow
 CI_LOGS  = $(BUILD)/ci
 CI_TAIL ?= 40
 
@@ -640,6 +641,12 @@ ci-bench:
 # Unit bench of the register block, with the counter saturation tests
 ci-units:
 	bash $(ROOT)/tests/unit/regs/run.sh $(BUILD)/ci/regs
+
+# The bench's twelve runs with the block at 64 ACS units, the setting
+# that the layouts do not build
+.PHONY: ci-acs64
+ci-acs64:
+	bash $(ROOT)/tb/run_acs64.sh $(BUILD)/ci/acs64
 
 # Lint and read check of the top level, then the read check on a register
 # driven from two processes and on release 1.3's shared loop index, where

@@ -240,3 +240,12 @@ fails = "bench"
 name = "idcode_old"
 patch = "tests/faults/idcode_old.patch"
 fails = "bench"
+
+# The block at 64 ACS units, which the layouts do not build: a branch
+# metric pair taken from the wrong half for states 4 to 63 decodes K=7
+# payloads wrong only there, so only the bench built at 64 units sees it.
+[[fault]]
+name = "viterbi_half_index"
+patch = "tests/faults/viterbi_half_index.patch"
+command = "bash tb/run_acs64.sh build/ci/fault_acs64 +test=frames_k7"
+says = "frame 0 beat 0: expected tuser 00 tlast 1 tkeep 0001 tdata 00000081"
