@@ -30,8 +30,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Edge strap pairs on TopMetal2, north and south, which carry the supply pins
+# The pair is 5 um apart, because the kit's recommended rule TM2.bR asks for
+# 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
 set edge_width 10.0
-set edge_spacing 2.0
+set edge_spacing 5.0
 set edge_pair [expr {2 * $edge_width + $edge_spacing}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing \
     -pitch [expr {2 * $edge_pair}] -offset 1.0 -number_of_straps 1 -starts_with POWER
@@ -41,7 +43,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spa
 
 # TopMetal2 cross straps between the edge pairs
 set strap_pitch 75.6
-set first [expr {$edge_pair + 20.0}]
+set first 42.0
 set count [expr {int(floor(($core_height - 2 * $first) / $strap_pitch)) + 1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $strap_pitch -offset $first \
     -number_of_straps $count

@@ -30,7 +30,8 @@ gds = "$build/flow/results/ihp-sg13g2/weardec/base/6_final.gds"
 start = "signoff/weardec_eco1c_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "the block is laid out again with spare cells, and the chip's top takes its views in place of release 1.2's, so ports, pins, outline and the supply layers stay as they were"
+except = ["VSS"]
+reason = "the block is laid out again with spare cells, and the chip's top takes its views in place of release 1.2's, so ports, pins, outline and the supply layers stay as they were, but for VSS, whose TopMetal2 edge straps, their TopVia2 cuts and the inner ends of its pins lie 3 um further in, 5 um from VDD's edge straps as the kit's rule TM2.bR asks"
 
 # -----------------------------------------------------------------------------
 # Goals
