@@ -26,7 +26,7 @@ RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
 CHECK_RTL ?= $(ROOT)/rtl
 SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts grt route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-bad-inputs ir-report recovery-report power-groups idle-power clean
+.PHONY: all synth floorplan place cts grt route final views pin-access-drc ci ci-model ci-bench ci-units ci-flow check-floorplan check-placed early signoff signoff-extra checks check-reset check-scan check-mbist check-clocks check-hold check-wide-space check-bad-inputs ir-report recovery-report power-groups idle-power clean
 all: final
 
 # Build folder lock
@@ -301,7 +301,7 @@ signoff-extra: $(FLOW_DIR)/final.done
 CHECKS_square = check-spare-reach check-regions
 
 checks: check-reset check-scan check-mbist check-clocks check-hold check-counters check-spares check-reset-paths \
-        check-sdc-size equiv-final check-bad-inputs $(CHECKS_$(OUTLINE))
+        check-sdc-size check-wide-space equiv-final check-bad-inputs $(CHECKS_$(OUTLINE))
 
 # Constraints as each stage of the flow reads them, each under 100 KB. The
 # check must fail on the largest with a limit of 1 KB. make views checks
@@ -361,6 +361,35 @@ check-regions: $(FLOW_DIR)/final.done
 
 check-hold: $(FLOW_DIR)/final.done
 	CHECK_WORK=$(CHECK_DIR)/hold_buffers $(ROOT)/scripts/hold_buffers.sh $(RESULTS)/6_final.def
+
+# TopMetal2 space beside lines wider than 5 um (the kit's rule TM2.bR), which
+# sign-off's DRC does not report. The placed DEF holds the whole grid, so CI
+# reads it, and make checks reads the final GDS. Each must then fail on two
+# 10 um lines 2 um apart and pass on the same lines 5 um apart.
+WIDE_SPACE     = $(PYTHON_EXE) $(ROOT)/scripts/wide_space.py
+WIDE_SPACE_DEF = $(WIDE_SPACE) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+                 $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))
+WIDE_PAIR      = $(PYTHON_EXE) $(ROOT)/scripts/wide_pair_gds.py
+
+define wide_space_pairs
+$(WIDE_PAIR) --spacing 2.0 --out $(1)/pair_2um.gds
+! $(WIDE_SPACE) --layout $(1)/pair_2um.gds > $(1)/pair_2um.log 2>&1
+grep "^FAIL  TM2.bR  1 places " $(1)/pair_2um.log
+$(WIDE_PAIR) --spacing 5.0 --out $(1)/pair_5um.gds
+$(WIDE_SPACE) --layout $(1)/pair_5um.gds
+endef
+
+.PHONY: check-wide-space check-wide-space-placed
+check-wide-space: $(FLOW_DIR)/final.done
+	@rm -rf $(CHECK_DIR)/wide_space && mkdir -p $(CHECK_DIR)/wide_space
+	$(WIDE_SPACE) --layout $(RESULTS)/6_final.gds --top weardec
+	$(call wide_space_pairs,$(CHECK_DIR)/wide_space)
+
+check-wide-space-placed: $(FLOW_DIR)/place.done
+	@rm -rf $(CHECK_DIR)/wide_space_placed && mkdir -p $(CHECK_DIR)/wide_space_placed
+	$(WIDE_SPACE_DEF) --layout $(FLOW_DIR)/placed.def 2> $(CHECK_DIR)/wide_space_placed/read.log \
+	    || (tail -n 5 $(CHECK_DIR)/wide_space_placed/read.log; exit 1)
+	$(call wide_space_pairs,$(CHECK_DIR)/wide_space_placed)
 
 # =============================================================================
 # Hand-off views
@@ -578,10 +607,10 @@ ci-flow-3x2 ci-flow-square: ci-flow-%:
 	$(MAKE) --no-print-directory OUTLINE=$* ci-flow-layout > $(BUILD)/ci/flow_$*.log 2>&1; \
 	    status=$$?; cat $(BUILD)/ci/flow_$*.log; exit $$status
 
-# The four checks of the placed layout read it only, and run side by side.
+# The five checks of the placed layout read it only, and run side by side.
 ci-flow-layout:
 	$(MAKE) place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-placed early equiv-place
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-placed check-wide-space-placed early equiv-place
 
 # Model tests, bench runs with faults, mutants and coverage, the register
 # block's unit bench, the bench's runs with the block at 64 ACS units, the
