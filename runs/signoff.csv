@@ -7,20 +7,20 @@ weardec,bench_phr_error_cycles,25
 weardec,bench_saturation_cycles,1.64059e+06
 weardec,bench_virus_end_ns,667462
 weardec,bench_virus_start_ns,2534.56
-weardec,cell_area_um2,913022
+weardec,cell_area_um2,913215
 weardec,core_area_um2,3.38477e+06
 weardec,die_area_um2,3.48386e+06
 weardec,excepted_endpoints,32594
 weardec,exceptions,17
-weardec,hold_slack_ns,0.064311
+weardec,hold_slack_ns,0.067426
 weardec,max_delays_ns,8.68
 weardec,multicycles,3
 weardec,period_ns,8.68
-weardec,power_mw,53.9344
-weardec,setup_slack_ns,0.880199
+weardec,power_mw,53.9216
+weardec,setup_slack_ns,0.883174
 weardec,synth_cells,44462
 weardec,timed_endpoints,76168
-weardec,wire_length_um,3.13564e+06
+weardec,wire_length_um,3.1318e+06
 weardec_eco1,bench_bist_march_cycles,5143
 weardec_eco1,bench_cycles,76605
 weardec_eco1,bench_header_cycles,4
