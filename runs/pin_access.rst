@@ -9,16 +9,17 @@ the pins of its layer and keeps the rest of the block obstructed
 router session (``make pin-access``) placed the block in a top of its own,
 drew the chip's supply ring, joined the ring to the twelve TopMetal2 supply
 pins and routed one wire to each signal pin. The record below is of the run
-on release 1.7's layout final-18. It read the abstract that ``make views``
-wrote from final-18 with the flow at commit c735049 (views ``views18``,
-SHA-256 ``3df59ffd8221...``), and ``make pin-access-drc`` merged the result
-with the block's GDS for the kit's DRC deck. The pins, outline and supply
-pins of final-18 are those of final-12, final-15 and final-17, and only the
+on release 1.7.1's layout final-19. It read the abstract that ``make views``
+wrote from final-19 with the flow at commit 8b791d6 (views ``views19``,
+SHA-256 ``45d884d5437d...``), and ``make pin-access-drc`` merged the result
+with the block's GDS for the kit's DRC deck. The signal pins, outline and
+supply pin centres of final-19 are those of final-12 and final-15 to
+final-18, its VSS pins reach 3 um further into the block, and the
 obstructions follow the block's own wiring. The runs on final-12's abstract
 of release 1.0.1, on final-15's (views ``views15``), on final-16's (views
-``views16``) and on final-17's (views ``views17``) gave the same counts,
-with three pins, five pins, one pin and one pin beside other metal
-(section 4).
+``views16``), on final-17's (views ``views17``) and on final-18's (views
+``views18``) gave the same counts, with three pins, five pins, one pin, one
+pin and three pins beside other metal (section 4).
 
 .. image:: pin_access.png
    :width: 480
@@ -80,11 +81,11 @@ with ``AREA="1860 120 2540 560"`` on the session's DEF and the abstract.
 2. Results
 ==========
 
-The counts and checks of the run on final-18 are given in the following
-table, beside those of the run on final-17.
+The counts and checks of the run on final-19 are given in the following
+table, beside those of the run on final-18.
 
 ============================================  ==================================  ==================
-Check                                         final-18                            final-17
+Check                                         final-19                            final-18
 ============================================  ==================================  ==================
 Supply pins joined to the ring                12 of 12 (6 VDD, 6 VSS)             12 of 12
 Signal pins joined to their port              219 of 219 (146 Metal2, 73 Metal3)  219 of 219
@@ -92,23 +93,23 @@ Detailed router, violations left              0 (DRT-0199)                      
 ``drt::check_drc`` on the whole top           0 violations                        0
 ``check_power_grid`` VDD and VSS              all shapes connected (PSM-0040)     connected
 ``check_antennas``                            0 net and 0 pin violations          0 and 0
-Top shapes inside an obstruction of           0 of 1,621                          0 of 1,627
+Top shapes inside an obstruction of           0 of 1,621                          0 of 1,621
 their layer
-Pin shapes within the spacing of an           3 of 231 (section 4)                1 of 231
+Pin shapes within the spacing of an           4 of 231 (section 4)                3 of 231
 obstruction of their layer
 KLayout DRC, merged top with the whole        no marker                           no marker
 block (``make pin-access-drc``, off-grid
 and density rules off)
 ============================================  ==================================  ==================
 
-The signal wires of final-18 are 44,235 um long (Metal2 12,028 um, Metal3
-14,770 um, Metal4 17,419 um, Metal5 16 um) with 434 vias, against 44,314 um
-of half-perimeter, so each net runs nearly straight from its port to its
-pin. The global router found 43 antenna violations on these 200 um nets and
-cured them with 43 layer jumpers (44 on final-17, 42 on final-16 and 46 on
-final-15). The global and detailed routes took 0.15 s and 0.28 s, and the kit's deck
-in ``make pin-access-drc`` ended with "No DRC violations detected in the
-layout" after 972 s, beside the square's run.
+The signal wires of final-19 are 44,235 um long (Metal2 12,028 um, Metal3
+14,770 um, Metal4 17,419 um, Metal5 16 um) with 434 vias, as on final-18,
+against 44,314 um of half-perimeter, so each net runs nearly straight from
+its port to its pin. The global router found 43 antenna violations on
+these 200 um nets and cured them with 43 layer jumpers (43 on final-18, 44
+on final-17, 42 on final-16 and 46 on final-15). The kit's deck in ``make
+pin-access-drc`` ended with "No DRC violations detected in the layout"
+after 1,492 s, beside other runs (972 s on final-18).
 
 The same session run on the release 1.0 abstract of final-12 shows what the
 obstruction check adds, as given in the following table against the release
@@ -160,18 +161,19 @@ the off-grid rules was not run again on final-15, final-16 or final-17.
 4. Pins beside other metal
 ==========================
 
-On final-18 three Metal2 pins of the north edge have an obstruction closer
+On final-19 four Metal2 pins of the north edge have an obstruction closer
 than the 0.60 um opening, as given in the following table from the
 session's clearance report. The abstract keeps there the block's own metal
-of another net as drawn, which ``scripts/abstract_pins.py`` found in three
-Metal2 openings of the GDS. In each opening it is a vertical wire of another
-AXI4-Lite port's net that runs to within 0.56 um of the die edge, as the
-final DEF shows, and no opening obstructs a pin's own wire. The session's
+of another net as drawn, which ``scripts/abstract_pins.py`` found in four
+Metal2 openings of the GDS. In each opening it is a wire of another
+AXI4-Lite port's net that runs close to the die edge, as the final DEF
+shows, and no opening obstructs a pin's own wire. The session's
 count measures every pin against the layer's widest spacing and reports
 these three. The clearance is more than the 0.21 um that the spacing table
 requires of narrow shapes, which is the rule that the read-back of ``make
 views`` applies. The router reached the pins without a violation. On
-final-17 and final-16 one pin, ``scan_in[5]``, stood 0.275 um from such
+final-18 the first three pins of the table stood 0.275 um from such metal,
+and ``s_axil_rready`` had none beside it. On final-17 and final-16 one pin, ``scan_in[5]``, stood 0.275 um from such
 metal, on final-15 five other Metal2 pins (``s_axil_araddr[2]``,
 ``s_axil_awprot[1]``, ``s_axil_wstrb[3]``, ``scan_in[4]`` and
 ``scan_in[12]``) stood 0.215 to 0.275 um from it, and on final-12 three
@@ -184,12 +186,13 @@ Pin                     Edge   Clearance  Required    Wire in the opening
 ``s_axil_rdata[16]``    north  0.275 um   0.60 um     ``s_axil_rdata[18]``
 ``s_axil_wdata[10]``    north  0.275 um   0.60 um     ``s_axil_wdata[15]``
 ``s_axil_wstrb[3]``     north  0.275 um   0.60 um     ``s_axil_bready``
+``s_axil_rready``       north  0.349 um   0.60 um     ``s_axil_rvalid``
 ======================  =====  =========  ==========  =========================
 
 Every other pin shape lies exactly 0.60 um (Metal2, Metal3) or 2.0 um
 (TopMetal2) from the nearest obstruction of its layer. Outside the block
 the top's shapes come as close to an obstruction as given in the following
-table, from the session's log on final-18. The router kept its minimum
+table, from the session's log on final-19. The router kept its minimum
 spacing to the obstructions, not the 0.60 um of wide metal.
 
 =========  ========  =================================================
