@@ -640,9 +640,10 @@ placed instances first estimated. The RTL of release 1.1 (e61e908) gave
 final-14 (55,634 on final-12 of release 1.0). The RTL of release 1.3
 (95b6954), which holds release 1.2's function, gives 53,046 placed
 instances on layout final-15, of which 669 are spare cells and their ties,
-and the RTL of release 1.7 (b4b627b) gives 53,031 on layout final-18, of
-which 628 are spare cells and their ties (section 7.3). The planned size is
-therefore about 53,000 placed instances, 71% above the first estimate.
+and the RTL of release 1.7 (b4b627b) gives 53,025 on layout final-19 of
+release 1.7.1, of which 628 are spare cells and their ties (section 7.3).
+The planned size is therefore about 53,000 placed instances, 71% above the
+first estimate.
 The locked size limit, which the size check applies as 93,000 logic cells, is
 met. Section 7.2 gives the placed instances by class.
 
@@ -879,8 +880,8 @@ cover leaves pairs of sites a few grid steps apart. The 32 um left to the
 moves of legalization. The cells of a cluster are placed in rows of about
 five cells centred on its site, and detailed placement legalizes them.
 
-The spare total is held between 400 and 700 cells. On the release 1.7
-layout final-18 the plan gives 36 clusters, 31 of one kit, where the greedy
+The spare total is held between 400 and 700 cells. On the release 1.7.1
+layout final-19 the plan gives 36 clusters, 31 of one kit, where the greedy
 cover alone gave 43 clusters, 38 of one kit. The cells of each kind of
 cluster are given by type and clock tree in the following table, where each
 gate type other than MUX2 (NAND2, NOR2, INV, AOI21, OAI21, XNOR2, BUF and
@@ -901,7 +902,7 @@ Tie high                   1         1         2     1    37
 Cells                      14        26        85    31   628
 =========================  ========  ========  ====  ===  =====
 
-The 628 cells are 1.18% of the 53,031 placed instances of final-18.
+The 628 cells are 1.18% of the 53,025 placed instances of final-19.
 ``scripts/spare_check.py`` counts the spares by type and cluster in the
 final DEF, checks their ties and their clock and scan pins, and measures for
 every flip-flop of the design the Manhattan distance to the nearest cluster
@@ -915,7 +916,7 @@ tree. It must fail on the final DEF with the cluster dropped that alone
 covers the most flip-flops, and with a ``clk`` and an ``s_axil_aclk`` spare
 flip-flop of the register file's cluster swapped by name.
 
-On final-18 every flip-flop lies within 238.8 um of a full cluster (the
+On final-19 every flip-flop lies within 238.8 um of a full cluster (the
 worst is ``u_mbist.u_sv3_collar.address_2[6]``). The distances to the spare
 flip-flops of each tree are given in the following table.
 
@@ -962,8 +963,8 @@ state of a counter, the map built it from the widest partial terms that
 the netlist already held. Its patch, map, mapper, stage script and mask
 comparison stand at the release 1.4 commit 7f36297. Release 1.5 carries
 the change in the RTL and lays the block out again, so the next ECO starts
-from the current layout, final-18 of release 1.7, with the scripts of that
-commit as its pattern.
+from the current layout, final-19 of release 1.7.1, with the scripts of
+that commit as its pattern.
 
 8. Floorplan
 ============
@@ -1003,7 +1004,7 @@ TAP therefore stands beside the BIST controller at the south end of the
 gap, and not beside the test pins. The bits ``data_shift[73:42]`` capture
 the upper 32 bits of the failing data, which only the collars of SV0 to SV3
 hold, so they are placed in channel N beside those collars, across the gap
-from the rest of the TAP. The positions on final-18 are given in the
+from the rest of the TAP. The positions on final-19 are given in the
 following table, as cell centres in its final DEF.
 
 =====================================  =====  ==============  ==============  ============
@@ -1022,8 +1023,8 @@ Test pins                              39     2,023 to 2,260  0               (2
 The TAP's pins thus lie about 1,770 um (Manhattan) from its controller, and
 the ``tck`` tree starts at a buffer beside its pin at (2,012, 13) um. The
 data register's shift path crosses the gap twice, from bit 74 to bit 73 and
-from bit 42 to bit 41. Final-18 met setup and hold in every mode with this
-placement in its sign-off run ``weardec_11``.
+from bit 42 to bit 41. Final-19 met setup and hold in every mode with this
+placement in its sign-off run ``weardec_12``.
 
 8.1 Routing through rows 2 and 3
 --------------------------------
@@ -1038,32 +1039,32 @@ carry the Metal1 rails, and the supply stacks from the rails to TopMetal1
 take eight tracks on each layer where a TopMetal1 strap crosses it.
 
 The gap's tracks at the height of CW0, and the nets that cross them on
-final-18, are given in the following table. Capacity is the free tracks
+final-19, are given in the following table. Capacity is the free tracks
 less the global route's reserve (20% on Metal2, 10% on Metal4), and use is
 the global route's nets over the capacity. Tracks and nets are counted by
-``scripts/gap_budget.py`` on the final DEF of final-18 and its global route
+``scripts/gap_budget.py`` on the final DEF of final-19 and its global route
 guides.
 
 =======  ======  ======  ========  ==============  =============  =====
 Layer    Tracks  Supply  Capacity  Global route    Detailed       Use
                  stacks            nets            route nets
 =======  ======  ======  ========  ==============  =============  =====
-Metal2   167     8       127       120             124            94%
-Metal4   167     8       143       127             123            89%
-Total    334     16      270       247             247            91%
+Metal2   167     8       127       119             118            94%
+Metal4   167     8       143       131             132            92%
+Total    334     16      270       250             250            93%
 =======  ======  ======  ========  ==============  =============  =====
 
-The 247 crossing nets belong mostly to the memory BIST and the TAP (143,
-between the controller in channel S and the collars of SV0 to SV3) and to
-the payload Viterbi and its input (63), and 34 more join the two. At 40 um
-the gap had 130 tracks of capacity for 124 nets, so the global route after
-each repair ended one track over capacity at CW0's corner. At 80 um the
-global route of final-18 ends with one gcell edge one track over its
-capacity, at CW0's south-west corner beside the gap, and detailed routing
-ends with no violation. Once routed, the gap leaves 3 tracks of its Metal2
-capacity and 20 of its Metal4 capacity free for ECO routes. The wider gap
-moves SV3, CW0, CW1, FB0 and FB1 40 um east and leaves the outline and the
-macro orientations as they were.
+On final-18 the 247 crossing nets belonged mostly to the memory BIST and
+the TAP (143, between the controller in channel S and the collars of SV0 to
+SV3) and to the payload Viterbi and its input (63), and 34 more joined the
+two. The 250 of final-19 were not sorted again. At 40 um the gap had 130
+tracks of capacity for 124 nets, so the global route after each repair
+ended one track over capacity at CW0's corner. At 80 um the global route of
+final-19 ends with one gcell edge one track over its capacity, and detailed
+routing ends with no violation. Once routed, the gap leaves 9 tracks of its
+Metal2 capacity and 11 of its Metal4 capacity free for ECO routes. The
+wider gap moves SV3, CW0, CW1, FB0 and FB1 40 um east and leaves the
+outline and the macro orientations as they were.
 
 9. Power grid and IR drop
 =========================
@@ -1075,6 +1076,12 @@ via stacks of eight cuts on each via layer. TopMetal2 straps run east to west
 and tie the TopMetal1 straps together. A wide TopMetal2 strap pair runs along
 each of the north and south edges, VDD outside VSS. Metal5 straps cross each
 SRAM's Metal4 supply pins.
+
+Each edge pair is two 10 um straps 5 um apart, the space that the kit's
+recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a
+run of more than 50 um. The sign-off command's DRC does not report that
+rule, so ``make checks`` measures it on the final GDS and CI on the placed
+layout (``scripts/wide_space.py``).
 
 The block's only supply pins are six per rail on TopMetal2, three on each
 edge, and they alternate along the edge: VDD at 1/12, 5/12 and 9/12 of the
@@ -1093,7 +1100,7 @@ strap, 4 mV in via stacks and rails, and 3.2 mV of margin.
 
 The ``clk`` pin is on the west edge at channel S. The placer sets the two
 test clock multiplexers by their connections, and the tree builder starts
-each trunk at its multiplexer. On final-18 ``u_clk_mux`` stands in channel
+each trunk at its multiplexer. On final-19 ``u_clk_mux`` stands in channel
 S at (1,634, 444) um, below FB0, and ``u_aclk_mux`` beside the register
 file at (1,635, 1,416) um (cell centres). Leaf fanout is at most 8 (the
 library's limit), the skew target is 0.3 ns against the 0.6 ns
@@ -1108,13 +1115,13 @@ mean ``tck`` arrivals of the three groups of registers are brought within
 0.1 ns of each other, by buffers ahead of the early multiplexer's test input
 or by moving a late one's test input up the ``tck`` tree.
 
-On final-18 the balance after the tree added 11 buffers ahead of
+On final-19 the balance after the tree added 11 buffers ahead of
 ``u_aclk_mux`` and one ahead of its test input, and ended with the test
 groups within 0.06 ns of each other on the estimate. The clock report of
 the final layout with its SPEF (``scripts/clock_report.sh``) reads
-``s_axil_aclk`` 0.051 ns after ``clk`` at the slow corner and 0.007 ns
-before it at the fast corner. Its test groups end 0.168 ns apart at the
-slow corner (``clk`` 1.916, ``s_axil_aclk`` 1.849, TAP 1.748 ns) and 0.021
+``s_axil_aclk`` 0.055 ns after ``clk`` at the slow corner and 0.005 ns
+before it at the fast corner. Its test groups end 0.136 ns apart at the
+slow corner (``clk`` 1.910, ``s_axil_aclk`` 1.857, TAP 1.774 ns) and 0.014
 ns apart at the fast corner. The 3:2 block does not balance them again on
 the extraction, as the square does (section 13.9).
 
@@ -1158,7 +1165,7 @@ budget asks for about 13% less block area than the 3:2 block. The
 derivative's sign-off name is ``weardec_square``. The function, ports,
 clocks, modes, constraints, port budgets, routing layers, supply pins and IR
 limit are those of sections 1 to 12. One synthesis serves both layouts, and
-the 3:2 block's layout final-18 is built from the same checkout.
+the 3:2 block's layout final-19 is built from the same checkout.
 ``OUTLINE=square`` selects the derivative's settings
 (``flow/outline/square.mk`` and ``flow/outline/square.tcl``) and builds it
 in the folder ``square`` of the build folder.
@@ -1168,7 +1175,12 @@ RTL at commit b4b627b by the flow at commit c735049, in its final DEF unless
 another database or layout is named. Its sign-off figures are those of run
 ``weardec_square_6``, which passed with 30 checks, a setup slack of 0.874 ns
 at the slow corner, a hold slack of 0.038 ns at the fast corner and 55.36
-mW. Square-3, the layout of release 1.6.1, passed in run
+mW. Square-5, the layout of release 1.7.1, built from the same RTL by the
+flow at commit 8b791d6, has square-4's cells, signal wiring and clock tree,
+and differs from it only in VSS's edge straps, their TopVia2 cuts and its
+supply pins (section 9). Its run ``weardec_square_7`` passed with 30 checks
+and the same slack and power, and its drop is given in section 13.6.
+Square-3, the layout of release 1.6.1, passed in run
 ``weardec_square_5``, square-2, the layout of release 1.6, in
 ``weardec_square_3``, and square-1, an earlier build of the same floorplan
 without the clock root of section 13.7, in ``weardec_square_2``.
@@ -1413,14 +1425,14 @@ on square-2, and 27 of them belong to the TAP alone, against 168.
 
 The grid keeps the scheme of section 9 on the new outline, with 3.2 um
 TopMetal1 straps at 75.6 um per rail, 2.2 um TopMetal2 cross straps at the
-same pitch, a TopMetal2 strap pair along the north and south edges and Metal5
-straps over the SRAMs' supply pins. Its straps and stacks, counted in the
+same pitch, a TopMetal2 strap pair 5 um apart along the north and south
+edges and Metal5 straps over the SRAMs' supply pins. Its straps and stacks, counted in the
 SPECIALNETS of the final DEFs, are given in the following table. A stack is a
 via of each layer from Via1 to TopVia1 at one point, from a Metal1 rail to a
 TopMetal1 strap.
 
 ======================================  ===============  ===============
-Figure (VDD / VSS)                      Final-18         Square-4
+Figure (VDD / VSS)                      Final-19         Square-5
 ======================================  ===============  ===============
 TopMetal1 straps, full height           30 / 30          23 / 23
 TopMetal1 short pieces                  0 / 0            2 / 2
@@ -1432,10 +1444,10 @@ Stacks per full-height strap            132 / 131        140 / 142
 The same current flows through 17% fewer stacks, so the mean stack current
 rises by 1.23 on VDD and 1.19 on VSS. The core is 17% taller than the 3:2
 block's, and the gap and the row 4 opening have no rows, so each strap holds a
-few more stacks than on final-18. The static drop of each rail and the busiest
+few more stacks than on final-19. The static drop of each rail and the busiest
 stack against the via current limit at 1.25 times the power-virus power are
-reported in ``runs/ir_report_square.rst``. Sign-off run ``weardec_square_6``
-reads a static drop of 0.373% on VDD (4.48 mV) and 0.370% on VSS (4.44 mV),
+reported in ``runs/ir_report_square.rst``. Sign-off run ``weardec_square_7``
+reads a static drop of 0.373% on VDD (4.48 mV) and 0.369% on VSS (4.42 mV),
 against the 1.6% of section 9. If the busiest stack stands above the via
 current limit, the TopMetal1 straps over channel N are widened to hold more
 cuts, and their tracks are counted against the ACS array's Metal2 to Metal5

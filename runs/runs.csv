@@ -126,3 +126,7 @@ trial-sqV,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.09,4,0,,,release_1_7.rst
 square-4,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.06,117,0,918130,52878,release_1_7.rst
 trial-sqX,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.09,1284,0,,,release_1_7.rst
 signoff-sq4,b4b627b,sign-off,all,slow+typ+fast,0.87,0.00,0.04,117,0,918130,52878,release_1_7.rst
+final-19,b4b627b,ECO,func+test,slow+fast,0.85,0.00,0.08,1,0,913215,53025,release_1_7_1.rst
+signoff-19,b4b627b,sign-off,all,slow+typ+fast,0.88,0.00,0.07,1,0,913215,53025,release_1_7_1.rst
+square-5,b4b627b,ECO,func+test,slow+fast,0.87,0.00,0.06,117,0,918130,52878,release_1_7_1.rst
+signoff-sq5,b4b627b,sign-off,all,slow+typ+fast,0.87,0.00,0.04,117,0,918130,52878,release_1_7_1.rst
