@@ -6,13 +6,16 @@ Every release of ``weardec`` is one routed layout with its sign-off record
 and the commit that rebuilds it. Release 1.6 adds a second layout of
 release 1.5's RTL, the square derivative ``weardec_square``, and release
 1.6.1 lays it out again, both beside release 1.5's layout final-17 for the
-3:2 block. Release 1.7 lays out both from new RTL. Releases 1.0 to 1.7 are
-given in the following table, with the layout, the RTL and flow it was
-built from, the release commit and the sign-off runs of each.
+3:2 block. Release 1.7 lays out both from new RTL, and release 1.7.1 lays
+them out again with a mended supply grid. Releases 1.0 to 1.7.1 are given
+in the following table, with the layout, the RTL and flow it was built
+from, the release commit and the sign-off runs of each.
 
 =======  ========  ======================  =======  ====================  ===========================
 Release  Layout    Built from (RTL, flow)  Commit   Whole sign-off run    Release run
 =======  ========  ======================  =======  ====================  ===========================
+1.7.1    final-19  b4b627b, 8b791d6        6ee95e3  ``weardec_12``        ``weardec_release21``
+1.7.1    square-5  b4b627b, 8b791d6        6ee95e3  ``weardec_square_7``  ``weardec_square_release7``
 1.7      final-18  b4b627b, c735049        61ddcec  ``weardec_11``        ``weardec_release20``
 1.7      square-4  b4b627b, c735049        61ddcec  ``weardec_square_6``  ``weardec_square_release6``
 1.6.1    square-3  ae73600, 6a4ae17        7611a78  ``weardec_square_5``  ``weardec_square_release5``
@@ -33,6 +36,8 @@ are ECOs, and their ``make signoff`` builds the base layout first.
 =======  =======  ====================================================  ============================
 Release  Commit   Command                                               Layouts built and signed off
 =======  =======  ====================================================  ============================
+1.7.1    6ee95e3  ``make signoff``, then ``make views`` and ``make      final-19, square-5
+                  OUTLINE=square views``
 1.7      61ddcec  ``make signoff``, then ``make views`` and ``make      final-18, square-4
                   OUTLINE=square views``
 1.6.1    7611a78  ``make signoff``, then ``make OUTLINE=square views``  final-17, square-3
@@ -46,7 +51,42 @@ Release  Commit   Command                                               Layouts 
 1.0      91114ba  ``make signoff``, then ``make signoff-extra``         final-12
 =======  =======  ====================================================  ============================
 
-1. Release 1.7
+1. Release 1.7.1
+================
+
+Release 1.7.1 sets the TopMetal2 edge strap pairs of the supply grid 5 um
+apart, the space that the kit's recommended rule TM2.bR asks beside
+TopMetal2 lines wider than 5 um over runs of more than 50 um. Releases 1.0
+to 1.7 had them 2 um apart, and the sign-off command's DRC did not report
+it. Both layouts were laid out again from release 1.7's RTL with the flow
+at commit 8b791d6: final-19 for the 3:2 block, signed off in run
+``weardec_12`` with 0.883 ns of setup slack and 0.067 ns of hold slack,
+and square-5 for the square derivative, signed off in run
+``weardec_square_7`` with 0.874 ns and 0.038 ns. Both passed their release
+runs with nothing open. The release changes the following:
+
+- Grid: VSS's TopMetal2 edge straps lie 3 um further into the block, and
+  the VSS pins reach 3 um further in from the same die edge. VDD's straps,
+  the cross straps and the pins' centres are unchanged. Square-5 keeps
+  square-4's cells and wiring, and final-19 differs from final-18 in a few
+  hundred repair buffers placed from the clock tree stage on.
+- Checks: ``scripts/wide_space.py`` measures rule TM2.bR on each final GDS
+  in ``make checks`` and on each placed layout in CI, and fails on two 10 um
+  lines 2 um apart.
+- Sign-off configuration: the frozen check of the 3:2 block lets VSS's
+  TopMetal1 and TopMetal2 wiring differ from release 1.2's layout.
+
+Function, identifiers, outlines, signal pins, constraints and limits are
+release 1.7's. A chip takes the new views, whose VSS pins are 3 um longer,
+without a change of its floorplan or of the wiring that meets the pins at
+the die edge. Square-5's row 2 west column still carries 98.3% of its
+Metal4 tracks, over the 95% rule of ``doc/plan.rst`` section 13.5. The runs
+are recorded in ``runs/release_1_7_1.rst``. ``make signoff`` in a fresh
+clone with the release's RTL and flow and an empty build folder rebuilt
+both layouts byte for byte and signed each off with ``SIGNOFF PASS`` in 43
+minutes 32 seconds.
+
+2. Release 1.7
 ==============
 
 Release 1.7 mends the memory BIST's hold on the input stage. A BIST start
@@ -83,7 +123,7 @@ are recorded in ``runs/release_1_7.rst``. ``make signoff`` in a fresh clone of c
 folder rebuilt both layouts byte for byte and signed each off with
 ``SIGNOFF PASS`` in 61 minutes 19 seconds.
 
-2. Release 1.6.1
+3. Release 1.6.1
 ================
 
 Release 1.6.1 is square-3, a new layout of the square derivative on release
@@ -115,7 +155,7 @@ fresh clone of commit 7611a78 with an empty build folder built and signed
 off both layouts in 71 minutes 47 seconds and rebuilt final-17 and square-3
 byte for byte (``runs/release_1_6_1.rst`` section 12).
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
 Release 1.6 adds ``weardec_square``, a second layout of release 1.5's RTL
@@ -150,7 +190,7 @@ off both layouts in 86 minutes 18 seconds, beside other runs on the same
 machine, and rebuilt final-17 and square-2 byte for byte
 (``runs/release_1_6.rst`` section 11).
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
 Release 1.5 lays the block out again from RTL that carries release 1.4's
@@ -196,7 +236,7 @@ section 8). ``make views``, ``make pin-access``, ``make pin-access-drc``,
 SIGNOFF_DIR=...`` and ``make signoff-extra`` then renew the hand-off
 records and the run with the kit's extra rules.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
 Release 1.4 is layout eco2, a metal-only ECO on release 1.3's final-15. It
@@ -242,7 +282,7 @@ check not applicable in that clone (``runs/eco_2.rst`` section 5). ``make
 eco-views``, ``make ir-report SIGNOFF_DIR=... LAYOUT=eco2`` and ``make
 idle-power SIGNOFF_DIR=...`` then renew the hand-off records.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 lays the block out again from the RTL, which holds release 1.2's
@@ -317,7 +357,7 @@ passed in a fresh clone of commit aa8c71a, 4 passed and 0 failed. ``make
 views``, ``make pin-access``, ``make pin-access-drc`` and ``make ir-report
 SIGNOFF_DIR=... LAYOUT=final-15`` then renew the hand-off records.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 is layout eco1-c, a functional ECO on release 1.1's final-14,
@@ -357,7 +397,7 @@ eco-views``, ``make eco-report`` and ``make ir-report
 SIGNOFF_DIR=build/signoff/weardec_eco1 LAYOUT=eco1-c`` then renew its
 hand-off records there.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is layout final-14, built from RTL e61e908 with the flow at
@@ -423,8 +463,8 @@ Release 1.2's commits build the same layout with ``make final``. There,
 power-groups`` and ``make idle-power`` renew the hand-off and power
 records, and ``make signoff-extra`` the run with the kit's extra DRC rules.
 
-9. Release 1.0.1
-================
+10. Release 1.0.1
+=================
 
 Release 1.0.1 is commit 6dbf125, and the commits up to 24dc244 change only
 the README. It changes the hand-off views of final-12 and their read-back,
@@ -464,7 +504,7 @@ keeps the layout's digest beside the report, then ``make views``, ``make
 pin-access`` and ``make pin-access-drc``. Release 1.0's ``make views``, by
 contrast, writes the fully obstructed abstract.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 is layout final-12, built from RTL e61e908 with the flow at

@@ -222,6 +222,25 @@ rules do not cover rule TM2.bR (section 1).
 7. Rebuild from a clean checkout and CI
 =======================================
 
+``make BUILD=DIR signoff`` was run in a fresh clone of commit d93eb82, whose
+RTL, constraints, flow and sign-off configuration equal those of the
+release commit 6ee95e3, with an empty build folder outside the clone and
+an empty home folder. It synthesized once, built both layouts side by
+side, signed each off and ran the project's checks on each, every bad input
+failing as it must, and ended with exit status 0 in 43 minutes 32 seconds,
+beside the two extra-rules DRC runs for its first half. The sign-off lock
+check had nothing to compare in the clone and was not applicable. The
+results are given in the following table.
+
+==========  ==========================  ===========  ===========  ======================
+Layout      Sign-off                    DEF          GDS          Same as
+==========  ==========================  ===========  ===========  ======================
+final-19    SIGNOFF PASS, 31 checks     a1cf1d21     f4d8d4ee     ``weardec_12``'s
+                                                                  layout, byte for byte
+square-5    SIGNOFF PASS, 30 checks     1b3f416c     a81fbe4e     ``weardec_square_7``'s
+                                                                  layout, byte for byte
+==========  ==========================  ===========  ===========  ======================
+
 ``.ci/run`` in a fresh clone of commit d93eb82 with an empty home folder,
 beside the pin access DRC and the two extra-rules DRC runs, ended with ``6
 passed, 0 failed`` in 7 minutes 58 seconds: ci-bench 478 s, ci-flow 457 s,
