@@ -247,7 +247,10 @@ passed, 0 failed`` in 7 minutes 58 seconds: ci-bench 478 s, ci-flow 457 s,
 ci-units 172 s, ci-acs64 61 s, ci-top 34 s and ci-model 14 s. Its placed
 DEFs of both layouts equal those of final-19 and square-5 byte for byte,
 and ``check-wide-space-placed`` passed on both and failed as it must on the
-2 um pair.
+2 um pair. ``.ci/run`` in a fresh clone of commit ba657a5, which adds only
+documents, with an empty home folder and nothing beside it ended with ``6
+passed, 0 failed`` in 6 minutes 44 seconds: ci-bench 404 s, ci-flow 386 s,
+ci-units 124 s, ci-acs64 53 s, ci-top 30 s and ci-model 14 s.
 
 8. Failed or unchecked
 ======================
